@@ -1,0 +1,233 @@
+// Register ring access
+
+module reg_ring (
+    input  wire         ring_clk,
+    input  wire         ring_rst,
+    input  wire         clk,
+    input  wire         rst,
+
+    // Ring
+    input  wire         ring_in_valid,
+    input  wire [31:0]  ring_in_data,
+    output wire         ring_out_valid,
+    output wire [31:0]  ring_out_data,
+
+    // Time
+    input  wire [31:0]  sec_time,
+    output reg  [31:0]  now,
+
+    // Configuration
+    output wire         cfg_enable,
+    output wire [31:0]  cfg_seed,
+    output wire [5:0]   cfg_max_age,
+    output wire [15:0]  cfg_sweep_interval,
+    output wire [4:0]   cfg_epoch_shift,
+    output wire [31:0]  cfg_window_back,
+    output wire [31:0]  cfg_window_ahead,
+
+    // Drain and clear
+    output wire         hold_req,
+    input  wire         frame_idle,
+    input  wire         reply_idle,
+    input  wire         decision_idle,
+    input  wire         clear_busy,
+    output wire         clear_start,
+
+    // Memory test
+    output wire         bist_active,
+    input  wire         bist_finish,
+    input  wire         bist_busy,
+    input  wire         bist_done,
+    input  wire [12:0]  bist_fail,
+
+    // Key write
+    output wire         kw_valid,
+    output wire [5:0]   kw_tenant,
+    output wire         kw_slot,
+    output wire [127:0] kw_key,
+    input  wire         kw_done,
+
+    // Event counts
+    input  wire         inc_frames_in,
+    input  wire         inc_pass_disabled,
+    input  wire         inc_pass_host,
+    input  wire         inc_pass_listed,
+    input  wire         inc_reply_tc,
+    input  wire         inc_pass_admitted,
+    input  wire         inc_reply_badcookie,
+    input  wire         inc_inserts,
+    input  wire         inc_replacements,
+    input  wire         inc_refreshes,
+    input  wire [5:0]   inc_expiries,
+    input  wire [1:0]   inc_hash_jobs,
+    input  wire [3:0]   inc_bank_conflicts,
+    input  wire         inc_discarded_beats
+);
+
+    localparam [1:0] CORE_IDLE = 2'd0;
+    localparam [1:0] CORE_WAIT = 2'd1;
+    localparam [1:0] CORE_ACK  = 2'd2;
+
+    wire        req;
+    wire        req_write;
+    wire [11:0] req_addr;
+    wire [31:0] req_wdata;
+    wire        req_sync;
+
+    reg  [1:0]  core_state;
+    reg         ack;
+    reg         core_ready;
+    reg         abandon;
+    reg         resp_error;
+    reg  [31:0] resp_rdata;
+
+    wire        acc_start;
+    wire        acc_done;
+    wire        acc_error;
+    wire [31:0] acc_rdata;
+
+    // Register the timer at the edge
+    always @(posedge clk) begin
+        now <= sec_time;
+    end
+
+    // Ring side
+    ring_node u_node (
+        .clk            (ring_clk),
+        .rst            (ring_rst),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .req            (req),
+        .req_write      (req_write),
+        .req_addr       (req_addr),
+        .req_wdata      (req_wdata),
+        .ack            (ack),
+        .core_ready     (core_ready),
+        .resp_error     (resp_error),
+        .resp_rdata     (resp_rdata)
+    );
+
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_req_sync (
+        .clk (clk),
+        .d   (req),
+        .q   (req_sync)
+    );
+
+    // Serve one request per rise of req. After a core reset the core is
+    // ready only once req has been seen low, so a request that straddles
+    // the reset is answered by the node with an error and never repeated.
+    // A request dropped by a ring reset is finished here without an
+    // acknowledge.
+    assign acc_start = (core_state == CORE_IDLE) & core_ready & req_sync;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            core_state <= CORE_IDLE;
+            ack <= 1'b0;
+            core_ready <= 1'b0;
+            abandon <= 1'b0;
+        end else begin
+            case (core_state)
+                CORE_IDLE: begin
+                    abandon <= 1'b0;
+                    if (!req_sync) begin
+                        core_ready <= 1'b1;
+                    end
+                    if (acc_start) begin
+                        if (acc_done) begin
+                            ack <= 1'b1;
+                            core_state <= CORE_ACK;
+                        end else begin
+                            core_state <= CORE_WAIT;
+                        end
+                    end
+                end
+                CORE_WAIT: begin
+                    if (!req_sync) begin
+                        abandon <= 1'b1;
+                    end
+                    if (acc_done) begin
+                        if (abandon | ~req_sync) begin
+                            core_state <= CORE_IDLE;
+                        end else begin
+                            ack <= 1'b1;
+                            core_state <= CORE_ACK;
+                        end
+                    end
+                end
+                CORE_ACK: begin
+                    if (!req_sync) begin
+                        ack <= 1'b0;
+                        core_state <= CORE_IDLE;
+                    end
+                end
+                default: begin
+                    core_state <= CORE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Hold the response for the node; these flops keep their value through a core reset
+    always @(posedge clk) begin
+        if (acc_done) begin
+            resp_error <= acc_error;
+            resp_rdata <= acc_rdata;
+        end
+    end
+
+    // Core side
+    reg_block u_regs (
+        .clk                 (clk),
+        .rst                 (rst),
+        .acc_start           (acc_start),
+        .acc_write           (req_write),
+        .acc_addr            (req_addr),
+        .acc_wdata           (req_wdata),
+        .acc_done            (acc_done),
+        .acc_error           (acc_error),
+        .acc_rdata           (acc_rdata),
+        .cfg_enable          (cfg_enable),
+        .cfg_seed            (cfg_seed),
+        .cfg_max_age         (cfg_max_age),
+        .cfg_sweep_interval  (cfg_sweep_interval),
+        .cfg_epoch_shift     (cfg_epoch_shift),
+        .cfg_window_back     (cfg_window_back),
+        .cfg_window_ahead    (cfg_window_ahead),
+        .hold_req            (hold_req),
+        .frame_idle          (frame_idle),
+        .reply_idle          (reply_idle),
+        .decision_idle       (decision_idle),
+        .clear_busy          (clear_busy),
+        .clear_start         (clear_start),
+        .bist_active         (bist_active),
+        .bist_finish         (bist_finish),
+        .bist_busy           (bist_busy),
+        .bist_done           (bist_done),
+        .bist_fail           (bist_fail),
+        .kw_valid            (kw_valid),
+        .kw_tenant           (kw_tenant),
+        .kw_slot             (kw_slot),
+        .kw_key              (kw_key),
+        .kw_done             (kw_done),
+        .inc_frames_in       (inc_frames_in),
+        .inc_pass_disabled   (inc_pass_disabled),
+        .inc_pass_host       (inc_pass_host),
+        .inc_pass_listed     (inc_pass_listed),
+        .inc_reply_tc        (inc_reply_tc),
+        .inc_pass_admitted   (inc_pass_admitted),
+        .inc_reply_badcookie (inc_reply_badcookie),
+        .inc_inserts         (inc_inserts),
+        .inc_replacements    (inc_replacements),
+        .inc_refreshes       (inc_refreshes),
+        .inc_expiries        (inc_expiries),
+        .inc_hash_jobs       (inc_hash_jobs),
+        .inc_bank_conflicts  (inc_bank_conflicts),
+        .inc_discarded_beats (inc_discarded_beats)
+    );
+
+endmodule
