@@ -1,0 +1,498 @@
+=========================
+Haleakala-DSV guard
+=========================
+
+Haleakala-DSV (top module ``dsv_guard``) is the DNS source-validation guard of
+one 200 Gb/s port of a DDoS scrubbing ASIC, and the chip carries 16 copies of
+it. The classifier hands it port-53 queries on a 256-bit AXI4-Stream. The guard
+lets a query through when its IPv4 source address has already proved itself,
+and otherwise answers it on behalf of the server. A query without a cookie gets
+a truncated reply that sends the client to TCP. A query with a client cookie
+but no valid server cookie gets a BADCOOKIE reply that carries a fresh server
+cookie. A query whose server cookie checks out is passed and its source is
+added to the allow-list, so that its later queries pass without a hash.
+
+The block is built in ASAP7 with its core clock at 1.0625 GHz (941 ps). It is
+placed flat as one level, with about 51,000 cells and 13 SRAM macros. This
+document is written for you as the user of the block. The ports, the register
+map and every rule that a testbench checks are given in *dsv_guard ports and
+registers*. Figures that are measured rather than designed are kept in the run
+table in ``runs/`` and in the README, and this document does not repeat them.
+
+Normal operation
+================
+
+After a core reset the guard clears its allow-list, which takes 256 cycles, and
+``s_axis_tready`` stays low until the clear has ended. The guard then comes up
+disabled, and every frame passes unchanged with its tags clear. To put it into
+service you load the two SipHash keys of each tenant you serve, set the time
+window, the epoch length, the sweep rate and the maximum age if their reset
+values do not suit you, and then set ``CTRL.enable``. The seed of the
+allow-list can be written only while the guard is disabled, so it is written
+before you enable it.
+
+In service, each frame is classified by the parser while it streams into the
+buffer. When its last beat has been accepted, a descriptor goes to the decision
+path, which looks the source up, hashes the cookie where it must, and returns
+one verdict per frame in arrival order. The reply builder then sends the frame
+from the buffer to the pass stream unchanged, or rewrites it into a reply on
+the reply stream. Every frame leaves on exactly one of the two east streams,
+and frames leave in the order they arrived across both. The aging sweep walks
+every bank in the background and empties entries that have not been seen for
+``MAX_AGE`` sweeps.
+
+You rotate keys during service. Epoch ``e`` uses key slot ``e mod 2``, so while
+epoch ``E`` is current you load the key of epoch ``E+1`` into the slot that
+epoch ``E-1`` used, once ``WINDOW_BACK`` seconds of epoch ``E`` have passed and
+no accepted cookie can still be stamped in ``E-1``. With the reset values
+(``EPOCH_SHIFT`` 12, so 4,096 s epochs, and ``WINDOW_BACK`` 3,600 s) you have
+496 s in each epoch for that write. ``WINDOW_BACK`` must stay below the epoch
+length, because otherwise no such interval exists.
+
+Units and pipeline
+==================
+
+The block has a frame path and a decision path. The frame path (ingress,
+parser, stream buffer and reply builder) carries the beats from the west edge
+to the east edge. The decision path (verdict controller, cookie hash and
+allow-list) turns one descriptor per frame into one verdict per frame.
+
+======================  ==================================================================  ==================
+Unit (module)           Job                                                                 Cells (planned)
+======================  ==================================================================  ==================
+``ingress``             west capture flops, two-entry skid buffer, ready flop               1,500
+``dns_parser``          Ethernet, IPv4, UDP and DNS headers, name walk, OPT and COOKIE      7,000
+                        option, ones-complement sums for the reply
+``stream_buffer``       64 beats in four 64x64 two-port macros, 32 frame descriptors,       2,500
+                        cut-through of host frames
+``allow_list``          lookup, age refresh, insert, aging sweep and per-bank arbiter       7,000
+                        over eight ``allow_bank``
+``cookie_hash``         SipHash ring of ``HALF_ROUNDS`` stages                              13,000
+``verdict_ctrl``        secret table port, epoch and window checks, in-order verdicts,      3,000
+                        insert requests
+``reply_builder``       address and port swap, flags and counts, cut after the question,    9,000
+                        OPT append, length and checksum fix, east egress
+``reg_ring``            ring node on ``ring_clk``, crossing into ``clk``, registers and     5,000
+                        counters
+``mbist``               March C- over the 13 macros, run from the ring                      3,000
+``occ``, ``rst_sync``   clock control, reset synchronisers, SRAM, clock-gate and            500
+                        synchroniser wrappers
+======================  ==================================================================  ==================
+
+The planned total is about 52,000 cells at ``HALF_ROUNDS`` 6. One hash stage is
+about 2,000 cells, so the total moves between about 48,000 (4 stages) and
+56,000 (8 stages). ``HALF_ROUNDS`` is set after the first synthesis to the
+value that comes nearest 51,000 among those that meet the throughput target,
+which rules out 4 stages (see `Throughput`_). The hold buffers in front of the macro inputs
+(about 4,000 cells) are not in these figures.
+
+The 256-bit beat bus crosses from the west edge to the east edge with one
+register stage at mid-die. The parser sees every beat as it is captured and
+has the query's fields by the time the descriptor is due. The tenant's secret
+row is read in the cycle the last beat is accepted, so only the 6-bit tenant
+has to wait with each frame.
+
+Verdict latency
+---------------
+
+The verdict latency is counted from the cycle in which a query's last beat is
+accepted at the west edge to the cycle in which the first beat of its outcome
+is valid at the east edge, with no other frame in flight and both east streams
+ready. The limit is 34 cycles. The budget below runs every step in series.
+
+==============================================================  ======  ===========================
+Step                                                            Cycles  Unit
+==============================================================  ======  ===========================
+capture, field extraction and descriptor of the last beat        4      frame path front
+allow-list lookup (mix, bank read with four-way compare)         3      ``allow_list``
+job entry into an idle ring                                      1      ``cookie_hash``
+20 half-rounds                                                   20     ``cookie_hash``
+fold, compare, window and epoch checks, verdict register         2      ``verdict_ctrl``
+rewrite select and east register (head beat already read)        3      ``reply_builder``
+total                                                            33
+==============================================================  ======  ===========================
+
+This leaves one cycle against the limit. An isolated query whose server cookie
+fails also meets it, because its fresh-cookie job enters the idle ring beside
+its verification job and both leave together. The measured figure is
+``verdict_latency_cycles`` of the isolated-query run, kept in ``runs/``.
+
+Throughput
+----------
+
+One hash job is needed for a query with a client cookie only, for a valid
+server cookie, and for a server cookie that fails its window or epoch check. A
+server cookie that passes those checks and then fails its hash needs a second
+job for the fresh cookie, unless the verification hash can be reused (see
+`Cookie hash ring`_). The ring takes one job every ``ceil(20/HALF_ROUNDS)``
+cycles, and the west edge takes one beat per cycle.
+
+===========  =================  ==============  ===================  ==============
+HALF_ROUNDS  One job (cycles)   One job (Mpps)  Two jobs (cycles)    Two jobs (Mpps)
+===========  =================  ==============  ===================  ==============
+4            5                  212.5           10                   106.3
+6            4                  265.6           8                    132.8
+8            3                  354.2           6                    177.1
+===========  =================  ==============  ===================  ==============
+
+A 96-byte cookie query at 200 Gb/s takes 96 bytes plus 20 bytes of preamble
+and inter-frame gap on the wire, which is 928 bits, so the port offers at most
+215.5 Mpps of them. At 6 stages the guard serves 265.6 Mpps, a margin of 23%.
+At 4 stages it serves 212.5 Mpps, 1.4% short of a full-rate flood of such
+queries, so 4 stages do not meet the one-query-per-4-cycles target. Because
+the interval depends on ``ceil(20/HALF_ROUNDS)`` alone, 5 stages give the same
+rate as 6, and 7 the same as 8. A 96-byte query is three beats, so at 8 stages the west edge (one query
+per 3 cycles) sets the rate. A BADCOOKIE reply to a 96-byte query grows by the
+16 bytes of the server cookie to four beats, so at 6 stages the reply stream
+and the hash ring both run at one query per 4 cycles.
+
+A query that carries a server cookie is at least 98 bytes, which is four beats.
+A flood of forged server cookies with a timestamp in the window is served at
+one query per 8 cycles at 6 stages (132.8 Mpps), against about 212 Mpps
+offered, and the west edge holds the classifier back with ``s_axis_tready``.
+No frame is lost under that backpressure. The power-virus workload (valid
+cookies from random sources) needs one job per query and runs at one query per
+4 cycles. Its measured ``hash_interval_cycles`` is in ``runs/``.
+
+Stream buffer depth
+-------------------
+
+The buffer holds a frame from its first beat until its verdict lets it leave.
+For an isolated query that is at most 34 cycles after its last beat, during
+which the west edge can accept up to 34 more beats. A hashed frame is at most
+18 beats, because a longer frame is tagged for the host and cut through. The
+worst case is therefore 18 + 34 = 52 beats, and the 64-beat buffer leaves 12
+beats for the skid buffer and the mid-die stage. A frame that carries a query
+is at least two beats, so 64 beats never hold more than 32 frames, and the 32
+descriptors never limit a stream of real queries. Shorter frames can fill the
+descriptors first, and then the west edge simply waits.
+
+Verdicts
+========
+
+The parser classifies each frame, and the first rule that applies decides.
+The exact field checks are listed in *dsv_guard ports and registers*, section
+*Verdict rules*.
+
+===================================================================  ==========================================  ======
+Case                                                                 Outcome                                     Hashes
+===================================================================  ==========================================  ======
+guard disabled when the first beat is accepted                       pass, tags clear                            0
+not a plain IPv4/UDP/53 standard query, bad name or OPT               pass, host tag                              0
+sparse ``tkeep``                                                     pass, host tag                              0
+DNS message over 512 bytes, or frame over 18 beats                   pass, host tag (cut through)                0
+source in the allow-list                                             pass, age refreshed                         0
+no COOKIE option                                                     TC reply                                    0
+client cookie only, or server cookie malformed                       BADCOOKIE reply with a fresh cookie         1
+server cookie valid                                                  pass, admitted, source inserted             1
+server cookie outside the window or epoch                            BADCOOKIE reply with a fresh cookie         1
+server cookie in window and epoch, hash wrong                        BADCOOKIE reply with a fresh cookie         2 (1 where reused)
+===================================================================  ==========================================  ======
+
+A server cookie is valid when its COOKIE option is 24 bytes with version 1,
+its timestamp ``T`` lies within ``[now - WINDOW_BACK, now + WINDOW_AHEAD]`` in
+serial-number arithmetic, its epoch ``T >> EPOCH_SHIFT`` is the current or the
+previous one, and SipHash-2-4 under the tenant's key for that epoch, over the
+client cookie, version, reserved bytes, ``T`` and the IPv4 source address,
+equals the cookie's hash. The reserved bytes are hashed but not required to be
+zero. The message is 20 bytes, so one hash is three compression blocks and the
+finalisation, which is 20 half-rounds.
+
+Allow-list
+==========
+
+The allow-list is keyed by the IPv4 source address alone, because a cookie
+proves the address and not the tenant. The address is XORed with ``SEED`` and
+put through a bijective 32-bit mix. The mixed word gives the bank (3 bits), the
+row (8 bits) and 21 bits that are stored in the 26-bit fingerprint field, so a
+fingerprint match is exact. Each of the eight 256x128 banks holds one bucket of
+four ways per row, and each way is a 26-bit fingerprint with a 6-bit age. Age
+63 marks an empty way. The list holds 8,192 sources.
+
+Every access to a bank is a two-cycle read-modify-write that owns the bank. The
+row is read and compared in the first cycle and written, if at all, in the
+second. A lookup that hits writes the way's age back to 0 in its second cycle,
+where the sweep and later inserts see it. An insert compares again, refreshes a
+way that already holds the fingerprint, else fills the lowest empty way, else
+replaces the oldest. The sweep adds one to every live age in a row and empties
+each way whose new age exceeds ``MAX_AGE``. Lookups go first, then inserts,
+then the sweep, and because the two cycles of an access are never split, no
+access sees a row that another has read and not yet written.
+
+Each bank has its own sweep pointer and starts a sweep access at most once
+every ``SWEEP_INTERVAL`` cycles (0 stops the sweep, which is its reset value).
+A row is therefore swept every ``256 * max(2, SWEEP_INTERVAL)`` cycles when the
+bank is otherwise idle, and an entry that is not seen again expires after
+``MAX_AGE`` to ``MAX_AGE + 1`` sweeps of its row. With ``MAX_AGE`` 62 and the
+largest interval (65,535) that is about one second, so the allow-list remembers
+a quiet source for at most about a second and then asks it for its cookie
+again.
+
+In the power virus every query is a lookup and an insert, two accesses per 4
+cycles over eight banks, which is 1/16 access per bank per cycle. A bank can
+start one access every two cycles, so queries use an eighth of each bank and
+the full-rate sweep takes the rest. Every bank is then busy in every cycle of
+the virus run.
+
+A clear writes every way empty, one row per cycle in all banks at once, and
+takes 256 cycles. It runs after a core reset, after memory BIST and after a
+seed change, and ``s_axis_tready`` stays low until it ends. The seed is
+writable only while the guard is disabled, because a new seed maps every live
+entry to another address.
+
+Cookie hash ring
+================
+
+The cookie hash is a ring of ``HALF_ROUNDS`` pipeline stages. Each stage does
+one SipHash half-round per cycle on a 256-bit state that travels with its
+160-bit message and a step count. A job enters stage 0 when an empty slot
+passes, applies the message-block XORs in whichever stage its step count names,
+and leaves after step 20 from the stage where it finishes. A slot comes round
+again every ``ceil(20/HALF_ROUNDS) * HALF_ROUNDS`` cycles, so the ring takes a
+job every ``ceil(20/HALF_ROUNDS)`` cycles. Jobs leave in the order they
+entered.
+
+The schedule gives first jobs (a verification, or a lone fresh cookie) every
+free slot before any second job. A query with a server cookie gets its fresh
+job beside its verification job only when the ring holds no job and none
+waits, which keeps an isolated BADCOOKIE reply within the latency limit. Under
+load the fresh job is issued once the verification has failed. Issuing it
+beside every verification would halve the virus rate to one query per 8
+cycles, because every virus query carries a server cookie.
+
+The verification hash is reused as the fresh cookie only when ``T`` equals
+``now``, the cookie's epoch is the current one and the reserved bytes are
+zero. Only then is its message exactly the fresh cookie's message (version 1,
+reserved zero, ``T = now``) under the same key.
+
+One stage path is a 64-bit add between two XORs. It takes about 700 ps of the
+941 ps period at SS with scan flops, OCV and uncertainty, which is why a stage
+holds one half-round and not two.
+
+Secrets, epochs and time
+========================
+
+The secret table is one 64x256 macro with a row per tenant. Slot 0 is bits
+``[127:0]`` and slot 1 bits ``[255:128]``, and each slot holds a SipHash key
+``{k1, k0}``. The epoch of a time ``t`` is ``t >> EPOCH_SHIFT`` and uses slot
+``e mod 2``. A verification uses the slot of the cookie's epoch, and a fresh
+cookie is stamped with ``now`` and hashed with the slot of the current epoch.
+
+``now`` is ``sec_time``, the chip's 32-bit seconds count, registered at the
+south edge. The window check takes ``d = T - now`` as a signed 32-bit number
+and accepts ``-WINDOW_BACK <= d <= WINDOW_AHEAD``. A cookie stamped ahead into
+the next epoch fails its epoch check even inside the window, so keep
+``WINDOW_AHEAD`` small against the epoch length.
+
+The macro has no write mask, so loading one slot is a read of the row, a merge
+and a write of the whole row. The two accesses use free cycles of the table's
+port, which is otherwise read once per query.
+
+Register ring
+=============
+
+Every slice has one node on a daisy-chained ring that runs on its own 250 MHz
+``ring_clk``, asynchronous to the core. Flits are 32 bits wide and the ring has
+no ready. A node takes a request whose hop count has run out and forwards every
+other flit two ``ring_clk`` cycles later, so a full loop of 16 slices takes 32
+cycles. The registers live in the core domain and are reached through a
+request and acknowledge handshake with two-flop synchronisers in both
+directions.
+
+The master must keep to three rules. Only one access may be outstanding on the
+whole ring, because a node's response would otherwise meet a passing flit. It
+sends nothing in the 3 ``ring_clk`` cycles after ``ring_rst_n`` rises. It
+gives up on an access after a timeout longer than the slowest response of any
+node. The flit format, the node's timing and the timeout are given in *dsv_guard
+ports and registers*, section *Register ring*.
+
+==================  ================================================  ===============================================
+Address             Registers                                         Use
+==================  ================================================  ===============================================
+0x000 to 0x002      ID, CTRL, STATUS                                  identity, enable, busy flags
+0x003 to 0x008      SEED, MAX_AGE, SWEEP_INTERVAL, EPOCH_SHIFT,       allow-list seed, aging, epoch length, window
+                    WINDOW_BACK, WINDOW_AHEAD
+0x010 to 0x014      KEY0 to KEY3, KEY_WRITE                           staged key and its write into a tenant's slot
+0x020 and 0x021     BIST_CTRL, BIST_STATUS                            memory BIST start and result
+0x040 to 0x04D      counters                                          outcomes, allow-list events, hash jobs,
+                                                                      conflicts, discarded beats
+==================  ================================================  ===============================================
+
+Resets
+======
+
+Each clock domain has its own asynchronous, active-low reset, and each is
+synchronised by a ``rst_sync`` wrapper into synchronous resets. Scan flops have
+no asynchronous reset, so every register in the block is reset synchronously.
+In test mode both synchronised resets are held inactive.
+
+A core reset alone (``rst_n``) stops the west edge first. ``s_axis_tready`` is
+cleared from its own flop one cycle before the rest of the core enters reset,
+so no beat is accepted while the logic behind the port is in reset. Every
+frame in flight is then lost, and a frame leaving on an east stream is cut
+short without ``tlast``. The east receivers share ``rst_n`` with the guard, so
+they reset with it and drop that frame. Registers and counters return to their
+reset values, the guard is disabled, and the allow-list is cleared. Once the
+clear has ended, ``s_axis_tready`` rises and the ingress discards beats up to
+and including the first ``tlast``, because the classifier may resume in the
+middle of a frame. It counts them in ``discarded_beats``. Note that a frame
+that happens to start in the first cycle ``s_axis_tready`` is high is discarded
+as well. The register ring keeps running, and a core register access during a
+core reset is answered with an error.
+
+A ring reset alone (``ring_rst_n``) is ring-wide, so the master and every node
+reset together. The core keeps running with its configuration, traffic is not
+touched, and the crossing leaves no access pending or repeated. An access that
+was under way may have taken effect in the core even if its response was lost,
+so you read back after a timeout. A node ignores every flit for 3 ``ring_clk``
+cycles after ``ring_rst_n`` rises.
+
+Test
+====
+
+The block has full scan on the kit's scan flops, with 15 chains in the core
+domain and one in the ring domain, shifted from ``scan_clk`` at 100 MHz. The
+synchroniser and OCC flops stay out of the chains. Registers with a load
+enable, where wide, are clock-gated through the ``clock_gate`` wrapper, whose
+test enable is ``scan_en``.
+
+The ``occ`` unit works as section 2.2 "OCC的工作流程" (how the OCC works) of
+*芯片测试中的OCC时钟控制技术解析与应用* (OCC clock control in chip test)
+describes launch-on-capture. With ``test_mode`` and ``scan_en`` high the core
+tree takes ``scan_clk``. When ``scan_en`` falls, a synchroniser on ``clk``
+arms a pulse counter that opens a clock gate for exactly two ``clk`` pulses,
+the launch and the capture, and then keeps it shut until the next shift.
+Section 2.3 "OCC与时钟生成的区别" of the same document notes that such a
+controller only selects and gates clocks that exist. The constraints
+therefore need no generated clock, and each mode holds the clock muxes by case
+analysis on ``test_mode`` and ``scan_en``.
+The ring domain takes ``scan_clk`` throughout test mode.
+
+=========  =========  =======  ============================================
+Mode       test_mode  scan_en  Core clock
+=========  =========  =======  ============================================
+func       0          x        ``clk``
+shift      1          1        ``scan_clk``
+capture    1          0        two ``clk`` pulses after ``scan_en`` falls
+=========  =========  =======  ============================================
+
+Memory BIST runs March C- over all 13 macros at ``clk`` in functional mode. You
+start it from the ring, and it is accepted only while the guard is disabled.
+It first holds the west edge at a frame boundary and waits until the buffer,
+the descriptors, the verdicts, the pending inserts, the sweep and any clear
+have stopped, and then owns every macro port. It reports done and a pass or
+fail bit for each macro. When it ends it starts a clear, and the guard stays
+disabled until you load the keys again, because March C- leaves every key at
+zero.
+
+Memories
+========
+
+=====================  ======================  =====  ==============  ======  =====================
+Use                    Macro                   Count  Size (um)       Ports   Wrapper
+=====================  ======================  =====  ==============  ======  =====================
+allow-list banks       ``fakeram_256x128``     8      16.72 x 84.0    single  ``sram_sp_256x128``
+secret table           ``fakeram7_64x256``     1      33.25 x 46.8    single  ``sram_sp_64x256``
+stream buffer          ``fakeregfile_64x64``   4      8.36 x 28.0     1R1W    ``sram_2p_64x64``
+=====================  ======================  =====  ==============  ======  =====================
+
+All pins of each macro sit on its west edge on M4, so a macro is mirrored (MY)
+where its logic lies to its east. The macros block M1 to M4, and signals cross
+them on M5 to M7. The kit's macro models are stubs or have other ports, so the
+project has its own simulation models, which let the testbench plant a stuck
+bit for BIST. The macro timing views are typical only and take a 10% derate,
+so every figure that rests on them is an estimate.
+
+Every macro input needs about 50 ps of hold at FF, about two buffers each, or
+roughly 4,000 cells over the 1,936 macro inputs. The macro clock pins hang on
+the register clock tree.
+
+Floorplan
+=========
+
+The macros cover 13,728 um² (eight banks at 1,404.5 um², the secret table at
+1,556.1 um² and four buffer macros at 234.1 um²). The outline is a 3:2
+rectangle, long from west to east, at 54% utilization, where utilization
+counts cells, taps and macros against the core. The core area is the sum of
+the macro area and the measured cell and tap area divided by 0.54, and its
+width and height are ``sqrt(1.5 A)`` and ``sqrt(A / 1.5)``. At the planned
+estimate of about 7,000 um² of cells this is about 240 x 160 um. The outline is
+fixed from the area measured at RTL freeze, and the figure in use is in
+``runs/``.
+
+The eight banks form a row along the north edge in four mirrored pairs whose
+pin edges face a shared channel, and each channel holds that pair's compare
+and write logic. Ingress and parser sit at the west edge, the hash ring in the
+south centre with the secret table beside the hash entry, and the stream
+buffer and reply builder in the east. The ring node, the timer register, the
+OCC and the test logic lie along the south edge. There are no pins on the
+north edge.
+
+=====  ====  ====================================================================
+Edge   Pins  Ports
+=====  ====  ====================================================================
+west   297   ``s_axis_*`` (256 data, 32 keep, last, 6 user, valid, ready)
+east   596   ``pass_axis_*`` (299) and ``reply_axis_*`` (297)
+south  137   ring (66), ``sec_time`` (32), clocks, resets and test controls (7),
+             scan in and out (32)
+=====  ====  ====================================================================
+
+Port budgets
+------------
+
+The classifier drives late out of its last match stage and feeds
+``s_axis_tready`` into same-cycle skid logic, so the west edge has 612 ps
+(65%) outside on both inputs and ready. Of the 941 ps period, 329 ps are left
+inside, and 301 ps after the 28 ps setup uncertainty, from which OCV takes a
+little more. That is room for a clock-to-Q, a wire and a setup, and no logic,
+so the capture flops and the ready flop are placed at the west pins. Ready
+comes straight from its flop, and the two-entry skid buffer absorbs the cycle
+that the classifier needs to see it.
+
+The east edge has 424 ps (45%) outside, which leaves 489 ps inside after
+uncertainty. The east outputs come from flops, and ``pass_axis_tready`` and
+``reply_axis_tready`` are registered before they fan out. The south edge has
+40% of each clock outside, which is 376 ps for ``sec_time`` (registered at the
+edge, 537 ps inside after uncertainty) and 1.6 ns for the ring ports, whose
+outputs come from flops.
+
+Power grid and IR budget
+========================
+
+Signals use M1 to M7, and power uses M8 and M9. M1 and M2 carry the rails, M5
+(vertical) and M6 (horizontal) form a strap mesh that crosses the macros' M4
+pins, sparse vertical M7 straps join M6 to the horizontal M8 straps, and M8
+and M9 form a dense mesh under the bumps. The M7 straps are there because M6
+and M8 are both horizontal and would otherwise meet only through via stacks.
+Vias between M6 and M7 and between M8 and M9 keep the cut pitches that the
+kit's rules need.
+
+Bumps sit on a 50 um lattice over the whole outline, with centres at
+``(25 + 50i, 25 + 50j)`` um from the die origin, VDD where ``i + j`` is even and
+VSS elsewhere. Each bump is a 20 um square landing on M9. On a 240 x 160 um
+outline that is 15 bumps, 8 VDD and 7 VSS, and VDD takes all four corners.
+
+The limit is a static drop of 3% per rail at 1.25 times the virus power at TT
+(0.7 V). Static drop scales with current, so the limit is 2.4% (16.8 mV) at the
+virus power itself, with the macros at 2.5 mW per bank, 1.5 mW for the secret
+table and 1.2 mW per buffer macro (26.3 mW in all). The block is one flat
+level, so it holds the whole 16.8 mV from the bumps to the cells. The virus
+power is estimated at 50 to 80 mW before synthesis (1.3 to 2.1 W/mm²), and
+the measured figure is in ``runs/``.
+
+======================================  ============================================================
+Line of the budget                      Grid measure
+======================================  ============================================================
+core, both rails                        M5 and M6 mesh, M7 straps, dense M8 and M9 under the bumps
+hash ring and its clock buffers         denser M5 and M6 straps, clock buffers spread
+bank compares in the north channels     denser M5 and M6 straps
+VSS corner strips                       wider straps, no high-activity logic
+======================================  ============================================================
+
+Every line holds the same 16.8 mV. The VSS corners lie 70 to 80 um from the nearest VSS bump. A sheet model gives
+them about 1.65 times the drop of the rest of that rail with the same straps,
+so without their own treatment the rest of VSS would have to stay under
+10.2 mV. The corner strips therefore get wider straps and only low-activity
+logic. The hash ring and its clock buffers are the expected worst spot, the
+bank compares the next. The drop maps of the virus run, before and after the
+hot-spot work, are kept in ``runs/``.
