@@ -100,7 +100,11 @@ module reg_block (
         acc_rdata = 32'd0;
         acc_error = 1'b0;
         if (is_counter) begin
-            acc_rdata = counter[counter_index];
+            for (index = 0; index < COUNTERS; index = index + 1) begin
+                if (counter_index == index[3:0]) begin
+                    acc_rdata = counter[index];
+                end
+            end
             acc_error = acc_write;
         end else begin
             case (acc_addr)
