@@ -126,7 +126,7 @@ module reg_block (
                 end
                 12'h004: begin
                     acc_rdata = {26'd0, cfg_max_age};
-                    acc_error = acc_write & (acc_wdata > 32'd62);
+                    acc_error = acc_write & (acc_wdata[5:0] == 6'd63);
                 end
                 12'h005: begin
                     acc_rdata = {16'd0, cfg_sweep_interval};
@@ -147,7 +147,7 @@ module reg_block (
                     acc_error = acc_write & seq_busy & seq_is_bist;
                 end
                 12'h020: begin
-                    acc_error = acc_write & acc_wdata[0] & (cfg_enable | seq_busy);
+                    acc_error = acc_write & (cfg_enable | seq_busy);
                 end
                 12'h021: begin
                     acc_rdata = bist_status;
