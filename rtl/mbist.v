@@ -43,6 +43,7 @@ module mbist (
     localparam [2:0] ELEM_FLUSH  = 3'd6;
 
     reg         active_last;
+    reg  [2:0]  settle;
     reg         running;
     reg  [2:0]  element;
     reg  [7:0]  addr;
@@ -84,6 +85,17 @@ module mbist (
         end
     end
 
+    // Let a sweep access already under way finish its write before the ports change hands
+    always @(posedge clk) begin
+        if (rst) begin
+            settle <= 3'd0;
+        end else if (bist_active & ~active_last) begin
+            settle <= 3'd4;
+        end else if (settle != 3'd0) begin
+            settle <= settle - 3'd1;
+        end
+    end
+
     // Walk the elements
     always @(posedge clk) begin
         if (rst) begin
@@ -92,7 +104,7 @@ module mbist (
             addr <= 8'd0;
             write_phase <= 1'b0;
         end else if (!running) begin
-            if (bist_active & ~active_last) begin
+            if (settle == 3'd1) begin
                 running <= 1'b1;
                 element <= ELEM_W0;
                 addr <= 8'd0;
@@ -171,7 +183,7 @@ module mbist (
             clear_start <= 1'b0;
         end else begin
             clear_start <= bist_finish;
-            if (bist_active & ~active_last & ~running) begin
+            if (bist_active & ~active_last) begin
                 bist_fail <= 13'd0;
                 bist_done <= 1'b0;
             end else begin
