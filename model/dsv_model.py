@@ -514,6 +514,8 @@ class Guard:
             self.registers[REG_SEED] = data
             self.allow.clear()
         elif address == REG_MAX_AGE:
+            if data & 0x3F == EMPTY_AGE:
+                return True
             self.registers[address] = data & 0x3F
         elif address == REG_SWEEP_INTERVAL:
             self.registers[address] = data & 0xFFFF
