@@ -43,13 +43,27 @@ module reply_builder (
 
     genvar i;
 
-    // Ones-complement fold of a raw word sum
-    function [15:0] fold;
+    // Ones-complement fold of a raw word sum, zero kept apart from all ones
+    function [15:0] fold_ones;
         input [21:0] sum;
-        reg   [16:0] once;
+        reg   [16:0] plain;
+        reg   [15:0] carried;
         begin
-            once = {1'b0, sum[15:0]} + {11'd0, sum[21:16]};
-            fold = once[15:0] + {15'd0, once[16]};
+            plain = {1'b0, sum[15:0]} + {11'd0, sum[21:16]};
+            carried = plain[15:0] + 16'd1;
+            fold_ones = plain[16] ? carried : plain[15:0];
+        end
+    endfunction
+
+    // Residue of a raw word sum modulo all ones, so zero folds to zero
+    function [15:0] fold_residue;
+        input [21:0] sum;
+        reg   [16:0] plain;
+        reg   [16:0] carried;
+        begin
+            plain = {1'b0, sum[15:0]} + {11'd0, sum[21:16]};
+            carried = plain + 17'd1;
+            fold_residue = carried[16] ? carried[15:0] : plain[15:0];
         end
     endfunction
 
@@ -207,6 +221,7 @@ module reply_builder (
     reg [18:0]  frame_ip_sum;
     reg [18:0]  frame_udp_sum;
     reg [15:0]  frame_source_low;
+    reg [15:0]  frame_udp_words;
 
     reg         stage_valid;
     reg [255:0] stage_data;
@@ -241,7 +256,7 @@ module reply_builder (
     wire        slot_within = slot_index <= frame_last_slot;
     wire        slot_past = slot_index >= frame_last_slot;
 
-    // Build the OPT record, zero past its end
+    // Build the OPT record; a TC reply ends after byte 10
     wire [223:0] cookie_option;
     wire [311:0] opt_record;
 
@@ -272,7 +287,7 @@ module reply_builder (
     assign opt_record[8*7 +: 16] = 16'h0000;
     assign opt_record[8*9 +: 8] = 8'h00;
     assign opt_record[8*10 +: 8] = frame_badcookie ? 8'd28 : 8'd0;
-    assign opt_record[8*11 +: 224] = frame_badcookie ? cookie_option : 224'd0;
+    assign opt_record[8*11 +: 224] = cookie_option;
 
     // Shift the record to the question end
     wire [567:0] opt_shifted = {256'd0, opt_record} << {question_byte, 3'b000};
@@ -317,11 +332,13 @@ module reply_builder (
 
     // Frame context, loaded with slot 0
 
-    // Sum the IPv4 header words that the verdict leaves alone
+    // Sum the IPv4 header words that the verdict leaves alone; FFF1 stands
+    // for the 14 bytes of Ethernet header that the total length leaves out
     wire [18:0] ip_base_sum = {3'd0, 8'h45, head_data[8*15 +: 8]}
                             + {3'd0, head_data[8*18 +: 8], head_data[8*19 +: 8]}
                             + {3'd0, head_data[8*20 +: 8], head_data[8*21 +: 8]}
                             + {3'd0, 16'h4011}
+                            + {3'd0, 16'hFFF1}
                             + {3'd0, head_data[8*26 +: 8], head_data[8*27 +: 8]}
                             + {3'd0, head_data[8*28 +: 8], head_data[8*29 +: 8]}
                             + {3'd0, head_data[8*30 +: 8], head_data[8*31 +: 8]};
@@ -335,9 +352,15 @@ module reply_builder (
                              + {3'd0, 16'h0001}
                              + {3'd0, 16'h8000};
 
-    wire [5:0]  opt_length = verdict_badcookie ? 6'd39 : (head_has_opt ? 6'd11 : 6'd0);
-    wire [9:0]  reply_length = head_qend + {4'd0, opt_length};
-    wire [4:0]  reply_last_slot = reply_length[9:5] - {4'd0, reply_length[4:0] == 5'd0};
+    // Size both reply kinds ahead of the verdict
+    wire [9:0]  cookie_length = head_qend + 10'd39;
+    wire [9:0]  plain_length = head_qend + (head_has_opt ? 10'd11 : 10'd0);
+    wire [4:0]  cookie_last_slot = cookie_length[9:5] - {4'd0, cookie_length[4:0] == 5'd0};
+    wire [4:0]  plain_last_slot = plain_length[9:5] - {4'd0, plain_length[4:0] == 5'd0};
+
+    // Sum the UDP length twice, ARCOUNT, TC and RCODE for both reply kinds
+    wire [15:0] cookie_udp_words = {5'd0, cookie_length, 1'b0} - 16'd68 + 16'h0001 + 16'h0007;
+    wire [15:0] plain_udp_words = {5'd0, plain_length, 1'b0} - 16'd68 + 16'h0200 + {15'd0, head_has_opt};
     wire        frame_clk;
 
     clock_gate u_gate_frame (
@@ -356,8 +379,9 @@ module reply_builder (
         frame_time       <= verdict_time;
         frame_hash       <= verdict_hash;
         frame_qend       <= head_qend;
-        frame_length     <= reply_length;
-        frame_last_slot  <= reply_last_slot;
+        frame_length     <= verdict_badcookie ? cookie_length : plain_length;
+        frame_last_slot  <= verdict_badcookie ? cookie_last_slot : plain_last_slot;
+        frame_udp_words  <= verdict_badcookie ? cookie_udp_words : plain_udp_words;
         frame_ip_sum     <= ip_base_sum;
         frame_udp_sum    <= udp_base_sum;
         frame_source_low <= head_data[8*28 +: 16];
@@ -403,33 +427,41 @@ module reply_builder (
     wire [15:0] destination_low = {head_data[8*0 +: 8], head_data[8*1 +: 8]};
 
     // Finish the IPv4 header checksum for slot 0
-    wire [21:0] ip_total = {3'd0, frame_ip_sum} + {6'd0, ip_length} + {6'd0, destination_low};
-    wire [15:0] ip_check = ~fold(ip_total);
+    wire [21:0] ip_total = {3'd0, frame_ip_sum} + {12'd0, frame_length} + {6'd0, destination_low};
+    wire [15:0] ip_check = ~fold_ones(ip_total);
 
     // Add the beat 1 words and the verdict words
     wire [15:0] flag_words = {head_data[8*12 +: 8], head_data[8*13 +: 8]} & 16'h7910;
-    wire [15:0] verdict_words = {6'd0, tc_reply, 8'd0, frame_opt} + {13'd0, frame_badcookie, frame_badcookie, frame_badcookie};
     wire [20:0] udp_beat_sum = {2'd0, frame_udp_sum}
                              + {5'd0, destination_low}
                              + {5'd0, head_data[8*2 +: 8], head_data[8*3 +: 8]}
                              + {5'd0, head_data[8*4 +: 8], head_data[8*5 +: 8]}
                              + {5'd0, head_data[8*10 +: 8], head_data[8*11 +: 8]}
                              + {5'd0, flag_words}
-                             + {4'd0, udp_length, 1'b0}
-                             + {5'd0, verdict_words};
+                             + {5'd0, frame_udp_words};
 
-    // Align the record to the question end; after an odd end, record byte 0
-    // is the low byte of its word
-    wire [319:0] opt_aligned = frame_qend[0] ? {opt_record, 8'h00} : {8'h00, opt_record};
-    reg  [20:0]  opt_word_sum;
+    // Sum the record bytes by word half; after an odd question end, record
+    // byte 0 is the low byte of its word, so the two halves trade weights
+    reg  [12:0]  opt_high_sum;
+    reg  [12:0]  opt_low_sum;
     integer      word;
 
     always @(*) begin
-        opt_word_sum = 21'd0;
+        opt_high_sum = 13'd0;
+        opt_low_sum = 13'd0;
         for (word = 0; word < 20; word = word + 1) begin
-            opt_word_sum = opt_word_sum + {5'd0, opt_aligned[16*word +: 8], opt_aligned[16*word+8 +: 8]};
+            opt_high_sum = opt_high_sum + {5'd0, opt_record[16*word +: 8]};
+        end
+        for (word = 0; word < 19; word = word + 1) begin
+            opt_low_sum = opt_low_sum + {5'd0, opt_record[16*word+8 +: 8]};
         end
     end
+
+    wire [20:0] opt_word_sum = frame_qend[0] ? {8'd0, opt_high_sum} + {opt_low_sum, 8'd0} : {opt_high_sum, 8'd0} + {8'd0, opt_low_sum};
+
+    // Take the fixed sum of a TC reply OPT, with no option
+    wire [15:0] opt_plain_sum = frame_qend[0] ? 16'h0429 + 16'h00D0 : 16'h2904 + 16'hD000;
+    wire [20:0] opt_select = frame_badcookie ? opt_word_sum : (frame_opt ? {5'd0, opt_plain_sum} : 21'd0);
 
     reg  [20:0] udp_partial;
     reg  [20:0] opt_sum;
@@ -444,13 +476,12 @@ module reply_builder (
 
     always @(posedge sum_clk) begin
         udp_partial <= udp_beat_sum;
-        opt_sum     <= frame_opt ? opt_word_sum : 21'd0;
+        opt_sum     <= opt_select;
     end
 
-    // Finish the UDP checksum for slot 1; zero is sent as all ones
+    // Finish the UDP checksum for slot 1; a residue of zero is sent as all ones
     wire [21:0] udp_total = {1'b0, udp_partial} + {1'b0, opt_sum};
-    wire [15:0] udp_fold = ~fold(udp_total);
-    wire [15:0] udp_check = (udp_fold == 16'd0) ? 16'hFFFF : udp_fold;
+    wire [15:0] udp_check = ~fold_residue(udp_total);
 
     // Header rewrite
 
