@@ -1,0 +1,674 @@
+// DNS query parser
+module dns_parser (
+  input              clk,
+  input              rst,
+  input              scan_en,
+  input              cfg_enable,
+  input              beat_valid,
+  input      [255:0] beat_data,
+  input      [31:0]  beat_keep,
+  input              beat_last,
+  input      [5:0]   beat_user,
+  output             qd_valid,
+  input              qd_ready,
+  output     [2:0]   qd_kind,
+  output     [5:0]   qd_tenant,
+  output     [31:0]  qd_src_ip,
+  output     [63:0]  qd_client_cookie,
+  output     [23:0]  qd_srv_reserved,
+  output     [31:0]  qd_srv_time,
+  output     [63:0]  qd_srv_hash,
+  output reg         descriptor_free,
+  output reg         info_valid,
+  output reg [9:0]   info_qend,
+  output reg         info_has_opt,
+  output reg [15:0]  info_qsum
+);
+
+  localparam KIND_DISABLED = 3'd0;
+  localparam KIND_HOST = 3'd1;
+  localparam KIND_NO_COOKIE = 3'd2;
+  localparam KIND_CLIENT = 3'd3;
+  localparam KIND_SERVER = 3'd4;
+
+  integer i;
+  integer j;
+
+  // Walk one 8-byte segment of labels from each start, backwards
+  // Entry: [8:7] 0 leaves the segment at [6:0], 1 name ends at [6:0], 2 bad label at [6:0]
+  function [71:0] name_segment;
+    input [63:0] bytes;
+    input [1:0]  segment;
+    integer e;
+    integer c;
+    reg [7:0] length;
+    reg [6:0] hop;
+    reg [8:0] entry;
+    begin
+      name_segment = 72'd0;
+      for (e = 7; e >= 0; e = e - 1) begin
+        length = bytes[8*e +: 8];
+        hop = {2'b00, segment, e[2:0]} + 7'd1 + {1'b0, length[5:0]};
+        entry = {2'b00, hop};
+        for (c = e + 2; c < 8; c = c + 1)
+          if (hop == {2'b00, segment, c[2:0]})
+            entry = name_segment[9*c +: 9];
+        if (length[7:6] != 2'b00)
+          entry = {2'b10, 2'b00, segment, e[2:0]};
+        if (length == 8'd0)
+          entry = {2'b01, 2'b00, segment, e[2:0]};
+        name_segment[9*e +: 9] = entry;
+      end
+    end
+  endfunction
+
+  // Join two option walk results, the second following the first
+  // Entry: [20] stopped, [19:9] position, [8:7] cookies, [6:2] cookie data start, [1] length valid, [0] length 24
+  function [20:0] option_join;
+    input [8:0]  head;
+    input [20:0] tail;
+    reg [2:0] cookies;
+    begin
+      cookies = {1'b0, head[8:7]} + {1'b0, tail[8:7]};
+      option_join[20:9] = tail[20:9];
+      option_join[8:7] = (cookies > 3'd2) ? 2'd2 : cookies[1:0];
+      option_join[6:0] = (head[8:7] != 2'd0) ? head[6:0] : tail[6:0];
+    end
+  endfunction
+
+  // Stage 1: beat index, keep checks and label tables
+  reg [4:0] index1;
+
+  always @(posedge clk) begin
+    if (rst)
+      index1 <= 5'd0;
+    else if (beat_valid) begin
+      if (beat_last)
+        index1 <= 5'd0;
+      else if (index1 != 5'd31)
+        index1 <= index1 + 5'd1;
+    end
+  end
+
+  wire [31:0] keep_plus = beat_keep + 32'd1;
+  wire keep_contiguous = beat_keep[0] & ((beat_keep & keep_plus) == 32'd0);
+  wire sparse1 = beat_last ? ~keep_contiguous : ~(&beat_keep);
+  reg [5:0] last_length1;
+
+  always @* begin
+    last_length1 = 6'd1;
+    for (i = 1; i < 32; i = i + 1)
+      if (beat_keep[i])
+        last_length1 = i[5:0] + 6'd1;
+  end
+
+  wire [287:0] name_table1;
+
+  assign name_table1[71:0] = name_segment(beat_data[63:0], 2'd0);
+  assign name_table1[143:72] = name_segment(beat_data[127:64], 2'd1);
+  assign name_table1[215:144] = name_segment(beat_data[191:128], 2'd2);
+  assign name_table1[287:216] = name_segment(beat_data[255:192], 2'd3);
+
+  // Stage 2 registers
+  reg         valid2;
+  reg         last2;
+  reg [4:0]   index2;
+  reg [255:0] data2;
+  reg [5:0]   user2;
+  reg         disabled2;
+  reg         sparse2;
+  reg [5:0]   last_length2;
+  reg [287:0] name_table2;
+  wire        clk2;
+
+  always @(posedge clk) begin
+    if (rst)
+      valid2 <= 1'b0;
+    else
+      valid2 <= beat_valid;
+  end
+
+  clock_gate u_gate2 (
+    .clk(clk),
+    .en(beat_valid),
+    .test_en(scan_en),
+    .gclk(clk2)
+  );
+
+  always @(posedge clk2) begin
+    last2 <= beat_last;
+    index2 <= index1;
+    data2 <= beat_data;
+    user2 <= beat_user;
+    disabled2 <= ~cfg_enable;
+    sparse2 <= sparse1;
+    last_length2 <= last_length1;
+    name_table2 <= name_table1;
+  end
+
+  // Stage 2: name walk over the beat
+  reg [9:0] name_position;
+  reg       name_over;
+  wire      first2 = (index2 == 5'd0);
+  wire [9:0] name_start = first2 ? 10'd54 : name_position;
+  wire      name_here = ~(name_over & ~first2) & (name_start[9:5] == index2);
+  reg [6:0] walk;
+  reg       walk_stop;
+  reg       name_zero2;
+  reg       name_bad2;
+  reg [4:0] name_end2;
+  reg [8:0] name_entry;
+
+  always @* begin
+    walk = {2'b00, name_start[4:0]};
+    walk_stop = ~name_here;
+    name_zero2 = 1'b0;
+    name_bad2 = 1'b0;
+    name_end2 = 5'd0;
+    name_entry = 9'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      if (~walk_stop & (walk[6:3] == i[3:0])) begin
+        name_entry = name_table2[9*{i[1:0], walk[2:0]} +: 9];
+        if (name_entry[8:7] == 2'b01) begin
+          walk_stop = 1'b1;
+          name_zero2 = 1'b1;
+          name_end2 = name_entry[4:0];
+        end else if (name_entry[8:7] == 2'b10) begin
+          walk_stop = 1'b1;
+          name_bad2 = 1'b1;
+        end else begin
+          walk = name_entry[6:0];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      name_position <= 10'd54;
+      name_over <= 1'b0;
+    end else if (valid2) begin
+      if (name_here & (name_zero2 | name_bad2))
+        name_over <= 1'b1;
+      else if (first2)
+        name_over <= 1'b0;
+      if (name_here)
+        name_position <= {index2, 5'd0} + {3'd0, walk};
+      else if (first2)
+        name_position <= 10'd54;
+    end
+  end
+
+  // Stage 2: message end from the UDP length
+  reg [9:0] message_end2;
+  wire [9:0] udp_length2 = {data2[49:48], data2[63:56]};
+
+  always @(posedge clk) begin
+    if (valid2 & (index2 == 5'd1))
+      message_end2 <= udp_length2 + 10'd34;
+  end
+
+  // Stage 2: option primitives at each start u (frame offset 32*index - 4 + u)
+  reg [31:0] tail4;
+
+  always @(posedge clk) begin
+    if (valid2)
+      tail4 <= data2[255:224];
+  end
+
+  wire [287:0] window4 = {data2, tail4};
+  wire [11:0] stop_from = {2'b00, message_end2} + 12'd4 - {2'b00, index2, 5'd0};
+  reg [31:0] option_stop;
+  reg [31:0] option_cookie;
+  reg [31:0] option_length_ok;
+  reg [31:0] option_length24;
+  reg [10:0] option_next [0:31];
+  reg [15:0] option_length;
+
+  always @* begin
+    for (i = 0; i < 32; i = i + 1) begin
+      option_length = {window4[8*(i+2) +: 8], window4[8*(i+3) +: 8]};
+      option_cookie[i] = ({window4[8*i +: 8], window4[8*(i+1) +: 8]} == 16'h000A);
+      option_length_ok[i] = (option_length == 16'd8) | ((option_length >= 16'd16) & (option_length <= 16'd40));
+      option_length24[i] = (option_length == 16'd24);
+      if (option_length[15:10] != 6'd0)
+        option_next[i] = 11'h7FF;
+      else
+        option_next[i] = i[10:0] + 11'd4 + {1'b0, option_length[9:0]};
+      option_stop[i] = stop_from[11] | (stop_from[10:0] <= i[10:0]);
+    end
+  end
+
+  // Stage 2: option tables per 8-byte segment, at most two starts each
+  reg [20:0] option_segment [0:31];
+  reg [20:0] option_first;
+  reg [20:0] option_second;
+
+  always @* begin
+    option_second = 21'd0;
+    for (i = 0; i < 32; i = i + 1) begin
+      option_first = {1'b0, option_next[i], 1'b0, option_cookie[i], i[4:0], option_length_ok[i], option_length24[i]};
+      option_segment[i] = option_first;
+      for (j = (i & 24) + 4; j < (i & 24) + 8; j = j + 1) begin
+        if ((j >= i + 4) & (option_next[i] == j[10:0])) begin
+          if (option_stop[j])
+            option_second = {1'b1, j[10:0], 2'd0, 7'd0};
+          else
+            option_second = {1'b0, option_next[j], 1'b0, option_cookie[j], j[4:0], option_length_ok[j], option_length24[j]};
+          option_segment[i] = option_join(option_first[8:0], option_second);
+        end
+      end
+      if (option_stop[i])
+        option_segment[i] = {1'b1, i[10:0], 2'd0, 7'd0};
+    end
+  end
+
+  // Stage 2: join segments into two 16-byte halves
+  reg [20:0] option_half [0:31];
+  reg [20:0] option_step;
+
+  always @* begin
+    for (i = 0; i < 32; i = i + 1) begin
+      option_step = option_segment[i];
+      if (((i & 8) == 0) & ~option_step[20] & (option_step[19:12] == {6'd0, i[4], 1'b1}))
+        option_half[i] = option_join(option_step[8:0], option_segment[{i[4], 1'b1, option_step[11:9]}]);
+      else
+        option_half[i] = option_step;
+    end
+  end
+
+  reg [671:0] option_table2;
+
+  always @* begin
+    for (i = 0; i < 32; i = i + 1)
+      option_table2[21*i +: 21] = option_half[i];
+  end
+
+  // Stage 3 registers
+  reg         valid3;
+  reg         last3;
+  reg [4:0]   index3;
+  reg [255:0] data3;
+  reg [5:0]   user3;
+  reg         disabled3;
+  reg         sparse3;
+  reg [5:0]   last_length3;
+  reg         name_zero3;
+  reg         name_bad3;
+  reg [4:0]   name_end3;
+  reg [671:0] option_table3;
+  wire        clk3;
+
+  always @(posedge clk) begin
+    if (rst)
+      valid3 <= 1'b0;
+    else
+      valid3 <= valid2;
+  end
+
+  clock_gate u_gate3 (
+    .clk(clk),
+    .en(valid2),
+    .test_en(scan_en),
+    .gclk(clk3)
+  );
+
+  always @(posedge clk3) begin
+    last3 <= last2;
+    index3 <= index2;
+    data3 <= data2;
+    user3 <= user2;
+    disabled3 <= disabled2;
+    sparse3 <= sparse2;
+    last_length3 <= last_length2;
+    name_zero3 <= name_zero2;
+    name_bad3 <= name_bad2;
+    name_end3 <= name_end2;
+    option_table3 <= option_table2;
+  end
+
+  // Stage 3: frame state
+  reg         frame_disabled;
+  reg [5:0]   frame_tenant;
+  reg [31:0]  frame_source;
+  reg [15:0]  frame_total_length;
+  reg         frame_host;
+  reg         frame_emitted;
+  reg [9:0]   frame_message_end;
+  reg         frame_additional;
+  reg         frame_name_done;
+  reg [9:0]   frame_name_end;
+  reg         frame_anchor_pending;
+  reg [4:0]   frame_anchor;
+  reg         frame_header_ok;
+  reg         frame_option_live;
+  reg         frame_option_stopped;
+  reg [11:0]  frame_option_position;
+  reg [1:0]   frame_cookies;
+  reg         frame_cookie_length_ok;
+  reg         frame_cookie_length24;
+  reg [4:0]   frame_rotate;
+  reg         frame_spill;
+  reg [191:0] frame_cookie;
+  reg [16:0]  frame_sum_high;
+  reg [16:0]  frame_sum_low;
+
+  wire first3 = (index3 == 5'd0);
+  wire second3 = (index3 == 5'd1);
+  wire [9:0] beat_base3 = {index3, 5'd0};
+
+  // Stage 3: Ethernet, IPv4 and UDP headers of beat 0
+  wire [15:0] total_length0 = {data3[135:128], data3[143:136]};
+  wire [31:0] source0 = {data3[215:208], data3[223:216], data3[231:224], data3[239:232]};
+  wire header0_bad = (data3[103:96] != 8'h08) | (data3[111:104] != 8'h00) | (data3[115:112] != 4'd5) | (data3[165:160] != 6'd0) | (data3[175:168] != 8'd0) | (data3[191:184] != 8'd17);
+
+  // Stage 3: UDP and DNS headers of beat 1
+  wire [15:0] udp_port1 = {data3[39:32], data3[47:40]};
+  wire [15:0] udp_length1 = {data3[55:48], data3[63:56]};
+  wire [4:0]  flags1 = data3[103:99];
+  wire [15:0] qdcount1 = {data3[119:112], data3[127:120]};
+  wire [15:0] ancount1 = {data3[135:128], data3[143:136]};
+  wire [15:0] nscount1 = {data3[151:144], data3[159:152]};
+  wire [15:0] arcount1 = {data3[167:160], data3[175:168]};
+  wire [15:0] expected_udp = frame_total_length - 16'd20;
+  wire length1_bad = (udp_length1 != expected_udp) | (udp_length1 < 16'd20) | (udp_length1 > 16'd520);
+  wire header1_bad = (udp_port1 != 16'd53) | length1_bad | flags1[4] | (flags1[3:0] != 4'd0) | (qdcount1 != 16'd1) | (ancount1 != 16'd0) | (nscount1 != 16'd0) | (arcount1 > 16'd1);
+
+  wire disabled_now = first3 ? disabled3 : frame_disabled;
+  wire [5:0] tenant_now = first3 ? user3 : frame_tenant;
+  wire [31:0] source_now = first3 ? source0 : frame_source;
+  wire [9:0] message_end_now = second3 ? (udp_length1[9:0] + 10'd34) : frame_message_end;
+  wire additional_now = second3 ? (arcount1 == 16'd1) : frame_additional;
+  wire emitted_before = ~first3 & frame_emitted;
+  wire host_before = ~first3 & frame_host;
+  wire host_now = host_before | (first3 & header0_bad) | (second3 & header1_bad) | sparse3 | (index3 >= 5'd18) | name_bad3;
+
+  // Stage 3: name end and question end
+  wire name_done_now = name_zero3 | (~first3 & frame_name_done);
+  wire [9:0] name_end_now = name_zero3 ? {index3, name_end3} : frame_name_end;
+  wire [9:0] question_end_now = name_end_now + 10'd5;
+
+  // Stage 3: OPT header anchored at the RDLEN low byte (name end + 15)
+  reg [79:0] tail10;
+
+  always @(posedge clk) begin
+    if (valid3)
+      tail10 <= data3[255:176];
+  end
+
+  wire [335:0] window10 = {data3, tail10};
+  reg  [31:0] anchor_ok;
+  reg  [8:0]  anchor_length [0:31];
+
+  always @* begin
+    for (i = 0; i < 32; i = i + 1) begin
+      anchor_ok[i] = (window10[8*i +: 8] == 8'd0) & (window10[8*(i+1) +: 8] == 8'd0) & (window10[8*(i+2) +: 8] == 8'h29) & (window10[8*(i+9)+1 +: 7] == 7'd0);
+      anchor_length[i] = {window10[8*(i+9)], window10[8*(i+10) +: 8]};
+    end
+  end
+
+  wire [5:0] anchor_offset = {1'b0, name_end3} + 6'd15;
+  wire anchor_start = name_zero3 & additional_now;
+  wire anchor_check = (anchor_start & ~anchor_offset[5]) | (~first3 & frame_anchor_pending);
+  wire [4:0] anchor_select = anchor_start ? anchor_offset[4:0] : frame_anchor;
+  wire [10:0] rdata_length = {1'b0, message_end_now} - {1'b0, name_end_now} - 11'd16;
+  wire anchor_pass = anchor_ok[anchor_select] & ~rdata_length[10] & ~rdata_length[9] & (rdata_length[8:0] == anchor_length[anchor_select]);
+  wire header_ok_now = anchor_check ? anchor_pass : (~first3 & frame_header_ok);
+
+  // Stage 3: option walk over the two halves
+  wire [5:0] option_start = {1'b0, name_end3} + 6'd20;
+  wire option_begin = name_zero3 & additional_now;
+  wire option_resume = ~first3 & frame_option_live & ~frame_option_stopped & (frame_option_position[11:5] == {2'b00, index3});
+  wire option_enter = (option_begin & ~option_start[5]) | (~option_begin & option_resume);
+  wire [4:0] option_entry = option_begin ? option_start[4:0] : frame_option_position[4:0];
+  wire [20:0] option_low = option_table3[21*{1'b0, option_entry[3:0]} +: 21];
+  wire [20:0] option_high_direct = option_table3[21*{1'b1, option_entry[3:0]} +: 21];
+  wire [20:0] option_high_after = option_table3[21*{1'b1, option_low[12:9]} +: 21];
+  wire option_cross = ~option_low[20] & (option_low[19:13] == 7'd1);
+  wire [20:0] option_result = option_entry[4] ? option_high_direct : (option_cross ? option_join(option_low[8:0], option_high_after) : option_low);
+  wire [11:0] option_after = {2'b00, beat_base3} + {1'b0, option_result[19:9]};
+  wire [11:0] option_pending = {2'b00, beat_base3} + {6'd0, option_start};
+  wire [1:0] cookies_before = first3 ? 2'd0 : frame_cookies;
+  wire [2:0] cookies_sum = {1'b0, cookies_before} + {1'b0, option_result[8:7]};
+  wire [1:0] cookies_now = ~option_enter ? cookies_before : ((cookies_sum > 3'd2) ? 2'd2 : cookies_sum[1:0]);
+  wire cookie_found = option_enter & (option_result[8:7] != 2'd0) & (cookies_before == 2'd0);
+  wire [11:0] option_position_now = option_enter ? option_after : (option_begin ? option_pending : frame_option_position);
+  wire cookie_length_ok_now = cookie_found ? option_result[1] : frame_cookie_length_ok;
+  wire cookie_length24_now = cookie_found ? option_result[0] : frame_cookie_length24;
+
+  // Stage 3: cookie bytes through a rotator, spilling into the next beat
+  wire [4:0] rotate = cookie_found ? option_result[6:2] : frame_rotate;
+  wire spill_now = ~first3 & frame_spill;
+  wire [511:0] doubled = {data3, data3};
+  wire [255:0] rotated = doubled[{1'b0, rotate, 3'b000} +: 256];
+  reg  [23:0] capture;
+  reg  [191:0] cookie_now;
+
+  always @* begin
+    for (i = 0; i < 24; i = i + 1) begin
+      if (cookie_found)
+        capture[i] = ({1'b0, rotate} + i[5:0]) < 6'd32;
+      else
+        capture[i] = spill_now & (({1'b0, rotate} + i[5:0]) >= 6'd32);
+      cookie_now[8*i +: 8] = capture[i] ? rotated[8*i +: 8] : frame_cookie[8*i +: 8];
+    end
+  end
+
+  // Stage 3: question sum over offsets 54 to the question end
+  wire [10:0] question_room = {1'b0, question_end_now} - {1'b0, beat_base3};
+  reg  [31:0] question_mask;
+  reg  [11:0] sum_high;
+  reg  [11:0] sum_low;
+
+  always @* begin
+    for (i = 0; i < 32; i = i + 1) begin
+      question_mask[i] = ~first3 & (~second3 | (i >= 22));
+      if (name_done_now & (question_room[10] | ((question_room[9:5] == 5'd0) & (question_room[4:0] <= i[4:0]))))
+        question_mask[i] = 1'b0;
+    end
+    sum_high = 12'd0;
+    sum_low = 12'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      if (question_mask[2*i])
+        sum_high = sum_high + {4'd0, data3[16*i +: 8]};
+      if (question_mask[2*i+1])
+        sum_low = sum_low + {4'd0, data3[16*i+8 +: 8]};
+    end
+  end
+
+  // Stage 3: verdict kind
+  wire [10:0] frame_length = {1'b0, beat_base3} + {5'd0, last_length3};
+  wire option_landed_walk = (option_position_now == {2'b00, message_end_now} + 12'd4);
+
+  // An option header in the last four bytes of a frame has no next beat to be walked in.
+  // Accept it here when it is an empty option that ends the message, as no other can fit.
+  wire [9:0] beat_end3 = beat_base3 + 10'd32;
+  wire option_tail = (option_position_now == {2'b00, beat_end3}) & (message_end_now == beat_end3) & (data3[255:240] == 16'd0) & (data3[239:224] != 16'h0A00);
+  wire option_landed = option_landed_walk | option_tail;
+  wire name_ok = name_done_now & (name_end_now <= 10'd308) & (question_end_now <= message_end_now);
+  wire cookie_ok = (cookies_now == 2'd0) | ((cookies_now == 2'd1) & cookie_length_ok_now);
+  wire opt_ok = ~additional_now | (header_ok_now & option_landed & cookie_ok);
+  wire final_ok = ~first3 & (frame_length >= {1'b0, message_end_now}) & name_ok & opt_ok;
+  wire version_one = (cookie_now[71:64] == 8'd1);
+  reg  [2:0] kind_now;
+
+  always @* begin
+    if (disabled_now)
+      kind_now = KIND_DISABLED;
+    else if (host_now | ~final_ok)
+      kind_now = KIND_HOST;
+    else if (~additional_now | (cookies_now == 2'd0))
+      kind_now = KIND_NO_COOKIE;
+    else if (cookie_length24_now & version_one)
+      kind_now = KIND_SERVER;
+    else
+      kind_now = KIND_CLIENT;
+  end
+
+  wire emit = valid3 & ~emitted_before & (disabled_now | host_now | last3);
+  wire query_emit = (kind_now != KIND_DISABLED) & (kind_now != KIND_HOST);
+
+  // Stage 3: update frame state
+  always @(posedge clk) begin
+    if (rst) begin
+      frame_emitted <= 1'b0;
+      frame_host <= 1'b0;
+      frame_name_done <= 1'b0;
+      frame_anchor_pending <= 1'b0;
+      frame_header_ok <= 1'b0;
+      frame_option_live <= 1'b0;
+      frame_option_stopped <= 1'b0;
+      frame_cookies <= 2'd0;
+      frame_spill <= 1'b0;
+    end else if (valid3) begin
+      frame_emitted <= emitted_before | emit;
+      frame_host <= host_now;
+      frame_name_done <= name_done_now;
+      frame_anchor_pending <= anchor_start & anchor_offset[5];
+      frame_header_ok <= header_ok_now;
+      frame_option_live <= (~first3 & frame_option_live) | option_begin;
+      frame_option_stopped <= option_enter ? option_result[20] : (~first3 & frame_option_stopped);
+      frame_cookies <= cookies_now;
+      frame_spill <= cookie_found & (rotate > 5'd8);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (valid3) begin
+      frame_disabled <= disabled_now;
+      frame_tenant <= tenant_now;
+      frame_source <= source_now;
+      frame_message_end <= message_end_now;
+      frame_additional <= additional_now;
+      frame_name_end <= name_end_now;
+      frame_option_position <= option_position_now;
+      frame_cookie_length_ok <= cookie_length_ok_now;
+      frame_cookie_length24 <= cookie_length24_now;
+      frame_rotate <= rotate;
+      if (first3)
+        frame_total_length <= total_length0;
+      if (anchor_start)
+        frame_anchor <= anchor_offset[4:0];
+      if (first3) begin
+        frame_sum_high <= 17'd0;
+        frame_sum_low <= 17'd0;
+      end else begin
+        frame_sum_high <= frame_sum_high + {5'd0, sum_high};
+        frame_sum_low <= frame_sum_low + {5'd0, sum_low};
+      end
+    end
+  end
+
+  wire cookie_clk;
+
+  clock_gate u_cookie_gate (
+    .clk(clk),
+    .en(valid3),
+    .test_en(scan_en),
+    .gclk(cookie_clk)
+  );
+
+  always @(posedge cookie_clk) begin
+    frame_cookie <= cookie_now;
+  end
+
+  // Descriptor queue, entry 0 is the head
+  reg [1:0]   queue_count;
+  reg [224:0] queue0;
+  reg [224:0] queue1;
+  wire [224:0] descriptor = {kind_now, tenant_now, source_now, cookie_now[191:72], cookie_now[63:0]};
+  wire queue_pop = qd_valid & qd_ready;
+  wire queue_zero = (queue_count == 2'd0);
+  wire queue_one = (queue_count == 2'd1);
+  wire queue_two = (queue_count == 2'd2);
+  wire queue_load0 = (queue_zero & emit) | (queue_one & queue_pop & emit) | (queue_two & queue_pop);
+  wire queue_load1 = emit & ((queue_one & ~queue_pop) | (queue_two & queue_pop));
+  wire [224:0] queue_next0 = queue_two ? queue1 : descriptor;
+  wire queue_clk0;
+  wire queue_clk1;
+
+  always @(posedge clk) begin
+    if (rst)
+      queue_count <= 2'd0;
+    else
+      queue_count <= queue_count + {1'b0, emit} - {1'b0, queue_pop};
+  end
+
+  clock_gate u_queue_gate0 (
+    .clk(clk),
+    .en(queue_load0),
+    .test_en(scan_en),
+    .gclk(queue_clk0)
+  );
+
+  clock_gate u_queue_gate1 (
+    .clk(clk),
+    .en(queue_load1),
+    .test_en(scan_en),
+    .gclk(queue_clk1)
+  );
+
+  always @(posedge queue_clk0) begin
+    queue0 <= queue_next0;
+  end
+
+  always @(posedge queue_clk1) begin
+    queue1 <= descriptor;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      descriptor_free <= 1'b0;
+    else
+      descriptor_free <= queue_pop;
+  end
+
+  assign qd_valid = ~queue_zero;
+  assign qd_kind = queue0[224:222];
+  assign qd_tenant = queue0[221:216];
+  assign qd_src_ip = queue0[215:184];
+  assign qd_client_cookie = {queue0[7:0], queue0[15:8], queue0[23:16], queue0[31:24], queue0[39:32], queue0[47:40], queue0[55:48], queue0[63:56]};
+  assign qd_srv_reserved = {queue0[71:64], queue0[79:72], queue0[87:80]};
+  assign qd_srv_time = {queue0[95:88], queue0[103:96], queue0[111:104], queue0[119:112]};
+  assign qd_srv_hash = {queue0[127:120], queue0[135:128], queue0[143:136], queue0[151:144], queue0[159:152], queue0[167:160], queue0[175:168], queue0[183:176]};
+
+  // Stage 4: frame information for the buffer
+  reg       info_pending;
+  reg [9:0] info_question_end;
+  reg       info_opt;
+
+  always @(posedge clk) begin
+    if (rst)
+      info_pending <= 1'b0;
+    else
+      info_pending <= emit;
+  end
+
+  always @(posedge clk) begin
+    if (emit) begin
+      info_question_end <= query_emit ? question_end_now : 10'd0;
+      info_opt <= query_emit & additional_now;
+    end
+  end
+
+  // Fold the byte sums into a ones-complement word
+  wire [24:0] sum_total = {frame_sum_high, 8'd0} + {8'd0, frame_sum_low};
+  wire [16:0] sum_fold = {1'b0, sum_total[15:0]} + {8'd0, sum_total[24:16]};
+  wire [15:0] sum_word = sum_fold[15:0] + {15'd0, sum_fold[16]};
+
+  always @(posedge clk) begin
+    if (rst)
+      info_valid <= 1'b0;
+    else
+      info_valid <= info_pending;
+  end
+
+  always @(posedge clk) begin
+    if (info_pending) begin
+      info_qend <= info_question_end;
+      info_has_opt <= info_opt;
+      info_qsum <= (info_question_end != 10'd0) ? sum_word : 16'd0;
+    end
+  end
+
+endmodule
