@@ -6,7 +6,7 @@ module reply_builder (
     input  wire         scan_en,
 
     input  wire         sb_valid,
-    output wire         sb_ready,
+    output reg          sb_ready,
     input  wire [255:0] sb_data,
     input  wire [31:0]  sb_keep,
     input  wire         sb_last,
@@ -15,7 +15,7 @@ module reply_builder (
     input  wire [15:0]  sb_qsum,
 
     input  wire         vd_valid,
-    output wire         vd_ready,
+    output reg          vd_ready,
     input  wire [1:0]   vd_action,
     input  wire         vd_admitted,
     input  wire         vd_host,
@@ -94,22 +94,23 @@ module reply_builder (
     reg [15:0]  next_qsum;
 
     wire        pop;
-    wire        push = sb_valid & ~next_valid;
+    wire        push = sb_valid & sb_ready;
     wire        head_load = (~head_valid | pop) & (next_valid | push);
     wire        next_load = push & head_valid & ~pop;
+    wire        next_valid_next = (next_valid | (push & head_valid)) & ~pop;
     wire        head_clk;
     wire        next_clk;
 
-    // Take a beat only while the next entry is free, so ready comes from a flop
-    assign sb_ready = ~next_valid;
-
+    // Offer ready while the next entry will be free, so a beat always has room
     always @(posedge clk) begin
         if (rst) begin
             head_valid <= 1'b0;
             next_valid <= 1'b0;
+            sb_ready   <= 1'b0;
         end else begin
             head_valid <= (head_valid & ~pop) | next_valid | push;
-            next_valid <= (next_valid & ~pop) | next_load;
+            next_valid <= next_valid_next;
+            sb_ready   <= ~next_valid_next;
         end
     end
 
@@ -157,19 +158,19 @@ module reply_builder (
     reg [63:0]  held_hash;
 
     wire        issue_start;
-    wire        held_load = vd_valid & ~held_valid & ~issue_start;
+    wire        verdict_take = vd_valid & vd_ready;
+    wire        held_load = verdict_take & ~issue_start;
+    wire        held_valid_next = held_valid ? ~issue_start : held_load;
     wire        held_clk;
 
-    // Accept a verdict whenever the register is empty, so ready comes from a flop
-    assign vd_ready = ~held_valid;
-
+    // Offer ready while the register will be empty
     always @(posedge clk) begin
         if (rst) begin
             held_valid <= 1'b0;
-        end else if (held_valid) begin
-            held_valid <= ~issue_start;
+            vd_ready   <= 1'b0;
         end else begin
-            held_valid <= held_load;
+            held_valid <= held_valid_next;
+            vd_ready   <= ~held_valid_next;
         end
     end
 
@@ -191,7 +192,7 @@ module reply_builder (
     end
 
     // Select the held verdict ahead of the input
-    wire        verdict_present = held_valid | vd_valid;
+    wire        verdict_present = held_valid | verdict_take;
     wire [1:0]  verdict_action = held_valid ? held_action : vd_action;
     wire        verdict_admitted = held_valid ? held_admitted : vd_admitted;
     wire        verdict_host = held_valid ? held_host : vd_host;
@@ -240,11 +241,14 @@ module reply_builder (
     wire        beat_ahead = head_last | next_valid | sb_valid;
     wire        start_ready = ~frame_busy & head_valid & verdict_present & beat_ahead;
     wire        continue_ready = frame_busy & (input_done | head_valid);
-    wire        issue_continue = advance & continue_ready;
-    wire        issue = issue_start | issue_continue;
+    wire        pop_ready = start_ready | (continue_ready & ~input_done);
+    wire        issue_ready = start_ready | continue_ready;
+
+    // Apply the east ready last, since it arrives late in the cycle
+    wire        issue = advance & issue_ready;
 
     assign issue_start = advance & start_ready;
-    assign pop = issue_start | (issue_continue & ~input_done);
+    assign pop = advance & pop_ready;
 
     // Place the slot against the question end
     wire [4:0]  question_beat = frame_qend[9:5];
@@ -389,14 +393,14 @@ module reply_builder (
 
     // Slot stage
 
-    wire        stage_load = advance & issue & slot_valid;
+    wire        stage_load = issue & slot_valid;
     wire        stage_clk;
 
     always @(posedge clk) begin
         if (rst) begin
             stage_valid <= 1'b0;
         end else if (advance) begin
-            stage_valid <= issue & slot_valid;
+            stage_valid <= issue_ready & slot_valid;
         end
     end
 
@@ -469,7 +473,7 @@ module reply_builder (
 
     clock_gate u_gate_sum (
         .clk     (clk),
-        .en      (advance & stage_valid & stage_first),
+        .en      (output_free & stage_valid & stage_first),
         .test_en (scan_en),
         .gclk    (sum_clk)
     );
@@ -532,8 +536,8 @@ module reply_builder (
 
     // East registers
 
-    wire        pass_load = advance & stage_valid & ~stage_reply;
-    wire        reply_load = advance & stage_valid & stage_reply;
+    wire        pass_load = output_free & stage_valid & ~stage_reply;
+    wire        reply_load = output_free & stage_valid & stage_reply;
     wire        pass_clk;
     wire        reply_clk;
 
