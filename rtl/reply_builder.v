@@ -238,7 +238,7 @@ module reply_builder (
 
     // Start a frame only with beat 1 at hand, because reply beat 0 takes
     // the low half of the query destination address from it
-    wire        beat_ahead = head_last | next_valid | sb_valid;
+    wire        beat_ahead = head_last | next_valid | push;
     wire        start_ready = ~frame_busy & head_valid & verdict_present & beat_ahead;
     wire        continue_ready = frame_busy & (input_done | head_valid);
     wire        pop_ready = start_ready | (continue_ready & ~input_done);
