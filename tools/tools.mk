@@ -1,0 +1,16 @@
+# Tool command lines
+
+# Synthesis: netlist, SDC, then parameter overrides and RTL files
+# $(call synthesize,NETLIST,SDC,OVERRIDES,LOG)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(RTL) > $(4) 2>&1
+
+# Layout: one stage script, run from the repository's root
+# $(call layout,SCRIPT,LOG)
+layout = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) laypnr -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Versions, for the run records
+tool_versions = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Constraints that matched nothing, as the layout tool's timer reports them
+# $(call unmatched_constraints,LOG)
+unmatched_constraints = ! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(1)
