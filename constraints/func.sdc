@@ -1,0 +1,4 @@
+# Functional mode constraints
+
+set mode func
+source [file join [file dirname [info script]] common.sdc]
