@@ -1,0 +1,221 @@
+# Floorplan
+
+# Read the technology, the cells and the macros
+set platform_dir /opt/orfs/flow/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
+    read_lef $platform_dir/lef/$macro.lef
+}
+source [file join [file dirname [info script]] libraries.tcl]
+
+# Read the netlist
+# The synchronisers and the OCC stay modules of their own, so that later stages find them by module.
+read_verilog $build_dir/synth/dsv_guard.v
+link_design -hier dsv_guard
+read_sdc constraints/flow.sdc
+source $platform_dir/setRC.tcl
+
+# Add up the synthesized area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size the outline
+# The die is 3:2, long west to east. Taps are estimated here as one per tap distance and row plus the end caps, and
+# the core is sized so that cells, taps and macros fill 54% of it.
+set row_height 0.27
+set site_width 0.054
+set tap_area [expr {0.108 * $row_height}]
+set core_estimate [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {sqrt($core_estimate / $outline_ratio)}]
+set tap_estimate [expr {($core_height / $row_height) * (2 + $core_height * $outline_ratio / $tap_distance) * $tap_area}]
+set core_needed [expr {($cell_area + $macro_area + $tap_estimate) / $target_utilization}]
+set margin $core_margin
+set die_height [expr {(5 * $margin + sqrt(25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_needed))) / 3}]
+set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+set die_width [expr {$die_height * $outline_ratio}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+    -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height \
+    [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}]]
+
+# Find the macros
+set banks {}
+set buffers {}
+set secret_table {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 {
+            regexp {gen_bank\\?\[(\d+)\\?\]} $name -> index
+            dict set banks $index $inst
+        }
+        fakeregfile_64x64 {
+            regexp {gen_buf\\?\[(\d+)\\?\]} $name -> index
+            dict set buffers $index $inst
+        }
+        fakeram7_64x256 {
+            set secret_table $inst
+        }
+    }
+}
+if {[dict size $banks] != 8 || [dict size $buffers] != 4 || $secret_table eq ""} {
+    error "floorplan: expected 8 banks, 4 buffers and a secret table, found [dict size $banks], [dict size $buffers] and [llength $secret_table]"
+}
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$die_width - $margin}]
+set core_top [expr {$die_height - $margin}]
+set core_width [expr {$core_right - $core_left}]
+
+# Snap a position to the placement grid
+proc on_grid {x y} {
+    global core_left core_bottom site_width row_height
+    list [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}] \
+        [expr {$core_bottom + floor(($y - $core_bottom) / $row_height) * $row_height}]
+}
+
+# Place the banks along the north edge
+# Banks go in mirrored pairs: the even bank of a pair is flipped (MY) so that both pin edges face the channel between
+# them, which holds the pair's compare and write logic. Pairs stand back to back, two halos apart, and the row leaves an
+# east strip for the egress registers.
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set pair_gap [expr {2 * $macro_halo}]
+set bank_channel [expr {($core_width - $east_strip - 8 * $bank_width - 3 * $pair_gap) / 4}]
+set bank_y [expr {$core_top - $bank_height}]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set pair_x [expr {$core_left + $pair * (2 * $bank_width + $bank_channel + $pair_gap)}]
+    set west_bank [dict get $banks [expr {2 * $pair}]]
+    set east_bank [dict get $banks [expr {2 * $pair + 1}]]
+    place_macro -macro_name [$west_bank getName] -location [on_grid $pair_x $bank_y] -orientation MY
+    place_macro -macro_name [$east_bank getName] -location [on_grid [expr {$pair_x + $bank_width + $bank_channel}] $bank_y] \
+        -orientation R0
+}
+set bank_row_bottom $bank_y
+puts [format "floorplan: bank channels %.2f um" $bank_channel]
+
+# Place the secret table at the south edge
+# It sits beside the entry of the hash ring in the south centre, flipped so that its pins face the ring to its east.
+set table_master [$secret_table getMaster]
+set table_width [expr {double([$table_master getWidth]) / $dbu}]
+set hash_left [expr {$core_left + [lindex $hash_region 0] * $core_width}]
+place_macro -macro_name [$secret_table getName] -location [on_grid [expr {$hash_left - $table_width - $macro_halo}] $core_bottom] \
+    -orientation MY
+
+# Place the stream buffer in the east
+# The four buffers form two mirrored pairs, one on top of the other, whose pins face a shared channel. The reply
+# builder and the egress registers lie between them and the east pins.
+set buffer_master [[dict get $buffers 0] getMaster]
+set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
+set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
+set buffer_left [expr {$core_right - $east_strip - 2 * $buffer_width - $buffer_channel}]
+set buffer_middle [expr {($core_bottom + $bank_row_bottom) / 2}]
+for {set pair 0} {$pair < 2} {incr pair} {
+    set pair_y [expr {$buffer_middle + ($pair - 1) * $buffer_height}]
+    set west_buffer [dict get $buffers [expr {2 * $pair}]]
+    set east_buffer [dict get $buffers [expr {2 * $pair + 1}]]
+    place_macro -macro_name [$west_buffer getName] -location [on_grid $buffer_left $pair_y] -orientation MY
+    place_macro -macro_name [$east_buffer getName] \
+        -location [on_grid [expr {$buffer_left + $buffer_width + $buffer_channel}] $pair_y] -orientation R0
+}
+
+# Fix the macros
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Cut the rows around the macros and add taps
+# The halo keeps standard cells clear of the macros' edges and pins.
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place pins along one edge, evenly and in the order given
+proc place_edge {edge ports from to} {
+    global die_width die_height
+    set count [llength $ports]
+    set step [expr {($to - $from) / $count}]
+    set position [expr {$from + $step / 2}]
+    foreach port $ports {
+        switch $edge {
+            west  { place_pin -pin_name $port -layer M4 -location [list 0 $position] -force_to_die_boundary }
+            east  { place_pin -pin_name $port -layer M4 -location [list $die_width $position] -force_to_die_boundary }
+            south { place_pin -pin_name $port -layer M5 -location [list $position 0] -force_to_die_boundary }
+        }
+        set position [expr {$position + $step}]
+    }
+}
+
+# List a bus from bit 0 up
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# Place the west pins, classifier ingress
+# They stay below the bank row, where the capture registers can sit right at the pins.
+set west_ports [concat [bus s_axis_tdata 256] [bus s_axis_tkeep 32] [bus s_axis_tuser 6] \
+    s_axis_tlast s_axis_tvalid s_axis_tready]
+place_edge west $west_ports [expr {$core_bottom + 1}] [expr {$bank_row_bottom - $macro_halo}]
+
+# Place the east pins, pass and reply streams
+set reply_ports [concat [bus reply_axis_tdata 256] [bus reply_axis_tkeep 32] [bus reply_axis_tuser 6] \
+    reply_axis_tlast reply_axis_tvalid reply_axis_tready]
+set pass_ports [concat [bus pass_axis_tdata 256] [bus pass_axis_tkeep 32] [bus pass_axis_tuser 8] \
+    pass_axis_tlast pass_axis_tvalid pass_axis_tready]
+place_edge east [concat $reply_ports $pass_ports] [expr {$core_bottom + 1}] [expr {$core_top - 1}]
+
+# Place the south pins, ring, timer, clocks, resets and test
+# Each scan chain's pair of pins is spread along the edge, west to east in chain order, between the other pins.
+set south_others [concat clk rst_n scan_clk test_mode scan_en [bus sec_time 32] ring_clk ring_rst_n \
+    ring_in_valid [bus ring_in_data 32] ring_out_valid [bus ring_out_data 32]]
+set others_per_chain [expr {[llength $south_others] / $scan_chains_core}]
+set south_ports {}
+for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
+    lappend south_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set chunk [lrange $south_others [expr {$chain * $others_per_chain}] [expr {($chain + 1) * $others_per_chain - 1}]]
+    lappend south_ports {*}$chunk
+    if {"ring_out_data\[31\]" in $chunk} {
+        lappend south_ports "scan_in\[$scan_chains_core\]" "scan_out\[$scan_chains_core\]"
+    }
+}
+place_edge south $south_ports [expr {$core_left + 1}] [expr {$core_right - 1}]
+
+# Check that every port has a place
+set loose {}
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend loose [$bterm getName]
+    }
+}
+if {[llength $loose]} {
+    error "floorplan: ports without a pin: $loose"
+}
+
+# Save the floorplan
+file mkdir $build_dir/floorplan
+write_db $build_dir/floorplan/floorplan.odb
+write_def $build_dir/floorplan/floorplan.def

@@ -1,0 +1,97 @@
+# Global placement
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $build_dir/scan/scan_swap.odb
+read_sdc constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# Place a register in the first free sites of its row, next to a west pin
+# The row nearest the pin that starts at the core's edge is taken, and taps and end caps in it are stepped over.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [[$block getCoreArea] xMin]
+set west_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [[$inst getBBox] xMin] < $core_left + 30 * $dbu} {
+        lappend west_cells [$inst getBBox]
+    }
+}
+proc place_at_west_pin {inst pin_y} {
+    global block dbu core_left edge_flop_offset next_free west_cells
+    set width [[$inst getMaster] getWidth]
+    set nearest ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] != $core_left} continue
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $row
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "global placement: no row at the west edge for [$inst getName]"
+    }
+    set box [$nearest getBBox]
+    set x [expr {[dict exists $next_free [$box yMin]] ? [dict get $next_free [$box yMin]] \
+        : $core_left + round($edge_flop_offset * $dbu / [$nearest getSpacing]) * [$nearest getSpacing]}]
+    foreach other $west_cells {
+        if {[$other yMin] == [$box yMin] && [$other xMax] > $x && [$other xMin] < $x + $width} {
+            set x [$other xMax]
+        }
+    }
+    $inst setOrient [$nearest getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    dict set next_free [$box yMin] [expr {$x + $width}]
+}
+
+# Find the register behind a port, through buffers
+proc port_register {net direction} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$direction eq "input" && [$iterm isInputSignal] && [regexp {^(SDFH|DFFHQN)} $master] \
+            && [[$iterm getMTerm] getName] eq "D"} {
+            return $inst
+        }
+        if {$direction eq "output" && [$iterm isOutputSignal]} {
+            if {[regexp {^(SDFH|DFFHQN)} $master]} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV)} $master]} {
+                return [port_register [[$inst findITerm A] getNet] output]
+            }
+        }
+    }
+    return ""
+}
+
+# Pin the west capture registers and the ready register to the west pins
+# With 612 ps of the cycle spent outside, an ingress port path leaves no room for wire, so these registers sit in the
+# first free sites of the row of their pin and stay there.
+set next_free {}
+set pinned 0
+foreach bterm [$block getBTerms] {
+    if {![string match s_axis_t* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set register [port_register $net [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]]
+    if {$register eq ""} {
+        puts "global placement: no register at port [$bterm getName]"
+        continue
+    }
+    if {[$register getPlacementStatus] eq "FIRM"} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    place_at_west_pin $register [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    incr pinned
+}
+puts "global placement: $pinned registers pinned to the west edge"
+
+# Spread the cells
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Save the first placement
+file mkdir $build_dir/place
+write_db $build_dir/place/global.odb

@@ -1,0 +1,38 @@
+# Layout settings by stage
+
+# Every stage
+set platform_dir /opt/orfs/flow/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set build_dir $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Floorplan
+set target_utilization 0.54
+set outline_ratio 1.5
+set core_margin 2.16
+set macro_halo 2.0
+set bank_channel 20.0
+set buffer_channel 18.0
+set edge_flop_offset 1.5
+set tap_distance 25
+set east_strip 40.0
+set hash_region {0.45 0.0 0.78 0.42}
+
+# Power grid
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
+set dense_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.54}
+set dense_m6 {width 0.288 spacing 0.096 pitch 2.16 offset 0.54}
+set strap_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 5.4}
+set strap_m8 {width 1.6 spacing 1.6 pitch 8.0 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.6 pitch 8.0 offset 2.0}
+
+# Placement
+set place_density 0.60
+set place_seed 1
+set scan_chains_core 15
+set scan_chains_ring 1
