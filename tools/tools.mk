@@ -6,7 +6,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(RTL) > $(4) 2>&
 
 # Layout: one stage script, run from the repository's root
 # $(call layout,SCRIPT,LOG)
-layout = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) laypnr -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+layout = FLOW_BUILD=$(LEVEL) FLOW_THREADS=$(THREADS) laypnr -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # Versions, for the run records
 tool_versions = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
