@@ -9,6 +9,9 @@ RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl
 
+LEVEL := $(BUILD)/dsv_guard
+NETLIST := $(LEVEL)/synth/dsv_guard.synth.v
+
 include tools/tools.mk
 
 # Make the build link
@@ -30,66 +33,66 @@ define stamp
 endef
 
 # Synthesis
-$(BUILD)/synth/inputs.sha: $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+$(LEVEL)/synth/inputs.sha: $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/synth/dsv_guard.v: $(BUILD)/synth/inputs.sha
+$(NETLIST): $(LEVEL)/synth/inputs.sha
 	@echo "synth: $(words $(RTL)) RTL files"
-	$(call synthesize,$@,constraints/flow.sdc,,$(BUILD)/synth/synth.log)
-	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(BUILD)/synth/synth.log
-synth: $(BUILD)/synth/dsv_guard.v
+	$(call synthesize,$@,constraints/flow.sdc,,$(LEVEL)/synth/synth.log)
+	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(LEVEL)/synth/synth.log
+synth: $(NETLIST)
 
 # Cell counts at each hash size
 # The parameter is passed for the count only; the RTL keeps its default.
-$(BUILD)/counts/half_rounds_%.v: $(BUILD)/synth/inputs.sha
+$(LEVEL)/counts/half_rounds_%.v: $(LEVEL)/synth/inputs.sha
 	@mkdir -p $(@D)
-	$(call synthesize,$@,constraints/flow.sdc,HALF_ROUNDS=$*,$(BUILD)/counts/half_rounds_$*.log)
-cell-counts: $(BUILD)/counts/half_rounds_4.v $(BUILD)/counts/half_rounds_6.v $(BUILD)/counts/half_rounds_8.v
+	$(call synthesize,$@,constraints/flow.sdc,HALF_ROUNDS=$*,$(LEVEL)/counts/half_rounds_$*.log)
+cell-counts: $(LEVEL)/counts/half_rounds_4.v $(LEVEL)/counts/half_rounds_6.v $(LEVEL)/counts/half_rounds_8.v
 	python3 scripts/count_cells.py $^
 
 # Floorplan, power grid and scan flops
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/dsv_guard.v flow/floorplan.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+$(LEVEL)/floorplan/inputs.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
-$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
-	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
-	@grep "^floorplan:" $(BUILD)/floorplan/floorplan.log
+$(LEVEL)/floorplan/floorplan.odb: $(LEVEL)/floorplan/inputs.sha
+	$(call layout,flow/floorplan.tcl,$(LEVEL)/floorplan/floorplan.log)
+	@grep "^floorplan:" $(LEVEL)/floorplan/floorplan.log
 
-$(BUILD)/power/inputs.sha: $(BUILD)/floorplan/floorplan.odb flow/power.tcl $(FLOW_SETTINGS) FORCE
+$(LEVEL)/power/inputs.sha: $(LEVEL)/floorplan/floorplan.odb flow/power.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/power/power.odb: $(BUILD)/power/inputs.sha
-	$(call layout,flow/power.tcl,$(BUILD)/power/power.log)
+$(LEVEL)/power/power.odb: $(LEVEL)/power/inputs.sha
+	$(call layout,flow/power.tcl,$(LEVEL)/power/power.log)
 
-$(BUILD)/scan/inputs.sha: $(BUILD)/power/power.odb flow/scan_swap.tcl $(FLOW_SETTINGS) FORCE
+$(LEVEL)/scan/inputs.sha: $(LEVEL)/power/power.odb flow/scan_swap.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
-$(BUILD)/scan/scan_swap.odb: $(BUILD)/scan/inputs.sha
-	$(call layout,flow/scan_swap.tcl,$(BUILD)/scan/scan_swap.log)
-	@grep "^scan swap:" $(BUILD)/scan/scan_swap.log
-floorplan: $(BUILD)/scan/scan_swap.odb
+$(LEVEL)/scan/scan_swap.odb: $(LEVEL)/scan/inputs.sha
+	$(call layout,flow/scan_swap.tcl,$(LEVEL)/scan/scan_swap.log)
+	@grep "^scan swap:" $(LEVEL)/scan/scan_swap.log
+floorplan: $(LEVEL)/scan/scan_swap.odb
 
 # Placement and scan stitching
-$(BUILD)/place/global.sha: $(BUILD)/scan/scan_swap.odb flow/global_place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+$(LEVEL)/place/global.sha: $(LEVEL)/scan/scan_swap.odb flow/global_place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
-$(BUILD)/place/global.odb: $(BUILD)/place/global.sha
-	$(call layout,flow/global_place.tcl,$(BUILD)/place/global.log)
-	@grep "^global placement:" $(BUILD)/place/global.log
+$(LEVEL)/place/global.odb: $(LEVEL)/place/global.sha
+	$(call layout,flow/global_place.tcl,$(LEVEL)/place/global.log)
+	@grep "^global placement:" $(LEVEL)/place/global.log
 
-$(BUILD)/place/stitched.sha: $(BUILD)/place/global.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+$(LEVEL)/place/stitched.sha: $(LEVEL)/place/global.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
-$(BUILD)/place/stitched.odb: $(BUILD)/place/stitched.sha
-	$(call layout,flow/scan_stitch.tcl,$(BUILD)/place/stitched.log)
-	@grep "^scan stitch:" $(BUILD)/place/stitched.log
+$(LEVEL)/place/stitched.odb: $(LEVEL)/place/stitched.sha
+	$(call layout,flow/scan_stitch.tcl,$(LEVEL)/place/stitched.log)
+	@grep "^scan stitch:" $(LEVEL)/place/stitched.log
 
-$(BUILD)/place/detail.sha: $(BUILD)/place/stitched.odb flow/detail_place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+$(LEVEL)/place/detail.sha: $(LEVEL)/place/stitched.odb flow/detail_place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
-$(BUILD)/place/detail.odb: $(BUILD)/place/detail.sha
-	$(call layout,flow/detail_place.tcl,$(BUILD)/place/detail.log)
-	@grep -E "^(worst slack|tns|wns|Design area)" $(BUILD)/place/detail.log
-place: $(BUILD)/place/detail.odb
+$(LEVEL)/place/detail.odb: $(LEVEL)/place/detail.sha
+	$(call layout,flow/detail_place.tcl,$(LEVEL)/place/detail.log)
+	@grep -E "^(worst slack|tns|wns|Design area)" $(LEVEL)/place/detail.log
+place: $(LEVEL)/place/detail.odb
 
 # Layout picture
-$(BUILD)/place/placement.png: $(BUILD)/place/detail.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/detail.def PICTURE_PNG=$@ \
-		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
-picture: $(BUILD)/place/placement.png
+$(LEVEL)/place/placement.png: $(LEVEL)/place/detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LEVEL)/place/detail.def PICTURE_PNG=$@ \
+		openroad -no_splash -exit flow/picture.tcl > $(LEVEL)/place/picture.log 2>&1
+picture: $(LEVEL)/place/placement.png
 	cp $< runs/placement.png
 
 # Flow checks through placement
@@ -97,11 +100,11 @@ picture: $(BUILD)/place/placement.png
 # endpoint unconstrained, no constraint may match nothing, and macros and supplies must be legal. The floorplan and
 # scan targets are then held against the legalized placement.
 CHECK_MODES := flow func shift capture
-$(BUILD)/checks/%.log: $(BUILD)/place/detail.odb flow/checks.tcl $(CONSTRAINTS)
+$(LEVEL)/checks/%.log: $(LEVEL)/place/detail.odb flow/checks.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	CHECK_MODE=$* $(call layout,flow/checks.tcl,$@.run) || { tail -20 $@.run; exit 1; }
 	$(call unmatched_constraints,$@.run)
 	mv $@.run $@
-ci-flow: $(foreach mode,$(CHECK_MODES),$(BUILD)/checks/$(mode).log) $(BUILD)/place/detail.odb
-	python3 scripts/check_floorplan.py $(BUILD)/place/detail.def
+ci-flow: $(foreach mode,$(CHECK_MODES),$(LEVEL)/checks/$(mode).log) $(LEVEL)/place/detail.odb
+	python3 scripts/check_floorplan.py $(LEVEL)/place/detail.def
 	@echo "ci-flow: pass"

@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 # Read the netlist
 # The synchronisers and the OCC stay modules of their own, so that later stages find them by module.
-read_verilog $build_dir/synth/dsv_guard.v
+read_verilog $build_dir/synth/dsv_guard.synth.v
 link_design -hier dsv_guard
 read_sdc constraints/flow.sdc
 source $platform_dir/setRC.tcl
