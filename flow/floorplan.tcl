@@ -123,11 +123,12 @@ place_macro -macro_name [$secret_table getName] -location [on_grid [expr {$hash_
 
 # Place the stream buffer in the east
 # The four buffers form two mirrored pairs, one on top of the other, whose pins face a shared channel. The reply
-# builder and the egress registers lie between them and the east pins.
+# builder and the egress registers lie between them and the east pins, and the hash ring to their west.
 set buffer_master [[dict get $buffers 0] getMaster]
 set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
 set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
-set buffer_left [expr {$core_right - $east_strip - 2 * $buffer_width - $buffer_channel}]
+set hash_right [expr {$core_left + [lindex $hash_region 2] * $core_width}]
+set buffer_left [expr {max($core_right - $east_strip - 2 * $buffer_width - $buffer_channel, $hash_right + $macro_halo)}]
 set buffer_middle [expr {($core_bottom + $bank_row_bottom) / 2}]
 for {set pair 0} {$pair < 2} {incr pair} {
     set pair_y [expr {$buffer_middle + ($pair - 1) * $buffer_height}]

@@ -89,6 +89,42 @@ foreach bterm [$block getBTerms] {
 }
 puts "global placement: $pinned registers pinned to the west edge"
 
+# Keep the hash ring under its denser straps
+# Its cells may not leave the hash region of the grid, which grows north, up to the bank row, where they would fill it
+# past the placement density.
+set hash_cells {}
+set hash_area 0.0
+foreach inst [$block getInsts] {
+    if {[regexp $hash_instances [$inst getName]]} {
+        lappend hash_cells $inst
+        set hash_area [expr {$hash_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+}
+if {[llength $hash_cells]} {
+    set core [$block getCoreArea]
+    lassign $hash_region west south east north
+    set left [expr {[$core xMin] + round($west * [$core dx])}]
+    set right [expr {[$core xMin] + round($east * [$core dx])}]
+    set bottom [expr {[$core yMin] + round($south * [$core dy])}]
+    set ceiling [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+            set ceiling [expr {min($ceiling, [[$inst getBBox] yMin] - round($macro_halo * $dbu))}]
+        }
+    }
+    set top [expr {max([$core yMin] + round($north * [$core dy]), $bottom + round($hash_area / $place_density / ($right - $left)))}]
+    set top [expr {min($top, $ceiling)}]
+    set region [odb::dbRegion_create $block hash_ring]
+    odb::dbBox_create $region $left $bottom $right $top
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region hash_ring]
+    foreach inst $hash_cells {
+        $group addInst $inst
+    }
+    puts [format "global placement: %d hash ring cells, %.0f um2, kept in %.1f x %.1f um" [llength $hash_cells] \
+        [expr {$hash_area / $dbu / $dbu}] [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}]]
+}
+
 # Spread the cells
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -19,7 +19,8 @@ set buffer_channel 18.0
 set edge_flop_offset 1.5
 set tap_distance 25
 set east_strip 40.0
-set hash_region {0.45 0.0 0.78 0.42}
+set hash_region {0.45 0.0 0.70 0.42}
+set hash_instances {(^|[./])u_\w*hash}
 
 # Power grid
 set rail_pitch 0.54
