@@ -51,7 +51,7 @@ module dns_parser (
         hop = {2'b00, segment, e[2:0]} + 7'd1 + {1'b0, length[5:0]};
         entry = {2'b00, hop};
         for (c = e + 2; c < 8; c = c + 1)
-          if (hop == {2'b00, segment, c[2:0]})
+          if ({26'd0, length[5:0]} == c - e - 1)
             entry = name_segment[9*c +: 9];
         if (length[7:6] != 2'b00)
           entry = {2'b10, 2'b00, segment, e[2:0]};
@@ -199,13 +199,37 @@ module dns_parser (
     end
   end
 
-  // Stage 2: message end from the UDP length
-  reg [9:0] message_end2;
-  wire [9:0] udp_length2 = {data2[49:48], data2[63:56]};
+  // Stage 2: option stops for the next beat, at and after the message end
+  // The mask is made one beat ahead so that the option tables start from a flop.
+  reg  [9:0]  message_end2;
+  reg  [31:0] stop_mask2;
+  wire [9:0]  udp_length2 = {data2[49:48], data2[63:56]};
+  wire [9:0]  message_end2_now = (index2 == 5'd1) ? udp_length2 + 10'd34 : message_end2;
+  wire [11:0] stop_from = {2'b00, message_end2_now} + 12'd4 - {2'b00, index2, 5'd0} - 12'd32;
+  reg  [31:0] stop_next;
+
+  always @* begin
+    for (i = 0; i < 32; i = i + 1)
+      stop_next[i] = stop_from[11] | (stop_from[10:0] <= i[10:0]);
+  end
 
   always @(posedge clk) begin
-    if (valid2 & (index2 == 5'd1))
-      message_end2 <= udp_length2 + 10'd34;
+    if (valid2) begin
+      message_end2 <= message_end2_now;
+      stop_mask2 <= stop_next;
+    end
+  end
+
+  // Stage 2: ARCOUNT and the start of the options after the name
+  reg additional2;
+  wire [15:0] arcount2 = {data2[167:160], data2[175:168]};
+  wire additional2_now = (index2 == 5'd1) ? (arcount2 == 16'd1) : additional2;
+  wire option_begin2 = name_here & name_zero2 & additional2_now;
+  wire [5:0] option_start2 = {1'b0, name_end2} + 6'd20;
+
+  always @(posedge clk) begin
+    if (valid2)
+      additional2 <= additional2_now;
   end
 
   // Stage 2: option primitives at each start u (frame offset 32*index - 4 + u)
@@ -217,30 +241,39 @@ module dns_parser (
   end
 
   wire [287:0] window4 = {data2, tail4};
-  wire [11:0] stop_from = {2'b00, message_end2} + 12'd4 - {2'b00, index2, 5'd0};
   reg [31:0] option_stop;
   reg [31:0] option_cookie;
   reg [31:0] option_length_ok;
   reg [31:0] option_length24;
+  reg [31:0] option_inside;
+  reg [31:0] option_onward;
+  reg [2:0]  option_land [0:31];
   reg [10:0] option_next [0:31];
   reg [15:0] option_length;
 
+  // Decide where each hop lands from the length itself, beside the adder, to keep
+  // the segment and half joins off the carry chain.
   always @* begin
     for (i = 0; i < 32; i = i + 1) begin
       option_length = {window4[8*(i+2) +: 8], window4[8*(i+3) +: 8]};
       option_cookie[i] = ({window4[8*i +: 8], window4[8*(i+1) +: 8]} == 16'h000A);
       option_length_ok[i] = (option_length == 16'd8) | ((option_length >= 16'd16) & (option_length <= 16'd40));
       option_length24[i] = (option_length == 16'd24);
+      option_inside[i] = ((i & 7) <= 3) & ({16'd0, option_length} <= 3 - (i & 7));
+      option_onward[i] = (((i & 7) >= 4) | ({16'd0, option_length} >= 4 - (i & 7))) & ({16'd0, option_length} <= 11 - (i & 7));
+      option_land[i] = i[2:0] + 3'd4 + option_length[2:0];
       if (option_length[15:10] != 6'd0)
         option_next[i] = 11'h7FF;
       else
         option_next[i] = i[10:0] + 11'd4 + {1'b0, option_length[9:0]};
-      option_stop[i] = stop_from[11] | (stop_from[10:0] <= i[10:0]);
+      option_stop[i] = stop_mask2[i];
     end
   end
 
   // Stage 2: option tables per 8-byte segment, at most two starts each
-  reg [20:0] option_segment [0:31];
+  // Entry bit 21 marks a walk that goes on into the next segment
+  reg [21:0] option_segment [0:31];
+  reg [2:0]  segment_low [0:31];
   reg [20:0] option_first;
   reg [20:0] option_second;
 
@@ -248,32 +281,36 @@ module dns_parser (
     option_second = 21'd0;
     for (i = 0; i < 32; i = i + 1) begin
       option_first = {1'b0, option_next[i], 1'b0, option_cookie[i], i[4:0], option_length_ok[i], option_length24[i]};
-      option_segment[i] = option_first;
+      option_segment[i] = {option_onward[i], option_first};
+      segment_low[i] = option_land[i];
       for (j = (i & 24) + 4; j < (i & 24) + 8; j = j + 1) begin
-        if ((j >= i + 4) & (option_next[i] == j[10:0])) begin
+        if ((j >= i + 4) & option_inside[i] & (option_land[i] == j[2:0])) begin
           if (option_stop[j])
             option_second = {1'b1, j[10:0], 2'd0, 7'd0};
           else
             option_second = {1'b0, option_next[j], 1'b0, option_cookie[j], j[4:0], option_length_ok[j], option_length24[j]};
-          option_segment[i] = option_join(option_first[8:0], option_second);
+          option_segment[i] = {option_onward[j] & ~option_stop[j], option_join(option_first[8:0], option_second)};
+          segment_low[i] = option_land[j];
         end
       end
       if (option_stop[i])
-        option_segment[i] = {1'b1, i[10:0], 2'd0, 7'd0};
+        option_segment[i] = {1'b0, 1'b1, i[10:0], 2'd0, 7'd0};
     end
   end
 
   // Stage 2: join segments into two 16-byte halves
   reg [20:0] option_half [0:31];
-  reg [20:0] option_step;
+  reg [21:0] option_step;
+  reg [20:0] option_later;
 
   always @* begin
     for (i = 0; i < 32; i = i + 1) begin
       option_step = option_segment[i];
-      if (((i & 8) == 0) & ~option_step[20] & (option_step[19:12] == {6'd0, i[4], 1'b1}))
-        option_half[i] = option_join(option_step[8:0], option_segment[{i[4], 1'b1, option_step[11:9]}]);
+      option_later = option_segment[{i[4], 1'b1, segment_low[i]}][20:0];
+      if (((i & 8) == 0) & option_step[21])
+        option_half[i] = option_join(option_step[8:0], option_later);
       else
-        option_half[i] = option_step;
+        option_half[i] = option_step[20:0];
     end
   end
 
@@ -296,6 +333,10 @@ module dns_parser (
   reg         name_zero3;
   reg         name_bad3;
   reg [4:0]   name_end3;
+  reg         option_begin3;
+  reg [5:0]   option_start3;
+  reg         option_enter3;
+  reg [4:0]   option_entry3;
   reg [671:0] option_table3;
   wire        clk3;
 
@@ -324,8 +365,16 @@ module dns_parser (
     name_zero3 <= name_zero2;
     name_bad3 <= name_bad2;
     name_end3 <= name_end2;
+    option_begin3 <= option_begin2;
+    option_start3 <= option_start2;
+    option_enter3 <= option_enter_next;
+    option_entry3 <= option_entry_next;
     option_table3 <= option_table2;
   end
+
+  // Stage 3: option walk entry for the beat in stage 2, prepared a cycle early
+  wire option_enter_next;
+  wire [4:0] option_entry_next;
 
   // Stage 3: frame state
   reg         frame_disabled;
@@ -343,6 +392,7 @@ module dns_parser (
   reg         frame_header_ok;
   reg         frame_option_live;
   reg         frame_option_stopped;
+  reg         frame_option_resume;
   reg [11:0]  frame_option_position;
   reg [1:0]   frame_cookies;
   reg         frame_cookie_length_ok;
@@ -416,11 +466,10 @@ module dns_parser (
   wire header_ok_now = anchor_check ? anchor_pass : (~first3 & frame_header_ok);
 
   // Stage 3: option walk over the two halves
-  wire [5:0] option_start = {1'b0, name_end3} + 6'd20;
-  wire option_begin = name_zero3 & additional_now;
-  wire option_resume = ~first3 & frame_option_live & ~frame_option_stopped & (frame_option_position[11:5] == {2'b00, index3});
-  wire option_enter = (option_begin & ~option_start[5]) | (~option_begin & option_resume);
-  wire [4:0] option_entry = option_begin ? option_start[4:0] : frame_option_position[4:0];
+  wire [5:0] option_start = option_start3;
+  wire option_begin = option_begin3;
+  wire option_enter = option_enter3;
+  wire [4:0] option_entry = option_entry3;
   wire [20:0] option_low = option_table3[21*{1'b0, option_entry[3:0]} +: 21];
   wire [20:0] option_high_direct = option_table3[21*{1'b1, option_entry[3:0]} +: 21];
   wire [20:0] option_high_after = option_table3[21*{1'b1, option_low[12:9]} +: 21];
@@ -433,12 +482,22 @@ module dns_parser (
   wire [1:0] cookies_now = ~option_enter ? cookies_before : ((cookies_sum > 3'd2) ? 2'd2 : cookies_sum[1:0]);
   wire cookie_found = option_enter & (option_result[8:7] != 2'd0) & (cookies_before == 2'd0);
   wire [11:0] option_position_now = option_enter ? option_after : (option_begin ? option_pending : frame_option_position);
+  wire resume_next = valid3 ? (option_live_now & ~option_stopped_now & (option_position_now[11:5] == {2'b00, index3} + 7'd1)) : frame_option_resume;
+  wire [4:0] position_next = valid3 ? option_position_now[4:0] : frame_option_position[4:0];
+
+  assign option_enter_next = option_begin2 ? ~option_start2[5] : (~first2 & resume_next);
+  assign option_entry_next = option_begin2 ? option_start2[4:0] : position_next;
+
+  wire option_live_now = (~first3 & frame_option_live) | option_begin;
+  wire option_stopped_now = option_enter ? option_result[20] : (~first3 & frame_option_stopped);
   wire cookie_length_ok_now = cookie_found ? option_result[1] : frame_cookie_length_ok;
   wire cookie_length24_now = cookie_found ? option_result[0] : frame_cookie_length24;
 
   // Stage 3: cookie bytes through a rotator, spilling into the next beat
-  wire [4:0] rotate = cookie_found ? option_result[6:2] : frame_rotate;
+  // Take the rotation from the walk except in a spill beat, where a second cookie
+  // would make the frame a host frame anyway, so the select comes from a flop.
   wire spill_now = ~first3 & frame_spill;
+  wire [4:0] rotate = spill_now ? frame_rotate : option_result[6:2];
   wire [511:0] doubled = {data3, data3};
   wire [255:0] rotated = doubled[{1'b0, rotate, 3'b000} +: 256];
   reg  [23:0] capture;
@@ -446,10 +505,10 @@ module dns_parser (
 
   always @* begin
     for (i = 0; i < 24; i = i + 1) begin
-      if (cookie_found)
-        capture[i] = ({1'b0, rotate} + i[5:0]) < 6'd32;
+      if (spill_now)
+        capture[i] = ({1'b0, rotate} + i[5:0]) >= 6'd32;
       else
-        capture[i] = spill_now & (({1'b0, rotate} + i[5:0]) >= 6'd32);
+        capture[i] = cookie_found & (({1'b0, rotate} + i[5:0]) < 6'd32);
       cookie_now[8*i +: 8] = capture[i] ? rotated[8*i +: 8] : frame_cookie[8*i +: 8];
     end
   end
@@ -518,6 +577,7 @@ module dns_parser (
       frame_header_ok <= 1'b0;
       frame_option_live <= 1'b0;
       frame_option_stopped <= 1'b0;
+      frame_option_resume <= 1'b0;
       frame_cookies <= 2'd0;
       frame_spill <= 1'b0;
     end else if (valid3) begin
@@ -526,8 +586,9 @@ module dns_parser (
       frame_name_done <= name_done_now;
       frame_anchor_pending <= anchor_start & anchor_offset[5];
       frame_header_ok <= header_ok_now;
-      frame_option_live <= (~first3 & frame_option_live) | option_begin;
-      frame_option_stopped <= option_enter ? option_result[20] : (~first3 & frame_option_stopped);
+      frame_option_live <= option_live_now;
+      frame_option_stopped <= option_stopped_now;
+      frame_option_resume <= option_live_now & ~option_stopped_now & (option_position_now[11:5] == {2'b00, index3} + 7'd1);
       frame_cookies <= cookies_now;
       frame_spill <= cookie_found & (rotate > 5'd8);
     end
@@ -544,7 +605,8 @@ module dns_parser (
       frame_option_position <= option_position_now;
       frame_cookie_length_ok <= cookie_length_ok_now;
       frame_cookie_length24 <= cookie_length24_now;
-      frame_rotate <= rotate;
+      if (cookie_found)
+        frame_rotate <= option_result[6:2];
       if (first3)
         frame_total_length <= total_length0;
       if (anchor_start)
@@ -572,44 +634,48 @@ module dns_parser (
     frame_cookie <= cookie_now;
   end
 
-  // Descriptor queue, entry 0 is the head
-  reg [1:0]   queue_count;
-  reg [224:0] queue0;
-  reg [224:0] queue1;
+  // Descriptor queue of two entries, written in place and read through a select
+  reg          queue_write;
+  reg          queue_read;
+  reg  [1:0]   queue_count;
+  reg  [224:0] queue0;
+  reg  [224:0] queue1;
   wire [224:0] descriptor = {kind_now, tenant_now, source_now, cookie_now[191:72], cookie_now[63:0]};
+  wire [224:0] queue_head = queue_read ? queue1 : queue0;
   wire queue_pop = qd_valid & qd_ready;
-  wire queue_zero = (queue_count == 2'd0);
-  wire queue_one = (queue_count == 2'd1);
-  wire queue_two = (queue_count == 2'd2);
-  wire queue_load0 = (queue_zero & emit) | (queue_one & queue_pop & emit) | (queue_two & queue_pop);
-  wire queue_load1 = emit & ((queue_one & ~queue_pop) | (queue_two & queue_pop));
-  wire [224:0] queue_next0 = queue_two ? queue1 : descriptor;
   wire queue_clk0;
   wire queue_clk1;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       queue_count <= 2'd0;
-    else
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+    end else begin
       queue_count <= queue_count + {1'b0, emit} - {1'b0, queue_pop};
+      if (emit)
+        queue_write <= ~queue_write;
+      if (queue_pop)
+        queue_read <= ~queue_read;
+    end
   end
 
   clock_gate u_queue_gate0 (
     .clk(clk),
-    .en(queue_load0),
+    .en(emit & ~queue_write),
     .test_en(scan_en),
     .gclk(queue_clk0)
   );
 
   clock_gate u_queue_gate1 (
     .clk(clk),
-    .en(queue_load1),
+    .en(emit & queue_write),
     .test_en(scan_en),
     .gclk(queue_clk1)
   );
 
   always @(posedge queue_clk0) begin
-    queue0 <= queue_next0;
+    queue0 <= descriptor;
   end
 
   always @(posedge queue_clk1) begin
@@ -623,14 +689,14 @@ module dns_parser (
       descriptor_free <= queue_pop;
   end
 
-  assign qd_valid = ~queue_zero;
-  assign qd_kind = queue0[224:222];
-  assign qd_tenant = queue0[221:216];
-  assign qd_src_ip = queue0[215:184];
-  assign qd_client_cookie = {queue0[7:0], queue0[15:8], queue0[23:16], queue0[31:24], queue0[39:32], queue0[47:40], queue0[55:48], queue0[63:56]};
-  assign qd_srv_reserved = {queue0[71:64], queue0[79:72], queue0[87:80]};
-  assign qd_srv_time = {queue0[95:88], queue0[103:96], queue0[111:104], queue0[119:112]};
-  assign qd_srv_hash = {queue0[127:120], queue0[135:128], queue0[143:136], queue0[151:144], queue0[159:152], queue0[167:160], queue0[175:168], queue0[183:176]};
+  assign qd_valid = (queue_count != 2'd0);
+  assign qd_kind = queue_head[224:222];
+  assign qd_tenant = queue_head[221:216];
+  assign qd_src_ip = queue_head[215:184];
+  assign qd_client_cookie = {queue_head[7:0], queue_head[15:8], queue_head[23:16], queue_head[31:24], queue_head[39:32], queue_head[47:40], queue_head[55:48], queue_head[63:56]};
+  assign qd_srv_reserved = {queue_head[71:64], queue_head[79:72], queue_head[87:80]};
+  assign qd_srv_time = {queue_head[95:88], queue_head[103:96], queue_head[111:104], queue_head[119:112]};
+  assign qd_srv_hash = {queue_head[127:120], queue_head[135:128], queue_head[143:136], queue_head[151:144], queue_head[159:152], queue_head[167:160], queue_head[175:168], queue_head[183:176]};
 
   // Stage 4: frame information for the buffer
   reg       info_pending;

@@ -233,7 +233,7 @@ module stream_buffer (
 
   assign sb_valid = ~out_zero;
   assign sb_data = out0[255:0];
-  assign sb_last = out0[256];
+  assign sb_last = ~out_zero & out0[256];
   assign sb_keep = out0[256] ? last_keep : 32'hFFFFFFFF;
   assign sb_qend = out_info[9:0];
   assign sb_has_opt = out_info[10];
