@@ -27,6 +27,7 @@ module ring_node (
     reg         in_valid;
     reg  [31:0] in_data;
     reg         data_next;
+    reg         data_here;
     reg  [2:0]  state;
     reg         reply_error;
     reg  [31:0] reply_data;
@@ -76,18 +77,20 @@ module ring_node (
     assign data_valid = in_valid & data_next;
     assign request_here = header_valid & ~is_response & (hops == 4'd0);
     assign take_header = request_here & (state == NODE_IDLE);
-    assign take_data = data_valid & (state == NODE_WAIT_DATA);
+    assign take_data = data_valid & data_here & (state == NODE_WAIT_DATA);
 
-    // A request taken here never travels on; a surplus request is dropped, since the master keeps one access outstanding
-    assign forward = in_valid & ~request_here & ~take_data;
+    // A request for this node never travels on, and one that finds the node busy is dropped with its data flit
+    assign forward = in_valid & ~request_here & ~(data_valid & data_here);
     assign forward_data = (header_valid & ~is_response) ? {in_data[31:28], hops - 4'd1, in_data[23:0]} : in_data;
 
-    // Track which flit carries data
+    // Track which flit carries data, and whose
     always @(posedge clk) begin
         if (rst) begin
             data_next <= 1'b0;
+            data_here <= 1'b0;
         end else if (in_valid) begin
             data_next <= ~data_next & (is_response ^ is_write);
+            data_here <= request_here;
         end
     end
 
