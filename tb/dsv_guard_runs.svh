@@ -1,0 +1,1341 @@
+// Guard testbench runs
+
+  // Steady-state interval between frame ends, over frames first+warm .. first+count-1
+  function automatic real end_interval(int first, int count, int warm);
+    int from;
+    int to;
+    from = first + warm;
+    to = first + count - 1;
+    if (!frame_end_out.exists(from) || !frame_end_out.exists(to)) begin
+      fail("interval: frames of the measurement window did not arrive");
+      return 1.0e9;
+    end
+    return real'(frame_end_out[to] - frame_end_out[from]) / real'(to - from);
+  endfunction
+
+  // Random name that keeps a minimum cookie query within four beats
+  task automatic four_beat_name();
+    int length;
+    length = $urandom_range(1, 31);
+    if (length == 2)
+      length = 3;
+    random_name(length);
+  endtask
+
+  // Send only the first beats of the described query, leaving it open
+  task automatic send_open(input int beats);
+    send_beat_limit = beats;
+    send_query();
+  endtask
+
+  // Finish the open frame; it must be taken within the limit
+  task automatic send_rest(input int limit, input string what);
+    int start;
+    start = cycle;
+    send_tx_beats();
+    if (frame_last_in.exists(frame_number) == 0)
+      fail($sformatf("%s: open frame %0d not finished", what, frame_number));
+    else if (cycle - start > limit)
+      fail($sformatf("%s: the rest of open frame %0d took %0d cycles", what, frame_number, cycle - start));
+  endtask
+
+  // Send the described query as beats that the ingress discards
+  task automatic send_discarded_query();
+    send_discard = 1;
+    send_query();
+    send_discard = 0;
+  endtask
+
+  // Poll BIST_STATUS until done; returns the last status
+  task automatic wait_bist(input int polls, output logic [31:0] status);
+    int count;
+    count = 0;
+    status = 0;
+    while (count < polls && !status[16]) begin
+      ring_read(REG_BIST_STATUS, status);
+      count++;
+    end
+    if (!status[16])
+      fail($sformatf("BIST not done after %0d polls, status 0x%08h", polls, status));
+  endtask
+
+  // Poll STATUS until nothing is busy
+  task automatic wait_idle(input int polls, input string what);
+    logic [31:0] status;
+    int count;
+    count = 0;
+    status = 32'h7;
+    while (count < polls && status[2:0] != 0) begin
+      ring_read(REG_STATUS, status);
+      count++;
+    end
+    if (status[2:0] != 0)
+      fail($sformatf("%s: STATUS still busy (0x%08h) after %0d polls", what, status, polls));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Power virus: back-to-back minimum valid-cookie queries
+
+  task automatic run_workload();
+    int count;
+    int first;
+    real interval;
+    count = 1200;
+    watchdog_cycles = 40000;
+    set_up_guard();
+    set_register(REG_SWEEP_INTERVAL, 1);
+    snapshot_counters();
+
+    // send the queries back to back
+    note($sformatf("sending %0d valid-cookie queries back to back", count));
+    first = frame_number + 1;
+    for (int i = 0; i < count; i++) begin
+      valid_query(random_tenant());
+      four_beat_name();
+      send_query();
+    end
+    wait_drain(2000, "workload");
+
+    // rate in steady state, after the first 200 frames
+    interval = end_interval(first, count, 200);
+    $display("FIGURE hash_interval_cycles %0.3f", interval);
+    if (interval > HASH_INTERVAL_LIMIT + 0.005)
+      fail($sformatf("workload: hash interval %0.3f cycles, limit %0.1f", interval, HASH_INTERVAL_LIMIT));
+
+    // counters through the ring
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
+                   "after the workload");
+    if (counter_delta(CNT_HASH_JOBS) > count + 20)
+      fail($sformatf("workload: %0d hash jobs for %0d queries; in steady state each is hashed once",
+                     counter_delta(CNT_HASH_JOBS), count));
+    note($sformatf("bank conflicts in the workload: %0d", counter_delta(CNT_BANK_CONFLICTS)));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Verdict latency of isolated queries
+
+  int latency_max = 0;
+
+  task automatic isolated();
+    int f;
+    int latency;
+    logic [31:0] jobs_before;
+    logic [31:0] jobs_after;
+    wait_cycles(8);
+    ring_read(REG_COUNTERS + CNT_HASH_JOBS, jobs_before);
+    send_query();
+    f = frame_number;
+    wait_drain(300, q_label);
+    if (frame_first_out.exists(f) && frame_last_in.exists(f)) begin
+      latency = frame_first_out[f] - frame_last_in[f];
+      note($sformatf("frame %0d (%s, %0d bytes): verdict latency %0d cycles", f, q_label, tx_len, latency));
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > VERDICT_LATENCY_LIMIT)
+        fail($sformatf("frame %0d (%s): verdict latency %0d cycles, limit %0d", f, q_label, latency,
+                       VERDICT_LATENCY_LIMIT));
+    end
+    // an isolated query meets an idle ring, so a fresh job goes beside every verification
+    ring_read(REG_COUNTERS + CNT_HASH_JOBS, jobs_after);
+    if (int'(jobs_after - jobs_before) != v_jobs_max)
+      fail($sformatf("frame %0d (%s): %0d hash jobs counted, expected %0d", f, q_label,
+                     int'(jobs_after - jobs_before), v_jobs_max));
+  endtask
+
+  task automatic run_latency();
+    logic [31:0] listed;
+    logic [31:0] epoch_end;
+    int steps;
+    watchdog_cycles = 60000;
+    set_up_guard();
+    snapshot_counters();
+    steps = 16;
+    for (int step = 0; step < steps; step++) begin
+      case (step)
+        // admitted, then listed
+        0: valid_query(tenants[1]);
+        1: begin
+          no_cookie_query(tenants[1], 1);
+          q_src_ip = listed;
+          q_label = "listed source";
+        end
+        2: begin
+          valid_query(tenants[2]);
+          sign_cookie(now_time);
+          q_label = "valid server cookie, T = now";
+        end
+
+        // TC replies
+        3: no_cookie_query(tenants[3], 0);
+        4: no_cookie_query(tenants[3], 1);
+        5: begin
+          no_cookie_query(tenants[4], 1);
+          random_name(200);
+          q_label = "no cookie, 200-byte name";
+        end
+
+        // BADCOOKIE without a server cookie
+        6: default_query(tenants[5]);
+        7: begin
+          default_query(tenants[0]);
+          q_cookie_len = 16;
+          q_label = "cookie of 16 bytes";
+        end
+        8: begin
+          default_query(tenants[0]);
+          random_name(180);
+          q_label = "client cookie, 180-byte name";
+        end
+
+        // BADCOOKIE with a failing server cookie
+        9: forged_query(tenants[1]);
+        10: begin
+          default_query(tenants[2]);
+          sign_cookie(now_time);
+          q_hash = ~q_hash;
+          q_label = "forged server cookie, T = now";
+        end
+        11: begin
+          default_query(tenants[2]);
+          q_reserved = 24'h000100;
+          sign_cookie(now_time);
+          q_hash = ~q_hash;
+          q_label = "forged server cookie, T = now, reserved set";
+        end
+        12: begin
+          default_query(tenants[3]);
+          sign_cookie(now_time - cfg_window_back - 5);
+          q_label = "server cookie behind the window";
+        end
+        13: begin
+          default_query(tenants[4]);
+          sign_cookie(now_time + cfg_window_ahead + 1);
+          q_label = "server cookie ahead of the window";
+        end
+
+        // epoch failure inside the window: T in the next epoch
+        14: begin
+          epoch_end = ((now_time >> cfg_epoch_shift) + 1) << cfg_epoch_shift;
+          set_time(epoch_end - 100);
+          default_query(tenants[5]);
+          sign_cookie(now_time + 200);
+          q_label = "server cookie of the next epoch";
+        end
+
+        // longest valid query: 512-byte message in 18 beats
+        default: begin
+          valid_query(tenants[0]);
+          random_name(255);
+          q_pad_before = 512 - (12 + 255 + 4 + 11 + 28 + 4);
+          q_label = "valid server cookie, 512-byte message";
+        end
+      endcase
+      isolated();
+      if (step == 0)
+        listed = q_src_ip;
+    end
+
+    $display("FIGURE verdict_latency_cycles %0d", latency_max);
+    check_counters(OUTCOME_COUNTERS, "after the isolated queries");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Flood of forged server cookies
+
+  task automatic run_forged();
+    int count;
+    int first;
+    real interval;
+    count = 400;
+    watchdog_cycles = 40000;
+    set_up_guard();
+    snapshot_counters();
+    note($sformatf("sending %0d forged server-cookie queries back to back", count));
+    first = frame_number + 1;
+    for (int i = 0; i < count; i++) begin
+      forged_query(random_tenant());
+      send_query();
+    end
+    wait_drain(3000, "forged flood");
+    interval = end_interval(first, count, 80);
+    $display("FIGURE forged_interval_cycles %0.3f", interval);
+    if (interval > FORGED_INTERVAL_LIMIT + 0.005)
+      fail($sformatf("forged flood: interval %0.3f cycles, limit %0.1f", interval, FORGED_INTERVAL_LIMIT));
+    check_counters(OUTCOME_COUNTERS, "after the forged flood");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Replay of the reference model's cases
+
+  localparam int CASE_LINES = 32768;
+  logic [319:0] case_mem [0:CASE_LINES-1];
+  bit case_mode = 0;
+  int case_expect_line [0:1][$];
+  string case_file = "";
+  int case_frames_sent = 0;
+  bit discard_pending = 0;
+
+  // Compare one east beat with the next expected line of its stream
+  function automatic void case_beat(int stream, logic [255:0] data, logic [31:0] keep, logic last,
+                                    logic [7:0] user);
+    int line;
+    logic [319:0] word;
+    logic [7:0] expected_user;
+    string where;
+    if (case_expect_line[stream].size() == 0) begin
+      fail($sformatf("case %s: %s beat with none expected", case_file, stream_name(stream)));
+      return;
+    end
+    line = case_expect_line[stream].pop_front();
+    word = case_mem[line];
+    where = $sformatf("case %s line %0d (%s beat)", case_file, line + 1, stream_name(stream));
+    expected_user = word[311:304];
+    if (keep !== word[287:256])
+      fail($sformatf("%s: tkeep 0x%08h, expected 0x%08h", where, keep, word[287:256]));
+    else
+      for (int i = 0; i < 32; i++)
+        if (keep[i] && data[8*i +: 8] !== word[8*i +: 8]) begin
+          fail($sformatf("%s: byte %0d of the beat 0x%02h, expected 0x%02h", where, i, data[8*i +: 8],
+                         word[8*i +: 8]));
+          break;
+        end
+    if (last !== word[296])
+      fail($sformatf("%s: tlast %0d, expected %0d", where, last, word[296]));
+    if (stream == STREAM_PASS && user !== expected_user)
+      fail($sformatf("%s: tuser 0x%02h, expected 0x%02h", where, user, expected_user));
+    if (stream == STREAM_REPLY && user[5:0] !== expected_user[5:0])
+      fail($sformatf("%s: tuser %0d, expected %0d", where, user[5:0], expected_user[5:0]));
+  endfunction
+
+  task automatic wait_case_outputs(input int limit);
+    int start;
+    start = cycle;
+    while (frames_received < case_frames_sent && cycle - start < limit)
+      @(negedge clk);
+    if (frames_received < case_frames_sent)
+      fail($sformatf("case %s: %0d frames sent, %0d delivered after %0d cycles", case_file, case_frames_sent,
+                     frames_received, limit));
+  endtask
+
+  task automatic replay_case(input string name);
+    string path;
+    int fd;
+    int lines;
+    logic [7:0] kind;
+    logic [319:0] word;
+    path = {"tests/cases/", name, ".mem"};
+    case_file = name;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s is missing", path));
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < CASE_LINES; i++)
+      case_mem[i] = {8'hff, 312'd0};
+    $readmemh(path, case_mem);
+    lines = 0;
+    while (lines < CASE_LINES && case_mem[lines][319:312] != 8'hff)
+      lines++;
+    note($sformatf("case %s: %0d lines", name, lines));
+
+    // start from a core reset; the case file brings the beat that the ingress discards
+    core_reset_assert();
+    wait_cycles(8);
+    core_reset_release();
+    case_mode = 1;
+    discard_pending = 1;
+    case_frames_sent = 0;
+    frames_received = 0;
+    case_expect_line[0].delete();
+    case_expect_line[1].delete();
+    for (int i = 0; i < lines; i++) begin
+      kind = case_mem[i][319:312];
+      if (kind == 8'h02)
+        case_expect_line[STREAM_PASS].push_back(i);
+      else if (kind == 8'h03)
+        case_expect_line[STREAM_REPLY].push_back(i);
+    end
+
+    // replay one frame at a time, so that no insert races a later lookup
+    for (int i = 0; i < lines; i++) begin
+      word = case_mem[i];
+      kind = word[319:312];
+      if (kind == 8'h10) begin
+        wait_case_outputs(500);
+        set_register(word[43:32], word[31:0]);
+      end else if (kind == 8'h11) begin
+        wait_case_outputs(500);
+        set_time(word[31:0]);
+      end else if (kind == 8'h01) begin
+        put_beat(word[255:0], word[287:256], word[296], word[309:304]);
+        if (word[296] && discard_pending)
+          discard_pending = 0;
+        else if (word[296]) begin
+          case_frames_sent++;
+          wait_case_outputs(500);
+          wait_cycles(4);
+        end
+      end else if (kind != 8'h02 && kind != 8'h03)
+        fail($sformatf("case %s line %0d: unknown line type 0x%02h", name, i + 1, kind));
+    end
+    wait_case_outputs(1000);
+    wait_cycles(20);
+    for (int s = 0; s < 2; s++)
+      if (case_expect_line[s].size() > 0)
+        fail($sformatf("case %s: %0d expected %s beats never came, first at line %0d", name,
+                       case_expect_line[s].size(), stream_name(s), case_expect_line[s][0] + 1));
+    case_mode = 0;
+    note($sformatf("case %s: %0d frames replayed", name, case_frames_sent));
+  endtask
+
+  task automatic run_cases();
+    string names [0:7];
+    logic [31:0] status;
+    int count;
+    names = '{"basic", "epoch", "tenant", "evict", "names", "parser", "tc_opt", "tc_plain"};
+    watchdog_cycles = 400000;
+    power_on();
+
+    // March C- leaves every key at zero, as the model's tenants without keys expect
+    ring_write(REG_BIST_CTRL, 1);
+    wait_bist(4000, status);
+    count = 8;
+    for (int i = 0; i < count; i++)
+      replay_case(names[i]);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Core and ring resets
+
+  // Start an access and reset the ring while it is under way
+  task automatic ring_abandoned_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                       input int delay);
+    while (ring_busy)
+      @(negedge ring_clk);
+    ring_busy = 1;
+    @(negedge ring_clk);
+    while (!ring_rst_n || ring_cycle < ring_quiet_until)
+      @(negedge ring_clk);
+    ring_send(write, 4'd0, address, data);
+    repeat (delay) @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_quiet_until = ring_cycle + RING_QUIET_CYCLES;
+    ring_flits.delete();
+    ring_flit_cycles.delete();
+    ring_busy = 0;
+  endtask
+
+  // Right after a ring reset: a write inside the quiet window is dropped, and a
+  // read sent in the first cycle after the window is answered
+  task automatic ring_window_check(input logic [31:0] max_age);
+    logic [31:0] rdata;
+    bit error;
+    bit timeout;
+    while (ring_busy)
+      @(negedge ring_clk);
+    ring_busy = 1;
+    while (ring_cycle < ring_quiet_until - 2)
+      @(negedge ring_clk);
+    ring_send(1, 4'd0, REG_MAX_AGE, 32'd17);
+    if (ring_cycle != ring_quiet_until)
+      fail("bench: ring window check out of step");
+    ring_send(0, 4'd0, REG_MAX_AGE, 0);
+    ring_response(0, REG_MAX_AGE, rdata, error, timeout);
+    if (timeout)
+      fail("ring: read in the first cycle after the quiet window got no response");
+    else if (error)
+      fail("ring: read in the first cycle after the quiet window answered with error");
+    else if (rdata != max_age)
+      fail($sformatf("ring: MAX_AGE after a ring reset is %0d, expected %0d (write in the quiet window must be dropped)",
+                     rdata, max_age));
+    repeat (20) @(negedge ring_clk);
+    while (ring_flits.size() > 0) begin
+      fail($sformatf("ring: stray flit 0x%08h after a ring reset", ring_flits[0]));
+      void'(ring_flits.pop_front());
+      void'(ring_flit_cycles.pop_front());
+    end
+    ring_busy = 0;
+    ring_to_clk();
+  endtask
+
+  // Traffic whose outcome needs no window or epoch check
+  task automatic steady_traffic(input int count, input logic [31:0] listed);
+    for (int i = 0; i < count; i++) begin
+      case ($urandom_range(3))
+        0: no_cookie_query(random_tenant(), $urandom_range(1));
+        1: default_query(random_tenant());
+        2: begin
+          no_cookie_query(random_tenant(), 1);
+          q_src_ip = listed;
+          q_label = "listed source";
+        end
+        default: begin
+          default_query(random_tenant());
+          q_dport = 5353;
+          q_host = 1;
+          q_label = "UDP port 5353";
+        end
+      endcase
+      send_query();
+      wait_cycles($urandom_range(0, 6));
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] listed;
+    logic [31:0] rdata;
+    bit error;
+    bit timeout;
+    int accepted_before;
+    int count;
+    watchdog_cycles = 60000;
+    set_up_guard();
+    admit_source(tenants[1], listed);
+    probe_source(listed, tenants[1], "listed source before the reset");
+
+    // core reset in mid-frame, with a host frame stalled at the east edge
+    note("core reset in mid-frame");
+    ready_percent[STREAM_PASS] = 0;
+    default_query(tenants[2]);
+    q_dport = 5353;
+    q_host = 1;
+    random_name(250);
+    q_label = "host frame stalled at the east edge";
+    send_query();
+    wait_cycles(40);
+    no_cookie_query(tenants[3], 1);
+    q_eth_pad = 16 * 32 - 70;
+    q_label = "frame cut by the reset";
+    accepted_before = beats_accepted;
+    fork
+      send_discarded_query();
+      begin
+        wait (beats_accepted >= accepted_before + 3);
+        core_reset_assert();
+        wait_cycles(12);
+        ready_percent[STREAM_PASS] = 100;
+        core_reset_release();
+        set_register(REG_CTRL, 1);
+      end
+    join
+    note($sformatf("%0d beats of the cut frame taken after the reset", beats_since_reset));
+    if (beats_since_reset == 0)
+      fail("mid-frame reset: the frame ended before the reset, so nothing was left to discard");
+    counter_expect[CNT_DISCARDED_BEATS] = beats_since_reset;
+    probe_source(listed, tenants[1], "source listed before the reset");
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_DISCARDED_BEATS), "after a mid-frame reset");
+
+    // core reset at a frame boundary; the first frame after it is discarded
+    note("core reset at a frame boundary");
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    fork
+      begin
+        no_cookie_query(tenants[4], 1);
+        q_label = "first frame after the reset";
+        send_discarded_query();
+        counter_expect[CNT_DISCARDED_BEATS] = (tx_len + 31) / 32;
+        no_cookie_query(tenants[4], 1);
+        send_query();
+      end
+      set_register(REG_CTRL, 1);
+    join
+    wait_drain(300, "after a frame-boundary reset");
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_DISCARDED_BEATS), "after a frame-boundary reset");
+
+    // ring resets in mid-access while the core keeps running
+    note("ring resets in mid-access");
+    set_register(REG_MAX_AGE, 50);
+    set_register(REG_WINDOW_AHEAD, 400);
+    admit_source(tenants[1], listed);
+    snapshot_counters();
+    fork
+      steady_traffic(60, listed);
+      begin
+        ring_abandoned_access(0, REG_ID, 0, 2);
+        ring_window_check(50);
+        ring_abandoned_access(1, REG_WINDOW_BACK, 1234, 1);
+        set_register(REG_WINDOW_BACK, 3000);
+        repeat (50) @(negedge ring_clk);
+        ring_check(REG_WINDOW_BACK, 3000, "WINDOW_BACK after an abandoned write");
+        ring_check(REG_WINDOW_AHEAD, 400, "WINDOW_AHEAD after ring resets");
+        ring_check(REG_CTRL, 1, "CTRL after ring resets");
+      end
+    join
+    wait_drain(500, "traffic during ring resets");
+    check_counters(OUTCOME_COUNTERS, "after ring resets");
+
+    // register accesses while the core is in reset
+    note("ring accesses during a core reset");
+    core_reset_assert();
+    wait_cycles(12);
+    ring_expect_error(0, REG_ID, 0, "read while the core is in reset");
+    ring_expect_error(1, REG_MAX_AGE, 9, "write while the core is in reset");
+    core_reset_release();
+    wait_cycles(4);
+    ring_check(REG_STATUS, 32'h1, "STATUS during the clear after a core reset");
+    wait_ready(CLEAR_CYCLES + 100, "clear after a core reset");
+    send_reset_filler();
+    ring_check(REG_MAX_AGE, 62, "MAX_AGE after a core reset");
+    ring_check(REG_CTRL, 0, "CTRL after a core reset");
+
+    // a core reset that meets an access in its crossing
+    count = 3;
+    for (int delay = 0; delay < count; delay++) begin
+      fork
+        begin
+          ring_access(0, REG_ID, 0, rdata, error, timeout);
+          if (timeout)
+            fail($sformatf("ring: read met by a core reset (delay %0d) got no response", delay));
+          else if (!error && rdata != ID_VALUE)
+            fail($sformatf("ring: read met by a core reset returned 0x%08h without error", rdata));
+          else if (error && rdata != 0)
+            fail($sformatf("ring: error response to a read met by a core reset carries 0x%08h", rdata));
+        end
+        begin
+          repeat (delay + 1) @(negedge ring_clk);
+          core_reset_assert();
+        end
+      join
+      wait_cycles(10);
+      core_reset_release();
+      wait_ready(CLEAR_CYCLES + 100, "clear after a core reset");
+      send_reset_filler();
+      ring_check(REG_ID, ID_VALUE, "ID after a core reset");
+    end
+
+    // traffic works again
+    set_register(REG_CTRL, 1);
+    steady_traffic(10, listed);
+    wait_drain(500, "traffic after core resets");
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_DISCARDED_BEATS), "after core resets");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Memory BIST
+
+  task automatic run_bist();
+    logic [31:0] listed;
+    logic [31:0] status;
+    logic [31:0] state;
+    int accepted_mark;
+    bit busy_seen;
+    int polls;
+    watchdog_cycles = 200000;
+    set_up_guard();
+    admit_source(tenants[1], listed);
+    ring_expect_error(1, REG_BIST_CTRL, 1, "BIST start while the guard is enabled");
+    set_register(REG_CTRL, 0);
+
+    // start BIST while a frame is open at the west edge
+    note("BIST start with a frame open");
+    no_cookie_query(tenants[2], 1);
+    random_name(200);
+    q_label = "frame open when BIST starts";
+    send_open(3);
+    ring_write(REG_BIST_CTRL, 1);
+    send_rest(100, "BIST start");
+
+    // the next frame waits for BIST and the clear
+    no_cookie_query(tenants[3], 1);
+    q_label = "frame held during BIST";
+    accepted_mark = beats_accepted;
+    busy_seen = 0;
+    fork
+      send_query();
+      begin
+        polls = 0;
+        status = 0;
+        while (polls < 4000 && !status[16]) begin
+          ring_read(REG_BIST_STATUS, status);
+          polls++;
+          if (status[17] && !busy_seen) begin
+            busy_seen = 1;
+            ring_read(REG_STATUS, state);
+            if (!state[1])
+              fail($sformatf("STATUS 0x%08h lacks BIST busy while BIST_STATUS shows busy", state));
+            ring_expect_error(1, REG_CTRL, 1, "CTRL write while BIST runs");
+            ring_expect_error(1, REG_SEED, 5, "SEED write while BIST runs");
+            ring_expect_error(1, REG_KEY_WRITE, 0, "KEY_WRITE while BIST runs");
+            ring_expect_error(1, REG_BIST_CTRL, 1, "BIST start while BIST runs");
+          end
+          if (status[17] && beats_accepted != accepted_mark)
+            fail("ingress took a beat while BIST was busy");
+        end
+        if (!status[16])
+          fail($sformatf("BIST not done after %0d polls, status 0x%08h", polls, status));
+        if (status[12:0] != 0)
+          fail($sformatf("BIST reports failing macros 0x%04h with no fault planted", status[12:0]));
+        if (status[17])
+          fail("BIST_STATUS shows busy and done together");
+      end
+    join
+    if (!busy_seen)
+      fail("BIST_STATUS never showed busy");
+    wait_drain(500, "frames around BIST");
+    ring_check(REG_CTRL, 0, "CTRL after BIST");
+
+    // the guard stays disabled after BIST
+    for (int i = 0; i < 4; i++) begin
+      valid_query(random_tenant());
+      send_query();
+    end
+    wait_drain(500, "traffic after BIST");
+
+    // March C- leaves every key at zero, and the clear empties the list
+    for (int t = 0; t < 64; t++) begin
+      key_model[t][0] = 0;
+      key_model[t][1] = 0;
+      key_known[t][0] = 1;
+      key_known[t][1] = 1;
+    end
+    clear_list_model();
+    set_register(REG_CTRL, 1);
+    probe_source(listed, tenants[1], "source listed before BIST");
+    valid_query(tenants[4]);
+    q_label = "cookie under the zero key";
+    send_query();
+    wait_drain(300, "query after BIST");
+
+    // a core reset stops BIST and clears its status
+    note("core reset during BIST");
+    set_register(REG_CTRL, 0);
+    ring_write(REG_BIST_CTRL, 1);
+    wait_cycles(200);
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    wait_ready(CLEAR_CYCLES + 100, "clear after a reset during BIST");
+    send_reset_filler();
+    ring_check(REG_BIST_STATUS, 0, "BIST_STATUS after a core reset during BIST");
+
+    // BIST right after a core reset, during its clear
+    note("BIST right after a core reset");
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    wait_cycles(30);
+    ring_write(REG_BIST_CTRL, 1);
+    wait_bist(4000, status);
+    if (status[12:0] != 0)
+      fail($sformatf("BIST after a core reset reports failing macros 0x%04h", status[12:0]));
+    wait_ready(CLEAR_CYCLES + 200, "clear after BIST");
+    send_reset_filler();
+    for (int i = 0; i < 4; i++) begin
+      default_query(random_tenant());
+      send_query();
+    end
+    wait_drain(500, "traffic after BIST");
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_DISCARDED_BEATS), "after BIST");
+  endtask
+
+  task automatic run_bist_stuck();
+    logic [31:0] status;
+    logic [12:0] expected;
+    int stuck_bit;
+    watchdog_cycles = 200000;
+    expected = 0;
+    if ($value$plusargs("stuck_fakeram_256x128=%d", stuck_bit))
+      expected = expected | 13'h00ff;
+    if ($value$plusargs("stuck_fakeram7_64x256=%d", stuck_bit))
+      expected = expected | 13'h0100;
+    if ($value$plusargs("stuck_fakeregfile_64x64=%d", stuck_bit))
+      expected = expected | 13'h1e00;
+    note($sformatf("macros with a stuck bit: 0x%04h", expected));
+    power_on();
+    ring_write(REG_BIST_CTRL, 1);
+    wait_bist(4000, status);
+    if (status[12:0] != expected)
+      fail($sformatf("BIST_STATUS fail bits 0x%04h, expected 0x%04h", status[12:0], expected));
+    ring_check(REG_CTRL, 0, "CTRL after BIST");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Register map, ring forwarding and seed changes
+
+  // Send a flit pair that the node must forward, and check what leaves
+  task automatic ring_forward_check(input logic [31:0] first, input bit two, input logic [31:0] second,
+                                    input logic [31:0] expect_first, input string what);
+    int start;
+    while (ring_busy)
+      @(negedge ring_clk);
+    ring_busy = 1;
+    @(negedge ring_clk);
+    ring_flits.delete();
+    ring_flit_cycles.delete();
+    start = ring_cycle;
+    ring_in_valid = 1;
+    ring_in_data = first;
+    @(negedge ring_clk);
+    if (two) begin
+      ring_in_data = second;
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    repeat (12) @(negedge ring_clk);
+    if (ring_flits.size() != (two ? 2 : 1))
+      fail($sformatf("ring forwarding (%s): %0d flits left the node, expected %0d", what, ring_flits.size(),
+                     two ? 2 : 1));
+    else begin
+      if (ring_flits[0] != expect_first || ring_flit_cycles[0] != start + 2)
+        fail($sformatf("ring forwarding (%s): flit 0x%08h after %0d cycles, expected 0x%08h after 2", what,
+                       ring_flits[0], ring_flit_cycles[0] - start, expect_first));
+      if (two && (ring_flits[1] != second || ring_flit_cycles[1] != start + 3))
+        fail($sformatf("ring forwarding (%s): second flit 0x%08h after %0d cycles, expected 0x%08h after 3",
+                       what, ring_flits[1], ring_flit_cycles[1] - start, second));
+    end
+    ring_flits.delete();
+    ring_flit_cycles.delete();
+    ring_busy = 0;
+    ring_to_clk();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] state;
+    logic [31:0] expected;
+    logic [11:0] address;
+    logic [31:0] listed;
+    logic [31:0] other;
+    int count;
+    bit busy_seen;
+    watchdog_cycles = 80000;
+    set_up_guard();
+
+    // values after reset
+    note("register reset values");
+    count = 14;
+    for (int i = 0; i < count; i++) begin
+      case (i)
+        0: begin address = REG_ID; expected = ID_VALUE; end
+        1: begin address = REG_CTRL; expected = 1; end
+        2: begin address = REG_STATUS; expected = 32'h8; end
+        3: begin address = REG_SEED; expected = 0; end
+        4: begin address = REG_MAX_AGE; expected = 62; end
+        5: begin address = REG_SWEEP_INTERVAL; expected = 0; end
+        6: begin address = REG_EPOCH_SHIFT; expected = 12; end
+        7: begin address = REG_WINDOW_BACK; expected = 3600; end
+        8: begin address = REG_WINDOW_AHEAD; expected = 300; end
+        9: begin address = REG_BIST_STATUS; expected = 0; end
+        default: begin address = REG_KEY0 + 12'(i - 10); expected = 0; end
+      endcase
+      ring_check(address, expected, $sformatf("at 0x%03h", address));
+    end
+
+    // read-only and unmapped words
+    note("read-only and unmapped registers");
+    count = 12;
+    for (int i = 0; i < count; i++) begin
+      case (i)
+        0: address = REG_ID;
+        1: address = REG_STATUS;
+        2: address = REG_BIST_STATUS;
+        3: address = REG_COUNTERS;
+        4: address = REG_COUNTERS + 12'd13;
+        5: address = 12'h009;
+        6: address = 12'h100;
+        7: address = 12'h04e;
+        8: address = 12'h00f;
+        9: address = 12'h022;
+        10: address = 12'h7ff;
+        default: address = 12'hfff;
+      endcase
+      ring_expect_error(1, address, 32'h5a5a_0001, "write to a read-only or unmapped word");
+      if (i >= 5)
+        ring_expect_error(0, address, 0, "read of an unmapped word");
+    end
+    ring_check(REG_ID, ID_VALUE, "ID after a refused write");
+    ring_expect_error(1, REG_MAX_AGE, 63, "MAX_AGE of 63");
+    ring_check(REG_MAX_AGE, 62, "MAX_AGE after a refused write");
+    ring_check(REG_KEY_WRITE, 0, "KEY_WRITE, write-only");
+    ring_check(REG_BIST_CTRL, 0, "BIST_CTRL, write-only");
+
+    // read-write registers
+    note("register write and read back");
+    count = 5;
+    for (int i = 0; i < count; i++) begin
+      case (i)
+        0: begin address = REG_MAX_AGE; expected = 33; end
+        1: begin address = REG_SWEEP_INTERVAL; expected = 32'h1234; end
+        2: begin address = REG_EPOCH_SHIFT; expected = 20; end
+        3: begin address = REG_WINDOW_BACK; expected = 1000; end
+        default: begin address = REG_WINDOW_AHEAD; expected = 77; end
+      endcase
+      ring_write(address, expected);
+      ring_check(address, expected, $sformatf("at 0x%03h after a write", address));
+    end
+    set_register(REG_MAX_AGE, 62);
+    set_register(REG_SWEEP_INTERVAL, 0);
+    set_register(REG_EPOCH_SHIFT, 12);
+    set_register(REG_WINDOW_BACK, 3600);
+    set_register(REG_WINDOW_AHEAD, 300);
+
+    // requests for other nodes and responses pass through
+    note("ring forwarding");
+    count = 3;
+    for (int i = 0; i < count; i++) begin
+      case (i)
+        0: ring_forward_check({1'b0, 1'b0, 2'b00, 4'd2, 12'd0, REG_MAX_AGE}, 0, 0,
+                              {1'b0, 1'b0, 2'b00, 4'd1, 12'd0, REG_MAX_AGE}, "read for a later node");
+        1: ring_forward_check({1'b0, 1'b1, 2'b00, 4'd1, 12'd0, REG_MAX_AGE}, 1, 32'd5,
+                              {1'b0, 1'b1, 2'b00, 4'd0, 12'd0, REG_MAX_AGE}, "write for the next node");
+        default: ring_forward_check({1'b1, 1'b0, 2'b00, 4'd0, 12'd0, REG_MAX_AGE}, 1, 32'h1234_5678,
+                                    {1'b1, 1'b0, 2'b00, 4'd0, 12'd0, REG_MAX_AGE}, "response of another node");
+      endcase
+    end
+    ring_check(REG_MAX_AGE, 62, "MAX_AGE after forwarded writes");
+
+    // seed writes
+    note("seed writes");
+    admit_source(tenants[1], listed);
+    ring_expect_error(1, REG_SEED, 32'h1234_5678, "SEED write while the guard is enabled");
+    ring_check(REG_SEED, 0, "SEED after a refused write");
+    probe_source(listed, tenants[1], "listed source after a refused seed write");
+    set_register(REG_CTRL, 0);
+    set_register(REG_SEED, 32'h9e37_79b9);
+    clear_list_model();
+    wait_idle(200, "seed change");
+    ring_check(REG_SEED, 32'h9e37_79b9, "SEED");
+    set_register(REG_CTRL, 1);
+    probe_source(listed, tenants[1], "source listed before the seed change");
+    admit_source(tenants[2], other);
+    probe_source(other, tenants[2], "source listed under the new seed");
+
+    // seed change with a query in flight and a frame open
+    note("seed change with frames in flight");
+    ready_percent[STREAM_PASS] = 0;
+    valid_query(tenants[3]);
+    q_label = "query in flight at the seed change";
+    send_query();
+    listed = q_src_ip;
+    set_register(REG_CTRL, 0);
+    no_cookie_query(tenants[4], 1);
+    random_name(150);
+    q_label = "frame open at the seed change";
+    send_open(2);
+    busy_seen = 0;
+    fork
+      begin
+        set_register(REG_SEED, 32'h0bad_cafe);
+        ring_read(REG_STATUS, state);
+        if (state[2]) begin
+          busy_seen = 1;
+          ring_expect_error(1, REG_CTRL, 1, "CTRL write during a seed change");
+        end
+      end
+      begin
+        send_rest(100, "seed change");
+        no_cookie_query(tenants[5], 1);
+        q_label = "frame held by the seed change";
+        send_query();
+      end
+      begin
+        wait_cycles(600);
+        ready_percent[STREAM_PASS] = 100;
+      end
+    join
+    if (!busy_seen)
+      note("STATUS showed no seed change busy after the SEED response; CTRL refusal unchecked");
+    clear_list_model();
+    wait_drain(500, "frames around the seed change");
+    wait_idle(200, "seed change");
+    set_register(REG_CTRL, 1);
+    probe_source(listed, tenants[3], "source admitted before the seed change");
+    probe_source(other, tenants[2], "source listed before the second seed change");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Allow-list aging, replacement and bank contention
+
+  // Sources that share one bucket (bank and row) under the current seed
+  logic [31:0] same_bucket [0:4];
+
+  function automatic void find_bucket_mates();
+    logic [10:0] bucket;
+    logic [31:0] source;
+    int found;
+    same_bucket[0] = fresh_source();
+    bucket = bucket_of(same_bucket[0], cfg_seed);
+    found = 1;
+    while (found < 5) begin
+      source = $urandom();
+      if (bucket_of(source, cfg_seed) == bucket && !used_source.exists(source)) begin
+        used_source[source] = 1;
+        same_bucket[found] = source;
+        found++;
+      end
+    end
+  endfunction
+
+  task automatic admit_given(input logic [31:0] source, input string label);
+    valid_query(random_tenant());
+    q_src_ip = source;
+    sign_cookie(q_stamp);
+    q_label = label;
+    send_query();
+    wait_drain(300, label);
+  endtask
+
+  task automatic run_allowlist();
+    logic [31:0] kept;
+    logic [31:0] aged;
+    logic [31:0] probe;
+    logic [31:0] bank_sources [0:63];
+    logic [2:0] bank;
+    int count;
+    int live;
+    watchdog_cycles = 80000;
+    set_up_guard();
+    set_register(REG_CTRL, 0);
+    set_register(REG_SEED, 32'h5a5a_1234);
+    clear_list_model();
+    wait_idle(200, "seed change");
+    set_register(REG_CTRL, 1);
+    snapshot_counters();
+
+    // full bucket with equal ages: the lowest way is replaced
+    note("replacement among equal ages");
+    find_bucket_mates();
+    count = 5;
+    for (int i = 0; i < count; i++)
+      admit_given(same_bucket[i], $sformatf("bucket mate %0d", i));
+    counter_expect[CNT_INSERTS]--;
+    counter_expect[CNT_REPLACEMENTS]++;
+    unlist_source(same_bucket[0]);
+    list_source(same_bucket[4]);
+    for (int i = 0; i < count; i++)
+      probe_source(same_bucket[i], tenants[0], $sformatf("bucket mate %0d after the replacement", i));
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES), "after a replacement");
+
+    // full bucket with one older way: the oldest is replaced
+    note("replacement of the oldest way");
+    snapshot_counters();
+    find_bucket_mates();
+    admit_given(same_bucket[0], "bucket mate 0");
+    admit_given(same_bucket[1], "bucket mate 1");
+    set_register(REG_SWEEP_INTERVAL, 1);
+    wait_cycles(1200);
+    set_register(REG_SWEEP_INTERVAL, 0);
+    admit_given(same_bucket[2], "bucket mate 2");
+    admit_given(same_bucket[3], "bucket mate 3");
+    probe_source(same_bucket[0], tenants[0], "bucket mate 0 refreshed");
+    admit_given(same_bucket[4], "bucket mate 4");
+    counter_expect[CNT_INSERTS]--;
+    counter_expect[CNT_REPLACEMENTS]++;
+    unlist_source(same_bucket[1]);
+    list_source(same_bucket[4]);
+    count = 5;
+    for (int i = 0; i < count; i++)
+      probe_source(same_bucket[i], tenants[0], $sformatf("bucket mate %0d after the replacement", i));
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
+                   "after replacing the oldest");
+
+    // contention: every query of a burst in one bank, sweep at full rate
+    note("bank contention");
+    snapshot_counters();
+    set_register(REG_SWEEP_INTERVAL, 1);
+    bank = 3'($urandom());
+    count = 48;
+    for (int i = 0; i < count; i++) begin
+      do
+        probe = fresh_source();
+      while (bucket_of(probe, cfg_seed) >> 8 != bank);
+      bank_sources[i] = probe;
+    end
+    for (int i = 0; i < count; i++) begin
+      valid_query(random_tenant());
+      q_src_ip = bank_sources[i];
+      sign_cookie(q_stamp);
+      q_label = "admit in one bank";
+      send_query();
+    end
+    wait_drain(1000, "admits in one bank");
+    wait_cycles(30);
+    for (int i = 0; i < count; i++) begin
+      no_cookie_query(random_tenant(), 1);
+      q_src_ip = bank_sources[i];
+      q_label = "lookup in one bank";
+      send_query();
+    end
+    wait_drain(1000, "lookups in one bank");
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
+                   "after bank contention");
+    if (counter_delta(CNT_BANK_CONFLICTS) == 0)
+      fail("bank contention: bank_conflicts did not count");
+    note($sformatf("bank conflicts: %0d", counter_delta(CNT_BANK_CONFLICTS)));
+
+    // aging: one source refreshed by lookups stays, every other entry expires
+    note("aging with MAX_AGE 2");
+    admit_source(tenants[1], kept);
+    admit_source(tenants[2], aged);
+    snapshot_counters();
+    live = listed_model.num();
+    set_register(REG_MAX_AGE, 2);
+    set_register(REG_SWEEP_INTERVAL, 1);
+    count = 10;
+    for (int i = 0; i < count; i++) begin
+      wait_cycles(400);
+      probe_source(kept, tenants[1], "source kept alive by lookups");
+    end
+    set_register(REG_SWEEP_INTERVAL, 0);
+    counter_expect[CNT_EXPIRIES] = live - 1;
+    clear_list_model();
+    list_source(kept);
+    probe_source(aged, tenants[2], "source left to age");
+    probe_source(kept, tenants[1], "source kept alive by lookups");
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
+                   "after aging");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Random backpressure on each east stream
+
+  task automatic run_backpressure();
+    logic [31:0] listed [0:7];
+    int count;
+    watchdog_cycles = 80000;
+    set_up_guard();
+    for (int i = 0; i < 8; i++)
+      admit_source(random_tenant(), listed[i]);
+    snapshot_counters();
+    count = 3;
+    gap_percent = 10;
+    for (int phase = 0; phase < count; phase++) begin
+      case (phase)
+        0: begin
+          ready_percent[STREAM_PASS] = 40;
+          ready_percent[STREAM_REPLY] = 100;
+        end
+        1: begin
+          ready_percent[STREAM_PASS] = 100;
+          ready_percent[STREAM_REPLY] = 40;
+        end
+        default: begin
+          ready_percent[STREAM_PASS] = 50;
+          ready_percent[STREAM_REPLY] = 50;
+        end
+      endcase
+      note($sformatf("pass ready %0d%%, reply ready %0d%%", ready_percent[STREAM_PASS],
+                     ready_percent[STREAM_REPLY]));
+      for (int i = 0; i < 70; i++) begin
+        case ($urandom_range(7))
+          0: begin
+            no_cookie_query(random_tenant(), 1);
+            q_src_ip = listed[$urandom_range(7)];
+            q_label = "listed source";
+          end
+          1: valid_query(random_tenant());
+          2: no_cookie_query(random_tenant(), 0);
+          3: no_cookie_query(random_tenant(), 1);
+          4: default_query(random_tenant());
+          5: forged_query(random_tenant());
+          6: begin
+            default_query(random_tenant());
+            q_dport = 5353;
+            q_host = 1;
+            random_name($urandom_range(20, 250));
+            q_label = "UDP port 5353";
+          end
+          default: begin
+            valid_query(random_tenant());
+            random_name($urandom_range(100, 255));
+            q_label = "valid server cookie, long name";
+          end
+        endcase
+        send_query();
+      end
+      wait_drain(3000, "backpressure phase");
+    end
+    gap_percent = 0;
+    ready_percent[STREAM_PASS] = 100;
+    ready_percent[STREAM_REPLY] = 100;
+    check_counters(OUTCOME_COUNTERS, "after backpressure");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Host, malformed and edge frames; window and epoch edges
+
+  task automatic run_frames();
+    int count;
+    logic [31:0] epoch_start;
+    watchdog_cycles = 80000;
+    set_up_guard();
+    snapshot_counters();
+
+    // frames for the host path, and frames at the edges of the rules
+    note("host, malformed and edge frames");
+    count = 44;
+    for (int i = 0; i < count; i++) begin
+      default_query(random_tenant());
+      q_host = 1;
+      case (i)
+        0: begin q_ethertype = 16'h86dd; q_label = "ethertype IPv6"; end
+        1: begin q_ver_ihl = 8'h46; q_label = "IHL 6"; end
+        2: begin q_frag = 16'h2000; q_label = "more fragments"; end
+        3: begin q_frag = 16'h0010; q_label = "fragment offset"; end
+        4: begin q_proto = 6; q_label = "protocol TCP"; end
+        5: begin q_dport = 5353; q_label = "UDP port 5353"; end
+        6: begin q_ip_len_delta = 4; q_label = "IPv4 length past the frame"; end
+        7: begin q_udp_len_delta = -2; q_label = "UDP length inconsistent"; end
+        8: begin q_flags_hi = 8'h80; q_label = "QR set"; end
+        9: begin q_flags_hi = 8'h10; q_label = "opcode 2"; end
+        10: begin q_qdcount = 2; q_label = "QDCOUNT 2"; end
+        11: begin q_ancount = 1; q_label = "ANCOUNT 1"; end
+        12: begin q_nscount = 1; q_label = "NSCOUNT 1"; end
+        13: begin q_arcount = 2; q_label = "ARCOUNT 2"; end
+        14: begin
+          q_name[0] = 64;
+          for (int k = 1; k <= 64; k++)
+            q_name[k] = "x";
+          q_name[65] = 0;
+          q_name_len = 66;
+          q_label = "label of 64 bytes";
+        end
+        15: begin
+          q_name[0] = 3;
+          q_name[1] = "a";
+          q_name[2] = "b";
+          q_name[3] = "c";
+          q_name[4] = 8'hc0;
+          q_name[5] = 8'h0c;
+          q_name_len = 6;
+          q_label = "compression pointer";
+        end
+        16: begin random_name(257); q_label = "name of 257 bytes"; end
+        17: begin random_name(40); q_cut = 54 + 20; q_eth_pad = 6; q_label = "name past the message"; end
+        18: begin q_opt_type = 1; q_label = "additional record not OPT"; end
+        19: begin q_opt_named = 1; q_label = "OPT with a name"; end
+        20: begin q_rdlen_delta = 6; q_label = "OPT RDATA past the message"; end
+        21: begin sign_cookie(now_time); q_option_overrun = 4; q_label = "option past the RDATA"; end
+        22: begin q_cookie_count = 2; q_label = "two COOKIE options"; end
+        23: begin q_cookie_len = 7; q_label = "COOKIE of 7 bytes"; end
+        24: begin q_cookie_len = 12; q_label = "COOKIE of 12 bytes"; end
+        25: begin q_cookie_len = 41; q_label = "COOKIE of 41 bytes"; end
+        26: begin q_trailing = 3; q_label = "bytes after the OPT record"; end
+        27: begin
+          random_name(60);
+          tx_keep_beat = 1;
+          tx_keep_value = 32'hffff_fffe;
+          q_label = "hole in the keep of a middle beat";
+        end
+        28: begin
+          random_name(30);
+          q_label = "keep of the last beat not contiguous";
+          tx_keep_beat = 3;
+          tx_keep_value = 32'h0000_0005;
+        end
+        29: begin
+          sign_cookie(good_stamp());
+          random_name(255);
+          q_pad_before = 513 - (12 + 255 + 4 + 11 + 28 + 4);
+          q_label = "DNS message of 513 bytes";
+        end
+        30: begin
+          sign_cookie(good_stamp());
+          q_eth_pad = 19 * 32 - 98;
+          q_label = "frame of 19 beats";
+        end
+
+        // not host: edges inside the rules
+        31: begin
+          q_host = 0;
+          sign_cookie(good_stamp());
+          random_name(255);
+          q_pad_before = 512 - (12 + 255 + 4 + 11 + 28 + 4);
+          q_label = "DNS message of 512 bytes";
+        end
+        32: begin
+          q_host = 0;
+          sign_cookie(good_stamp());
+          q_eth_pad = 18 * 32 - 98;
+          q_label = "frame of 18 beats with padding";
+        end
+        33: begin
+          q_host = 0;
+          q_name[0] = 63;
+          for (int k = 1; k <= 63; k++)
+            q_name[k] = "y";
+          q_name[64] = 0;
+          q_name_len = 65;
+          q_cookie_len = -1;
+          q_label = "label of 63 bytes";
+        end
+        34: begin q_host = 0; random_name(255); q_cookie_len = -1; q_label = "name of 255 bytes"; end
+        35: begin q_host = 0; q_cookie_len = 40; q_label = "COOKIE of 40 bytes"; end
+        36: begin q_host = 0; sign_cookie(good_stamp()); q_version = 2; q_label = "server cookie version 2"; end
+        37: begin q_host = 0; sign_cookie(good_stamp()); q_pad_before = 20; q_label = "padding before the cookie"; end
+
+        // window edges
+        38: begin q_host = 0; sign_cookie(now_time - cfg_window_back); q_label = "T at the back of the window"; end
+        39: begin q_host = 0; sign_cookie(now_time - cfg_window_back - 1); q_label = "T behind the window"; end
+        40: begin q_host = 0; sign_cookie(now_time + cfg_window_ahead); q_label = "T at the front of the window"; end
+        41: begin q_host = 0; sign_cookie(now_time + cfg_window_ahead + 1); q_label = "T ahead of the window"; end
+        42: begin q_host = 0; sign_cookie(now_time + 32'h8000_0000); q_label = "T half the range away"; end
+        default: begin q_host = 0; q_opt_ttl = 32'h0000_8000; sign_cookie(now_time); q_label = "T = now, DO set"; end
+      endcase
+      send_query();
+      wait_cycles($urandom_range(0, 3));
+    end
+    wait_drain(2000, "edge frames");
+    check_counters(OUTCOME_COUNTERS, "after the edge frames");
+
+    // epoch rollover: the previous epoch stays valid, fresh cookies move to the new slot
+    note("epoch rollover");
+    epoch_start = ((now_time >> cfg_epoch_shift) + 1) << cfg_epoch_shift;
+    count = 8;
+    for (int i = 0; i < count; i++) begin
+      case (i)
+        0: begin
+          set_time(epoch_start - 1);
+          valid_query(random_tenant());
+          sign_cookie(now_time);
+          q_label = "last second of an epoch";
+        end
+        1: begin
+          forged_query(random_tenant());
+          q_label = "forged in the last second of an epoch";
+        end
+        2: begin
+          set_time(epoch_start);
+          valid_query(random_tenant());
+          sign_cookie(epoch_start - 10);
+          q_label = "previous epoch after the rollover";
+        end
+        3: begin
+          valid_query(random_tenant());
+          sign_cookie(now_time);
+          q_label = "first second of an epoch";
+        end
+        4: begin
+          forged_query(random_tenant());
+          q_label = "forged after the rollover";
+        end
+        5: begin
+          default_query(random_tenant());
+          q_label = "client cookie after the rollover";
+        end
+        6: begin
+          set_register(REG_WINDOW_BACK, 9000);
+          default_query(random_tenant());
+          sign_cookie(epoch_start - 4096 - 100);
+          q_label = "T two epochs back, inside the window";
+        end
+        default: begin
+          set_register(REG_EPOCH_SHIFT, 8);
+          valid_query(random_tenant());
+          sign_cookie(now_time - 200);
+          q_label = "epoch shift 8, previous epoch";
+        end
+      endcase
+      send_query();
+      wait_drain(300, q_label);
+    end
+    check_counters(OUTCOME_COUNTERS, "after the epoch rollover");
+  endtask
