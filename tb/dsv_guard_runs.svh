@@ -86,14 +86,16 @@
     set_register(REG_SWEEP_INTERVAL, 1);
     snapshot_counters();
 
-    // send the queries back to back
+    // send the queries back to back; the power window spans them
     note($sformatf("sending %0d valid-cookie queries back to back", count));
     first = frame_number + 1;
+    $display("FIGURE virus_start_ns %0d", $rtoi($realtime));
     for (int i = 0; i < count; i++) begin
       valid_query(random_tenant());
       four_beat_name();
       send_query();
     end
+    $display("FIGURE virus_end_ns %0d", $rtoi($realtime));
     wait_drain(2000, "workload");
 
     // rate in steady state, after the first 200 frames
@@ -721,6 +723,9 @@
     core_reset_release();
     wait_cycles(30);
     ring_write(REG_BIST_CTRL, 1);
+
+    // a ring reset does not stop BIST
+    ring_reset(4);
     wait_bist(4000, status);
     if (status[12:0] != 0)
       fail($sformatf("BIST after a core reset reports failing macros 0x%04h", status[12:0]));

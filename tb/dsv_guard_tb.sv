@@ -1007,7 +1007,7 @@ module dsv_guard_tb;
       window_ok = distance >= -longint'(cfg_window_back) && distance <= longint'(cfg_window_ahead);
       stamp_epoch = q_stamp >> cfg_epoch_shift;
       now_epoch = now_time >> cfg_epoch_shift;
-      epoch_ok = stamp_epoch == now_epoch || stamp_epoch == now_epoch - 1;
+      epoch_ok = stamp_epoch == now_epoch || stamp_epoch == ((now_epoch - 1) & (32'hffff_ffff >> cfg_epoch_shift));
       verify = cookie_hash(key_model[q_tenant][stamp_epoch[0]], q_client, q_version, q_reserved, q_stamp,
                            q_src_ip);
       if (window_ok && epoch_ok && verify == q_hash) begin
