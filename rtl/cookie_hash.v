@@ -15,6 +15,7 @@ module cookie_hash #(
     output wire             out_valid,
     output wire [63:0]      out_hash,
     output wire [TAG_W-1:0] out_tag,
+    output wire             ready_soon,
     output wire             idle
 );
 
@@ -64,6 +65,10 @@ module cookie_hash #(
     assign head_state = enter ? init_state : slot_state[256*HALF_ROUNDS-1 -: 256];
     assign head_msg = enter ? words : slot_msg[160*HALF_ROUNDS-1 -: 160];
     assign head_tag = enter ? in_tag : slot_tag[TAG_W*HALF_ROUNDS-1 -: TAG_W];
+
+    // Tell whether the slot reaching stage 0 two cycles from now will be empty
+    // A job that has done 18 or more steps here finishes before it gets there.
+    assign ready_soon = ~slot_live[HALF_ROUNDS-3] | (slot_step[5*(HALF_ROUNDS-3)+4 -: 5] >= 5'd18);
 
     // Ring of stages
     genvar s;

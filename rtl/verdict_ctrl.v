@@ -46,6 +46,7 @@ module verdict_ctrl #(
     input  wire             res_valid,
     input  wire [63:0]      res_hash,
     input  wire [TAG_W-1:0] res_tag,
+    input  wire             hash_ready_soon,
     input  wire             hash_idle,
     output wire             lk_valid,
     input  wire             lk_ready,
@@ -109,7 +110,8 @@ module verdict_ctrl #(
     reg  [DEPTH-1:0]           verify_pass;
     reg  [DEPTH-1:0]           fresh_done;
     reg  [DEPTH-1:0]           second_issued;
-    reg  [2*DEPTH-1:0]         jobs_owed;
+    reg  [3*DEPTH-1:0]         jobs_owed;
+    reg  [3*DEPTH-1:0]         jobs_stale;
     wire [PAYLOAD_W*DEPTH-1:0] payload;
     wire [64*DEPTH-1:0]        entry_hash;
     reg  [IDX_W*8-1:0]         lookup_fifo;
@@ -255,7 +257,7 @@ module verdict_ctrl #(
     assign tail_index = tail[IDX_W-1:0];
     assign used = tail - head;
     assign queue_full = used[IDX_W];
-    assign qd_ready = ~rst & ~queue_full & (jobs_owed[2*tail_index +: 2] == 2'd0);
+    assign qd_ready = ~rst & ~queue_full & ~jobs_owed[3*tail_index + 2];
     assign allocate = qd_valid & qd_ready;
 
     // Issue lookups in order
@@ -317,9 +319,9 @@ module verdict_ctrl #(
     assign second_skip = (second_ptr != tail) & ~second_needed;
 
     // Read the secret row for the next job
-    // Two reads may overlap only while the ring is empty, since both jobs then enter in the next two cycles.
+    // A read starts only when the ring slot two cycles ahead is empty, so the staged job always enters at once.
     assign secret_free = (kw_state != KW_WRITE);
-    assign staging_room = (~stage_valid & ~read_valid) | (hash_idle & ~(stage_valid & read_valid));
+    assign staging_room = hash_ready_soon;
     assign read_pair = pair_pending;
     assign read_first = ~pair_pending & secret_free & staging_room & first_candidate;
     assign read_second_job = ~pair_pending & secret_free & staging_room & ~first_candidate & second_candidate;
@@ -397,7 +399,7 @@ module verdict_ctrl #(
     assign result_index = res_tag[IDX_W-1:0];
     assign result_second = res_tag[IDX_W];
     assign result_payload = payload[PAYLOAD_W*result_index +: PAYLOAD_W];
-    assign result_live = res_valid & entry_valid[result_index];
+    assign result_live = res_valid & entry_valid[result_index] & (jobs_stale[3*result_index +: 3] == 3'd0);
     assign result_verify = ~result_second & result_payload[P_NEED_VERIFY];
     assign result_match = (res_hash == entry_hash[64*result_index +: 64]);
 
@@ -409,8 +411,10 @@ module verdict_ctrl #(
             wire       retire;
             wire       result_here;
             wire       hash_load;
-            wire [1:0] owed_add;
-            wire [1:0] owed_sub;
+            wire [2:0] owed_add;
+            wire [2:0] owed_sub;
+            wire [2:0] owed_left;
+            wire [2:0] stale;
             wire       payload_gclk;
             wire       hash_gclk;
             reg  [PAYLOAD_W-1:0] fields;
@@ -420,8 +424,10 @@ module verdict_ctrl #(
             assign retire = head_advance & (head_index == e);
             assign result_here = result_live & (result_index == e);
             assign hash_load = take | result_here;
-            assign owed_add = {1'b0, job_read & (job_read_index == e)};
-            assign owed_sub = {1'b0, res_valid & (result_index == e)} + {1'b0, staged_drop & (staged_index == e)};
+            assign owed_add = {2'd0, job_read & (job_read_index == e)};
+            assign owed_sub = {2'd0, res_valid & (result_index == e)} + {2'd0, staged_drop & (staged_index == e)};
+            assign owed_left = jobs_owed[3*e +: 3] - owed_sub;
+            assign stale = jobs_stale[3*e +: 3];
 
             // Track the state of the query
             always @(posedge clk) begin
@@ -433,9 +439,20 @@ module verdict_ctrl #(
                     verify_pass[e] <= 1'b0;
                     fresh_done[e] <= 1'b0;
                     second_issued[e] <= 1'b0;
-                    jobs_owed[2*e+1:2*e] <= 2'd0;
+                    jobs_owed[3*e +: 3] <= 3'd0;
+                    jobs_stale[3*e +: 3] <= 3'd0;
                 end else begin
-                    jobs_owed[2*e+1:2*e] <= jobs_owed[2*e+1:2*e] + owed_add - owed_sub;
+                    jobs_owed[3*e +: 3] <= owed_left + owed_add;
+
+                    // Count the jobs of the previous query, whose results come first and are ignored
+                    if (take) begin
+                        jobs_stale[3*e +: 3] <= owed_left;
+                    end else if (stale > owed_sub) begin
+                        jobs_stale[3*e +: 3] <= stale - owed_sub;
+                    end else begin
+                        jobs_stale[3*e +: 3] <= 3'd0;
+                    end
+
                     if (take) begin
                         entry_valid[e] <= 1'b1;
                         lookup_done[e] <= 1'b0;
