@@ -184,9 +184,10 @@ module allow_bank (
         end
     end
 
+    // Load the write data on every compare to keep the compare result off the gate enable
     clock_gate u_write_gate (
         .clk     (clk),
-        .en      (write_back),
+        .en      (cmp_valid),
         .test_en (scan_en),
         .gclk    (wr_gclk)
     );
