@@ -27,6 +27,7 @@ module verdict_ctrl #(
     output reg              vd_host,
     output reg  [5:0]       vd_tenant,
     output reg  [31:0]      vd_time,
+    output reg  [63:0]      vd_client_cookie,
     output reg  [63:0]      vd_hash,
     output wire             sec_ce,
     output wire             sec_we,
@@ -619,6 +620,7 @@ module verdict_ctrl #(
         vd_host <= head_host;
         vd_tenant <= head_payload[P_SRC-1:P_TENANT];
         vd_time <= head_payload[P_NEED_VERIFY-1:P_NOW];
+        vd_client_cookie <= head_payload[P_RESERVED-1:P_COOKIE];
         vd_hash <= head_hash;
     end
 
