@@ -1,13 +1,17 @@
 # Synthesis of dsv_guard
 
 # Split the arguments
-# After netlist, SDC and thread count, a NAME=VALUE word overrides a parameter of the top for this run only.
+# After netlist, SDC and thread count, a NAME=VALUE word overrides a parameter of the top for this run only, and
+# -units keeps every module apart, so that cells can be counted by unit.
 lassign $argv netlist sdc threads
 set words [lrange $argv 3 end]
 set parameters {}
 set sources {}
+set by_unit 0
 foreach word $words {
-    if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
+    if {$word eq "-units"} {
+        set by_unit 1
+    } elseif {[regexp {^(\w+)=(.*)$} $word -> name value]} {
         lappend parameters $name $value
     } else {
         lappend sources $word
@@ -46,6 +50,9 @@ read_rtl -top dsv_guard {*}$sources
 # Keep the synchronisers and the clock control apart
 # The scan swap leaves their registers out of the chains and finds them by module.
 set_keep_hierarchy -ports {sync_2ff rst_sync occ}
+if {$by_unit} {
+    set_keep_hierarchy -all
+}
 link_design dsv_guard
 
 # Keep the instantiated clock gates
