@@ -42,10 +42,11 @@ $(NETLIST): $(LEVEL)/synth/inputs.sha
 synth: $(NETLIST)
 
 # Cell counts at each hash size
-# The parameter is passed for the count only; the RTL keeps its default.
+# The parameter is passed for the count only; the RTL keeps its default. Units are kept apart in these runs so that
+# every cell carries its unit's name.
 $(LEVEL)/counts/half_rounds_%.v: $(LEVEL)/synth/inputs.sha
 	@mkdir -p $(@D)
-	$(call synthesize,$@,constraints/flow.sdc,HALF_ROUNDS=$*,$(LEVEL)/counts/half_rounds_$*.log)
+	$(call synthesize,$@,constraints/flow.sdc,-units HALF_ROUNDS=$*,$(LEVEL)/counts/half_rounds_$*.log)
 cell-counts: $(LEVEL)/counts/half_rounds_4.v $(LEVEL)/counts/half_rounds_6.v $(LEVEL)/counts/half_rounds_8.v
 	python3 scripts/count_cells.py $^
 
