@@ -350,12 +350,13 @@ clear are not expiries.
 
 The number of hash jobs per frame depends on the load. Rule 4 takes none,
 rule 5 takes one job, and rule 6 takes one job when the window or the epoch fails. When both
-hold, a query that meets an idle ring with no job waiting gets its
-verification and its fresh-cookie job side by side, which is two jobs whatever
-the outcome. Otherwise the verification is one job, and a failed hash adds the
-fresh-cookie job unless ``T`` equals ``now``, ``eT`` equals ``eN`` and the
-reserved bytes are zero, in which case the verification hash is sent as the
-fresh one.
+hold and the verification hash cannot serve as the fresh one, a query that
+meets an idle ring with no job waiting gets its verification and its
+fresh-cookie job side by side, which is two jobs whatever the outcome.
+Otherwise the verification is one job, and a failed hash adds the fresh-cookie
+job unless ``T`` equals ``now``, ``eT`` equals ``eN`` and the reserved bytes
+are zero, in which case the verification hash is sent as the fresh one. Such a
+query therefore takes one job, loaded or not.
 
 Requests that meet
 ==================

@@ -625,9 +625,7 @@ class Guard:
             outcome.jobs = 1
             result = self.allow.insert(source, self.seed)
             outcome.insert = result
-            self.counters[{"insert": "inserts", "refresh": "refreshes", "replace": "inserts"}[result]] += 1
-            if result == "replace":
-                self.counters["replacements"] += 1
+            self.counters[{"insert": "inserts", "refresh": "refreshes", "replace": "replacements"}[result]] += 1
             return self._pass(outcome, beats, tenant, "admitted", KIND_SERVER_COOKIE, admitted=True)
 
         reuse = timestamp == self.now and epoch_cookie == epoch_now and descriptor.reserved == b"\x00\x00\x00"

@@ -208,7 +208,7 @@ module allow_bank (
         end else begin
             lookup_done <= do_lookup;
             lookup_hit <= do_lookup & any_match;
-            inc_insert <= do_insert & ~any_match;
+            inc_insert <= do_insert & ~any_match & any_empty;
             inc_replacement <= do_insert & ~any_match & ~any_empty;
             inc_refresh <= do_insert & any_match;
             inc_expiries <= do_sweep ? expiry_count : 3'd0;

@@ -654,7 +654,7 @@ module verdict_ctrl #(
             inc_reply_tc <= head_advance & (head_outcome == 3'd3);
             inc_pass_admitted <= head_advance & (head_outcome == 3'd4);
             inc_reply_badcookie <= head_advance & (head_outcome == 3'd5);
-            inc_hash_jobs <= head_advance ? head_jobs : 2'd0;
+            inc_hash_jobs <= {1'b0, job_valid & job_ready};
         end
     end
 
