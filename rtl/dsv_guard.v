@@ -1,7 +1,7 @@
 // DNS source-validation guard
 
 module dsv_guard #(
-    parameter HALF_ROUNDS = 6
+    parameter HALF_ROUNDS = 5
 ) (
     input  wire         clk,
     input  wire         rst_n,
