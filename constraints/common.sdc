@@ -117,6 +117,9 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max [expr {$south_share * $core_clock_period}] [get_ports {test_mode scan_en}]
     set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
+    # test_mode is static in every mode and held by case analysis at sign-off, so its paths into the reset and clock
+    # logic are not repaired in the flow.
+    set_false_path -from [get_ports test_mode]
 }
 
 # South edge, asynchronous resets
