@@ -47,9 +47,10 @@ foreach {name value} $parameters {
 }
 read_rtl -top dsv_guard {*}$sources
 
-# Keep the synchronisers and the clock control apart
-# The scan swap leaves their registers out of the chains and finds them by module.
-set_keep_hierarchy -ports {sync_2ff rst_sync occ}
+# Keep the synchronisers, the clock control and the hash ring apart
+# The scan swap leaves the first two out of the chains, and placement holds the ring in its region; both find their
+# cells by module.
+set_keep_hierarchy -ports {sync_2ff rst_sync occ cookie_hash}
 if {$by_unit} {
     set_keep_hierarchy -all
 }
