@@ -95,7 +95,8 @@ puts "global placement: $pinned registers pinned to the west edge"
 set hash_cells {}
 set hash_area 0.0
 foreach inst [$block getInsts] {
-    if {[regexp $hash_instances [$inst getName]]} {
+    set module [$inst getModule]
+    if {$module ne "NULL" && [string match $hash_module* [$module getName]]} {
         lappend hash_cells $inst
         set hash_area [expr {$hash_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
     }

@@ -20,7 +20,7 @@ set edge_flop_offset 1.5
 set tap_distance 25
 set east_strip 40.0
 set hash_region {0.45 0.0 0.70 0.42}
-set hash_instances {(^|[./])u_\w*hash}
+set hash_module cookie_hash
 
 # Power grid
 set rail_pitch 0.54
