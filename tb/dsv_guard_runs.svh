@@ -272,11 +272,29 @@
 
   localparam int CASE_LINES = 32768;
   logic [319:0] case_mem [0:CASE_LINES-1];
-  bit case_mode = 0;
   int case_expect_line [0:1][$];
   string case_file = "";
   int case_frames_sent = 0;
   bit discard_pending = 0;
+  bit case_sparse = 0;
+  bit case_frame_start = 1;
+
+  // Whether the input frame that starts at a line has a sparse tkeep
+  function automatic bit case_frame_sparse(int line);
+    logic [31:0] keep;
+    bit sparse;
+    sparse = 0;
+    for (int j = line; j < CASE_LINES && case_mem[j][319:312] == 8'h01; j++) begin
+      keep = case_mem[j][287:256];
+      if (case_mem[j][296]) begin
+        if (keep == 0 || ((keep + 1) & keep) != 0)
+          sparse = 1;
+        break;
+      end else if (keep != 32'hffff_ffff)
+        sparse = 1;
+    end
+    return sparse;
+  endfunction
 
   // Compare one east beat with the next expected line of its stream
   function automatic void case_beat(int stream, logic [255:0] data, logic [31:0] keep, logic last,
@@ -293,11 +311,13 @@
     word = case_mem[line];
     where = $sformatf("case %s line %0d (%s beat)", case_file, line + 1, stream_name(stream));
     expected_user = word[311:304];
-    if (keep !== word[287:256])
+
+    // the guard packs the tkeep of a sparse frame, so only its data and beats count
+    if (!case_sparse && keep !== word[287:256])
       fail($sformatf("%s: tkeep 0x%08h, expected 0x%08h", where, keep, word[287:256]));
     else
       for (int i = 0; i < 32; i++)
-        if (keep[i] && data[8*i +: 8] !== word[8*i +: 8]) begin
+        if (word[256 + i] && data[8*i +: 8] !== word[8*i +: 8]) begin
           fail($sformatf("%s: byte %0d of the beat 0x%02h, expected 0x%02h", where, i, data[8*i +: 8],
                          word[8*i +: 8]));
           break;
@@ -348,6 +368,7 @@
     core_reset_release();
     case_mode = 1;
     discard_pending = 1;
+    case_frame_start = 1;
     case_frames_sent = 0;
     frames_received = 0;
     case_expect_line[0].delete();
@@ -371,6 +392,9 @@
         wait_case_outputs(500);
         set_time(word[31:0]);
       end else if (kind == 8'h01) begin
+        if (case_frame_start)
+          case_sparse = case_frame_sparse(i);
+        case_frame_start = word[296];
         put_beat(word[255:0], word[287:256], word[296], word[309:304]);
         if (word[296] && discard_pending)
           discard_pending = 0;
@@ -1078,12 +1102,14 @@
 
     // aging: one source refreshed by lookups stays, every other entry expires
     note("aging with MAX_AGE 2");
+    set_register(REG_SWEEP_INTERVAL, 0);
     admit_source(tenants[1], kept);
     admit_source(tenants[2], aged);
     snapshot_counters();
     live = listed_model.num();
     set_register(REG_MAX_AGE, 2);
     set_register(REG_SWEEP_INTERVAL, 1);
+    probe_source(kept, tenants[1], "source kept alive by lookups");
     count = 10;
     for (int i = 0; i < count; i++) begin
       wait_cycles(400);

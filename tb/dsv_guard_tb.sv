@@ -244,6 +244,16 @@ module dsv_guard_tb;
     @(negedge clk);
   endtask
 
+  // A string-typed choice, since a conditional on literals pads the shorter one
+  function automatic string access_kind(bit write);
+    string kind;
+    if (write)
+      kind = "write";
+    else
+      kind = "read";
+    return kind;
+  endfunction
+
   // Drive a request from the current ring negedge: header, then data of a write
   task automatic ring_send(input bit write, input logic [3:0] hops, input logic [11:0] address,
                            input logic [31:0] wdata);
@@ -277,7 +287,7 @@ module dsv_guard_tb;
         header_cycle = ring_flit_cycles.pop_front();
         if (header[31] != 1'b1 || header[30] != write || header[28] != 1'b0 || header[27:24] != 4'd0 ||
             header[23:12] != 12'd0 || header[11:0] != address)
-          fail($sformatf("ring: %s 0x%03h: bad response header 0x%08h", write ? "write" : "read", address,
+          fail($sformatf("ring: %s 0x%03h: bad response header 0x%08h", access_kind(write), address,
                          header));
         error = header[29];
         got_header = 1;
@@ -331,8 +341,9 @@ module dsv_guard_tb;
                   ring_response_timeout);
 
     // judge the response
-    access = $sformatf("%s 0x%03h%s%s", ring_request_write ? "write" : "read", ring_request_address,
-                       ring_request_label == "" ? "" : ", ", ring_request_label);
+    access = $sformatf("%s 0x%03h", access_kind(ring_request_write), ring_request_address);
+    if (ring_request_label != "")
+      access = {access, ", ", ring_request_label};
     if (ring_request_mode != RING_RAW && ring_response_timeout)
       fail($sformatf("ring: %s got no response", access));
     else if ((ring_request_mode == RING_OK || ring_request_mode == RING_CHECK) && ring_response_error)
@@ -1157,10 +1168,16 @@ module dsv_guard_tb;
   logic hold_last [0:1];
   logic [7:0] hold_user [0:1];
   int stray_frames = 0;
+  bit case_mode = 0;
   int stream_count = 2;
 
   function automatic string stream_name(int stream);
-    return (stream == STREAM_PASS) ? "pass" : "reply";
+    string name;
+    if (stream == STREAM_PASS)
+      name = "pass";
+    else
+      name = "reply";
+    return name;
   endfunction
 
   function automatic void take_beat(int stream, logic [255:0] data, logic [31:0] keep, logic last,
@@ -1614,6 +1631,15 @@ module dsv_guard_tb;
     query_setup(SETUP_SIGN, 0, stamp);
   endtask
 
+  // Arguments of the helper server below
+  bit util_request = 0;
+  bit util_busy = 0;
+  int util_op;
+  int util_number;
+  logic [31:0] util_source;
+  logic [5:0] util_tenant;
+  string util_label;
+
   // Admit a fresh source and wait for its insert
   task automatic admit_source_body(input logic [5:0] tenant);
     valid_query(tenant);
@@ -1643,13 +1669,6 @@ module dsv_guard_tb;
   localparam int UTIL_ADMIT = 5;
   localparam int UTIL_READY = 6;
   localparam int UTIL_FILLER = 7;
-  bit util_request = 0;
-  bit util_busy = 0;
-  int util_op;
-  int util_number;
-  logic [31:0] util_source;
-  logic [5:0] util_tenant;
-  string util_label;
 
   initial forever begin
     wait (util_request);
