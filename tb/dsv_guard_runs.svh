@@ -825,6 +825,34 @@
     ring_to_clk();
   endtask
 
+  // A request that meets the node busy with another is dropped without a response
+  task automatic ring_busy_check();
+    logic [31:0] rdata;
+    bit error;
+    bit timeout;
+    note("request to a busy node");
+    while (ring_busy)
+      @(negedge ring_clk);
+    ring_busy = 1;
+    @(negedge ring_clk);
+    ring_flits.delete();
+    ring_flit_cycles.delete();
+    ring_send(0, 4'd0, REG_ID, 0);
+    ring_send(1, 4'd0, REG_WINDOW_AHEAD, 32'd99);
+    ring_response(0, REG_ID, rdata, error, timeout);
+    if (timeout || error || rdata != ID_VALUE)
+      fail("ring: the first of two back-to-back requests was not answered normally");
+    repeat (RING_TIMEOUT) @(negedge ring_clk);
+    while (ring_flits.size() > 0) begin
+      fail($sformatf("ring: flit 0x%08h answers a request that met a busy node", ring_flits[0]));
+      void'(ring_flits.pop_front());
+      void'(ring_flit_cycles.pop_front());
+    end
+    ring_busy = 0;
+    ring_to_clk();
+    ring_check(REG_WINDOW_AHEAD, cfg_window_ahead, "WINDOW_AHEAD after a write dropped by a busy node");
+  endtask
+
   task automatic run_registers();
     logic [31:0] first;
     logic [31:0] second;
@@ -920,6 +948,7 @@
       endcase
     end
     ring_check(REG_MAX_AGE, 62, "MAX_AGE after forwarded writes");
+    ring_busy_check();
 
     // seed writes
     note("seed writes");
@@ -1015,7 +1044,10 @@
   task automatic run_allowlist();
     logic [31:0] kept;
     logic [31:0] aged;
+    logic [31:0] stopped;
     logic [31:0] probe;
+    int admitted_at;
+    int first_frame;
     logic [31:0] bank_sources [0:63];
     logic [2:0] bank;
     int count;
@@ -1123,6 +1155,66 @@
     probe_source(kept, tenants[1], "source kept alive by lookups");
     check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
                    "after aging");
+
+    // a stopped sweep ages nothing, even with MAX_AGE 0
+    note("sweep interval");
+    set_register(REG_CTRL, 0);
+    set_register(REG_SEED, 32'h0123_4567);
+    clear_list_model();
+    wait_idle(200, "seed change");
+    set_register(REG_CTRL, 1);
+    snapshot_counters();
+    set_register(REG_MAX_AGE, 0);
+    admit_source(tenants[3], stopped);
+    wait_cycles(1500);
+    probe_source(stopped, tenants[3], "source under a stopped sweep");
+
+    // an idle bank sweeps a row every 256 * SWEEP_INTERVAL cycles, and an entry
+    // expires after MAX_AGE to MAX_AGE + 1 sweeps: 4,096 to 6,144 cycles here
+    set_register(REG_MAX_AGE, 2);
+    set_register(REG_SWEEP_INTERVAL, 8);
+    admit_source(tenants[1], kept);
+    admitted_at = cycle;
+    admit_source(tenants[2], aged);
+    wait_cycles(admitted_at + 3900 - cycle);
+    probe_source(kept, tenants[1], "source 3,900 cycles after its insert");
+    wait_cycles(admitted_at + 6400 - cycle);
+    set_register(REG_SWEEP_INTERVAL, 0);
+    unlist_source(aged);
+    unlist_source(stopped);
+    counter_expect[CNT_EXPIRIES] = 2;
+    probe_source(aged, tenants[2], "source 6,400 cycles after its insert");
+    probe_source(stopped, tenants[3], "source refreshed 6,500 cycles before");
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
+                   "after the sweep interval");
+
+    // two queries from one source in flight: the second may miss and be admitted
+    // again, and its insert is then a refresh
+    note("two admissions of one source in flight");
+    snapshot_counters();
+    valid_query(tenants[4]);
+    q_label = "first query of a source";
+    send_query();
+    probe = q_src_ip;
+    first_frame = frame_number + 1;
+    valid_query(tenants[4]);
+    q_src_ip = probe;
+    sign_cookie(q_stamp);
+    q_label = "second query of the source, in flight";
+    next_alt = 1;
+    next_user_alt = {2'b10, tenants[4]};
+    send_query();
+    wait_drain(300, "two queries of one source");
+    if (frame_alt_seen.exists(first_frame)) begin
+      note("the second query missed and was admitted again");
+      counter_expect[CNT_PASS_LISTED]--;
+      counter_expect[CNT_PASS_ADMITTED]++;
+      counter_expect[CNT_REFRESHES]++;
+      counter_expect[CNT_HASH_JOBS]++;
+      extra_jobs++;
+    end
+    check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
+                   "after two admissions of one source");
   endtask
 
   // ---------------------------------------------------------------

@@ -1058,6 +1058,11 @@ module dsv_guard_tb;
   int exp_qend [0:NSLOT-1];
   bit exp_done [0:NSLOT-1];
   bit exp_sparse [0:NSLOT-1];
+  bit exp_alt [0:NSLOT-1];
+  logic [7:0] exp_user_alt [0:NSLOT-1];
+  bit next_alt = 0;
+  logic [7:0] next_user_alt;
+  bit frame_alt_seen [int];
   int exp_head = 0;
   int exp_tail = 0;
   int exp_next_start = 0;
@@ -1103,6 +1108,9 @@ module dsv_guard_tb;
     exp_qend[slot] = q_qend;
     exp_done[slot] = 0;
     exp_sparse[slot] = (stream == STREAM_PASS && tx_keep_beat >= 0);
+    exp_alt[slot] = next_alt;
+    exp_user_alt[slot] = next_user_alt;
+    next_alt = 0;
     exp_tail++;
   endfunction
 
@@ -1232,7 +1240,11 @@ module dsv_guard_tb;
           fail($sformatf("%s: tlast %0d, frame has %0d beats", where, last, exp_beats[slot]));
           rx_bad[stream] = 1;
         end
-        if (!rx_bad[stream] && stream == STREAM_PASS && user !== exp_user[slot]) begin
+        // a frame whose outcome the rules leave open may carry the other tuser
+        if (!rx_bad[stream] && stream == STREAM_PASS && exp_alt[slot] && user === exp_user_alt[slot] &&
+            user !== exp_user[slot])
+          frame_alt_seen[exp_frame[slot]] = 1;
+        else if (!rx_bad[stream] && stream == STREAM_PASS && user !== exp_user[slot]) begin
           fail($sformatf("%s: tuser {admitted, host, tenant} 0x%02h, expected 0x%02h", where, user, exp_user[slot]));
           rx_bad[stream] = 1;
         end
