@@ -1026,7 +1026,8 @@ module dsv_guard_tb;
         v_counter = CNT_PASS_ADMITTED;
         v_label = "pass admitted";
         v_jobs = 1;
-        v_jobs_max = 2;
+        // a verification hash that can serve as the fresh one needs no second job
+        v_jobs_max = (q_stamp == now_time && q_reserved == 0) ? 1 : 2;
         v_insert = 1;
       end else begin
         v_stream = STREAM_REPLY;
@@ -1039,7 +1040,7 @@ module dsv_guard_tb;
           v_jobs = 1;
         else
           v_jobs = 2;
-        v_jobs_max = (window_ok && epoch_ok) ? 2 : 1;
+        v_jobs_max = (window_ok && epoch_ok && !(q_stamp == now_time && q_reserved == 0)) ? 2 : 1;
         fresh_reply();
       end
     end
