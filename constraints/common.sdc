@@ -113,6 +113,13 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max [expr {$south_share * $ring_clock_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
+# South edge, shift clock outside the test modes
+# Without test_mode the shift clock only reaches the clock muxes' unselected inputs, so it is budgeted as an input.
+if {$mode in {func flow}} {
+    set_input_delay {*}$core_outside -max [expr {$south_share * $core_clock_period}] [get_ports scan_clk]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_clk]
+}
+
 # South edge, test controls in the flow
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max [expr {$south_share * $core_clock_period}] [get_ports {test_mode scan_en}]
