@@ -12,5 +12,6 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros and pins, with the power grid left out
+# Narrower pictures drop the standard cells, which are then under a pixel wide.
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/names false} $::env(PICTURE_PNG)
