@@ -14,11 +14,8 @@ NETLIST := $(LEVEL)/synth/dsv_guard.synth.v
 
 include tools/tools.mk
 
-# Make the build link
-# Stage outputs live outside the checkout; build/ is a link to them and is never committed.
-ifeq ($(BUILD),build)
-$(shell test -e build || { mkdir -p /var/cache/dsv/build && ln -s /var/cache/dsv/build build; })
-endif
+# Stage outputs go to build/, which is never committed. On a work machine it is a link to a cache folder made by
+# hand; a fresh checkout, such as CI's, starts from an empty folder.
 
 .PHONY: all synth floorplan place picture ci-flow cell-counts FORCE
 all: place
