@@ -56,8 +56,9 @@ if {$by_unit} {
 }
 link_design dsv_guard
 
-# Keep the instantiated clock gates
+# Keep the instantiated clock gates and clock muxes
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x2_ASAP7_75t_R || ref_name =~ INVx2_ASAP7_75t_R"]
 
 # Constrain for the flow
 read_sdc -read_dir /opt/signoff $sdc
