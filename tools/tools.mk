@@ -14,3 +14,11 @@ tool_versions = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 # Constraints that matched nothing, as the layout tool's timer reports them
 # $(call unmatched_constraints,LOG)
 unmatched_constraints = ! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(1)
+
+# Simulation in four states, compiled and run at once
+# $(call simulate,TOP,FILES,LOG)
+simulate = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1
+
+# Netlist simulation with the kit's cell models, without their timing
+# $(call simulate_netlist,TOP,FILES,LOG)
+simulate_netlist = $(call simulate,$(1),-nospecify $(2),$(3))
