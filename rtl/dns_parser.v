@@ -146,42 +146,41 @@ module dns_parser (
     name_table2 <= name_table1;
   end
 
+  // Stage 2: walk tables for the whole beat
+  // Compose the segment tables from the last segment back, so that the walk from the name start is a single
+  // lookup and no longer a chain of four.
+  function [71:0] name_compose;
+    input [71:0]  segment_entries;
+    input [287:0] beat_entries;
+    integer e;
+    reg [8:0] entry;
+    begin
+      for (e = 0; e < 8; e = e + 1) begin
+        entry = segment_entries[9*e +: 9];
+        if ((entry[8:7] == 2'b00) & (entry[6:5] == 2'b00))
+          entry = beat_entries[9*entry[4:0] +: 9];
+        name_compose[9*e +: 9] = entry;
+      end
+    end
+  endfunction
+
+  wire [287:0] name_beat3 = {name_table2[287:216], 216'd0};
+  wire [287:0] name_beat2 = {name_table2[287:216], name_compose(name_table2[215:144], name_beat3), 144'd0};
+  wire [287:0] name_beat1 = {name_beat2[287:144], name_compose(name_table2[143:72], name_beat2), 72'd0};
+  wire [287:0] name_beat = {name_beat1[287:72], name_compose(name_table2[71:0], name_beat1)};
+
   // Stage 2: name walk over the beat
+  // A walk that stops leaves the position at the name start, which is never read again in the frame.
   reg [9:0] name_position;
   reg       name_over;
   wire      first2 = (index2 == 5'd0);
   wire [9:0] name_start = first2 ? 10'd54 : name_position;
   wire      name_here = ~(name_over & ~first2) & (name_start[9:5] == index2);
-  reg [6:0] walk;
-  reg       walk_stop;
-  reg       name_zero2;
-  reg       name_bad2;
-  reg [4:0] name_end2;
-  reg [8:0] name_entry;
-
-  always @* begin
-    walk = {2'b00, name_start[4:0]};
-    walk_stop = ~name_here;
-    name_zero2 = 1'b0;
-    name_bad2 = 1'b0;
-    name_end2 = 5'd0;
-    name_entry = 9'd0;
-    for (i = 0; i < 4; i = i + 1) begin
-      if (~walk_stop & (walk[6:3] == i[3:0])) begin
-        name_entry = name_table2[9*{i[1:0], walk[2:0]} +: 9];
-        if (name_entry[8:7] == 2'b01) begin
-          walk_stop = 1'b1;
-          name_zero2 = 1'b1;
-          name_end2 = name_entry[4:0];
-        end else if (name_entry[8:7] == 2'b10) begin
-          walk_stop = 1'b1;
-          name_bad2 = 1'b1;
-        end else begin
-          walk = name_entry[6:0];
-        end
-      end
-    end
-  end
+  wire [8:0] name_entry = name_beat[9*name_start[4:0] +: 9];
+  wire      name_zero2 = name_here & (name_entry[8:7] == 2'b01);
+  wire      name_bad2 = name_here & (name_entry[8:7] == 2'b10);
+  wire [4:0] name_end2 = name_zero2 ? name_entry[4:0] : 5'd0;
+  wire [6:0] walk = (name_entry[8:7] == 2'b00) ? name_entry[6:0] : {2'b00, name_start[4:0]};
 
   always @(posedge clk) begin
     if (rst) begin
