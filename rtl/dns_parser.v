@@ -203,6 +203,7 @@ module dns_parser (
   reg  [9:0]  message_end2;
   reg  [31:0] stop_mask2;
   wire [9:0]  udp_length2 = {data2[49:48], data2[63:56]};
+  wire [15:0] udp_length2_full = {data2[55:48], data2[63:56]};
   wire [9:0]  message_end2_now = (index2 == 5'd1) ? udp_length2 + 10'd34 : message_end2;
   wire [11:0] stop_from = {2'b00, message_end2_now} + 12'd4 - {2'b00, index2, 5'd0} - 12'd32;
   reg  [31:0] stop_next;
@@ -229,6 +230,21 @@ module dns_parser (
   always @(posedge clk) begin
     if (valid2)
       additional2 <= additional2_now;
+  end
+
+  // Stage 2: header checks of beats 0 and 1, a cycle ahead of the verdict
+  reg  [15:0] total_length2;
+  wire [15:0] udp_port2 = {data2[39:32], data2[47:40]};
+  wire [15:0] expected_udp2 = total_length2 - 16'd20;
+  wire [4:0]  flags2 = data2[103:99];
+  wire header0_bad2 = (data2[103:96] != 8'h08) | (data2[111:104] != 8'h00) | (data2[115:112] != 4'd5) | (data2[165:160] != 6'd0) | (data2[175:168] != 8'd0) | (data2[191:184] != 8'd17);
+  wire length1_bad2 = (udp_length2_full != expected_udp2) | (udp_length2_full < 16'd20) | (udp_length2_full > 16'd520);
+  wire header1_bad2 = (udp_port2 != 16'd53) | length1_bad2 | flags2[4] | (flags2[3:0] != 4'd0) | ({data2[119:112], data2[127:120]} != 16'd1) | ({data2[135:128], data2[143:136]} != 16'd0) | ({data2[151:144], data2[159:152]} != 16'd0) | (arcount2 > 16'd1);
+  wire header_bad2 = first2 ? header0_bad2 : ((index2 == 5'd1) & header1_bad2);
+
+  always @(posedge clk) begin
+    if (valid2 & first2)
+      total_length2 <= {data2[135:128], data2[143:136]};
   end
 
   // Stage 2: option primitives at each start u (frame offset 32*index - 4 + u)
@@ -329,6 +345,9 @@ module dns_parser (
   reg         disabled3;
   reg         sparse3;
   reg [5:0]   last_length3;
+  reg         header_bad3;
+  reg [9:0]   message_end3;
+  reg         additional3;
   reg         name_zero3;
   reg         name_bad3;
   reg [4:0]   name_end3;
@@ -361,6 +380,9 @@ module dns_parser (
     disabled3 <= disabled2;
     sparse3 <= sparse2;
     last_length3 <= last_length2;
+    header_bad3 <= header_bad2;
+    message_end3 <= message_end2_now;
+    additional3 <= additional2_now;
     name_zero3 <= name_zero2;
     name_bad3 <= name_bad2;
     name_end3 <= name_end2;
@@ -379,11 +401,8 @@ module dns_parser (
   reg         frame_disabled;
   reg [5:0]   frame_tenant;
   reg [31:0]  frame_source;
-  reg [15:0]  frame_total_length;
   reg         frame_host;
   reg         frame_emitted;
-  reg [9:0]   frame_message_end;
-  reg         frame_additional;
   reg         frame_name_done;
   reg [9:0]   frame_name_end;
   reg         frame_anchor_pending;
@@ -406,31 +425,17 @@ module dns_parser (
   wire second3 = (index3 == 5'd1);
   wire [9:0] beat_base3 = {index3, 5'd0};
 
-  // Stage 3: Ethernet, IPv4 and UDP headers of beat 0
-  wire [15:0] total_length0 = {data3[135:128], data3[143:136]};
+  // Stage 3: source address of beat 0
   wire [31:0] source0 = {data3[215:208], data3[223:216], data3[231:224], data3[239:232]};
-  wire header0_bad = (data3[103:96] != 8'h08) | (data3[111:104] != 8'h00) | (data3[115:112] != 4'd5) | (data3[165:160] != 6'd0) | (data3[175:168] != 8'd0) | (data3[191:184] != 8'd17);
-
-  // Stage 3: UDP and DNS headers of beat 1
-  wire [15:0] udp_port1 = {data3[39:32], data3[47:40]};
-  wire [15:0] udp_length1 = {data3[55:48], data3[63:56]};
-  wire [4:0]  flags1 = data3[103:99];
-  wire [15:0] qdcount1 = {data3[119:112], data3[127:120]};
-  wire [15:0] ancount1 = {data3[135:128], data3[143:136]};
-  wire [15:0] nscount1 = {data3[151:144], data3[159:152]};
-  wire [15:0] arcount1 = {data3[167:160], data3[175:168]};
-  wire [15:0] expected_udp = frame_total_length - 16'd20;
-  wire length1_bad = (udp_length1 != expected_udp) | (udp_length1 < 16'd20) | (udp_length1 > 16'd520);
-  wire header1_bad = (udp_port1 != 16'd53) | length1_bad | flags1[4] | (flags1[3:0] != 4'd0) | (qdcount1 != 16'd1) | (ancount1 != 16'd0) | (nscount1 != 16'd0) | (arcount1 > 16'd1);
 
   wire disabled_now = first3 ? disabled3 : frame_disabled;
   wire [5:0] tenant_now = first3 ? user3 : frame_tenant;
   wire [31:0] source_now = first3 ? source0 : frame_source;
-  wire [9:0] message_end_now = second3 ? (udp_length1[9:0] + 10'd34) : frame_message_end;
-  wire additional_now = second3 ? (arcount1 == 16'd1) : frame_additional;
+  wire [9:0] message_end_now = message_end3;
+  wire additional_now = additional3;
   wire emitted_before = ~first3 & frame_emitted;
   wire host_before = ~first3 & frame_host;
-  wire host_now = host_before | (first3 & header0_bad) | (second3 & header1_bad) | sparse3 | (index3 >= 5'd18) | name_bad3;
+  wire host_now = host_before | header_bad3 | sparse3 | (index3 >= 5'd18) | name_bad3;
 
   // Stage 3: name end and question end
   wire name_done_now = name_zero3 | (~first3 & frame_name_done);
@@ -598,16 +603,12 @@ module dns_parser (
       frame_disabled <= disabled_now;
       frame_tenant <= tenant_now;
       frame_source <= source_now;
-      frame_message_end <= message_end_now;
-      frame_additional <= additional_now;
       frame_name_end <= name_end_now;
       frame_option_position <= option_position_now;
       frame_cookie_length_ok <= cookie_length_ok_now;
       frame_cookie_length24 <= cookie_length24_now;
       if (cookie_found)
         frame_rotate <= option_result[6:2];
-      if (first3)
-        frame_total_length <= total_length0;
       if (anchor_start)
         frame_anchor <= anchor_offset[4:0];
       if (first3) begin
