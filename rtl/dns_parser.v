@@ -518,7 +518,10 @@ module dns_parser (
   end
 
   // Stage 3: question sum over offsets 54 to the question end
-  wire [10:0] question_room = {1'b0, question_end_now} - {1'b0, beat_base3};
+  // The question ends at most four bytes into the beat after the name's end, so the bytes it leaves in the next
+  // beat are kept in a flop and the mask never waits for the name end's adders.
+  reg  [5:0]  frame_question_left;
+  wire [5:0]  question_left_now = name_zero3 ? ({1'b0, name_end3} + 6'd5) : frame_question_left;
   reg  [31:0] question_mask;
   reg  [11:0] sum_high;
   reg  [11:0] sum_low;
@@ -526,7 +529,7 @@ module dns_parser (
   always @* begin
     for (i = 0; i < 32; i = i + 1) begin
       question_mask[i] = ~first3 & (~second3 | (i >= 22));
-      if (name_done_now & (question_room[10] | ((question_room[9:5] == 5'd0) & (question_room[4:0] <= i[4:0]))))
+      if (name_done_now & ({1'b0, i[4:0]} >= question_left_now))
         question_mask[i] = 1'b0;
     end
     sum_high = 12'd0;
@@ -605,6 +608,7 @@ module dns_parser (
       frame_source <= source_now;
       frame_name_end <= name_end_now;
       frame_option_position <= option_position_now;
+      frame_question_left <= question_left_now[5] ? {1'b0, question_left_now[4:0]} : 6'd0;
       frame_cookie_length_ok <= cookie_length_ok_now;
       frame_cookie_length24 <= cookie_length24_now;
       if (cookie_found)
