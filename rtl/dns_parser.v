@@ -722,8 +722,9 @@ module dns_parser (
   end
 
   // Fold the byte sums into a ones-complement word
-  wire [24:0] sum_total = {frame_sum_high, 8'd0} + {8'd0, frame_sum_low};
-  wire [16:0] sum_fold = {1'b0, sum_total[15:0]} + {8'd0, sum_total[24:16]};
+  // Wrap the bits above 16 of both sums back in before adding, since 2^16 counts as 1, to leave two short folds.
+  wire [17:0] sum_total = {2'd0, frame_sum_high[7:0], 8'd0} + {1'b0, frame_sum_low[15:0]} + {9'd0, frame_sum_high[16:8]} + {17'd0, frame_sum_low[16]};
+  wire [16:0] sum_fold = {1'b0, sum_total[15:0]} + {15'd0, sum_total[17:16]};
   wire [15:0] sum_word = sum_fold[15:0] + {15'd0, sum_fold[16]};
 
   always @(posedge clk) begin
