@@ -106,3 +106,39 @@ $(LEVEL)/checks/%.log: $(LEVEL)/place/detail.odb flow/checks.tcl $(CONSTRAINTS)
 ci-flow: $(foreach mode,$(CHECK_MODES),$(LEVEL)/checks/$(mode).log) $(LEVEL)/place/detail.odb
 	python3 scripts/check_floorplan.py $(LEVEL)/place/detail.def
 	@echo "ci-flow: pass"
+
+# Simulation checks
+# The kit models only its RVT cells, so the scan flush maps the other thresholds onto them in its copy of the
+# netlist. A run that overruns SIM_TIMEOUT seconds fails.
+.PHONY: scan-flush xcheck
+FLOW_HOME ?= /opt/orfs/flow
+CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 \
+	SEQ_RVT_TT_220101,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
+MACRO_MODELS := $(sort $(wildcard tb/models/*.v))
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 300
+
+# Scan flush of every chain
+# SCAN_NETLIST names the netlist to flush, by default the placed one. One scan enable tied low fails its chain.
+SCAN_NETLIST ?= $(LEVEL)/place/detail.v
+SCAN_STITCH_LOG ?= $(LEVEL)/place/stitched.log
+SCAN_FLUSH := $(LEVEL)/scan_flush
+$(LEVEL)/place/stitched.log: $(LEVEL)/place/stitched.odb ;
+$(LEVEL)/place/detail.v: $(LEVEL)/place/detail.odb flow/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_VERILOG=$@ $(call layout,flow/write_netlist.tcl,$(LEVEL)/place/write_netlist.log)
+scan-flush: $(SCAN_NETLIST) $(SCAN_STITCH_LOG) $(CELL_MODELS) $(MACRO_MODELS) tests/scan_flush_tb.sv
+	@mkdir -p $(SCAN_FLUSH)
+	python3 scripts/scan_flush.py prepare --netlist $(SCAN_NETLIST) --stitch-log $(SCAN_STITCH_LOG) \
+		--table $(SCAN_FLUSH)/chains.svh --simulated $(SCAN_FLUSH)/netlist.v
+	timeout $(SIM_TIMEOUT) $(call simulate_netlist,scan_flush_tb,-I$(SCAN_FLUSH) $(CELL_MODELS) $(MACRO_MODELS) \
+		$(SCAN_FLUSH)/netlist.v tests/scan_flush_tb.sv,$(SCAN_FLUSH)/sim.log) || { tail -25 $(SCAN_FLUSH)/sim.log; exit 1; }
+	python3 scripts/scan_flush.py check --log $(SCAN_FLUSH)/sim.log
+
+# Unknown outputs after reset, in the RTL
+# Taking pass_axis_tvalid out of its reset fails from the first checked cycle.
+XCHECK := $(BUILD)/xcheck
+xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
+	@mkdir -p $(XCHECK)
+	timeout $(SIM_TIMEOUT) $(call simulate,xcheck_tb,$(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv,\
+		$(XCHECK)/sim.log) || { tail -25 $(XCHECK)/sim.log; exit 1; }
+	python3 scripts/xcheck.py $(XCHECK)/sim.log
