@@ -107,6 +107,12 @@ ci-flow: $(foreach mode,$(CHECK_MODES),$(LEVEL)/checks/$(mode).log) $(LEVEL)/pla
 	python3 scripts/check_floorplan.py $(LEVEL)/place/detail.def
 	@echo "ci-flow: pass"
 
+# Equivalence of the placed netlist with the RTL
+# The proof is taken against the RTL that synthesis read, and an RTL file edited since then fails the step.
+.PHONY: equiv
+equiv: $(LEVEL)/place/detail.odb
+	$(call equivalence,$<,$(LEVEL)/equiv)
+
 # Simulation checks
 # The kit models only its RVT cells, so the scan flush maps the other thresholds onto them in its copy of the
 # netlist. A run that overruns SIM_TIMEOUT seconds fails.
@@ -142,3 +148,92 @@ xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
 	timeout $(SIM_TIMEOUT) $(call simulate,xcheck_tb,$(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv,\
 		$(XCHECK)/sim.log) || { tail -25 $(XCHECK)/sim.log; exit 1; }
 	python3 scripts/xcheck.py $(XCHECK)/sim.log
+
+# Clock tree, timing repair and legalization
+.PHONY: cts route fill eco gds handoff power-libs bumps signoff
+$(LEVEL)/cts/inputs.sha: $(LEVEL)/place/detail.odb flow/clock_tree.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(LEVEL)/cts/cts.odb: $(LEVEL)/cts/inputs.sha
+	$(call layout,flow/clock_tree.tcl,$(LEVEL)/cts/cts.log)
+	@grep -E "^clock tree: (built|repaired|scan_en|[0-9]+ clock)" $(LEVEL)/cts/cts.log
+cts: $(LEVEL)/cts/cts.odb
+
+# Global and detailed routing
+# Global routing stops the run where it overflows, before detailed routing starts.
+$(LEVEL)/route/global.sha: $(LEVEL)/cts/cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(LEVEL)/route/global.odb: $(LEVEL)/route/global.sha
+	$(call layout,flow/global_route.tcl,$(LEVEL)/route/global.log) || { grep "^global route" $(LEVEL)/route/global.log; exit 1; }
+	@grep "^global route" $(LEVEL)/route/global.log
+
+$(LEVEL)/route/route.sha: $(LEVEL)/route/global.odb flow/detail_route.tcl flow/corners.tcl $(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(LEVEL)/route/route.odb: $(LEVEL)/route/route.sha
+	$(call layout,flow/detail_route.tcl,$(LEVEL)/route/route.log)
+	@grep "^detailed route" $(LEVEL)/route/route.log
+route: $(LEVEL)/route/route.odb
+
+# Fillers and the first extracted timing
+$(LEVEL)/fill/inputs.sha: $(LEVEL)/route/route.odb flow/fill.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(LEVEL)/fill/fill.odb: $(LEVEL)/fill/inputs.sha
+	$(call layout,flow/fill.tcl,$(LEVEL)/fill/fill.log)
+	@grep "^fill" $(LEVEL)/fill/fill.log
+fill: $(LEVEL)/fill/fill.odb
+
+# Routed timing ECO
+$(LEVEL)/eco/inputs.sha: $(LEVEL)/fill/fill.odb flow/eco.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(LEVEL)/eco/eco.odb: $(LEVEL)/eco/inputs.sha
+	$(call layout,flow/eco.tcl,$(LEVEL)/eco/eco.log)
+	@grep "^eco" $(LEVEL)/eco/eco.log
+eco: $(LEVEL)/eco/eco.odb
+
+# Final views and GDS
+# The ECO's outputs are the final layout. The GDS holds the kit's cells, the macros as empty black boxes, and the
+# pins drawn as metal.
+$(LEVEL)/final/dsv_guard.def: $(LEVEL)/eco/eco.odb
+	@mkdir -p $(@D)
+	cp $(LEVEL)/eco/eco.odb $(@D)/dsv_guard.odb
+	cp $(LEVEL)/eco/eco.v $(@D)/dsv_guard.v
+	cp $(LEVEL)/eco/eco.def $@
+$(LEVEL)/final/dsv_guard.gds: $(LEVEL)/final/dsv_guard.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ > $(LEVEL)/final/stream_gds.log 2>&1 || { tail $(LEVEL)/final/stream_gds.log; exit 1; }
+	@grep "^stream gds" $(LEVEL)/final/stream_gds.log
+gds: $(LEVEL)/final/dsv_guard.gds
+
+# Macro views for power
+# Sign-off adds each macro's power from the specification, so its copy for power carries no internal power or
+# leakage of its own.
+MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
+$(LEVEL)/power_lib/%.lib: scripts/macro_power_lib.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_lib.py /opt/orfs/flow/platforms/asap7/lib/NLDM/$*.lib $@
+power-libs: $(foreach macro,$(MACROS),$(LEVEL)/power_lib/$(macro).lib)
+
+# Bump feed points from the power grid
+bumps: $(LEVEL)/power/power.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(LEVEL)/power/power.def signoff/bumps.toml
+
+# Hand the level's files to sign-off
+# Sign-off reads them under build/dsv_guard; a build elsewhere is copied there.
+handoff: gds power-libs bumps
+ifneq ($(abspath $(LEVEL)),$(abspath build/dsv_guard))
+	@mkdir -p build/dsv_guard/synth build/dsv_guard/final build/dsv_guard/power_lib
+	cp --remove-destination $(NETLIST) build/dsv_guard/synth/dsv_guard.synth.v
+	cp --remove-destination $(LEVEL)/final/dsv_guard.* build/dsv_guard/final/
+	cp --remove-destination $(LEVEL)/power_lib/*.lib build/dsv_guard/power_lib/
+endif
+
+# Sign-off from a clean checkout
+# The committed tree is cloned outside the repository, built there to GDS, and judged whole; the project's own
+# checks follow, whatever the verdict, and the target fails if either failed.
+SIGNOFF_ROOT ?= /var/cache/dsv/signoff
+signoff:
+	rm -rf $(SIGNOFF_ROOT)/checkout $(SIGNOFF_ROOT)/build
+	git clone -q . $(SIGNOFF_ROOT)/checkout
+	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
+	set +e; cd $(SIGNOFF_ROOT)/checkout; \
+	signoff run signoff/dsv_guard.toml --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
+	$(MAKE) scan-flush xcheck BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS); own=$$?; \
+	exit $$(( verdict || own ))

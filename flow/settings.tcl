@@ -37,3 +37,6 @@ set place_density 0.60
 set place_seed 1
 set scan_chains_core 15
 set scan_chains_ring 1
+
+# Routing
+set route_overflow_limit 200

@@ -1,0 +1,59 @@
+# Haleakala-DSV guard sign-off
+
+include = ["signoff/dsv_guard.limits.toml", "signoff/bumps.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/dsv_guard/synth/dsv_guard.synth.v"
+def = "build/dsv_guard/final/dsv_guard.def"
+gds = "build/dsv_guard/final/dsv_guard.gds"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# Scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Launch-on-capture with two core pulses from the clock controller
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Allow-list banks
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+# Its view for power carries no internal power or leakage, so that power.macro_mw alone counts.
+lib = { typical = "build/dsv_guard/power_lib/fakeram_256x128.lib" }
+
+# Secret table
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+# Its view for power carries no internal power or leakage, so that power.macro_mw alone counts.
+lib = { typical = "build/dsv_guard/power_lib/fakeram7_64x256.lib" }
+
+# Stream buffer
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+# Its view for power carries no internal power or leakage, so that power.macro_mw alone counts.
+lib = { typical = "build/dsv_guard/power_lib/fakeregfile_64x64.lib" }
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, synchronised in each domain"
