@@ -119,7 +119,8 @@ equiv: $(LEVEL)/place/detail.odb
 .PHONY: scan-flush xcheck
 FLOW_HOME ?= /opt/orfs/flow
 CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 \
-	SEQ_RVT_TT_220101,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
+	SEQ_RVT_TT_220101,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 MACRO_MODELS := $(sort $(wildcard tb/models/*.v))
 SIM_THREADS ?= 4
 SIM_TIMEOUT ?= 300
