@@ -127,6 +127,7 @@ module verdict_ctrl #(
     reg  [IDX_W-1:0]           pair_index;
     reg                        stage_valid;
     reg  [1:0]                 kw_state;
+    integer                    slot;
 
     // Checks of the incoming descriptor
     wire [31:0]          epoch_time;
@@ -286,9 +287,14 @@ module verdict_ctrl #(
         end
     end
 
+    // Write each slot through its own enable
+    // A variable part-select on the left is read by Yosys as a shift by a negative offset, which Verilator
+    // evaluates as out of range, so the slot never took its index in the mutant runs.
     always @(posedge clk) begin
-        if (lookup_issue) begin
-            lookup_fifo[IDX_W*lookup_fifo_tail[2:0] +: IDX_W] <= lookup_index;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            if (lookup_issue & (lookup_fifo_tail[2:0] == slot)) begin
+                lookup_fifo[IDX_W*slot +: IDX_W] <= lookup_index;
+            end
         end
     end
 
