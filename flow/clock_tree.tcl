@@ -99,6 +99,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 report_stage "clock tree: built"
 report_clock_skew
@@ -116,7 +117,7 @@ estimate_parasitics -placement
 report_stage "clock tree: repaired"
 report_clock_skew
 
-# Count the scan enable's buffer tree
+# Count the scan enable's buffers and inverters
 proc buffer_tree {net} {
     set buffers 0
     set widest 0
@@ -124,7 +125,7 @@ proc buffer_tree {net} {
         if {[$iterm isOutputSignal]} continue
         set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
         set inst [$iterm getInst]
-        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
             lassign [buffer_tree [[$inst findITerm Y] getNet]] count fanout
             set buffers [expr {$buffers + 1 + $count}]
             set widest [expr {max($widest, $fanout)}]

@@ -28,6 +28,9 @@ proc read_stage {odb {tree_built 0}} {
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
+    # scan_en is held by case analysis in every sign-off mode and only feeds scan selects and the clock mux select, so
+    # its own paths are left out of the flow's repairs. Shift paths from flop to flop stay timed.
+    set_false_path -from [get_ports scan_en]
     source $platform_dir/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp*_ASAP7_*}
@@ -38,5 +41,7 @@ proc read_stage {odb {tree_built 0}} {
 proc report_stage {stage} {
     puts [format "%s: setup wns %.1f tns %.1f hold wns %.1f" $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] \
         [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    report_checks -path_delay max -group_path_count 3 -format end
+    report_checks -path_delay min -group_path_count 3 -format end
     report_design_area
 }

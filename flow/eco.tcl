@@ -71,7 +71,7 @@ puts "eco: $markers routing violations"
 puts "eco: [check_antennas -report_file $build_dir/eco/antenna.rpt] antenna violations"
 
 # Fill again
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 

@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] corners.tcl]
 read_stage $build_dir/route/route.odb 1
 
 # Fill every gap in the rows
-# Plain fillers only: decap cells placed after routing can break spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers of each threshold only: decap cells placed after routing can break spacing to the wires above them.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
