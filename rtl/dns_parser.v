@@ -182,6 +182,11 @@ module dns_parser (
   wire [4:0] name_end2 = name_zero2 ? name_entry[4:0] : 5'd0;
   wire [6:0] walk = (name_entry[8:7] == 2'b00) ? name_entry[6:0] : {2'b00, name_start[4:0]};
 
+  // Step the beat index by the walk's beat count through a select, with the sums taken beside the walk
+  wire [4:0] index2_one = index2 + 5'd1;
+  wire [4:0] index2_two = index2 + 5'd2;
+  wire [4:0] next_index2 = walk[6] ? index2_two : (walk[5] ? index2_one : index2);
+
   always @(posedge clk) begin
     if (rst) begin
       name_position <= 10'd54;
@@ -192,7 +197,7 @@ module dns_parser (
       else if (first2)
         name_over <= 1'b0;
       if (name_here)
-        name_position <= {index2, 5'd0} + {3'd0, walk};
+        name_position <= {next_index2, walk[4:0]};
       else if (first2)
         name_position <= 10'd54;
     end
