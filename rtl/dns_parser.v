@@ -525,25 +525,30 @@ module dns_parser (
   // Stage 3: question sum over offsets 54 to the question end
   // The question ends at most four bytes into the beat after the name's end, so the bytes it leaves in the next
   // beat are kept in a flop and the mask never waits for the name end's adders.
+  // In the name's last beat the cut is a compare of the name end against constants, with no adder before it.
   reg  [5:0]  frame_question_left;
   wire [5:0]  question_left_now = name_zero3 ? ({1'b0, name_end3} + 6'd5) : frame_question_left;
   reg  [31:0] question_mask;
-  reg  [11:0] sum_high;
-  reg  [11:0] sum_low;
+  reg  [9:0]  group_high [0:3];
+  reg  [9:0]  group_low [0:3];
 
   always @* begin
     for (i = 0; i < 32; i = i + 1) begin
       question_mask[i] = ~first3 & (~second3 | (i >= 22));
-      if (name_done_now & ({1'b0, i[4:0]} >= question_left_now))
+      if (name_zero3 & (i >= 5) & ({27'd0, name_end3} <= i - 5))
+        question_mask[i] = 1'b0;
+      if (~name_zero3 & ~first3 & frame_name_done & ({1'b0, i[4:0]} >= frame_question_left))
         question_mask[i] = 1'b0;
     end
-    sum_high = 12'd0;
-    sum_low = 12'd0;
-    for (i = 0; i < 16; i = i + 1) begin
-      if (question_mask[2*i])
-        sum_high = sum_high + {4'd0, data3[16*i +: 8]};
-      if (question_mask[2*i+1])
-        sum_low = sum_low + {4'd0, data3[16*i+8 +: 8]};
+    for (i = 0; i < 4; i = i + 1) begin
+      group_high[i] = 10'd0;
+      group_low[i] = 10'd0;
+      for (j = 4 * i; j < 4 * i + 4; j = j + 1) begin
+        if (question_mask[2*j])
+          group_high[i] = group_high[i] + {2'd0, data3[16*j +: 8]};
+        if (question_mask[2*j+1])
+          group_low[i] = group_low[i] + {2'd0, data3[16*j+8 +: 8]};
+      end
     end
   end
 
@@ -620,12 +625,40 @@ module dns_parser (
         frame_rotate <= option_result[6:2];
       if (anchor_start)
         frame_anchor <= anchor_offset[4:0];
-      if (first3) begin
+    end
+  end
+
+  // Stage 4: add each beat's question bytes to the frame's sums
+  // The bytes are summed in groups of four words and registered before they are added, so the mask and the byte
+  // adders get a cycle of their own.
+  reg         sum_valid4;
+  reg         sum_first4;
+  reg  [39:0] sum_high4;
+  reg  [39:0] sum_low4;
+
+  always @(posedge clk) begin
+    if (rst)
+      sum_valid4 <= 1'b0;
+    else
+      sum_valid4 <= valid3;
+  end
+
+  always @(posedge clk) begin
+    if (valid3) begin
+      sum_first4 <= first3;
+      sum_high4 <= {group_high[3], group_high[2], group_high[1], group_high[0]};
+      sum_low4 <= {group_low[3], group_low[2], group_low[1], group_low[0]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sum_valid4) begin
+      if (sum_first4) begin
         frame_sum_high <= 17'd0;
         frame_sum_low <= 17'd0;
       end else begin
-        frame_sum_high <= frame_sum_high + {5'd0, sum_high};
-        frame_sum_low <= frame_sum_low + {5'd0, sum_low};
+        frame_sum_high <= frame_sum_high + {7'd0, sum_high4[9:0]} + {7'd0, sum_high4[19:10]} + {7'd0, sum_high4[29:20]} + {7'd0, sum_high4[39:30]};
+        frame_sum_low <= frame_sum_low + {7'd0, sum_low4[9:0]} + {7'd0, sum_low4[19:10]} + {7'd0, sum_low4[29:20]} + {7'd0, sum_low4[39:30]};
       end
     end
   end
@@ -707,22 +740,36 @@ module dns_parser (
   assign qd_srv_time = {queue_head[95:88], queue_head[103:96], queue_head[111:104], queue_head[119:112]};
   assign qd_srv_hash = {queue_head[127:120], queue_head[135:128], queue_head[143:136], queue_head[151:144], queue_head[159:152], queue_head[167:160], queue_head[175:168], queue_head[183:176]};
 
-  // Stage 4: frame information for the buffer
+  // Stages 4 and 5: frame information for the buffer
+  // The information leaves two cycles after the emit, once the last beat's question bytes are in the sums.
   reg       info_pending;
   reg [9:0] info_question_end;
   reg       info_opt;
+  reg       info_fold;
+  reg [9:0] info_question_end5;
+  reg       info_opt5;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       info_pending <= 1'b0;
-    else
+      info_fold <= 1'b0;
+    end else begin
       info_pending <= emit;
+      info_fold <= info_pending;
+    end
   end
 
   always @(posedge clk) begin
     if (emit) begin
       info_question_end <= query_emit ? question_end_now : 10'd0;
       info_opt <= query_emit & additional_now;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (info_pending) begin
+      info_question_end5 <= info_question_end;
+      info_opt5 <= info_opt;
     end
   end
 
@@ -736,14 +783,14 @@ module dns_parser (
     if (rst)
       info_valid <= 1'b0;
     else
-      info_valid <= info_pending;
+      info_valid <= info_fold;
   end
 
   always @(posedge clk) begin
-    if (info_pending) begin
-      info_qend <= info_question_end;
-      info_has_opt <= info_opt;
-      info_qsum <= (info_question_end != 10'd0) ? sum_word : 16'd0;
+    if (info_fold) begin
+      info_qend <= info_question_end5;
+      info_has_opt <= info_opt5;
+      info_qsum <= (info_question_end5 != 10'd0) ? sum_word : 16'd0;
     end
   end
 
