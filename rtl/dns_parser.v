@@ -554,18 +554,32 @@ module dns_parser (
 
   // Stage 3: verdict kind
   wire [10:0] frame_length = {1'b0, beat_base3} + {5'd0, last_length3};
-  wire option_landed_walk = (option_position_now == {2'b00, message_end_now} + 12'd4);
+  // Compare the walk's own offset with the landing point less the beat base, so no adder follows the walk.
+  wire [11:0] landing = {2'b00, message_end_now} + 12'd4;
+  wire [12:0] landing_offset = {1'b0, landing} - {3'b000, beat_base3};
+  wire [11:0] position_held = option_begin ? option_pending : frame_option_position;
+  wire option_landed_walk = option_enter ? (~landing_offset[12] & (landing_offset[11:0] == {1'b0, option_result[19:9]})) : (position_held == landing);
 
   // An option header in the last four bytes of a frame has no next beat to be walked in.
   // Accept it here when it is an empty option that ends the message, as no other can fit.
   wire [9:0] beat_end3 = beat_base3 + 10'd32;
-  wire option_tail = (option_position_now == {2'b00, beat_end3}) & (message_end_now == beat_end3) & (data3[255:240] == 16'd0) & (data3[239:224] != 16'h0A00);
+  wire option_at_end = option_enter ? (option_result[19:9] == 11'd32) : (position_held == {2'b00, beat_end3});
+  wire option_tail = option_at_end & (message_end_now == beat_end3) & (data3[255:240] == 16'd0) & (data3[239:224] != 16'h0A00);
   wire option_landed = option_landed_walk | option_tail;
   wire name_ok = name_done_now & (name_end_now <= 10'd308) & (question_end_now <= message_end_now);
   wire cookie_ok = (cookies_now == 2'd0) | ((cookies_now == 2'd1) & cookie_length_ok_now);
   wire opt_ok = ~additional_now | (header_ok_now & option_landed & cookie_ok);
   wire final_ok = ~first3 & (frame_length >= {1'b0, message_end_now}) & name_ok & opt_ok;
-  wire version_one = (cookie_now[71:64] == 8'd1);
+
+  // Check the version byte before the rotator, so the kind waits for one select bit and not a byte and a compare
+  reg [31:0] version_at;
+
+  always @* begin
+    for (i = 0; i < 32; i = i + 1)
+      version_at[i] = (data3[8*((i + 8) % 32) +: 8] == 8'd1);
+  end
+
+  wire version_one = capture[8] ? version_at[rotate] : (frame_cookie[71:64] == 8'd1);
   reg  [2:0] kind_now;
 
   always @* begin
