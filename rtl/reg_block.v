@@ -276,22 +276,36 @@ module reg_block (
         end
     end
 
+    // Register the event pulses
+    // The pulses come from logic deep in the units, so each counter adds them a cycle late, which no ring read can see.
+    reg  [22:0] events;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            events <= 23'd0;
+        end else begin
+            events <= {inc_discarded_beats, inc_bank_conflicts, inc_hash_jobs, inc_expiries, inc_refreshes,
+                       inc_replacements, inc_inserts, inc_reply_badcookie, inc_pass_admitted, inc_reply_tc,
+                       inc_pass_listed, inc_pass_host, inc_pass_disabled, inc_frames_in};
+        end
+    end
+
     // Count events
     always @(*) begin
-        increment[0] = {5'd0, inc_frames_in};
-        increment[1] = {5'd0, inc_pass_disabled};
-        increment[2] = {5'd0, inc_pass_host};
-        increment[3] = {5'd0, inc_pass_listed};
-        increment[4] = {5'd0, inc_reply_tc};
-        increment[5] = {5'd0, inc_pass_admitted};
-        increment[6] = {5'd0, inc_reply_badcookie};
-        increment[7] = {5'd0, inc_inserts};
-        increment[8] = {5'd0, inc_replacements};
-        increment[9] = {5'd0, inc_refreshes};
-        increment[10] = inc_expiries;
-        increment[11] = {4'd0, inc_hash_jobs};
-        increment[12] = {2'd0, inc_bank_conflicts};
-        increment[13] = {5'd0, inc_discarded_beats};
+        increment[0] = {5'd0, events[0]};
+        increment[1] = {5'd0, events[1]};
+        increment[2] = {5'd0, events[2]};
+        increment[3] = {5'd0, events[3]};
+        increment[4] = {5'd0, events[4]};
+        increment[5] = {5'd0, events[5]};
+        increment[6] = {5'd0, events[6]};
+        increment[7] = {5'd0, events[7]};
+        increment[8] = {5'd0, events[8]};
+        increment[9] = {5'd0, events[9]};
+        increment[10] = events[15:10];
+        increment[11] = {4'd0, events[17:16]};
+        increment[12] = {2'd0, events[21:18]};
+        increment[13] = {5'd0, events[22]};
     end
 
     always @(posedge clk) begin
