@@ -163,17 +163,54 @@ module mbist (
         end
     end
 
+    // Reduce each macro's read word to all ones and any one, a cycle before the compare
+    // The compare then needs no copy of the expected value at every macro, and the reductions start at the macros'
+    // pins and end in flops beside them.
+    reg  [12:0] word_ones;
+    reg  [12:0] word_any;
+    reg         reduce_valid;
+    reg         reduce_value;
+    reg         reduce_low;
+    reg         finish_last;
+    integer     macro;
+
+    always @(posedge clk) begin
+        for (macro = 0; macro < 8; macro = macro + 1) begin
+            word_ones[macro] <= &bank_rdata[128*macro +: 128];
+            word_any[macro] <= |bank_rdata[128*macro +: 128];
+        end
+        word_ones[8] <= &secret_rdata;
+        word_any[8] <= |secret_rdata;
+        for (macro = 0; macro < 4; macro = macro + 1) begin
+            word_ones[9 + macro] <= &buf_rdata[64*macro +: 64];
+            word_any[9 + macro] <= |buf_rdata[64*macro +: 64];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reduce_valid <= 1'b0;
+            reduce_value <= 1'b0;
+            reduce_low <= 1'b0;
+            finish_last <= 1'b0;
+        end else begin
+            reduce_valid <= check_valid;
+            reduce_value <= check_value;
+            reduce_low <= check_low;
+            finish_last <= bist_finish;
+        end
+    end
+
     genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : gen_bank_check
-            assign mismatch[bank] = (bank_rdata[128*bank +: 128] != {128{check_value}});
+            assign mismatch[bank] = reduce_value ? ~word_ones[bank] : word_any[bank];
         end
         for (bank = 0; bank < 4; bank = bank + 1) begin : gen_buf_check
-            assign mismatch[9 + bank] = check_low & (buf_rdata[64*bank +: 64] != {64{check_value}});
+            assign mismatch[9 + bank] = reduce_low & (reduce_value ? ~word_ones[9 + bank] : word_any[9 + bank]);
         end
     endgenerate
-
-    assign mismatch[8] = check_low & (secret_rdata != {256{check_value}});
+    assign mismatch[8] = reduce_low & (reduce_value ? ~word_ones[8] : word_any[8]);
 
     // Record failures and the end of the run
     always @(posedge clk) begin
@@ -187,12 +224,12 @@ module mbist (
                 bist_fail <= 13'd0;
                 bist_done <= 1'b0;
             end else begin
-                if (check_valid) begin
+                if (reduce_valid) begin
                     for (index = 0; index < 13; index = index + 1) begin
                         bist_fail[index] <= bist_fail[index] | mismatch[index];
                     end
                 end
-                if (bist_finish) begin
+                if (finish_last) begin
                     bist_done <= 1'b1;
                 end
             end
