@@ -130,8 +130,11 @@ module verdict_ctrl #(
     integer                    slot;
 
     // Checks of the incoming descriptor
-    wire [31:0]          epoch_time;
-    wire [31:0]          epoch_now;
+    wire [31:0]          epoch_mask;
+    wire [31:0]          epoch_unit;
+    wire [32:0]          epoch_step;
+    wire                 epoch_time_slot;
+    wire                 epoch_now_slot;
     wire                 epoch_ok;
     wire [31:0]          delta;
     wire signed [33:0]   delta_wide;
@@ -231,9 +234,15 @@ module verdict_ctrl #(
     wire                 kw_write;
 
     // Check the window and the epoch as the descriptor arrives
-    assign epoch_time = qd_srv_time >> cfg_epoch_shift;
-    assign epoch_now = now >> cfg_epoch_shift;
-    assign epoch_ok = (epoch_time == epoch_now) | ((epoch_time + 32'd1) == epoch_now);
+    // Compare the epochs through a mask of the bits above the shift, so no shifter stands behind the descriptor.
+    // A step past the top of the shifted epoch wraps only at a shift of zero, as the shifted sum does.
+    assign epoch_mask = 32'hFFFF_FFFF << cfg_epoch_shift;
+    assign epoch_unit = 32'd1 << cfg_epoch_shift;
+    assign epoch_step = {1'b0, qd_srv_time & epoch_mask} + {1'b0, epoch_unit};
+    assign epoch_ok = (((qd_srv_time ^ now) & epoch_mask) == 32'd0)
+                    | ((epoch_step[31:0] == (now & epoch_mask)) & ~(epoch_step[32] & (cfg_epoch_shift != 5'd0)));
+    assign epoch_time_slot = |(qd_srv_time & epoch_unit);
+    assign epoch_now_slot = |(now & epoch_unit);
     assign delta = qd_srv_time - now;
     assign delta_wide = {{2{delta[31]}}, delta};
     assign ahead_wide = {2'b00, cfg_window_ahead};
@@ -251,8 +260,8 @@ module verdict_ctrl #(
     assign in_payload[P_NEED_VERIFY-1:P_NOW] = now;
     assign in_payload[P_NEED_VERIFY] = in_need_verify;
     assign in_payload[P_REUSE] = in_reuse;
-    assign in_payload[P_VERIFY_SLOT] = epoch_time[0];
-    assign in_payload[P_FRESH_SLOT] = epoch_now[0];
+    assign in_payload[P_VERIFY_SLOT] = epoch_time_slot;
+    assign in_payload[P_FRESH_SLOT] = epoch_now_slot;
 
     // Queue pointers
     assign head_index = head[IDX_W-1:0];
@@ -312,7 +321,7 @@ module verdict_ctrl #(
     assign first_reuse = first_queued ? first_payload_queued[P_REUSE] : in_reuse;
     assign first_tenant = first_queued ? first_payload_queued[P_SRC-1:P_TENANT] : qd_tenant;
     assign first_slot = first_queued ? (first_verify ? first_payload_queued[P_VERIFY_SLOT] : first_payload_queued[P_FRESH_SLOT])
-                                     : (first_verify ? epoch_time[0] : epoch_now[0]);
+                                     : (first_verify ? epoch_time_slot : epoch_now_slot);
     assign first_others = first_queued ? ((first_ptr + 1'b1) != tail) | qd_valid : 1'b0;
 
     // Find the oldest failed verification that needs a fresh job
