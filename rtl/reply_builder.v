@@ -67,6 +67,32 @@ module reply_builder (
         end
     endfunction
 
+    // Carry-save sum of three words: the sum in the low half, the carries in the high half
+    function [41:0] carry_save;
+        input [20:0] a;
+        input [20:0] b;
+        input [20:0] c;
+        reg   [20:0] carries;
+        begin
+            carries = (a & b) | (a & c) | (b & c);
+            carry_save = {carries[19:0], 1'b0, a ^ b ^ c};
+        end
+    endfunction
+
+    // Add a carry-save pair, the high half taken for both carries from the low half
+    function [20:0] select_add;
+        input [41:0] saved;
+        reg   [11:0] low;
+        reg   [9:0]  high;
+        reg   [9:0]  high_carried;
+        begin
+            low = {1'b0, saved[10:0]} + {1'b0, saved[31:21]};
+            high = saved[20:11] + saved[41:32];
+            high_carried = saved[20:11] + saved[41:32] + 10'd1;
+            select_add = {low[11] ? high_carried : high, low[10:0]};
+        end
+    endfunction
+
     // Bytes below a count
     function [31:0] bytes_below;
         input [4:0] count;
@@ -338,23 +364,26 @@ module reply_builder (
 
     // Sum the IPv4 header words that the verdict leaves alone; FFF1 stands
     // for the 14 bytes of Ethernet header that the total length leaves out
-    wire [18:0] ip_base_sum = {3'd0, 8'h45, head_data[8*15 +: 8]}
-                            + {3'd0, head_data[8*18 +: 8], head_data[8*19 +: 8]}
-                            + {3'd0, head_data[8*20 +: 8], head_data[8*21 +: 8]}
-                            + {3'd0, 16'h4011}
-                            + {3'd0, 16'hFFF1}
-                            + {3'd0, head_data[8*26 +: 8], head_data[8*27 +: 8]}
-                            + {3'd0, head_data[8*28 +: 8], head_data[8*29 +: 8]}
-                            + {3'd0, head_data[8*30 +: 8], head_data[8*31 +: 8]};
+    wire [41:0] ip_save1 = carry_save({5'd0, 8'h45, head_data[8*15 +: 8]},
+                                      {5'd0, head_data[8*18 +: 8], head_data[8*19 +: 8]},
+                                      {5'd0, head_data[8*20 +: 8], head_data[8*21 +: 8]});
+    wire [41:0] ip_save2 = carry_save({5'd0, head_data[8*26 +: 8], head_data[8*27 +: 8]},
+                                      {5'd0, head_data[8*28 +: 8], head_data[8*29 +: 8]},
+                                      {5'd0, head_data[8*30 +: 8], head_data[8*31 +: 8]});
+    wire [41:0] ip_save3 = carry_save(ip_save1[20:0], ip_save1[41:21], ip_save2[20:0]);
+    wire [41:0] ip_save4 = carry_save(ip_save3[20:0], ip_save3[41:21], ip_save2[41:21]);
+    wire [41:0] ip_save5 = carry_save(ip_save4[20:0], ip_save4[41:21], 21'h014002);
+    wire [20:0] ip_base_full = select_add(ip_save5);
+    wire [18:0] ip_base_sum = ip_base_full[18:0];
 
     // Sum the pseudo-header, question and fixed DNS words
-    wire [18:0] udp_base_sum = {3'd0, head_data[8*26 +: 8], head_data[8*27 +: 8]}
-                             + {3'd0, head_data[8*28 +: 8], head_data[8*29 +: 8]}
-                             + {3'd0, head_data[8*30 +: 8], head_data[8*31 +: 8]}
-                             + {3'd0, head_qsum}
-                             + {3'd0, 16'h0011}
-                             + {3'd0, 16'h0001}
-                             + {3'd0, 16'h8000};
+    wire [41:0] udp_base_save1 = carry_save({5'd0, head_data[8*26 +: 8], head_data[8*27 +: 8]},
+                                            {5'd0, head_data[8*28 +: 8], head_data[8*29 +: 8]},
+                                            {5'd0, head_data[8*30 +: 8], head_data[8*31 +: 8]});
+    wire [41:0] udp_base_save2 = carry_save(udp_base_save1[20:0], udp_base_save1[41:21], {5'd0, head_qsum});
+    wire [41:0] udp_base_save3 = carry_save(udp_base_save2[20:0], udp_base_save2[41:21], 21'h008012);
+    wire [20:0] udp_base_full = select_add(udp_base_save3);
+    wire [18:0] udp_base_sum = udp_base_full[18:0];
 
     // Size both reply kinds ahead of the verdict
     wire [9:0]  cookie_length = head_qend + 10'd39;
@@ -436,13 +465,21 @@ module reply_builder (
 
     // Add the beat 1 words and the verdict words
     wire [15:0] flag_words = {head_data[8*12 +: 8], head_data[8*13 +: 8]} & 16'h7910;
-    wire [20:0] udp_beat_sum = {2'd0, frame_udp_sum}
-                             + {5'd0, destination_low}
-                             + {5'd0, head_data[8*2 +: 8], head_data[8*3 +: 8]}
-                             + {5'd0, head_data[8*4 +: 8], head_data[8*5 +: 8]}
-                             + {5'd0, head_data[8*10 +: 8], head_data[8*11 +: 8]}
-                             + {5'd0, flag_words}
-                             + {5'd0, frame_udp_words};
+    // Reduce the seven words with carry-save adders and finish with a carry-select adder
+    // The checksum sums are written out so, since synthesis built ripple adders across all their bits.
+    wire [20:0] udp_word0 = {2'd0, frame_udp_sum};
+    wire [20:0] udp_word1 = {5'd0, destination_low};
+    wire [20:0] udp_word2 = {5'd0, head_data[8*2 +: 8], head_data[8*3 +: 8]};
+    wire [20:0] udp_word3 = {5'd0, head_data[8*4 +: 8], head_data[8*5 +: 8]};
+    wire [20:0] udp_word4 = {5'd0, head_data[8*10 +: 8], head_data[8*11 +: 8]};
+    wire [20:0] udp_word5 = {5'd0, flag_words};
+    wire [20:0] udp_word6 = {5'd0, frame_udp_words};
+    wire [41:0] udp_save1 = carry_save(udp_word0, udp_word1, udp_word2);
+    wire [41:0] udp_save2 = carry_save(udp_word3, udp_word4, udp_word5);
+    wire [41:0] udp_save3 = carry_save(udp_save1[20:0], udp_save1[41:21], udp_save2[20:0]);
+    wire [41:0] udp_save4 = carry_save(udp_save3[20:0], udp_save3[41:21], udp_save2[41:21]);
+    wire [41:0] udp_save5 = carry_save(udp_save4[20:0], udp_save4[41:21], udp_word6);
+    wire [20:0] udp_beat_sum = select_add(udp_save5);
 
     // Sum the record bytes by word half; after an odd question end, record
     // byte 0 is the low byte of its word, so the two halves trade weights
