@@ -75,6 +75,7 @@ module reg_block (
     reg  [31:0] key_word [0:3];
     reg  [31:0] counter [0:COUNTERS-1];
     reg  [5:0]  increment [0:COUNTERS-1];
+    reg  [COUNTERS-1:0] counter_carry;
 
     wire        seq_busy;
     wire        drained;
@@ -102,7 +103,7 @@ module reg_block (
         if (is_counter) begin
             for (index = 0; index < COUNTERS; index = index + 1) begin
                 if (counter_index == index[3:0]) begin
-                    acc_rdata = counter[index];
+                    acc_rdata = {counter[index][31:16] + {15'd0, counter_carry[index]}, counter[index][15:0]};
                 end
             end
             acc_error = acc_write;
@@ -308,12 +309,16 @@ module reg_block (
         increment[13] = {5'd0, events[22]};
     end
 
+    // Carry from the low half into the high half a cycle later
+    // A read adds a carry still pending, so every read sees the exact count.
     always @(posedge clk) begin
         for (index = 0; index < COUNTERS; index = index + 1) begin
             if (rst) begin
                 counter[index] <= 32'd0;
+                counter_carry[index] <= 1'b0;
             end else begin
-                counter[index] <= counter[index] + {26'd0, increment[index]};
+                {counter_carry[index], counter[index][15:0]} <= {1'b0, counter[index][15:0]} + {11'd0, increment[index]};
+                counter[index][31:16] <= counter[index][31:16] + {15'd0, counter_carry[index]};
             end
         end
     end
