@@ -754,22 +754,29 @@ module dns_parser (
   assign qd_srv_time = {queue_head[95:88], queue_head[103:96], queue_head[111:104], queue_head[119:112]};
   assign qd_srv_hash = {queue_head[127:120], queue_head[135:128], queue_head[143:136], queue_head[151:144], queue_head[159:152], queue_head[167:160], queue_head[175:168], queue_head[183:176]};
 
-  // Stages 4 and 5: frame information for the buffer
-  // The information leaves two cycles after the emit, once the last beat's question bytes are in the sums.
-  reg       info_pending;
-  reg [9:0] info_question_end;
-  reg       info_opt;
-  reg       info_fold;
-  reg [9:0] info_question_end5;
-  reg       info_opt5;
+  // Stages 4 to 6: frame information for the buffer
+  // The information leaves three cycles after the emit: the last beat's question bytes reach the sums in the second,
+  // and the sums are wrapped into a word in the third.
+  reg        info_pending;
+  reg [9:0]  info_question_end;
+  reg        info_opt;
+  reg        info_fold;
+  reg [9:0]  info_question_end5;
+  reg        info_opt5;
+  reg        info_wrap;
+  reg [9:0]  info_question_end6;
+  reg        info_opt6;
+  reg [17:0] info_total;
 
   always @(posedge clk) begin
     if (rst) begin
       info_pending <= 1'b0;
       info_fold <= 1'b0;
+      info_wrap <= 1'b0;
     end else begin
       info_pending <= emit;
       info_fold <= info_pending;
+      info_wrap <= info_fold;
     end
   end
 
@@ -787,24 +794,33 @@ module dns_parser (
     end
   end
 
-  // Fold the byte sums into a ones-complement word
-  // Wrap the bits above 16 of both sums back in before adding, since 2^16 counts as 1, to leave two short folds.
+  // Wrap the bits above 16 of both sums back in, since 2^16 counts as 1, before the word is folded
   wire [17:0] sum_total = {2'd0, frame_sum_high[7:0], 8'd0} + {1'b0, frame_sum_low[15:0]} + {9'd0, frame_sum_high[16:8]} + {17'd0, frame_sum_low[16]};
-  wire [16:0] sum_fold = {1'b0, sum_total[15:0]} + {15'd0, sum_total[17:16]};
+
+  always @(posedge clk) begin
+    if (info_fold) begin
+      info_total <= sum_total;
+      info_question_end6 <= info_question_end5;
+      info_opt6 <= info_opt5;
+    end
+  end
+
+  // Fold the wrapped sum into a ones-complement word
+  wire [16:0] sum_fold = {1'b0, info_total[15:0]} + {15'd0, info_total[17:16]};
   wire [15:0] sum_word = sum_fold[15:0] + {15'd0, sum_fold[16]};
 
   always @(posedge clk) begin
     if (rst)
       info_valid <= 1'b0;
     else
-      info_valid <= info_fold;
+      info_valid <= info_wrap;
   end
 
   always @(posedge clk) begin
-    if (info_fold) begin
-      info_qend <= info_question_end5;
-      info_has_opt <= info_opt5;
-      info_qsum <= (info_question_end5 != 10'd0) ? sum_word : 16'd0;
+    if (info_wrap) begin
+      info_qend <= info_question_end6;
+      info_has_opt <= info_opt6;
+      info_qsum <= (info_question_end6 != 10'd0) ? sum_word : 16'd0;
     end
   end
 
