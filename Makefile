@@ -151,7 +151,7 @@ xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
 	python3 scripts/xcheck.py $(XCHECK)/sim.log
 
 # Clock tree, timing repair and legalization
-.PHONY: cts route fill eco gds handoff power-libs bumps signoff
+.PHONY: cts route fill eco gds handoff power-libs bumps signoff routed-picture
 $(LEVEL)/cts/inputs.sha: $(LEVEL)/place/detail.odb flow/clock_tree.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(LEVEL)/cts/cts.odb: $(LEVEL)/cts/inputs.sha
@@ -238,3 +238,12 @@ signoff:
 	signoff run signoff/dsv_guard.toml --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
 	$(MAKE) scan-flush xcheck BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS); own=$$?; \
 	exit $$(( verdict || own ))
+
+# Routed layout picture
+# The routed drawing is reduced to a small palette, which keeps the committed file to a few hundred kilobytes.
+$(LEVEL)/final/routed.png: $(LEVEL)/final/dsv_guard.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(@D)/routed_full.png \
+		openroad -no_splash -exit flow/picture.tcl > $(LEVEL)/final/picture.log 2>&1
+	convert $(@D)/routed_full.png -resize 900x -colors 64 -strip PNG8:$@
+routed-picture: $(LEVEL)/final/routed.png
+	cp $< runs/routed.png
