@@ -63,8 +63,19 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x2_ASAP7_75t_R 
 # Constrain for the flow
 read_sdc -read_dir /opt/signoff $sdc
 
+# Keep the sources as read
+# The equivalence check builds its reference from this copy, so that an edit of the RTL during the flow can't be
+# mistaken for a fault of the netlist.
+set source_copy [file rootname $netlist].rtl
+file delete -force $source_copy
+file mkdir $source_copy
+foreach source $sources {
+    file copy $source $source_copy
+}
+
 # Synthesize
-synthesize
+# The inner stages beside the netlist guide the equivalence check and leave the netlist as it is.
+synthesize -stages [file rootname $netlist].stages
 report_results
 report_design_area
 report_cell_usage

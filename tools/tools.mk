@@ -22,3 +22,9 @@ simulate = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $(1) $(2
 # Netlist simulation with the kit's cell models, without their timing
 # $(call simulate_netlist,TOP,FILES,LOG)
 simulate_netlist = $(call simulate,$(1),-nospecify $(2),$(3))
+
+# Equivalence of a placed layout with the RTL that synthesis read
+# $(call equivalence,ODB,WORK); EQUIV_FLAGS adds options, such as --break-gate to see the check fail
+equivalence = python3 tools/equiv.py --odb $(1) --synthesis $(basename $(NETLIST)) --work $(2) --threads $(THREADS) \
+	--budget $(EQUIV_BUDGET) $(EQUIV_FLAGS) $(RTL)
+EQUIV_BUDGET ?= 1800
