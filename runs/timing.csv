@@ -12,3 +12,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,cells,note
 8,0c1ed41 + edits,detail placement,-113.72,-7528.48,-241.16,70817,"run 7a plus forwarding select of the allow-list banks from a row compare a cycle ahead, expiry by age >= MAX_AGE, the verdict controller's job slot and verify flag from the entry after the read; every unit within -38 ps but the hash ring's stage 0 (-114 ps, 193 ends: job_valid from the verdict controller steering the 256-bit state select)"
 9,0c1ed41 + edits,detail placement,-213.46,-4213.89,-403.91,70472,"run 8 plus the hash ring's stage 0 selecting the job's fields by the empty slot alone; the ring left the violators but synthesis missed by 154 ps and drew the allow-list banks' sweep pacing as a ripple zero check (sweep_row -213, sweep_wait -89, cmp_key -76); the stream buffer's length by halves showed as a -556 ps ideal path in synthesis and was taken back"
 10,0c1ed41 + edits,detail placement,-167.24,-4817.22,-415.01,70017,"run 9 with the stream buffer back as it was and the banks' sweep wait kept as a flop; synthesis missed by only 43 ps, but the verdict controller's pairing paths drew long: cfg_epoch_shift through the mask decode and the epoch compare into pair_index (-167), second_issued (-161); job_key (-89) behind the slot now read from the entry"
+11,ba23a7a + edits,detail placement,-64.54,-865.28,-342.54,70769,"run 10 with the epoch mask and unit registered from EPOCH_SHIFT, the window placed around now before the descriptor's time meets two compares, and the job slot back in its flop; synthesis missed by 13 ps; worst u_verdict_ctrl second_issued/pair_index/read_slot (-65) through the three-entry queue's read select (fan-out 450); committed bench passed (latency 31), but a capture check then being written in the bench failed on it"
+12,ba23a7a + edits,detail placement,-81.96,-4610.77,-340.44,67488,"run 11 without the parser stage 1b, the three-entry queue and the third credit (latency back to 30, the capture check being written passes); keep checks kept; synthesis missed by 224 ps with the name walk latest again"
+E1,3cf9738 + edits,detail placement,-93.61,-1587.34,-404.39,67716,"committed RTL plus the verdict controller's window and epoch change, the banks' forwarding, expiry and sweep flop, the hash ring's select; worst u_mbist.word_ones (-94, the 128-bit reduction behind the bank macro) and u_reply_builder.reply_axis_tdata (-68)"
+E2,3cf9738 + edits,detail placement,-80.10,-2305.97,-243.16,70471,"committed RTL plus the verdict controller's window and epoch change alone; worst the hash ring's stage 0 (-80, 39 ends, the select that E1 fixed), every other unit within -38"
+E3,3cf9738 + edits,detail placement,-72.08,-1160.50,-271.51,70324,"committed RTL plus the verdict controller's window and epoch change and the hash ring's select; synthesis missed by 15 ps; worst u_verdict_ctrl second_issued/pair_index/read_slot (-72) from the descriptor queue's read select; not adopted"
+E0,3cf9738,detail placement,-44.37,-1597.90,-370.36,69819,"committed RTL as it stands, built again from a clean copy: same figures as run 6; hold -8.78 ps without the clock mux gating check"
