@@ -853,6 +853,68 @@
     ring_check(REG_WINDOW_AHEAD, cfg_window_ahead, "WINDOW_AHEAD after a write dropped by a busy node");
   endtask
 
+  // Valid server cookies of every tenant in both key slots, sent back to back
+  task automatic key_slot_queries(input logic [31:0] stamp_now, input logic [31:0] stamp_back, input string when);
+    logic [31:0] stamp;
+    logic [31:0] epoch;
+    for (int t = 0; t < 6; t++)
+      for (int s = 0; s < 2; s++) begin
+        stamp = s ? stamp_back : stamp_now;
+        epoch = stamp >> cfg_epoch_shift;
+        valid_query(tenants[t]);
+        sign_cookie(stamp);
+        q_label = $sformatf("valid server cookie of tenant %0d, key slot %0d, %s", tenants[t], epoch[0], when);
+        send_query();
+      end
+    wait_drain(600, when);
+  endtask
+
+  // Staging key words and writing other registers must leave every key alone,
+  // and a later KEY_WRITE takes the staged words
+  task automatic staged_key_check();
+    logic [127:0] staged;
+    logic [127:0] old_key;
+    logic [31:0] epoch_start;
+    logic [31:0] stamp_back;
+    logic [31:0] now_epoch;
+    logic [5:0] tenant;
+    note("key words staged without KEY_WRITE");
+
+    // keep the previous epoch inside the window
+    epoch_start = (now_time >> cfg_epoch_shift) << cfg_epoch_shift;
+    if (now_time - epoch_start + 1 > cfg_window_back)
+      set_time(epoch_start + 16);
+    stamp_back = epoch_start - 1;
+
+    // stage words whose low bits name used tenants and slots
+    for (int i = 0; i < 4; i++) begin
+      staged[32*i +: 32] = {23'($urandom()), 1'(i), 2'b00, tenants[i + 1]};
+      ring_write(REG_KEY0 + 12'(i), staged[32*i +: 32]);
+    end
+    ring_expect_error(1, REG_ID, {23'd0, 1'b1, 2'b00, tenants[0]}, "write to ID naming tenant 0, slot 1");
+    ring_expect_error(1, REG_MAX_AGE, {23'd0, 1'b0, 2'b00, tenants[5]}, "MAX_AGE of 63 naming tenant 63");
+    set_register(REG_WINDOW_AHEAD, 32'h0000_012c);
+    set_register(REG_MAX_AGE, 62);
+    for (int i = 0; i < 4; i++)
+      ring_check(REG_KEY0 + 12'(i), 0, $sformatf("KEY%0d after staging, write-only", i));
+    key_slot_queries(now_time, stamp_back, "after key words staged without KEY_WRITE");
+
+    // KEY_WRITE alone takes the staged words into one slot
+    note("KEY_WRITE of the staged words");
+    now_epoch = now_time >> cfg_epoch_shift;
+    tenant = tenants[2];
+    old_key = key_model[tenant][now_epoch[0]];
+    ring_write(REG_KEY_WRITE, {23'd0, now_epoch[0], 2'b00, tenant});
+    key_model[tenant][now_epoch[0]] = staged;
+    key_slot_queries(now_time, stamp_back, "after a KEY_WRITE of tenant 18");
+    valid_query(tenant);
+    sign_cookie(now_time);
+    q_hash = cookie_hash(old_key, q_client, q_version, q_reserved, q_stamp, q_src_ip);
+    q_label = $sformatf("server cookie of tenant %0d under its replaced key, slot %0d", tenant, now_epoch[0]);
+    send_query();
+    wait_drain(300, q_label);
+  endtask
+
   task automatic run_registers();
     logic [31:0] first;
     logic [31:0] second;
@@ -933,6 +995,7 @@
     set_register(REG_EPOCH_SHIFT, 12);
     set_register(REG_WINDOW_BACK, 3600);
     set_register(REG_WINDOW_AHEAD, 300);
+    staged_key_check();
 
     // requests for other nodes and responses pass through
     note("ring forwarding");
@@ -1039,6 +1102,14 @@
     q_label = label;
     send_query();
     wait_drain(300, label);
+  endtask
+
+  // Queue a query without a cookie from a given source (listed: pass, else TC)
+  task automatic bank_probe(input logic [31:0] source, input string label);
+    no_cookie_query(random_tenant(), 1);
+    q_src_ip = source;
+    q_label = label;
+    send_query();
   endtask
 
   task automatic run_allowlist();
@@ -1171,19 +1242,39 @@
 
     // an idle bank sweeps a row every 256 * SWEEP_INTERVAL cycles, and an entry
     // expires after MAX_AGE to MAX_AGE + 1 sweeps: 4,096 to 6,144 cycles here
+    // Each bank paces its own sweep, so a kept and an aged source go into every bank.
     set_register(REG_MAX_AGE, 2);
     set_register(REG_SWEEP_INTERVAL, 8);
-    admit_source(tenants[1], kept);
+    for (int b = 0; b < 16; b++) begin
+      do
+        probe = fresh_source();
+      while (bucket_of(probe, cfg_seed) >> 8 != b % 8);
+      bank_sources[b] = probe;
+    end
     admitted_at = cycle;
-    admit_source(tenants[2], aged);
+    for (int b = 0; b < 16; b++) begin
+      valid_query(random_tenant());
+      q_src_ip = bank_sources[b];
+      sign_cookie(q_stamp);
+      q_label = $sformatf("admit in bank %0d under a sweep interval of 8", b % 8);
+      send_query();
+    end
+    wait_drain(600, "admits under a sweep interval of 8");
     wait_cycles(admitted_at + 3900 - cycle);
-    probe_source(kept, tenants[1], "source 3,900 cycles after its insert");
+    for (int b = 0; b < 8; b++)
+      bank_probe(bank_sources[b], $sformatf("source in bank %0d, 3,900 cycles after its insert", b));
+    wait_drain(600, "sources 3,900 cycles after their insert");
     wait_cycles(admitted_at + 6400 - cycle);
     set_register(REG_SWEEP_INTERVAL, 0);
-    unlist_source(aged);
+    for (int b = 8; b < 16; b++)
+      unlist_source(bank_sources[b]);
     unlist_source(stopped);
-    counter_expect[CNT_EXPIRIES] = 2;
-    probe_source(aged, tenants[2], "source 6,400 cycles after its insert");
+    counter_expect[CNT_EXPIRIES] = 9;
+    for (int b = 8; b < 16; b++)
+      bank_probe(bank_sources[b], $sformatf("source in bank %0d, 6,400 cycles after its insert", b % 8));
+    for (int b = 0; b < 8; b++)
+      bank_probe(bank_sources[b], $sformatf("source in bank %0d, 2,500 cycles after its lookup", b));
+    wait_drain(600, "sources 6,400 cycles after their insert");
     probe_source(stopped, tenants[3], "source refreshed 6,500 cycles before");
     check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
                    "after the sweep interval");
@@ -1219,6 +1310,142 @@
 
   // ---------------------------------------------------------------
   // Random backpressure on each east stream
+
+  // ---------------------------------------------------------------
+  // Clock control in test mode, seen through a host frame at the east edge
+
+  int occ_moves = 0;
+  bit occ_valid = 0;
+  logic [255:0] occ_data;
+  logic [31:0] occ_keep;
+  logic occ_last;
+  logic [7:0] occ_user;
+
+  // With tready held high, a changed pass beat means the core took the one before
+  function automatic void occ_sample();
+    if (occ_valid && (pass_axis_tvalid !== 1'b1 || pass_axis_tdata !== occ_data || pass_axis_tlast !== occ_last)) begin
+      take_beat(STREAM_PASS, occ_data, occ_keep, occ_last, occ_user);
+      occ_moves++;
+    end
+    occ_valid = pass_axis_tvalid;
+    occ_data = pass_axis_tdata;
+    occ_keep = pass_axis_tkeep;
+    occ_last = pass_axis_tlast;
+    occ_user = pass_axis_tuser;
+  endfunction
+
+  // Count core edges as pass beats over a window of clk cycles
+  task automatic occ_capture(input int round, input string what);
+    int moves_at;
+    moves_at = occ_moves;
+    repeat (30) begin
+      @(negedge clk);
+      occ_sample();
+    end
+    if (occ_moves - moves_at != 2)
+      fail($sformatf("test mode, %s %0d: %0d pass beats of frame %0d moved in 30 clk cycles after scan_en fell, expected 2 (launch and capture)",
+                     what, round, occ_moves - moves_at, frame_number));
+  endtask
+
+  // Compare the pass port with the last sample; count a change without taking it
+  function automatic bit occ_changed();
+    bit changed;
+    changed = pass_axis_tvalid !== occ_valid || pass_axis_tdata !== occ_data || pass_axis_tlast !== occ_last;
+    occ_valid = pass_axis_tvalid;
+    occ_data = pass_axis_tdata;
+    occ_last = pass_axis_tlast;
+    return changed;
+  endfunction
+
+  task automatic occ_check();
+    int moves_at;
+    int shift_moves;
+    note("test mode: two clk pulses per capture, shift on scan_clk");
+
+    // a long host frame waits at the stalled east edge
+    ready_percent[STREAM_PASS] = 0;
+    default_query(tenants[1]);
+    q_dport = 5353;
+    q_host = 1;
+    random_name(250);
+    q_eth_pad = 400;
+    q_label = "host frame moved by test clocks";
+    send_query();
+    while (!pass_axis_tvalid)
+      @(negedge clk);
+    wait_cycles(20);
+
+    // test mode with scan_en low stops the core clock
+    @(negedge clk);
+    receivers_paused = 1;
+    test_mode = 1;
+    scan_clk_run = 0;
+    wait_cycles(12);
+    occ_valid = 0;
+    occ_sample();
+    pass_axis_tready = 1;
+    repeat (20) begin
+      @(negedge clk);
+      occ_sample();
+    end
+    if (occ_moves != 0)
+      fail($sformatf("test mode: %0d pass beats of frame %0d moved with scan_en low before any shift", occ_moves,
+                     frame_number));
+
+    // scan_en high with scan_clk held low gives the core no edge; its fall gives exactly two
+    for (int round = 1; round <= 2; round++) begin
+      @(negedge clk);
+      scan_en = 1;
+      moves_at = occ_moves;
+      repeat (20) begin
+        @(negedge clk);
+        occ_sample();
+      end
+      if (occ_moves != moves_at)
+        fail($sformatf("test mode, shift %0d: %0d pass beats of frame %0d moved on clk with scan_en high and scan_clk stopped",
+                       round, occ_moves - moves_at, frame_number));
+      scan_en = 0;
+      occ_capture(round, "capture");
+    end
+
+    // Shift edges move the core on scan_clk alone. Open clock gates make the data meaningless here.
+    @(negedge clk);
+    scan_en = 1;
+    scan_clk_run = 1;
+    void'(occ_changed());
+    shift_moves = 0;
+    for (int edge_number = 0; edge_number < 8; edge_number++) begin
+      @(posedge scan_clk);
+      #1.0;
+      if (occ_changed())
+        shift_moves++;
+      @(negedge scan_clk);
+      #4.0;
+      if (occ_changed())
+        fail($sformatf("test mode, shift: pass port moved between scan_clk edges (edge %0d)", edge_number));
+    end
+    if (shift_moves == 0)
+      fail("test mode, shift: pass port never moved in 8 scan_clk cycles");
+
+    // leave test mode through a core reset, which drops the shifted frame
+    @(negedge scan_clk);
+    scan_en = 0;
+    @(negedge clk);
+    test_mode = 0;
+    core_reset_assert();
+    wait_cycles(10);
+    receivers_paused = 0;
+    ready_percent[STREAM_PASS] = 100;
+    core_reset_release();
+    wait_ready(CLEAR_CYCLES + 100, "clear after test mode");
+    send_reset_filler();
+    default_query(tenants[2]);
+    q_label = "query after test mode";
+    send_query();
+    wait_drain(300, "query after test mode");
+    note($sformatf("test mode: %0d beats moved by capture pulses, port moved on %0d of 8 shift edges", occ_moves,
+                   shift_moves));
+  endtask
 
   task automatic run_backpressure();
     logic [31:0] listed [0:7];
@@ -1280,10 +1507,48 @@
     ready_percent[STREAM_PASS] = 100;
     ready_percent[STREAM_REPLY] = 100;
     check_counters(OUTCOME_COUNTERS, "after backpressure");
+    occ_check();
   endtask
 
   // ---------------------------------------------------------------
   // Host, malformed and edge frames; window and epoch edges
+
+  // A query with a random option layout, its host tag taken from the rules
+  task automatic random_option_layout();
+    int length;
+    int fault;
+    default_query(random_tenant());
+    length = $urandom_range(1, 60);
+    random_name((length == 2) ? 3 : length);
+    q_pad_before = $urandom_range(1) ? -1 : $urandom_range(0, 40);
+    q_pad_after = $urandom_range(1) ? -1 : $urandom_range(0, 40);
+    case ($urandom_range(6))
+      0: q_cookie_len = -1;
+      1: q_cookie_len = 8;
+      2: q_cookie_len = $urandom_range(16, 40);
+      3: sign_cookie(good_stamp());
+      4: q_cookie_len = $urandom_range(0, 7);
+      5: q_cookie_len = $urandom_range(9, 15);
+      default: q_cookie_len = $urandom_range(41, 80);
+    endcase
+    q_host = (q_cookie_len >= 0 && q_cookie_len != 8 && (q_cookie_len < 16 || q_cookie_len > 40));
+
+    // at most one structural fault, each a host rule
+    fault = $urandom_range(9);
+    if (fault == 0 && q_cookie_len >= 0 && q_pad_after < 0)
+      q_option_overrun = $urandom_range(1, 8);
+    else if (fault == 1)
+      q_rdlen_delta = $urandom_range(1) ? $urandom_range(1, 6) : -$urandom_range(1, 3);
+    else if (fault == 2)
+      q_trailing = $urandom_range(1, 5);
+    if (q_option_overrun != 0 || q_rdlen_delta != 0 || q_trailing != 0)
+      q_host = 1;
+    if ($urandom_range(3) == 0)
+      q_eth_pad = $urandom_range(1, 40);
+    q_label = $sformatf("name %0d, pad before %0d, COOKIE %0d, pad after %0d, overrun %0d, RDLEN %0d more, %0d bytes after OPT, %0d pad bytes",
+                        q_name_len, q_pad_before, q_cookie_len, q_pad_after, q_option_overrun, q_rdlen_delta,
+                        q_trailing, q_eth_pad);
+  endtask
 
   task automatic run_frames();
     int count;
@@ -1409,6 +1674,57 @@
     wait_drain(2000, "edge frames");
     check_counters(OUTCOME_COUNTERS, "after the edge frames");
 
+    // COOKIE lengths at the edge, with the option at every byte of a beat
+    note("COOKIE of 40 and over 40 bytes at every alignment");
+    snapshot_counters();
+    count = 32;
+    for (int i = 0; i < count; i++) begin
+      for (int length = 0; length < 3; length++) begin
+        default_query(random_tenant());
+        random_name(3 + i);
+        q_cookie_len = (length == 2) ? 42 + (i * 7) % 64 : 40 + length;
+        q_host = length > 0;
+        q_label = $sformatf("COOKIE of %0d bytes at option offset %0d", q_cookie_len, 72 + i);
+        send_query();
+      end
+    end
+    wait_drain(2000, "COOKIE lengths");
+    check_counters(OUTCOME_COUNTERS, "after the COOKIE lengths");
+
+    // random option layouts, each followed by a plain query
+    note("random option layouts");
+    snapshot_counters();
+    count = 120;
+    for (int i = 0; i < count; i++) begin
+      random_option_layout();
+      send_query();
+      if (i % 2 == 0) begin
+        default_query(random_tenant());
+        q_label = "client cookie query after a random layout";
+        send_query();
+      end
+      wait_cycles($urandom_range(0, 2));
+    end
+    wait_drain(3000, "random option layouts");
+    check_counters(OUTCOME_COUNTERS, "after the random option layouts");
+
+    // frames past 32 beats, whose beat count wraps any 5-bit index, each followed by a query
+    note("host frames of 33 to 48 beats");
+    snapshot_counters();
+    count = 16;
+    for (int i = 0; i < count; i++) begin
+      random_option_layout();
+      build_query();
+      q_eth_pad = (33 + i) * 32 - tx_len + q_eth_pad - $urandom_range(0, 31);
+      q_host = 1;
+      q_label = {q_label, $sformatf(", %0d beats", 33 + i)};
+      send_query();
+      random_option_layout();
+      send_query();
+    end
+    wait_drain(3000, "frames past 32 beats");
+    check_counters(OUTCOME_COUNTERS, "after the frames past 32 beats");
+
     // epoch rollover: the previous epoch stays valid, fresh cookies move to the new slot
     note("epoch rollover");
     epoch_start = ((now_time >> cfg_epoch_shift) + 1) << cfg_epoch_shift;
@@ -1461,4 +1777,28 @@
       wait_drain(300, q_label);
     end
     check_counters(OUTCOME_COUNTERS, "after the epoch rollover");
+
+    // every EPOCH_SHIFT: T = now in an odd epoch, T in the even one before, T two epochs back
+    note("epochs at every EPOCH_SHIFT");
+    snapshot_counters();
+    count = 32;
+    for (int shift = 0; shift < count; shift++) begin
+      set_register(REG_EPOCH_SHIFT, shift);
+      epoch_start = ((now_time >> shift) | 32'd1) << shift;
+      set_time(epoch_start + ((shift < 3) ? (32'd1 << shift) - 1 : 32'd5));
+      for (int i = 0; i < 3; i++) begin
+        valid_query(random_tenant());
+        case (i)
+          0: begin sign_cookie(now_time); q_label = $sformatf("EPOCH_SHIFT %0d, T = now in an odd epoch", shift); end
+          1: begin sign_cookie(epoch_start - 1); q_label = $sformatf("EPOCH_SHIFT %0d, T in the previous epoch", shift); end
+          default: begin
+            sign_cookie(epoch_start - (32'd1 << shift) - 1);
+            q_label = $sformatf("EPOCH_SHIFT %0d, T two epochs back", shift);
+          end
+        endcase
+        send_query();
+      end
+      wait_drain(300, $sformatf("EPOCH_SHIFT %0d", shift));
+    end
+    check_counters(OUTCOME_COUNTERS, "after every EPOCH_SHIFT");
   endtask

@@ -56,7 +56,7 @@ module dsv_guard_tb;
   localparam int STREAM_PASS = 0;
   localparam int STREAM_REPLY = 1;
   localparam int NSLOT = 64;
-  localparam int MAX_BEATS = 32;
+  localparam int MAX_BEATS = 48;
 
   // clocks and ports
   logic clk = 0;
@@ -149,7 +149,13 @@ module dsv_guard_tb;
 
   // ring clock 250 MHz, scan clock 100 MHz
   initial forever #2.0 ring_clk = ~ring_clk;
-  initial forever #5.0 scan_clk = ~scan_clk;
+  // The scan clock can be stopped low, as a tester does between shifts
+  bit scan_clk_run = 1;
+  initial forever begin
+    #5.0;
+    if (scan_clk_run || scan_clk)
+      scan_clk = ~scan_clk;
+  end
 
   int cycle = 0;
   int ring_cycle = 0;
@@ -563,7 +569,7 @@ module dsv_guard_tb;
   // ---------------------------------------------------------------
   // Query description and frame builder
 
-  logic [7:0] tx [0:1023];
+  logic [7:0] tx [0:MAX_BEATS*32-1];
   int tx_len;
   int tx_keep_beat = -1;
   logic [31:0] tx_keep_value;
@@ -1296,8 +1302,11 @@ module dsv_guard_tb;
       take_beat(stream, data, keep, last, user);
   endfunction
 
-  // East receivers share rst_n with the guard: not ready and emptied in reset
-  always @(negedge clk) begin
+  // East receivers share rst_n with the guard: not ready and emptied in reset.
+  // The test mode check drives tready and takes beats itself while it runs.
+  bit receivers_paused = 0;
+
+  always @(negedge clk) if (!receivers_paused) begin
     logic ready [0:1];
     int first;
     int stream;
