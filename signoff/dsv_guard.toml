@@ -57,3 +57,27 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs, synchronised in each domain"
+
+# Reset synchronisers in capture mode, where the ring domain runs on scan_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "both resets reach only the first stage of their synchronisers, as in the functional mode"
+
+# Register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.ack", "u_reg_ring.core_ready", "u_reg_ring.u_node.req"]
+reason = "request, acknowledge and the core's reset status each pass a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.u_node.req_addr", "u_reg_ring.u_node.req_wdata", "u_reg_ring.u_node.req_write"]
+reason = "the request's fields are held in ring-domain flops while the request is up, and the core samples them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.resp_error", "u_reg_ring.resp_rdata"]
+to = ["u_reg_ring.u_node.reply_data", "u_reg_ring.u_node.reply_error"]
+reason = "the response is held in core flops while the acknowledge is up, and the ring node samples it on the synchronised acknowledge"
