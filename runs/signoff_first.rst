@@ -80,7 +80,7 @@ Other figures of the run
 ------------------------
 
 synth_cells 69,806; die 46,200 um²; core 44,324 um²; cell area 12,610 um²
-(the run's figure, standard cells); wire length 769,292 um on M2 to M7;
+(the run's cell_area figure); wire length 769,292 um on M2 to M7;
 power 53.4 mW; bench figures as in the bench run (hash interval 4, verdict
 latency 30, forged interval 7.984).
 
