@@ -488,6 +488,69 @@
     ring_to_clk();
   endtask
 
+  // Send a KEY_WRITE and reset the ring while the core makes it
+  // The reset falls with the data flit and reaches the node one ring cycle after its request rises.
+  task automatic key_write_cut(input logic [5:0] tenant, input bit slot);
+    while (ring_busy)
+      @(negedge ring_clk);
+    ring_busy = 1;
+    @(negedge ring_clk);
+    while (!ring_rst_n || ring_cycle < ring_quiet_until)
+      @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = {1'b0, 1'b1, 2'b00, 4'd0, 12'd0, REG_KEY_WRITE};
+    @(negedge ring_clk);
+    ring_in_data = {23'd0, slot, 2'b00, tenant};
+    ring_rst_n = 0;
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_quiet_until = ring_cycle + RING_QUIET_CYCLES;
+    ring_flits.delete();
+    ring_flit_cycles.delete();
+    ring_busy = 0;
+  endtask
+
+  // Cut KEY_WRITEs under back-to-back queries
+  // The staged key is the slot's own key, because a cut write may be made or lost and every key must read as before.
+  // The queries' reads of the secret table hold some of the writes back until the node is already in reset.
+  task automatic key_writes_cut(input int count);
+    logic [5:0] tenant;
+    logic [31:0] epoch_start;
+    bit tries_done;
+    tenant = tenants[2];
+    for (int i = 0; i < 4; i++)
+      ring_write(REG_KEY0 + 12'(i), key_model[tenant][1][32*i +: 32]);
+    snapshot_counters();
+    tries_done = 0;
+    fork
+      while (!tries_done) begin
+        valid_query(random_tenant());
+        four_beat_name();
+        send_query();
+      end
+      begin
+        for (int i = 0; i < count; i++) begin
+          key_write_cut(tenant, 1);
+          repeat (12 + i % 5) @(negedge ring_clk);
+        end
+        tries_done = 1;
+      end
+    join
+    wait_drain(1000, "traffic during cut KEY_WRITEs");
+    ring_check(REG_CTRL, 1, "CTRL after cut KEY_WRITEs");
+    check_counters(OUTCOME_COUNTERS, "after cut KEY_WRITEs");
+
+    // check every tenant in both slots, with the previous epoch inside the window
+    epoch_start = (now_time >> cfg_epoch_shift) << cfg_epoch_shift;
+    if (now_time - epoch_start + 1 > cfg_window_back)
+      set_time(epoch_start + 16);
+    key_slot_queries(now_time, epoch_start - 1, $sformatf("after %0d KEY_WRITEs of tenant %0d cut by ring resets",
+                                                          count, tenant));
+  endtask
+
   // Traffic whose outcome needs no window or epoch check
   task automatic steady_traffic(input int count, input logic [31:0] listed);
     for (int i = 0; i < count; i++) begin
@@ -595,6 +658,10 @@
     join
     wait_drain(500, "traffic during ring resets");
     check_counters(OUTCOME_COUNTERS, "after ring resets");
+
+    // key writes cut by ring resets
+    note("KEY_WRITEs cut by ring resets");
+    key_writes_cut(48);
 
     // register accesses while the core is in reset
     note("ring accesses during a core reset");
