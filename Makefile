@@ -151,7 +151,7 @@ xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
 	python3 scripts/xcheck.py $(XCHECK)/sim.log
 
 # Clock tree, timing repair and legalization
-.PHONY: cts route fill eco gds handoff power-libs bumps signoff routed-picture
+.PHONY: cts route fill eco gds handoff power-libs bumps signoff routed-picture routed-check
 $(LEVEL)/cts/inputs.sha: $(LEVEL)/place/detail.odb flow/clock_tree.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(LEVEL)/cts/cts.odb: $(LEVEL)/cts/inputs.sha
@@ -188,16 +188,23 @@ $(LEVEL)/eco/inputs.sha: $(LEVEL)/fill/fill.odb flow/eco.tcl flow/corners.tcl $(
 $(LEVEL)/eco/eco.odb: $(LEVEL)/eco/inputs.sha
 	$(call layout,flow/eco.tcl,$(LEVEL)/eco/eco.log)
 	@grep "^eco" $(LEVEL)/eco/eco.log
-eco: $(LEVEL)/eco/eco.odb
+
+# Shift-mode hold ECO
+$(LEVEL)/eco/shift.sha: $(LEVEL)/eco/eco.odb flow/eco.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(LEVEL)/eco/shift.odb: $(LEVEL)/eco/shift.sha
+	ECO_ROUND=shift $(call layout,flow/eco.tcl,$(LEVEL)/eco/shift.log)
+	@grep "^eco" $(LEVEL)/eco/shift.log
+eco: $(LEVEL)/eco/shift.odb
 
 # Final views and GDS
-# The ECO's outputs are the final layout. The GDS holds the kit's cells, the macros as empty black boxes, and the
+# The shift round's outputs are the final layout. The GDS holds the kit's cells, the macros as empty black boxes, and the
 # pins drawn as metal.
-$(LEVEL)/final/dsv_guard.def: $(LEVEL)/eco/eco.odb
+$(LEVEL)/final/dsv_guard.def: $(LEVEL)/eco/shift.odb
 	@mkdir -p $(@D)
-	cp $(LEVEL)/eco/eco.odb $(@D)/dsv_guard.odb
-	cp $(LEVEL)/eco/eco.v $(@D)/dsv_guard.v
-	cp $(LEVEL)/eco/eco.def $@
+	cp $(LEVEL)/eco/shift.odb $(@D)/dsv_guard.odb
+	cp $(LEVEL)/eco/shift.v $(@D)/dsv_guard.v
+	cp $(LEVEL)/eco/shift.def $@
 $(LEVEL)/final/dsv_guard.gds: $(LEVEL)/final/dsv_guard.def flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ > $(LEVEL)/final/stream_gds.log 2>&1 || { tail $(LEVEL)/final/stream_gds.log; exit 1; }
 	@grep "^stream gds" $(LEVEL)/final/stream_gds.log
@@ -236,8 +243,14 @@ signoff:
 	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
 	set +e; cd $(SIGNOFF_ROOT)/checkout; \
 	signoff run signoff/dsv_guard.toml --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
-	$(MAKE) scan-flush xcheck BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS); own=$$?; \
+	$(MAKE) scan-flush xcheck routed-check BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
+		SCAN_NETLIST=$(SIGNOFF_ROOT)/build/dsv_guard/final/dsv_guard.v; own=$$?; \
 	exit $$(( verdict || own ))
+
+# Routed layout checks
+# The floorplan checks again on the final layout, with its utilization reported rather than held to the sizing target.
+routed-check: $(LEVEL)/final/dsv_guard.def
+	python3 scripts/check_floorplan.py --routed $<
 
 # Routed layout picture
 # The routed drawing is reduced to a small palette, which keeps the committed file to a few hundred kilobytes.

@@ -113,21 +113,17 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max [expr {$south_share * $ring_clock_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
-# South edge, shift clock outside the test modes
+# South edge, shift clock in functional mode
 # Without test_mode the shift clock only reaches the clock muxes' unselected inputs, so it is budgeted as an input.
-if {$mode in {func flow}} {
+if {$mode eq "func"} {
     set_input_delay {*}$core_outside -max [expr {$south_share * $core_clock_period}] [get_ports scan_clk]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_clk]
 }
 
-# South edge, test controls in the flow
-if {$mode eq "flow"} {
-    set_input_delay {*}$core_outside -max [expr {$south_share * $core_clock_period}] [get_ports {test_mode scan_en}]
-    set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
-    # test_mode is static in every mode and held by case analysis at sign-off, so its paths into the reset and clock
-    # logic are not repaired in the flow.
-    set_false_path -from [get_ports test_mode]
-}
+# South edge, shift clock and test controls in the flow
+# The flow leaves scan_clk, test_mode and scan_en without a budget. All three reach the clock muxes, so a budget
+# against the core clock would lead back to its own reference pin, and the timer would merge those data arrivals into
+# the clock latency that the port budgets and the tree are measured by.
 
 # South edge, asynchronous resets
 set_input_delay {*}$core_outside -max [expr {$south_share * $core_clock_period}] [get_ports rst_n]

@@ -28,7 +28,7 @@ puts "clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
 # Build the trees of the core and ring clocks
 # The core tree starts at the clock control's mux and the ring tree at its own mux. Both run in LVT buffers.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -no_gate_clones
 
 # Hang each macro clock pin on the nearest leaf of its register tree
 proc nearest_leaf {iterm net_name} {
@@ -55,11 +55,37 @@ proc nearest_leaf {iterm net_name} {
     }
     return $best
 }
+# Give each macro a clock buffer of its own beside the nearest leaf buffer
+# A macro pin on the leaf net itself slows the edges of every register there. The buffer hangs from the leaf
+# buffer's input net, so the macro sees the same number of stages as the registers.
+set macro_pins {}
 foreach entry $macro_clocks {
     lassign $entry iterm net_name
-    set leaf [nearest_leaf $iterm $net_name]
-    $iterm connect $leaf
-    puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+    set name [[$iterm getInst] getName]
+    if {![dict exists $macro_pins $name]} {
+        set leaf [nearest_leaf $iterm $net_name]
+        set parent $leaf
+        foreach driver [$leaf getITerms] {
+            if {[$driver isOutputSignal]} {
+                set parent [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        dict set macro_parent $name $parent
+    }
+    set parent [dict get $macro_parent $name]
+    $iterm connect $parent
+    dict lappend macro_pins $name [list $iterm $parent]
+}
+dict for {name pins} $macro_pins {
+    set loads {}
+    foreach entry $pins {
+        lappend loads "$name/[[[lindex $entry 0] getMTerm] getName]"
+    }
+    set parent [lindex $pins 0 1]
+    lassign [[lindex $pins 0 0] getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -buffer_name clkbuf_macro \
+        -net_name clknet_macro -location [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]]]
+    puts "clock tree: $name clocked by [get_full_name $buffer] from [$parent getName]"
 }
 
 # Spread the clock buffers over the hash ring
@@ -99,8 +125,35 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# Delay the ring tree to the core tree's latency
+# In scan shift both trees run on scan_clk, so the crossings between the domains and the ring ports, timed against the
+# mean arrival of every scan_clk register, only hold when the two trees are about as long. In shift the core tree
+# skips the clock control's gate, so the ring tree is made that much shorter than the core tree here.
+proc clock_arrival_at {pin clock} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text all early late]} {
+        error "clock tree: no rising $clock arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+set gate_lead [expr {[clock_arrival_at u_occ/u_core_mux.u_mux/A1 clk] - [clock_arrival_at u_ring_clock_mux.u_mux/A1 ring_clk]}]
+set core_mean [mean_clock_arrival clk slow]
+set ring_root [[[$block findInst u_ring_clock_mux.u_mux] findITerm Y] getNet]
+lassign [[[$block findInst u_ring_clock_mux.u_mux] findITerm Y] getAvgXY] found x y
+set ring_delays 0
+while {1} {
+    set ring_mean [mean_clock_arrival ring_clk slow]
+    puts [format "clock tree: mean arrival at the slow corner, clk %.1f ps, ring_clk %.1f ps, aim %.1f ps apart" \
+        $core_mean $ring_mean $gate_lead]
+    if {$core_mean - $ring_mean - $gate_lead < $ring_delay_step / 2 || $ring_delays >= 40} break
+    insert_buffer -buffer_cell $ring_delay_cell -net $ring_root -buffer_name clkbuf_ring_delay \
+        -net_name clknet_ring_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
+    incr ring_delays
+    estimate_parasitics -placement
+}
+puts "clock tree: $ring_delays buffers ahead of the ring tree"
 report_stage "clock tree: built"
 report_clock_skew
 

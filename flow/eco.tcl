@@ -1,13 +1,20 @@
 # Routed timing ECO
 
 source [file join [file dirname [info script]] corners.tcl]
-read_stage $build_dir/fill/fill.odb 1
+
+# Pick the round
+# The first round repairs the routed layout under the flow's constraints. The second holds the scan shift paths
+# between the core and ring trees, which run on one clock only in that mode, with the shift constraints loaded.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "flow"}]
+set source [dict get {flow fill/fill shift eco/eco} $round]
+set target [dict get {flow eco/eco shift eco/shift} $round]
+read_stage $build_dir/$source.odb 1 $round
 set block [ord::get_db_block]
 file mkdir $build_dir/eco
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/fill/fill.spef
+    read_spef -corner $corner $build_dir/$source.spef
 }
-report_stage "eco: before"
+report_stage "eco $round: before"
 
 # Record each net's pins and where their cells stand
 proc net_signatures {} {
@@ -25,17 +32,42 @@ proc net_signatures {} {
     return $signatures
 }
 set before [net_signatures]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair slew, setup and hold on the routed design
 # Fillers make way for the new and resized cells, which are then legalized with the rest held in place.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -max_passes 2
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+if {$round eq "flow"} {
+    repair_design
+    repair_timing -setup -setup_margin 0 -max_passes 2
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+} else {
+    # Pad only the ends that miss, one buffer ahead of each pin a pass, since the resizer's hold repair in this mode
+    # also pads hundreds of scan paths that already hold.
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set misses {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+            -slack_max $shift_hold_margin] {
+            lappend misses [$path pin]
+        }
+        puts "eco shift: pass $pass, [llength $misses] ends under $shift_hold_margin ps of hold"
+        if {![llength $misses]} break
+        foreach pin $misses {
+            insert_buffer -buffer_cell $shift_hold_cell -load_pins [list $pin] -buffer_name hold_shift \
+                -net_name hold_shift
+        }
+        estimate_parasitics -placement
+    }
+}
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -58,17 +90,17 @@ dict for {name pins} $after {
     }
     incr touched
 }
-puts "eco: $touched nets rerouted"
+puts "eco $round: $touched nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build_dir/eco/$round.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set markers 0
-if {[file exists $build_dir/eco/drc.rpt]} {
-    set report [open $build_dir/eco/drc.rpt]
+if {[file exists $build_dir/eco/$round.drc.rpt]} {
+    set report [open $build_dir/eco/$round.drc.rpt]
     set markers [regexp -all -line {^\s*violation type} [read $report]]
     close $report
 }
-puts "eco: $markers routing violations"
-puts "eco: [check_antennas -report_file $build_dir/eco/antenna.rpt] antenna violations"
+puts "eco $round: $markers routing violations"
+puts "eco $round: [check_antennas -report_file $build_dir/eco/$round.antenna.rpt] antenna violations"
 
 # Fill again
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -76,12 +108,12 @@ global_connect
 check_placement -verbose
 
 # Save the final layout and netlist
-write_db $build_dir/eco/eco.odb
-write_def $build_dir/eco/eco.def
-write_verilog $build_dir/eco/eco.v
+write_db $build_dir/$target.odb
+write_def $build_dir/$target.def
+write_verilog $build_dir/$target.v
 
 # Time the final layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco/eco.spef
-report_stage "eco: after"
+write_spef $build_dir/$target.spef
+report_stage "eco $round: after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

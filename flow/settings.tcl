@@ -38,5 +38,13 @@ set place_seed 1
 set scan_chains_core 15
 set scan_chains_ring 1
 
+# Clock tree
+set ring_delay_cell BUFx4_ASAP7_75t_L
+set ring_delay_step 20.0
+
 # Routing
 set route_overflow_limit 200
+
+# Routed ECO
+set shift_hold_margin 5.0
+set shift_hold_cell BUFx2_ASAP7_75t_R
