@@ -89,7 +89,7 @@ def read_def(path):
     for entry in section.split(";"):
         match = re.search(r"-\s+(\S+)", entry)
         if match:
-            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ")[0])
     special_layers = set(re.findall(r"\b(M\d)\b", re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text,
                                                           re.S | re.M).group(0)))
     return {"die": die, "components": components, "pins": pins, "nets": nets, "special_layers": special_layers}
@@ -110,6 +110,8 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--limits", type=Path, default=Path("signoff/dsv_guard.limits.toml"))
+    parser.add_argument("--routed", action="store_true",
+                        help="report the utilization of a routed layout instead of checking it against the target")
     args = parser.parse_args()
     report = Report()
 
@@ -139,8 +141,12 @@ def main():
         if master and not master["class"].startswith("CORE SPACER"):
             used += master["size"][0] * master["size"][1]
     utilization = 100 * used / core_area
-    report.check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.1f}% within {UTILIZATION_TOLERANCE} points of {UTILIZATION_TARGET}%")
+    if args.routed:
+        print(f"check_floorplan: utilization {utilization:.1f}% of the core, routed, without fill "
+              f"(the outline was sized at {UTILIZATION_TARGET}%)", flush=True)
+    else:
+        report.check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                     f"utilization {utilization:.1f}% within {UTILIZATION_TOLERANCE} points of {UTILIZATION_TARGET}%")
 
     # Macros: orientation, pairs and edges
     def macro_box(name):
