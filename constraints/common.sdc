@@ -120,10 +120,19 @@ if {$mode eq "func"} {
     set_input_delay {*}$core_outside -min 0 [get_ports scan_clk]
 }
 
-# South edge, shift clock and test controls in the flow
-# The flow leaves scan_clk, test_mode and scan_en without a budget. All three reach the clock muxes, so a budget
-# against the core clock would lead back to its own reference pin, and the timer would merge those data arrivals into
-# the clock latency that the port budgets and the tree are measured by.
+# South edge, test controls in the flow
+# test_mode and scan_en reach the clock muxes' selects, so they are budgeted against a virtual clock of the core
+# period. Against clk they would lead back to their own reference pin, and the timer would merge their arrivals into
+# the clock latency that the port budgets and the tree are measured by. scan_clk only reaches the muxes' inputs
+# there and gets no budget.
+if {$mode eq "flow"} {
+    create_clock -name test_controls -period $core_period
+    set_input_delay -clock test_controls -max [expr {$south_share * $core_period}] [get_ports {test_mode scan_en}]
+    set_input_delay -clock test_controls -min 0 [get_ports {test_mode scan_en}]
+    # test_mode is static in every mode and held by case analysis at sign-off, so its paths into the reset and clock
+    # logic are not repaired in the flow.
+    set_false_path -from [get_ports test_mode]
+}
 
 # South edge, asynchronous resets
 set_input_delay {*}$core_outside -max [expr {$south_share * $core_clock_period}] [get_ports rst_n]

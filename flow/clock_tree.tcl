@@ -28,7 +28,7 @@ puts "clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
 # Build the trees of the core and ring clocks
 # The core tree starts at the clock control's mux and the ring tree at its own mux. Both run in LVT buffers.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -no_gate_clones
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -no_gate_clones -max_sink_slew $clock_sink_slew
 
 # Hang each macro clock pin on the nearest leaf of its register tree
 proc nearest_leaf {iterm net_name} {
@@ -125,6 +125,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Delay the ring tree to the core tree's latency

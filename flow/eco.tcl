@@ -46,22 +46,25 @@ if {$round eq "flow"} {
     repair_timing -setup -setup_margin 0 -max_passes 2
     repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 } else {
-    # Pad only the ends that miss, one buffer ahead of each pin a pass, since the resizer's hold repair in this mode
-    # also pads hundreds of scan paths that already hold.
-    for {set pass 1} {$pass <= 4} {incr pass} {
-        set misses {}
-        foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-            -slack_max $shift_hold_margin] {
-            lappend misses [$path pin]
-        }
-        puts "eco shift: pass $pass, [llength $misses] ends under $shift_hold_margin ps of hold"
-        if {![llength $misses]} break
-        foreach pin $misses {
+    # Pad only the ends that miss, since the resizer's hold repair in this mode also pads hundreds of scan paths that
+    # already hold. Each end gets a buffer for every step of its shortfall, in one pass on the extracted parasitics.
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $shift_hold_margin] {
+        lappend misses [list [$path pin] [expr {$shift_hold_margin - [sta::time_sta_ui [$path slack]]}]]
+    }
+    set padded 0
+    foreach miss $misses {
+        lassign $miss pin shortfall
+        set buffers [expr {max(1, int(ceil($shortfall / $shift_hold_step)))}]
+        for {set count 0} {$count < $buffers} {incr count} {
             insert_buffer -buffer_cell $shift_hold_cell -load_pins [list $pin] -buffer_name hold_shift \
                 -net_name hold_shift
         }
-        estimate_parasitics -placement
+        puts [format "eco shift: %s short by %.1f ps, %d buffers" [get_full_name $pin] $shortfall $buffers]
+        incr padded
     }
+    puts "eco shift: $padded ends padded"
 }
 set held {}
 foreach inst [$block getInsts] {

@@ -39,6 +39,8 @@ set scan_chains_core 15
 set scan_chains_ring 1
 
 # Clock tree
+# The sink slew limit keeps the typical corner's clock edges under 60 ps, measured behind the gates too.
+set clock_sink_slew 45
 set ring_delay_cell BUFx4_ASAP7_75t_L
 set ring_delay_step 20.0
 
@@ -48,3 +50,4 @@ set route_overflow_limit 200
 # Routed ECO
 set shift_hold_margin 5.0
 set shift_hold_cell BUFx2_ASAP7_75t_R
+set shift_hold_step 10.0
