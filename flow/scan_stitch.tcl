@@ -86,12 +86,25 @@ foreach chain $chains {
         [$inst findITerm SI] connect $net
         set net [output_net [$inst findITerm QN] "scan_link_[$inst getId]"]
     }
+    # Drive the scan output through a buffer of its own, beside the last flop
+    # The last flop's output also feeds the design, and a port on that net would meet its gates directly.
+    set last [lindex $chain end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+    lassign [$last getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    [$buffer findITerm Y] connect $port_net
     set out [$block findBTerm "scan_out\[$index\]"]
     free_port $out
-    $out connect $net
+    $out connect $port_net
     puts "scan stitch: chain $index holds [llength $chain] flops"
     incr index
 }
+
+# Tie the new buffers to the supplies
+global_connect
 
 # Save the stitched placement
 write_db $build_dir/place/stitched.odb
