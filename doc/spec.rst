@@ -366,7 +366,12 @@ Section 2.3 "OCC与时钟生成的区别" of the same document notes that such a
 controller only selects and gates clocks that exist. The constraints
 therefore need no generated clock, and each mode holds the clock muxes by case
 analysis on ``test_mode`` and ``scan_en``.
-The ring domain takes ``scan_clk`` throughout test mode.
+The ring domain takes ``scan_clk`` throughout test mode. In shift mode both
+trees run from ``scan_clk``, so the paths between the two domains and the ring
+ports are then timed within one clock. The ring tree is therefore delayed to
+the core tree's insertion delay, less the OCC gate's delay that only the
+functional clock passes, and the few shift paths left within 5 ps of hold
+are padded on the routed layout.
 
 =========  =========  =======  ============================================
 Mode       test_mode  scan_en  Core clock
