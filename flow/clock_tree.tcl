@@ -55,14 +55,16 @@ proc nearest_leaf {iterm net_name} {
     }
     return $best
 }
+
 # Give each macro a clock buffer of its own beside the nearest leaf buffer
 # A macro pin on the leaf net itself slows the edges of every register there. The buffer hangs from the leaf
 # buffer's input net, so the macro sees the same number of stages as the registers.
 set macro_pins {}
+set macro_parent {}
 foreach entry $macro_clocks {
     lassign $entry iterm net_name
     set name [[$iterm getInst] getName]
-    if {![dict exists $macro_pins $name]} {
+    if {![dict exists $macro_parent $name]} {
         set leaf [nearest_leaf $iterm $net_name]
         set parent $leaf
         foreach driver [$leaf getITerms] {
@@ -72,20 +74,15 @@ foreach entry $macro_clocks {
         }
         dict set macro_parent $name $parent
     }
-    set parent [dict get $macro_parent $name]
-    $iterm connect $parent
-    dict lappend macro_pins $name [list $iterm $parent]
+    $iterm connect [dict get $macro_parent $name]
+    dict lappend macro_pins $name $iterm
 }
-dict for {name pins} $macro_pins {
-    set loads {}
-    foreach entry $pins {
-        lappend loads "$name/[[[lindex $entry 0] getMTerm] getName]"
-    }
-    set parent [lindex $pins 0 1]
-    lassign [[lindex $pins 0 0] getAvgXY] found x y
+dict for {name iterms} $macro_pins {
+    set loads [lmap iterm $iterms { string cat $name / [[$iterm getMTerm] getName] }]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -buffer_name clkbuf_macro \
         -net_name clknet_macro -location [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]]]
-    puts "clock tree: $name clocked by [get_full_name $buffer] from [$parent getName]"
+    puts "clock tree: $name clocked by [get_full_name $buffer] from [[dict get $macro_parent $name] getName]"
 }
 
 # Spread the clock buffers over the hash ring

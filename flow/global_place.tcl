@@ -104,8 +104,8 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {!$logic} continue
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_name input \
-        -net_name input
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -buffer_name input -net_name input
     lappend buffered [$bterm getName]
 }
 puts "global placement: [llength $buffered] inputs buffered: [join $buffered {, }]"
