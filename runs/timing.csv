@@ -18,3 +18,5 @@ E1,3cf9738 + edits,detail placement,-93.61,-1587.34,-404.39,67716,"committed RTL
 E2,3cf9738 + edits,detail placement,-80.10,-2305.97,-243.16,70471,"committed RTL plus the verdict controller's window and epoch change alone; worst the hash ring's stage 0 (-80, 39 ends, the select that E1 fixed), every other unit within -38"
 E3,3cf9738 + edits,detail placement,-72.08,-1160.50,-271.51,70324,"committed RTL plus the verdict controller's window and epoch change and the hash ring's select; synthesis missed by 15 ps; worst u_verdict_ctrl second_issued/pair_index/read_slot (-72) from the descriptor queue's read select; not adopted"
 E0,3cf9738,detail placement,-44.37,-1597.90,-370.36,69819,"committed RTL as it stands, built again from a clean copy: same figures as run 6; hold -8.78 ps without the clock mux gating check"
+I,4f01e98,detail placement,-94.69,-3101.28,-8.78,70205,"flow constraints with the test controls on a virtual clock (runs/route_second.rst); repaired after the clock tree"
+I,4f01e98,routed (functional ECO round),16.5,0,9.7,70205,"flow's own figures after the functional ECO round; 47 congested gcell edges at global route (none over 2 tracks), 0 router markers, 0 antenna faults, 26299 um2 routed; whole sign-off SIGNOFF PASS, setup 24.3 ps and hold 4.8 ps worst over modes and corners"
