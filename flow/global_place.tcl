@@ -90,21 +90,10 @@ foreach bterm [$block getBTerms] {
 puts "global placement: $pinned registers pinned to the west edge"
 
 # Buffer the inputs that meet logic
-# An input that reaches gates straight from its pin would load the driver outside with the gates' pins and wires.
-# Inputs that meet only registers or buffers, the clocks and the static test controls are left as they are.
+# The rule that picks them is shared with the floorplan, which sizes the outline for these buffers.
 set buffered {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    if {[$bterm getName] in {clk ring_clk scan_clk test_mode scan_en}} continue
-    set net [$bterm getNet]
-    set logic 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|SDFH|DFFHQN|DFFLQN|DHLx|DLLx|ASYNC_DFF|DFFASRHQN)} [[[$iterm getInst] getMaster] getName]]} {
-            set logic 1
-        }
-    }
-    if {!$logic} continue
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+foreach bterm [inputs_meeting_logic $block] {
+    insert_buffer -buffer_cell $input_buffer_cell -net [get_nets [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]] \
         -buffer_name input -net_name input
     lappend buffered [$bterm getName]
 }
@@ -115,7 +104,7 @@ puts "global placement: [llength $buffered] inputs buffered: [join $buffered {, 
 # leaves it alone. A clock buffer of the tree's own kind drives both.
 # Placement and repairs treat the mux inputs as clock gate enables and would rebuffer the net as data, so the pin's
 # net, the buffer and its net are marked untouchable in the database, which every later stage reads.
-insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets scan_clk] -buffer_name scan_clock -net_name scan_clk_buffered
+insert_buffer -buffer_cell $scan_clock_buffer_cell -net [get_nets scan_clk] -buffer_name scan_clock -net_name scan_clk_buffered
 set scan_clock_net [$block findNet scan_clk]
 $scan_clock_net setDoNotTouch 1
 foreach iterm [$scan_clock_net getITerms] {

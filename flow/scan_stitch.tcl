@@ -89,7 +89,7 @@ foreach chain $chains {
     # Drive the scan output through a buffer of its own, beside the last flop
     # The last flop's output also feeds the design, and a port on that net would meet its gates directly.
     set last [lindex $chain end]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer_cell] "scan_out_buffer_$index"]
     lassign [$last getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -7,15 +7,13 @@ read_db $build_dir/power/power.odb
 # DFFHQN and SDFH share size, threshold and clock edge, and both give QN only. The synchronisers and the clock control
 # keep their plain flops, so that no chain passes through a first stage and the OCC is never shifted.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} continue
-    set module [$inst getModule]
-    if {$module ne "NULL" && [regexp {^(sync_2ff|rst_sync|occ)} [$module getName]]} {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    if {[keeps_plain_flop $inst]} {
         incr kept
         continue
     }
@@ -25,7 +23,7 @@ foreach inst [$block getInsts] {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
     odb::dbInst_destroy $inst
-    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    set scan [odb::dbInst_create $block $twin $name]
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$scan findITerm $pin] connect $net

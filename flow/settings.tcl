@@ -21,6 +21,13 @@ set tap_distance 25
 set east_strip 40.0
 set hash_region {0.45 0.0 0.70 0.42}
 set hash_module cookie_hash
+# Cells that the later stages add, which the outline is sized for
+set input_buffer_cell BUFx2_ASAP7_75t_R
+set scan_clock_buffer_cell BUFx8_ASAP7_75t_L
+set scan_out_buffer_cell BUFx2_ASAP7_75t_R
+# Timing-driven global placement keeps the buffers and resizes of its repair: run I added 418.7 um2 there (+4.5% of
+# the cells that it placed, GPL-1013) and detailed placement 6.3 um2 more, 3.7% of the cells with their scan flops.
+set place_repair_allowance 0.037
 
 # Power grid
 set rail_pitch 0.54

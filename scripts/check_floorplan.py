@@ -13,7 +13,7 @@ CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef
 MACRO_LEFS = ["fakeram_256x128.lef", "fakeram7_64x256.lef", "fakeregfile_64x64.lef"]
 PLANNED_PINS = {"west": 297, "east": 596, "south": 137, "north": 0}
 UTILIZATION_TARGET = 54.0
-UTILIZATION_TOLERANCE = 4.0
+UTILIZATION_TOLERANCE = 1.0
 SLVT_LIMIT = 35.0
 CORE_CHAINS = 15
 RING_CHAINS = 1
@@ -142,11 +142,11 @@ def main():
             used += master["size"][0] * master["size"][1]
     utilization = 100 * used / core_area
     if args.routed:
-        print(f"check_floorplan: utilization {utilization:.1f}% of the core, routed, without fill "
+        print(f"check_floorplan: utilization {utilization:.2f}% of the core, routed, without fill "
               f"(the outline was sized at {UTILIZATION_TARGET}%)", flush=True)
     else:
         report.check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                     f"utilization {utilization:.1f}% within {UTILIZATION_TOLERANCE} points of {UTILIZATION_TARGET}%")
+                     f"utilization {utilization:.2f}% within {UTILIZATION_TOLERANCE} points of {UTILIZATION_TARGET}%")
 
     # Macros: orientation, pairs and edges
     def macro_box(name):

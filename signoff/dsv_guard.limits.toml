@@ -91,3 +91,10 @@ max = 4.0
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 34
+
+# Outline at 54% utilization, 3:2: the placed design with its scan flops, taps and macros
+# (about 25,470 um2) over a core of about 47,160 um2, a die of about 271.4 x 180.9 um
+[[goal]]
+figure = "die_area_um2"
+min = 48100
+max = 50100
