@@ -2,6 +2,9 @@
 
 BUILD ?= build
 THREADS ?= 8
+# HOT_SPOTS=0 lays a uniform power grid and leaves the clock buffers unspread, as the reference for the drop maps.
+HOT_SPOTS ?= 1
+export FLOW_HOT_SPOTS := $(HOT_SPOTS)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
@@ -21,11 +24,11 @@ include tools/tools.mk
 all: place
 
 # Stamp the content of a stage's inputs
-# A stamp is rewritten only when the content of its inputs, or the thread count, changes, so that a stage is redone on
-# an edit and not on a new date.
+# A stamp is rewritten only when the content of its inputs, the thread count or the hot-spot switch changes, so that
+# a stage is redone on an edit and not on a new date.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; echo "hot spots $(HOT_SPOTS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 

@@ -129,9 +129,10 @@ if {$mode eq "flow"} {
     create_clock -name test_controls -period $core_period
     set_input_delay -clock test_controls -max [expr {$south_share * $core_period}] [get_ports {test_mode scan_en}]
     set_input_delay -clock test_controls -min 0 [get_ports {test_mode scan_en}]
-    # test_mode is static in every mode and held by case analysis at sign-off, so its paths into the reset and clock
-    # logic are not repaired in the flow.
-    set_false_path -from [get_ports test_mode]
+    # Both are static in every mode and held by case analysis at sign-off, and scan_en feeds only the scan selects
+    # and the clock control, so their own paths are not repaired in any stage of the flow. Shift paths from flop to
+    # flop stay timed, since scan_en is left free.
+    set_false_path -from [get_ports {test_mode scan_en}]
 }
 
 # South edge, asynchronous resets

@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
 puts [format "clock tree: %d clock buffers, %d over the hash ring (%.1f %.1f %.1f %.1f um)" $clock_buffers \
     [llength $spread] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($right) / $dbu}] \
     [expr {double($top) / $dbu}]]
-if {[llength $spread]} {
+if {$hot_spot_measures && [llength $spread]} {
     set_placement_padding -instances $spread -left 6 -right 6
 }
 detailed_placement
@@ -122,7 +122,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Delay the ring tree to the core tree's latency

@@ -28,9 +28,6 @@ proc read_stage {odb {tree_built 0} {sdc flow}} {
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
-    # scan_en is held by case analysis in every sign-off mode and only feeds scan selects and the clock mux select, so
-    # its own paths are left out of the flow's repairs. Shift paths from flop to flop stay timed.
-    set_false_path -from [get_ports scan_en]
     source $platform_dir/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp*_ASAP7_*}

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $build_dir/place/stitched.odb
 read_sdc constraints/flow.sdc
-set_false_path -from [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp*_ASAP7_*}

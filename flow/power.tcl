@@ -31,25 +31,28 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Double the M5 and M6 straps over the hash ring
 # The extra straps fall midway between the regular ones, over the columns and rows that the hash ring covers.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu}]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
-set core_width [expr {double([$core dx]) / $dbu}]
-set core_height [expr {double([$core dy]) / $dbu}]
-lassign $hash_region west south east north
-define_pdn_grid -name hash -voltage_domains CORE
-foreach {layer strap from to span} [list M5 $strap_m5 $west $east $core_width M6 $strap_m6 $south $north $core_height] {
-    set pitch [dict get $strap pitch]
-    set first [expr {ceil($from * $span / $pitch) * $pitch + [dict get $strap offset] + $pitch / 2}]
-    set count [expr {int(($to - $from) * $span / $pitch)}]
-    add_pdn_stripe -grid hash -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
-        -pitch $pitch -offset $first -number_of_straps $count
+if {$hot_spot_measures} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_left [expr {double([$core xMin]) / $dbu}]
+    set core_bottom [expr {double([$core yMin]) / $dbu}]
+    set core_width [expr {double([$core dx]) / $dbu}]
+    set core_height [expr {double([$core dy]) / $dbu}]
+    lassign $hash_region west south east north
+    define_pdn_grid -name hash -voltage_domains CORE
+    foreach {layer strap from to span} \
+        [list M5 $strap_m5 $west $east $core_width M6 $strap_m6 $south $north $core_height] {
+        set pitch [dict get $strap pitch]
+        set first [expr {ceil($from * $span / $pitch) * $pitch + [dict get $strap offset] + $pitch / 2}]
+        set count [expr {int(($to - $from) * $span / $pitch)}]
+        add_pdn_stripe -grid hash -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+            -pitch $pitch -offset $first -number_of_straps $count
+    }
+    add_pdn_connect -grid hash -layers {M2 M5}
+    add_pdn_connect -grid hash -layers {M5 M6}
+    add_pdn_connect -grid hash -layers {M6 M7} -cut_pitch 0.078
 }
-add_pdn_connect -grid hash -layers {M2 M5}
-add_pdn_connect -grid hash -layers {M5 M6}
-add_pdn_connect -grid hash -layers {M6 M7} -cut_pitch 0.078
 
 # Reach the macros
 # Their supply pins lie on M4, so M5 straps over each macro pick them up and meet the core's M6 straps.

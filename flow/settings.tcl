@@ -30,11 +30,12 @@ set scan_out_buffer_cell BUFx2_ASAP7_75t_R
 set place_repair_allowance 0.037
 
 # Power grid
+# The hot-spot measures (denser straps over the hash ring and room around its clock buffers) can be switched off, to
+# draw the drop of a uniform grid for comparison.
+set hot_spot_measures [expr {[info exists ::env(FLOW_HOT_SPOTS)] ? $::env(FLOW_HOT_SPOTS) : 1}]
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
 set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
-set dense_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.54}
-set dense_m6 {width 0.288 spacing 0.096 pitch 2.16 offset 0.54}
 set strap_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 5.4}
 set strap_m8 {width 1.6 spacing 1.6 pitch 8.0 offset 2.0}
 set strap_m9 {width 1.6 spacing 1.6 pitch 8.0 offset 2.0}
