@@ -80,18 +80,28 @@
     int count;
     int first;
     real interval;
+    logic [31:0] sweep_interval;
     count = 1200;
     watchdog_cycles = 40000;
     set_up_guard();
+
+    // sweep at full rate
     set_register(REG_SWEEP_INTERVAL, 1);
+    ring_read(REG_SWEEP_INTERVAL, sweep_interval);
+    if (sweep_interval != 1)
+      fail($sformatf("workload: SWEEP_INTERVAL reads %0d, not 1", sweep_interval));
     snapshot_counters();
 
     // send the queries back to back; the power window spans them
-    note($sformatf("sending %0d valid-cookie queries back to back", count));
+    // The first query meets an idle ring, so it is stamped with now. Its verification then
+    // serves as its fresh cookie, and it takes one hash job like every later query.
+    note($sformatf("sending %0d four-beat valid-cookie queries back to back", count));
     first = frame_number + 1;
     $display("FIGURE virus_start_ns %0d", $rtoi($realtime));
     for (int i = 0; i < count; i++) begin
       valid_query(random_tenant());
+      if (i == 0)
+        sign_cookie(now_time);
       four_beat_name();
       send_query();
     end
@@ -107,10 +117,23 @@
     // counters through the ring
     check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
                    "after the workload");
-    if (counter_delta(CNT_HASH_JOBS) > count + 20)
-      fail($sformatf("workload: %0d hash jobs for %0d queries; in steady state each is hashed once",
-                     counter_delta(CNT_HASH_JOBS), count));
-    note($sformatf("bank conflicts in the workload: %0d", counter_delta(CNT_BANK_CONFLICTS)));
+    if (counter_delta(CNT_HASH_JOBS) != count)
+      fail($sformatf("workload: %0d hash jobs for %0d queries, not one each", counter_delta(CNT_HASH_JOBS),
+                     count));
+
+    // print the counts and the sweep rate
+    // No port or counter shows the rows that the sweep took, so only its configured rate is given.
+    note($sformatf("hashed once: frames_in %0d, hash_jobs %0d", counter_delta(CNT_FRAMES_IN),
+                   counter_delta(CNT_HASH_JOBS)));
+    note($sformatf("missed: pass_listed %0d, pass_admitted %0d, reply_badcookie %0d",
+                   counter_delta(CNT_PASS_LISTED), counter_delta(CNT_PASS_ADMITTED),
+                   counter_delta(CNT_REPLY_BADCOOKIE)));
+    note($sformatf("inserted: inserts %0d, replacements %0d, refreshes %0d, expiries %0d",
+                   counter_delta(CNT_INSERTS), counter_delta(CNT_REPLACEMENTS), counter_delta(CNT_REFRESHES),
+                   counter_delta(CNT_EXPIRIES)));
+    note($sformatf("bank conflicts: %0d", counter_delta(CNT_BANK_CONFLICTS)));
+    note($sformatf("sweep: SWEEP_INTERVAL %0d; 1 is the full rate, a row (4 entries) per bank per cycle, %0d per cycle",
+                   sweep_interval, 8 * 4));
     $display("FIGURE cycles %0d", cycle);
   endtask
 
