@@ -45,6 +45,12 @@ model = ["tb/models/fakeregfile_64x64.v"]
 # Its view for power carries no internal power or leakage, so that power.macro_mw alone counts.
 lib = { typical = "build/dsv_guard/power_lib/fakeregfile_64x64.lib" }
 
+# Power over the virus alone
+# The workload run's set-up before the back-to-back queries and its drain after them are left out of the average.
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
