@@ -8,8 +8,10 @@ budgets. Every fault below was shown with its failing case, and the
 architecture was fixed before the RTL was written. Rows R1 to R15 come from
 the first review, rows S1 to S5 from a second review of the fixed
 architecture. *Haleakala-DSV guard* and *dsv_guard ports and registers* carry
-each fix. A bench run is named by its ``+test=`` argument, and the flow and
-sign-off runs are recorded in ``runs/``.
+each fix. A bench run is named by its ``+test=`` argument, and the case within
+it by the name that the testbench gives it: a task, a note that the run prints,
+or the message of a check. A row that no bench run can show names the flow or
+sign-off check that covers it, and says so where nothing does.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +29,11 @@ sign-off runs are recorded in ``runs/``.
      - serious
      - The fresh job goes beside the verification only on an idle ring with no
        job waiting, and a waiting first job always takes a free slot first.
-     - ``+test=workload`` (``hash_interval_cycles`` 4.0), ``+test=latency``
-       (isolated failing server cookie within 34 cycles)
+     - ``+test=workload`` (``FIGURE hash_interval_cycles`` against its limit of
+       4.0, and the check of ``hash_jobs`` against the number of queries),
+       ``+test=latency`` (task ``isolated``, each failing server cookie such as
+       "forged server cookie, T = now" within 34 cycles and with the hash jobs
+       that the rules predict for an idle ring)
    * - R2
      - A flood of 98-byte queries with a forged server cookie in the window
        needs two jobs each, so 6 stages serve 132.8 Mpps against about
@@ -38,7 +43,11 @@ sign-off runs are recorded in ``runs/``.
        need one job. The rate of each query class is stated, the west edge
        holds the classifier back, and the verification hash is reused where
        it equals the fresh one.
-     - ``+test=forged`` (interval as a figure, no frame lost)
+     - ``+test=forged`` (``FIGURE forged_interval_cycles`` against its limit of
+       8.0, every frame checked in arrival order and delivered before the drain
+       "forged flood" ends, counters "after the forged flood"),
+       ``+test=latency`` ("forged server cookie, T = now", whose reused hash
+       counts one job)
    * - R3
      - The kit's macro timing views charge 1.345 pJ per clock edge, and
        sign-off adds the stated macro power on top, so the virus run counts
@@ -46,7 +55,10 @@ sign-off runs are recorded in ``runs/``.
      - serious
      - The flow writes a run-time copy of each macro view without internal
        power, outside the repository, and sign-off uses it.
-     - power report of the virus IR run, each macro at 2.5, 1.5 or 1.2 mW
+     - No bench test. ``make power-libs`` writes each macro's view for power
+       and prints the internal power groups and leakage it removed, and
+       sign-off's power of the virus run counts each macro at 2.5, 1.5 or
+       1.2 mW.
    * - R4
      - BIST started while frames pass through the disabled guard, or during
        the post-reset clear, shares macro ports with frames and the sweep.
@@ -55,8 +67,13 @@ sign-off runs are recorded in ``runs/``.
      - BIST is accepted only while disabled, holds the west edge, drains,
        stops sweep and clear and then owns the macros. It ends with a clear,
        and the guard stays disabled until the keys are loaded again.
-     - ``+test=bist`` (in traffic, right after a core reset, traffic after
-       BIST), BIST on the final netlist with a stuck bit in each macro kind
+     - ``+test=bist`` ("BIST start while the guard is enabled" refused, "BIST
+       start with a frame open", the refusals while BIST runs, "ingress took a
+       beat while BIST was busy", "traffic after BIST" with the guard disabled,
+       "cookie under the zero key", "core reset during BIST", "BIST right after
+       a core reset" during its clear), both ``+test=bist_stuck`` runs (the fail
+       bits of the banks and buffers, then of the secret table, exactly), which
+       sign-off also runs on the final netlist
    * - R5
      - A core reset in beat 3 of a 6-beat frame lets beat 3 in, and after the
        clear the classifier's beat 4 is parsed as the start of a frame. An
@@ -66,8 +83,11 @@ sign-off runs are recorded in ``runs/``.
        the clear the west edge drops beats up to the first ``tlast`` and
        counts them. East receivers share ``rst_n``, and the cut frame is
        stated.
-     - ``+test=resets`` (core reset in mid-frame and at a frame boundary, a
-       beat in the first cycle ``s_axis_tready`` is high)
+     - ``+test=resets`` ("core reset in mid-frame", with the rest of "frame cut
+       by the reset" counted in ``discarded_beats`` and a "host frame stalled at
+       the east edge" cut, and "core reset at a frame boundary", where "first
+       frame after the reset" is offered before ``s_axis_tready`` rises, taken
+       in its first high cycle and discarded whole)
    * - R6
      - The ring has no ready. A request in the first ``ring_clk`` cycle after
        ``ring_rst_n`` rises is dropped while the synchronised reset holds,
@@ -76,63 +96,80 @@ sign-off runs are recorded in ``runs/``.
      - ``ring_rst_n`` is ring-wide. Nodes ignore flits for 3 cycles after
        release, the master sends nothing then and keeps a timeout, and the
        crossing survives a reset of either side alone.
-     - ``+test=resets`` (ring reset in mid-access, a flit in the window, an
-       access just after it, core reset during a ring access)
+     - ``+test=resets`` ("ring resets in mid-access" with ``ring_abandoned_access``
+       on a read and a write, ``ring_window_check`` with a write in the quiet
+       window dropped and a read in the next cycle answered, "ring accesses
+       during a core reset", and a core reset that meets an access in its
+       crossing). The ring-wide reset is wired outside the block and has no test.
    * - R7
      - After a seed write, an address that XORs to a live entry under the new
        seed matches that entry without proving anything.
      - serious
      - The seed is writable only while disabled, and its write runs the clear.
-     - ``+test=seed`` (write refused while enabled, table cleared while
-       disabled)
+     - ``+test=registers`` ("seed writes", with "SEED write while the guard is
+       enabled" refused and, after a seed change while disabled, "source listed
+       before the seed change" no longer listed)
    * - R8
      - The post-reset clear took 512 cycles under the two-cycle access rule.
      - minor
      - The clear only writes, one row a cycle, 256 cycles.
-     - ``+test=resets`` (cycle at which ready returns)
+     - Every run (the bench fails when ``s_axis_tready`` is high within 256
+       cycles of ``rst_n`` rising, and "power-on clear" fails when it is still
+       low 356 cycles after), ``+test=resets`` (the same after each core reset,
+       "clear after a core reset")
    * - R9
      - The secret macro has no write mask, so loading one slot overwrote the
        other.
      - minor
      - Read, merge and write of the row in two free cycles.
-     - ``+test=keys`` (one slot written while queries read the other)
+     - ``+test=registers`` (task ``staged_key_check``, a ``KEY_WRITE`` into one
+       slot of tenant 18 and then valid cookies of six tenants in both slots,
+       "after a KEY_WRITE of tenant 18"), ``+test=resets`` (task
+       ``key_writes_cut``, 48 ``KEY_WRITE`` accesses into slot 1 of tenant 18
+       under back-to-back queries, then both slots of six tenants)
    * - R10
      - Reading the secret row at beat 0 made every waiting query hold 256
        bits, about 3,800 flops under a burst.
      - minor
      - The row is read when the last beat is accepted, and only the tenant
        waits.
-     - ``+test=latency``
+     - ``+test=latency`` (every isolated query within 34 cycles with the row
+       read at the last beat). The flops saved have no test.
    * - R11
      - The east edge needs 596 pins, not 594.
      - minor
      - Corrected.
-     - floorplan check in CI (pin sides)
+     - No bench test. ``make ci-flow`` and ``make routed-check``, floorplan
+       check "east edge holds 596 pins, planned 596"
    * - R12
      - The virus loads each bank with 1/16 access per cycle, not 0.25.
      - minor
      - Corrected, and the full-rate sweep fills the rest of each bank.
-     - ``+test=workload`` (bank conflict and sweep counters)
+     - ``+test=workload`` (the interval of 4.0 met with ``SWEEP_INTERVAL`` 1,
+       the full rate). The bank conflicts are printed and not checked, and
+       the figure of 1/16 has no test of its own.
    * - R13
      - With 15 bumps VDD takes all four corners, and the VSS corners, 70 to
        80 um from a VSS bump, see about 1.65 times that rail's drop.
      - minor
      - The corner strips have their own line in the IR budget, with wider
        straps and no high-activity logic.
-     - drop maps of the virus IR run
+     - No bench test. Sign-off's static drop check of the virus run on each
+       rail
    * - R14
      - M6 and M8 are both horizontal, so the meshes met only through via
        stacks.
      - minor
      - Sparse vertical M7 straps join M6 to M8 at legal cut pitches.
-     - IR run and DRC in sign-off
+     - No bench test. Sign-off's DRC and its static drop check of the virus
+       run
    * - R15
      - Hold into the macros at FF needs about 4,000 buffers over 1,936
        inputs, missing from the cell estimate.
      - minor
      - Budgeted in the floorplan, and macro clock pins hang on the register
        tree.
-     - hold at FF in sign-off
+     - No bench test. Sign-off's hold check at FF in every mode
    * - S1
      - BIST started in the middle of an ingress frame holds ready low, so the
        frame never ends and the drain waits forever.
@@ -140,15 +177,18 @@ sign-off runs are recorded in ``runs/``.
      - On a BIST request the west edge accepts until the open frame's
        ``tlast`` and then holds and drains, or holds at once when no frame is
        open.
-     - ``+test=bist`` (start in mid-frame under traffic)
+     - ``+test=bist`` ("BIST start with a frame open", whose rest must be taken
+       within 100 cycles)
    * - S2
      - With accesses open at several nodes, one node's response can land on
        a flit that it is forwarding.
      - serious
      - One access outstanding on the whole ring, as a stated master rule, with
        a timeout longer than the slowest response of any node.
-     - ring rules in *dsv_guard ports and registers*, ``+test=resets`` (ring
-       part)
+     - ``+test=registers`` (task ``ring_busy_check``, "request to a busy node",
+       where the second of two back-to-back requests gets no response and has
+       no effect). The rule binds the master outside the block, and neither it
+       nor the timeout has a test.
    * - S3
      - Gating ``s_axis_tready`` with the raw asynchronous reset makes it fall
        inside the classifier's setup window.
@@ -156,7 +196,10 @@ sign-off runs are recorded in ``runs/``.
      - ``s_axis_tready`` comes straight from its flop, which the synchronised
        reset clears one cycle before the same reset reaches the logic behind
        the port.
-     - ``+test=resets``, west-edge constraints with no exception
+     - Every run (the bench fails when ``s_axis_tready`` is still high 3
+       cycles after ``rst_n`` falls), ``+test=resets`` ("core reset in
+       mid-frame"), and sign-off's timing of ``s_axis_tready`` against its 65%
+       budget, with no exception on the west edge
    * - S4
      - An insert still pending when the seed changes is written under the new
        seed and admits an address that proved nothing.
@@ -164,14 +207,18 @@ sign-off runs are recorded in ``runs/``.
      - A seed write holds the west edge at a frame boundary, drains every
        frame, verdict and pending insert, and only then takes the seed and
        runs the clear.
-     - ``+test=seed`` (seed written with a query in flight)
+     - ``+test=registers`` ("seed change with frames in flight", where "query
+       in flight at the seed change" is admitted and its source, "source
+       admitted before the seed change", is no longer listed afterwards)
    * - S5
      - Reusing the verification hash as the fresh cookie returns an invalid
        cookie when the query's reserved bytes are not zero.
      - serious
      - The verification hash is reused only when ``T`` equals ``now``, the
        epoch is the current one and the reserved bytes are zero.
-     - ``+test=cases`` (basic case with reserved bytes 00 00 01)
+     - ``+test=cases`` (case ``basic``, "forged hash, T = now, reserved 00 00
+       01"), ``+test=latency`` ("forged server cookie, T = now, reserved set",
+       two hash jobs)
 
 Any later change to the architecture is reviewed in the same way, and its rows
 are added here.

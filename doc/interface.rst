@@ -56,7 +56,7 @@ Port                       Dir  Width  Clock       Budget and notes
 ``sec_time``               in   32     clk         40% (376 ps), south, registered at the edge
 =========================  ===  =====  ==========  ==========================================
 
-The module parameter ``HALF_ROUNDS`` (default 6) sets the number of hash
+The module parameter ``HALF_ROUNDS`` (default 5) sets the number of hash
 stages. It changes throughput only and nothing else seen at the ports.
 
 Streams

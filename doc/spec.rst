@@ -13,11 +13,12 @@ cookie. A query whose server cookie checks out is passed and its source is
 added to the allow-list, so that its later queries pass without a hash.
 
 The block is built in ASAP7 with its core clock at 1.0625 GHz (941 ps). It is
-placed flat as one level, with about 51,000 cells and 13 SRAM macros. This
-document is written for you as the user of the block. The ports, the register
-map and every rule that a testbench checks are given in *dsv_guard ports and
-registers*. Figures that are measured rather than designed are kept in the run
-table in ``runs/`` and in the README, and this document does not repeat them.
+placed flat as one level, with 70,205 cells after synthesis and 13 SRAM macros.
+This document is written for you as the user of the block. The ports, the
+register map and every rule that a testbench checks are given in *dsv_guard
+ports and registers*. The cell counts below are measured, because they set the
+size of the block. Other figures that are measured rather than designed are
+kept in the run records, and this document does not repeat them.
 
 Normal operation
 ================
@@ -57,34 +58,46 @@ parser, stream buffer and reply builder) carries the beats from the west edge
 to the east edge. The decision path (verdict controller, cookie hash and
 allow-list) turns one descriptor per frame into one verdict per frame.
 
-======================  ==================================================================  ==================
-Unit (module)           Job                                                                 Cells (planned)
-======================  ==================================================================  ==================
-``ingress``             west capture flops, two-entry skid buffer, ready flop               1,500
-``dns_parser``          Ethernet, IPv4, UDP and DNS headers, name walk, OPT and COOKIE      7,000
+======================  ==================================================================  ===============  ===============
+Unit (module)           Job                                                                 Cells (planned)  Cells (counted)
+======================  ==================================================================  ===============  ===============
+``ingress``             west capture flops, two-entry skid buffer, ready flop               1,500            2,482
+``dns_parser``          Ethernet, IPv4, UDP and DNS headers, name walk, OPT and COOKIE      7,000            15,591
                         option, ones-complement sums for the reply
-``stream_buffer``       64 beats in four 64x64 two-port macros, 32 frame descriptors,       2,500
+``stream_buffer``       64 beats in four 64x64 two-port macros, 32 frame descriptors,       2,500            4,041
                         cut-through of host frames
-``allow_list``          lookup, age refresh, insert, aging sweep and per-bank arbiter       7,000
+``allow_list``          lookup, age refresh, insert, aging sweep and per-bank arbiter       7,000            11,733
                         over eight ``allow_bank``
-``cookie_hash``         SipHash ring of ``HALF_ROUNDS`` stages                              13,000
-``verdict_ctrl``        secret table port, epoch and window checks, in-order verdicts,      3,000
+``cookie_hash``         SipHash ring of ``HALF_ROUNDS`` stages                              13,000           10,958
+``verdict_ctrl``        secret table port, epoch and window checks, in-order verdicts,      3,000            8,415
                         insert requests
-``reply_builder``       address and port swap, flags and counts, cut after the question,    9,000
+``reply_builder``       address and port swap, flags and counts, cut after the question,    9,000            7,485
                         OPT append, length and checksum fix, east egress
-``reg_ring``            ring node on ``ring_clk``, crossing into ``clk``, registers and     5,000
+``reg_ring``            ring node on ``ring_clk``, crossing into ``clk``, registers and     5,000            3,866
                         counters
-``mbist``               March C- over the 13 macros, run from the ring                      3,000
-``occ``, ``rst_sync``   clock control, reset synchronisers, SRAM, clock-gate and            500
-                        synchroniser wrappers
-======================  ==================================================================  ==================
+``mbist``               March C- over the 13 macros, run from the ring                      3,000            2,504
+``occ``, ``rst_sync``   clock control, reset synchronisers, SRAM, clock-gate and            500              not counted
+                        synchroniser wrappers                                                                apart
+total                                                                                       51,500           69,413
+======================  ==================================================================  ===============  ===============
 
-The planned total is about 52,000 cells at ``HALF_ROUNDS`` 6. One hash stage is
-about 2,000 cells, so the total moves between about 48,000 (4 stages) and
-56,000 (8 stages). ``HALF_ROUNDS`` is set after the first synthesis to the
-value that comes nearest 51,000 among those that meet the throughput target,
-which rules out 4 stages (see `Throughput`_). The hold buffers in front of the macro inputs
-(about 4,000 cells) are not in these figures.
+Both columns are for six hash stages. The planned figures were estimated
+before the RTL was written, and the estimate for the whole block was about
+51,000 cells. The counted figures come from the first synthesis of the whole
+guard with every unit at full size and kept apart, so that each cell carries
+its unit's name (*Cookie hash size*, section *Runs*). Keeping the units apart
+costs about 5% against the flat build. The hash ring counted 7,650 cells at
+four stages and 13,983 at eight.
+
+Every size that was counted lies above the estimate. The parser, the
+allow-list and the verdict controller account for most of the difference,
+because each came out well over its planned count. ``HALF_ROUNDS`` is
+therefore the smallest value that meets the throughput target. Four stages
+miss it (see `Throughput`_), and five take a job every 4 cycles, the rate of
+six with one stage fewer, so ``HALF_ROUNDS`` is 5. Synthesis of the frozen RTL
+at five stages gives 70,205 cells, and the block is planned at that size. The
+hold buffers in front of the macro inputs (about 4,000 cells) are added in
+layout and are not in these figures. No function was cut to reach a size.
 
 The 256-bit beat bus crosses from the west edge to the east edge with one
 register stage at mid-die. The parser sees every beat as it is captured and
@@ -131,24 +144,26 @@ cycles, and the west edge takes one beat per cycle.
 HALF_ROUNDS  One job (cycles)   One job (Mpps)  Two jobs (cycles)    Two jobs (Mpps)
 ===========  =================  ==============  ===================  ==============
 4            5                  212.5           10                   106.3
+5            4                  265.6           8                    132.8
 6            4                  265.6           8                    132.8
 8            3                  354.2           6                    177.1
 ===========  =================  ==============  ===================  ==============
 
 A 96-byte cookie query at 200 Gb/s takes 96 bytes plus 20 bytes of preamble
 and inter-frame gap on the wire, which is 928 bits, so the port offers at most
-215.5 Mpps of them. At 6 stages the guard serves 265.6 Mpps, a margin of 23%.
+215.5 Mpps of them. At 5 stages the guard serves 265.6 Mpps, a margin of 23%.
 At 4 stages it serves 212.5 Mpps, 1.4% short of a full-rate flood of such
 queries, so 4 stages do not meet the one-query-per-4-cycles target. Because
 the interval depends on ``ceil(20/HALF_ROUNDS)`` alone, 5 stages give the same
-rate as 6, and 7 the same as 8. A 96-byte query is three beats, so at 8 stages the west edge (one query
-per 3 cycles) sets the rate. A BADCOOKIE reply to a 96-byte query grows by the
-16 bytes of the server cookie to four beats, so at 6 stages the reply stream
-and the hash ring both run at one query per 4 cycles.
+rate as 6, and 7 the same as 8. A 96-byte query is three beats, so at 8 stages
+the west edge (one query per 3 cycles) sets the rate. A BADCOOKIE reply to a
+96-byte query grows by the 16 bytes of the server cookie to four beats, so at
+5 stages the reply stream and the hash ring both run at one query per 4
+cycles.
 
 A query that carries a server cookie is at least 98 bytes, which is four beats.
 A flood of forged server cookies with a timestamp in the window is served at
-one query per 8 cycles at 6 stages (132.8 Mpps), against about 212 Mpps
+one query per 8 cycles at 5 stages (132.8 Mpps), against about 212 Mpps
 offered, and the west edge holds the classifier back with ``s_axis_tready``.
 No frame is lost under that backpressure. The power-virus workload (valid
 cookies from random sources) needs one job per query and runs at one query per
@@ -209,30 +224,39 @@ fingerprint match is exact. Each of the eight 256x128 banks holds one bucket of
 four ways per row, and each way is a 26-bit fingerprint with a 6-bit age. Age
 63 marks an empty way. The list holds 8,192 sources.
 
-Every access to a bank is a two-cycle read-modify-write that owns the bank. The
-row is read and compared in the first cycle and written, if at all, in the
-second. A lookup that hits writes the way's age back to 0 in its second cycle,
-where the sweep and later inserts see it. An insert compares again, refreshes a
-way that already holds the fingerprint, else fills the lowest empty way, else
-replaces the oldest. The sweep adds one to every live age in a row and empties
-each way whose new age exceeds ``MAX_AGE``. Lookups go first, then inserts,
-then the sweep, and because the two cycles of an access are never split, no
-access sees a row that another has read and not yet written.
+Every access to a bank reads its row in one cycle, compares it in the next,
+and writes it back in the cycle after that if anything changed. The port is
+taken only by the read and the write, so the next access may read while the
+previous one compares, and a row that is written is forwarded to the compare
+of the access behind it. A lookup that hits writes the way's age back to 0,
+where the sweep and later inserts see it. An insert compares again, refreshes
+a way that already holds the fingerprint, else fills the lowest empty way,
+else replaces the oldest. The sweep adds one to every live age in a row and
+empties each way whose new age exceeds ``MAX_AGE``. Lookups go first, then
+inserts, then the sweep, and because of the forwarding no access compares a
+row that another has read and not yet written.
 
 Each bank has its own sweep pointer and starts a sweep access at most once
 every ``SWEEP_INTERVAL`` cycles (0 stops the sweep, which is its reset value).
-A row is therefore swept every ``256 * max(2, SWEEP_INTERVAL)`` cycles when the
-bank is otherwise idle, and an entry that is not seen again expires after
+A sweep of a row with a live entry writes, and the write holds the port for a
+second cycle. The bank is therefore swept every ``256 * SWEEP_INTERVAL`` cycles
+when it is otherwise idle, and up to twice that when its rows are full. An
+entry that is not seen again expires after
 ``MAX_AGE`` to ``MAX_AGE + 1`` sweeps of its row. With ``MAX_AGE`` 62 and the
 largest interval (65,535) that is about one second, so the allow-list remembers
 a quiet source for at most about a second and then asks it for its cookie
 again.
 
 In the power virus every query is a lookup and an insert, two accesses per 4
-cycles over eight banks, which is 1/16 access per bank per cycle. A bank can
-start one access every two cycles, so queries use an eighth of each bank and
-the full-rate sweep takes the rest. Every bank is then busy in every cycle of
-the virus run.
+cycles over eight banks, which is 1/16 access per bank per cycle. The inserts
+write, and so do the sweeps of rows that hold entries, so the full-rate sweep
+takes most of the remaining cycles of each bank and every bank is busy in
+nearly every cycle of the virus run. The shortest query that can be admitted
+and inserted carries a 24-byte server cookie and is 98 bytes, which is four
+beats, so the virus sends four-beat queries of 98 to 128 bytes with names of
+random length and the west edge takes a beat in every cycle. A query with a
+client cookie alone fits in three beats, but it is answered with BADCOOKIE
+and inserts nothing.
 
 A clear writes every way empty, one row per cycle in all banks at once, and
 takes 256 cycles. It runs after a core reset, after memory BIST and after a
@@ -356,13 +380,13 @@ synchroniser and OCC flops stay out of the chains. Registers with a load
 enable, where wide, are clock-gated through the ``clock_gate`` wrapper, whose
 test enable is ``scan_en``.
 
-The ``occ`` unit works as section 2.2 "OCC的工作流程" (how the OCC works) of
-*芯片测试中的OCC时钟控制技术解析与应用* (OCC clock control in chip test)
+The ``occ`` unit works as section 2.2, "The OCC's workflow", of *OCC clock
+control in chip test: analysis and application* (published in Chinese)
 describes launch-on-capture. With ``test_mode`` and ``scan_en`` high the core
 tree takes ``scan_clk``. When ``scan_en`` falls, a synchroniser on ``clk``
 arms a pulse counter that opens a clock gate for exactly two ``clk`` pulses,
 the launch and the capture, and then keeps it shut until the next shift.
-Section 2.3 "OCC与时钟生成的区别" of the same document notes that such a
+Section 2.3, "OCC and clock generation compared", of the same document notes that such a
 controller only selects and gates clocks that exist. The constraints
 therefore need no generated clock, and each mode holds the clock muxes by case
 analysis on ``test_mode`` and ``scan_en``.
@@ -418,12 +442,32 @@ Floorplan
 The macros cover 13,728 um² (eight banks at 1,404.5 um², the secret table at
 1,556.1 um² and four buffer macros at 234.1 um²). The outline is a 3:2
 rectangle, long from west to east, at 54% utilization, where utilization
-counts cells, taps and macros against the core. The core area is the sum of
-the macro area and the measured cell and tap area divided by 0.54, and its
-width and height are ``sqrt(1.5 A)`` and ``sqrt(A / 1.5)``. At the planned
-estimate of about 7,000 um² of cells this is about 240 x 160 um. The outline is
-fixed from the area measured at RTL freeze, and the figure in use is in
-``runs/``.
+counts the cells, taps and macros of the legalized placement against the
+core. The outline is therefore sized for what placement will hold, not for
+the synthesized netlist alone:
+
+==========================================  =========  ==============================
+Part                                        um²        Source
+==========================================  =========  ==============================
+Synthesized cells                           10,002     netlist at RTL freeze
+Scan flops in place of plain flops          +1,115     each flop's scan twin
+Buffers at inputs, shift clock, scan outs   +4         37 + 1 + 16 cells
+Repair kept by timing-driven placement      +412       3.7% of the above
+Taps and end caps                           192        counted from the cut rows
+Macros                                      13,728
+Total                                       25,453
+==========================================  =========  ==============================
+
+The placement repair share was measured on an earlier build and is a
+setting of the flow. The taps depend on the rows that the macros cut, so the
+floorplan is sized, cut and tapped once without them and once more with the
+taps it found. The core area ``A`` is the total divided by 0.54, or about
+47,130 um². With a core margin ``m`` of 2.16 um all round, the die height
+``h`` solves ``(1.5 h - 2m)(h - 2m) = A`` and is rounded to a pair of rows
+(0.54 um). This gives a die of 271.35 x 180.90 um (49,087 um²) and a core of
+267.03 x 176.58 um (47,152 um²). The placed design then fills 54.0% of the
+core. Clock and hold buffers, the scan enable's tree and the routed repairs
+come on top after placement.
 
 The eight banks form a row along the north edge in four mirrored pairs whose
 pin edges face a shared channel, and each channel holds that pair's compare
@@ -474,7 +518,7 @@ kit's rules need.
 
 Bumps sit on a 50 um lattice over the whole outline, with centres at
 ``(25 + 50i, 25 + 50j)`` um from the die origin, VDD where ``i + j`` is even and
-VSS elsewhere. Each bump is a 20 um square landing on M9. On a 240 x 160 um
+VSS elsewhere. Each bump is a 20 um square landing on M9. On the 271.35 x 180.90 um
 outline that is 15 bumps, 8 VDD and 7 VSS, and VDD takes all four corners.
 
 The limit is a static drop of 3% per rail at 1.25 times the virus power at TT
