@@ -1,22 +1,27 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,cells,note
-0,10af7ce,detail placement,-255.85,-33251.39,-8.78,67249,"starting point; worst u_dns_parser.frame_sum_low (question sum), u_dns_parser.name_position (name walk), u_secret_ram addr from u_verdict_ctrl.first_ptr, u_verdict_ctrl.second_issued"
-1,7fe9420,detail placement,-72.63,-3460.00,-396.73,70076,"parser: name walk as one lookup, headers a stage early, question mask from a flop, shorter fold; hold is the new clock mux's gated-clock check (scan_en into u_occ/u_core_mux), not a register path"
-1h,7fe9420,detail placement,-222.36,-16343.86,-167.82,67232,"run 1 RTL with synthesis at high effort (tools/synth.tcl); worse at placement (reg_ring counters, verdict_ctrl), not adopted"
-2,7fe9420 + edits,detail placement,-112.66,-3471.79,-266.26,71596,"question cut by constant compares, name index by select, counter events registered, descriptor written a cycle after the emit with the head in a fixed register; bench failed (hash_interval 5.0 against 4.0: the descriptor credit loop grew by a cycle), so the descriptor stage was dropped; synthesis still missed by 161 ps and relaxed the clock"
-3,7fe9420 + edits,detail placement,-207.99,-17561.65,-302.87,70344,"run 2 without the descriptor stage, question byte sums registered whole before the frame sums; synthesis missed by 120 ps without relaxing the clock, but the new 16-byte stage still missed (sum_high4 -129 ps) and u_mbist.bist_fail (-208 ps) crossed the die"
-4,1ac67ba + e57ddaf,detail placement,-56.96,-346.08,-336.04,69171,"byte sums in four registered groups, kind without adders or rotator, BIST read words reduced into flops; synthesis missed by 96 ps; worst: scan_en tree into u_dns_parser.queue0 SE (-57), u_reply_builder.udp_partial (-52); -51.98 ps with scan_en paths left out; hold is the clock mux gating check again, -8.78 ps without it"
-5,e57ddaf + edits,detail placement,-144.60,-9595.37,-387.38,69647,"counters split with a registered carry, beat 1 UDP sum by carry-save and carry-select adders; synthesis missed by 74 ps, yet the netlist drew worse elsewhere: u_dns_parser.info_qsum fold (-145), u_verdict_ctrl read_slot/second_issued/pair_index (-130), name walk (-118)"
-6,0c1ed41,detail placement,-44.37,-1597.90,-370.36,69819,"epochs compared through masks in the verdict controller, all reply checksum sums by carry-save adders, question word folded a stage later; worst u_dns_parser.option_enter3/option_entry3 (-44), u_reply_builder.opt_sum (-37), u_stream_buffer length_q (-36); hold -8.78 ps without the clock mux gating check"
-7,0c1ed41 + edits,detail placement,-79.30,-4315.12,-313.32,69969,"keep run check without a carry chain, highest kept byte by halves (parser and stream buffer); 4 threads; worst moved to u_verdict_ctrl.read_slot (-79, window compares of the incoming descriptor) and u_allow_list bank inc_expiries/wr_data (-66/-59)"
-7a,0c1ed41 + edits,detail placement,-142.96,-5015.39,-335.83,70721,"run 7 plus a parser stage 1b that composes the name tables, a three-entry descriptor queue and three descriptor credits; bench passed with latency 31 and hash interval 4.0; synthesis missed by 54 ps, no parser end left among the violators, worst u_allow_list bank wr_data (-143, forwarding select behind an 8-bit row compare)"
-8,0c1ed41 + edits,detail placement,-113.72,-7528.48,-241.16,70817,"run 7a plus forwarding select of the allow-list banks from a row compare a cycle ahead, expiry by age >= MAX_AGE, the verdict controller's job slot and verify flag from the entry after the read; every unit within -38 ps but the hash ring's stage 0 (-114 ps, 193 ends: job_valid from the verdict controller steering the 256-bit state select)"
-9,0c1ed41 + edits,detail placement,-213.46,-4213.89,-403.91,70472,"run 8 plus the hash ring's stage 0 selecting the job's fields by the empty slot alone; the ring left the violators but synthesis missed by 154 ps and drew the allow-list banks' sweep pacing as a ripple zero check (sweep_row -213, sweep_wait -89, cmp_key -76); the stream buffer's length by halves showed as a -556 ps ideal path in synthesis and was taken back"
-10,0c1ed41 + edits,detail placement,-167.24,-4817.22,-415.01,70017,"run 9 with the stream buffer back as it was and the banks' sweep wait kept as a flop; synthesis missed by only 43 ps, but the verdict controller's pairing paths drew long: cfg_epoch_shift through the mask decode and the epoch compare into pair_index (-167), second_issued (-161); job_key (-89) behind the slot now read from the entry"
-11,ba23a7a + edits,detail placement,-64.54,-865.28,-342.54,70769,"run 10 with the epoch mask and unit registered from EPOCH_SHIFT, the window placed around now before the descriptor's time meets two compares, and the job slot back in its flop; synthesis missed by 13 ps; worst u_verdict_ctrl second_issued/pair_index/read_slot (-65) through the three-entry queue's read select (fan-out 450); committed bench passed (latency 31), but a capture check then being written in the bench failed on it"
-12,ba23a7a + edits,detail placement,-81.96,-4610.77,-340.44,67488,"run 11 without the parser stage 1b, the three-entry queue and the third credit (latency back to 30, the capture check being written passes); keep checks kept; synthesis missed by 224 ps with the name walk latest again"
-E1,3cf9738 + edits,detail placement,-93.61,-1587.34,-404.39,67716,"committed RTL plus the verdict controller's window and epoch change, the banks' forwarding, expiry and sweep flop, the hash ring's select; worst u_mbist.word_ones (-94, the 128-bit reduction behind the bank macro) and u_reply_builder.reply_axis_tdata (-68)"
-E2,3cf9738 + edits,detail placement,-80.10,-2305.97,-243.16,70471,"committed RTL plus the verdict controller's window and epoch change alone; worst the hash ring's stage 0 (-80, 39 ends, the select that E1 fixed), every other unit within -38"
-E3,3cf9738 + edits,detail placement,-72.08,-1160.50,-271.51,70324,"committed RTL plus the verdict controller's window and epoch change and the hash ring's select; synthesis missed by 15 ps; worst u_verdict_ctrl second_issued/pair_index/read_slot (-72) from the descriptor queue's read select; not adopted"
-E0,3cf9738,detail placement,-44.37,-1597.90,-370.36,69819,"committed RTL as it stands, built again from a clean copy: same figures as run 6; hold -8.78 ps without the clock mux gating check"
-I,4f01e98,detail placement,-94.69,-3101.28,-8.78,70205,"flow constraints with the test controls on a virtual clock (runs/route_second.rst); repaired after the clock tree"
-I,4f01e98,routed (functional ECO round),16.5,0,9.7,70205,"flow's own figures after the functional ECO round; 47 congested gcell edges at global route (none over 2 tracks), 0 router markers, 0 antenna faults, 26299 um2 routed; whole sign-off SIGNOFF PASS, setup 24.3 ps and hold 4.8 ps worst over modes and corners"
+run,commit,stage,wns_ps,tns_ps,hold_ps,cells,gr_overflow_edges,drc_markers,area_um2,note
+0,10af7ce,detail placement,-255.85,-33251.39,-8.78,67249,,,,"starting point; worst u_dns_parser.frame_sum_low (question sum), u_dns_parser.name_position (name walk), u_secret_ram addr from u_verdict_ctrl.first_ptr, u_verdict_ctrl.second_issued"
+1,7fe9420,detail placement,-72.63,-3460.00,-396.73,70076,,,,"parser: name walk as one lookup, headers a stage early, question mask from a flop, shorter fold; hold is the new clock mux's gated-clock check (scan_en into u_occ/u_core_mux), not a register path"
+1h,7fe9420,detail placement,-222.36,-16343.86,-167.82,67232,,,,"run 1 RTL with synthesis at high effort (tools/synth.tcl); worse at placement (reg_ring counters, verdict_ctrl), not adopted"
+2,7fe9420 + edits,detail placement,-112.66,-3471.79,-266.26,71596,,,,"question cut by constant compares, name index by select, counter events registered, descriptor written a cycle after the emit with the head in a fixed register; bench failed (hash_interval 5.0 against 4.0: the descriptor credit loop grew by a cycle), so the descriptor stage was dropped; synthesis still missed by 161 ps and relaxed the clock"
+3,7fe9420 + edits,detail placement,-207.99,-17561.65,-302.87,70344,,,,"run 2 without the descriptor stage, question byte sums registered whole before the frame sums; synthesis missed by 120 ps without relaxing the clock, but the new 16-byte stage still missed (sum_high4 -129 ps) and u_mbist.bist_fail (-208 ps) crossed the die"
+4,1ac67ba + e57ddaf,detail placement,-56.96,-346.08,-336.04,69171,,,,"byte sums in four registered groups, kind without adders or rotator, BIST read words reduced into flops; synthesis missed by 96 ps; worst: scan_en tree into u_dns_parser.queue0 SE (-57), u_reply_builder.udp_partial (-52); -51.98 ps with scan_en paths left out; hold is the clock mux gating check again, -8.78 ps without it"
+5,e57ddaf + edits,detail placement,-144.60,-9595.37,-387.38,69647,,,,"counters split with a registered carry, beat 1 UDP sum by carry-save and carry-select adders; synthesis missed by 74 ps, yet the netlist drew worse elsewhere: u_dns_parser.info_qsum fold (-145), u_verdict_ctrl read_slot/second_issued/pair_index (-130), name walk (-118)"
+6,0c1ed41,detail placement,-44.37,-1597.90,-370.36,69819,,,,"epochs compared through masks in the verdict controller, all reply checksum sums by carry-save adders, question word folded a stage later; worst u_dns_parser.option_enter3/option_entry3 (-44), u_reply_builder.opt_sum (-37), u_stream_buffer length_q (-36); hold -8.78 ps without the clock mux gating check"
+7,0c1ed41 + edits,detail placement,-79.30,-4315.12,-313.32,69969,,,,"keep run check without a carry chain, highest kept byte by halves (parser and stream buffer); 4 threads; worst moved to u_verdict_ctrl.read_slot (-79, window compares of the incoming descriptor) and u_allow_list bank inc_expiries/wr_data (-66/-59)"
+7a,0c1ed41 + edits,detail placement,-142.96,-5015.39,-335.83,70721,,,,"run 7 plus a parser stage 1b that composes the name tables, a three-entry descriptor queue and three descriptor credits; bench passed with latency 31 and hash interval 4.0; synthesis missed by 54 ps, no parser end left among the violators, worst u_allow_list bank wr_data (-143, forwarding select behind an 8-bit row compare)"
+8,0c1ed41 + edits,detail placement,-113.72,-7528.48,-241.16,70817,,,,"run 7a plus forwarding select of the allow-list banks from a row compare a cycle ahead, expiry by age >= MAX_AGE, the verdict controller's job slot and verify flag from the entry after the read; every unit within -38 ps but the hash ring's stage 0 (-114 ps, 193 ends: job_valid from the verdict controller steering the 256-bit state select)"
+9,0c1ed41 + edits,detail placement,-213.46,-4213.89,-403.91,70472,,,,"run 8 plus the hash ring's stage 0 selecting the job's fields by the empty slot alone; the ring left the violators but synthesis missed by 154 ps and drew the allow-list banks' sweep pacing as a ripple zero check (sweep_row -213, sweep_wait -89, cmp_key -76); the stream buffer's length by halves showed as a -556 ps ideal path in synthesis and was taken back"
+10,0c1ed41 + edits,detail placement,-167.24,-4817.22,-415.01,70017,,,,"run 9 with the stream buffer back as it was and the banks' sweep wait kept as a flop; synthesis missed by only 43 ps, but the verdict controller's pairing paths drew long: cfg_epoch_shift through the mask decode and the epoch compare into pair_index (-167), second_issued (-161); job_key (-89) behind the slot now read from the entry"
+11,ba23a7a + edits,detail placement,-64.54,-865.28,-342.54,70769,,,,"run 10 with the epoch mask and unit registered from EPOCH_SHIFT, the window placed around now before the descriptor's time meets two compares, and the job slot back in its flop; synthesis missed by 13 ps; worst u_verdict_ctrl second_issued/pair_index/read_slot (-65) through the three-entry queue's read select (fan-out 450); committed bench passed (latency 31), but a capture check then being written in the bench failed on it"
+12,ba23a7a + edits,detail placement,-81.96,-4610.77,-340.44,67488,,,,"run 11 without the parser stage 1b, the three-entry queue and the third credit (latency back to 30, the capture check being written passes); keep checks kept; synthesis missed by 224 ps with the name walk latest again"
+E1,3cf9738 + edits,detail placement,-93.61,-1587.34,-404.39,67716,,,,"committed RTL plus the verdict controller's window and epoch change, the banks' forwarding, expiry and sweep flop, the hash ring's select; worst u_mbist.word_ones (-94, the 128-bit reduction behind the bank macro) and u_reply_builder.reply_axis_tdata (-68)"
+E2,3cf9738 + edits,detail placement,-80.10,-2305.97,-243.16,70471,,,,"committed RTL plus the verdict controller's window and epoch change alone; worst the hash ring's stage 0 (-80, 39 ends, the select that E1 fixed), every other unit within -38"
+E3,3cf9738 + edits,detail placement,-72.08,-1160.50,-271.51,70324,,,,committed RTL plus the verdict controller's window and epoch change and the hash ring's select; synthesis missed by 15 ps; worst u_verdict_ctrl second_issued/pair_index/read_slot (-72) from the descriptor queue's read select; not adopted
+E0,3cf9738,detail placement,-44.37,-1597.90,-370.36,69819,,,,"committed RTL as it stands, built again from a clean copy: same figures as run 6; hold -8.78 ps without the clock mux gating check"
+A,before 3b93e5a,global route (stopped),-343,,0,,233,,26194,first routed layout; global routing overflowed on M6 at the west edge and stopped before detailed routing (runs/route_first.rst); 72 edges after the first fix
+B,before 3b93e5a,detailed route,-179,-28624,-176,,33,0,,stopped at fill (DPL-0050); area not kept
+C,before 3b93e5a,routed (ECO),11.9,0,6.3,,76,0,,area not kept
+D,before 3b93e5a,routed (ECO),10.1,0,8.3,,76,0,26422,
+E,3b93e5a,routed (ECO),19.3,0,9.0,,65,0,26526,run D built again from a clean folder; judged by the first full sign-off (runs/signoff_first.rst)
+I,4f01e98,detail placement,-94.69,-3101.28,-8.78,70205,,,25462,flow constraints with the test controls on a virtual clock (runs/route_second.rst); repaired after the clock tree
+I,4f01e98,routed (functional ECO round),16.5,0,9.7,70205,47,0,26299,"flow's own figures after the functional ECO round; 47 congested gcell edges at global route (none over 2 tracks), 0 router markers, 0 antenna faults, 26299 um2 routed; whole sign-off SIGNOFF PASS, setup 24.3 ps and hold 4.8 ps worst over modes and corners"
