@@ -28,3 +28,16 @@ simulate_netlist = $(call simulate,$(1),-nospecify $(2),$(3))
 equivalence = python3 tools/equiv.py --odb $(1) --synthesis $(basename $(NETLIST)) --work $(2) --threads $(THREADS) \
 	--budget $(EQUIV_BUDGET) $(EQUIV_FLAGS) $(RTL)
 EQUIV_BUDGET ?= 1800
+
+# Netlist simulation with every register starting at 0
+# $(call simulate_from_zero,TOP,FILES,LOG)
+simulate_from_zero = $(call simulate_netlist,$(1),-initreg 0 $(2),$(3))
+
+# Switching activity as SAIF from FROM to TO ps, in a netlist simulation from registers at 0 that stops at TO
+# $(call record_activity,TOP,FILES,SCOPE,FROM,TO,SAIF,STATUS,LOG)
+record_activity = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $(1) -nospecify -initreg 0 $(2) \
+	--activity $(6) --activity-scope $(3) --activity-from $(4) -timeout $(5) --status $(7) --status-ended > $(8) 2>&1
+
+# Whether that simulation stopped at TO, for which it exits 1
+# $(call stopped_on_time,STATUS)
+stopped_on_time = grep -q "^timeout " $(1)
