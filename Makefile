@@ -236,6 +236,121 @@ ifneq ($(abspath $(LEVEL)),$(abspath build/dsv_guard))
 	cp --remove-destination $(LEVEL)/power_lib/*.lib build/dsv_guard/power_lib/
 endif
 
+# Hand-off views
+# The level above gets the final layout's views in views/. Each timing model is written in a layout session with its
+# corner alone loaded, and the netlist, abstract and parasitics in a session of their own.
+VIEWS := $(LEVEL)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift capture
+VIEW_FILES := $(addprefix $(VIEWS)/dsv_guard,.gds .v _physical.v .lef _nominal.spef \
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) _workload.saif)
+.PHONY: views views-check views-check-lef views-check-model views-check-sdc views-check-spef
+
+$(VIEWS)/dsv_guard.gds: $(LEVEL)/final/dsv_guard.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dsv_guard.v $(VIEWS)/dsv_guard_physical.v $(VIEWS)/dsv_guard.lef $(VIEWS)/dsv_guard_nominal.spef &: \
+		$(LEVEL)/final/dsv_guard.def flow/views.tcl flow/views_corners.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(VIEWS)/work
+	$(call layout,flow/views.tcl,$(VIEWS)/work/views.log) || { tail -20 $(VIEWS)/work/views.log; exit 1; }
+	@grep "^views:" $(VIEWS)/work/views.log
+
+# Constraints of each mode, as the timer holds them
+$(VIEWS)/dsv_guard_%.sdc: $(VIEWS)/dsv_guard_nominal.spef flow/views_sdc.tcl flow/views_corners.tcl $(CONSTRAINTS)
+	VIEWS_MODE=$* $(call layout,flow/views_sdc.tcl,$(VIEWS)/work/sdc_$*.log) || \
+		{ tail -20 $(VIEWS)/work/sdc_$*.log; exit 1; }
+	$(call unmatched_constraints,$(VIEWS)/work/sdc_$*.log)
+	@grep "^views $*:" $(VIEWS)/work/sdc_$*.log
+
+# Timing model of each corner
+$(VIEWS)/dsv_guard_%.lib: $(VIEWS)/dsv_guard_func.sdc $(VIEWS)/dsv_guard_nominal.spef flow/views_model.tcl \
+		flow/views_corners.tcl
+	VIEWS_CORNER=$* $(call layout,flow/views_model.tcl,$(VIEWS)/work/model_$*.log) || \
+		{ tail -20 $(VIEWS)/work/model_$*.log; exit 1; }
+	@grep "^views $*:" $(VIEWS)/work/model_$*.log
+
+# Power-virus activity
+# The workload runs on the final netlist twice: whole, for its verdict and the power window that it prints, then cut at
+# the window's end with activity recorded from its start. The kit models only its RVT cells, so the simulated copy
+# maps the other thresholds onto them. Registers start at 0, because from unknown states the netlist's ring answered
+# no access in that run, while the RTL passes either way.
+WORKLOAD := $(VIEWS)/work/workload
+WORKLOAD_FILES := tb/dsv_tb_pkg.sv $(WORKLOAD)/netlist.v $(MACRO_MODELS) $(CELL_MODELS) tb/dsv_guard_tb.sv
+$(VIEWS)/dsv_guard_workload.saif: $(VIEWS)/dsv_guard.v $(CELL_MODELS) $(MACRO_MODELS) tb/dsv_tb_pkg.sv \
+		tb/dsv_guard_tb.sv tb/dsv_guard_runs.svh
+	@mkdir -p $(WORKLOAD)
+	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $< > $(WORKLOAD)/netlist.v
+	timeout $(SIM_TIMEOUT) $(call simulate_from_zero,dsv_guard_tb,-Itb $(WORKLOAD_FILES) +test=workload,\
+		$(WORKLOAD)/whole.log) || { tail -25 $(WORKLOAD)/whole.log; exit 1; }
+	grep -q "^BENCH PASS" $(WORKLOAD)/whole.log || { grep -E "^(ERROR|BENCH)" $(WORKLOAD)/whole.log | tail; exit 1; }
+	rm -f $(WORKLOAD)/window.status; \
+	start=$$(sed -n 's/^FIGURE virus_start_ns //p' $(WORKLOAD)/whole.log); \
+	end=$$(sed -n 's/^FIGURE virus_end_ns //p' $(WORKLOAD)/whole.log); \
+	echo "views: power window from $$start to $$end ns"; \
+	timeout $(SIM_TIMEOUT) $(call record_activity,dsv_guard_tb,-Itb $(WORKLOAD_FILES) +test=workload,dsv_guard_tb.dut,\
+		$${start}000,$${end}000,$(WORKLOAD)/window.saif,$(WORKLOAD)/window.status,$(WORKLOAD)/window.log) || true; \
+	$(call stopped_on_time,$(WORKLOAD)/window.status) || { tail -25 $(WORKLOAD)/window.log; exit 1; }
+	mv $(WORKLOAD)/window.saif $@
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# Read-back checks
+# Each check reads one view as the level above would. VIEWS_CHECKED names the folder whose views are read, views/ by
+# default, so that a damaged copy can be checked from elsewhere against the same layout.
+VIEWS_CHECKED ?= $(VIEWS)
+VIEW_CHECK_CORNER ?= ff
+CHECK_LOGS = $(VIEWS_CHECKED)/checks
+views-check: views
+	$(MAKE) --no-print-directory views-check-lef views-check-model views-check-sdc views-check-spef
+
+# Abstract against the die and pins of the layout
+views-check-lef:
+	@mkdir -p $(CHECK_LOGS)
+	VIEW_LEF=$(VIEWS_CHECKED)/dsv_guard.lef VIEW_DEF=$(LEVEL)/final/dsv_guard.def \
+		$(call layout,flow/views_check_lef.tcl,$(CHECK_LOGS)/lef.log) || { tail -25 $(CHECK_LOGS)/lef.log; exit 1; }
+	@grep "^views check lef:" $(CHECK_LOGS)/lef.log
+
+# Model arcs against the routed block with its parasitics
+# The fast corner is checked by default, since a model that took the slow corner's clock-to-output would hide hold
+# misses above. The model's slack on each arc must be within 3 ps of the block's. Between the slews and loads of its
+# tables the model interpolates linearly, which came to 1.7 ps at most on these arcs. The corners lie much further
+# apart (s_axis_tready's clock-to-output rises in 444, 331 and 266 ps at ss, tt and ff), and a hand edit of an arc
+# by more than the tolerance fails too.
+VIEW_MODEL_TOLERANCE := 3
+views-check-model:
+	@mkdir -p $(CHECK_LOGS)
+	python3 scripts/check_views.py wrapper $(VIEWS)/dsv_guard.v $(CHECK_LOGS)/wrapper.v
+	VIEW_SIDE=block VIEW_CORNER=$(VIEW_CHECK_CORNER) VIEW_SPEF=$(VIEWS)/dsv_guard_nominal.spef \
+		VIEW_SDC=$(VIEWS)/dsv_guard_func.sdc VIEW_REPORT=$(CHECK_LOGS)/arcs_block.txt \
+		$(call layout,flow/views_check_model.tcl,$(CHECK_LOGS)/model_block.log) || \
+		{ tail -25 $(CHECK_LOGS)/model_block.log; exit 1; }
+	VIEW_SIDE=model VIEW_CORNER=$(VIEW_CHECK_CORNER) VIEW_LIB=$(VIEWS_CHECKED)/dsv_guard_$(VIEW_CHECK_CORNER).lib \
+		VIEW_WRAPPER=$(CHECK_LOGS)/wrapper.v VIEW_SDC=$(VIEWS)/dsv_guard_func.sdc VIEW_REPORT=$(CHECK_LOGS)/arcs_model.txt \
+		$(call layout,flow/views_check_model.tcl,$(CHECK_LOGS)/model_model.log) || \
+		{ tail -25 $(CHECK_LOGS)/model_model.log; exit 1; }
+	python3 scripts/check_views.py arcs $(CHECK_LOGS)/arcs_block.txt $(CHECK_LOGS)/arcs_model.txt \
+		--tolerance $(VIEW_MODEL_TOLERANCE)
+
+# Each mode's constraints on the final netlist, with nothing unmatched
+views-check-sdc: $(foreach mode,$(VIEW_MODES),views-check-sdc-$(mode))
+views-check-sdc-%:
+	@mkdir -p $(CHECK_LOGS)
+	VIEW_SDC=$(VIEWS_CHECKED)/dsv_guard_$*.sdc VIEW_NETLIST=$(VIEWS)/dsv_guard.v \
+		$(call layout,flow/views_check_sdc.tcl,$(CHECK_LOGS)/sdc_$*.log) || { tail -25 $(CHECK_LOGS)/sdc_$*.log; exit 1; }
+	$(call unmatched_constraints,$(CHECK_LOGS)/sdc_$*.log) || \
+		{ grep -E "^\[WARNING STA" $(CHECK_LOGS)/sdc_$*.log | head; exit 1; }
+	@grep "^views check sdc:" $(CHECK_LOGS)/sdc_$*.log
+	@echo "views check sdc $*: pass"
+
+# Parasitics of every loaded net
+views-check-spef:
+	@mkdir -p $(CHECK_LOGS)
+	VIEW_SPEF=$(VIEWS_CHECKED)/dsv_guard_nominal.spef VIEW_NETLIST=$(VIEWS)/dsv_guard.v \
+		$(call layout,flow/views_check_spef.tcl,$(CHECK_LOGS)/spef.log) || { tail -25 $(CHECK_LOGS)/spef.log; exit 1; }
+	@grep "^views check spef:" $(CHECK_LOGS)/spef.log
+
 # Sign-off from a clean checkout
 # The committed tree is cloned outside the repository, built there to GDS, and judged whole; the project's own
 # checks follow, whatever the verdict, and the target fails if either failed.
@@ -246,7 +361,7 @@ signoff:
 	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
 	set +e; cd $(SIGNOFF_ROOT)/checkout; \
 	signoff run signoff/dsv_guard.toml --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
-	$(MAKE) scan-flush xcheck routed-check BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
+	$(MAKE) scan-flush xcheck routed-check views views-check BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
 		SCAN_NETLIST=$(SIGNOFF_ROOT)/build/dsv_guard/final/dsv_guard.v; own=$$?; \
 	exit $$(( verdict || own ))
 
@@ -254,6 +369,20 @@ signoff:
 # The floorplan checks again on the final layout, with its utilization reported rather than held to the sizing target.
 routed-check: $(LEVEL)/final/dsv_guard.def
 	python3 scripts/check_floorplan.py --routed $<
+
+# Clock arrivals of the core and ring trees
+# Each mode and corner is read in a session of its own, with the parasitics of a sign-off run (ARRIVAL_SPEF_DIR
+# holds its SS, TT and FF extractions).
+ARRIVAL_SPEF_DIR ?= build/signoff/dsv_guard/parasitics
+ARRIVAL_RUNS := $(foreach mode,func shift capture,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+.PHONY: clock-arrivals
+clock-arrivals: $(foreach run,$(ARRIVAL_RUNS),$(LEVEL)/arrivals/$(run).log)
+	@cat $^ | grep "^clock arrivals:"
+$(LEVEL)/arrivals/%.log: $(LEVEL)/final/dsv_guard.def flow/clock_arrivals.tcl
+	@mkdir -p $(@D)
+	ARRIVAL_MODE=$(word 1,$(subst _, ,$*)) ARRIVAL_CORNER=$(word 2,$(subst _, ,$*)) \
+		ARRIVAL_SPEF=$(ARRIVAL_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef $(call layout,flow/clock_arrivals.tcl,$@.run)
+	mv $@.run $@
 
 # Routed layout picture
 # The routed drawing is reduced to a small palette, which keeps the committed file to a few hundred kilobytes.
