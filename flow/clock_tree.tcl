@@ -87,6 +87,9 @@ dict for {name iterms} $macro_pins {
 
 # Spread the clock buffers over the hash ring
 # The hash ring is the densest logic and the worst spot for static drop, so its clock buffers get room on each side.
+# The tree builder names the buffers inside the ring's hierarchy after it, and piles the ring's upper tree next to
+# its clock gate just outside the ring's cells, so every buffer of the ring's own tree and every clock buffer within
+# a margin of the ring is spread.
 set hash [$block findModInst u_cookie_hash]
 set hash_box {}
 foreach inst [[$hash getMaster] getLeafInsts] {
@@ -98,14 +101,22 @@ foreach inst [[$hash getMaster] getLeafInsts] {
     set hash_box [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
         [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
 }
+set margin [expr {round($clock_spread_margin * $dbu)}]
 lassign $hash_box left bottom right top
+set left [expr {$left - $margin}]
+set bottom [expr {$bottom - $margin}]
+set right [expr {$right + $margin}]
+set top [expr {$top + $margin}]
 set spread {}
 set clock_buffers 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
+    if {![string match *clkbuf* [$inst getName]]} continue
     incr clock_buffers
     set box [$inst getBBox]
-    if {[$box xCenter] > $left && [$box xCenter] < $right && [$box yCenter] > $bottom && [$box yCenter] < $top} {
+    set module [$inst getModule]
+    set in_ring [expr {$module ne "NULL" && [string match $hash_module* [$module getName]]}]
+    if {$in_ring || ([$box xCenter] > $left && [$box xCenter] < $right && [$box yCenter] > $bottom
+            && [$box yCenter] < $top)} {
         lappend spread $inst
     }
 }

@@ -150,6 +150,41 @@ if {[llength $hash_cells]} {
         [expr {$hash_area / $dbu / $dbu}] [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}]]
 }
 
+# Keep the first row above the secret table empty
+# The grid cannot place the vias from that row's VDD rail to M5 beside the table's halo, so over the table's width
+# the rail is fed only along M1 and M2. Cells there showed the worst drop of a build without these measures.
+set row_above ""
+if {$hot_spot_measures} {
+    set table_box [[$block findInst u_secret_ram.u_macro] getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [$table_box yMax] + $halo && ($row_above eq "" || [$box yMin] < [$row_above yMin])} {
+            set row_above $box
+        }
+    }
+    # The taps of that row keep their sites, so the blockage is cut around them.
+    set left [expr {[$table_box xMin] - $halo}]
+    set right [expr {[$table_box xMax] + $halo}]
+    set taps {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R" && [$box yMin] == [$row_above yMin]
+                && [$box xMax] > $left && [$box xMin] < $right} {
+            lappend taps [list [$box xMin] [$box xMax]]
+        }
+    }
+    foreach tap [lsort -integer -index 0 $taps] {
+        if {[lindex $tap 0] > $left} {
+            odb::dbBlockage_create $block $left [$row_above yMin] [lindex $tap 0] [$row_above yMax]
+        }
+        set left [expr {max($left, [lindex $tap 1])}]
+    }
+    if {$right > $left} {
+        odb::dbBlockage_create $block $left [$row_above yMin] $right [$row_above yMax]
+    }
+}
+
 # Spread the cells
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -29,29 +29,72 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Double the M5 and M6 straps over the hash ring
-# The extra straps fall midway between the regular ones, over the columns and rows that the hash ring covers.
+# Double the M5 straps over the hash ring
+# The extra straps fall midway between the regular ones, over the columns that the hash ring covers and a margin
+# beyond, where its clock gate and upper tree sit. The M6 straps stay regular, since over the secret table next to
+# the ring M6 carries the nets between the parser and the ring, where global routing runs short of tracks.
 if {$hot_spot_measures} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set core_left [expr {double([$core xMin]) / $dbu}]
-    set core_bottom [expr {double([$core yMin]) / $dbu}]
     set core_width [expr {double([$core dx]) / $dbu}]
-    set core_height [expr {double([$core dy]) / $dbu}]
     lassign $hash_region west south east north
+    set band_left [expr {$core_left + $west * $core_width - $dense_margin}]
+    set band_right [expr {$core_left + $east * $core_width + $dense_margin}]
     define_pdn_grid -name hash -voltage_domains CORE
-    foreach {layer strap from to span} \
-        [list M5 $strap_m5 $west $east $core_width M6 $strap_m6 $south $north $core_height] {
-        set pitch [dict get $strap pitch]
-        set first [expr {ceil($from * $span / $pitch) * $pitch + [dict get $strap offset] + $pitch / 2}]
-        set count [expr {int(($to - $from) * $span / $pitch)}]
-        add_pdn_stripe -grid hash -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
-            -pitch $pitch -offset $first -number_of_straps $count
-    }
+    set pitch [dict get $strap_m5 pitch]
+    set first [expr {ceil(($band_left - $core_left) / $pitch) * $pitch + [dict get $strap_m5 offset] + $pitch / 2}]
+    add_pdn_stripe -grid hash -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+        -pitch $pitch -offset $first -number_of_straps [expr {int(($band_right - $band_left) / $pitch)}]
     add_pdn_connect -grid hash -layers {M2 M5}
     add_pdn_connect -grid hash -layers {M5 M6}
-    add_pdn_connect -grid hash -layers {M6 M7} -cut_pitch 0.078
+}
+
+# Add M7 straps over the hash ring and in the bank channels
+# The ring's logic and the compare and write logic between the banks of a pair hang on rails that reach M8 only
+# through the sparse M7 straps, so each of these columns gets M7 straps of its own, clear of the regular ones.
+proc add_m7_straps {grid from to} {
+    global strap_m7 column_m7_pitch core_left core_width
+    set width [dict get $strap_m7 width]
+    set set_width [expr {2 * $width + [dict get $strap_m7 spacing]}]
+    set added 0
+    for {set x $from} {$x + $set_width <= $to} {set x [expr {$x + $column_m7_pitch}]} {
+        set offset [expr {$x - $core_left}]
+        set clear 1
+        for {set regular [dict get $strap_m7 offset]} {$regular < $core_width} \
+            {set regular [expr {$regular + [dict get $strap_m7 pitch]}]} {
+            if {$offset < $regular + $set_width + $width && $offset + $set_width + $width > $regular} {
+                set clear 0
+            }
+        }
+        if {!$clear} continue
+        add_pdn_stripe -grid $grid -layer M7 -width $width -spacing [dict get $strap_m7 spacing] \
+            -pitch $column_m7_pitch -offset $offset -number_of_straps 1
+        incr added
+    }
+    return $added
+}
+if {$hot_spot_measures} {
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+            set box [$inst getBBox]
+            lappend banks [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        }
+    }
+    set banks [lsort -real -index 0 $banks]
+    define_pdn_grid -name columns -voltage_domains CORE
+    set added [add_m7_straps columns $band_left $band_right]
+    puts "power grid: $added M7 strap pairs over the hash ring"
+    set added 0
+    for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
+        incr added [add_m7_straps columns [expr {[lindex $banks [expr {2 * $pair}] 1] + $macro_halo}] \
+            [expr {[lindex $banks [expr {2 * $pair + 1}] 0] - $macro_halo}]]
+    }
+    puts "power grid: $added M7 strap pairs in the bank channels"
+    add_pdn_connect -grid columns -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid columns -layers {M7 M8}
 }
 
 # Reach the macros

@@ -39,6 +39,8 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
 set strap_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 5.4}
 set strap_m8 {width 1.6 spacing 1.6 pitch 8.0 offset 2.0}
 set strap_m9 {width 1.6 spacing 1.6 pitch 8.0 offset 2.0}
+set dense_margin 8.0
+set column_m7_pitch 5.4
 
 # Placement
 set place_density 0.60
@@ -51,6 +53,7 @@ set scan_chains_ring 1
 set clock_sink_slew 45
 set ring_delay_cell BUFx4_ASAP7_75t_L
 set ring_delay_step 20.0
+set clock_spread_margin 10.0
 
 # Routing
 set route_overflow_limit 200

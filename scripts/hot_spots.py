@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Static drop hot spots by region, with the cells at each peak"""
+
+import argparse
+import csv
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+NOMINAL = 0.7
+CORNER_SIZE = 30.0
+PEAK_RADIUS = 3.0
+
+
+def fail(message):
+    print(f"hot spots: FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+def read_drops(path, ground):
+    """Drop in mV of every supply pin of the table, with its instance and place"""
+    if not path.exists():
+        fail(f"{path}: no such table")
+    drops = []
+    with open(path, newline="") as handle:
+        rows = csv.reader(handle)
+        header = [name.strip().lower() for name in next(rows, [])]
+        try:
+            columns = [header.index(name) for name in ("instance", "x location", "y location", "voltage")]
+        except ValueError:
+            fail(f"{path}: header {header} lacks instance, x, y or voltage")
+        for number, row in enumerate(rows, start=2):
+            try:
+                instance, x, y, volts = (row[i] for i in columns)
+                instance = instance.replace("\\", "")
+                volts = float(volts)
+                drops.append((1000 * (volts if ground else NOMINAL - volts), float(x), float(y), instance))
+            except (IndexError, ValueError):
+                fail(f"{path}:{number}: unparsed row {row}")
+    if not drops:
+        fail(f"{path}: no data rows")
+    return drops
+
+
+def read_layout(path):
+    """Die, core corners, macros by master and every instance's master"""
+    text = path.read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    masters = {}
+    macros = []
+    for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)",
+                                         text, re.M):
+        masters[name.replace("\\", "")] = master
+        if master.startswith("fakeram_256x128"):
+            macros.append((name, int(x) / units, int(y) / units))
+    return die, masters, sorted(macros, key=lambda item: item[1])
+
+
+def regions(die, banks, core_margin, bank_width, bank_height):
+    """Named boxes: the hash band, each bank pair's channel and the four core corners"""
+    left, bottom = core_margin, core_margin
+    right, top = die[2] - core_margin, die[3] - core_margin
+    width = right - left
+    boxes = [("hash band", (left + 0.40 * width, bottom, left + 0.72 * width, bottom + 0.50 * (top - bottom)))]
+    for pair in range(len(banks) // 2):
+        west = banks[2 * pair][1] + bank_width
+        east = banks[2 * pair + 1][1]
+        boxes.append((f"bank channel {pair}", (west, top - bank_height, east, top)))
+    for name, x, y in (("south-west", left, bottom), ("south-east", right - CORNER_SIZE, bottom),
+                       ("north-west", left, top - CORNER_SIZE), ("north-east", right - CORNER_SIZE, top - CORNER_SIZE)):
+        boxes.append((f"{name} corner", (x, y, x + CORNER_SIZE, y + CORNER_SIZE)))
+    return boxes
+
+
+def describe(cells, masters):
+    """The kinds of cells at a peak, most common first"""
+    kinds = Counter()
+    for instance in cells:
+        master = masters.get(instance, "?")
+        if instance.startswith("FILLER") or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        if "clkbuf" in instance or "clknet" in instance:
+            kind = "clock buffer"
+        elif master.startswith(("FA", "HA", "MAJ", "XOR", "XNOR")):
+            kind = "adder"
+        elif master.startswith(("SDFH", "DFF")):
+            kind = "flop"
+        else:
+            kind = master.split("_")[0]
+        unit = instance.split("/")[0].split(".")[0] if instance.startswith("u_") else "unnamed"
+        kinds[f"{kind} ({unit})"] += 1
+    return ", ".join(f"{count} {kind}" for kind, count in kinds.most_common(4)) or "fill and taps only"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("ir_dir", type=Path, help="sign-off IR folder with VDD.voltage.csv and VSS.voltage.csv")
+    parser.add_argument("def_file", type=Path)
+    parser.add_argument("--core-margin", type=float, default=2.16)
+    args = parser.parse_args()
+
+    print(f"hot spots: reading {args.def_file}", flush=True)
+    die, masters, banks = read_layout(args.def_file)
+    if len(banks) != 8:
+        fail(f"{args.def_file}: {len(banks)} banks found, 8 expected")
+    boxes = regions(die, banks, args.core_margin, 16.72, 84.0)
+    for rail, ground in (("VDD", False), ("VSS", True)):
+        table = args.ir_dir / f"{rail}.voltage.csv"
+        print(f"hot spots: reading {table}", flush=True)
+        drops = read_drops(table, ground)
+        worst = max(drops)
+        print(f"hot spots: {rail} worst {worst[0]:.2f} mV ({worst[0] / NOMINAL / 10:.2f}%) at "
+              f"({worst[1]:.1f}, {worst[2]:.1f}) um, {worst[3]} ({masters.get(worst[3], '?')})")
+        for name, (x0, y0, x1, y1) in boxes:
+            inside = [drop for drop in drops if x0 <= drop[1] <= x1 and y0 <= drop[2] <= y1]
+            if not inside:
+                fail(f"{rail}: no supply pin in the {name}")
+            peak = max(inside)
+            near = {drop[3] for drop in inside
+                    if abs(drop[1] - peak[1]) <= PEAK_RADIUS and abs(drop[2] - peak[2]) <= PEAK_RADIUS}
+            print(f"hot spots: {rail} {name}: peak {peak[0]:.2f} mV ({peak[0] / NOMINAL / 10:.2f}%) at "
+                  f"({peak[1]:.1f}, {peak[2]:.1f}) um; within {PEAK_RADIUS:.0f} um: {describe(near, masters)}")
+
+
+if __name__ == "__main__":
+    main()
