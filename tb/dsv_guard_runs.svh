@@ -789,6 +789,7 @@
           fail($sformatf("BIST reports failing macros 0x%04h with no fault planted", status[12:0]));
         if (status[17])
           fail("BIST_STATUS shows busy and done together");
+        note($sformatf("BIST_STATUS 0x%08h: done, 13 macros tested, fail bits 0x%04h", status, status[12:0]));
       end
     join
     if (!busy_seen)
@@ -843,6 +844,7 @@
     wait_bist(4000, status);
     if (status[12:0] != 0)
       fail($sformatf("BIST after a core reset reports failing macros 0x%04h", status[12:0]));
+    note($sformatf("BIST_STATUS 0x%08h: done, 13 macros tested, fail bits 0x%04h", status, status[12:0]));
     wait_ready(CLEAR_CYCLES + 200, "clear after BIST");
     send_reset_filler();
     for (int i = 0; i < 4; i++) begin
@@ -871,6 +873,7 @@
     wait_bist(4000, status);
     if (status[12:0] != expected)
       fail($sformatf("BIST_STATUS fail bits 0x%04h, expected 0x%04h", status[12:0], expected));
+    note($sformatf("BIST_STATUS 0x%08h: done, fail bits 0x%04h, expected 0x%04h", status, status[12:0], expected));
     ring_check(REG_CTRL, 0, "CTRL after BIST");
   endtask
 
