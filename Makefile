@@ -354,13 +354,15 @@ views-check-spef:
 # Sign-off from a clean checkout
 # The committed tree is cloned outside the repository, built there to GDS, and judged whole; the project's own
 # checks follow, whatever the verdict, and the target fails if either failed.
+# SIGNOFF_FLAGS adds options to the run, such as --release for the release bars.
 SIGNOFF_ROOT ?= /var/cache/dsv/signoff
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SIGNOFF_ROOT)/checkout $(SIGNOFF_ROOT)/build
 	git clone -q . $(SIGNOFF_ROOT)/checkout
 	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
 	set +e; cd $(SIGNOFF_ROOT)/checkout; \
-	signoff run signoff/dsv_guard.toml --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
+	signoff run signoff/dsv_guard.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
 	$(MAKE) scan-flush xcheck routed-check views views-check BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
 		SCAN_NETLIST=$(SIGNOFF_ROOT)/build/dsv_guard/final/dsv_guard.v; own=$$?; \
 	exit $$(( verdict || own ))
