@@ -13,7 +13,8 @@ cookie. A query whose server cookie checks out is passed and its source is
 added to the allow-list, so that its later queries pass without a hash.
 
 The block is built in ASAP7 with its core clock at 1.0625 GHz (941 ps). It is
-placed flat as one level, with 70,205 cells after synthesis and 13 SRAM macros.
+placed flat as one level, with about 70,300 cells after synthesis and 13 SRAM
+macros.
 This document is written for you as the user of the block. The ports, the
 register map and every rule that a testbench checks are given in *dsv_guard
 ports and registers*. The cell counts below are measured, because they set the
@@ -95,7 +96,9 @@ because each came out well over its planned count. ``HALF_ROUNDS`` is
 therefore the smallest value that meets the throughput target. Four stages
 miss it (see `Throughput`_), and five take a job every 4 cycles, the rate of
 six with one stage fewer, so ``HALF_ROUNDS`` is 5. Synthesis of the frozen RTL
-at five stages gives 70,205 cells, and the block is planned at that size. The
+at five stages gave 70,205 cells in run I and 70,315 in run J, whose flow
+constraints cut the scan enable's paths in synthesis too, and the block is
+planned at that size. The
 hold buffers in front of the macro inputs (about 4,000 cells) are added in
 layout and are not in these figures. No function was cut to reach a size.
 
@@ -449,7 +452,7 @@ the synthesized netlist alone:
 ==========================================  =========  ==============================
 Part                                        um²        Source
 ==========================================  =========  ==============================
-Synthesized cells                           10,002     netlist at RTL freeze
+Synthesized cells                           10,002     run J's netlist
 Scan flops in place of plain flops          +1,115     each flop's scan twin
 Buffers at inputs, shift clock, scan outs   +4         37 + 1 + 16 cells
 Repair kept by timing-driven placement      +412       3.7% of the above
@@ -465,8 +468,8 @@ taps it found. The core area ``A`` is the total divided by 0.54, or about
 47,130 um². With a core margin ``m`` of 2.16 um all round, the die height
 ``h`` solves ``(1.5 h - 2m)(h - 2m) = A`` and is rounded to a pair of rows
 (0.54 um). This gives a die of 271.35 x 180.90 um (49,087 um²) and a core of
-267.03 x 176.58 um (47,152 um²). The placed design then fills 54.0% of the
-core. Clock and hold buffers, the scan enable's tree and the routed repairs
+267.03 x 176.58 um (47,152 um²). In run J the placed design filled 54.02% of
+the core. Clock and hold buffers, the scan enable's tree and the routed repairs
 come on top after placement.
 
 The eight banks form a row along the north edge in four mirrored pairs whose

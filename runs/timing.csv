@@ -25,3 +25,11 @@ D,before 3b93e5a,routed (ECO),10.1,0,8.3,,76,0,26422,
 E,3b93e5a,routed (ECO),19.3,0,9.0,,65,0,26526,run D built again from a clean folder; judged by the first full sign-off (runs/signoff_first.rst)
 I,4f01e98,detail placement,-94.69,-3101.28,-8.78,70205,,,25462,flow constraints with the test controls on a virtual clock (runs/route_second.rst); repaired after the clock tree
 I,4f01e98,routed (functional ECO round),16.5,0,9.7,70205,47,0,26299,"flow's own figures after the functional ECO round; 47 congested gcell edges at global route (none over 2 tracks), 0 router markers, 0 antenna faults, 26299 um2 routed; whole sign-off SIGNOFF PASS, setup 24.3 ps and hold 4.8 ps worst over modes and corners"
+J1,08925d3,detail placement,-92.61,-3481.58,-8.80,70218,,,25479,first build at the 54% outline (271.35 x 180.90 um); placed utilization 54.04%
+J1,08925d3,routed (functional ECO round),17.1,0,5.5,70218,23,0,26263,"shift round hold 5.5 ps; timing-only sign-off passed slack, clocks, electrical, parasitics and corners (runs/closure_outline.rst)"
+J2,ba74632,detail placement,-256.14,-321.09,-8.80,70328,,,25447,"scan_en cut once in the flow constraints, also in synthesis, whose netlist moved (70,328 cells, parser option entry to queue -252 ps ideal)"
+J2,ba74632,routed (functional ECO round),7.0,0,5.1,70328,45,0,26280,"hot-spot measures as in run I; sign-off power and IR only: VDD 0.98%, VSS 1.06% (runs/ir_hotspots.rst)"
+J2b,ba74632 (HOT_SPOTS=0),routed (functional ECO round),11.2,0,5.4,70328,35,0,26271,"the before layout: uniform grid, no clock spreading; sign-off IR failed, VDD 2.69% (runs/ir_hotspots.rst)"
+J3,ba74632 + edits,routed (functional ECO round),17.3,0,5.2,70328,72,0,26341,"first hot-spot fixes with the doubled M6 straps widened; VDD 0.88%, VSS 1.03%, but 72 congested edges over the secret table; not adopted"
+J,b1c2175,detail placement,-20.24,-53.26,-8.80,70328,,,25470,hot-spot fixes (runs/ir_hotspots.rst); placed utilization 54.02%
+J,b1c2175,routed (functional ECO round),23.3,0,5.3,70328,50,0,26141,flow figures; whole sign-off in runs/closure_outline.rst

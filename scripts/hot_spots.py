@@ -11,6 +11,9 @@ from pathlib import Path
 NOMINAL = 0.7
 CORNER_SIZE = 30.0
 PEAK_RADIUS = 3.0
+BANK_SIZE = (16.72, 84.0)
+TABLE_SIZE = (33.25, 46.8)
+HASH_REGION = (0.45, 0.0, 0.70, 0.42)
 
 
 def fail(message):
@@ -55,19 +58,25 @@ def read_layout(path):
         masters[name.replace("\\", "")] = master
         if master.startswith("fakeram_256x128"):
             macros.append((name, int(x) / units, int(y) / units))
-    return die, masters, sorted(macros, key=lambda item: item[1])
+        if master.startswith("fakeram7_64x256"):
+            table = (int(x) / units, int(y) / units)
+    return die, masters, sorted(macros, key=lambda item: item[1]), table
 
 
-def regions(die, banks, core_margin, bank_width, bank_height):
-    """Named boxes: the hash band, each bank pair's channel and the four core corners"""
+def regions(die, banks, table, core_margin):
+    """Named boxes: the hash ring, the secret table's north-east corner, each bank pair's channel and the four core
+    corners"""
     left, bottom = core_margin, core_margin
     right, top = die[2] - core_margin, die[3] - core_margin
-    width = right - left
-    boxes = [("hash band", (left + 0.40 * width, bottom, left + 0.72 * width, bottom + 0.50 * (top - bottom)))]
+    width, height = right - left, top - bottom
+    table_right, table_top = table[0] + TABLE_SIZE[0], table[1] + TABLE_SIZE[1]
+    boxes = [("hash ring", (left + HASH_REGION[0] * width, bottom + HASH_REGION[1] * height,
+                            left + HASH_REGION[2] * width, bottom + HASH_REGION[3] * height)),
+             ("secret table corner", (table_right - 20.0, table_top, table_right + 4.0, table_top + 10.0))]
     for pair in range(len(banks) // 2):
-        west = banks[2 * pair][1] + bank_width
+        west = banks[2 * pair][1] + BANK_SIZE[0]
         east = banks[2 * pair + 1][1]
-        boxes.append((f"bank channel {pair}", (west, top - bank_height, east, top)))
+        boxes.append((f"bank channel {pair}", (west, top - BANK_SIZE[1], east, top)))
     for name, x, y in (("south-west", left, bottom), ("south-east", right - CORNER_SIZE, bottom),
                        ("north-west", left, top - CORNER_SIZE), ("north-east", right - CORNER_SIZE, top - CORNER_SIZE)):
         boxes.append((f"{name} corner", (x, y, x + CORNER_SIZE, y + CORNER_SIZE)))
@@ -102,10 +111,10 @@ def main():
     args = parser.parse_args()
 
     print(f"hot spots: reading {args.def_file}", flush=True)
-    die, masters, banks = read_layout(args.def_file)
+    die, masters, banks, table = read_layout(args.def_file)
     if len(banks) != 8:
         fail(f"{args.def_file}: {len(banks)} banks found, 8 expected")
-    boxes = regions(die, banks, args.core_margin, 16.72, 84.0)
+    boxes = regions(die, banks, table, args.core_margin)
     for rail, ground in (("VDD", False), ("VSS", True)):
         table = args.ir_dir / f"{rail}.voltage.csv"
         print(f"hot spots: reading {table}", flush=True)
