@@ -1,0 +1,65 @@
+Release run
+===========
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` at
+commit ``8d83e2e``. It clones the committed tree outside the repository,
+builds it to GDS from synthesis in an empty folder, runs ``signoff run
+signoff/dsv_guard.toml --release`` on that build, and then the project's own
+checks on the same database: the scan flush of the final netlist, the
+four-state check, the routed floorplan check, and the hand-off views with
+their read-back. The build reproduced run J exactly: its final DEF and
+netlist are byte for byte those of run J (``cmp``).
+
+Verdict
+-------
+
+``SIGNOFF PASS dsv_guard: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with the release bars (signoff 1.6d). The record
+check compared 21 figures with ``runs/signoff.csv`` (run J's) and passed;
+``signoff/pending`` is empty. The own checks that followed all passed, and the
+target exited 0::
+
+    scan flush: pass, 16 chains, 17184 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    views check lef: pass
+    views check model: pass, 22 arcs within 3.0 ps
+    views check sdc func: pass
+    views check sdc shift: pass
+    views check sdc capture: pass
+    views check spef: pass
+
+The views of the release are those of this build (``make views``); none is
+committed. Its figures equal run J's, which the README gives.
+
+Memory BIST on the final netlist
+--------------------------------
+
+Sign-off runs every testbench run on the synthesized and on the final
+netlist, each from three random starts and from all ones. The BIST runs
+print ``BIST_STATUS`` after each pass: bit 16 is done, and bits 0 to 12 are
+the fail bits of the eight banks (bits 0 to 7), the secret table (bit 8) and
+the four stream buffer macros (bits 9 to 12). From the release run's logs of
+the final netlist (``gatesim/final``), seed 1 of each run::
+
+    run.test=bist.seed1.log
+    [bist cycle 6045] BIST_STATUS 0x00010000: done, 13 macros tested, fail bits 0x0000
+    [bist cycle 9939] BIST_STATUS 0x00010000: done, 13 macros tested, fail bits 0x0000
+    BENCH PASS
+
+    run.test=bist_stuck,stuck_fakeram_256x128=77,stuck_fakeregfile_64x64=13.seed1.log
+    [bist_stuck cycle 0] macros with a stuck bit: 0x1eff
+    [bist_stuck cycle 2938] BIST_STATUS 0x00011eff: done, fail bits 0x1eff, expected 0x1eff
+    BENCH PASS
+
+    run.test=bist_stuck,stuck_fakeram7_64x256=200.seed1.log
+    [bist_stuck cycle 0] macros with a stuck bit: 0x0100
+    [bist_stuck cycle 2938] BIST_STATUS 0x00010100: done, fail bits 0x0100, expected 0x0100
+    BENCH PASS
+
+The first run finds all 13 macros good after a BIST started with a frame
+open and again after a core reset. The second plants bit 77 stuck in every
+bank and bit 13 in every buffer macro, and BIST fails exactly those twelve;
+the third plants bit 200 in the secret table, and BIST fails it alone. The
+same lines stand in the logs of the other two seeds and of the all-ones
+start, and all twelve logs end with ``BENCH PASS``.
