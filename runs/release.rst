@@ -63,3 +63,21 @@ bank and bit 13 in every buffer macro, and BIST fails exactly those twelve;
 the third plants bit 200 in the secret table, and BIST fails it alone. The
 same lines stand in the logs of the other two seeds and of the all-ones
 start, and all twelve logs end with ``BENCH PASS``.
+
+Read-back checks seen to fail
+-----------------------------
+
+Each read-back check of ``make views-check`` was run once on a damaged copy
+of its view (``VIEWS_CHECKED`` pointing at the copy), on an earlier routed
+build at this outline, and failed::
+
+    truncated LEF      [ERROR ODB-0292] LEF data from .../dsv_guard.lef is discarded due to errors
+    model arc +10 ps   views check model: FAIL 1 of 22 arcs off by more than 3.0 ps or without a path
+    SDC, extra port    [WARNING STA-0366] port 's_axis_tstrb[0]' not found.
+    SPEF, net removed  views check spef: FAIL u_reply_builder.reply_axis_tuser\[0\]$_SDFF_PP0_/QN drives a load
+                       and has no parasitics
+
+A LEF with a wrong size, a pin removed and no obstructions, an SDC that
+sources a file, and an activity run whose window ends after the simulation
+failed as well. Checking the SS model as if it were the FF one failed all 22
+arcs, by 34 to 290 ps.
