@@ -6,12 +6,51 @@ set mode $::env(CHECK_MODE)
 read_sdc constraints/$mode.sdc
 set failures {}
 
+# Collect the pins that the scan enable drives, through its buffer tree
+proc enable_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend sinks {*}[enable_sinks [[$inst findITerm Y] getNet]]
+        } else {
+            lappend sinks [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $sinks
+}
+
 # Look for unconstrained endpoints
+# The flow's constraints cut the paths from scan_en, which every sign-off mode holds by case analysis, so in the
+# flow mode the pins that the scan enable alone drives are left out of the count. Any other endpoint fails.
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
 puts $setup_report
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_report -> count]} {
-    lappend failures "$count unconstrained endpoints"
+set enable_pins {}
+if {$mode eq "flow"} {
+    foreach pin [enable_sinks [[[ord::get_db_block] findBTerm scan_en] getNet]] {
+        dict set enable_pins $pin 1
+    }
 }
+set unconstrained 0
+set enable_only 0
+foreach line [split $setup_report "\n"] {
+    if {![regexp {^  (\S+)$} $line -> pin]} continue
+    if {[dict exists $enable_pins $pin]} {
+        incr enable_only
+    } else {
+        incr unconstrained
+    }
+}
+if {![regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_report -> count]} {
+    set count 0
+}
+if {$enable_only + $unconstrained != $count} {
+    lappend failures "$count unconstrained endpoints reported, [expr {$enable_only + $unconstrained}] read"
+} elseif {$unconstrained} {
+    lappend failures "$unconstrained unconstrained endpoints"
+}
+puts "checks: $mode: $enable_only endpoints driven by scan_en alone, $unconstrained other unconstrained endpoints"
 
 # Check the macros
 # Each is fixed inside the core, on the site grid, unturned or mirrored about the vertical, and clear of the others.
