@@ -2,7 +2,7 @@ Release run
 ===========
 
 The release run is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` at
-commit ``8d83e2e``. It clones the committed tree outside the repository,
+commit ``45b507b``. It clones the committed tree outside the repository,
 builds it to GDS from synthesis in an empty folder, runs ``signoff run
 signoff/dsv_guard.toml --release`` on that build, and then the project's own
 checks on the same database: the scan flush of the final netlist, the
@@ -31,6 +31,14 @@ target exited 0::
 
 The views of the release are those of this build (``make views``); none is
 committed. Its figures equal run J's, which the README gives.
+
+A first release run at commit ``8d83e2e`` gave the same verdict and the same
+own checks. CI then failed on that commit, because the flow mode of the
+placement checks counted the pins that only ``scan_en`` drives as
+unconstrained once the flow constraints cut its paths. Commit ``90215a2``
+fixed the check, and the release was run again at ``45b507b``, on which CI
+passed all six steps from a fresh clone with an empty ``HOME``. The layout is
+the same in both runs.
 
 Memory BIST on the final netlist
 --------------------------------
