@@ -52,8 +52,8 @@ Causes
   vias from that row's VDD rail to M5 beside the table's halo
   (``PDN-0195 Removing 7 via(s) between M2 and M5 at (..., 51.0350 um) for
   VDD``, 21 places), so the rail is fed only along M1 and M2 for 35 um. The
-  cells on it are the verdict controller's key select (``AO221``, ``AO32``),
-  the table's clock buffer and the hash ring's upper clock tree.
+  cells on it are ``AO221`` and ``AO32`` cells whose unit the flat netlist no
+  longer names, the table's clock buffer and the hash ring's upper clock tree.
 - The hash ring's clock tree. The tree builder put the ring's upper tree (34
   clock buffers, ``BUFx12`` and ``BUFx8``) in one pile next to the ring's clock
   gate, just outside the ring's cells at the table's north-east corner. The
@@ -124,8 +124,9 @@ Positions are in um. The north-west corner and bank channel 0 share their
 peak, the table's clock buffer at the north edge. The cells at each peak, as
 ``scripts/hot_spots.py`` lists them, are in its output for both runs; the
 ring's peak after the fixes lies among its inverters, ``AO32`` selects and
-adders, and the table corner's among the verdict controller's buffers and
-``AO21`` cells, no longer on the unfed rail.
+adders, and the table corner's among ``BUFx3`` and ``AO21`` cells whose unit
+the flat netlist no longer names and flops of the register ring, no longer on
+the unfed rail.
 
 The worst drop of each rail has moved to the east strip, beyond the last
 column of bumps (x = 225 um), where the reply builder's clock gates

@@ -3,17 +3,15 @@
 
 import argparse
 import csv
-import re
 import sys
 from collections import Counter
 from pathlib import Path
 
+from check_floorplan import MACRO_LEFS, PLATFORM, read_def, read_lef, read_settings
+
 NOMINAL = 0.7
 CORNER_SIZE = 30.0
 PEAK_RADIUS = 3.0
-BANK_SIZE = (16.72, 84.0)
-TABLE_SIZE = (33.25, 46.8)
-HASH_REGION = (0.45, 0.0, 0.70, 0.42)
 
 
 def fail(message):
@@ -46,37 +44,40 @@ def read_drops(path, ground):
     return drops
 
 
-def read_layout(path):
-    """Die, core corners, macros by master and every instance's master"""
-    text = path.read_text()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    masters = {}
-    macros = []
-    for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)",
-                                         text, re.M):
-        masters[name.replace("\\", "")] = master
-        if master.startswith("fakeram_256x128"):
-            macros.append((name, int(x) / units, int(y) / units))
-        if master.startswith("fakeram7_64x256"):
-            table = (int(x) / units, int(y) / units)
-    return die, masters, sorted(macros, key=lambda item: item[1]), table
+def read_layout(def_file, settings_file):
+    """Die, instance masters, bank and secret table corners and sizes, and the settings that the regions need"""
+    layout = read_def(def_file)
+    sizes = {name: master["size"] for name, master in read_lef([PLATFORM / name for name in MACRO_LEFS]).items()}
+    settings = read_settings(settings_file)
+    masters = {name.replace("\\", ""): component["master"] for name, component in layout["components"].items()}
+    banks = sorted((component["x"], component["y"]) for component in layout["components"].values()
+                   if component["master"] == "fakeram_256x128")
+    tables = [(component["x"], component["y"]) for component in layout["components"].values()
+              if component["master"] == "fakeram7_64x256"]
+    if len(banks) != 8 or len(tables) != 1:
+        fail(f"{def_file}: {len(banks)} banks and {len(tables)} secret tables found, 8 and 1 expected")
+    return {"die": layout["die"], "masters": masters, "banks": banks, "bank_size": sizes["fakeram_256x128"],
+            "table": tables[0], "table_size": sizes["fakeram7_64x256"],
+            "core_margin": float(settings["core_margin"]),
+            "hash_region": [float(value) for value in settings["hash_region"].strip("{}").split()]}
 
 
-def regions(die, banks, table, core_margin):
+def regions(layout):
     """Named boxes: the hash ring, the secret table's north-east corner, each bank pair's channel and the four core
     corners"""
-    left, bottom = core_margin, core_margin
-    right, top = die[2] - core_margin, die[3] - core_margin
+    die, banks, table = layout["die"], layout["banks"], layout["table"]
+    bank_size, table_size, hash_region = layout["bank_size"], layout["table_size"], layout["hash_region"]
+    left, bottom = layout["core_margin"], layout["core_margin"]
+    right, top = die[2] - left, die[3] - bottom
     width, height = right - left, top - bottom
-    table_right, table_top = table[0] + TABLE_SIZE[0], table[1] + TABLE_SIZE[1]
-    boxes = [("hash ring", (left + HASH_REGION[0] * width, bottom + HASH_REGION[1] * height,
-                            left + HASH_REGION[2] * width, bottom + HASH_REGION[3] * height)),
+    table_right, table_top = table[0] + table_size[0], table[1] + table_size[1]
+    boxes = [("hash ring", (left + hash_region[0] * width, bottom + hash_region[1] * height,
+                            left + hash_region[2] * width, bottom + hash_region[3] * height)),
              ("secret table corner", (table_right - 20.0, table_top, table_right + 4.0, table_top + 10.0))]
     for pair in range(len(banks) // 2):
-        west = banks[2 * pair][1] + BANK_SIZE[0]
-        east = banks[2 * pair + 1][1]
-        boxes.append((f"bank channel {pair}", (west, top - BANK_SIZE[1], east, top)))
+        west = banks[2 * pair][0] + bank_size[0]
+        east = banks[2 * pair + 1][0]
+        boxes.append((f"bank channel {pair}", (west, top - bank_size[1], east, top)))
     for name, x, y in (("south-west", left, bottom), ("south-east", right - CORNER_SIZE, bottom),
                        ("north-west", left, top - CORNER_SIZE), ("north-east", right - CORNER_SIZE, top - CORNER_SIZE)):
         boxes.append((f"{name} corner", (x, y, x + CORNER_SIZE, y + CORNER_SIZE)))
@@ -84,7 +85,7 @@ def regions(die, banks, table, core_margin):
 
 
 def describe(cells, masters):
-    """The kinds of cells at a peak, most common first"""
+    """The kinds of cells at a peak, most common first, ties in the order of the cells given"""
     kinds = Counter()
     for instance in cells:
         master = masters.get(instance, "?")
@@ -107,14 +108,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("ir_dir", type=Path, help="sign-off IR folder with VDD.voltage.csv and VSS.voltage.csv")
     parser.add_argument("def_file", type=Path)
-    parser.add_argument("--core-margin", type=float, default=2.16)
+    parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     args = parser.parse_args()
 
     print(f"hot spots: reading {args.def_file}", flush=True)
-    die, masters, banks, table = read_layout(args.def_file)
-    if len(banks) != 8:
-        fail(f"{args.def_file}: {len(banks)} banks found, 8 expected")
-    boxes = regions(die, banks, table, args.core_margin)
+    layout = read_layout(args.def_file, args.settings)
+    masters = layout["masters"]
+    boxes = regions(layout)
     for rail, ground in (("VDD", False), ("VSS", True)):
         table = args.ir_dir / f"{rail}.voltage.csv"
         print(f"hot spots: reading {table}", flush=True)
@@ -130,7 +130,7 @@ def main():
             near = {drop[3] for drop in inside
                     if abs(drop[1] - peak[1]) <= PEAK_RADIUS and abs(drop[2] - peak[2]) <= PEAK_RADIUS}
             print(f"hot spots: {rail} {name}: peak {peak[0]:.2f} mV ({peak[0] / NOMINAL / 10:.2f}%) at "
-                  f"({peak[1]:.1f}, {peak[2]:.1f}) um; within {PEAK_RADIUS:.0f} um: {describe(near, masters)}")
+                  f"({peak[1]:.1f}, {peak[2]:.1f}) um; within {PEAK_RADIUS:.0f} um: {describe(sorted(near), masters)}")
 
 
 if __name__ == "__main__":
