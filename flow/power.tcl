@@ -29,31 +29,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Double the M5 straps over the hash ring
-# The extra straps fall midway between the regular ones, over the columns that the hash ring covers and a margin
-# beyond, where its clock gate and upper tree sit. The M6 straps stay regular, since over the secret table next to
-# the ring M6 carries the nets between the parser and the ring, where global routing runs short of tracks.
-if {$hot_spot_measures} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set core_left [expr {double([$core xMin]) / $dbu}]
-    set core_width [expr {double([$core dx]) / $dbu}]
-    lassign $hash_region west south east north
-    set band_left [expr {$core_left + $west * $core_width - $dense_margin}]
-    set band_right [expr {$core_left + $east * $core_width + $dense_margin}]
-    define_pdn_grid -name hash -voltage_domains CORE
-    set pitch [dict get $strap_m5 pitch]
-    set first [expr {ceil(($band_left - $core_left) / $pitch) * $pitch + [dict get $strap_m5 offset] + $pitch / 2}]
-    add_pdn_stripe -grid hash -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
-        -pitch $pitch -offset $first -number_of_straps [expr {int(($band_right - $band_left) / $pitch)}]
-    add_pdn_connect -grid hash -layers {M2 M5}
-    add_pdn_connect -grid hash -layers {M5 M6}
-}
-
-# Add M7 straps over the hash ring and in the bank channels
-# The ring's logic and the compare and write logic between the banks of a pair hang on rails that reach M8 only
-# through the sparse M7 straps, so each of these columns gets M7 straps of its own, clear of the regular ones.
+# Add M7 strap pairs across a column, clear of the regular straps
 proc add_m7_straps {grid from to} {
     global strap_m7 column_m7_pitch core_left core_width
     set width [dict get $strap_m7 width]
@@ -75,7 +51,32 @@ proc add_m7_straps {grid from to} {
     }
     return $added
 }
+
+# Strengthen the grid at the drop hot spots
 if {$hot_spot_measures} {
+    # Double the M5 straps over the hash ring
+    # The extra straps fall midway between the regular ones, over the columns that the hash ring covers and a
+    # margin beyond, where its clock gate and upper tree sit. The M6 straps stay regular, since over the secret table
+    # next to the ring M6 carries the nets between the parser and the ring, where global routing runs short of tracks.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_left [expr {double([$core xMin]) / $dbu}]
+    set core_width [expr {double([$core dx]) / $dbu}]
+    lassign $hash_region west south east north
+    set band_left [expr {$core_left + $west * $core_width - $dense_margin}]
+    set band_right [expr {$core_left + $east * $core_width + $dense_margin}]
+    define_pdn_grid -name hash -voltage_domains CORE
+    set pitch [dict get $strap_m5 pitch]
+    set first [expr {ceil(($band_left - $core_left) / $pitch) * $pitch + [dict get $strap_m5 offset] + $pitch / 2}]
+    add_pdn_stripe -grid hash -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+        -pitch $pitch -offset $first -number_of_straps [expr {int(($band_right - $band_left) / $pitch)}]
+    add_pdn_connect -grid hash -layers {M2 M5}
+    add_pdn_connect -grid hash -layers {M5 M6}
+
+    # Add M7 straps over the hash ring and in the bank channels
+    # The ring's logic and the compare and write logic between the banks of a pair hang on rails that reach M8 only
+    # through the sparse M7 straps, so each of these columns gets M7 straps of its own.
     set banks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "fakeram_256x128"} {

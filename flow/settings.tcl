@@ -30,8 +30,9 @@ set scan_out_buffer_cell BUFx2_ASAP7_75t_R
 set place_repair_allowance 0.037
 
 # Power grid
-# The hot-spot measures (denser straps over the hash ring and room around its clock buffers) can be switched off, to
-# draw the drop of a uniform grid for comparison.
+# The hot-spot measures (denser M5 and M7 straps over the hash ring, M7 straps in the bank channels, room around the
+# ring's clock buffers and an empty row above the secret table) can be switched off, to draw the drop of a uniform
+# grid for comparison.
 set hot_spot_measures [expr {[info exists ::env(FLOW_HOT_SPOTS)] ? $::env(FLOW_HOT_SPOTS) : 1}]
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
