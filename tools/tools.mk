@@ -43,14 +43,8 @@ record_activity = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $
 stopped_on_time = grep -q "^timeout " $(1)
 
 # Proofs of the surviving mutants, each against the RTL at its unit's ports
-# MUTANT_FLAGS adds options, such as --change to see a mutant that the testbench catches fail.
-# This file is included above the Makefile's first rule, so the default goal is saved before the rule and put back
-# after it, or make alone would run the proofs.
+# $(call mutant_proofs,WORK); MUTANT_FLAGS adds options, such as --change to see a mutant that the testbench catches fail
+mutant_proofs = python3 tools/mutant_equiv.py --work $(1) --threads $(MUTANT_THREADS) --budget $(MUTANT_BUDGET) \
+	$(MUTANT_FLAGS)
 MUTANT_BUDGET ?= 1800
 MUTANT_THREADS ?= 4
-tools_default_goal := $(.DEFAULT_GOAL)
-.PHONY: mutant-proofs
-mutant-proofs:
-	python3 tools/mutant_equiv.py --work $(LEVEL)/mutants --threads $(MUTANT_THREADS) --budget $(MUTANT_BUDGET) \
-		$(MUTANT_FLAGS)
-.DEFAULT_GOAL := $(tools_default_goal)
