@@ -116,6 +116,11 @@ ci-flow: $(foreach mode,$(CHECK_MODES),$(LEVEL)/checks/$(mode).log) $(LEVEL)/pla
 equiv: $(LEVEL)/place/detail.odb
 	$(call equivalence,$<,$(LEVEL)/equiv)
 
+# Proofs of the testbench's surviving mutants against the RTL
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(call mutant_proofs,$(LEVEL)/mutants)
+
 # Simulation checks
 # The kit models only its RVT cells, so the scan flush maps the other thresholds onto them in its copy of the
 # netlist. A run that overruns SIM_TIMEOUT seconds fails.
