@@ -385,7 +385,7 @@ ARRIVAL_RUNS := $(foreach mode,func shift capture,$(foreach corner,SS TT FF,$(mo
 .PHONY: clock-arrivals
 clock-arrivals: $(foreach run,$(ARRIVAL_RUNS),$(LEVEL)/arrivals/$(run).log)
 	@cat $^ | grep "^clock arrivals:"
-$(LEVEL)/arrivals/%.log: $(LEVEL)/final/dsv_guard.def flow/clock_arrivals.tcl
+$(LEVEL)/arrivals/%.log: $(LEVEL)/final/dsv_guard.def flow/clock_arrivals.tcl flow/views_corners.tcl
 	@mkdir -p $(@D)
 	ARRIVAL_MODE=$(word 1,$(subst _, ,$*)) ARRIVAL_CORNER=$(word 2,$(subst _, ,$*)) \
 		ARRIVAL_SPEF=$(ARRIVAL_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef $(call layout,flow/clock_arrivals.tcl,$@.run)

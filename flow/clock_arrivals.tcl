@@ -2,18 +2,10 @@
 
 # Read one corner and one mode
 # Each corner is read in a session of its own, so that no clock latency mixes corners.
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] views_corners.tcl]
 set corner $::env(ARRIVAL_CORNER)
 set mode $::env(ARRIVAL_MODE)
-foreach vt {RVT LVT SLVT} {
-    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-        if {[string match *_250407* $file]} continue
-        read_liberty $file
-    }
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
+read_corner_libraries $corner
 read_db $build_dir/final/dsv_guard.odb
 read_spef $::env(ARRIVAL_SPEF)
 set ::clock_tree_built 1
