@@ -1,21 +1,13 @@
 # Libraries of the slow and fast corners
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] views_corners.tcl]
 
 # Read both corners
 # Setup is repaired at the slow corner and hold at both. The macros have one typical view, which serves each corner
 # under the derates of the constraints.
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-    foreach vt {RVT LVT SLVT} {
-        foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
-            if {[string match *_250407* $file]} continue
-            read_liberty -corner $corner $file
-        }
-    }
-    foreach macro $macro_masters {
-        read_liberty -corner $corner $lib_dir/$macro.lib
-    }
+    read_corner_libraries $tag $corner
 }
 
 # Read the database and the constraints of a stage
