@@ -243,11 +243,11 @@ endif
 
 # Hand-off views
 # The level above gets the final layout's views in views/. Each timing model is written in a layout session with its
-# corner alone loaded, and the netlist, abstract and parasitics in a session of their own.
+# corner alone loaded, and the netlist and abstract in a session of their own. The parasitics are sign-off's.
 VIEWS := $(LEVEL)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift capture
-VIEW_FILES := $(addprefix $(VIEWS)/dsv_guard,.gds .v _physical.v .lef _nominal.spef \
+VIEW_FILES := $(addprefix $(VIEWS)/dsv_guard,.gds .v _physical.v .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) _workload.saif)
 .PHONY: views views-check views-check-lef views-check-model views-check-sdc views-check-spef
 
@@ -255,25 +255,41 @@ $(VIEWS)/dsv_guard.gds: $(LEVEL)/final/dsv_guard.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/dsv_guard.v $(VIEWS)/dsv_guard_physical.v $(VIEWS)/dsv_guard.lef $(VIEWS)/dsv_guard_nominal.spef &: \
+$(VIEWS)/dsv_guard.v $(VIEWS)/dsv_guard_physical.v $(VIEWS)/dsv_guard.lef &: \
 		$(LEVEL)/final/dsv_guard.def flow/views.tcl flow/views_corners.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(VIEWS)/work
 	$(call layout,flow/views.tcl,$(VIEWS)/work/views.log) || { tail -20 $(VIEWS)/work/views.log; exit 1; }
 	@grep "^views:" $(VIEWS)/work/views.log
 
+# Parasitics of each corner, from sign-off
+# VIEWS_SPEF_DIR is the parasitics folder of the sign-off run that judged this layout, which `make signoff` sets. The
+# views never extract their own, because that extraction read 14 ps less setup slack at SS than sign-off's.
+VIEWS_SPEF_DIR ?= build/signoff/dsv_guard/parasitics
+define view_spef
+$(VIEWS)/dsv_guard_$(1).spef: $(VIEWS_SPEF_DIR)/$(2).spef $(LEVEL)/final/dsv_guard.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_spef,$(corner),$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(corner)))))))
+$(VIEWS_SPEF_DIR)/%.spef:
+	@echo "views: FAIL no sign-off parasitics $@; set VIEWS_SPEF_DIR to a sign-off run's parasitics folder"
+	@exit 1
+
 # Constraints of each mode, as the timer holds them
-$(VIEWS)/dsv_guard_%.sdc: $(VIEWS)/dsv_guard_nominal.spef flow/views_sdc.tcl flow/views_corners.tcl $(CONSTRAINTS)
+$(VIEWS)/dsv_guard_%.sdc: $(VIEWS)/dsv_guard_ss.spef flow/views_sdc.tcl flow/views_corners.tcl $(CONSTRAINTS)
 	VIEWS_MODE=$* $(call layout,flow/views_sdc.tcl,$(VIEWS)/work/sdc_$*.log) || \
 		{ tail -20 $(VIEWS)/work/sdc_$*.log; exit 1; }
 	$(call unmatched_constraints,$(VIEWS)/work/sdc_$*.log)
 	@grep "^views $*:" $(VIEWS)/work/sdc_$*.log
 
 # Timing model of each corner
-$(VIEWS)/dsv_guard_%.lib: $(VIEWS)/dsv_guard_func.sdc $(VIEWS)/dsv_guard_nominal.spef flow/views_model.tcl \
-		flow/views_corners.tcl
+# The timer's model is derated afterwards on its delay arcs, by the factors that its session found.
+$(VIEWS)/dsv_guard_%.lib: $(VIEWS)/dsv_guard_func.sdc $(VIEWS)/dsv_guard_%.spef flow/views_model.tcl \
+		flow/views_corners.tcl scripts/derate_model.py
 	VIEWS_CORNER=$* $(call layout,flow/views_model.tcl,$(VIEWS)/work/model_$*.log) || \
 		{ tail -20 $(VIEWS)/work/model_$*.log; exit 1; }
 	@grep "^views $*:" $(VIEWS)/work/model_$*.log
+	python3 scripts/derate_model.py $(VIEWS)/work/model_$*.lib $@ $$(cat $(VIEWS)/work/model_$*.derate)
 
 # Power-virus activity
 # The workload runs on the final netlist twice: whole, for its verdict and the power window that it prints, then cut at
@@ -305,7 +321,6 @@ views: $(VIEW_FILES)
 # Each check reads one view as the level above would. VIEWS_CHECKED names the folder whose views are read, views/ by
 # default, so that a damaged copy can be checked from elsewhere against the same layout.
 VIEWS_CHECKED ?= $(VIEWS)
-VIEW_CHECK_CORNER ?= ff
 CHECK_LOGS = $(VIEWS_CHECKED)/checks
 views-check: views
 	$(MAKE) --no-print-directory views-check-lef views-check-model views-check-sdc views-check-spef
@@ -318,25 +333,29 @@ views-check-lef:
 	@grep "^views check lef:" $(CHECK_LOGS)/lef.log
 
 # Model arcs against the routed block with its parasitics
-# The fast corner is checked by default, since a model that took the slow corner's clock-to-output would hide hold
-# misses above. The model's slack on each arc must be within 3 ps of the block's. Between the slews and loads of its
-# tables the model interpolates linearly, which came to 1.7 ps at most on these arcs. The corners lie much further
-# apart (s_axis_tready's clock-to-output rises in 444, 331 and 266 ps at ss, tt and ff), and a hand edit of an arc
-# by more than the tolerance fails too.
+# Every corner is checked, with every clocked port of each group timed late and early on both sides. The model's slack
+# on each arc must be within 3 ps of the block's. Interpolation in the model's tables came to 2.0 ps at most on a good
+# model, and a model that lacks the derate on its clock-to-output arcs is off by 13 ps and more (FF), so both sides
+# of the tolerance keep a margin. The corners lie much further apart, and a hand edit of an arc by more than the
+# tolerance fails too.
+VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
 VIEW_MODEL_TOLERANCE := 3
-views-check-model:
+views-check-model: $(foreach corner,$(VIEW_CHECK_CORNERS),views-check-model-$(corner))
+	python3 scripts/check_views.py summary $(foreach corner,$(VIEW_CHECK_CORNERS),$(CHECK_LOGS)/arcs_$(corner).txt)
+views-check-model-%:
 	@mkdir -p $(CHECK_LOGS)
 	python3 scripts/check_views.py wrapper $(VIEWS)/dsv_guard.v $(CHECK_LOGS)/wrapper.v
-	VIEW_SIDE=block VIEW_CORNER=$(VIEW_CHECK_CORNER) VIEW_SPEF=$(VIEWS)/dsv_guard_nominal.spef \
-		VIEW_SDC=$(VIEWS)/dsv_guard_func.sdc VIEW_REPORT=$(CHECK_LOGS)/arcs_block.txt \
-		$(call layout,flow/views_check_model.tcl,$(CHECK_LOGS)/model_block.log) || \
-		{ tail -25 $(CHECK_LOGS)/model_block.log; exit 1; }
-	VIEW_SIDE=model VIEW_CORNER=$(VIEW_CHECK_CORNER) VIEW_LIB=$(VIEWS_CHECKED)/dsv_guard_$(VIEW_CHECK_CORNER).lib \
-		VIEW_WRAPPER=$(CHECK_LOGS)/wrapper.v VIEW_SDC=$(VIEWS)/dsv_guard_func.sdc VIEW_REPORT=$(CHECK_LOGS)/arcs_model.txt \
-		$(call layout,flow/views_check_model.tcl,$(CHECK_LOGS)/model_model.log) || \
-		{ tail -25 $(CHECK_LOGS)/model_model.log; exit 1; }
-	python3 scripts/check_views.py arcs $(CHECK_LOGS)/arcs_block.txt $(CHECK_LOGS)/arcs_model.txt \
-		--tolerance $(VIEW_MODEL_TOLERANCE)
+	VIEW_SIDE=block VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/dsv_guard_$*.spef \
+		VIEW_SDC=$(VIEWS)/dsv_guard_func.sdc VIEW_REPORT=$(CHECK_LOGS)/arcs_block_$*.txt \
+		$(call layout,flow/views_check_model.tcl,$(CHECK_LOGS)/model_block_$*.log) || \
+		{ tail -25 $(CHECK_LOGS)/model_block_$*.log; exit 1; }
+	VIEW_SIDE=model VIEW_CORNER=$* VIEW_LIB=$(VIEWS_CHECKED)/dsv_guard_$*.lib \
+		VIEW_WRAPPER=$(CHECK_LOGS)/wrapper.v VIEW_SDC=$(VIEWS)/dsv_guard_func.sdc \
+		VIEW_REPORT=$(CHECK_LOGS)/arcs_model_$*.txt \
+		$(call layout,flow/views_check_model.tcl,$(CHECK_LOGS)/model_model_$*.log) || \
+		{ tail -25 $(CHECK_LOGS)/model_model_$*.log; exit 1; }
+	python3 scripts/check_views.py arcs $(CHECK_LOGS)/arcs_block_$*.txt $(CHECK_LOGS)/arcs_model_$*.txt \
+		--corner $* --tolerance $(VIEW_MODEL_TOLERANCE) --table $(CHECK_LOGS)/arcs_$*.txt
 
 # Each mode's constraints on the final netlist, with nothing unmatched
 views-check-sdc: $(foreach mode,$(VIEW_MODES),views-check-sdc-$(mode))
@@ -350,11 +369,12 @@ views-check-sdc-%:
 	@echo "views check sdc $*: pass"
 
 # Parasitics of every loaded net
-views-check-spef:
+views-check-spef: $(foreach corner,$(VIEW_CORNERS),views-check-spef-$(corner))
+views-check-spef-%:
 	@mkdir -p $(CHECK_LOGS)
-	VIEW_SPEF=$(VIEWS_CHECKED)/dsv_guard_nominal.spef VIEW_NETLIST=$(VIEWS)/dsv_guard.v \
-		$(call layout,flow/views_check_spef.tcl,$(CHECK_LOGS)/spef.log) || { tail -25 $(CHECK_LOGS)/spef.log; exit 1; }
-	@grep "^views check spef:" $(CHECK_LOGS)/spef.log
+	VIEW_SPEF=$(VIEWS_CHECKED)/dsv_guard_$*.spef VIEW_NETLIST=$(VIEWS)/dsv_guard.v \
+		$(call layout,flow/views_check_spef.tcl,$(CHECK_LOGS)/spef_$*.log) || { tail -25 $(CHECK_LOGS)/spef_$*.log; exit 1; }
+	@grep "^views check spef:" $(CHECK_LOGS)/spef_$*.log
 
 # Sign-off from a clean checkout
 # The committed tree is cloned outside the repository, built there to GDS, and judged whole; the project's own
@@ -369,7 +389,8 @@ signoff:
 	set +e; cd $(SIGNOFF_ROOT)/checkout; \
 	signoff run signoff/dsv_guard.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
 	$(MAKE) scan-flush xcheck routed-check views views-check BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
-		SCAN_NETLIST=$(SIGNOFF_ROOT)/build/dsv_guard/final/dsv_guard.v; own=$$?; \
+		SCAN_NETLIST=$(SIGNOFF_ROOT)/build/dsv_guard/final/dsv_guard.v VIEWS_SPEF_DIR=$(SIGNOFF_ROOT)/report/parasitics; \
+		own=$$?; \
 	exit $$(( verdict || own ))
 
 # Routed layout checks

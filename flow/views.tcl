@@ -38,17 +38,3 @@ puts "views: [llength [$block getInsts]] instances, $physical_count of them phys
 # Every layer that the block uses is blocked over the whole die. Signals take M2 to M7 and the grid M8 and M9, so the
 # level above routes around the block and reaches it at the pins on its edges and the supply straps on top.
 write_abstract_lef -bloat_occupied_layers $views_dir/dsv_guard.lef
-
-# Extract the parasitics
-# The kit's rules hold a single model (DensityModel 0), at nominal RC. The one SPEF written from it therefore serves
-# the ss, tt and ff timing corners alike. A rules file with more models needs a SPEF for each, so it stops the script.
-set rules_file $platform_dir/rcx_patterns.rules
-set rules [open $rules_file]
-set models [regexp -all -line {^DensityModel \d+} [read $rules]]
-close $rules
-if {$models != 1} {
-    error "views: $rules_file holds $models extraction models, and only one SPEF is written"
-}
-extract_parasitics -ext_model_file $rules_file
-write_spef $views_dir/dsv_guard_nominal.spef
-puts "views: [llength [$block getNets]] nets extracted with the nominal model"

@@ -26,35 +26,64 @@ def write_wrapper(netlist, wrapper):
 def read_arcs(path):
     arcs = {}
     for line in path.read_text().splitlines():
-        port, check, slack = line.split()
-        arcs[(port, check)] = None if slack == "none" else float(slack)
+        group, port, check, slack = line.split()
+        arcs[(group, port, check)] = None if slack == "none" else float(slack)
     return arcs
 
 
-def compare_arcs(block_report, model_report, tolerance):
-    """Fail where the model's slack differs from the block's by more than the tolerance, or either has no path."""
+def compare_arcs(block_report, model_report, corner, tolerance, table):
+    """Fail where the model's slack differs from the block's by more than the tolerance, or one side has no path."""
     block = read_arcs(block_report)
     model = read_arcs(model_report)
     if not block:
-        sys.exit(f"views check model: FAIL no arcs in {block_report}")
+        sys.exit(f"views check model {corner}: FAIL no arcs in {block_report}")
+    groups = {}
     failures = 0
-    print(f"views check model: {'port':<22} {'check':<6} {'block':>9} {'model':>9} {'difference':>10}")
     for key, block_slack in block.items():
-        model_slack = model.get(key)
-        if block_slack is None or model_slack is None:
-            print(f"views check model: {key[0]:<22} {key[1]:<6} {str(block_slack):>9} {str(model_slack):>9}"
-                  f" {'no path':>10} FAIL")
+        group, port, check = key
+        summary = groups.setdefault(group, {"arcs": 0, "untimed": 0, "largest": 0.0, "worst": ""})
+        model_slack = model.get(key, "missing")
+        if block_slack is None and model_slack is None:
+            summary["untimed"] += 1
+            continue
+        if block_slack is None or model_slack is None or model_slack == "missing":
+            print(f"views check model {corner}: FAIL {port} {check} block {block_slack} model {model_slack}")
             failures += 1
             continue
         difference = model_slack - block_slack
-        verdict = "FAIL" if abs(difference) > tolerance else "pass"
-        failures += verdict == "FAIL"
-        print(f"views check model: {key[0]:<22} {key[1]:<6} {block_slack:9.2f} {model_slack:9.2f}"
-              f" {difference:10.2f} {verdict}")
+        summary["arcs"] += 1
+        if abs(difference) > abs(summary["largest"]):
+            summary["largest"] = difference
+            summary["worst"] = f"{port} {check}"
+        if abs(difference) > tolerance:
+            print(f"views check model {corner}: FAIL {port} {check} block {block_slack:.2f} model {model_slack:.2f}"
+                  f" difference {difference:.2f}")
+            failures += 1
+
+    # Largest difference of each group
+    print(f"views check model {corner}: {'group':<11} {'arcs':>5} {'untimed':>8} {'largest':>8}  arc")
+    lines = []
+    for group, summary in groups.items():
+        print(f"views check model {corner}: {group:<11} {summary['arcs']:5d} {summary['untimed']:8d}"
+              f" {summary['largest']:8.2f}  {summary['worst']}")
+        lines.append(f"{corner} {group} {summary['arcs']} {summary['untimed']} {summary['largest']:.2f} {summary['worst']}")
+        if summary["arcs"] == 0:
+            print(f"views check model {corner}: FAIL no timed arc in group {group}")
+            failures += 1
+    table.write_text("\n".join(lines) + "\n")
     if failures:
-        sys.exit(f"views check model: FAIL {failures} of {len(block)} arcs off by more than {tolerance} ps"
-                 " or without a path")
-    print(f"views check model: pass, {len(block)} arcs within {tolerance} ps")
+        sys.exit(f"views check model {corner}: FAIL {failures} of {len(block)} arcs off by more than {tolerance} ps,"
+                 " without a path on one side, or in a group without arcs")
+    print(f"views check model {corner}: pass, {len(block)} arcs within {tolerance} ps")
+
+
+def summarize(tables):
+    """Print the largest difference of each group at each corner."""
+    print(f"views check model: {'corner':<6} {'group':<11} {'arcs':>5} {'untimed':>8} {'largest':>8}  arc")
+    for table in tables:
+        for line in table.read_text().splitlines():
+            corner, group, arcs, untimed, largest, *worst = line.split()
+            print(f"views check model: {corner:<6} {group:<11} {arcs:>5} {untimed:>8} {largest:>8}  {' '.join(worst)}")
 
 
 def main():
@@ -66,12 +95,18 @@ def main():
     arcs = commands.add_parser("arcs", help="model arcs against the block's")
     arcs.add_argument("block", type=Path)
     arcs.add_argument("model", type=Path)
+    arcs.add_argument("--corner", required=True)
     arcs.add_argument("--tolerance", type=float, required=True, help="ps")
+    arcs.add_argument("--table", type=Path, required=True, help="largest difference of each group")
+    summary = commands.add_parser("summary", help="largest differences of every corner")
+    summary.add_argument("tables", type=Path, nargs="+")
     arguments = parser.parse_args()
     if arguments.command == "wrapper":
         write_wrapper(arguments.netlist, arguments.wrapper)
+    elif arguments.command == "arcs":
+        compare_arcs(arguments.block, arguments.model, arguments.corner, arguments.tolerance, arguments.table)
     else:
-        compare_arcs(arguments.block, arguments.model, arguments.tolerance)
+        summarize(arguments.tables)
 
 
 if __name__ == "__main__":
