@@ -263,7 +263,11 @@ Timing views
 
 ``make views`` writes the views of the routed block into
 ``build/dsv_guard/views/``. None of them is committed, so you build them from
-the final layout.
+the final layout and the parasitics of the sign-off run that judged it.
+``make signoff`` passes its own run's parasitics folder, and elsewhere you
+name it in ``VIEWS_SPEF_DIR`` (``make views
+VIEWS_SPEF_DIR=.../parasitics``). Without those files the views are not
+written.
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +284,9 @@ the final layout.
    * - ``dsv_guard.lef``
      - abstract of the block, with its pins and obstructions
    * - ``dsv_guard_ss.lib``, ``dsv_guard_tt.lib``, ``dsv_guard_ff.lib``
-     - timing model at each corner from the extracted layout
-   * - ``dsv_guard_<corner>.spef``
-     - parasitics of each extraction corner
+     - timing model at each corner, with the block's derates
+   * - ``dsv_guard_ss.spef``, ``dsv_guard_tt.spef``, ``dsv_guard_ff.spef``
+     - sign-off's parasitics of each corner
    * - ``dsv_guard_func.sdc``, ``dsv_guard_shift.sdc``,
        ``dsv_guard_capture.sdc``
      - the constraints of each mode as written by the timer
@@ -290,10 +294,12 @@ the final layout.
      - switching of the ``+test=workload`` run over its power window
 
 The corners are the slow (SS), typical (TT) and fast (FF) corners of the kit's
-cell libraries. Each timing model is written in a session that has that
-corner loaded and no other. The committed constraints read a helper of the
-sign-off tools for the mean clock arrival, so the SDC views that the timer
-writes, which are self-contained, are the ones you read at the chip.
+cell libraries. The kit's extraction rules hold one model at nominal RC, so
+the three SPEF files are the same extraction. Each timing model is written in
+a session that has that corner and its parasitics loaded and no other. The
+committed constraints read a helper of the sign-off tools for the mean clock
+arrival, so the SDC views that the timer writes, which are self-contained,
+are the ones you read at the chip.
 
 The constraints hold ``test_mode`` and ``scan_en`` by case analysis in each
 mode and give every port a share of its clock's period outside the block. The
@@ -339,6 +345,95 @@ from its pin to the synchroniser, with no hold check. The clocks carry 28 ps of
 setup and 8 ps of hold uncertainty, and cells and nets a derate of 5% early
 and late. The drive and load of the ports are given in *dsv_guard ports and
 registers*, section *Ports*.
+
+Timing models
+-------------
+
+Each model is a single cell ``dsv_guard`` in functional mode, with setup and
+hold checks at the inputs, clock-to-output arcs at the outputs and the
+insertion delay of ``clk`` and ``ring_clk``. Its arcs are tables over the slew
+at the pin and the load, so your own drive and load apply, and the driving
+cell of the clock ports is left out of them, since the chip's clock tree
+drives those pins.
+
+The model carries the derates of the block's sign-off on every arc: cells and
+nets 0.95 early and 1.05 late, and the macros 0.90 and 1.10 inside the arcs
+that pass through them. The timer writes its checks with the derates, but not
+its clock-to-output and insertion delay arcs, so ``make views`` multiplies
+those tables by 1.05 (late) and 0.95 (early) afterwards. It does so only after
+the session has found that the arrival at every output scales by exactly these
+factors, which holds while no macro lies on an output's path.
+
+Because the derates are already in the model, the chip must not derate its
+instance again. If you derate the chip's cells globally, set the instance of
+the block back to 1.0, here for an instance named ``u_guard``::
+
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_guard]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_guard]
+
+A global derate of the checks (``-cell_check``) needs the same on the
+instance. ``make views-check`` reads each model in this way, inside a top that
+holds only the block, with the chip's global derate set as well, and compares
+the slack of every clocked port, late and early, with the block timed flat
+with sign-off's parasitics and all of its derates. At SS, TT and FF every arc
+agrees within 2 ps, and the check allows 3 ps. Without the two lines above
+the clock-to-output arcs come out 13 to 21 ps too slow at FF.
+
+The model holds no clock uncertainty. The block was signed off with 28 ps of
+setup and 8 ps of hold uncertainty on every clock, and its checks were written
+without it, so the uncertainty that you set on the chip's clocks is counted
+once on the paths through the block's ports.
+
+Exceptions left to the chip
+---------------------------
+
+The model is written from the functional constraints. The timer keeps the
+false paths that start at the block's ports alone, and leaves out every
+exception with ``-to`` or ``-through`` as well as the maximum delays. The
+block's constraints hold no multicycle paths and no clock groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Exception in the block
+     - What it covers
+     - What the chip must constrain
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``, 0 and 0 in
+       functional mode (1 and 1 in shift, 1 and 0 in capture)
+     - The clock muxes and the clock control, so that one clock reaches each
+       register. The model has no arcs at these pins and none for
+       ``scan_clk``.
+     - Hold both at 0 by case analysis in functional timing. Test modes are
+       not in the model, so time shift and capture at the chip with the
+       block flat, from ``dsv_guard_shift.sdc`` and ``dsv_guard_capture.sdc``
+       and the SPEF view.
+   * - ``set_max_delay`` of one period of the synchroniser's clock, with
+       ``-ignore_clock_latency``, from ``rst_n`` (941 ps) and ``ring_rst_n``
+       (4 ns)
+     - The asynchronous resets, from the pin to the first stage of their
+       synchronisers. The model times each instead as a clocked input, with
+       a setup check against ``clk`` or ``ring_clk``.
+     - If a reset comes from a source that is not synchronous to that clock,
+       bound its path to the pin with ``set_max_delay -ignore_clock_latency``
+       to the input budget (376 ps for ``rst_n``, 1.6 ns for ``ring_rst_n``),
+       which takes the place of the model's setup check on that path.
+   * - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
+     - Hold at the synchronisers' first stage. The model keeps it and has no
+       hold check at these pins.
+     - Nothing.
+   * - ``set_max_delay`` of 941 ps with ``-ignore_clock_latency`` between
+       ``clk`` and ``ring_clk``, both ways, and ``set_false_path -hold``
+       between them
+     - The register crossing inside the block. No port arc runs between the
+       clocks, because every port is timed against one of them.
+     - Nothing for the block. Keep ``clk`` and ``ring_clk`` asynchronous at
+       the chip, as *Clocks and resets* describes.
+   * - ``set_false_path`` from ``test_mode`` and ``scan_en``, and their
+       virtual clock, in the flow's constraints only
+     - The layout stages, where the test controls are left free. They are
+       not in the hand-off constraints.
+     - Nothing.
 
 Scan test
 =========

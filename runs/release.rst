@@ -30,7 +30,10 @@ target exited 0::
     views check spef: pass
 
 The views of the release are those of this build (``make views``); none is
-committed. Its figures equal run J's, which the README gives.
+committed. Its figures equal run J's, which the README gives. Since then the
+models are written from sign-off's parasitics with the block's derates on
+every arc, and checked at all three corners (*Timing models with the block's
+derates*).
 
 A first release run at commit ``8d83e2e`` gave the same verdict and the same
 own checks. CI then failed on that commit, because the flow mode of the
