@@ -342,9 +342,10 @@ VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
 VIEW_MODEL_TOLERANCE := 3
 views-check-model: $(foreach corner,$(VIEW_CHECK_CORNERS),views-check-model-$(corner))
 	python3 scripts/check_views.py summary $(foreach corner,$(VIEW_CHECK_CORNERS),$(CHECK_LOGS)/arcs_$(corner).txt)
-views-check-model-%:
-	@mkdir -p $(CHECK_LOGS)
-	python3 scripts/check_views.py wrapper $(VIEWS)/dsv_guard.v $(CHECK_LOGS)/wrapper.v
+$(CHECK_LOGS)/wrapper.v: $(VIEWS)/dsv_guard.v scripts/check_views.py
+	@mkdir -p $(@D)
+	python3 scripts/check_views.py wrapper $< $@
+views-check-model-%: $(CHECK_LOGS)/wrapper.v
 	VIEW_SIDE=block VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/dsv_guard_$*.spef \
 		VIEW_SDC=$(VIEWS)/dsv_guard_func.sdc VIEW_REPORT=$(CHECK_LOGS)/arcs_block_$*.txt \
 		$(call layout,flow/views_check_model.tcl,$(CHECK_LOGS)/model_block_$*.log) || \
