@@ -376,8 +376,9 @@ instance. ``make views-check`` reads each model in this way, inside a top that
 holds only the block, with the chip's global derate set as well, and compares
 the slack of every clocked port, late and early, with the block timed flat
 with sign-off's parasitics and all of its derates. At SS, TT and FF every arc
-agrees within 2 ps, and the check allows 3 ps. Without the two lines above
-the clock-to-output arcs come out 13 to 21 ps too slow at FF.
+agrees within 2 ps, and the check allows 3 ps. Under the chip's global derate
+of 5% without the two lines above, the clock-to-output arcs come out 13 to
+21 ps too slow at FF.
 
 The model holds no clock uncertainty. The block was signed off with 28 ps of
 setup and 8 ps of hold uncertainty on every clock, and its checks were written
