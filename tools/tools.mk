@@ -48,3 +48,7 @@ mutant_proofs = python3 tools/mutant_equiv.py --work $(1) --threads $(MUTANT_THR
 	$(MUTANT_FLAGS)
 MUTANT_BUDGET ?= 1800
 MUTANT_THREADS ?= 4
+
+# Netlist simulation from unknown register states, with one macro defined for the testbench
+# $(call simulate_netlist_defining,TOP,MACRO,FILES,LOG)
+simulate_netlist_defining = $(call simulate_netlist,$(1),-D$(2) $(3),$(4))
