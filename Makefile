@@ -158,6 +158,45 @@ xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
 		$(XCHECK)/sim.log) || { tail -25 $(XCHECK)/sim.log; exit 1; }
 	python3 scripts/xcheck.py $(XCHECK)/sim.log
 
+# Ring accesses after power-on from unknown registers
+# The RTL, the synthesized netlist and the final netlist each start from unknown states with the guard testbench's
+# reset timing, and all three must pass. The released RTL fails all three, because the core's request synchroniser
+# has no reset and the core reads it before the ring reset has reached the node (runs/ring_hang.rst). This stays a
+# listed miss while the RTL is frozen. ring-reset-patched runs the RTL with eco/ring_reset.patch applied.
+# RING_RESET_PLUSARGS passes options to the testbench, such as +core_reset_cycles=4 for a shorter core reset.
+RING_RESET := $(BUILD)/ring_reset
+RING_RESET_PLUSARGS ?=
+RING_RESET_SYNTH ?= $(NETLIST)
+RING_RESET_FINAL ?= $(LEVEL)/final/dsv_guard.v
+RING_RESET_BENCH := $(MACRO_MODELS) $(CELL_MODELS) tests/ring_reset_tb.sv
+RING_RESET_PATCHED := $(addprefix $(RING_RESET)/patched/,$(notdir $(RTL)))
+.PHONY: ring-reset ring-reset-patched
+ring-reset: $(RTL) $(RING_RESET_SYNTH) $(RING_RESET_FINAL) $(RING_RESET_BENCH)
+	@mkdir -p $(RING_RESET)
+	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_SYNTH) > $(RING_RESET)/synth.v
+	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_FINAL) > $(RING_RESET)/final.v
+	timeout $(SIM_TIMEOUT) $(call simulate,ring_reset_tb,$(RTL) $(RING_RESET_BENCH) $(RING_RESET_PLUSARGS),\
+		$(RING_RESET)/rtl.log) || true
+	timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,ring_reset_tb,GATE_LEVEL,$(RING_RESET)/synth.v \
+		$(RING_RESET_BENCH) $(RING_RESET_PLUSARGS),$(RING_RESET)/synth.log) || true
+	timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,ring_reset_tb,GATE_LEVEL,$(RING_RESET)/final.v \
+		$(RING_RESET_BENCH) $(RING_RESET_PLUSARGS),$(RING_RESET)/final.log) || true
+	@status=0; for design in rtl synth final; do \
+		verdict=$$(grep -E "^ring reset: (PASS|FAIL)" $(RING_RESET)/$$design.log) || verdict="no verdict"; \
+		echo "ring reset $$design: $${verdict#ring reset: }"; \
+		[ "$$verdict" = "ring reset: PASS" ] || status=1; \
+	done; exit $$status
+
+ring-reset-patched: $(RTL) eco/ring_reset.patch $(RING_RESET_BENCH)
+	rm -rf $(RING_RESET)/patched
+	mkdir -p $(RING_RESET)/patched
+	cp $(RTL) $(RING_RESET)/patched/
+	patch -s -p2 -d $(RING_RESET)/patched < eco/ring_reset.patch
+	timeout $(SIM_TIMEOUT) $(call simulate,ring_reset_tb,$(RING_RESET_PATCHED) $(RING_RESET_BENCH) \
+		$(RING_RESET_PLUSARGS),$(RING_RESET)/patched.log) || { tail -25 $(RING_RESET)/patched.log; exit 1; }
+	@grep -E "^ring reset: (PASS|FAIL)" $(RING_RESET)/patched.log
+	@grep -q "^ring reset: PASS" $(RING_RESET)/patched.log
+
 # Clock tree, timing repair and legalization
 .PHONY: cts route fill eco gds handoff power-libs bumps signoff routed-picture routed-check
 $(LEVEL)/cts/inputs.sha: $(LEVEL)/place/detail.odb flow/clock_tree.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
