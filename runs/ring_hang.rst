@@ -1,0 +1,164 @@
+Ring hang from unknown register states
+======================================
+
+Register accesses cross from the ring node on ``ring_clk`` into the core on
+``clk`` by a request and acknowledge handshake, with a two-flop synchroniser
+on each side (``u_reg_ring``). The node raises ``req`` and the core samples it
+through ``u_req_sync``. After a core reset the core sets ``core_ready`` only
+once it has seen ``req`` low, so that a request that straddles the reset is
+refused by the node and never made.
+
+Symptom
+-------
+
+Run J's final netlist, simulated in four states with the kit's cell models,
+no timing and every register unknown at the start, answered no register access
+in the workload run, while the RTL passed. The synthesized netlist fails in
+the same way, so the fault lies before layout.
+
+==================================  ==============================================================
+Design                              Workload run from unknown registers
+==================================  ==============================================================
+RTL                                 ``BENCH PASS``, ``FIGURE hash_interval_cycles 4.000``
+synthesized netlist                 ``BENCH FAIL workload: 20 errors, first: ring: read 0x000, ID
+                                    got no response``
+final netlist (views, no fillers)   the same, 20 errors
+==================================  ==============================================================
+
+Trace
+-----
+
+The bench drives both resets low at time 0 and releases ``rst_n`` at
+11.292 ns and ``ring_rst_n`` at 16 ns. The ring reset is taken at the fourth
+``ring_clk`` edge (14 ns), but the core's reset synchroniser lets the core go
+at 13.645 ns, so the core's first edge out of reset (14.586 ns) reads a
+``u_req_sync`` that still holds ``req`` from before the ring reset reached the
+node. The waveform of the final netlist gives:
+
+===========  ===================================================================================
+Time (ns)    Event
+===========  ===================================================================================
+11.292       ``rst_n`` rises
+13.645       ``u_core_rst_sync.stage3`` falls, so the core is out of reset from the next edge
+14.000       ring reset reaches the node: ``u_node.state`` and ``u_node.req`` become 0
+14.586       ``core_ready`` becomes X, from ``u_req_sync.stable``, which is still X
+15.527       ``core_state[0]`` and ``ack`` become X, and stay X for the rest of the run
+22.000       the node's ``u_core_sync.stable`` (``ack_sync``, ``ready_sync``) becomes X
+270.000      the first request (read of ``ID``) takes the node from ``NODE_LOAD`` to X
+===========  ===================================================================================
+
+The X never leaves, because ``CORE_WAIT`` holds itself while no access is done
+and ``CORE_IDLE`` holds itself while ``req_sync`` is low, so an unknown choice
+between them stays unknown. The unknown ``ack`` then holds the node in
+``NODE_LOAD``, which waits for ``ack_sync`` to fall.
+
+The RTL reads the same unknown at the same edge, but ``if (!req_sync)`` takes
+the else branch on X, so ``core_ready`` stays 0 and the RTL recovers. No cell
+model adds the X: the clock gate of the clock control has ``ENA`` 1 from time
+0, all 15,407 ``SE`` pins (scan flops and clock gates) are 0 throughout, and
+the clocks are known.
+
+What each reset reaches in the crossing:
+
+=================================  ==========  ========================================================
+Register                           Clock       Reset
+=================================  ==========  ========================================================
+``u_node`` state, ``req``, fields  ring_clk    ``ring_rst``, taken at the fourth ``ring_clk`` edge
+``u_node.u_core_sync``             ring_clk    none, read only in ``NODE_LOAD`` and ``NODE_REQ``
+``core_state``, ``ack``,           clk         ``rst``
+``core_ready``, ``abandon``
+``u_req_sync``                     clk         none, read in the core's first cycle out of reset
+``resp_error``, ``resp_rdata``     clk         none, written before every ``ack``
+``u_core_rst_sync``,               own clock   none, they sample the reset pins
+``u_ring_rst_sync``
+=================================  ==========  ========================================================
+
+Verdict
+-------
+
+This is a design defect. ``u_req_sync`` is read by the core's handshake
+before any reset has defined it. In silicon it holds whatever the node's
+``req`` was before its reset, and the core can start an access on the node's
+unreset fields. In the RTL started from random register states, with
+``rst_n`` held low for 4 ``clk`` cycles (the shortest that *dsv_guard chip
+integration*, section *Clocks and resets*, allows), one start in 400 made the
+core take an access before the master had sent anything::
+
+    probe: core access before the first request at 7.999 ns: write 0 addr 0x534 data 0xf78dba77
+
+That access read an unmapped address. A write takes the same path, but none
+was seen in those 400 starts. With the bench's own timing, 60 random starts
+showed no such access. This run, and the cut write below, used copies of the
+ring testbench with a monitor of the core's access strobe (``acc_start``) or a
+core reset added, which were not kept.
+
+Fix
+---
+
+``eco/ring_reset.patch`` gives the synchroniser module a synchronous reset
+with a reset value, resets ``u_req_sync`` with the core reset to 1 (a request
+seen high), and ties the reset of the two other synchronisers to 0, which
+leaves them as they were. With the reset value 1, the core waits for a real
+low request after every core reset, as the straddle rule needs. A reset to 0
+was tried first, and it broke that rule: a ``MAX_AGE`` write cut by a
+4-cycle core reset was answered with error 1 but took effect::
+
+    straddle: 0x004 answered with error
+    straddle: MAX_AGE reads 7 after the cut write (62 if the write had no effect)
+
+The released RTL and the patch as committed read 62 in the same run.
+
+The test
+--------
+
+You run ``make ring-reset``. It starts the RTL, the synthesized netlist and
+the final netlist from unknown registers with the bench's reset timing
+(``tests/ring_reset_tb.sv``), checks that the core's request synchroniser is
+known before every ``clk`` edge that the core takes out of reset, and then
+reads ``ID`` and the reset values of the configuration, writes ``MAX_AGE``
+and reads it back. It fails on the released RTL, and it stays a listed miss
+while the RTL is frozen. ``make ring-reset-patched`` runs the RTL with the
+patch applied.
+
+Results
+-------
+
+The netlists are run J's (``RING_RESET_SYNTH`` and ``RING_RESET_FINAL`` name
+copies of them). The patched netlist was synthesized from the patched RTL
+with the flow's synthesis step on 4 threads. It has 70,257 cells and 15,310
+registers, against 70,328 and 15,310 in run J's synthesis.
+
+=====================================  ===================================================  ==========
+Run                                    Released RTL and run J                               Patched
+=====================================  ===================================================  ==========
+``make ring-reset``, RTL               FAIL, request unknown before ``clk`` edge 4          PASS
+``make ring-reset``, synthesized       FAIL, 12 errors, no access answered                  PASS
+``make ring-reset``, final netlist     FAIL, 12 errors, no access answered                  not built
+workload from unknown registers,       FAIL, 20 errors                                      PASS
+synthesized netlist
+``+test=resets`` and                   FAIL, 20 errors each, ``ID`` got no response         PASS
+``+test=registers``, synthesized
+netlist from unknown registers
+the twelve bench runs, RTL             PASS                                                 PASS
+``make xcheck`` run, RTL               PASS                                                 PASS
+=====================================  ===================================================  ==========
+
+The bench runs on the patched RTL and the check of unknown outputs after
+reset were run in the four-state simulator.
+
+Open
+----
+
+- The patch covers every order in which the ring reset reaches the node
+  before the core leaves reset. With ``rst_n`` held for 4 ``clk`` cycles, the
+  core leaves reset at 7.06 ns and the node is reset at 14 ns, and the
+  patched RTL still reads an unknown request (``make ring-reset-patched
+  RING_RESET_PLUSARGS=+core_reset_cycles=4`` fails before ``clk`` edge 6).
+  Either the integration notes must keep ``rst_n`` low until the ring reset
+  has been taken (five ``ring_clk`` cycles after ``ring_rst_n`` falls), or
+  the core must learn that the ring has been reset. Neither was done.
+- The patched RTL was not laid out, proved equivalent, timed or run through
+  sign-off, and the bench was not run on it in two states. The reset adds a
+  gate in front of the first stage of ``u_req_sync``.
+- The views' activity run still starts from registers at 0, because the
+  released netlist hangs from unknown states.
