@@ -153,12 +153,12 @@ for {set pass 1} {1} {incr pass} {
 
     # Place the secret table at the south edge
     # It sits beside the entry of the hash ring in the south centre, flipped so that its pins face the ring to its
-    # east.
+    # east, with a channel between for the logic on its pins that is not the ring's.
     set table_master [$secret_table getMaster]
     set table_width [expr {double([$table_master getWidth]) / $dbu}]
     set hash_left [expr {$core_left + [lindex $hash_region 0] * $core_width}]
     place_macro -macro_name [$secret_table getName] \
-        -location [on_grid [expr {$hash_left - $table_width - $macro_halo}] $core_bottom] -orientation MY
+        -location [on_grid [expr {$hash_left - $table_width - $macro_halo - $table_channel}] $core_bottom] -orientation MY
 
     # Place the stream buffer in the east
     # The four buffers form two mirrored pairs, one on top of the other, whose pins face a shared channel. The

@@ -14,6 +14,8 @@ set target_utilization 0.54
 set outline_ratio 1.5
 set core_margin 2.16
 set macro_halo 2.0
+# The secret table's own read and write logic sits in a channel between its pin edge and the hash region.
+set table_channel 8.0
 set bank_channel 20.0
 set buffer_channel 18.0
 set edge_flop_offset 1.5
