@@ -41,8 +41,9 @@ Fix
 The table now stands 8 um further west (``table_channel`` in the floorplan
 settings), which leaves a channel outside the hash region along its pin
 edge. Its BIST compare, write-data and key-select cells are placed in that
-channel. The column of edges in the upper hash ring went with them, since
-the table's nets no longer crossed the ring's upper rows on their way round.
+channel. The column of edges at x = 155 um in the upper hash ring, whose
+nets were the ring's own, is also gone in run K. The cause of that change was
+not traced.
 The outline, the hash region, the bank row, the empty row above the
 table and the other hot-spot measures are unchanged.
 
