@@ -208,9 +208,15 @@ inactive. To bring a block up, you take these steps in order.
    Let ``sec_time`` count the seconds of the chip timer, since the block
    registers it in each ``clk`` cycle.
 2. Drive ``rst_n`` and ``ring_rst_n`` low for at least four cycles of their
-   clocks.
-3. Release both. The order is free, because a reset of either side alone
-   leaves no access pending and repeats none.
+   clocks. At power-on, keep ``rst_n`` low until at least five ``ring_clk``
+   cycles (20 ns) after ``ring_rst_n`` fell. The core's request synchroniser
+   has no reset, so it must sample the ring node's request after the node's
+   reset and before the core leaves its own. Otherwise the core can start an
+   access on the node's unreset fields (run record *Ring hang from unknown
+   register states*).
+3. Release both. After power-on the order is free, and either reset can be
+   pulsed alone, because a reset of either side alone leaves no access pending
+   and repeats none.
 4. Send nothing on the ring in the 3 ``ring_clk`` cycles after ``ring_rst_n``
    rises.
 5. Wait for the clear that follows the core reset. It takes 256 ``clk``
