@@ -154,9 +154,13 @@ Open
   core leaves reset at 7.06 ns and the node is reset at 14 ns, and the
   patched RTL still reads an unknown request (``make ring-reset-patched
   RING_RESET_PLUSARGS=+core_reset_cycles=4`` fails before ``clk`` edge 6).
-  Either the integration notes must keep ``rst_n`` low until the ring reset
-  has been taken (five ``ring_clk`` cycles after ``ring_rst_n`` falls), or
-  the core must learn that the ring has been reset. Neither was done.
+  *dsv_guard chip integration* (section *Clocks and resets*) therefore now
+  keeps ``rst_n`` low at power-on until five ``ring_clk`` cycles after
+  ``ring_rst_n`` fell. With that order the released design passes:
+  ``make ring-reset RING_RESET_PLUSARGS=+core_reset_cycles=25`` (23.5 ns)
+  printed ``PASS`` for the RTL, the synthesized and the final netlist of run
+  K (commit 3f7a550). The patch is still needed for the order that the
+  released notes allowed, and it goes into ECO 1.
 - The patched RTL was not laid out, proved equivalent, timed or run through
   sign-off, and the bench was not run on it in two states. The reset adds a
   gate in front of the first stage of ``u_req_sync``.
