@@ -257,14 +257,52 @@ The master, which is outside the block, must obey these rules.
   node ignores every flit until then, and the first access after that window
   is answered.
 * An access that has no response after 256 ``ring_clk`` cycles has timed out.
-  On a ring of 16 slices a response needs 32 cycles for the loop and a few
-  more for the crossing into the core domain and back, so the timeout has a
-  wide margin. After a timeout the master reads back before it repeats a
-  write, because the write may have taken effect.
+  That is far beyond the response time given below. After a timeout the
+  master reads back before it repeats a write, because the write may have
+  taken effect.
 
 An access reaches its register through a request and acknowledge handshake
 into ``clk``, with two-flop synchronisers both ways. A reset of either side
 alone leaves no access pending and repeats none.
+
+Response time
+-------------
+
+The response time of a slice is counted in ``ring_clk`` cycles from the cycle
+in which the request header is on its ``ring_in`` to the cycle in which the
+response header is on its ``ring_out``, the same way as the two cycles of
+forwarding. A read's data flit follows one cycle later. With ``clk`` at 941 ps
+and ``ring_clk`` at 4 ns the worst case is built up as below.
+
+=================================================  ====  =====  =============
+Part                                               Read  Write  ``KEY_WRITE``
+=================================================  ====  =====  =============
+input flop and header decode                       2     2      2
+data flit of the write                                   1      1
+request flop                                       1     1      1
+crossing into ``clk``, access and acknowledge      1     1      3
+second flop of the acknowledge synchroniser        1     1      1
+metastable first flop of that synchroniser         1     1      1
+node and output flop                               2     2      2
+total                                              8     9      11
+=================================================  ====  =====  =============
+
+The request passes a two-flop synchroniser into ``clk``, which takes up to
+three ``clk`` periods when its first flop goes metastable. A register access
+takes one more ``clk`` cycle and raises the acknowledge, at most 4 x 941 ps =
+3.76 ns after the request rose, so the first flop of the synchroniser back
+into ``ring_clk`` takes it at the next ``ring_clk`` edge. A ``KEY_WRITE`` reads
+and writes the tenant's secret row before it is acknowledged, which takes 4
+more ``clk`` cycles, and it waits for free cycles of the table's port. The
+queries read the table once for each hash job, and at most ``HALF_ROUNDS``
+jobs can enter the ring in a row, so the wait is at most 5 cycles. That is
+12 x 941 ps = 11.29 ns, or three ``ring_clk`` cycles.
+
+Without a metastable flop the times are 7, 8 and at most 10 cycles. On a ring
+of 16 slices the 15 other slices add two cycles each, so the master has its
+response within 41 cycles. Accesses sent back to back take no longer, because
+the node's previous acknowledge has fallen before the next request reaches
+it.
 
 Register map
 ============

@@ -484,6 +484,7 @@
     logic [31:0] rdata;
     bit error;
     bit timeout;
+    int sent;
     while (ring_busy)
       @(negedge ring_clk);
     ring_busy = 1;
@@ -492,8 +493,9 @@
     ring_send(1, 4'd0, REG_MAX_AGE, 32'd17);
     if (ring_cycle != ring_quiet_until)
       fail("bench: ring window check out of step");
+    sent = ring_cycle;
     ring_send(0, 4'd0, REG_MAX_AGE, 0);
-    ring_response(0, REG_MAX_AGE, rdata, error, timeout);
+    ring_response(0, REG_MAX_AGE, sent, rdata, error, timeout);
     if (timeout)
       fail("ring: read in the first cycle after the quiet window got no response");
     else if (error)
@@ -923,6 +925,7 @@
     logic [31:0] rdata;
     bit error;
     bit timeout;
+    int sent;
     note("request to a busy node");
     while (ring_busy)
       @(negedge ring_clk);
@@ -930,9 +933,10 @@
     @(negedge ring_clk);
     ring_flits.delete();
     ring_flit_cycles.delete();
+    sent = ring_cycle;
     ring_send(0, 4'd0, REG_ID, 0);
     ring_send(1, 4'd0, REG_WINDOW_AHEAD, 32'd99);
-    ring_response(0, REG_ID, rdata, error, timeout);
+    ring_response(0, REG_ID, sent, rdata, error, timeout);
     if (timeout || error || rdata != ID_VALUE)
       fail("ring: the first of two back-to-back requests was not answered normally");
     repeat (RING_TIMEOUT) @(negedge ring_clk);

@@ -51,7 +51,10 @@ module dsv_guard_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int RESET_SYNC_STAGES = 2;
   localparam int RING_QUIET_CYCLES = 3;
-  localparam int RING_TIMEOUT = 300;
+  localparam int RING_TIMEOUT = 256;
+  localparam int RING_READ_CYCLES = 8;
+  localparam int RING_WRITE_CYCLES = 9;
+  localparam int RING_KEY_WRITE_CYCLES = 11;
 
   localparam int STREAM_PASS = 0;
   localparam int STREAM_REPLY = 1;
@@ -194,6 +197,7 @@ module dsv_guard_tb;
   function automatic void finish_run();
     if (finished)
       return;
+    report_ring_times();
     report_errors();
     finished = 1;
     if (error_count == 0)
@@ -274,10 +278,48 @@ module dsv_guard_tb;
     ring_in_data = 0;
   endtask
 
-  // Wait for the response of an access to the node
-  task automatic ring_response(input bit write, input logic [11:0] address, output logic [31:0] rdata,
-                               output bit error, output bit timeout);
-    int start;
+  // Slowest response of the run, by kind of access
+  int ring_slowest [0:2] = '{-1, -1, -1};
+  string ring_slowest_access [0:2];
+
+  // Response time of one slice, from the request header on ring_in to the response header on ring_out
+  function automatic int ring_kind(bit write, logic [11:0] address);
+    if (write && address == REG_KEY_WRITE)
+      return 2;
+    return write ? 1 : 0;
+  endfunction
+
+  function automatic int ring_limit(int kind);
+    case (kind)
+      0: return RING_READ_CYCLES;
+      1: return RING_WRITE_CYCLES;
+      default: return RING_KEY_WRITE_CYCLES;
+    endcase
+  endfunction
+
+  function automatic void ring_time(bit write, logic [11:0] address, int cycles);
+    int kind;
+    kind = ring_kind(write, address);
+    if (cycles > ring_slowest[kind]) begin
+      ring_slowest[kind] = cycles;
+      ring_slowest_access[kind] = $sformatf("%s 0x%03h", access_kind(write), address);
+    end
+    if (cycles > ring_limit(kind))
+      fail($sformatf("ring: %s 0x%03h answered after %0d ring_clk cycles, limit %0d", access_kind(write),
+                     address, cycles, ring_limit(kind)));
+  endfunction
+
+  function automatic void report_ring_times();
+    string names [0:2] = '{"read", "write", "KEY_WRITE"};
+    for (int kind = 0; kind < 3; kind++)
+      if (ring_slowest[kind] >= 0)
+        note($sformatf("ring: slowest %s response %0d ring_clk cycles (%s), limit %0d", names[kind],
+                       ring_slowest[kind], ring_slowest_access[kind], ring_limit(kind)));
+  endfunction
+
+  // Wait for the response of an access to the node, whose header was sent in cycle sent
+  task automatic ring_response(input bit write, input logic [11:0] address, input int sent,
+                               output logic [31:0] rdata, output bit error, output bit timeout);
     int header_cycle;
     logic [31:0] header;
     bit got_header;
@@ -286,8 +328,7 @@ module dsv_guard_tb;
     timeout = 1;
     got_header = 0;
     header_cycle = 0;
-    start = ring_cycle;
-    while (ring_cycle - start < RING_TIMEOUT && timeout) begin
+    while (ring_cycle - sent < RING_TIMEOUT && timeout) begin
       if (!got_header && ring_flits.size() > 0) begin
         header = ring_flits.pop_front();
         header_cycle = ring_flit_cycles.pop_front();
@@ -295,6 +336,7 @@ module dsv_guard_tb;
             header[23:12] != 12'd0 || header[11:0] != address)
           fail($sformatf("ring: %s 0x%03h: bad response header 0x%08h", access_kind(write), address,
                          header));
+        ring_time(write, address, header_cycle - sent);
         error = header[29];
         got_header = 1;
         if (write)
@@ -329,6 +371,7 @@ module dsv_guard_tb;
 
   initial forever begin
     string access;
+    int sent;
     wait (ring_request);
     @(negedge ring_clk);
     while (!ring_rst_n || ring_cycle < ring_quiet_until)
@@ -342,8 +385,9 @@ module dsv_guard_tb;
       void'(ring_flit_cycles.pop_front());
     end
 
+    sent = ring_cycle;
     ring_send(ring_request_write, 4'd0, ring_request_address, ring_request_data);
-    ring_response(ring_request_write, ring_request_address, ring_response_data, ring_response_error,
+    ring_response(ring_request_write, ring_request_address, sent, ring_response_data, ring_response_error,
                   ring_response_timeout);
 
     // judge the response
