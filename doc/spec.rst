@@ -250,16 +250,33 @@ largest interval (65,535) that is about one second, so the allow-list remembers
 a quiet source for at most about a second and then asks it for its cookie
 again.
 
+At ``SWEEP_INTERVAL`` 1 a sweep access is due in every cycle, and because
+lookups and inserts go first, it starts in every cycle in which the bank's port
+is free. Take a span of ``C`` cycles in which a bank serves ``L`` lookups, of
+which ``H`` hit and write, and ``I`` inserts. The lookups and inserts hold the
+port for ``L + H + 2I`` cycles, and these are the cycles in which a due sweep
+access waits for them. The sweep takes all the remaining cycles. Its ``S``
+accesses, ``W`` of which write, fill them exactly, so the rate that the
+arbitration allows is
+
+``S = C - L - H - 2I - W``.
+
+That is at least half of ``C - L - H - 2I``, when every swept row holds an
+entry, and at most all of it, when none does. A bank whose port is idle in a
+cycle of the span falls short of it.
+
 In the power virus every query is a lookup and an insert, two accesses per 4
-cycles over eight banks, which is 1/16 access per bank per cycle. The inserts
-write, and so do the sweeps of rows that hold entries, so the full-rate sweep
-takes most of the remaining cycles of each bank and every bank is busy in
-nearly every cycle of the virus run. The shortest query that can be admitted
-and inserted carries a 24-byte server cookie and is 98 bytes, which is four
-beats, so the virus sends four-beat queries of 98 to 128 bytes with names of
-random length and the west edge takes a beat in every cycle. A query with a
-client cookie alone fits in three beats, but it is answered with BADCOOKIE
-and inserts nothing.
+cycles over eight banks, which is 1/16 access per bank per cycle. No lookup
+hits, so ``L`` and ``I`` are each ``C/32`` and ``H`` is 0. The full-rate
+sweep therefore takes the other 29/32 of the port cycles of every bank, and
+every bank is busy in every cycle of the virus run. That gives between 0.45
+and 0.91 sweep accesses per bank per cycle, lower as the rows fill. The
+shortest query that can be admitted and inserted carries a 24-byte server
+cookie and is 98 bytes, which is four beats, so the virus sends four-beat
+queries of 98 to 128 bytes with names of random length and the west edge takes
+a beat in every cycle. A query with a client cookie alone fits in three beats,
+but it is answered with BADCOOKIE and inserts nothing. The workload run counts
+the accesses at each bank's pins and holds every bank to ``S``.
 
 A clear writes every way empty, one row per cycle in all banks at once, and
 takes 256 cycles. It runs after a core reset, after memory BIST and after a

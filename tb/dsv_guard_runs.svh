@@ -76,11 +76,49 @@
   // ---------------------------------------------------------------
   // Power virus: back-to-back minimum valid-cookie queries
 
+  // Sweep accesses at each bank's pins over the virus, against what the arbitration leaves the sweep
+  // Every query of the virus is one lookup that misses and one insert (a read and a write) in its source's bank.
+  function automatic void check_sweep(int queries [0:7]);
+    int span;
+    int sweeps;
+    int sweep_writes;
+    int waited;
+    int allowed;
+    int slowest_bank;
+    real slowest;
+    slowest = 2.0;
+    slowest_bank = -1;
+    for (int b = 0; b < 8; b++) begin
+      span = fakeram_256x128_pins::cycles[b];
+      sweeps = fakeram_256x128_pins::reads[b] - 2 * queries[b];
+      sweep_writes = fakeram_256x128_pins::writes[b] - queries[b];
+      waited = 3 * queries[b];
+      allowed = span - waited - sweep_writes;
+      note($sformatf("sweep bank %0d: %0d accesses (%0d writing) in %0d cycles, %0d allowed; waited %0d cycles for %0d lookups and %0d inserts",
+                     b, sweeps, sweep_writes, span, allowed, waited, queries[b], queries[b]));
+      if (span == 0)
+        fail($sformatf("workload: bank %0d counted no cycles at its pins", b));
+      else if (sweeps < 0 || sweep_writes < 0)
+        fail($sformatf("workload: bank %0d: %0d reads and %0d writes at its pins, fewer than its %0d lookups and inserts",
+                       b, fakeram_256x128_pins::reads[b], fakeram_256x128_pins::writes[b], queries[b]));
+      else if (sweeps < allowed)
+        fail($sformatf("workload: bank %0d made %0d sweep accesses in %0d cycles, short of the %0d that the arbitration allows",
+                       b, sweeps, span, allowed));
+      if (span > 0 && real'(sweeps) / real'(span) < slowest) begin
+        slowest = real'(sweeps) / real'(span);
+        slowest_bank = b;
+      end
+    end
+    note($sformatf("sweep: slowest bank %0d at %0.3f accesses per cycle", slowest_bank, slowest));
+  endfunction
+
   task automatic run_workload();
     int count;
     int first;
     real interval;
     logic [31:0] sweep_interval;
+    logic [10:0] bucket;
+    int queries [0:7];
     count = 1200;
     watchdog_cycles = 40000;
     set_up_guard();
@@ -97,16 +135,29 @@
     // serves as its fresh cookie, and it takes one hash job like every later query.
     note($sformatf("sending %0d four-beat valid-cookie queries back to back", count));
     first = frame_number + 1;
+    for (int b = 0; b < 8; b++) begin
+      queries[b] = 0;
+      fakeram_256x128_pins::cycles[b] = 0;
+      fakeram_256x128_pins::reads[b] = 0;
+      fakeram_256x128_pins::writes[b] = 0;
+    end
+    fakeram_256x128_pins::watch = 1;
     $display("FIGURE virus_start_ns %0d", $rtoi($realtime));
     for (int i = 0; i < count; i++) begin
       valid_query(random_tenant());
       if (i == 0)
         sign_cookie(now_time);
       four_beat_name();
+      bucket = bucket_of(q_src_ip, cfg_seed);
+      queries[bucket[10:8]]++;
       send_query();
     end
     $display("FIGURE virus_end_ns %0d", $rtoi($realtime));
     wait_drain(2000, "workload");
+
+    // stop counting once the last insert is written
+    wait_cycles(SWEEP_DRAIN_CYCLES);
+    fakeram_256x128_pins::watch = 0;
 
     // rate in steady state, after the first 200 frames
     interval = end_interval(first, count, 200);
@@ -122,7 +173,6 @@
                      count));
 
     // print the counts and the sweep rate
-    // No port or counter shows the rows that the sweep took, so only its configured rate is given.
     note($sformatf("hashed once: frames_in %0d, hash_jobs %0d", counter_delta(CNT_FRAMES_IN),
                    counter_delta(CNT_HASH_JOBS)));
     note($sformatf("missed: pass_listed %0d, pass_admitted %0d, reply_badcookie %0d",
@@ -132,8 +182,7 @@
                    counter_delta(CNT_INSERTS), counter_delta(CNT_REPLACEMENTS), counter_delta(CNT_REFRESHES),
                    counter_delta(CNT_EXPIRIES)));
     note($sformatf("bank conflicts: %0d", counter_delta(CNT_BANK_CONFLICTS)));
-    note($sformatf("sweep: SWEEP_INTERVAL %0d; 1 is the full rate, a row (4 entries) per bank per cycle, %0d per cycle",
-                   sweep_interval, 8 * 4));
+    check_sweep(queries);
     $display("FIGURE cycles %0d", cycle);
   endtask
 

@@ -52,9 +52,14 @@ module dsv_guard_tb;
   localparam int RESET_SYNC_STAGES = 2;
   localparam int RING_QUIET_CYCLES = 3;
   localparam int RING_TIMEOUT = 256;
+
+  // response time of one slice at 941 ps
   localparam int RING_READ_CYCLES = 8;
   localparam int RING_WRITE_CYCLES = 9;
   localparam int RING_KEY_WRITE_CYCLES = 11;
+
+  // The bank pins are watched this long after the virus drains, so that its last insert is counted.
+  localparam int SWEEP_DRAIN_CYCLES = 32;
 
   localparam int STREAM_PASS = 0;
   localparam int STREAM_REPLY = 1;

@@ -1,5 +1,13 @@
 // Bank memory model
 
+// Pin counts of the eight banks for the testbench
+package fakeram_256x128_pins;
+    bit watch = 1'b0;
+    int cycles [0:7];
+    int reads [0:7];
+    int writes [0:7];
+endpackage
+
 module fakeram_256x128 (
     input  wire         clk,
     input  wire         ce_in,
@@ -13,6 +21,7 @@ module fakeram_256x128 (
     reg [127:0] stuck_mask;
     integer     stuck_bit;
     integer     bit_index;
+    integer     bank;
 
     // Plant a stuck-at-one data bit on request
     initial begin
@@ -24,12 +33,38 @@ module fakeram_256x128 (
         end
     end
 
+    // Take the bank number from the instance path, gen_bank[N] in the RTL and in the netlists
+    // Any other instance leaves it at -1 and counts nothing.
+    initial begin : find_bank
+        string path;
+        bank = -1;
+        path = $sformatf("%m");
+        for (int i = 0; i + 10 < path.len(); i++) begin
+            if (bank < 0 && path.substr(i, i + 8) == "gen_bank[") begin
+                bank = path.substr(i + 9, i + 9).atoi();
+            end
+        end
+    end
+
     // Read the old word, then write
     always @(posedge clk) begin
         if (ce_in) begin
             rd_out <= mem[addr_in] | stuck_mask;
             if (we_in) begin
                 mem[addr_in] <= wd_in;
+            end
+        end
+    end
+
+    // Count cycles, reads and writes while the testbench watches
+    always @(posedge clk) begin
+        if (fakeram_256x128_pins::watch && bank >= 0) begin
+            fakeram_256x128_pins::cycles[bank] += 1;
+            if (ce_in === 1'b1 && we_in === 1'b0) begin
+                fakeram_256x128_pins::reads[bank] += 1;
+            end
+            if (ce_in === 1'b1 && we_in === 1'b1) begin
+                fakeram_256x128_pins::writes[bank] += 1;
             end
         end
     end
