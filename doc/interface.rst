@@ -292,7 +292,7 @@ three ``clk`` periods when its first flop goes metastable. A register access
 takes one more ``clk`` cycle and raises the acknowledge, at most 4 x 941 ps =
 3.76 ns after the request rose, so the first flop of the synchroniser back
 into ``ring_clk`` takes it at the next ``ring_clk`` edge. A ``KEY_WRITE`` reads
-and writes the tenant's secret row before it is acknowledged, which takes 4
+and writes the tenant's secret row before it is acknowledged, which takes 3
 more ``clk`` cycles, and it waits for free cycles of the table's port. The
 queries read the table once for each hash job, and at most ``HALF_ROUNDS``
 jobs can enter the ring in a row, so the wait is at most 5 cycles. That is
