@@ -378,6 +378,9 @@ Address  Name                 Counts
 0x04B    hash_jobs            each job that enters the hash ring, verification and fresh cookie alike
 0x04C    bank_conflicts       each cycle that a lookup or insert waits for a busy bank, per waiting request
 0x04D    discarded_beats      each beat accepted and dropped after a core reset, up to the first ``tlast``
+0x04E    sweep_accesses       each sweep access that a bank makes (ECO 1 on)
+0x04F    sweep_waits          each cycle that a due sweep access waits because a lookup or insert holds its
+                              bank, per waiting bank (ECO 1 on)
 =======  ===================  ===========================================================================
 
 The outcome counters are counted when a frame's verdict is made, so once the
@@ -385,6 +388,22 @@ guard is idle the six of them (0x041 to 0x046) add up to ``frames_in``, and
 ``inserts``, ``replacements`` and ``refreshes`` add up to ``pass_admitted``.
 Beats counted in ``discarded_beats`` belong to no frame. Ways emptied by a
 clear are not expiries.
+
+The two sweep counters are present from ECO 1 on. Release 1.1 and earlier
+leave 0x04E and 0x04F unmapped, so an access to them is refused with error 1
+and a read returns data 0.
+
+A sweep access is the read of one row by a bank's sweep, together with its
+write when the row holds a live entry, so ``sweep_accesses`` counts the reads
+and grows by up to eight in a cycle. A bank's sweep access is due from the
+cycle in which its ``SWEEP_INTERVAL`` has run out until the cycle in which
+its read is made, and it is never due while ``SWEEP_INTERVAL`` is 0 or while
+a clear or memory BIST holds the banks. ``sweep_waits`` counts every cycle in
+which a bank's sweep access is due and the bank's port is taken by the read
+or the write of a lookup or an insert. A cycle in which the port is held by
+the sweep's own write is not counted. Both counters are exact, and you read
+them steady by writing ``SWEEP_INTERVAL`` to 0 first, because a running sweep
+adds to them during the read.
 
 The number of hash jobs per frame depends on the load. Rule 4 takes none,
 rule 5 takes one job, and rule 6 takes one job when the window or the epoch fails. When both

@@ -278,6 +278,14 @@ a beat in every cycle. A query with a client cookie alone fits in three beats,
 but it is answered with BADCOOKIE and inserts nothing. The workload run counts
 the accesses at each bank's pins and holds every bank to ``S``.
 
+From ECO 1 on, two counters show the sweep at work. ``sweep_accesses`` counts
+every row that a bank's sweep reads, and ``sweep_waits`` counts, per bank,
+the cycles in which a due sweep access waits because a lookup or an insert
+holds the bank's port. You get the achieved sweep rate of a span by reading
+both before and after it. Release 1.1 and earlier have neither counter, and
+their addresses read as unmapped. *dsv_guard ports and registers*, section
+*Counters*, gives the exact rules.
+
 A clear writes every way empty, one row per cycle in all banks at once, and
 takes 256 cycles. It runs after a core reset, after memory BIST and after a
 seed change, and ``s_axis_tready`` stays low until it ends. The seed is
@@ -360,6 +368,7 @@ Address             Registers                                         Use
 0x020 and 0x021     BIST_CTRL, BIST_STATUS                            memory BIST start and result
 0x040 to 0x04D      counters                                          outcomes, allow-list events, hash jobs,
                                                                       conflicts, discarded beats
+0x04E and 0x04F     sweep_accesses, sweep_waits (ECO 1 on)            sweep accesses and the cycles they waited
 ==================  ================================================  ===============================================
 
 Resets
