@@ -46,6 +46,12 @@ COUNTER_NAMES = [
     "discarded_beats",
 ]
 
+# Sweep counters at 0x04E and 0x04F, mapped from ECO 1 on
+ECO_COUNTER_NAMES = [
+    "sweep_accesses",
+    "sweep_waits",
+]
+
 # Descriptor kinds
 KIND_DISABLED = 0
 KIND_HOST = 1
@@ -192,6 +198,41 @@ class AllowList:
 
     def live_entries(self):
         return sum(1 for rows in self.banks for ways in rows for word in ways if word & 0x3F != EMPTY_AGE)
+
+
+def counter_names(eco=0):
+    return COUNTER_NAMES + (ECO_COUNTER_NAMES if eco >= 1 else [])
+
+
+def bank_sweep(interval, taken, live_rows=()):
+    """Run one bank's sweep around the cycles that lookups and inserts take its port.
+
+    taken[c] is true when a lookup or insert reads or writes the bank in cycle c.
+    The sweep of a row in live_rows writes two cycles after its read. Returns the
+    sweep accesses and the cycles in which a due sweep access waited.
+    """
+    live_rows = set(live_rows)
+    countdown = 0
+    row = 0
+    writes = set()
+    accesses = 0
+    waits = 0
+    for cycle, held in enumerate(taken):
+        if cycle in writes and held:
+            raise ValueError("cycle %d: a lookup or insert meets the sweep's write" % cycle)
+        due = interval != 0 and countdown == 0
+        if due and not held and cycle not in writes:
+            accesses += 1
+            if row in live_rows:
+                writes.add(cycle + 2)
+            row = (row + 1) % ROWS
+            countdown = interval - 1
+            continue
+        if due and held:
+            waits += 1
+        if countdown:
+            countdown -= 1
+    return accesses, waits
 
 
 class SecretTable:
@@ -473,7 +514,9 @@ class Outcome:
 
 
 class Guard:
-    def __init__(self):
+    def __init__(self, eco=0):
+        self.eco = eco
+        self.counter_names = counter_names(eco)
         self.reset()
 
     def reset(self):
@@ -490,7 +533,7 @@ class Guard:
         self.bist_status = 0
         self.allow = AllowList()
         self.secrets = SecretTable()
-        self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        self.counters = dict.fromkeys(self.counter_names, 0)
         self.now = 0
         self.discarding = True
 
@@ -550,8 +593,8 @@ class Guard:
             return False, 0
         if address == REG_BIST_STATUS:
             return False, self.bist_status
-        if REG_COUNTERS <= address < REG_COUNTERS + len(COUNTER_NAMES):
-            return False, self.counters[COUNTER_NAMES[address - REG_COUNTERS]] & MASK32
+        if REG_COUNTERS <= address < REG_COUNTERS + len(self.counter_names):
+            return False, self.counters[self.counter_names[address - REG_COUNTERS]] & MASK32
         return True, 0
 
     def run_bist(self):
@@ -567,6 +610,8 @@ class Guard:
     def sweep(self):
         expiries = self.allow.sweep(self.registers[REG_MAX_AGE])
         self.counters["expiries"] += expiries
+        if self.eco >= 1:
+            self.counters["sweep_accesses"] += BANKS * ROWS
         return expiries
 
     # Frames

@@ -312,6 +312,58 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(guard.read(model.REG_BIST_STATUS), (False, 1 << 16))
 
 
+class SweepCounterTest(unittest.TestCase):
+    def test_release_leaves_them_unmapped(self):
+        guard = model.Guard()
+        self.assertNotIn("sweep_accesses", guard.counters)
+        self.assertEqual(guard.read(0x04E), (True, 0))
+        self.assertEqual(guard.read(0x04F), (True, 0))
+        self.assertTrue(guard.write(0x04E, 1))
+        guard.sweep()
+        self.assertEqual(guard.read(0x04E), (True, 0))
+
+    def test_eco_maps_them(self):
+        guard = model.Guard(eco=1)
+        self.assertEqual(guard.read(0x04D), (False, 0))
+        self.assertEqual(guard.read(0x04E), (False, 0))
+        self.assertEqual(guard.read(0x04F), (False, 0))
+        self.assertEqual(guard.read(0x050), (True, 0))
+        self.assertTrue(guard.write(0x04E, 1))
+        guard.allow.insert(0x0A000001, guard.seed)
+        guard.sweep()
+        guard.sweep()
+        self.assertEqual(guard.read(0x04E), (False, 2 * model.BANKS * model.ROWS))
+        self.assertEqual(guard.read(0x04F), (False, 0))
+        self.assertEqual(guard.read(0x04A), (False, 0))
+        guard.reset()
+        self.assertEqual(guard.read(0x04E), (False, 0))
+
+    def test_idle_bank(self):
+        self.assertEqual(model.bank_sweep(1, [False] * 300), (300, 0))
+        self.assertEqual(model.bank_sweep(8, [False] * (256 * 8)), (256, 0))
+        self.assertEqual(model.bank_sweep(0, [True, False] * 50), (0, 0))
+
+    def test_full_rows_halve_the_rate(self):
+        # reads in two cycles, then the two writes
+        self.assertEqual(model.bank_sweep(1, [False] * 400, range(model.ROWS)), (200, 0))
+
+    def test_waits_only_while_due(self):
+        taken = [cycle % 4 == 1 for cycle in range(400)]
+        self.assertEqual(model.bank_sweep(1, taken), (300, 100))
+        # due every fourth cycle from cycle 0, never in a taken cycle
+        self.assertEqual(model.bank_sweep(4, taken), (100, 0))
+        # one wait at cycle 4, after which the sweep runs a cycle behind the lookups
+        taken = [cycle % 4 == 0 and cycle > 0 for cycle in range(400)]
+        self.assertEqual(model.bank_sweep(4, taken), (100, 1))
+
+    def test_own_write_is_no_wait(self):
+        taken = [False] * 8
+        self.assertEqual(model.bank_sweep(1, taken, [0]), (7, 0))
+        taken[2] = True
+        with self.assertRaises(ValueError):
+            model.bank_sweep(1, taken, [0])
+
+
 class VerdictTest(unittest.TestCase):
     def setUp(self):
         self.rng = random.Random(99)
