@@ -397,13 +397,13 @@ A sweep access is the read of one row by a bank's sweep, together with its
 write when the row holds a live entry, so ``sweep_accesses`` counts the reads
 and grows by up to eight in a cycle. A bank's sweep access is due from the
 cycle in which its ``SWEEP_INTERVAL`` has run out until the cycle in which
-its read is made, and it is never due while ``SWEEP_INTERVAL`` is 0 or while
-a clear or memory BIST holds the banks. ``sweep_waits`` counts every cycle in
+its read is made. It is never due while ``SWEEP_INTERVAL`` is 0, while a clear
+waits or runs, or while memory BIST runs. ``sweep_waits`` counts every cycle in
 which a bank's sweep access is due and the bank's port is taken by the read
 or the write of a lookup or an insert. A cycle in which the port is held by
-the sweep's own write is not counted. Both counters are exact, and you read
-them steady by writing ``SWEEP_INTERVAL`` to 0 first, because a running sweep
-adds to them during the read.
+the sweep's own write is not counted. A running sweep adds to both counters
+while you read them, so to compare them exactly with a count of your own you
+write ``SWEEP_INTERVAL`` to 0 first.
 
 The number of hash jobs per frame depends on the load. Rule 4 takes none,
 rule 5 takes one job, and rule 6 takes one job when the window or the epoch fails. When both
