@@ -401,7 +401,10 @@ its read is made. It is never due while ``SWEEP_INTERVAL`` is 0, while a clear
 waits or runs, or while memory BIST runs. ``sweep_waits`` counts every cycle in
 which a bank's sweep access is due and the bank's port is taken by the read
 or the write of a lookup or an insert. A cycle in which the port is held by
-the sweep's own write is not counted. A running sweep adds to both counters
+the sweep's own write is not counted. At ``SWEEP_INTERVAL`` 1 a sweep access
+is due in every cycle, so ``sweep_waits`` then grows by exactly the number of
+cycles in which lookups and inserts read or write the banks, and at other
+intervals by at most that number. A running sweep adds to both counters
 while you read them, so to compare them exactly with a count of your own you
 write ``SWEEP_INTERVAL`` to 0 first.
 
