@@ -55,16 +55,19 @@ edges at the table's corner           24                    0
 table data connections west of it     274 of 1,280          0 of 1,280
 global-route wirelength               949,970 um            901,459 um
 setup WNS at global route, routed     -8.0 ps               12.9 ps
-func setup WNS at SS (sign-off)       37.4 ps               107.3 ps
+func setup WNS at SS (sign-off)       37.4 ps               28.4 ps
 func hold WNS at FF (sign-off)        8.0 ps                8.7 ps
+sign-off wire length                  not kept              719,454 um
 IR drop VDD / VSS (sign-off)          0.93% / 1.02%         0.96% / 1.03%
 die                                   271.35 x 180.90 um    271.35 x 180.90 um
 detailed-route violations             0                     0
 ====================================  ====================  ====================
 
-The sign-off figures of run K come from ``signoff run signoff/dsv_guard.toml
---only timing,power,ir`` on its database. The whole sign-off of the release
-is in ``runs/signoff.csv``.
+The sign-off figures of run K come from its whole sign-off run with
+``--record`` (SIGNOFF PASS, ``runs/signoff.csv``). The worst functional setup
+path at SS is now in the sweep logic of bank 6 in its bank channel
+(``sweep_wait[0]`` to ``sweep_row[7]``, 28.4 ps), away from the table; the
+paths at the table's pins gained slack.
 
 What is left
 ------------

@@ -33,3 +33,5 @@ J2b,ba74632 (HOT_SPOTS=0),routed (functional ECO round),11.2,0,5.4,70328,35,0,26
 J3,ba74632 + edits,routed (functional ECO round),17.3,0,5.2,70328,72,0,26341,"first hot-spot fixes with the doubled M6 straps widened; VDD 0.88%, VSS 1.03%, but 72 congested edges over the secret table; not adopted"
 J,b1c2175,detail placement,-20.24,-53.26,-8.80,70328,,,25470,hot-spot fixes (runs/ir_hotspots.rst); placed utilization 54.02%
 J,b1c2175,routed (functional ECO round),23.3,0,5.3,70328,50,0,26141,flow figures; whole sign-off in runs/closure_outline.rst
+K,3f7a550,detail placement,-13.13,-24.96,-8.80,70328,,,25457,secret table channel (runs/table_channel.rst); placed utilization 53.99%
+K,3f7a550,routed (functional ECO round),21.8,0,8.6,70328,6,0,,flow figures; whole sign-off with --record: SIGNOFF PASS
