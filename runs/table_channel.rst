@@ -66,8 +66,7 @@ detailed-route violations             0                     0
 The sign-off figures of run K come from its whole sign-off run with
 ``--record`` (SIGNOFF PASS, ``runs/signoff.csv``). The worst functional setup
 path at SS is now in the sweep logic of bank 6 in its bank channel
-(``sweep_wait[0]`` to ``sweep_row[7]``, 28.4 ps), away from the table; the
-paths at the table's pins gained slack.
+(``sweep_wait[0]`` to ``sweep_row[7]``, 28.4 ps), away from the table.
 
 What is left
 ------------
