@@ -1,0 +1,420 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two synthesized netlists"""
+
+import argparse
+import glob
+import gzip
+import random
+import re
+import sys
+from collections import defaultdict
+
+CELL_OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
+REGISTER = re.compile(r"^(DFFHQN|DFFHQ|SDFH|DFFLQN|ASYNC_DFF|DFFASRHQN)")
+TIE = re.compile(r"^TIE(HI|LO)")
+
+
+PATTERNS = 16384
+MASK = (1 << PATTERNS) - 1
+# A value that fewer patterns than this set to 0 or to 1 is too rare to pair two nets by
+RARE = 16
+
+
+def read_functions(lib_dir):
+    """Output functions of the kit's cells, as Python expressions over their input pins"""
+    functions = {}
+    for path in glob.glob(f"{lib_dir}/asap7sc7p5t_*_RVT_SS_nldm_*.lib*"):
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as library:
+            for line in library:
+                match = re.match(r"\s*cell\s*\((\w+)\)", line)
+                if match:
+                    cell = re.sub(r"_ASAP7_75t_R$", "", match.group(1))
+                    continue
+                match = re.match(r"\s*pin\s*\((\w+)\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"(.*)"', line)
+                if match and cell is not None:
+                    expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions[(cell, pin)] = compile(expression, cell, "eval")
+    return functions
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def split_bits(text):
+    """Nets of a connection, most significant first"""
+    text = text.strip()
+    if text.startswith("{"):
+        text = text[1:-1]
+    return [plain(part.strip()) for part in text.split(",") if part.strip()]
+
+
+class Netlist:
+    def __init__(self, path):
+        self.modules = {}
+        module = None
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        for statement in text.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            words = statement.split(None, 1)
+            if words[0] == "module":
+                name = re.match(r"module\s+(\S+?)\s*\(", statement).group(1)
+                module = {"ports": {}, "insts": []}
+                self.modules[plain(name)] = module
+                statement = statement[statement.index(")") + 1:].strip()
+                if not statement:
+                    continue
+                words = statement.split(None, 1)
+            if words[0] == "endmodule":
+                rest = words[1] if len(words) > 1 else ""
+                module = None
+                if not rest.strip():
+                    continue
+                statement = rest.strip()
+                words = statement.split(None, 1)
+                if words[0] == "module":
+                    name = re.match(r"module\s+(\S+?)\s*\(", statement).group(1)
+                    module = {"ports": {}, "insts": []}
+                    self.modules[plain(name)] = module
+                    continue
+            if words[0] in ("input", "output", "inout"):
+                match = re.match(r"(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(\S+)", statement)
+                direction, _, high, low, name = match.groups()
+                name = plain(name)
+                if high is None:
+                    module["ports"][name] = (direction, [name])
+                else:
+                    high, low = int(high), int(low)
+                    step = -1 if high >= low else 1
+                    bits = [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+                    module["ports"][name] = (direction, bits)
+                continue
+            if words[0] in ("wire", "reg", "assign") or module is None:
+                continue
+            match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, flags=re.S)
+            if not match:
+                continue
+            cell, name, body = match.groups()
+            pins = {}
+            for pin, connection in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body, flags=re.S):
+                pins[pin] = split_bits(connection)
+            module["insts"].append((cell, plain(name), pins))
+
+
+def pin_direction(netlist, cell, pin):
+    if cell in netlist.modules:
+        return netlist.modules[cell]["ports"][pin][0]
+    if re.match(r".*_ASAP7_", cell):
+        return "output" if pin in CELL_OUTPUTS else "input"
+    return "output" if pin.endswith("_out") else "input"
+
+
+class Design:
+    """The top module's gates, with each net's driver and a functional key for it"""
+
+    def __init__(self, netlist, top):
+        self.netlist = netlist
+        module = netlist.modules[top]
+        self.ports = module["ports"]
+        self.gates = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.registers = {}
+        for direction, bits in module["ports"].values():
+            if direction == "input":
+                for bit in bits:
+                    self.driver[bit] = ("port", bit)
+        for cell, name, pins in module["insts"]:
+            self.gates[name] = (cell, pins)
+            if REGISTER.match(cell):
+                self.registers[name] = cell
+            for pin, nets in pins.items():
+                direction = pin_direction(netlist, cell, pin)
+                if cell in netlist.modules:
+                    bits = netlist.modules[cell]["ports"][pin][1]
+                    pairs = list(zip(bits, nets))
+                else:
+                    pairs = [(f"{pin}[{len(nets) - 1 - index}]" if len(nets) > 1 else pin, net)
+                             for index, net in enumerate(nets)]
+                for bit, net in pairs:
+                    if direction == "output":
+                        self.driver[net] = ("gate", name, bit)
+                    else:
+                        self.loads[net].append((name, bit))
+        self.keys = {}
+        self.values = {}
+
+    def value(self, net, functions):
+        """Net's value under the shared random patterns, each leaf drawn from its own name"""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                if leaf[0] == "tie":
+                    self.values[current] = MASK if leaf[1] == "TIEHI" else 0
+                else:
+                    self.values[current] = random.Random(repr(leaf)).getrandbits(PATTERNS)
+                stack.pop()
+                continue
+            _, name, output = self.driver[current]
+            cell, pins = self.gates[name]
+            inputs = {pin: nets[0] for pin, nets in pins.items() if pin not in CELL_OUTPUTS}
+            missing = [net_in for net_in in inputs.values() if net_in not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = functions[(re.sub(r"_ASAP7_75t_\w+$", "", cell), output)]
+            self.values[current] = eval(function, {}, {pin: self.values[n] for pin, n in inputs.items()}) & MASK
+            stack.pop()
+        return self.values[net]
+
+    def leaf(self, net):
+        """Key of a net that a register, port, macro, kept module or tie drives, else None"""
+        source = self.driver.get(net)
+        if source is None:
+            return ("undriven", net)
+        if source[0] == "port":
+            return ("port", net)
+        _, name, pin = source
+        cell = self.gates[name][0]
+        if (REGISTER.match(cell) or cell.startswith("ICG") or cell in self.netlist.modules
+                or not re.match(r".*_ASAP7_", cell)):
+            return ("inst", name, pin)
+        if TIE.match(cell):
+            return ("tie", cell[:5])
+        return None
+
+    def key(self, net):
+        """Functional key of a net: its leaf, or its gate's master and input keys, computed without recursion"""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.keys:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.keys[current] = leaf
+                stack.pop()
+                continue
+            _, name, _ = self.driver[current]
+            cell, pins = self.gates[name]
+            inputs = [(pin, nets[0]) for pin, nets in sorted(pins.items()) if pin not in CELL_OUTPUTS]
+            missing = [net_in for _, net_in in inputs if net_in not in self.keys]
+            if missing:
+                stack.extend(missing)
+                continue
+            output = self.driver[current][2]
+            function = re.sub(r"x\d+(p\d+)?_ASAP7_75t_\w+$", "", cell)
+            if function in ("BUF", "HB1", "HB2", "HB3", "HB4") and len(inputs) == 1:
+                self.keys[current] = self.keys[inputs[0][1]]
+            elif function == "INV":
+                inner = self.keys[inputs[0][1]]
+                self.keys[current] = inner[1] if isinstance(inner, tuple) and inner[0] == "inv" else ("inv", inner)
+            else:
+                self.keys[current] = hash((function, output, tuple((pin, self.keys[net_in]) for pin, net_in in inputs)))
+            stack.pop()
+        return self.keys[net]
+
+    def cone_gates(self, net, stop):
+        """Gates between a net and the leaves or the nets in stop"""
+        found = []
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or current in stop or self.leaf(current) is not None:
+                continue
+            seen.add(current)
+            _, name, _ = self.driver[current]
+            if name in found:
+                continue
+            found.append(name)
+            cell, pins = self.gates[name]
+            stack.extend(nets[0] for pin, nets in pins.items() if pin not in CELL_OUTPUTS)
+        return found
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--old", required=True, help="the release's synthesized netlist")
+    parser.add_argument("--new", required=True, help="the patched RTL's synthesized netlist")
+    parser.add_argument("--layout", required=True, help="the released layout's netlist, for the nets that it kept")
+    parser.add_argument("--top", default="dsv_guard")
+    parser.add_argument("--lib-dir", default="/opt/orfs/flow/platforms/asap7/lib/NLDM")
+    parser.add_argument("--tcl", required=True, help="the patch as layout commands")
+    args = parser.parse_args()
+
+    print("eco cones: reading the netlists", flush=True)
+    old = Design(Netlist(args.old), args.top)
+    new = Design(Netlist(args.new), args.top)
+    layout_nets = set()
+    for line in open(args.layout):
+        for match in re.finditer(r"\.\w+\((\\\S+ |[\w$\[\]]+)\)", line):
+            layout_nets.add(plain(match.group(1).strip()))
+
+    # Find the registers whose next state changed
+    # A register that reads an added one has changed. Other nets are paired by their values under shared random
+    # patterns. A value that the patterns seldom set or clear (an address decode, say) is paired by structure alone,
+    # so a register with such a next state, in a unit that gained registers, is taken as changed unless its gates
+    # match. A change seen only in such rare patterns elsewhere can be missed, which the equivalence check catches.
+    functions = read_functions(args.lib_dir)
+
+    def rare(value):
+        ones = bin(value).count("1")
+        return min(ones, PATTERNS - ones) < RARE
+
+    added = sorted(set(new.registers) - set(old.registers))
+    removed = sorted(set(old.registers) - set(new.registers))
+    added_set = set(added)
+
+    def reads_added(name):
+        """Whether a register's next state reads an added register"""
+        seen = set()
+        stack = [new.gates[name][1]["D"][0]]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            leaf = new.leaf(net)
+            if leaf is not None:
+                if leaf[0] == "inst" and leaf[1] in added_set:
+                    return True
+                continue
+            cell, pins = new.gates[new.driver[net][1]]
+            stack.extend(nets[0] for pin, nets in pins.items() if pin not in CELL_OUTPUTS)
+        return False
+
+    added_units = {name.split(".")[0] for name in added}
+    changed = []
+    differing = 0
+    for name in sorted(set(new.registers) & set(old.registers)):
+        new_d = new.gates[name][1]["D"][0]
+        old_d = old.gates[name][1]["D"][0]
+        new_value = new.value(new_d, functions)
+        if new_value != old.value(old_d, functions):
+            changed.append(name)
+            differing += 1
+        elif reads_added(name):
+            changed.append(name)
+        elif name.split(".")[0] in added_units and rare(new_value) and new.key(new_d) != old.key(old_d):
+            changed.append(name)
+    print(f"eco cones: {len(added)} registers added, {len(changed)} changed ({differing} by value), "
+          f"{len(removed)} removed", flush=True)
+    if removed:
+        sys.exit("eco cones: the patch removes registers, which this flow does not handle: " + " ".join(removed[:5]))
+
+    # Check the outputs that the patch may have changed
+    for direction, bits in new.ports.values():
+        if direction != "output":
+            continue
+        for bit in bits:
+            if bit in new.driver and bit in old.driver and new.value(bit, functions) != old.value(bit, functions):
+                sys.exit(f"eco cones: output {bit} changed, which this flow does not handle")
+
+    # Reuse every net of the release whose function the layout still carries
+    old_by_value = {}
+    old_by_key = {}
+    for net in old.driver:
+        if net in layout_nets:
+            value = old.value(net, functions)
+            if not rare(value):
+                old_by_value.setdefault(value, net)
+            old_by_key.setdefault(old.key(net), net)
+
+    def reference(net):
+        leaf = new.leaf(net)
+        if leaf is not None:
+            if leaf[0] == "port":
+                return ("port", net)
+            if leaf[0] == "inst" and leaf[1] in new.registers:
+                return ("register", leaf[1], leaf[2])
+        value = new.value(net, functions)
+        found = None if rare(value) else old_by_value.get(value)
+        if found is None:
+            found = old_by_key.get(new.key(net))
+        if found is not None:
+            return ("net", found)
+        if leaf is not None:
+            sys.exit(f"eco cones: no net of the layout carries {leaf}")
+        return None
+
+    # Copy the gates that no net of the layout stands for
+    copied = []
+    made = {}
+    stack = [new.gates[name][1]["D"][0] for name in added + changed]
+    while stack:
+        net = stack.pop()
+        if net in made or reference(net) is not None:
+            continue
+        _, name, _ = new.driver[net]
+        made[net] = f"eco1_net_{len(made)}"
+        if name in copied:
+            continue
+        copied.append(name)
+        cell, pins = new.gates[name]
+        stack.extend(nets[0] for pin, nets in pins.items() if pin not in CELL_OUTPUTS)
+    for name in copied:
+        cell, pins = new.gates[name]
+        for pin, nets in pins.items():
+            if pin in CELL_OUTPUTS and nets[0] not in made:
+                made[nets[0]] = f"eco1_net_{len(made)}"
+    print(f"eco cones: {len(copied)} gates copied, {len(made)} nets made", flush=True)
+
+    def connection(net):
+        if net in made:
+            return ["made", made[net]]
+        found = reference(net)
+        return list(found)
+
+    with open(args.tcl, "w") as out:
+        out.write(f"# Generated by scripts/eco_cones.py from {args.old} and {args.new}\n")
+        out.write("set eco_nets {" + " ".join(tcl_word(name) for name in sorted(set(made.values()))) + "}\n")
+        out.write("set eco_registers_added {\n")
+        for name in added:
+            cell, pins = new.gates[name]
+            data = tcl_word(" ".join(tcl_word(word) for word in connection(pins["D"][0])))
+            out.write(f"    {{{tcl_word(name)} {cell} {data} "
+                      f"{tcl_word(made.get(pins['QN'][0], '') if 'QN' in pins else '')}}}\n")
+        out.write("}\n")
+        out.write("set eco_registers_changed {\n")
+        for name in changed:
+            pins = new.gates[name][1]
+            out.write(f"    {{{tcl_word(name)} {tcl_word(' '.join(tcl_word(w) for w in connection(pins['D'][0])))}}}\n")
+        out.write("}\n")
+        out.write("set eco_gates {\n")
+        for name in copied:
+            cell, pins = new.gates[name]
+            terms = []
+            for pin, nets in sorted(pins.items()):
+                terms.append(tcl_word(pin) + " " + tcl_word(" ".join(tcl_word(w) for w in connection(nets[0]))))
+            copy_name = "eco1_" + re.sub(r"\W", "_", name)
+            out.write(f"    {{{tcl_word(copy_name)} {cell} {{{' '.join(terms)}}}}}\n")
+        out.write("}\n")
+    for name in changed:
+        print(f"eco cones: changed {name}")
+    for name in added[:100]:
+        print(f"eco cones: added {name}")
+
+
+if __name__ == "__main__":
+    main()
