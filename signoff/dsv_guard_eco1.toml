@@ -1,0 +1,113 @@
+# Haleakala-DSV guard sign-off, ECO 1
+
+# The ECO's build writes its design description (the patched RTL and testbench) and the frozen placement's exceptions,
+# whose cell names follow the release's layout.
+include = ["signoff/dsv_guard_eco1.limits.toml", "signoff/bumps.toml", "build/eco1/frozen.toml"]
+design = "build/eco1/design.json"
+patience = 3
+
+[files]
+synth = "build/eco1/synth/dsv_guard.synth.v"
+def = "build/eco1/final/dsv_guard.def"
+gds = "build/eco1/final/dsv_guard.gds"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# Scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Launch-on-capture with two core pulses from the clock controller
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Allow-list banks
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco1/tb/models/fakeram_256x128.v"]
+# Its view for power carries no internal power or leakage, so that power.macro_mw alone counts.
+lib = { typical = "build/dsv_guard/power_lib/fakeram_256x128.lib" }
+
+# Secret table
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/eco1/tb/models/fakeram7_64x256.v"]
+# Its view for power carries no internal power or leakage, so that power.macro_mw alone counts.
+lib = { typical = "build/dsv_guard/power_lib/fakeram7_64x256.lib" }
+
+# Stream buffer
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco1/tb/models/fakeregfile_64x64.v"]
+# Its view for power carries no internal power or leakage, so that power.macro_mw alone counts.
+lib = { typical = "build/dsv_guard/power_lib/fakeregfile_64x64.lib" }
+
+# Power over the virus alone
+# The workload run's set-up before the back-to-back queries and its drain after them are left out of the average.
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
+# Release 1.1's routed layout
+# Only the cells that the ECO adds, resizes or sweeps may differ in placement.
+[frozen]
+start = "build/dsv_guard/final/dsv_guard.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO 1 adds the sweep counters' registers and cones, sweeps the read multiplexer's gates that they replace, and resizes cells in its timing repair; every other cell keeps its place"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, and the ECO splices its new flops into the chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, synchronised in each domain"
+
+# Reset synchronisers in capture mode, where the ring domain runs on scan_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "both resets reach only the first stage of their synchronisers, as in the functional mode"
+
+# Register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.ack", "u_reg_ring.core_ready", "u_reg_ring.u_node.req"]
+reason = "request, acknowledge and the core's reset status each pass a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.u_node.req_addr", "u_reg_ring.u_node.req_wdata", "u_reg_ring.u_node.req_write"]
+reason = "the request's fields are held in ring-domain flops while the request is up, and the core samples them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.resp_error", "u_reg_ring.resp_rdata"]
+to = ["u_reg_ring.u_node.reply_data", "u_reg_ring.u_node.reply_error"]
+reason = "the response is held in core flops while the acknowledge is up, and the ring node samples it on the synchronised acknowledge"
+
+# Cells that the ECO adds
+# The changed cones came to 958 gates and 82 registers on run J; the bound leaves room for the repair rounds' buffers.
+[[goal]]
+figure = "cells_added"
+max = 1400
+
+# Both counters checked against the testbench's own count at the bank macros' pins
+[[goal]]
+figure = "bench_sweep_accesses_errors"
+max = 0
+
+[[goal]]
+figure = "bench_sweep_waits_errors"
+max = 0
