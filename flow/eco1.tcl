@@ -284,41 +284,7 @@ if {$step eq "place"} {
         puts "eco1 clock: [$flop getName] from [$best getName]"
     }
 
-    # Splice each new flop into the chain of its stripe, ahead of the nearest core scan flop
-    # The new flop takes that flop's scan input, which may come from a hold buffer, and feeds it in turn. The ring
-    # chain is left alone.
-    set ring_names {}
-    foreach register [all_registers -clock ring_clk -edge_triggered] {
-        dict set ring_names [string map {\\ {}} [get_full_name $register]] 1
-    }
-    set core_flops {}
-    foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $flops $inst] >= 0} continue
-        if {[dict exists $ring_names [string map {\\ {}} [$inst getName]]]} continue
-        lappend core_flops $inst
-    }
-    foreach flop $flops {
-        set box [$flop getBBox]
-        set best ""
-        foreach inst $core_flops {
-            set other [$inst getBBox]
-            set distance [expr {abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $inst
-                set best_distance $distance
-            }
-        }
-        set next [$best findITerm SI]
-        set link [$next getNet]
-        $next disconnect
-        $next connect [[$flop findITerm QN] getNet]
-        [$flop findITerm SI] connect $link
-        [$flop findITerm SE] connect [[$best findITerm SE] getNet]
-        puts "scan stitch: [$flop getName] ahead of [$best getName]"
-        lappend core_flops $flop
-    }
-
-    # Trace every chain from its scan input to its scan output, for the scan flush
+    # Trace every chain from its scan input to its scan output
     # Between two links a chain passes only buffers and inverters (hold pads and the repair's pairs), so each search
     # crosses those alone.
     proc chain_next {net} {
@@ -344,21 +310,66 @@ if {$step eq "place"} {
         }
         return $found
     }
-    set chain 0
-    while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
-        set net [$port getNet]
-        set length 0
-        while {1} {
-            set next [chain_next $net]
-            if {[llength $next] != 1} {
-                set ends [lmap item $next { expr {$item eq "port" ? $item : [$item getName]} }]
-                error "eco1: chain $chain forks or ends at [$net getName]: $ends"
+    proc trace_chains {} {
+        global block
+        set chains {}
+        set chain 0
+        while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+            set net [$port getNet]
+            set members {}
+            while {1} {
+                set next [chain_next $net]
+                if {[llength $next] != 1} {
+                    set ends [lmap item $next { expr {$item eq "port" ? $item : [$item getName]} }]
+                    error "eco1: chain $chain forks or ends at [$net getName]: $ends"
+                }
+                if {$next eq "port"} break
+                lappend members $next
+                set net [[$next findITerm QN] getNet]
             }
-            if {$next eq "port"} break
-            set net [[$next findITerm QN] getNet]
-            incr length
+            lappend chains $members
+            incr chain
         }
-        puts "scan stitch: chain $chain holds $length flops"
+        return $chains
+    }
+    set chains [trace_chains]
+
+    # Splice each new flop into the shortest core chain, ahead of that chain's flop nearest it
+    # The core chains stay within one flop of each other, as the stitching made them; the ring chain is left alone.
+    # The new flop takes that flop's scan input, which may come from a hold buffer, and feeds it in turn.
+    set core_chains [expr {[llength $chains] - $scan_chains_ring}]
+    foreach flop $flops {
+        set shortest 0
+        for {set chain 1} {$chain < $core_chains} {incr chain} {
+            if {[llength [lindex $chains $chain]] < [llength [lindex $chains $shortest]]} {
+                set shortest $chain
+            }
+        }
+        set box [$flop getBBox]
+        set best ""
+        foreach inst [lindex $chains $shortest] {
+            set other [$inst getBBox]
+            set distance [expr {abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        set next [$best findITerm SI]
+        set link [$next getNet]
+        $next disconnect
+        $next connect [[$flop findITerm QN] getNet]
+        [$flop findITerm SI] connect $link
+        [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+        lset chains $shortest [linsert [lindex $chains $shortest] 0 $flop]
+        puts [format "scan stitch: %s into chain %d ahead of %s, %.1f um away" [$flop getName] $shortest [$best getName] \
+            [expr {double($best_distance) / $dbu}]]
+    }
+
+    # Count each chain again, for the scan flush
+    set chain 0
+    foreach members [trace_chains] {
+        puts "scan stitch: chain $chain holds [llength $members] flops"
         incr chain
     }
 
