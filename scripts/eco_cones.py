@@ -14,7 +14,7 @@ REGISTER = re.compile(r"^(DFFHQN|DFFHQ|SDFH|DFFLQN|ASYNC_DFF|DFFASRHQN)")
 TIE = re.compile(r"^TIE(HI|LO)")
 
 
-PATTERNS = 16384
+PATTERNS = 65536
 MASK = (1 << PATTERNS) - 1
 # A value that fewer patterns than this set to 0 or to 1 is too rare to pair two nets by
 RARE = 16
@@ -331,14 +331,12 @@ def main():
             if bit in new.driver and bit in old.driver and new.value(bit, functions) != old.value(bit, functions):
                 sys.exit(f"eco cones: output {bit} changed, which this flow does not handle")
 
-    # Reuse every net of the release whose function the layout still carries
-    old_by_value = {}
+    # Copy each changed cone whole, down to registers, ports, macros and kept modules
+    # Only those keep their names in the layout. A net inside a cone that carries the same values can still differ
+    # from the one needed in patterns too rare to draw, and the layout's repair may have rebuilt it.
     old_by_key = {}
     for net in old.driver:
-        if net in layout_nets:
-            value = old.value(net, functions)
-            if not rare(value):
-                old_by_value.setdefault(value, net)
+        if net in layout_nets and old.leaf(net) is not None:
             old_by_key.setdefault(old.key(net), net)
 
     def reference(net):
@@ -348,15 +346,12 @@ def main():
                 return ("port", net)
             if leaf[0] == "inst" and leaf[1] in new.registers:
                 return ("register", leaf[1], leaf[2])
-        value = new.value(net, functions)
-        found = None if rare(value) else old_by_value.get(value)
+        if leaf is None:
+            return None
+        found = old_by_key.get(new.key(net))
         if found is None:
-            found = old_by_key.get(new.key(net))
-        if found is not None:
-            return ("net", found)
-        if leaf is not None:
             sys.exit(f"eco cones: no net of the layout carries {leaf}")
-        return None
+        return ("net", found)
 
     # Copy the gates that no net of the layout stands for
     copied = []
