@@ -119,12 +119,14 @@ if {$step eq "import"} {
     }
 
     # Sweep the gates that drive nothing any more
-    # Only the fan-in of the pins just freed is swept, so that loose ends of the release stay as they were.
+    # Only the fan-in of the pins just freed is swept, so that loose ends of the release stay as they were. Nets wait
+    # in the list by name, since one may be destroyed before its turn.
     set swept 0
+    set dropped [lmap net $dropped { $net getName }]
     while {[llength $dropped]} {
-        set net [lindex $dropped 0]
+        set net [$block findNet [lindex $dropped 0]]
         set dropped [lrange $dropped 1 end]
-        if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
         set driver ""
         set loads 0
         foreach iterm [$net getITerms] {
@@ -140,7 +142,7 @@ if {$step eq "import"} {
         foreach iterm [$driver getITerms] {
             set input [$iterm getNet]
             if {$input ne "NULL" && ![$iterm isOutputSignal] && ![$input isSpecial]} {
-                lappend dropped $input
+                lappend dropped [$input getName]
                 touch $input
             }
         }
