@@ -95,17 +95,20 @@ Figure                                     Run J             ECO 1 on run J
 Setup slack, flow's last round             23.3 ps           -0.1 ps
 Hold slack, flow's last round              9.1 ps            7.9 ps
 Shift-mode hold, flow's shift round        5.3 ps            5.4 ps
-Sign-off setup slack, worst                37.4 ps           35.6 ps
-Sign-off hold slack, worst                 8.0 ps            8.6 ps
+Sign-off setup slack, worst                37.4 ps           10.1 ps
+Sign-off hold slack, worst                 8.0 ps            3.5 ps
+Sign-off power, virus window               72.4 mW           73.8 mW
 Static drop, worst supply                  1.02%             1.03%
 Global-route overflow                      2 tracks, worst   3,719 (incremental)
 =========================================  ================  ================
 
 Sign-off passed the ECO's layout in every mode and corner (``slack``, 54
-items), with the worst setup in functional mode at the slow corner and the
-worst hold at the fast one, and its equivalence check proved the final
-netlist equal to the patched RTL's synthesis. The drop is that of VSS, at the
-workload's own power window (3,736 to 8,253 ns, as for run J).
+items). The worst setup is in functional mode at the slow corner, as for run
+J, and the worst hold moved to shift mode at the fast corner. Its equivalence
+check proved the final netlist equal to the patched RTL's synthesis, and its
+frozen check counted 6,337 cells added, 931 resized, 862 moved, 482 removed
+and 16,238 nets rerouted. The drop is that of VSS, over the workload's power
+window (3,736 to 8,253 ns, as for run J).
 
 Global routing of the release left 50 congested gcell edges, 2 tracks over at
 worst. The incremental route of the ECO's nets started from 15 tracks of
@@ -163,7 +166,9 @@ removed, since the placement repair sized up cells of the release on the new
 paths and the sweep removed the old read multiplexer. The counters' testbench
 checks are goals of the configuration and fail until the testbench patch is
 in ``eco/``. The sign-off run covered the lock, equivalence, frozen,
-placement, power, drop and timing groups. The testbench, gate-level
+placement, routing, power, drop, timing and goal groups, and failed only its
+goals: the testbench figures were not measured, and the run read the earlier
+bound of 1,400 added cells. The testbench, gate-level
 simulation, RTL match, structure, crossings and the DRC and LVS decks were
 not run on the ECO's layout. The scan flush (16 chains, 17,264 bits), the
 routed floorplan check, the views and their read-back checks passed on it,
