@@ -1,6 +1,49 @@
 Release run
 ===========
 
+Release 1.1
+-----------
+
+The release run of 1.1 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8``
+at commit ``7c23cdd``. It cloned the committed tree outside the repository,
+built it to GDS from synthesis in an empty folder, ran ``signoff run
+signoff/dsv_guard.toml --release`` on that build, and then the project's own
+checks on the same database. The build reproduced run K: its final DEF is
+byte for byte that of run K (``cmp``), and its GDS differs only in the date
+stamps of the library and structure records (1,692 bytes, same length).
+
+``SIGNOFF PASS dsv_guard: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with the release bars (signoff 1.6d). The record
+check compared 21 figures with ``runs/signoff.csv`` (run K's) and passed.
+``signoff/pending`` is empty. The own checks that followed all passed, and the
+target exited 0::
+
+    scan flush: pass, 16 chains, 17184 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    views check lef: pass
+    views check model ss: pass, 2050 arcs within 3.0 ps
+    views check model tt: pass, 2050 arcs within 3.0 ps
+    views check model ff: pass, 2050 arcs within 3.0 ps
+    views check sdc func: pass
+    views check sdc shift: pass
+    views check sdc capture: pass
+    views check spef: pass   (SS, TT and FF)
+
+The models were written from the run's own parasitics with the block's
+derates. The largest model-minus-block difference of each group was at most
+1.99 ps at every corner (``timer`` at SS); the full table for run J is in
+*Timing models with the block's derates*. The gate-level BIST runs on the
+final netlist printed the same status as in release 1.0::
+
+    [bist cycle 6045] BIST_STATUS 0x00010000: done, 13 macros tested, fail bits 0x0000
+
+``make ring-reset`` is not part of the own checks: it is a listed miss of the
+released RTL (*Ring hang from unknown register states*).
+
+Release 1.0
+-----------
+
 The release run is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` at
 commit ``45b507b``. It clones the committed tree outside the repository,
 builds it to GDS from synthesis in an empty folder, runs ``signoff run
@@ -11,7 +54,7 @@ their read-back. The build reproduced run J exactly: its final DEF and
 netlist are byte for byte those of run J (``cmp``).
 
 Verdict
--------
+~~~~~~~
 
 ``SIGNOFF PASS dsv_guard: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults``, with the release bars (signoff 1.6d). The record
@@ -44,7 +87,7 @@ passed all six steps from a fresh clone with an empty ``HOME``. The layout is
 the same in both runs.
 
 Memory BIST on the final netlist
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off runs every testbench run on the synthesized and on the final
 netlist, each from three random starts and from all ones. The BIST runs
@@ -76,7 +119,7 @@ same lines stand in the logs of the other two seeds and of the all-ones
 start, and all twelve logs end with ``BENCH PASS``.
 
 Read-back checks seen to fail
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each read-back check of ``make views-check`` was run once on a damaged copy
 of its view (``VIEWS_CHECKED`` pointing at the copy), on an earlier routed
