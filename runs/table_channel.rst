@@ -50,7 +50,7 @@ table and the other hot-spot measures are unchanged.
 ====================================  ====================  ====================
 Figure                                Run J (b1c2175)       Run K (3f7a550)
 ====================================  ====================  ====================
-congested gcell edges at global route 50, worst 2 over      6, worst 1 over
+congested edges at global route       50, worst 2 over      6, worst 1 over
 edges at the table's corner           24                    0
 table data connections west of it     274 of 1,280          0 of 1,280
 global-route wirelength               949,970 um            901,459 um
