@@ -38,6 +38,9 @@ final netlist printed the same status as in release 1.0::
 
     [bist cycle 6045] BIST_STATUS 0x00010000: done, 13 macros tested, fail bits 0x0000
 
+CI (``.ci/run``) then passed 6 of 6 steps on a fresh clone of ``7c23cdd``
+with an empty ``HOME``.
+
 ``make ring-reset`` is not part of the own checks: it is a listed miss of the
 released RTL (*Ring hang from unknown register states*).
 
