@@ -1,14 +1,22 @@
 --- a/rtl/allow_bank.v
 +++ b/rtl/allow_bank.v
-@@ -24,6 +24,7 @@
+@@ -24,6 +24,8 @@
      output reg          inc_refresh,
      output reg  [2:0]   inc_expiries,
      output wire         conflict,
 +    output wire         sweep_due,
++    output wire         sweep_held,
      output wire         busy,
      output wire         ram_ce,
      output wire         ram_we,
-@@ -48,7 +49,6 @@
+@@ -42,13 +44,13 @@
+     reg  [7:0]   cmp_row;
+     reg  [20:0]  cmp_key;
+     reg          wr_valid;
++    reg          wr_sweep;
+     reg  [7:0]   wr_row;
+     reg  [127:0] wr_data;
+     reg  [7:0]   sweep_row;
      reg  [15:0]  sweep_wait;
  
      wire         port_free;
@@ -16,6 +24,29 @@
      wire         grant_sweep;
      wire         grant_any;
      wire [7:0]   grant_row;
+@@ -93,6 +95,10 @@
+     assign conflict = (lookup_valid & ~lookup_grant) | (insert_valid & ~insert_grant);
+     assign busy = cmp_valid | wr_valid;
+ 
++    // Hold a due sweep on every port cycle of a lookup or insert
++    // The write of a hit or an insert holds the port too, while the sweep's own write does not count as a wait.
++    assign sweep_held = sweep_due & (lookup_grant | insert_grant | (wr_valid & ~wr_sweep));
++
+     // Drive the memory port
+     assign ram_ce = grant_any | wr_valid | clear_write;
+     assign ram_we = wr_valid | clear_write;
+@@ -177,9 +183,11 @@
+     always @(posedge clk) begin
+         if (rst) begin
+             wr_valid <= 1'b0;
++            wr_sweep <= 1'b0;
+             wr_row <= 8'd0;
+         end else begin
+             wr_valid <= write_back;
++            wr_sweep <= do_sweep;
+             wr_row <= cmp_row;
+         end
+     end
 --- a/rtl/allow_list.v
 +++ b/rtl/allow_list.v
 @@ -24,6 +24,8 @@
@@ -27,13 +58,14 @@
      output wire [7:0]    bank_ce,
      output wire [7:0]    bank_we,
      output wire [63:0]   bank_addr,
-@@ -87,9 +89,14 @@
+@@ -87,9 +89,15 @@
      wire [23:0]  bank_expiries;
      wire [7:0]   bank_conflict;
      wire [7:0]   bank_busy;
 +    wire [7:0]   sweep_due;
 +    wire [7:0]   sweep_access;
 +    wire [7:0]   sweep_wait;
++    wire [7:0]   sweep_held;
      wire         clear_go;
      reg  [5:0]   expiry_sum;
      reg  [3:0]   conflict_sum;
@@ -42,26 +74,27 @@
      integer      i;
  
      // Hold lookups and inserts back while a clear waits or runs
-@@ -185,6 +192,7 @@
+@@ -185,6 +193,8 @@
                  .inc_refresh        (bank_refresh[b]),
                  .inc_expiries       (bank_expiries[3*b+2:3*b]),
                  .conflict           (bank_conflict[b]),
 +                .sweep_due          (sweep_due[b]),
++                .sweep_held         (sweep_held[b]),
                  .busy               (bank_busy[b]),
                  .ram_ce             (bank_ce[b]),
                  .ram_we             (bank_we[b]),
-@@ -192,6 +200,10 @@
+@@ -192,6 +202,10 @@
                  .ram_wdata          (bank_wdata[128*b+127:128*b]),
                  .ram_rdata          (bank_rdata[128*b+127:128*b])
              );
 +
-+            // A read that is neither a lookup nor an insert is the sweep's, and a due sweep waits while either is granted
++            // Count a read that is neither a lookup nor an insert as the sweep's
 +            assign sweep_access[b] = bank_ce[b] & ~bank_we[b] & ~lookup_grant[b] & ~insert_grant[b];
-+            assign sweep_wait[b] = sweep_due[b] & (lookup_grant[b] | insert_grant[b]);
++            assign sweep_wait[b] = sweep_held[b];
          end
      endgenerate
  
-@@ -235,9 +247,13 @@
+@@ -235,9 +249,13 @@
      always @(*) begin
          expiry_sum = 6'd0;
          conflict_sum = 4'd0;
@@ -75,7 +108,7 @@
          end
      end
  
-@@ -248,12 +264,16 @@
+@@ -248,12 +266,16 @@
              inc_refreshes <= 1'b0;
              inc_expiries <= 6'd0;
              inc_bank_conflicts <= 4'd0;
