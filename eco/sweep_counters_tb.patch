@@ -1,10 +1,10 @@
 Testbench checks of the ECO 1 sweep counters
 
 diff --git a/tb/README.rst b/tb/README.rst
-index 24a1b0c..9653d6d 100644
+index 24a1b0c..9c86a63 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -112,6 +112,32 @@ cycles counted and the cycles that the sweep waited for lookups and inserts,
+@@ -112,6 +112,36 @@ cycles counted and the cycles that the sweep waited for lookups and inserts,
  and the run fails when a bank makes fewer sweep accesses than the arbitration
  allows (*Haleakala-DSV guard*, section *Allow-list*).
  
@@ -30,6 +30,10 @@ index 24a1b0c..9653d6d 100644
 +                            in one bank at full rate
 +``+test=allowlist``         expiry at a sweep interval of 8             upper bound
 +==========================  ==========================================  ============
++
++A run that checks the counters prints, as it ends, how many of those checks
++failed for each counter (``FIGURE sweep_accesses_errors`` and ``FIGURE
++sweep_waits_errors``), and the ECO's sign-off holds both to 0 over every run.
 +
 +The register run reads both counters as 0 after reset with the sweep stopped,
 +and refuses writes to them. The first unmapped counter address is then 0x050.
@@ -129,7 +133,7 @@ index 09fba27..3ead053 100644
      // two queries from one source in flight: the second may miss and be admitted
      // again, and its insert is then a refresh
 diff --git a/tb/dsv_guard_tb.sv b/tb/dsv_guard_tb.sv
-index 3074b1b..28a1903 100644
+index 3074b1b..1565c91 100644
 --- a/tb/dsv_guard_tb.sv
 +++ b/tb/dsv_guard_tb.sv
 @@ -37,7 +37,9 @@ module dsv_guard_tb;
@@ -143,7 +147,30 @@ index 3074b1b..28a1903 100644
  
    // counters whose change the bench predicts in every run
    localparam int OUTCOME_COUNTERS = 14'b00_1000_1111_1111;
-@@ -567,7 +569,7 @@ module dsv_guard_tb;
+@@ -183,6 +185,11 @@ module dsv_guard_tb;
+   int watchdog_cycles = 100000;
+   bit finished = 0;
+ 
++  // sweep counter checks made and failed, printed as figures when the run ends
++  int sweep_checks = 0;
++  int sweep_access_errors = 0;
++  int sweep_wait_errors = 0;
++
+   // Errors are queued and printed by one process, which keeps each call small
+   string error_messages [$];
+   int error_cycles [$];
+@@ -205,6 +212,10 @@ module dsv_guard_tb;
+     report_ring_times();
+     report_errors();
+     finished = 1;
++    if (sweep_checks > 0) begin
++      $display("FIGURE sweep_accesses_errors %0d", sweep_access_errors);
++      $display("FIGURE sweep_waits_errors %0d", sweep_wait_errors);
++    end
+     if (error_count == 0)
+       $display("BENCH PASS");
+     else
+@@ -567,7 +578,7 @@ module dsv_guard_tb;
  
    string counter_names [0:NUM_COUNTERS-1] = '{"frames_in", "pass_disabled", "pass_host", "pass_listed",
      "reply_tc", "pass_admitted", "reply_badcookie", "inserts", "replacements", "refreshes", "expiries",
@@ -152,7 +179,7 @@ index 3074b1b..28a1903 100644
    logic [31:0] counter_base [0:NUM_COUNTERS-1];
    int counter_expect [0:NUM_COUNTERS-1];
    int extra_jobs = 0;
-@@ -615,6 +617,82 @@ module dsv_guard_tb;
+@@ -615,6 +626,88 @@ module dsv_guard_tb;
      return int'(counter_now[index] - counter_base[index]);
    endfunction
  
@@ -215,19 +242,25 @@ index 3074b1b..28a1903 100644
 +    sweeps = pin_total(0) - window_reads - lookups - inserts;
 +    sweep_writes = pin_total(1) - window_writes - hits - inserts;
 +    holds = lookups + hits + 2 * inserts;
++    sweep_checks++;
 +    if (sweeps < 0 || sweep_writes < 0 || sweep_writes > sweeps)
 +      fail($sformatf("sweep %s: %0d sweep reads and %0d sweep writes at the bank pins after %0d lookups, %0d hits and %0d inserts",
 +                     when, sweeps, sweep_writes, lookups, hits, inserts));
 +
-+    if (grown[0] != 32'(sweeps))
++    if (grown[0] != 32'(sweeps)) begin
++      sweep_access_errors++;
 +      fail($sformatf("counter sweep_accesses %s: %0d sweep reads at the bank pins, counted +%0d", when, sweeps,
 +                     grown[0]));
-+    if (full_rate && grown[1] != 32'(holds))
++    end
++    if (full_rate && grown[1] != 32'(holds)) begin
++      sweep_wait_errors++;
 +      fail($sformatf("counter sweep_waits %s: %0d lookup and insert port cycles at full rate, counted +%0d", when,
 +                     holds, grown[1]));
-+    else if (!full_rate && grown[1] > 32'(holds))
++    end else if (!full_rate && grown[1] > 32'(holds)) begin
++      sweep_wait_errors++;
 +      fail($sformatf("counter sweep_waits %s: counted +%0d, more than the %0d lookup and insert port cycles", when,
 +                     grown[1], holds));
++    end
 +    note($sformatf("sweep counters %s: sweep_accesses +%0d, sweep_waits +%0d; at the pins %0d sweep reads (%0d writing), %0d lookup and insert port cycles",
 +                   when, grown[0], grown[1], sweeps, sweep_writes, holds));
 +  endtask
@@ -235,7 +268,7 @@ index 3074b1b..28a1903 100644
    // ---------------------------------------------------------------
    // Query description and frame builder
  
-@@ -1486,6 +1564,13 @@ module dsv_guard_tb;
+@@ -1486,6 +1579,13 @@ module dsv_guard_tb;
        counter_expect[CNT_INSERTS]++;
        list_source(q_src_ip);
      end
@@ -249,7 +282,7 @@ index 3074b1b..28a1903 100644
      send_tx(q_tenant);
      send_request = 0;
    end
-@@ -1540,6 +1625,7 @@ module dsv_guard_tb;
+@@ -1540,6 +1640,7 @@ module dsv_guard_tb;
      reset_config_model();
      clear_list_model();
      zero_counter_model();
@@ -257,7 +290,7 @@ index 3074b1b..28a1903 100644
    endtask
  
    task automatic wait_ready_body(input int limit, input string what);
-@@ -1740,6 +1826,7 @@ module dsv_guard_tb;
+@@ -1740,6 +1841,7 @@ module dsv_guard_tb;
    localparam int UTIL_ADMIT = 5;
    localparam int UTIL_READY = 6;
    localparam int UTIL_FILLER = 7;
@@ -265,7 +298,7 @@ index 3074b1b..28a1903 100644
  
    initial forever begin
      wait (util_request);
-@@ -1751,6 +1838,7 @@ module dsv_guard_tb;
+@@ -1751,6 +1853,7 @@ module dsv_guard_tb;
        UTIL_PROBE: probe_source_body(util_source, util_tenant, util_label);
        UTIL_ADMIT: admit_source_body(util_tenant);
        UTIL_READY: wait_ready_body(util_number, util_label);
@@ -273,7 +306,7 @@ index 3074b1b..28a1903 100644
        default: send_reset_filler_body();
      endcase
      util_request = 0;
-@@ -1804,6 +1892,10 @@ module dsv_guard_tb;
+@@ -1804,6 +1907,10 @@ module dsv_guard_tb;
      util_call(UTIL_FILLER, 0, 0, 0, "");
    endtask
  
