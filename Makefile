@@ -439,13 +439,15 @@ signoff:
 # Own checks of one layout
 # CHECKED names the layout: the release (the default) or eco1, whose checks read its own netlist, chains, RTL and
 # views. The ECO's layout stands in as the level, and its stages before the repair rounds and its patched RTL are
-# taken as built.
+# taken as built. The ECO carries the ring reset fix, so its checks include the ring test on its RTL, its synthesis
+# and its final netlist, which must pass there.
 CHECKED ?= release
 ifeq ($(CHECKED),eco1)
 own-checks:
-	$(MAKE) scan-flush xcheck routed-check views views-check LEVEL=$(ECO1) RTL="$(ECO1_RTL)" \
-		SCAN_NETLIST=$(ECO1)/final/dsv_guard.v SCAN_STITCH_LOG=$(ECO1)/stage/place.log XCHECK=$(ECO1)/xcheck \
-		-o $(ECO1)/fill/fill.odb $(foreach file,$(ECO1_RTL),-o $(file))
+	$(MAKE) scan-flush xcheck routed-check views views-check ring-reset LEVEL=$(ECO1) RTL="$(ECO1_RTL)" \
+		THREADS=$(ECO1_THREADS) SCAN_NETLIST=$(ECO1)/final/dsv_guard.v SCAN_STITCH_LOG=$(ECO1)/stage/place.log \
+		XCHECK=$(ECO1)/xcheck RING_RESET=$(ECO1)/ring_reset \
+		-o $(ECO1)/fill/fill.odb -o $(ECO1_NETLIST) $(foreach file,$(ECO1_RTL),-o $(file))
 else
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check views views-check SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
@@ -484,6 +486,12 @@ routed-picture: $(LEVEL)/final/routed.png
 # release, and its changed cones are brought into the release's final layout by a layout stage of their own.
 .PHONY: eco1 eco1-rtl eco1-synth eco1-gds eco1-views eco1-design eco1-handoff eco1-equiv
 ECO1 := $(BUILD)/eco1
+
+# Synthesize and lay out the ECO on 8 threads, whatever THREADS says
+# Layout results can differ with the thread count, and release 1.1 was built on 8, so another count would make
+# another ECO.
+ECO1_THREADS := 8
+
 # Every patch in eco/ but the testbench's applies to the RTL, in name order.
 ECO1_PATCHES := $(filter-out %_tb.patch,$(sort $(wildcard eco/*.patch)))
 RELEASED_RTL := $(RTL)
@@ -511,6 +519,7 @@ ifneq ($(abspath $(LEVEL)),$(abspath $(ECO1)))
 $(ECO1)/synth/inputs.sha: $(ECO1_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(ECO1_NETLIST): RTL = $(ECO1_RTL)
+$(ECO1)/synth/inputs.sha $(ECO1_NETLIST): private override THREADS := $(ECO1_THREADS)
 $(ECO1_NETLIST): $(ECO1)/synth/inputs.sha
 	$(call synthesize,$@,constraints/flow.sdc,,$(ECO1)/synth/synth.log)
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO1)/synth/synth.log
@@ -524,7 +533,7 @@ $(ECO1)/patch/patch.tcl: $(NETLIST) $(ECO1_NETLIST) $(LEVEL)/final/dsv_guard.def
 	@grep -v "^eco cones: \(added\|changed\) " $(@D)/cones.log
 
 # Layout stage, one saved database a step
-# The routed step is saved as the ECO's fill stage, from which the release's repair rounds, final copy, GDS and views
+# The repaired step is saved as the ECO's fill stage, from which the release's repair rounds, final copy, GDS and views
 # run as they do for the release, with the ECO's folder as the level.
 ECO1_LAYOUT = ECO_BUILD=$(ECO1) ECO_STEP=$(1) $(call layout,flow/eco1.tcl,$(ECO1)/stage/$(1).log) || \
 	{ tail -20 $(ECO1)/stage/$(1).log; exit 1; }
@@ -536,18 +545,23 @@ $(ECO1)/stage/import.odb: $(ECO1)/patch/patch.tcl $(ECO1_STAGE_INPUTS)
 $(ECO1)/stage/place.odb: $(ECO1)/stage/import.odb
 	$(call ECO1_LAYOUT,place)
 	@grep -E "^(eco1:|scan stitch: chain)" $(ECO1)/stage/place.log
-$(ECO1)/fill/fill.odb: $(ECO1)/stage/place.odb
+$(ECO1)/stage/route.odb: $(ECO1)/stage/place.odb
 	$(call ECO1_LAYOUT,route)
 	@grep "^eco1:" $(ECO1)/stage/route.log
+$(ECO1)/fill/fill.odb: $(ECO1)/stage/route.odb
+	$(call ECO1_LAYOUT,repair)
+	@grep "^eco1:" $(ECO1)/stage/repair.log
+$(ECO1)/stage/import.odb $(ECO1)/stage/place.odb $(ECO1)/stage/route.odb $(ECO1)/fill/fill.odb: \
+	private override THREADS := $(ECO1_THREADS)
 endif
 eco1: $(ECO1)/fill/fill.odb
-	$(MAKE) --no-print-directory gds LEVEL=$(ECO1) -o $(ECO1)/fill/fill.odb
+	$(MAKE) --no-print-directory gds LEVEL=$(ECO1) THREADS=$(ECO1_THREADS) -o $(ECO1)/fill/fill.odb
 	python3 scripts/eco_frozen.py $(LEVEL)/final/dsv_guard.def $(ECO1)/final/dsv_guard.def --toml $(ECO1)/frozen.toml \
 		> $(ECO1)/final/changes.log
 	@grep -E "^eco frozen: [0-9]+ cells" $(ECO1)/final/changes.log
 eco1-gds: eco1
 eco1-views: eco1
-	$(MAKE) --no-print-directory views LEVEL=$(ECO1) -o $(ECO1)/fill/fill.odb
+	$(MAKE) --no-print-directory views LEVEL=$(ECO1) THREADS=$(ECO1_THREADS) -o $(ECO1)/fill/fill.odb
 
 # Equivalence of the ECO's layout with the patched RTL
 # ECO1_EQUIV_ODB names the layout, by default the final one; an earlier step's database can be checked as well.
