@@ -9,12 +9,16 @@ source [file join [file dirname [info script]] corners.tcl]
 set eco_dir $::env(ECO_BUILD)
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "import"}]
 set source [dict get [list import $build_dir/final/dsv_guard.odb place $eco_dir/stage/import.odb \
-    route $eco_dir/stage/place.odb] $step]
+    route $eco_dir/stage/place.odb repair $eco_dir/stage/route.odb] $step]
 read_stage $source 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $eco_dir/stage
+
+# Padding of the ECO's cells in sites, and the setup margin of the routed repair in ps
+set padding_sites 2
+set repair_setup_margin 5
 
 # Database name of a cell that synthesis named
 # The netlist's escaped names keep their brackets escaped in the database.
@@ -48,6 +52,38 @@ proc patch_net {reference} {
             return $net
         }
     }
+}
+
+# Route the nets without wires, and go on from the wires while violations are left and their count falls
+proc route_changed {report} {
+    set markers ""
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+        set last $markers
+        set markers 0
+        if {[file exists $report]} {
+            set file [open $report]
+            set markers [regexp -all -line {^\s*violation type} [read $file]]
+            close $file
+        }
+        puts "eco1: $markers routing violations after call $call"
+        if {$markers == 0 || ($last ne "" && $markers >= $last)} break
+    }
+    return $markers
+}
+
+# Fill and save a routed layout with its netlist and extraction
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+proc save_routed {path} {
+    global platform_dir
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+    file mkdir [file dirname $path]
+    write_db $path.odb
+    write_def $path.def
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $path.spef
 }
 
 # Nets whose pins or cells the step changes, by name
@@ -249,9 +285,12 @@ if {$step eq "place"} {
         $inst setPlacementStatus PLACED
     }
     # Legalize the new cells with every other cell held
+    # The free cells get two sites of padding on each side. Without it the new cones piled up beside the counter block,
+    # and on release 1.1 the router left 3,960 violations there (more nets than tracks).
     proc legalize {} {
         global block masters
         set held {}
+        set free {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
@@ -259,8 +298,11 @@ if {$step eq "place"} {
                     && ![string match eco1_* $name] && [$inst getId] < $::first_new_id} {
                 $inst setPlacementStatus LOCKED
                 lappend held $inst
+            } elseif {![$inst isFixed]} {
+                lappend free $inst
             }
         }
+        set_placement_padding -instances $free -left $::padding_sites -right $::padding_sites
         detailed_placement
         foreach inst $held {
             $inst setPlacementStatus PLACED
@@ -382,7 +424,7 @@ if {$step eq "place"} {
     estimate_parasitics -placement
     report_stage "eco1: placed"
     repair_design
-    repair_timing -setup -setup_margin 10 -max_passes 6 -sequence {size buffer swap} -skip_size_down -skip_vt_swap
+    repair_timing -setup -setup_margin 10 -max_passes 6 -sequence {size buffer swap vt_swap} -skip_size_down
     legalize
     estimate_parasitics -placement
     report_stage "eco1: repaired"
@@ -433,28 +475,81 @@ if {$step eq "route"} {
     }
     puts "eco1: $touched nets rerouted"
     global_route -end_incremental
-    detailed_route -output_drc $eco_dir/stage/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-    set markers 0
-    if {[file exists $eco_dir/stage/route.drc.rpt]} {
-        set report [open $eco_dir/stage/route.drc.rpt]
-        set markers [regexp -all -line {^\s*violation type} [read $report]]
-        close $report
-    }
-    puts "eco1: $markers routing violations"
+    puts "eco1: [route_changed $eco_dir/stage/route.drc.rpt] routing violations"
     puts "eco1: [check_antennas -report_file $eco_dir/stage/route.antenna.rpt] antenna violations"
+    save_routed $eco_dir/stage/route
+}
 
-    # Fill again
-    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-    global_connect
-    check_placement -verbose
-
-    # Save the routed layout as the ECO's fill stage
-    # Both are written ahead of extraction, which drops the router's patches.
-    file mkdir $eco_dir/fill
-    write_db $eco_dir/fill/fill.odb
-    write_def $eco_dir/fill/fill.def
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $eco_dir/fill/fill.spef
+if {$step eq "repair"} {
+    # Repair setup on the routed layout by threshold swaps alone
+    # The release's repair round that follows has a single routing call, which on release 1.1 left 724 violations in
+    # the congested read multiplexer after it had resized and buffered the ECO's routed paths. A swap keeps the cell's
+    # footprint and pins, so its nets keep their wires, and the round is left little to change.
+    foreach corner {slow fast} {
+        read_spef -corner $corner $eco_dir/stage/route.spef
+    }
     report_stage "eco1: routed"
+    proc pin_places {} {
+        global block
+        set places {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set pins {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $footprint [$inst getLocation]"
+            }
+            dict set places [$net getName] [lsort $pins]
+        }
+        return $places
+    }
+    set before [pin_places]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $repair_setup_margin -max_passes 10 -sequence {vt_swap} -match_cell_footprint
+
+    # Legalize the new and resized cells with the rest held, padded as in the placement
+    set held {}
+    set free {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        } elseif {![$inst isFixed]} {
+            lappend free $inst
+        }
+    }
+    set_placement_padding -instances $free -left $padding_sites -right $padding_sites
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Reroute each net whose pins changed or moved
+    set touched 0
+    dict for {name pins} [pin_places] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco1 net: $name"
+        incr touched
+    }
+    puts "eco1: $touched nets rerouted in the repair"
+    global_route -end_incremental
+    puts "eco1: [route_changed $eco_dir/stage/repair.drc.rpt] routing violations"
+    puts "eco1: [check_antennas -report_file $eco_dir/stage/repair.antenna.rpt] antenna violations"
+
+    # Save the repaired layout as the ECO's fill stage
+    save_routed $eco_dir/fill/fill
+    report_stage "eco1: repaired on the routes"
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
