@@ -98,16 +98,19 @@ to = ["u_reg_ring.u_node.reply_data", "u_reg_ring.u_node.reply_error"]
 reason = "the response is held in core flops while the acknowledge is up, and the ring node samples it on the synchronised acknowledge"
 
 # Cells that the ECO adds
-# On run J the changed cones came to 5,553 gates and 82 registers, and the repairs added 702 buffers (6,337 in all).
+# On release 1.1 the changed cones came to 5,554 gates and 90 registers, and the repairs of the placement and of the
+# routed layout added 395 buffers, 6,039 cells in all. The ECO is built on 8 threads and repeats exactly, so the bound
+# is that count, and a patch that grows has changed and must be looked at again.
 [[goal]]
 figure = "cells_added"
-max = 7000
+max = 6039
 
 # Both counters checked against the testbench's own count at the bank macros' pins
+# The workload and allow-list runs each print how many of their counter checks failed; the largest must be 0.
 [[goal]]
-figure = "bench_sweep_accesses_errors"
+figure = "bench_max_sweep_accesses_errors"
 max = 0
 
 [[goal]]
-figure = "bench_sweep_waits_errors"
+figure = "bench_max_sweep_waits_errors"
 max = 0
