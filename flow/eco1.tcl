@@ -45,6 +45,9 @@ proc patch_net {reference} {
         register { return [[[find_inst $name] findITerm $pin] getNet] }
         port { return [[$block findBTerm $name] getNet] }
         net {
+            if {[dict exists $::outside_nets $name]} {
+                return [dict get $::outside_nets $name]
+            }
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 error "eco1: no net $name in the layout"
@@ -98,10 +101,40 @@ if {$step eq "import"} {
     source $eco_dir/patch/patch.tcl
     set touched {}
 
+    # Split each changed input of a kept module from its driver
+    # The net at the module's pin keeps its name, because the module's own netlist refers to it by that name, and
+    # becomes the new gate's output. Its driver and its loads outside the module go to a net of their own, which the
+    # patch then reads wherever it reads the old net.
+    set outside_nets {}
+    set module_nets {}
+    foreach entry $eco_module_inputs {
+        lassign $entry instance pin name made
+        set boundary [$block findNet [layout_name $name]]
+        if {$boundary eq "NULL" || [llength [$boundary getBTerms]]} {
+            error "eco1: input $pin of $instance is on no inner net of the layout"
+        }
+        set outside [odb::dbNet_create $block "eco1_outside_[$boundary getId]"]
+        foreach iterm [$boundary getITerms] {
+            if {![string match "$instance/*" [[$iterm getInst] getName]]} {
+                $iterm disconnect
+                $iterm connect $outside
+            }
+        }
+        touch $boundary
+        touch $outside
+        dict set outside_nets $name $outside
+        dict set module_nets $made $boundary
+        puts "eco1: input $pin of $instance split from [$outside getName]"
+    }
+
     # Make the patch's nets
     set made_nets {}
     foreach name $eco_nets {
-        dict set made_nets $name [odb::dbNet_create $block $name]
+        if {[dict exists $module_nets $name]} {
+            dict set made_nets $name [dict get $module_nets $name]
+        } else {
+            dict set made_nets $name [odb::dbNet_create $block $name]
+        }
     }
 
     # Add the new registers as scan flops, their clock and scan pins filled in at placement

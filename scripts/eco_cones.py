@@ -249,6 +249,19 @@ class Design:
         return found
 
 
+def layout_pin_net(path, instance, pin):
+    """Net on one pin of a kept module's instance in the layout's netlist"""
+    text = open(path).read()
+    start = re.search(r"\\" + re.escape(instance) + r"\s+\(", text)
+    if start is None:
+        sys.exit(f"eco cones: no instance {instance} in {path}")
+    statement = text[start.end():text.index(");", start.end())]
+    found = re.search(r"\." + re.escape(pin) + r"\(\{?\s*(\\\S+ |[\w$\[\]]+)\s*\}?\)", statement)
+    if found is None:
+        sys.exit(f"eco cones: no pin {pin} on {instance} in {path}")
+    return plain(found.group(1).strip())
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -320,6 +333,26 @@ def main():
             changed.append(name)
     print(f"eco cones: {len(added)} registers added, {len(changed)} changed ({differing} by value), "
           f"{len(removed)} removed", flush=True)
+
+    # Find the inputs of kept modules that changed
+    # A kept module is copied by name and not looked into, so the patch may change only what drives it.
+    module_inputs = []
+    for name, (cell, pins) in sorted(new.gates.items()):
+        if cell not in new.netlist.modules or name not in old.gates:
+            continue
+        old_cell, old_pins = old.gates[name]
+        if new.netlist.modules[cell]["ports"] != old.netlist.modules[old_cell]["ports"]:
+            sys.exit(f"eco cones: the ports of kept module {name} changed, which this flow does not handle")
+        for pin, nets in sorted(pins.items()):
+            if pin_direction(new.netlist, cell, pin) != "input":
+                continue
+            for new_net, old_net in zip(nets, old_pins[pin]):
+                if new.value(new_net, functions) != old.value(old_net, functions):
+                    if len(nets) > 1:
+                        sys.exit(f"eco cones: bus input {pin} of kept module {name} changed, which this flow "
+                                 "does not handle")
+                    module_inputs.append((name, pin, new_net, layout_pin_net(args.layout, name, pin)))
+    print(f"eco cones: {len(module_inputs)} inputs of kept modules changed", flush=True)
     if removed:
         sys.exit("eco cones: the patch removes registers, which this flow does not handle: " + " ".join(removed[:5]))
 
@@ -357,6 +390,7 @@ def main():
     copied = []
     made = {}
     stack = [new.gates[name][1]["D"][0] for name in added + changed]
+    stack += [net for _, _, net, _ in module_inputs]
     while stack:
         net = stack.pop()
         if net in made or reference(net) is not None:
@@ -396,6 +430,12 @@ def main():
             pins = new.gates[name][1]
             out.write(f"    {{{tcl_word(name)} {tcl_word(' '.join(tcl_word(w) for w in connection(pins['D'][0])))}}}\n")
         out.write("}\n")
+        out.write("set eco_module_inputs {\n")
+        for name, pin, net, layout_net in module_inputs:
+            if net not in made:
+                sys.exit(f"eco cones: input {pin} of kept module {name} is fed by no new gate")
+            out.write(f"    {{{tcl_word(name)} {tcl_word(pin)} {tcl_word(layout_net)} {tcl_word(made[net])}}}\n")
+        out.write("}\n")
         out.write("set eco_gates {\n")
         for name in copied:
             cell, pins = new.gates[name]
@@ -407,6 +447,8 @@ def main():
         out.write("}\n")
     for name in changed:
         print(f"eco cones: changed {name}")
+    for name, pin, _, layout_net in module_inputs:
+        print(f"eco cones: kept module input {name}.{pin} on {layout_net}")
     for name in added[:100]:
         print(f"eco cones: added {name}")
 
