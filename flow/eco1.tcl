@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 file mkdir $eco_dir/stage
 
 # Padding of the ECO's cells in sites, and the setup margin of the routed repair in ps
-set padding_sites 2
+set padding_sites 3
 set repair_setup_margin 5
 
 # Database name of a cell that synthesis named
@@ -318,8 +318,8 @@ if {$step eq "place"} {
         $inst setPlacementStatus PLACED
     }
     # Legalize the new cells with every other cell held
-    # The free cells get two sites of padding on each side. Without it the new cones piled up beside the counter block,
-    # and on release 1.1 the router left 3,960 violations there (more nets than tracks).
+    # The free cells get padding on each side. Without it the new cones piled up beside the counter block, and on
+    # release 1.1 the router left 3,960 violations there (more nets than tracks).
     proc legalize {} {
         global block masters
         set held {}
@@ -451,9 +451,9 @@ if {$step eq "place"} {
     }
 
     # Repair setup on the new paths by placement estimates
-    # The copied cones keep the sizes that synthesis gave them, which miss the clock by up to 80 ps once routed. The
-    # repair may also resize or buffer cells of the release on those paths, and only there (left free, it resized a
-    # third of the block); those are legalized with the new cells.
+    # The copied cones keep the sizes and thresholds that synthesis gave them, which miss the clock by up to 1.1 ns on
+    # placement estimates. With threshold swaps allowed the repair also swaps cells of the release well away from
+    # those paths (28,181 of them on release 1.1), and every cell that it changes is legalized with the new cells.
     estimate_parasitics -placement
     report_stage "eco1: placed"
     repair_design
