@@ -98,9 +98,10 @@ to = ["u_reg_ring.u_node.reply_data", "u_reg_ring.u_node.reply_error"]
 reason = "the response is held in core flops while the acknowledge is up, and the ring node samples it on the synchronised acknowledge"
 
 # Cells that the ECO adds
-# On release 1.1 the changed cones came to 5,554 gates and 90 registers, and the repairs of the placement and of the
-# routed layout added 395 buffers, 6,039 cells in all. The ECO is built on 8 threads and repeats exactly, so the bound
-# is that count, and a patch that grows has changed and must be looked at again.
+# On release 1.1 the changed cones of the first RTL came to 5,554 gates and 90 registers, and the repairs of the
+# placement and of the routed layout added 395 buffers, 6,039 cells in all. The ECO is built on 8 threads and repeats
+# exactly, so the bound is that count. The patched RTL now copies 5,614 gates, and the bound is to be set again from
+# the first build of it that routes.
 [[goal]]
 figure = "cells_added"
 max = 6039
