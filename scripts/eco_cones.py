@@ -16,8 +16,6 @@ TIE = re.compile(r"^TIE(HI|LO)")
 
 PATTERNS = 65536
 MASK = (1 << PATTERNS) - 1
-# A value that fewer patterns than this set to 0 or to 1 is too rare to pair two nets by
-RARE = 16
 
 
 def read_functions(lib_dir):
@@ -286,14 +284,11 @@ def main():
 
     # Find the registers whose next state changed
     # A register that reads an added one has changed. Other nets are paired by their values under shared random
-    # patterns. A value that the patterns seldom set or clear (an address decode, say) is paired by structure alone,
-    # so a register with such a next state, in a unit that gained registers, is taken as changed unless its gates
-    # match. A change seen only in such rare patterns elsewhere can be missed, which the equivalence check catches.
+    # patterns. A change seen only in patterns too rare to draw can be missed, which the equivalence check catches.
+    # Registers whose next state is almost constant are not taken on their gates alone: on release 1.1 that rule took
+    # 31 registers whose functions had not changed, and their copied cones (4,018 gates) left the counter block
+    # unroutable.
     functions = read_functions(args.lib_dir)
-
-    def rare(value):
-        ones = bin(value).count("1")
-        return min(ones, PATTERNS - ones) < RARE
 
     added = sorted(set(new.registers) - set(old.registers))
     removed = sorted(set(old.registers) - set(new.registers))
@@ -317,7 +312,6 @@ def main():
             stack.extend(nets[0] for pin, nets in pins.items() if pin not in CELL_OUTPUTS)
         return False
 
-    added_units = {name.split(".")[0] for name in added}
     changed = []
     differing = 0
     for name in sorted(set(new.registers) & set(old.registers)):
@@ -328,8 +322,6 @@ def main():
             changed.append(name)
             differing += 1
         elif reads_added(name):
-            changed.append(name)
-        elif name.split(".")[0] in added_units and rare(new_value) and new.key(new_d) != old.key(old_d):
             changed.append(name)
     print(f"eco cones: {len(added)} registers added, {len(changed)} changed ({differing} by value), "
           f"{len(removed)} removed", flush=True)
