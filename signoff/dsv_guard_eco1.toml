@@ -98,13 +98,12 @@ to = ["u_reg_ring.u_node.reply_data", "u_reg_ring.u_node.reply_error"]
 reason = "the response is held in core flops while the acknowledge is up, and the ring node samples it on the synchronised acknowledge"
 
 # Cells that the ECO adds
-# On release 1.1 the changed cones of the first RTL came to 5,554 gates and 90 registers, and the repairs of the
-# placement and of the routed layout added 395 buffers, 6,039 cells in all. The ECO is built on 8 threads and repeats
-# exactly, so the bound is that count. The patched RTL now copies 5,614 gates, and the bound is to be set again from
-# the first build of it that routes.
+# On release 1.1 the changed cones came to 1,596 gates and 90 registers, and the repairs of the placement and of the
+# routed layout added 273 buffers, 1,959 cells in all. The ECO is built on 8 threads and repeats exactly, so the bound
+# is that count, and a patch that grows has changed and must be looked at again.
 [[goal]]
 figure = "cells_added"
-max = 6039
+max = 1959
 
 # Both counters checked against the testbench's own count at the bank macros' pins
 # The workload and allow-list runs each print how many of their counter checks failed; the largest must be 0.
