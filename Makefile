@@ -440,11 +440,13 @@ signoff:
 # CHECKED names the layout: the release (the default) or eco1, whose checks read its own netlist, chains, RTL and
 # views. The ECO's layout stands in as the level, and its stages before the repair rounds and its patched RTL are
 # taken as built. The ECO carries the ring reset fix, so its checks include the ring test on its RTL, its synthesis
-# and its final netlist, which must pass there.
+# and its final netlist, which must pass there. The read-back checks are named one by one, because views-check starts
+# a make of its own, which takes none of the -o options and would build the ECO's stages again.
 CHECKED ?= release
 ifeq ($(CHECKED),eco1)
 own-checks:
-	$(MAKE) scan-flush xcheck routed-check views views-check ring-reset LEVEL=$(ECO1) RTL="$(ECO1_RTL)" \
+	$(MAKE) scan-flush xcheck routed-check views views-check-lef views-check-model views-check-sdc views-check-spef \
+		ring-reset LEVEL=$(ECO1) RTL="$(ECO1_RTL)" \
 		THREADS=$(ECO1_THREADS) SCAN_NETLIST=$(ECO1)/final/dsv_guard.v SCAN_STITCH_LOG=$(ECO1)/stage/place.log \
 		XCHECK=$(ECO1)/xcheck RING_RESET=$(ECO1)/ring_reset \
 		-o $(ECO1)/fill/fill.odb -o $(ECO1_NETLIST) $(foreach file,$(ECO1_RTL),-o $(file))
