@@ -37,12 +37,11 @@ The patched RTL is synthesized with the release's script and constraints.
 ``scripts/eco_cones.py`` compares the two netlists register by register, by
 the values of their nets under 65,536 shared random patterns, with buffers and
 inverter pairs seen through. A register is changed when its next state
-differs, when it reads an added register, or, in a unit that gained
-registers, when its next state is almost constant and its gates differ. The
-inputs of kept modules (the synchronisers and reset synchronisers) are
-compared the same way, since the copy does not look into those modules. The
-changed cones are copied whole from the new netlist, down to registers,
-ports, macros and the kept modules, whose names the layout keeps.
+differs or when it reads an added register. The inputs of kept modules (the
+synchronisers and reset synchronisers) are compared the same way, since the
+copy does not look into those modules. The changed cones are copied whole
+from the new netlist, down to registers, ports, macros and the kept modules,
+whose names the layout keeps.
 
 The layout stage (``flow/eco1.tcl``) runs in four steps, each saving its
 database in ``build/eco1/stage``:
@@ -54,7 +53,8 @@ database in ``build/eco1/stage``:
    to and legalize it, padded by three sites on each side, with every released
    cell locked. Each new flop is hung on the nearest leaf of the counters'
    clock tree and spliced into the shortest core chain. Setup is then repaired
-   on placement estimates.
+   on placement estimates by sizing up, buffering, pin swaps and threshold
+   swaps.
 3. route: reroute the nets on new or changed cells, calling the detailed
    router up to three times while its count of violations falls, then refill.
 4. repair: repair setup on the routed layout by threshold swaps alone, which
@@ -64,79 +64,67 @@ The release's two timing repair rounds, final copy, GDS and views then run on
 ``build/eco1`` unchanged. ``scripts/eco_frozen.py`` compares the final DEF with
 the release's and writes the frozen placement's exceptions.
 
-Release 1.1 before the ECO
---------------------------
-
-===========================================  ==========================
-Figure (run K)                               Value
-===========================================  ==========================
-Setup slack, flow's last round               21.8 ps
-Hold slack, flow's last round                8.6 ps
-Shift-mode hold, flow's shift round          7.8 ps
-Sign-off setup slack, worst                  28.4 ps
-Sign-off hold slack, worst                   7.0 ps
-Sign-off power, virus window                 72.0 mW
-Static drop, worst supply                    1.03%
-Global-route overflow                        6 gcell edges, 1 track over
-Placed cells                                 85,441
-===========================================  ==========================
-
-The sign-off figures are those of run K's report (``SIGNOFF PASS``, 28
-groups). The flow's figures are from run K's build.
-
 ECO 1 on release 1.1
 --------------------
 
 Synthesis of the patched RTL gave 71,671 cells and 15,400 registers (worst
 slack -172.1 ps), against 70,315 and 15,310 for run K. The cone comparison
-found 90 registers added (the 82 counter bits, and the eight banks'
-``wr_sweep``), 64 changed (26 by value) and one kept module input changed
-(``u_reg_ring.u_req_sync.d``). It copied 5,614 gates, so the import made
-5,704 new cells and swept 477 gates of the old read multiplexer.
+found 90 registers added (the 82 counter bits and the eight banks'
+``wr_sweep``), 33 changed (26 by value) and one kept module input changed
+(``u_reg_ring.u_req_sync.d``). The changed registers are the 32 bits of
+``u_reg_ring.resp_rdata`` and ``u_reg_ring.resp_error``.
 
-No build of this ECO reached a routed final layout, so the ECO was not
-signed off. Every try set its cells down beside the counter block, where the
-router reported more nets than tracks between about (113, 73) and (129, 90) um.
-The table gives each try on run K's database. "Placed" is the setup slack
-after the placement repair on placement estimates, "Routed" that of the routed
-layout on its own extraction, and "Repaired" that after the routed threshold
-swaps. The flow round is the release's first repair round, whose single
-routing call must close. Where the route step left violations, the extraction
-refused the layout and the later steps did not run.
+=========================================  ======
+Step (ECO 1 on run K)                      Count
+=========================================  ======
+Registers added (scan flops)               90
+Gates copied from the new netlist          1,596
+Registers fed from a new cone              33
+Kept module inputs fed from a new cone     1
+Gates swept                                447
+Buffers added by the placement repair      165
+Cells resized by the placement repair      35,513
+Nets rerouted in the route step            23,594
+Cells swapped by the routed repair         32
+Nets rerouted by the two repair rounds     493
+Cells added, in the end                    1,959
+Release cells resized, in the end          8,420
+Release cells moved, in the end            185
+Release cells removed, in the end          447
+=========================================  ======
 
-=======================================  =========  ============  =========  =========  ======================
-Try                                      Placed     Route step    Routed     Repaired   Flow round
-=======================================  =========  ============  =========  =========  ======================
-no padding (first RTL)                   -81.0 ps   3,960 left    none       not run    not run
-1 site (first RTL)                       -80.7 ps   487 left      none       not run    not run
-2 sites (first RTL)                      -155.7 ps  0 in 3 calls  -214.9 ps  not run    950 nets, 724 left
-2 sites, swaps in placement (first RTL)  4.7 ps     0 in 3 calls  -100.7 ps  -40.3 ps   462 nets, 0 left
-2 sites, routed swaps (first RTL)        -155.7 ps  0 in 3 calls  -214.9 ps  -23.7 ps   511 nets, 0 left
-2 sites                                  -150.2 ps  1,393 left    none       not run    not run
-3 sites                                  -185.1 ps  0 in 1 call   -296.3 ps  -77.0 ps   1,518 nets, 3,452 left
-2 sites, swaps of new cells              21.4 ps    1,989 left    none       not run    not run
-3 sites, swaps of new cells              -6.9 ps    727 left      none       not run    not run
-4 sites, swaps of new cells              -28.8 ps   0 in 1 call   -203.8 ps  -179.1 ps  1,117 nets, 2,701 left
-2 sites, swaps in placement              6.8 ps     1,299 left    none       not run    not run
-3 sites, swaps in placement              9.4 ps     0 in 1 call   -193.2 ps  -127.5 ps  1,125 nets, 647 left
-=======================================  =========  ============  =========  =========  ======================
+Most of the placement repair's resizes are threshold swaps (33,389), many of
+them on release cells, and each resized cell is legalized again with the new
+ones, which is why the route step takes 23,594 nets. The route step closed in
+one call with no violation and no antenna violation. The flow round added 107
+hold buffers and the shift round one. Each core chain grew from 1,009 or
+1,010 flops to 1,015 or 1,016, the ring chain kept its 150, and all 16 chains
+kept their ports.
 
-The first five tries used the first RTL, whose ring reset sat inside
-``sync_2ff`` (see below). The committed flow is the last row. Full setup
-repair in place of the routed swaps (sizing and buffering as well) took that
-row to 585 rerouted nets and 2,119 violations after three routing calls. A further
-detailed routing call on that row's flow round left 641 violations, so the
-congestion is not a matter of router passes. Placement estimates missed the
-routed slack by 59 to 203 ps in the tries that routed, the more the wider the
-padding and the more cells the placement repair swapped.
+Slack, drop and congestion
+--------------------------
 
-Two tries with the first RTL closed the flow round. The one with threshold
-swaps in placement was carried on to the final layout. It added 6,039 cells,
-resized 9,236, moved 283 and removed 477, and 8,068 release cells were
-displaced, most of them threshold swaps that legalization moved. Its
-placement repair swapped 28,181 release cells, and its route step took 31,824
-nets. Its final netlist lacked the ring reset (see below), so its sign-off run
-was stopped after the lock, size, structure and design groups had passed.
+Run K's figures come from its build and its sign-off report (``SIGNOFF
+PASS``, 28 groups). The ECO's come from ``build/eco1`` and from ``signoff run
+signoff/dsv_guard_eco1.toml -j 8`` on it. Placed cells went from 85,441 to
+86,953.
+
+=========================================  ===================  ======================
+Figure                                     Run K                ECO 1 on run K
+=========================================  ===================  ======================
+Setup slack, flow's last round             21.8 ps              0.1 ps
+Hold slack, flow's last round              8.6 ps               2.7 ps
+Shift-mode hold, flow's shift round        7.8 ps               5.6 ps
+Sign-off setup and hold slack              28.4 ps, 7.0 ps      20.5 ps, 4.8 ps
+Sign-off power, virus window               72.0 mW              72.5 mW
+Static drop, worst supply                  1.03%                1.04%
+Global-route overflow                      1 track, worst       2,108 (incremental)
+=========================================  ===================  ======================
+
+Global routing of the release left 6 congested gcell edges, 1 track over at
+worst. The incremental route of the ECO's nets started from 16 tracks of
+overflow in the routes held in memory and left 2,108 after its first pass,
+which its rerouting passes and the detailed router cleared.
 
 What failed on the way
 ----------------------
@@ -163,41 +151,109 @@ The patch now takes the reset in front of the synchroniser, which leaves the
 module as released, and the cone comparison finds the changed module input.
 The import splits the net at the module's pin from its driver and drives it
 from the copied OR gate. ``make ring-reset`` then passed on the ECO's RTL, its
-synthesis and the netlist of the last try's flow round. Behind a reset of two
-cycles or more the two forms load the same values, so the core sees the same
-request after every core reset.
+synthesis and its final netlist. Behind a reset of two cycles or more the two
+forms load the same values, so the core sees the same request after every core
+reset.
 
-The unpadded cones left 3,960 violations in the route step, and the extraction
-refused the layout (``891 faults of the layout; no parasitics are kept``).
+The cones first came to 5,554 gates (5,614 with the reset in front of the
+synchroniser), because the comparison also took as changed every register, in
+a unit that gained registers, whose next state was almost constant and whose
+gates differed. That rule took the 14 old counters' carries, ``clear_start``
+and 16 bank registers, whose functions had not changed. Their copies sat
+beside the counter block, where the router reported more nets than tracks
+between about (113, 73) and (129, 90) um. The unpadded cones left 3,960
+violations in the route step, and the extraction refused the layout (``891
+faults of the layout; no parasitics are kept``). Padding, threshold swaps and
+router calls were tried first, on run K's database. "Placed" is the setup slack
+after the placement repair on placement estimates, "Routed" that of the routed
+layout on its own extraction, and "Repaired" that after the routed threshold
+swaps. The flow round is the release's first repair round, whose single
+routing call must close. Where the route step left violations, the extraction
+refused the layout and the later steps did not run.
 
-Sign-off checks run
--------------------
+=======================================  =========  ============  =========  =========  ======================
+Try                                      Placed     Route step    Routed     Repaired   Flow round
+=======================================  =========  ============  =========  =========  ======================
+no padding (first RTL)                   -81.0 ps   3,960 left    none       not run    not run
+1 site (first RTL)                       -80.7 ps   487 left      none       not run    not run
+2 sites (first RTL)                      -155.7 ps  0 in 3 calls  -214.9 ps  not run    950 nets, 724 left
+2 sites, swaps in placement (first RTL)  4.7 ps     0 in 3 calls  -100.7 ps  -40.3 ps   462 nets, 0 left
+2 sites, routed swaps (first RTL)        -155.7 ps  0 in 3 calls  -214.9 ps  -23.7 ps   511 nets, 0 left
+2 sites                                  -150.2 ps  1,393 left    none       not run    not run
+3 sites                                  -185.1 ps  0 in 1 call   -296.3 ps  -77.0 ps   1,518 nets, 3,452 left
+2 sites, swaps of new cells              21.4 ps    1,989 left    none       not run    not run
+3 sites, swaps of new cells              -6.9 ps    727 left      none       not run    not run
+4 sites, swaps of new cells              -28.8 ps   0 in 1 call   -203.8 ps  -179.1 ps  1,117 nets, 2,701 left
+2 sites, swaps in placement              6.8 ps     1,299 left    none       not run    not run
+3 sites, swaps in placement              9.4 ps     0 in 1 call   -193.2 ps  -127.5 ps  1,125 nets, 647 left
+=======================================  =========  ============  =========  =========  ======================
 
-``signoff run signoff/dsv_guard_eco1.toml -j 8 --only design,bench,coverage,mutants``
-on the ECO's patched RTL and testbench passed all four groups
-(``SIGNOFF PARTIAL``, 4 passed). The bench read both counter checks as met in
-every run that makes them::
+The first five tries used the first RTL, whose ring reset sat inside
+``sync_2ff``. Full setup repair in place of the routed swaps (sizing and
+buffering as well) took the last row to 585 rerouted nets and 2,119
+violations after three routing calls, and a further detailed routing call on
+that row's flow round left 641. Placement estimates missed the routed slack by
+59 to 203 ps in the tries that routed, the more the wider the padding and the
+more cells the placement repair swapped. Two tries with the first RTL closed
+the flow round, and the one carried on to a final layout added 6,039 cells.
+Its final netlist lacked the ring reset, so its sign-off run was stopped after
+the lock, size, structure and design groups had passed.
 
-    figures: ... bench_sweep_accesses_errors=0 bench_sweep_waits_errors=0 ...
+With the almost-constant rule dropped, the last row's flow copies 1,596 gates.
+It routes in one call, and the flow round closes from -37.2 ps, as the tables
+above give. Equivalence of the final netlist with the patched synthesis is
+sign-off's check of what the narrower copy may miss.
 
-The three surviving mutants lie in the ingress credits, the allow list's
-lookup request and the parser's option state, none of them in the ECO's
-logic. The whole sign-off, the views and the layout's own checks (scan flush,
-routed floorplan check, views and their read-back) were not run, because no
-final layout exists. ``make ring-reset`` was run on the ECO's RTL, its
-synthesis and the netlist of the last try's flow round, and passed on all
-three.
+
+Checks run
+----------
+
+The whole sign-off on the ECO's layout ends in ``SIGNOFF FAIL`` (27 passed;
+failed: equiv, rtl, record). ``equiv`` and ``rtl`` found the same 33
+registers unequal, the changed ones::
+
+    FAIL  equiv  fail registers: 33 of 15401 registers' next states differ from the synthesised netlist: u_reg_ring.resp_error, u_reg_ring.resp_rdata[0], ...
+    FAIL  rtl    fail registers: 33 of 15395 registers' next states differ from the RTL: u_reg_ring.resp_error, u_reg_ring.resp_rdata[0], ...
+
+The copied cone of the read multiplexer therefore differs from the patched
+synthesis in some input state that the cone comparison did not find, most
+likely one that the almost-constant rule had covered through the 31 registers
+that it no longer copies. The gate-level runs of the bench passed (24 of 24),
+so the difference lies outside what the bench reads. The other groups that
+ran passed: lock, size, structure, bench, crossings, design, coverage,
+placement, grid, gatesim, frozen, lvs, parasitics, electrical, slack (54
+items), corners, power, macros, ir, mutants, drc, routing, exceptions,
+constrained, clocks, sdc and goals. The three surviving
+mutants lie in the ingress credits, the allow list's lookup request and the
+parser's option state, none of them in the ECO's logic, and the bench read
+both counter checks as met in every run that makes them
+(``bench_sweep_accesses_errors=0 bench_sweep_waits_errors=0``).
+
+The frozen check counted 1,959 cells added, 8,420 resized, 7,222 moved (the
+resized cells that legalization moved among them), 447 removed and 25,709 nets
+rerouted, and the goals read ``cells_added`` 1,959 against its bound. The
+worst setup is in functional mode at the slow corner, and the worst hold
+(4.8 ps) at the fast corner in every mode. ``record`` has no row for the ECO
+in ``runs/signoff.csv``, which is written with ``--record`` once the ECO
+passes.
+
+``make own-checks CHECKED=eco1 BUILD=build THREADS=8
+VIEWS_SPEF_DIR=<the run's parasitics>`` passed on the ECO's layout: the scan
+flush (16 chains, 17,280 bits), the four-state check on the patched RTL, the
+routed floorplan check (core chains of 1,015 to 1,016 flops), the views and
+their read-back checks, and the ring test on the ECO's RTL, synthesis and
+final netlist.
 
 Open
 ----
 
-- The ECO's layout does not route. The congestion sits in the counter block,
-  where the copied read multiplexer joins the counters. The copy includes the
-  cones of the 14 old counters' carries, ``clear_start`` and 16 bank
-  registers, which the almost-constant rule takes although their functions do
-  not change, so a narrower copy is the next thing to try.
-- The bound on ``cells_added`` in ``signoff/dsv_guard_eco1.toml`` is the count
-  of the build with the first RTL, and it must be set again from the first
-  build that routes.
+- ``equiv`` and ``rtl`` fail on the read multiplexer's 33 registers, so the
+  ECO is not signed off. The next step is to find the input state in which
+  the copied cone differs (the groups' ``points.txt`` lists the registers),
+  and to copy only what that needs, since the cones of the almost-constant
+  rule made the counter block unroutable.
 - *Ring hang from unknown register states* still describes the first form of
   the ring reset patch.
+- A clean checkout was not built (``make signoff`` rebuilds the release from
+  synthesis). Its dry run shows the ECO's synthesis and layout on 8 threads
+  with ``THREADS=4``.
