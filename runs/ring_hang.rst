@@ -95,10 +95,13 @@ core reset added, which were not kept.
 Fix
 ---
 
-``eco/ring_reset.patch`` gives the synchroniser module a synchronous reset
-with a reset value, resets ``u_req_sync`` with the core reset to 1 (a request
-seen high), and ties the reset of the two other synchronisers to 0, which
-leaves them as they were. With the reset value 1, the core waits for a real
+``eco/ring_reset.patch`` feeds ``u_req_sync`` with ``req | rst``, so that
+both of its stages hold 1 (a request seen high) once a core reset has lasted
+two cycles, and the synchroniser module stays as released. A first form of the
+patch gave the synchroniser module a reset of its own, with the same values;
+it was replaced because the ECO copies logic around kept modules but not
+inside them, so that reset never reached the ECO's layout (*ECO 1: sweep
+counters and the ring reset*). With the value 1, the core waits for a real
 low request after every core reset, as the straddle rule needs. A reset to 0
 was tried first, and it broke that rule: a ``MAX_AGE`` write cut by a
 4-cycle core reset was answered with error 1 but took effect::
