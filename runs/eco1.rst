@@ -28,7 +28,10 @@ Patch                        Change
 
 These runs were made with ``make eco1-handoff BUILD=build THREADS=8`` on a copy
 of run K's build (release 1.1, ``build/dsv_guard``). The ECO's own build is
-``build/eco1``, and its synthesis and layout always run on 8 threads.
+``build/eco1``, and its synthesis and layout always run on 8 threads. The
+builds are named by the commit of the ECO's scripts: ``c028b6f`` read the
+layout's nets by name alone, and ``a9fa2a4`` checks them (see *Read path
+mismatch* below).
 
 How the ECO is made
 -------------------
@@ -42,6 +45,13 @@ synchronisers and reset synchronisers) are compared the same way, since the
 copy does not look into those modules. The changed cones are copied whole
 from the new netlist, down to registers, ports, macros and the kept modules,
 whose names the layout keeps.
+
+Where a cone stops at a kept module, a macro or a tie, the patch reads the
+layout's net of that name. Each such net is checked against the patched
+netlist first, with both netlists flattened through the kept modules and
+simulated under the same random patterns. A net that carries the complement
+is replaced by the input of the inverter that drives it, or by a new inverter
+where there is none, and any other difference stops the script.
 
 The layout stage (``flow/eco1.tcl``) runs in four steps, each saving its
 database in ``build/eco1/stage``:
@@ -72,34 +82,39 @@ slack -172.1 ps), against 70,315 and 15,310 for run K. The cone comparison
 found 90 registers added (the 82 counter bits and the eight banks'
 ``wr_sweep``), 33 changed (26 by value) and one kept module input changed
 (``u_reg_ring.u_req_sync.d``). The changed registers are the 32 bits of
-``u_reg_ring.resp_rdata`` and ``u_reg_ring.resp_error``.
+``u_reg_ring.resp_rdata`` and ``u_reg_ring.resp_error``. The cones read two
+nets of the layout by name, and ``a9fa2a4`` found one of them complemented.
 
-=========================================  ======
-Step (ECO 1 on run K)                      Count
-=========================================  ======
-Registers added (scan flops)               90
-Gates copied from the new netlist          1,596
-Registers fed from a new cone              33
-Kept module inputs fed from a new cone     1
-Gates swept                                447
-Buffers added by the placement repair      165
-Cells resized by the placement repair      35,513
-Nets rerouted in the route step            23,594
-Cells swapped by the routed repair         32
-Nets rerouted by the two repair rounds     493
-Cells added, in the end                    1,959
-Release cells resized, in the end          8,420
-Release cells moved, in the end            185
-Release cells removed, in the end          447
-=========================================  ======
+=========================================  ===============  ===============
+Step (ECO 1 on run K)                      ``c028b6f``      ``a9fa2a4``
+=========================================  ===============  ===============
+Registers added (scan flops)               90               90
+Gates copied from the new netlist          1,596            1,596
+Registers fed from a new cone              33               33
+Kept module inputs fed from a new cone     1                1
+Layout nets read by name, complemented     not checked      2, 1
+Gates swept                                447              447
+Buffers added by the placement repair      165              147
+Cells resized by the placement repair      35,513           27,433
+Nets rerouted in the route step            23,594           24,671
+Cells swapped by the routed repair         32               34
+Nets rerouted by the two repair rounds     493              408
+Cells added, in the end                    1,959            1,939
+Release cells resized, in the end          8,420            8,956
+Release cells moved, in the end            185              176
+Release cells removed, in the end          447              447
+=========================================  ===============  ===============
 
-Most of the placement repair's resizes are threshold swaps (33,389), many of
-them on release cells, and each resized cell is legalized again with the new
-ones, which is why the route step takes 23,594 nets. The route step closed in
-one call with no violation and no antenna violation. The flow round added 107
-hold buffers and the shift round one. Each core chain grew from 1,009 or
-1,010 flops to 1,015 or 1,016, the ring chain kept its 150, and all 16 chains
-kept their ports.
+Most of the placement repair's resizes are threshold swaps (33,389 in
+``c028b6f`` and 26,087 in ``a9fa2a4``), many of them on release cells, and
+each resized cell is legalized again with the new ones, which is why the route
+step takes more than 23,000 nets. The one connection that ``a9fa2a4``
+changes moves the placement repair's path, so its counts differ from the
+first build's throughout. In both builds the route step closed in one call with
+no violation and no antenna violation. The flow round added 107 hold buffers
+in ``c028b6f`` and 105 in ``a9fa2a4``, and the shift round one in each. Each
+core chain grew from 1,009 or 1,010 flops to 1,015 or 1,016, the ring chain
+kept its 150, and all 16 chains kept their ports.
 
 Slack, drop and congestion
 --------------------------
@@ -107,24 +122,25 @@ Slack, drop and congestion
 Run K's figures come from its build and its sign-off report (``SIGNOFF
 PASS``, 28 groups). The ECO's come from ``build/eco1`` and from ``signoff run
 signoff/dsv_guard_eco1.toml -j 8`` on it. Placed cells went from 85,441 to
-86,953.
+86,953 in ``c028b6f`` and to 86,933 in ``a9fa2a4``.
 
-=========================================  ===================  ======================
-Figure                                     Run K                ECO 1 on run K
-=========================================  ===================  ======================
-Setup slack, flow's last round             21.8 ps              0.1 ps
-Hold slack, flow's last round              8.6 ps               2.7 ps
-Shift-mode hold, flow's shift round        7.8 ps               5.6 ps
-Sign-off setup and hold slack              28.4 ps, 7.0 ps      20.5 ps, 4.8 ps
-Sign-off power, virus window               72.0 mW              72.5 mW
-Static drop, worst supply                  1.03%                1.04%
-Global-route overflow                      1 track, worst       2,108 (incremental)
-=========================================  ===================  ======================
+=========================================  ===================  ===================  ===================
+Figure                                     Run K                ``c028b6f``          ``a9fa2a4``
+=========================================  ===================  ===================  ===================
+Setup slack, flow's last round             21.8 ps              0.1 ps               0.2 ps
+Hold slack, flow's last round              8.6 ps               2.7 ps               2.7 ps
+Shift-mode hold, flow's shift round        7.8 ps               5.6 ps               5.7 ps
+Sign-off setup and hold slack              28.4 ps, 7.0 ps      20.5 ps, 4.8 ps      not measured
+Sign-off power, virus window               72.0 mW              72.5 mW              not measured
+Static drop, worst supply                  1.03%                1.04%                not measured
+Global-route overflow                      1 track, worst       2,108 (incremental)  1,867 (incremental)
+=========================================  ===================  ===================  ===================
 
 Global routing of the release left 6 congested gcell edges, 1 track over at
 worst. The incremental route of the ECO's nets started from 16 tracks of
-overflow in the routes held in memory and left 2,108 after its first pass,
-which its rerouting passes and the detailed router cleared.
+overflow in the routes held in memory (12 in ``a9fa2a4``) and left 2,108
+after its first pass (1,867), which its rerouting passes and the detailed
+router cleared.
 
 What failed on the way
 ----------------------
@@ -204,54 +220,124 @@ It routes in one call, and the flow round closes from -37.2 ps, as the tables
 above give. Equivalence of the final netlist with the patched synthesis is
 sign-off's check of what the narrower copy may miss.
 
+Read path mismatch
+------------------
 
-Checks run
-----------
-
-The whole sign-off on the ECO's layout ends in ``SIGNOFF FAIL`` (27 passed;
-failed: equiv, rtl, record). ``equiv`` and ``rtl`` found the same 33
-registers unequal, the changed ones::
+The whole sign-off of ``c028b6f`` failed ``equiv`` and ``rtl`` on the read
+multiplexer's 33 registers, which are the changed ones::
 
     FAIL  equiv  fail registers: 33 of 15401 registers' next states differ from the synthesised netlist: u_reg_ring.resp_error, u_reg_ring.resp_rdata[0], ...
     FAIL  rtl    fail registers: 33 of 15395 registers' next states differ from the RTL: u_reg_ring.resp_error, u_reg_ring.resp_rdata[0], ...
 
-The copied cone of the read multiplexer therefore differs from the patched
-synthesis in some input state that the cone comparison did not find, most
-likely one that the almost-constant rule had covered through the 31 registers
-that it no longer copies. The gate-level runs of the bench passed (24 of 24),
-so the difference lies outside what the bench reads. The other groups that
-ran passed: lock, size, structure, bench, crossings, design, coverage,
-placement, grid, gatesim, frozen, lvs, parasitics, electrical, slack (54
-items), corners, power, macros, ir, mutants, drc, routing, exceptions,
-constrained, clocks, sdc and goals. The three surviving
+The 33 next states were simulated on the patched synthesis and on the ECO's
+final netlist from the same random register states. With the kept modules'
+outputs taken as free inputs of the same name, the two agreed everywhere, and
+the cone of ``resp_rdata[0]`` read the same 56 register and module outputs in
+both. With both netlists
+flattened through the kept modules, all 33 differed. The one leaf in question
+is the output ``q`` of the request synchroniser ``u_reg_ring.u_req_sync``,
+which the patch read as net ``_014870_``, the name that the release's synthesis
+gives it. In run K's layout that net carries the complement of ``q``. The
+layout's repair has moved an inverter through the module's boundary, so the
+second stage's QN leaves the module, is inverted outside and comes back into
+the module's output inverter::
+
+    u_reg_ring.u_req_sync/stable$_DFF_P_ DFFHQNx1_ASAP7_75t_R  D=u_reg_ring.u_req_sync/_03_ QN=_01_
+    _068127_ INVx1_ASAP7_75t_R                                 A=_01_ Y=_022547_
+    u_reg_ring.u_req_sync/_04_ INVx1_ASAP7_75t_R               A=_022547_ Y=_014870_
+
+In synthesis ``_022547_`` is the inverse of ``_014870_``. In the layout the two
+names have traded values, and the release's own loads were rewired to match,
+so run K is equivalent. The copied gate ``eco1__069838_`` (AND3), whose output
+reaches all 33 registers, read ``_014870_`` on its C input and so took ``~q``.
+The copied cone therefore loads the response registers while the core is idle
+and the request is low, instead of when a request is served. The ring node
+sets the address before it raises the request, which is probably why the
+bench's gate-level runs read the right values, but this was not traced
+further. The cone comparison cannot see the fault, since it stops at kept
+modules.
+
+``scripts/eco_cones.py`` now flattens the patched netlist and the release's
+layout netlist through their kept modules and checks every net that the patch
+reads by name. On run K it finds the one complemented net and reads the
+inverter's input in its place, so a single connection of the patch changes and
+no cell is added::
+
+    eco cones: net _014870_ of the layout carries the complement of ('inst', 'u_reg_ring.u_req_sync', 'q[0]'), so _022547_ is read in its place
+    eco cones: 2 nets of the layout checked, 1 of them complemented
+
+The check was also given two altered copies of run K's netlist. Where the
+synchroniser's output inverter read the clock, the script stopped with
+``net _014870_ of the layout does not carry ('inst', 'u_reg_ring.u_req_sync',
+'q[0]'), nor its complement``. Where a NAND2 with both inputs tied stood in
+its place, the patch gained an inverter (``eco1_invert_0``). The same
+simulation gave no difference in any of the 33 registers on the final netlist
+of ``a9fa2a4``, and sign-off's ``equiv`` group passed on it::
+
+    PASS  equiv        6 of 6 items passed, 69 s
+
+
+Checks run
+----------
+
+The whole sign-off of ``c028b6f`` ended in ``SIGNOFF FAIL`` (27 passed;
+failed: equiv, rtl, record), with the two failures quoted under *Read path
+mismatch*. Its other groups passed: lock, size, structure, bench, crossings,
+design, coverage, placement, grid, gatesim, frozen, lvs, parasitics,
+electrical, slack (54 items), corners, power, macros, ir, mutants, drc,
+routing, exceptions, constrained, clocks, sdc and goals. The three surviving
 mutants lie in the ingress credits, the allow list's lookup request and the
 parser's option state, none of them in the ECO's logic, and the bench read
 both counter checks as met in every run that makes them
-(``bench_sweep_accesses_errors=0 bench_sweep_waits_errors=0``).
+(``bench_sweep_accesses_errors=0 bench_sweep_waits_errors=0``). The frozen
+check counted 1,959 cells added, 8,420 resized, 7,222 moved (the resized cells
+that legalization moved among them), 447 removed and 25,709 nets rerouted.
+``make own-checks CHECKED=eco1 BUILD=build THREADS=8 VIEWS_SPEF_DIR=<the run's
+parasitics>`` passed on that layout (scan flush, four-state check, routed
+floorplan check, views and their read-back checks, and the ring test on the
+ECO's RTL, synthesis and final netlist).
 
-The frozen check counted 1,959 cells added, 8,420 resized, 7,222 moved (the
-resized cells that legalization moved among them), 447 removed and 25,709 nets
-rerouted, and the goals read ``cells_added`` 1,959 against its bound. The
-worst setup is in functional mode at the slow corner, and the worst hold
-(4.8 ps) at the fast corner in every mode. ``record`` has no row for the ECO
-in ``runs/signoff.csv``, which is written with ``--record`` once the ECO
-passes.
+On ``a9fa2a4``, ``signoff run signoff/dsv_guard_eco1.toml --only equiv``
+passed, as quoted above. The whole sign-off with ``--record`` was started on
+it and was ended by the kernel's out-of-memory killer after about 18 minutes, while
+another whole sign-off shared the machine. Two restarts were stopped within
+seconds, and it was not run again before this record was written. The groups
+that had finished all passed:
 
-``make own-checks CHECKED=eco1 BUILD=build THREADS=8
-VIEWS_SPEF_DIR=<the run's parasitics>`` passed on the ECO's layout: the scan
-flush (16 chains, 17,280 bits), the four-state check on the patched RTL, the
-routed floorplan check (core chains of 1,015 to 1,016 flops), the views and
-their read-back checks, and the ring test on the ECO's RTL, synthesis and
-final netlist.
+=============  ==========================================================
+Group          Result on ``a9fa2a4``
+=============  ==========================================================
+lock           2 of 2 items passed
+size           2 of 2 items passed
+structure      6 of 6 items passed
+bench          17 of 17 items passed
+design         14 of 14 items passed
+equiv          6 of 6 items passed (scan_en = 0, test_mode = 0)
+coverage       3 of 3 items passed
+gatesim        24 of 24 items passed
+crossings      9 of 9 items passed
+frozen         6 of 6 items passed, 7,990 changes allowed
+grid           7 of 7 items passed
+lvs            7 of 7 items passed
+placement      4 of 4 items passed
+=============  ==========================================================
+
+The ``rtl`` group, the other one that failed on ``c028b6f``, had not finished.
+Nor had parasitics, electrical, slack, corners, power, macros, ir, mutants,
+drc, routing, exceptions, constrained, clocks, sdc, goals and record, so the
+sign-off slack, power and drop of ``a9fa2a4`` are not measured, and
+``runs/signoff.csv`` has no row for the ECO. The project's own checks were not
+run again on ``a9fa2a4``.
 
 Open
 ----
 
-- ``equiv`` and ``rtl`` fail on the read multiplexer's 33 registers, so the
-  ECO is not signed off. The next step is to find the input state in which
-  the copied cone differs (the groups' ``points.txt`` lists the registers),
-  and to copy only what that needs, since the cones of the almost-constant
-  rule made the counter block unroutable.
+- The whole sign-off of ``a9fa2a4`` with ``--record`` is still to be run. It
+  judges ``rtl`` and the layout groups, and writes the ECO's rows into
+  ``runs/signoff.csv``. ``make own-checks CHECKED=eco1`` is to follow on the
+  same layout.
+- Why the bench's gate-level runs passed on ``c028b6f`` was not traced, and
+  whether run J's layout had the same inversion was not checked.
 - *Ring hang from unknown register states* still describes the first form of
   the ring reset patch.
 - A clean checkout was not built (``make signoff`` rebuilds the release from
