@@ -130,9 +130,9 @@ Figure                                     Run K                ``c028b6f``     
 Setup slack, flow's last round             21.8 ps              0.1 ps               0.2 ps
 Hold slack, flow's last round              8.6 ps               2.7 ps               2.7 ps
 Shift-mode hold, flow's shift round        7.8 ps               5.6 ps               5.7 ps
-Sign-off setup and hold slack              28.4 ps, 7.0 ps      20.5 ps, 4.8 ps      not measured
-Sign-off power, virus window               72.0 mW              72.5 mW              not measured
-Static drop, worst supply                  1.03%                1.04%                not measured
+Sign-off setup and hold slack              28.4 ps, 7.0 ps      20.5 ps, 4.8 ps      19.5 ps, 5.9 ps
+Sign-off power, virus window               72.0 mW              72.5 mW              72.5 mW
+Static drop, worst supply                  1.03%                1.04%                1.03%
 Global-route overflow                      1 track, worst       2,108 (incremental)  1,867 (incremental)
 =========================================  ===================  ===================  ===================
 
@@ -298,48 +298,42 @@ floorplan check, views and their read-back checks, and the ring test on the
 ECO's RTL, synthesis and final netlist).
 
 On ``a9fa2a4``, ``signoff run signoff/dsv_guard_eco1.toml --only equiv``
-passed, as quoted above. The whole sign-off with ``--record`` was started on
-it and was ended by the kernel's out-of-memory killer after about 18 minutes, while
-another whole sign-off shared the machine. Two restarts were stopped within
-seconds, and it was not run again before this record was written. The groups
-that had finished all passed:
+passed, as quoted above. A first whole sign-off of that build with
+``--record`` was ended by the kernel's out-of-memory killer after about 18
+minutes, while another whole sign-off shared the machine.
 
-=============  ==========================================================
-Group          Result on ``a9fa2a4``
-=============  ==========================================================
-lock           2 of 2 items passed
-size           2 of 2 items passed
-structure      6 of 6 items passed
-bench          17 of 17 items passed
-design         14 of 14 items passed
-equiv          6 of 6 items passed (scan_en = 0, test_mode = 0)
-coverage       3 of 3 items passed
-gatesim        24 of 24 items passed
-crossings      9 of 9 items passed
-frozen         6 of 6 items passed, 7,990 changes allowed
-grid           7 of 7 items passed
-lvs            7 of 7 items passed
-placement      4 of 4 items passed
-=============  ==========================================================
+The whole sign-off of ``a9fa2a4`` then ran from a clean checkout of commit
+``ed29c15`` in ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, which built
+the release and the ECO from synthesis and judged both. The ECO's build there
+gave the same final DEF as the one above (``sha256sum``), and the release's
+the same as run K. Both verdicts were SIGNOFF PASS::
 
-The ``rtl`` group, the other one that failed on ``c028b6f``, had not finished.
-Nor had parasitics, electrical, slack, corners, power, macros, ir, mutants,
-drc, routing, exceptions, constrained, clocks, sdc, goals and record, so the
-sign-off slack, power and drop of ``a9fa2a4`` are not measured, and
-``runs/signoff.csv`` has no row for the ECO. The project's own checks were not
-run again on ``a9fa2a4``.
+    SIGNOFF PASS dsv_guard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dsv_guard_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  =====================================================
+Figure (ECO 1, clean checkout)         Value
+=====================================  =====================================================
+cells after synthesis                  71,658 (release 70,315)
+cells added, resized, moved, removed   1,939, 8,956, 7,543, 447 (frozen check)
+nets rerouted                          26,500 (frozen check)
+setup slack func SS/TT/FF              19.5/136.3/175.7 ps
+setup slack shift SS/TT/FF             284/464/569 ps
+hold slack func, shift, capture FF     5.9 ps in each
+static drop VDD / VSS                  0.97% / 1.03%
+power, virus window                    72.5 mW
+bench counter checks                   ``bench_sweep_accesses_errors=0``,
+                                       ``bench_sweep_waits_errors=0``
+=====================================  =====================================================
+
+The run wrote the ECO's rows into ``runs/signoff.csv``. The project's own
+checks of both layouts followed in the same target (*Release 1.2* in the
+release record).
 
 Open
 ----
 
-- The whole sign-off of ``a9fa2a4`` with ``--record`` is still to be run. It
-  judges ``rtl`` and the layout groups, and writes the ECO's rows into
-  ``runs/signoff.csv``. ``make own-checks CHECKED=eco1`` is to follow on the
-  same layout.
 - Why the bench's gate-level runs passed on ``c028b6f`` was not traced, and
   whether run J's layout had the same inversion was not checked.
-- *Ring hang from unknown register states* still describes the first form of
-  the ring reset patch.
-- A clean checkout was not built (``make signoff`` rebuilds the release from
-  synthesis). Its dry run shows the ECO's synthesis and layout on 8 threads
-  with ``THREADS=4``.
+- The placement repair swaps the threshold of many release cells, so the
+  frozen check allows 7,990 changes for a patch of 1,939 cells.
