@@ -1,6 +1,44 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``ed29c15``, judged by ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout. The target built the
+release to GDS from synthesis and ECO 1 on its routed database, ran both
+sign-off configurations, and then the own checks of each layout. The
+release's final DEF equals run K's, and the ECO's equals the one in
+*ECO 1: sweep counters and the ring reset* (``sha256sum``)::
+
+    SIGNOFF PASS dsv_guard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dsv_guard_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that writes the record; the run
+wrote both configurations' figures into ``runs/signoff.csv``, which is
+committed. The release bars (``--release``) were not run on this commit.
+The own checks of the ECO's layout, whose views are the hand-off views of
+release 1.2::
+
+    scan flush: pass, 16 chains, 17280 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    views check lef: pass
+    views check model ss: pass, 2050 arcs within 3.0 ps
+    views check model tt: pass, 2050 arcs within 3.0 ps
+    views check model ff: pass, 2050 arcs within 3.0 ps
+    views check sdc func: pass
+    views check sdc shift: pass
+    views check sdc capture: pass
+    views check spef: pass   (SS, TT and FF)
+    ring reset rtl: PASS
+    ring reset synth: PASS
+    ring reset final: PASS
+
+The release's own checks in the same target gave the lines of release 1.1
+again (scan flush of 17,184 bits, four-state check, routed floorplan check and
+the views' read-back), and the target exited 0.
+
 Release 1.1
 -----------
 
