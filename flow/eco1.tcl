@@ -89,6 +89,48 @@ proc save_routed {path} {
     write_spef $path.spef
 }
 
+# Legalize the free cells with every unchanged one held
+# The free cells get padding on each side. Without it the new cones piled up beside the counter block, and on
+# release 1.1 the router left 3,960 violations there (more nets than tracks). With hold_new 0 the ECO's own cells
+# move too, even where their masters did not change.
+proc legalize {hold_new} {
+    global block masters
+    set held {}
+    set free {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]
+                && ($hold_new || (![string match eco1_* $name] && [$inst getId] < $::first_new_id))} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        } elseif {![$inst isFixed]} {
+            lappend free $inst
+        }
+    }
+    set_placement_padding -instances $free -left $::padding_sites -right $::padding_sites
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Drop the wires of the named signal nets, for the incremental router to route again
+proc reroute {names} {
+    global block
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco1 net: $name"
+        incr count
+    }
+    return $count
+}
+
 # Nets whose pins or cells the step changes, by name
 proc touch {net} {
     global touched
@@ -317,32 +359,10 @@ if {$step eq "place"} {
         $inst setLocation {*}[dict get $places [$inst getName]]
         $inst setPlacementStatus PLACED
     }
+
     # Legalize the new cells with every other cell held
-    # The free cells get padding on each side. Without it the new cones piled up beside the counter block, and on
-    # release 1.1 the router left 3,960 violations there (more nets than tracks).
-    proc legalize {} {
-        global block masters
-        set held {}
-        set free {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-                    && [dict get $masters $name] eq [[$inst getMaster] getName]
-                    && ![string match eco1_* $name] && [$inst getId] < $::first_new_id} {
-                $inst setPlacementStatus LOCKED
-                lappend held $inst
-            } elseif {![$inst isFixed]} {
-                lappend free $inst
-            }
-        }
-        set_placement_padding -instances $free -left $::padding_sites -right $::padding_sites
-        detailed_placement
-        foreach inst $held {
-            $inst setPlacementStatus PLACED
-        }
-    }
     set ::first_new_id [tcl::mathfunc::min {*}[lmap inst $new_cells { $inst getId }]]
-    legalize
+    legalize 0
 
     # Hang each new flop on its nearest leaf and the scan enable of its nearest neighbour
     set flops [lmap inst $new_cells { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
@@ -458,7 +478,7 @@ if {$step eq "place"} {
     report_stage "eco1: placed"
     repair_design
     repair_timing -setup -setup_margin 10 -max_passes 6 -sequence {size buffer swap vt_swap} -skip_size_down
-    legalize
+    legalize 0
     estimate_parasitics -placement
     report_stage "eco1: repaired"
     set new_cells {}
@@ -496,17 +516,7 @@ if {$step eq "route"} {
         lappend listed {*}[split [string trim [read $names]] \n]
         close $names
     }
-    set touched 0
-    foreach name [lsort -unique $listed] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco1 net: $name"
-        incr touched
-    }
-    puts "eco1: $touched nets rerouted"
+    puts "eco1: [reroute [lsort -unique $listed]] nets rerouted"
     global_route -end_incremental
     puts "eco1: [route_changed $eco_dir/stage/route.drc.rpt] routing violations"
     puts "eco1: [check_antennas -report_file $eco_dir/stage/route.antenna.rpt] antenna violations"
@@ -547,36 +557,16 @@ if {$step eq "repair"} {
     repair_timing -setup -setup_margin $repair_setup_margin -max_passes 10 -sequence {vt_swap} -match_cell_footprint
 
     # Legalize the new and resized cells with the rest held, padded as in the placement
-    set held {}
-    set free {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        } elseif {![$inst isFixed]} {
-            lappend free $inst
-        }
-    }
-    set_placement_padding -instances $free -left $padding_sites -right $padding_sites
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
+    legalize 1
 
     # Reroute each net whose pins changed or moved
-    set touched 0
+    set changed {}
     dict for {name pins} [pin_places] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            lappend changed $name
         }
-        puts "eco1 net: $name"
-        incr touched
     }
-    puts "eco1: $touched nets rerouted in the repair"
+    puts "eco1: [reroute $changed] nets rerouted in the repair"
     global_route -end_incremental
     puts "eco1: [route_changed $eco_dir/stage/repair.drc.rpt] routing violations"
     puts "eco1: [check_antennas -report_file $eco_dir/stage/repair.antenna.rpt] antenna violations"
