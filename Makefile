@@ -449,7 +449,7 @@ own-checks:
 		ring-reset LEVEL=$(ECO1) RTL="$(ECO1_RTL)" \
 		THREADS=$(ECO1_THREADS) SCAN_NETLIST=$(ECO1)/final/dsv_guard.v SCAN_STITCH_LOG=$(ECO1)/stage/place.log \
 		XCHECK=$(ECO1)/xcheck RING_RESET=$(ECO1)/ring_reset \
-		-o $(ECO1)/fill/fill.odb -o $(ECO1_NETLIST) $(foreach file,$(ECO1_RTL),-o $(file))
+		-o $(ECO1)/eco/shift.odb -o $(ECO1_NETLIST) $(foreach file,$(ECO1_RTL),-o $(file))
 else
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check views views-check SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
@@ -486,7 +486,7 @@ routed-picture: $(LEVEL)/final/routed.png
 # ECO 1: sweep counters on the routed release
 # The released RTL stays as it is. The change is a patch applied to a copy in the ECO's folder, synthesized like the
 # release, and its changed cones are brought into the release's final layout by a layout stage of their own.
-.PHONY: eco1 eco1-rtl eco1-synth eco1-gds eco1-views eco1-design eco1-handoff eco1-equiv
+.PHONY: eco1 eco1-rtl eco1-synth eco1-gds eco1-views eco1-design eco1-handoff eco1-equiv eco1-frozen-list eco1-picture
 ECO1 := $(BUILD)/eco1
 
 # Synthesize and lay out the ECO on 8 threads, whatever THREADS says
@@ -528,15 +528,34 @@ $(ECO1_NETLIST): $(ECO1)/synth/inputs.sha
 eco1-synth: $(ECO1_NETLIST)
 
 # Cones of the changed registers, as layout commands
-$(ECO1)/patch/patch.tcl: $(NETLIST) $(ECO1_NETLIST) $(LEVEL)/final/dsv_guard.def scripts/eco_cones.py
+# The cone comparison also lists the release cells that the patch removes, which are the frozen placement's
+# exceptions. The list is committed, so that it is fixed before any layout step, and each build's list must equal it.
+ECO1_FROZEN := signoff/dsv_guard_eco1.frozen.toml
+$(ECO1)/patch/patch.tcl: $(NETLIST) $(ECO1_NETLIST) $(LEVEL)/final/dsv_guard.def scripts/eco_cones.py $(ECO1_FROZEN)
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO1_NETLIST) --layout $(LEVEL)/final/dsv_guard.v \
-		--tcl $@ > $(@D)/cones.log
+		--tcl $@.new --frozen $(@D)/frozen.toml > $(@D)/cones.log || { tail -5 $(@D)/cones.log; exit 1; }
 	@grep -v "^eco cones: \(added\|changed\) " $(@D)/cones.log
+	@cmp -s $(@D)/frozen.toml $(ECO1_FROZEN) || { echo "eco1: FAIL the patch removes other cells than \
+		$(ECO1_FROZEN) lists (diff $(@D)/frozen.toml $(ECO1_FROZEN))"; exit 1; }
+	mv $@.new $@
+
+# Write the list of removed cells anew, after a change of the patch
+eco1-frozen-list: $(NETLIST) $(ECO1_NETLIST) $(LEVEL)/final/dsv_guard.def scripts/eco_cones.py
+	@mkdir -p $(ECO1)/patch
+	python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO1_NETLIST) --layout $(LEVEL)/final/dsv_guard.v \
+		--tcl $(ECO1)/patch/patch.tcl.new --frozen $(ECO1_FROZEN) > $(ECO1)/patch/cones.log
+	@grep "swept" $(ECO1)/patch/cones.log
+
+# Track usage of the release's routing, which the placement of the new cells reads
+$(ECO1)/stage/usage.csv: $(LEVEL)/final/dsv_guard.def scripts/route_usage.py
+	@mkdir -p $(@D)
+	python3 scripts/route_usage.py $< --csv $@ --window 108 70 134 94 > $(@D)/usage.log
+	@tail -1 $(@D)/usage.log
 
 # Layout stage, one saved database a step
-# The repaired step is saved as the ECO's fill stage, from which the release's repair rounds, final copy, GDS and views
-# run as they do for the release, with the ECO's folder as the level.
+# The shift step saves the ECO's final layout as the release's shift round saves its own, from which the final copy,
+# GDS and views run as they do for the release, with the ECO's folder as the level. No design-wide repair runs.
 ECO1_LAYOUT = ECO_BUILD=$(ECO1) ECO_STEP=$(1) $(call layout,flow/eco1.tcl,$(ECO1)/stage/$(1).log) || \
 	{ tail -20 $(ECO1)/stage/$(1).log; exit 1; }
 ECO1_STAGE_INPUTS := $(LEVEL)/final/dsv_guard.def flow/eco1.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
@@ -544,26 +563,32 @@ $(ECO1)/stage/import.odb: $(ECO1)/patch/patch.tcl $(ECO1_STAGE_INPUTS)
 	@mkdir -p $(@D)
 	$(call ECO1_LAYOUT,import)
 	@grep "^eco1:" $(ECO1)/stage/import.log
-$(ECO1)/stage/place.odb: $(ECO1)/stage/import.odb
+$(ECO1)/stage/place.odb: $(ECO1)/stage/import.odb $(ECO1)/stage/usage.csv
 	$(call ECO1_LAYOUT,place)
 	@grep -E "^(eco1:|scan stitch: chain)" $(ECO1)/stage/place.log
 $(ECO1)/stage/route.odb: $(ECO1)/stage/place.odb
 	$(call ECO1_LAYOUT,route)
 	@grep "^eco1:" $(ECO1)/stage/route.log
-$(ECO1)/fill/fill.odb: $(ECO1)/stage/route.odb
+$(ECO1)/stage/repair.odb: $(ECO1)/stage/route.odb
 	$(call ECO1_LAYOUT,repair)
 	@grep "^eco1:" $(ECO1)/stage/repair.log
-$(ECO1)/stage/import.odb $(ECO1)/stage/place.odb $(ECO1)/stage/route.odb $(ECO1)/fill/fill.odb: \
-	private override THREADS := $(ECO1_THREADS)
+$(ECO1)/eco/shift.odb: $(ECO1)/stage/repair.odb
+	$(call ECO1_LAYOUT,shift)
+	@grep "^eco1 shift:" $(ECO1)/stage/shift.log
+$(ECO1)/stage/import.odb $(ECO1)/stage/place.odb $(ECO1)/stage/route.odb $(ECO1)/stage/repair.odb \
+	$(ECO1)/eco/shift.odb: private override THREADS := $(ECO1_THREADS)
 endif
-eco1: $(ECO1)/fill/fill.odb
-	$(MAKE) --no-print-directory gds LEVEL=$(ECO1) THREADS=$(ECO1_THREADS) -o $(ECO1)/fill/fill.odb
-	python3 scripts/eco_frozen.py $(LEVEL)/final/dsv_guard.def $(ECO1)/final/dsv_guard.def --toml $(ECO1)/frozen.toml \
-		> $(ECO1)/final/changes.log
-	@grep -E "^eco frozen: [0-9]+ cells" $(ECO1)/final/changes.log
+eco1: $(ECO1)/eco/shift.odb
+	$(MAKE) --no-print-directory gds LEVEL=$(ECO1) THREADS=$(ECO1_THREADS) -o $(ECO1)/eco/shift.odb
+	python3 scripts/eco_frozen.py $(LEVEL)/final/dsv_guard.def $(ECO1)/final/dsv_guard.def > $(ECO1)/final/changes.log
+	@grep -E "^eco frozen: [0-9]+ (cells|nets)" $(ECO1)/final/changes.log
 eco1-gds: eco1
 eco1-views: eco1
-	$(MAKE) --no-print-directory views LEVEL=$(ECO1) THREADS=$(ECO1_THREADS) -o $(ECO1)/fill/fill.odb
+	$(MAKE) --no-print-directory views LEVEL=$(ECO1) THREADS=$(ECO1_THREADS) -o $(ECO1)/eco/shift.odb
+
+# Picture of the ECO's cells and nets over the release's track usage
+eco1-picture: $(ECO1)/final/dsv_guard.def $(ECO1)/stage/usage.csv scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(LEVEL)/final/dsv_guard.def $< --usage $(ECO1)/stage/usage.csv --png runs/eco1.png
 
 # Equivalence of the ECO's layout with the patched RTL
 # ECO1_EQUIV_ODB names the layout, by default the final one; an earlier step's database can be checked as well.
@@ -597,6 +622,5 @@ ifneq ($(abspath $(ECO1)),$(abspath build/eco1))
 	cp --remove-destination $(ECO1_NETLIST) build/eco1/synth/
 	cp --remove-destination $(ECO1)/final/dsv_guard.* build/eco1/final/
 	rm -rf build/eco1/rtl build/eco1/tb && cp -r $(ECO1)/rtl $(ECO1)/tb build/eco1/
-	cp --remove-destination $(ECO1)/frozen.toml build/eco1/
 	python3 scripts/eco_design.py design.json build/eco1 build/eco1/design.json
 endif

@@ -4,21 +4,31 @@ source [file join [file dirname [info script]] corners.tcl]
 
 # Pick the step
 # Each step starts from the database that the one before saved, so that the stage can be restarted at any of them.
-# The release's layout is read from FLOW_BUILD and the ECO's files go to ECO_BUILD. The routed step is saved as the
-# ECO's fill stage, which the release's timing repair rounds then take up.
+# The release's layout is read from FLOW_BUILD and the ECO's files go to ECO_BUILD. The shift step saves the ECO's
+# final layout where the release's shift round saves its own, and the final copy, GDS and views follow from there.
 set eco_dir $::env(ECO_BUILD)
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "import"}]
 set source [dict get [list import $build_dir/final/dsv_guard.odb place $eco_dir/stage/import.odb \
-    route $eco_dir/stage/place.odb repair $eco_dir/stage/route.odb] $step]
-read_stage $source 1
+    route $eco_dir/stage/place.odb repair $eco_dir/stage/route.odb shift $eco_dir/stage/repair.odb] $step]
+read_stage $source 1 [expr {$step eq "shift" ? "shift" : "flow"}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-file mkdir $eco_dir/stage
+file mkdir $eco_dir/stage $eco_dir/eco
 
-# Padding of the ECO's cells in sites, and the setup margin of the routed repair in ps
-set padding_sites 3
+# Placement spacing of the new cells in sites, and the repair's margins in ps
+set padding_sites 2
 set repair_setup_margin 5
+set repair_hold_margin 3
+set repair_rounds 4
+
+# Tile of the track usage map in um, and the weights in um of its usage and of the new cells' share of a tile
+set usage_tile 5.4
+set usage_weight 10.0
+set crowd_weight 40.0
+# The new cells take at most this share of a tile's area: at 0.37 the counter block's tiles left the router 476
+# violations after the repair on release 1.1, and at 0.12 767 in the second repair round.
+set crowd_limit 0.10
 
 # Database name of a cell that synthesis named
 # The netlist's escaped names keep their brackets escaped in the database.
@@ -58,61 +68,39 @@ proc patch_net {reference} {
 }
 
 # Route the nets without wires, and go on from the wires while violations are left and their count falls
+# Where the count stops falling, the signal nets named in the violations lose their wires and are routed again from
+# new guides, release nets too, twice at most.
 proc route_changed {report} {
+    global block
     set markers ""
-    for {set call 1} {$call <= 3} {incr call} {
+    set ripped 0
+    for {set call 1} {$call <= 6} {incr call} {
         detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
         set last $markers
         set markers 0
+        set named {}
         if {[file exists $report]} {
             set file [open $report]
-            set markers [regexp -all -line {^\s*violation type} [read $file]]
+            set text [read $file]
             close $file
+            set markers [regexp -all -line {^\s*violation type} $text]
+            foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+                dict set named $name 1
+            }
         }
         puts "eco1: $markers routing violations after call $call"
-        if {$markers == 0 || ($last ne "" && $markers >= $last)} break
-    }
-    return $markers
-}
-
-# Fill and save a routed layout with its netlist and extraction
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-proc save_routed {path} {
-    global platform_dir
-    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-    global_connect
-    check_placement -verbose
-    file mkdir [file dirname $path]
-    write_db $path.odb
-    write_def $path.def
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $path.spef
-}
-
-# Legalize the free cells with every unchanged one held
-# The free cells get padding on each side. Without it the new cones piled up beside the counter block, and on
-# release 1.1 the router left 3,960 violations there (more nets than tracks). With hold_new 0 the ECO's own cells
-# move too, even where their masters did not change.
-proc legalize {hold_new} {
-    global block masters
-    set held {}
-    set free {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-                && [dict get $masters $name] eq [[$inst getMaster] getName]
-                && ($hold_new || (![string match eco1_* $name] && [$inst getId] < $::first_new_id))} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        } elseif {![$inst isFixed]} {
-            lappend free $inst
+        if {$markers == 0} break
+        if {$last ne "" && $markers >= $last} {
+            if {$ripped == 2} break
+            incr ripped
+            set names [lmap name [dict keys $named] { expr {$name in {VDD VSS} ? [continue] : $name} }]
+            global_route -start_incremental
+            puts "eco1: [reroute $names] nets named in the violations routed again"
+            global_route -end_incremental
+            set markers ""
         }
     }
-    set_placement_padding -instances $free -left $::padding_sites -right $::padding_sites
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
+    return $markers
 }
 
 # Drop the wires of the named signal nets, for the incremental router to route again
@@ -139,9 +127,484 @@ proc touch {net} {
     }
 }
 
+# Read a list of names that an earlier step wrote
+proc read_names {path} {
+    set file [open $path]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    return $names
+}
+
+# The release's cells and their masters, as the import found them
+proc release_masters {} {
+    global eco_dir
+    set masters {}
+    foreach line [read_names $eco_dir/stage/release.cells] {
+        dict set masters [lindex $line 0] [lindex $line 1]
+    }
+    return $masters
+}
+
+# Fillers, by name, master, place and orientation
+proc fillers {} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} {
+            lappend found [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $found
+}
+
+# Put back each filler that no new cell stands on, then fill what is left
+# Only fill under a new cell leaves the layout; the gaps beside the new cells get fresh fillers.
+proc restore_fillers {saved} {
+    global block db
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set restored 0
+    foreach filler $saved {
+        lassign $filler name master x y orient
+        set width [[$db findMaster $master] getWidth]
+        set clear 1
+        if {[dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+                if {[lindex $span 0] < $x + $width && $x < [lindex $span 1]} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+        if {!$clear} continue
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    puts "eco1: [llength $saved] fillers before, $restored put back"
+}
+
+# Read the release's track usage per tile
+# A tile's cost is the mean usage of M2 to M5 by the release's wires, from scripts/route_usage.py.
+proc read_usage {} {
+    global eco_dir usage_tile usage tile dbu
+    set usage {}
+    set file [open $eco_dir/stage/usage.csv]
+    gets $file
+    while {[gets $file line] >= 0} {
+        set fields [split $line ,]
+        set key [expr {int(round([lindex $fields 0] / $usage_tile))}],[expr {int(round([lindex $fields 1] / $usage_tile))}]
+        dict set usage $key [lindex $fields end]
+    }
+    close $file
+    set tile [expr {round($usage_tile * $dbu)}]
+}
+
+# Find the free sites of each row
+# A site is free where only fill stands. Macros keep their halo clear, as the placer keeps it.
+proc find_free_sites {} {
+    global block dbu macro_halo free row_orient row_ys row_height site_width
+    set halo [expr {round($macro_halo * $dbu)}]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [string match FILLER* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set margin [expr {[$inst isBlock] ? $halo : 0}]
+        lappend taken [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set by_row {}
+    foreach box $taken {
+        lassign $box x_low y_low x_high y_high
+        for {set row_y [expr {($y_low / $row_height) * $row_height}]} {$row_y < $y_high} {incr row_y $row_height} {
+            dict lappend by_row $row_y [list $x_low $x_high]
+        }
+    }
+    set free {}
+    set row_orient {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
+        dict set row_orient $row_y [$row getOrient]
+        set spans [expr {[dict exists $by_row $row_y] ? [lsort -integer -index 0 [dict get $by_row $row_y]] : {}}]
+        set position $row_x
+        foreach span [concat $spans [list [list $row_end $row_end]]] {
+            lassign $span low high
+            set low [expr {min($low, $row_end)}]
+            if {$low > $position} {
+                set first [expr {$row_x + (($position - $row_x + $site_width - 1) / $site_width) * $site_width}]
+                set last [expr {$row_x + (($low - $row_x) / $site_width) * $site_width}]
+                if {$last > $first} {
+                    dict lappend free $row_y [list $first $last]
+                }
+            }
+            set position [expr {max($position, $high)}]
+        }
+    }
+    set row_ys [lsort -integer [dict keys $free]]
+    puts "eco1: free sites found in [llength $row_ys] rows"
+}
+
+# Place cells on the free sites of least cost
+# The cost is the distance from a cell's aim, plus the release's track usage and the new cells' own area in the tile,
+# each weighed in um, so that the new cells spread where the router has room. Each placed cell keeps a gap of a few
+# sites from the cells placed after it, which leaves their pins room to be reached.
+proc place_on_free_sites {cells places} {
+    global block dbu free row_orient row_ys row_height site_width padding_sites usage tile usage_weight \
+        crowd_weight crowd_limit new_area
+    set padding [expr {$padding_sites * $site_width}]
+    foreach inst $cells {
+        lassign [dict get $places [$inst getName]] aim_x aim_y
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        set best_cost 1e30
+        set below [lsearch -bisect -integer $row_ys $aim_y]
+        set above [expr {$below + 1}]
+        while {$below >= 0 || $above < [llength $row_ys]} {
+            set down_distance [expr {$below >= 0 ? abs([lindex $row_ys $below] + $row_height / 2 - $aim_y) : 1e30}]
+            set up_distance [expr {$above < [llength $row_ys] ? abs([lindex $row_ys $above] + $row_height / 2 - $aim_y) : 1e30}]
+            if {$down_distance <= $up_distance} {
+                set row_y [lindex $row_ys $below]
+                set row_distance [expr {$down_distance / double($dbu)}]
+                incr below -1
+            } else {
+                set row_y [lindex $row_ys $above]
+                set row_distance [expr {$up_distance / double($dbu)}]
+                incr above
+            }
+            if {$row_distance >= $best_cost} break
+            foreach span [dict get $free $row_y] {
+                lassign $span low high
+                if {$high - $low < $width} continue
+                set spot [expr {min(max($aim_x - $width / 2, $low), $high - $width)}]
+                set spot [expr {$low + (($spot - $low) / $site_width) * $site_width}]
+                set cost [expr {$row_distance + abs($spot + $width / 2 - $aim_x) / double($dbu)}]
+                if {$cost >= $best_cost} continue
+                set key [expr {($spot + $width / 2) / $tile}],[expr {$row_y / $tile}]
+                set room [expr {[dict exists $usage $key] ? [dict get $usage $key] : 1.0}]
+                set crowd [expr {[dict exists $new_area $key] ? [dict get $new_area $key] : 0.0}]
+                if {$crowd + double($width) * $row_height / ($tile * $tile) > $crowd_limit} continue
+                set cost [expr {$cost + $usage_weight * $room + $crowd_weight * $crowd}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $row_y $spot $span $key]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "eco1: no free sites for [$inst getName]"
+        }
+        lassign $best row_y spot span key
+        $inst setOrient [dict get $row_orient $row_y]
+        $inst setLocation $spot $row_y
+        $inst setPlacementStatus PLACED
+        dict set new_area $key [expr {([dict exists $new_area $key] ? [dict get $new_area $key] : 0.0)
+            + double($width) * $row_height / ($tile * $tile)}]
+
+        # Split the free span around the new cell and its gap
+        lassign $span low high
+        set spans {}
+        foreach piece [list [list $low [expr {$spot - $padding}]] [list [expr {$spot + $width + $padding}] $high]] {
+            if {[lindex $piece 1] - [lindex $piece 0] >= $site_width} {
+                lappend spans $piece
+            }
+        }
+        set row_spans [dict get $free $row_y]
+        set index [lsearch -exact $row_spans $span]
+        dict set free $row_y [lreplace $row_spans $index $index {*}$spans]
+    }
+    set moved [lmap inst $cells { lassign [dict get $places [$inst getName]] aim_x aim_y
+        expr {(abs([[$inst getBBox] xCenter] - $aim_x) + abs([[$inst getBBox] yCenter] - $aim_y)) / double($dbu)} }]
+    puts [format "eco1: %d cells placed, %.1f um from their aims on average, %.1f um at most" [llength $cells] \
+        [expr {[tcl::mathop::+ {*}$moved] / max(1, [llength $moved])}] [tcl::mathfunc::max 0 {*}$moved]]
+    set shares [lsort -real -decreasing [dict values $new_area]]
+    puts [format "eco1: new cells in %d tiles, largest shares of a tile %s" [llength $shares] \
+        [join [lmap share [lrange $shares 0 4] { format %.2f $share }] ", "]]
+}
+
+# Where each release cell stands
+proc release_places {masters} {
+    global block
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]]} {
+            dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $places
+}
+
+# Put back each release cell that the repair shifted
+# The setup repair legalizes around the cells that it sizes or adds and shifts held cells by a site or two (19 on
+# release 1.1), so they go back, and the new cells that then overlap them are placed again.
+proc restore_release {places} {
+    global block
+    set count 0
+    dict for {name place} $places {
+        set inst [$block findInst $name]
+        lassign $place x y orient
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr count
+        }
+    }
+    puts "eco1: $count release cells put back where they stood"
+}
+
+# Each cell's width, to find those that a repair resized or added
+proc cell_widths {} {
+    global block
+    set widths {}
+    foreach inst [$block getInsts] {
+        dict set widths [$inst getName] [[$inst getMaster] getWidth]
+    }
+    return $widths
+}
+
+# Legalize the new cells that a repair added or widened, or that overlap a release cell
+# Release cells and the new cells that kept their width stay where they are.
+proc place_changed {masters widths} {
+    global block
+    set free {}
+    set release_spans {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]]} {
+            set box [$inst getBBox]
+            dict lappend release_spans [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] || [string match FILLER* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set overlaps 0
+        if {[dict exists $release_spans [$box yMin]]} {
+            foreach span [dict get $release_spans [$box yMin]] {
+                if {[lindex $span 0] < [$box xMax] && [$box xMin] < [lindex $span 1]} {
+                    set overlaps 1
+                    break
+                }
+            }
+        }
+        if {!$overlaps && [dict exists $widths $name] && [dict get $widths $name] >= [[$inst getMaster] getWidth]} continue
+        lappend cells $inst
+        dict set free $inst 1
+    }
+    if {![llength $cells]} {
+        puts "eco1: no cells to legalize"
+        return
+    }
+
+    # Legalize them with every other cell held, each padded by a site
+    # The placer moves each cell to the nearest free sites, so the repair's choice of place mostly stands. Placing
+    # them again on the cost map moved them 11 to 16 um on average on release 1.1, and the next round lost the slack
+    # that the repair had gained.
+    set held {}
+    set start {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    foreach inst $cells {
+        dict set start $inst [$inst getLocation]
+    }
+    set_placement_padding -instances $cells -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances $cells -left 0 -right 0
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    set moved [lmap inst $cells { lassign [dict get $start $inst] x y
+        expr {(abs([lindex [$inst getLocation] 0] - $x) + abs([lindex [$inst getLocation] 1] - $y)) / 1000.0} }]
+    puts [format "eco1: %d cells legalized, %.1f um from the repair's places on average, %.1f um at most" \
+        [llength $cells] [expr {[tcl::mathop::+ {*}$moved] / max(1, [llength $moved])}] [tcl::mathfunc::max 0 {*}$moved]]
+}
+
+# Fill and save a routed layout with its netlist and extraction
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+proc save_routed {path {saved ""}} {
+    global platform_dir
+    if {$saved ne ""} {
+        restore_fillers $saved
+    }
+    global_connect
+    check_placement -verbose
+    file mkdir [file dirname $path]
+    write_db $path.odb
+    write_def $path.def
+    write_verilog $path.v
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $path.spef
+}
+
+# Each net's pins, with the master and place of their cells
+proc pin_places {} {
+    global block
+    set places {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+        dict set places [$net getName] [lsort $pins]
+    }
+    return $places
+}
+
+# Hold every release cell and net that the ECO does not reach
+# The repair may then change only the new cells, the release cells listed as the patch's neighbours, and the nets
+# on new cells. Each call marks the database anew, so the marks never outlive the step.
+proc hold_release {masters} {
+    global block eco_dir
+    set free [dict create]
+    foreach name [read_names $eco_dir/stage/neighbours.cells] {
+        dict set free $name 1
+    }
+    set held_cells 0
+    set free_nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set free_nets [[$iterm getNet] getName] 1
+                }
+            }
+        } elseif {![dict exists $free $name]} {
+            $inst setDoNotTouch 1
+            incr held_cells
+        }
+    }
+    set held_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $free_nets [$net getName]]} continue
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+    puts "eco1: $held_cells release cells and $held_nets nets held, [dict size $free] neighbours free"
+}
+
+# Clear the holds
+proc free_release {} {
+    global block
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+}
+
+# Undo each resize of a release cell whose new master does not fit where it stands
+proc fit_resized {masters places} {
+    global block db
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set kept 0
+    set undone 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        set box [$inst getBBox]
+        set fits 1
+        foreach span [dict get $spans [$box yMin]] {
+            lassign $span low high other
+            if {$other ne $inst && $low < [$box xMax] && [$box xMin] < $high} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits} {
+            incr kept
+        } else {
+            # A mirrored cell's box shifts when its width changes, so its place is set again.
+            $inst swapMaster [$db findMaster [dict get $masters $name]]
+            lassign [dict get $places $name] x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr undone
+        }
+    }
+    puts "eco1: $kept release cells resized in place, $undone resizes undone for want of room"
+}
+
+# Order path ends by slack
+proc compare_slack {first second} {
+    expr {[$first slack] < [$second slack] ? -1 : ([$first slack] > [$second slack] ? 1 : 0)}
+}
+
+# Report the worst path through the ECO's cells and the worst elsewhere
+proc report_eco_paths {label masters} {
+    global block
+    set eco_pins {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+            lappend eco_pins [$inst getName]
+        }
+    }
+    set cells [get_cells $eco_pins]
+    foreach {kind option} {setup max hold min} {
+        set through [lindex [lsort -command compare_slack [find_timing_paths -path_delay $option \
+            -through [get_pins -of_objects $cells] -group_path_count 1]] 0]
+        set all [lsort -command compare_slack [find_timing_paths -path_delay $option -group_path_count 5000 \
+            -endpoint_path_count 1]]
+        set elsewhere ""
+        foreach path $all {
+            set on_eco 0
+            foreach pin [[$path path] pins] {
+                if {[lsearch -exact $eco_pins [get_name [$pin instance]]] >= 0} {
+                    set on_eco 1
+                    break
+                }
+            }
+            if {!$on_eco} {
+                set elsewhere $path
+                break
+            }
+        }
+        foreach {where path} [list "through the ECO" $through elsewhere $elsewhere] {
+            if {$path eq ""} {
+                puts "$label: worst $kind path $where: none found"
+                continue
+            }
+            puts [format "%s: worst %s path %s: %.1f ps, %s to %s" $label $kind $where \
+                [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+        }
+    }
+}
 if {$step eq "import"} {
     source $eco_dir/patch/patch.tcl
     set touched {}
+
+    # Record the release's cells
+    set names [open $eco_dir/stage/release.cells w]
+    foreach inst [$block getInsts] {
+        puts $names [list [$inst getName] [[$inst getMaster] getName]]
+    }
+    close $names
 
     # Split each changed input of a kept module from its driver
     # The net at the module's pin keeps its name, because the module's own netlist refers to it by that name, and
@@ -232,7 +695,7 @@ if {$step eq "import"} {
     # Sweep the gates that drive nothing any more
     # Only the fan-in of the pins just freed is swept, so that loose ends of the release stay as they were. Nets wait
     # in the list by name, since one may be destroyed before its turn.
-    set swept 0
+    set swept {}
     set dropped [lmap net $dropped { $net getName }]
     while {[llength $dropped]} {
         set net [$block findNet [lindex $dropped 0]]
@@ -258,14 +721,25 @@ if {$step eq "import"} {
             }
         }
         puts "eco1 swept: [$driver getName] ($master)"
+        lappend swept [$driver getName]
         odb::dbInst_destroy $driver
         if {[llength [$net getITerms]] == 0} {
             odb::dbNet_destroy $net
         }
-        incr swept
+    }
+
+    # Check the sweep against the list that the cone comparison gave before the layout
+    # That list is the frozen placement's exceptions, so a sweep that differs would remove cells that sign-off does not
+    # allow, or leave listed cells in place.
+    set expected [lsort [lmap name $eco_removed { layout_name $name }]]
+    if {[lsort $swept] ne $expected} {
+        set extra [lmap name $swept { expr {$name in $expected ? [continue] : $name} }]
+        set missing [lmap name $expected { expr {$name in $swept ? [continue] : $name} }]
+        error "eco1: the sweep differs from the patch's list: [llength $extra] not listed ([lrange $extra 0 4]),\
+            [llength $missing] listed and kept ([lrange $missing 0 4])"
     }
     puts [format "eco1: %d registers added, %d gates copied, %d registers fed anew, %d gates swept" [llength $added] \
-        [llength $gates] [llength $eco_registers_changed] $swept]
+        [llength $gates] [llength $eco_registers_changed] [llength $swept]]
     global_connect
     set names [open $eco_dir/stage/import.nets w]
     puts $names [join [dict keys $touched] \n]
@@ -274,19 +748,16 @@ if {$step eq "import"} {
 }
 
 if {$step eq "place"} {
+    source $eco_dir/patch/patch.tcl
+    set masters [release_masters]
+
     # Find the counter block and the new cells
-    set left {}
-    set bottom {}
-    set right {}
-    set top {}
     set counters {}
     set new_cells {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "NONE" || ![$inst isPlaced]} {
+        if {![$inst isPlaced]} {
             lappend new_cells $inst
-            continue
-        }
-        if {[string match "u_reg_ring.u_regs.counter*" [$inst getName]]} {
+        } elseif {[string match "u_reg_ring.u_regs.counter*" [$inst getName]]} {
             lappend counters $inst
         }
     }
@@ -297,32 +768,9 @@ if {$step eq "place"} {
     puts [format "eco1: %d new cells, started at the counter block at %.1f %.1f um" [llength $new_cells] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
-    # Clock the new flops from the leaf buffer nearest them on the counters' tree
-    # The counters run behind the clock control's gate, so their leaves are the ones to share.
-    # Only leaves that already clock a counter are taken, so that the new flops see the old ones' latency.
-    set leaf_nets {}
-    foreach inst $counters {
-        dict set leaf_nets [[[$inst findITerm CLK] getNet] getName] 1
-    }
-    set leaves {}
-    foreach name [dict keys $leaf_nets] {
-        set net [$block findNet $name]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend leaves [list $net [[$iterm getInst] getBBox]]
-            }
-        }
-    }
-
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-
-    # Set each new cell down at the mean place of the cells that it connects to
+    # Aim each new cell at the mean place of the cells that it connects to
     # New cells start at the counter block and take their places in a few rounds, so that a chain of new gates spreads
     # out between the registers and the read multiplexer that it joins instead of piling up on one spot.
-    remove_fillers
     set places {}
     foreach inst $new_cells {
         dict set places [$inst getName] [list $x $y]
@@ -355,14 +803,36 @@ if {$step eq "place"} {
             }
         }
     }
-    foreach inst $new_cells {
-        $inst setLocation {*}[dict get $places [$inst getName]]
-        $inst setPlacementStatus PLACED
+
+    read_usage
+    find_free_sites
+    set new_area {}
+    set flops [lmap inst $new_cells { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+    set gates [lmap inst $new_cells { expr {[string match SDFH* [[$inst getMaster] getName]] ? [continue] : $inst} }]
+    place_on_free_sites [concat $flops $gates] $places
+
+    # Take out the fill under the new cells
+    set saved [fillers]
+    remove_fillers
+    restore_fillers $saved
+
+    # Clock the new flops from the leaf buffer nearest them on the counters' tree
+    # The counters run behind the clock control's gate, so their leaves are the ones to share.
+    # Only leaves that already clock a counter are taken, so that the new flops see the old ones' latency.
+    set leaf_nets {}
+    foreach inst $counters {
+        dict set leaf_nets [[[$inst findITerm CLK] getNet] getName] 1
+    }
+    set leaves {}
+    foreach name [dict keys $leaf_nets] {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend leaves [list $net [[$iterm getInst] getBBox]]
+            }
+        }
     }
 
-    # Legalize the new cells with every other cell held
-    set ::first_new_id [tcl::mathfunc::min {*}[lmap inst $new_cells { $inst getId }]]
-    legalize 0
 
     # Hang each new flop on its nearest leaf and the scan enable of its nearest neighbour
     set flops [lmap inst $new_cells { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
@@ -470,25 +940,27 @@ if {$step eq "place"} {
         incr chain
     }
 
-    # Repair setup on the new paths by placement estimates
-    # The copied cones keep the sizes and thresholds that synthesis gave them, which miss the clock by up to 1.1 ns on
-    # placement estimates. With threshold swaps allowed the repair also swaps cells of the release well away from
-    # those paths (28,181 of them on release 1.1), and every cell that it changes is legalized with the new cells.
-    estimate_parasitics -placement
-    report_stage "eco1: placed"
-    repair_design
-    repair_timing -setup -setup_margin 10 -max_passes 6 -sequence {size buffer swap vt_swap} -skip_size_down
-    legalize 0
-    estimate_parasitics -placement
-    report_stage "eco1: repaired"
-    set new_cells {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-                || [$inst getId] >= $::first_new_id} {
-            lappend new_cells $inst
+
+    # Record the release cells next to the patch, which the repair may resize in place
+    # They are the cells that the cone comparison listed, and the clock leaves, scan enable drivers, scan link drivers
+    # and next flops that the new flops joined.
+    set neighbours [lmap name $eco_neighbours { layout_name $name }]
+    foreach flop $flops {
+        foreach pin {CLK SE SI QN} {
+            set net [[$flop findITerm $pin] getNet]
+            foreach iterm [$net getITerms] {
+                set other [$iterm getInst]
+                if {[dict exists $masters [$other getName]] && [$iterm isOutputSignal] == ($pin ne "QN")} {
+                    lappend neighbours [$other getName]
+                }
+            }
         }
     }
+    set neighbours [lsort -unique $neighbours]
+    set names [open $eco_dir/stage/neighbours.cells w]
+    puts $names [join $neighbours \n]
+    close $names
+    puts "eco1: [llength $neighbours] release cells next to the patch"
 
     # Record the nets of the new cells and of the links just spliced, for the router
     set names [open $eco_dir/stage/place.nets w]
@@ -505,17 +977,11 @@ if {$step eq "place"} {
     check_placement -verbose
     write_db $eco_dir/stage/place.odb
 }
-
 if {$step eq "route"} {
     # Reroute each net that the import or the placement touched
     # The placement's list holds every net on a new cell, clock leaves and scan links included.
     global_route -start_incremental
-    set listed {}
-    foreach file {import place} {
-        set names [open $eco_dir/stage/$file.nets]
-        lappend listed {*}[split [string trim [read $names]] \n]
-        close $names
-    }
+    set listed [concat [read_names $eco_dir/stage/import.nets] [read_names $eco_dir/stage/place.nets]]
     puts "eco1: [reroute [lsort -unique $listed]] nets rerouted"
     global_route -end_incremental
     puts "eco1: [route_changed $eco_dir/stage/route.drc.rpt] routing violations"
@@ -524,40 +990,109 @@ if {$step eq "route"} {
 }
 
 if {$step eq "repair"} {
-    # Repair setup on the routed layout by threshold swaps alone
-    # The release's repair round that follows has a single routing call, which on release 1.1 left 724 violations in
-    # the congested read multiplexer after it had resized and buffered the ECO's routed paths. A swap keeps the cell's
-    # footprint and pins, so its nets keep their wires, and the round is left little to change.
-    foreach corner {slow fast} {
-        read_spef -corner $corner $eco_dir/stage/route.spef
-    }
-    report_stage "eco1: routed"
-    proc pin_places {} {
-        global block
-        set places {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
-            set pins {}
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
-                lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $footprint [$inst getLocation]"
-            }
-            dict set places [$net getName] [lsort $pins]
-        }
-        return $places
-    }
-    set before [pin_places]
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    remove_fillers
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $repair_setup_margin -max_passes 10 -sequence {vt_swap} -match_cell_footprint
+    set masters [release_masters]
+    set spef $eco_dir/stage/route.spef
 
-    # Legalize the new and resized cells with the rest held, padded as in the placement
-    legalize 1
+    # Repair setup and hold on the ECO's paths alone, in rounds on the extracted layout
+    # Only new cells and the release cells next to the patch may change, and only nets on new cells may be buffered.
+    # A resized release cell must fit where it stands. Each round places the new and widened cells on free sites,
+    # reroutes their nets and extracts the layout again, until setup and hold are met or the rounds run out.
+    for {set round 1} {$round <= $repair_rounds} {incr round} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+        report_stage "eco1 round $round: routed"
+        report_eco_paths "eco1 round $round: routed" $masters
+        if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+        set before [pin_places]
+        hold_release $masters
+        set saved [fillers]
+        remove_fillers
+        global_route -start_incremental
+
+        # Repair slews after setup, since a repair of slews ahead of it left the setup repair to small steps that
+        # gained 600 of 1,700 ps on release 1.1.
+        set sizes [cell_widths]
+        set release_before [release_places $masters]
+        repair_timing -setup -setup_margin $repair_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+        repair_design
+        repair_timing -hold -hold_margin $repair_hold_margin -skip_cell_moves -skip_placing_again
+        free_release
+        restore_release $release_before
+        fit_resized $masters $release_before
+        place_changed $masters $sizes
+
+        # Reroute each net whose pins changed or moved
+        set changed {}
+        dict for {name pins} [pin_places] {
+            if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+                lappend changed $name
+            }
+        }
+        puts "eco1: [reroute $changed] nets rerouted in round $round"
+        global_route -end_incremental
+        puts "eco1: [route_changed $eco_dir/stage/repair.drc.rpt] routing violations"
+        puts "eco1: [check_antennas -report_file $eco_dir/stage/repair.antenna.rpt] antenna violations"
+        save_routed $eco_dir/stage/repair $saved
+        set spef $eco_dir/stage/repair.spef
+    }
+    if {$round > $repair_rounds} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+    }
+    if {$spef ne "$eco_dir/stage/repair.spef"} {
+        save_routed $eco_dir/stage/repair
+    }
+    report_stage "eco1: repaired"
+    report_eco_paths "eco1: repaired" $masters
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+if {$step eq "shift"} {
+    set masters [release_masters]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $eco_dir/stage/repair.spef
+    }
+    report_stage "eco1 shift: before"
+
+    # Pad the shift paths that miss hold at a new cell's pin
+    # The new flops joined the core chains, so only their links can miss. A miss elsewhere stops the step.
+    set before [pin_places]
+    set eco_nets {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set eco_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set saved [fillers]
+    remove_fillers
+    set sizes [cell_widths]
+    set release_before [release_places $masters]
+    global_route -start_incremental
+    set padded 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $shift_hold_margin] {
+        set pin [$path pin]
+        set shortfall [expr {$shift_hold_margin - [sta::time_sta_ui [$path slack]]}]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {![dict exists $eco_nets $net]} {
+            error "eco1 shift: [get_full_name $pin] misses hold by [format %.1f $shortfall] ps on release net $net"
+        }
+        set buffers [expr {max(1, int(ceil($shortfall / $shift_hold_step)))}]
+        for {set count 0} {$count < $buffers} {incr count} {
+            insert_buffer -buffer_cell $shift_hold_cell -load_pins [list $pin] -buffer_name eco1_hold_shift \
+                -net_name eco1_hold_shift
+        }
+        puts [format "eco1 shift: %s short by %.1f ps, %d buffers" [get_full_name $pin] $shortfall $buffers]
+        incr padded
+    }
+    puts "eco1 shift: $padded ends padded"
+    restore_release $release_before
+    place_changed $masters $sizes
 
     # Reroute each net whose pins changed or moved
     set changed {}
@@ -566,13 +1101,10 @@ if {$step eq "repair"} {
             lappend changed $name
         }
     }
-    puts "eco1: [reroute $changed] nets rerouted in the repair"
+    puts "eco1 shift: [reroute $changed] nets rerouted"
     global_route -end_incremental
-    puts "eco1: [route_changed $eco_dir/stage/repair.drc.rpt] routing violations"
-    puts "eco1: [check_antennas -report_file $eco_dir/stage/repair.antenna.rpt] antenna violations"
-
-    # Save the repaired layout as the ECO's fill stage
-    save_routed $eco_dir/fill/fill
-    report_stage "eco1: repaired on the routes"
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    puts "eco1 shift: [route_changed $eco_dir/eco/shift.drc.rpt] routing violations"
+    puts "eco1 shift: [check_antennas -report_file $eco_dir/eco/shift.antenna.rpt] antenna violations"
+    save_routed $eco_dir/eco/shift $saved
+    report_stage "eco1 shift: after"
 }

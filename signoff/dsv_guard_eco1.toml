@@ -1,14 +1,18 @@
 # Haleakala-DSV guard sign-off, ECO 1
 
-# The ECO's build writes its design description (the patched RTL and testbench) and the frozen placement's exceptions,
-# whose cell names follow the release's layout.
-include = ["signoff/dsv_guard_eco1.limits.toml", "signoff/bumps.toml", "build/eco1/frozen.toml"]
+# The ECO's build writes its design description (the patched RTL and testbench). The frozen placement's exceptions
+# are the release cells that the patch removes, listed by the cone comparison before any layout step.
+include = ["signoff/dsv_guard_eco1.limits.toml", "signoff/bumps.toml", "signoff/dsv_guard_eco1.frozen.toml"]
 design = "build/eco1/design.json"
 patience = 3
 
+# The layout to judge, which a check of the checks can point elsewhere (-D eco_def=...)
+[vars]
+eco_def = "build/eco1/final/dsv_guard.def"
+
 [files]
 synth = "build/eco1/synth/dsv_guard.synth.v"
-def = "build/eco1/final/dsv_guard.def"
+def = "$eco_def"
 gds = "build/eco1/final/dsv_guard.gds"
 
 # Functional mode
@@ -58,7 +62,7 @@ to_ns = "virus_end_ns"
 [frozen]
 start = "build/dsv_guard/final/dsv_guard.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ECO 1 adds the sweep counters' registers and the changed cones, sweeps the gates that those replace, and resizes cells on the new paths in its timing repair; every other cell keeps its place"
+reason = "ECO 1 adds the sweep counters' registers and the changed cones and sweeps the gates that those replace; its timing repair may resize release cells next to the patch where they stand, and no release cell moves"
 
 # Scan chains are stitched after placement
 [[inserted]]
@@ -97,13 +101,31 @@ from = ["u_reg_ring.resp_error", "u_reg_ring.resp_rdata"]
 to = ["u_reg_ring.u_node.reply_data", "u_reg_ring.u_node.reply_error"]
 reason = "the response is held in core flops while the acknowledge is up, and the ring node samples it on the synchronised acknowledge"
 
-# Cells that the ECO adds
-# On release 1.1 the changed cones came to 1,596 gates and 90 registers, and the repairs of the placement and of the
-# routed layout added 273 buffers, 1,959 cells in all. The ECO is built on 8 threads and repeats exactly, so the bound
-# is that count, and a patch that grows has changed and must be looked at again.
+# Bounds of the ECO's changes, derived from the patch (ECO 1, *Bounds*)
+# The cone comparison gives 1,686 cells, 447 cells removed and 836 release cells that drive a net the patch reads or
+# load one that it drives. Each of the 90 new flops joins a clock leaf, a scan enable net and a scan link, and feeds
+# the next flop of its chain: 4 release cells at most. The timing repair adds at most one buffer to each net that the
+# patch makes (1,610), and the router reroutes the nets that the import and placement touch (2,948), each net that a
+# repair changes, and at most as many release nets again that cross the new cells' paths.
 [[goal]]
 figure = "cells_added"
-max = 1959
+max = 3296
+
+[[goal]]
+figure = "cells_removed"
+max = 447
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 1196
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9116
 
 # Both counters checked against the testbench's own count at the bank macros' pins
 # The workload and allow-list runs each print how many of their counter checks failed; the largest must be 0.
