@@ -197,6 +197,34 @@ ring-reset-patched: $(RTL) eco/ring_reset.patch $(RING_RESET_BENCH)
 	@grep -E "^ring reset: (PASS|FAIL)" $(RING_RESET)/patched.log
 	@grep -q "^ring reset: PASS" $(RING_RESET)/patched.log
 
+# Ring write answers against their effect
+# A seed change is held on one frame whose release moves by one clk cycle a trial, while CTRL is written and read
+# back. The RTL, the synthesized netlist and the final netlist must each answer every write as it took effect, and the
+# trials must cross the end of the change. The final netlist of ECO 1's first build, whose response registers loaded
+# while the request was low, answered the write that met that end as refused although it took effect.
+# RING_REFUSAL_PLUSARGS passes options to the testbench, such as +last_offset=10, which misses the end and fails.
+RING_REFUSAL := $(BUILD)/ring_refusal
+RING_REFUSAL_PLUSARGS ?=
+RING_REFUSAL_SYNTH ?= $(NETLIST)
+RING_REFUSAL_FINAL ?= $(LEVEL)/final/dsv_guard.v
+RING_REFUSAL_BENCH := $(MACRO_MODELS) $(CELL_MODELS) tests/ring_refusal_tb.sv
+RING_REFUSAL_RUN = $(RING_REFUSAL_BENCH) $(RING_REFUSAL_PLUSARGS)
+.PHONY: ring-refusal
+ring-refusal: $(RTL) $(RING_REFUSAL_SYNTH) $(RING_REFUSAL_FINAL) $(RING_REFUSAL_BENCH)
+	@mkdir -p $(RING_REFUSAL)
+	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_REFUSAL_SYNTH) > $(RING_REFUSAL)/synth.v
+	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_REFUSAL_FINAL) > $(RING_REFUSAL)/final.v
+	timeout $(SIM_TIMEOUT) $(call simulate,ring_refusal_tb,$(RTL) $(RING_REFUSAL_RUN),$(RING_REFUSAL)/rtl.log) || true
+	timeout $(SIM_TIMEOUT) $(call simulate_netlist,ring_refusal_tb,$(RING_REFUSAL)/synth.v $(RING_REFUSAL_RUN),\
+		$(RING_REFUSAL)/synth.log) || true
+	timeout $(SIM_TIMEOUT) $(call simulate_netlist,ring_refusal_tb,$(RING_REFUSAL)/final.v $(RING_REFUSAL_RUN),\
+		$(RING_REFUSAL)/final.log) || true
+	@status=0; for design in rtl synth final; do \
+		verdict=$$(grep -E "^ring refusal: (PASS|FAIL)" $(RING_REFUSAL)/$$design.log) || verdict="no verdict"; \
+		echo "ring refusal $$design: $${verdict#ring refusal: }"; \
+		[ "$$verdict" = "ring refusal: PASS" ] || status=1; \
+	done; exit $$status
+
 # Clock tree, timing repair and legalization
 .PHONY: cts route fill eco gds handoff power-libs bumps signoff own-checks routed-picture routed-check
 $(LEVEL)/cts/inputs.sha: $(LEVEL)/place/detail.odb flow/clock_tree.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
@@ -440,15 +468,15 @@ signoff:
 # CHECKED names the layout: the release (the default) or eco1, whose checks read its own netlist, chains, RTL and
 # views. The ECO's layout stands in as the level, and its stages before the repair rounds and its patched RTL are
 # taken as built. The ECO carries the ring reset fix, so its checks include the ring test on its RTL, its synthesis
-# and its final netlist, which must pass there. The read-back checks are named one by one, because views-check starts
+# and its final netlist, which must pass there, and the write refusal test on the same three. The read-back checks are named one by one, because views-check starts
 # a make of its own, which takes none of the -o options and would build the ECO's stages again.
 CHECKED ?= release
 ifeq ($(CHECKED),eco1)
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check views views-check-lef views-check-model views-check-sdc views-check-spef \
-		ring-reset LEVEL=$(ECO1) RTL="$(ECO1_RTL)" \
+		ring-reset ring-refusal LEVEL=$(ECO1) RTL="$(ECO1_RTL)" \
 		THREADS=$(ECO1_THREADS) SCAN_NETLIST=$(ECO1)/final/dsv_guard.v SCAN_STITCH_LOG=$(ECO1)/stage/place.log \
-		XCHECK=$(ECO1)/xcheck RING_RESET=$(ECO1)/ring_reset \
+		XCHECK=$(ECO1)/xcheck RING_RESET=$(ECO1)/ring_reset RING_REFUSAL=$(ECO1)/ring_refusal \
 		-o $(ECO1)/eco/shift.odb -o $(ECO1_NETLIST) $(foreach file,$(ECO1_RTL),-o $(file))
 else
 own-checks:
