@@ -251,11 +251,11 @@ names have traded values, and the release's own loads were rewired to match,
 so run K is equivalent. The copied gate ``eco1__069838_`` (AND3), whose output
 reaches all 33 registers, read ``_014870_`` on its C input and so took ``~q``.
 The copied cone therefore loads the response registers while the core is idle
-and the request is low, instead of when a request is served. The ring node
-sets the address before it raises the request, which is probably why the
-bench's gate-level runs read the right values, but this was not traced
-further. The cone comparison cannot see the fault, since it stops at kept
-modules.
+and the request is low, instead of when a request is served. The
+testbench's gate-level runs passed because the last of those loads comes one
+``clk`` cycle before the serving cycle and already sees the new access (see
+*Why the gate-level runs passed* below). The cone comparison cannot see the
+fault, since it stops at kept modules.
 
 ``scripts/eco_cones.py`` now flattens the patched netlist and the release's
 layout netlist through their kept modules and checks every net that the patch
@@ -276,6 +276,156 @@ of ``a9fa2a4``, and sign-off's ``equiv`` group passed on it::
 
     PASS  equiv        6 of 6 items passed, 69 s
 
+
+Why the gate-level runs passed
+------------------------------
+
+In the RTL the core serves a request in the first idle cycle in which it sees
+the synchronised request high, and the response registers load in that
+cycle. With ``~q`` on its C input the copied AND3 made the load enable idle
+and ready and the request low. The registers then load in every idle cycle
+while the synchronised request is low and stop as soon as it is high, so they
+keep the value of the cycle just before the serving cycle. The ring node
+stores the header's address, and a write's data flit, when it takes them, and
+raises the request at least one ``ring_clk`` cycle later, after which the
+request still passes two flops into ``clk``. An access therefore runs as
+follows on the faulty build:
+
+1. After the previous access the node drops the request and the core returns
+   to idle. The registers load the old address's answer in every cycle.
+2. The node takes the next header (and data flit). From the next ``clk``
+   edge the registers load the answer of the new address.
+3. The node raises the request, and two ``clk`` edges later the core serves
+   it. The last load came one cycle before, with the same address and data.
+4. The acknowledge returns, and the node sends what the registers hold.
+
+The answer differs only when the register or the access's refusal changes in
+exactly the serving cycle. In the patched RTL under the testbench, the address
+and data stood for at least 6 ``clk`` cycles before every serving cycle, and
+the answer of the serving cycle differed from that of the cycle before in 2
+of 99 accesses of ``+test=workload`` and in none of the 159, 245 and 202
+accesses of ``+test=registers``, ``+test=resets`` and ``+test=bist``.
+
+The patched testbench was run on release 1.2's ECO final netlist and on a copy
+with the fault put back by ``scripts/eco_read_fault.py``, which moves
+``eco1__069838_.C`` back to ``_014870_`` and stops when the pin does not read
+``_022547_``::
+
+    eco read fault: eco1__069838_ is a AND3x1_ASAP7_75t_R
+    eco read fault: eco1__069838_.C moved from _022547_ to _014870_ in build/fault/faulty.v
+
+Every flit on ``ring_out`` was recorded in both runs.
+
+=====================  ==========  ==========  ============================================
+Run                    Faulty      ECO final   Ring responses
+=====================  ==========  ==========  ============================================
+``+test=registers``    BENCH PASS  BENCH PASS  489 flits, all equal
+``+test=resets``       BENCH PASS  BENCH PASS  701 flits, all equal
+``+test=bist``         BENCH PASS  BENCH PASS  not recorded
+``+test=workload``     BENCH PASS  BENCH PASS  297 flits, 2 data flits differ
+``make ring-reset``    PASS        PASS        the same 10 reads (``ID`` 0x44535601 first)
+=====================  ==========  ==========  ============================================
+
+The two flits that differ are reads of ``sweep_accesses`` made while the sweep
+ran, which returned a count one cycle older on the faulty netlist
+(0x00001720 against 0x00001728, and 0x0000984a against 0x00009850). A
+counter read may return the count of any core cycle during the access
+(*dsv_guard ports and registers*, section *Counters*), and the testbench checks
+the sweep counters only after it has stopped the sweep. Every other read
+returned a configuration value, ``ID``, ``STATUS`` or a counter that did not
+move in the cycle before the serving cycle, so the values agreed.
+
+Ring write refusal test
+-----------------------
+
+A read cannot show a load one cycle early without a bench that knows the
+serving cycle, which the specification leaves open. A write's answer can.
+``CTRL`` is refused while a seed change runs and accepted as soon as it is
+over, and a refused access has no effect. ``tests/ring_refusal_tb.sv`` (``make
+ring-refusal``) holds a seed change's drain on one frame at the east edge,
+writes 1 to ``CTRL`` from a ring edge at a fixed ``clk`` phase, releases the
+frame a given number of ``clk`` cycles after that edge and reads ``CTRL``
+back. It does this for offsets 0 to 40. A refused write must leave ``CTRL``
+at 0, an accepted one must set it, and both outcomes must occur. When the
+change ends exactly in the serving cycle, the faulty response registers hold
+the refusal of the cycle before while the write takes effect::
+
+    ring refusal: offset 15: CTRL write answered error 0, CTRL reads 1
+    ring refusal: offset 16: CTRL write answered error 1, CTRL reads 1
+    ring refusal: error at 5206.000 ns: CTRL write at offset 16 was answered as refused, and CTRL reads 0x00000001
+    ring refusal: offset 17: CTRL write answered error 1, CTRL reads 0
+    ring refusal: 25 writes refused, 16 accepted
+    ring refusal: FAIL, 1 errors, first: CTRL write at offset 16 was answered as refused, and CTRL reads 0x00000001
+
+Every good design answers the same way, with the change ending between
+offsets 16 and 17::
+
+    ring refusal: offset 16: CTRL write answered error 0, CTRL reads 1
+    ring refusal: offset 17: CTRL write answered error 1, CTRL reads 0
+    ring refusal: 24 writes refused, 17 accepted
+    ring refusal: PASS
+
+=========================================  ======================================
+Design                                     ``make ring-refusal``
+=========================================  ======================================
+Release RTL                                PASS
+Release synthesis                          PASS
+Run K final netlist (release 1.1)          PASS
+Run J final netlist (release 1.0)          PASS
+ECO 1 RTL, synthesis, final (``a9fa2a4``)  PASS, PASS, PASS
+ECO 1 final with the ``c028b6f`` fault     FAIL at offset 16
+Release RTL with ``+last_offset=10``       FAIL, 0 writes refused and 11 accepted
+=========================================  ======================================
+
+The ECO's own checks now run ``ring-refusal`` on the ECO's RTL, synthesis and
+final netlist beside ``ring-reset``.
+
+The request synchroniser in run J and run K
+-------------------------------------------
+
+``scripts/sync_polarity.py`` flattens a netlist through its kept modules,
+takes the output of the synchroniser's second stage as ``q`` and follows every
+gate whose output carries ``q`` or ``~q``, by the cone simulation of
+``scripts/eco_cones.py``. The second stage is a ``DFFHQNx1`` in every
+netlist, whose ``QN`` (``_01_``) carries ``~q``.
+
+=========================  ================================  =========================================
+Netlist                    ``q`` outside the module          ``~q`` outside the module
+=========================  ================================  =========================================
+Release synthesis          ``_014870_``                      ``_022547_``
+Run J (release 1.0)        ``_014870_``                      ``_01_``
+Run K (release 1.1)        ``_022547_``                      ``_014870_``, ``_01_``
+=========================  ================================  =========================================
+
+The script reports each such net with its driver and its loads, for
+example::
+
+    sync polarity: run_J: outside _014870_ carries q, driven by u_reg_ring.u_req_sync._04_ (INVx1_ASAP7_75t_R), read by _093881_.B _093883_.A1
+    sync polarity: run_K: outside _014870_ carries ~q, driven by u_reg_ring.u_req_sync._04_ (INVx1_ASAP7_75t_R), read by _093711_.B1 _093882_.A1 _093901_.A2
+    sync polarity: run_K: outside _022547_ carries q, driven by _068127_ (INVx1_ASAP7_75t_R), read by _093881_.B _093883_.A1 u_reg_ring.u_req_sync._04_.A
+
+In the synthesis ``QN`` stays inside the module and its output inverter
+``_04_`` drives ``_014870_``, which ``_068127_`` inverts into ``_022547_``.
+Both layouts bring ``_01_`` out of the module, and every release load keeps its
+polarity.
+
+* Run J removed ``_068127_``. The six loads of ``_022547_`` (``_068260_.A``,
+  ``_085978_.A``, ``_086318_.A2``, ``_093711_.B1``, ``_093882_.A1``,
+  ``_093901_.A2``) read ``_01_`` instead, and ``_022547_`` is left declared
+  with no pin on it. ``_014870_`` still carries ``q`` and feeds
+  ``_093881_.B`` and ``_093883_.A1``, so a patch on run J's layout could
+  have read it by name.
+* Run K kept ``_068127_`` on ``_01_`` and put ``_04_`` behind it, so the names
+  traded values. ``_068127_.A`` moved from ``_014870_`` to ``_01_``, ``_04_.A``
+  from the module's inner net to ``_022547_``, ``_093881_.B`` and
+  ``_093883_.A1`` from ``_014870_`` to ``_022547_``, ``_093711_.B1``,
+  ``_093882_.A1`` and ``_093901_.A2`` from ``_022547_`` to ``_014870_``, and
+  ``_068260_.A``, ``_085978_.A`` and ``_086318_.A2`` from ``_022547_`` to
+  ``_01_``.
+
+Run J's layout therefore does not carry the inversion, and run K's does. On
+release 1.2's ECO final netlist ``eco1__069838_.C`` reads ``_022547_``, which
+carries ``q``. On the faulty copy it reads ``_014870_``, which carries ``~q``.
 
 Checks run
 ----------
@@ -333,7 +483,8 @@ release record).
 Open
 ----
 
-- Why the bench's gate-level runs passed on ``c028b6f`` was not traced, and
-  whether run J's layout had the same inversion was not checked.
+- The testbench's own runs still cannot see a response register that loads a
+  cycle early. Only ``make ring-refusal`` does, and it runs in the own checks
+  and not in sign-off's ``bench`` and ``gatesim`` groups.
 - The placement repair swaps the threshold of many release cells, so the
   frozen check allows 7,990 changes for a patch of 1,939 cells.
