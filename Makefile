@@ -480,7 +480,7 @@ own-checks:
 		-o $(ECO1)/eco/shift.odb -o $(ECO1_NETLIST) $(foreach file,$(ECO1_RTL),-o $(file))
 else
 own-checks:
-	$(MAKE) scan-flush xcheck routed-check views views-check SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
+	$(MAKE) scan-flush xcheck routed-check views views-check ring-refusal SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 endif
 
 # Routed layout checks
