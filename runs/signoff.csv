@@ -26,16 +26,16 @@ dsv_guard_eco1,bench_sweep_waits_errors,0
 dsv_guard_eco1,bench_verdict_latency_cycles,30
 dsv_guard_eco1,bench_virus_end_ns,8341
 dsv_guard_eco1,bench_virus_start_ns,3824
-dsv_guard_eco1,cell_area_um2,12622.3
+dsv_guard_eco1,cell_area_um2,12629.4
 dsv_guard_eco1,core_area_um2,47152.2
 dsv_guard_eco1,die_area_um2,49087.2
 dsv_guard_eco1,excepted_endpoints,1352
 dsv_guard_eco1,exceptions,9
-dsv_guard_eco1,hold_slack_ns,0.005865
+dsv_guard_eco1,hold_slack_ns,0.008629
 dsv_guard_eco1,max_delays_ns,14.941
 dsv_guard_eco1,period_ns,0.941
-dsv_guard_eco1,power_mw,72.4713
-dsv_guard_eco1,setup_slack_ns,0.01953
+dsv_guard_eco1,power_mw,72.5381
+dsv_guard_eco1,setup_slack_ns,0.016915
 dsv_guard_eco1,synth_cells,71658
 dsv_guard_eco1,timed_endpoints,99519
-dsv_guard_eco1,wire_length_um,770043
+dsv_guard_eco1,wire_length_um,775284
