@@ -26,12 +26,13 @@ Patch                        Change
 ``sweep_counters_tb.patch``  the testbench's checks of both counters (not applied to RTL)
 ===========================  ==============================================================
 
-These runs were made with ``make eco1-handoff BUILD=build THREADS=8`` on a copy
-of run K's build (release 1.1, ``build/dsv_guard``). The ECO's own build is
-``build/eco1``, and its synthesis and layout always run on 8 threads. The
-builds are named by the commit of the ECO's scripts: ``c028b6f`` read the
-layout's nets by name alone, and ``a9fa2a4`` checks them (see *Read path
-mismatch* below).
+Release 1.2 carried the first build of the ECO, release 1.3 carries the
+remade one. Both were made with ``make eco1-handoff BUILD=build THREADS=8``
+on run K's build (release 1.1, ``build/dsv_guard``), and its synthesis and
+layout always run on 8 threads. The ECO's own build is ``build/eco1``. Builds
+are named by the commit of the ECO's scripts: ``c028b6f`` and ``a9fa2a4``
+(release 1.2) are described under *Release 1.2's build*, and the remade ECO
+starts at ``9474625``.
 
 How the ECO is made
 -------------------
@@ -53,29 +54,246 @@ simulated under the same random patterns. A net that carries the complement
 is replaced by the input of the inverter that drives it, or by a new inverter
 where there is none, and any other difference stops the script.
 
-The layout stage (``flow/eco1.tcl``) runs in four steps, each saving its
-database in ``build/eco1/stage``:
+The same script then walks the release's layout netlist as the import will
+walk the database: each changed register's old data net loses that load,
+each net that the patch reads gains one, and a gate left without a load is
+swept, with its inputs' drivers after it. The swept cells are the frozen
+placement's exceptions. They are committed in
+``signoff/dsv_guard_eco1.frozen.toml`` (``make eco1-frozen-list`` writes it),
+every build compares its own list with that file before the layout starts,
+and the import step stops if its sweep differs from the list. The script also
+lists the release cells that drive a net the patch reads or load a net that
+it drives (836), which are the only release cells the timing repair may
+resize.
+
+The layout stage (``flow/eco1.tcl``) runs in five steps, each saving its
+database in ``build/eco1/stage``, and holds every release cell where it
+stands:
 
 1. import: split each changed input of a kept module from its driver, create
    the copied gates and the new registers as scan flops, feed the changed
    registers from their new cones and sweep the gates left without a load.
-2. place: put each new cell at the mean place of the cells that it connects
-   to and legalize it, padded by three sites on each side, with every released
-   cell locked. Each new flop is hung on the nearest leaf of the counters'
-   clock tree and spliced into the shortest core chain. Setup is then repaired
-   on placement estimates by sizing up, buffering, pin swaps and threshold
-   swaps.
-3. route: reroute the nets on new or changed cells, calling the detailed
-   router up to three times while its count of violations falls, then refill.
-4. repair: repair setup on the routed layout by threshold swaps alone, which
-   keep each cell's footprint and wires, and save the ECO's fill stage.
+2. place: set each new cell on free sites (where only fill stands) near the
+   mean place of the cells that it connects to, take out the fill under it,
+   hang each new flop on the nearest leaf of the counters' clock tree and
+   splice it into the shortest core chain.
+3. route: reroute the nets of the import and the placement from new guides
+   and refill.
+4. repair: repair setup and hold in rounds on the extracted layout. In each
+   round every release cell that is not next to the patch and every net
+   without a new cell is held (``dont_touch``). The repair sizes, swaps
+   thresholds and buffers, the release cells that it shifted go back, a
+   resized release cell keeps its new master only where it fits in place,
+   the new and widened cells are legalized with all others locked, and their
+   nets are rerouted and extracted. The rounds stop once setup and hold are
+   met, at four at most.
+5. shift: pad the shift paths that miss hold at a new cell's pin, as the
+   release's shift round does, and save the final layout.
 
-The release's two timing repair rounds, final copy, GDS and views then run on
-``build/eco1`` unchanged. ``scripts/eco_frozen.py`` compares the final DEF with
-the release's and writes the frozen placement's exceptions.
+No design-wide repair round runs on the ECO. The final copy, GDS and views
+then run on ``build/eco1`` as they do for the release. The router, in each
+step, calls the detailed router while its count of violations falls, and
+where the count stops falling it takes the wires off the nets named in the
+violations, release nets too, and routes them again from new guides, twice
+at most. ``scripts/eco_frozen.py`` counts the cells and nets that changed.
 
-ECO 1 on release 1.1
---------------------
+Bounds
+------
+
+The ECO's own goals in ``signoff/dsv_guard_eco1.toml`` follow from the patch,
+not from a layout. The cone comparison gives 1,596 copied gates and 90 new
+registers (1,686 cells), 447 swept cells and 836 release cells next to the
+patch. Each new flop joins a clock leaf, a scan enable net and a scan link and
+feeds the next flop of its chain, which adds at most four release cells each.
+
+==================  =====  ==========================================================
+Figure              Bound  Derivation
+==================  =====  ==========================================================
+``cells_moved``     0      no release cell leaves its place
+``cells_removed``   447    the swept cells of the cone comparison
+``cells_resized``   1,196  836 cells next to the patch, and 4 for each of 90 new flops
+``cells_added``     3,296  1,686 cells of the patch, and a buffer for each of the 1,610
+                           nets that it makes
+``nets_rerouted``   9,116  the import's and placement's nets (2,948 with the scan and
+                           clock links) and one net for each buffer (1,610), and as
+                           many release nets again that the router moves out of the way
+==================  =====  ==========================================================
+
+Placement and the track usage map
+---------------------------------
+
+``scripts/route_usage.py`` reads the release's routed DEF and gives each
+5.4 um tile the share of its tracks that the release's wires take on M2 to M7,
+power straps taken off the capacity (``build/eco1/stage/usage.csv``). Over
+the die the mean of M2 to M5 has its median at 0.22, its 90th percentile at
+0.41 and its highest tile at 0.67. The counter block, where the first tries
+of release 1.2 ran short of tracks, reads as follows (``usage.log``):
+
+==============  =====  =====  =====  =====  =====  =====  =========
+Tile (um)       M2     M3     M4     M5     M6     M7     M2 to M5
+==============  =====  =====  =====  =====  =====  =====  =========
+113.4, 75.6     0.51   0.31   0.49   0.19   0.48   0.04   0.37
+118.8, 81.0     0.54   0.27   0.52   0.21   0.70   0.04   0.38
+124.2, 81.0     0.49   0.20   0.57   0.17   0.76   0.00   0.36
+129.6, 86.4     0.46   0.20   0.49   0.11   0.58   0.02   0.31
+==============  =====  =====  =====  =====  =====  =====  =========
+
+That is within the busiest tenth of the die but no track is full: what ran
+out there was room for the new cells' pins, once the first tries packed 1,600
+cells beside the counters. The placement therefore prices a site by its
+distance from the cell's aim in um, plus 10 um times the tile's M2 to M5
+usage, plus 40 um times the share of the tile that new cells already take,
+and lets new cells take at most 10% of a tile. Each new cell keeps two sites
+from the next.
+
+=======================================  ==============  ==================  ========================
+Try (on run K, from ``9474625`` on)      Share of tile   Route step          Repair rounds
+=======================================  ==============  ==================  ========================
+no limit, placer's legalizer after the   0.37 at most    875, then 0         476 violations left
+repair                                                   in 2 calls
+limit 0.15, cells placed again on the    0.15            0 in 1 call         round 3 left 546
+map after each repair                                                        violations
+limit 0.12, the same                     0.12            0 in 1 call         closed in 4 rounds, but
+                                                                             64 release cells moved
+limit 0.10, the same, shifted release    0.10            0 in 1 call         round 3 left 6,531
+cells put back                                                               violations, slack fell
+limit 0.10, placer's legalizer after     0.10            0 in 1 call         closed in 1 round
+each repair, violating nets rerouted
+=======================================  ==============  ==================  ========================
+
+Placed again on the map after each repair, the repaired cells moved 11 to 16
+um from where the repair had set them, so each round gave back the slack that
+the last had won, and the crowded tiles of the third round left thousands of
+violations. The placer's own legalizer with every other cell locked moves
+them 0.3 um on average. The repair itself shifts some held release cells by a
+site or two while it legalizes around a resized cell (19 in a test on the
+routed layout, with ``dont_touch`` on them), which is why they are put back
+and why the frozen check of the 0.12 try counted 64 moved cells.
+
+Timing repair
+-------------
+
+The copied cones keep the sizes and thresholds that synthesis gave them, on
+the slow corner's RVT cells, so the first extraction of the routed ECO reads
+a setup slack of -2,192.5 ps, on the new counters' increment. The first round
+held 680,286 release cells (fill included) and 87,174 nets, left 912 release
+cells free (the 836 of the cone comparison and 76 clock leaf, scan enable,
+scan link and next-flop cells), and took the layout to met setup and hold in
+one round (``build/eco1/stage/repair.log``)::
+
+    [INFO RSZ-0040] Inserted 551 buffers.
+    [INFO RSZ-0051] Resized 594 instances: 172 up, 0 up match, 74 down, 348 VT
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    eco1: 31 release cells put back where they stood
+    eco1: 82 release cells resized in place, 10 resizes undone for want of room
+    eco1: 751 cells legalized, 0.3 um from the repair's places on average, 4.0 um at most
+    eco1: 2253 nets rerouted in round 1
+    eco1: 0 routing violations after call 1
+    eco1 round 2: routed: setup wns 9.3 tns 0.0 hold wns 8.5
+
+A repair of slews ahead of the setup repair left the setup repair to small
+steps (600 of 1,700 ps gained in a test on the routed layout), so slews are
+repaired after setup. The shift step found no shift path below its 5 ps
+margin and padded none. The worst paths on the flow's extraction, through the
+ECO's cells and elsewhere (the slow corner for setup, both corners for hold):
+
+=====  ===============  ========  =====================================================================
+Check  Paths            Slack     From, to
+=====  ===============  ========  =====================================================================
+setup  through the ECO  9.3 ps    ``u_reg_ring.u_node.req_addr[2]`` to ``u_reg_ring.resp_rdata[23]``
+setup  elsewhere        10.9 ps   ``gen_bank[6].u_bank.sweep_wait[0]`` to ``gen_bank[6].u_bank.sweep_row[7]``
+hold   through the ECO  10.6 ps   ``u_reg_ring.u_node.req_addr[10]`` to ``req_addr[8]`` (scan input)
+hold   elsewhere        8.5 ps    ``ring_in_data[6]`` to ``u_reg_ring.u_node.in_data[6]``
+=====  ===============  ========  =====================================================================
+
+The worst path elsewhere is run K's, in bank 6's sweep logic, which is where
+run K's sign-off found its worst setup path. Its slack on the flow's
+extraction fell from 21.8 ps (run K's last round) to 10.9 ps, since the
+patch reads that bank's sweep state, so its nets gained loads. The repair
+aims at 5 ps and left it alone.
+
+Rerouting and the picture
+-------------------------
+
+The route step rerouted the 2,950 nets of the import and the placement and
+closed with no violation in one call. The repair round rerouted 2,253 nets,
+again in one call. The final layout against run K's
+(``build/eco1/final/changes.log``): 2,392 release nets carry new wires, 1,142
+of them with their pins unchanged (the router's detours), and 2,261 nets were
+added. Sign-off's frozen check counts 5,099 nets rerouted, which takes in the
+nets of the swept cells.
+
+.. image:: eco1.png
+   :width: 640
+
+``runs/eco1.png`` (``make eco1-picture``, the build of ``9474625``) draws the
+ECO's 2,247 new cells in red, its 447 removed cells in black and every net
+with new wires in blue, over the release's track usage per tile in orange
+(white none, full orange 0.6 or more of the M2 to M5 tracks) and the macros in
+grey. The new cells spread over about 50 by 40 um around the counter block,
+at the edge of the busy tiles there, and 156 of them stand in the channel
+between two banks of the north row, beside the bank logic that they connect
+to.
+The long blue lines across the die are the scan enable, scan link and clock
+leaf nets that the new flops joined, and the read multiplexer's nets to the
+response registers south of the cluster. None of the busiest tiles of the map,
+along the hash ring's rows and in the east strip, took new cells.
+
+The frozen check on a moved cell
+--------------------------------
+
+A copy of the final DEF with one release cell (``_065000_``, an AND2 far from
+the patch) set one site east, judged with ``signoff run
+signoff/dsv_guard_eco1.toml --only frozen -D eco_def=<copy>``, fails::
+
+    FAIL  frozen       5 of 6 items passed, 150 s
+            fail placement: 1 changes: _065000_ (was 20.628 23.49 MX, is 20.682 23.49 MX)
+            note: placement: frozen.except allows 447 changes
+
+The same check on the final DEF itself passes (6 of 6 items).
+
+Release 1.2 against release 1.3
+-------------------------------
+
+Release 1.2's figures come from the clean-checkout run at ``ed29c15``
+(scripts of ``a9fa2a4``). Release 1.3's come from the whole sign-off of the
+build of ``9474625`` with ``--record`` (``SIGNOFF PASS dsv_guard_eco1: 29
+passed``), whose figures ``runs/signoff.csv`` holds since ``3f9d1ab``.
+
+========================================  ========================  ========================
+Figure                                    Release 1.2               Release 1.3
+========================================  ========================  ========================
+Cells added                               1,939                     2,247
+Release cells resized                     8,956                     82
+Release cells moved                       7,543                     0
+Release cells removed                     447                       447
+Nets rerouted (frozen check)              26,500                    5,099
+Frozen exceptions                         7,990, from the layout    447, before the layout
+Setup slack, func SS/TT/FF                19.5/136.3/175.7 ps       16.9/134.5/178.4 ps
+Setup slack, shift SS/TT/FF               284/464/569 ps            248/440/551 ps
+Hold slack, FF (func, shift, capture)     5.9 ps                    8.7, 8.7, 8.6 ps
+Static drop VDD / VSS, 1x virus           0.97% / 1.03%             0.97% / 1.03%
+Power, virus window at TT                 72.5 mW                   72.5 mW
+Sweep counter checks of the testbench     0 errors in each          0 errors in each
+========================================  ========================  ========================
+
+Release 1.3's setup slack at SS is run K's path in bank 6's sweep logic
+(``sweep_wait[0]`` to ``sweep_row[7]``), 16.9 ps against run K's 28.4 ps;
+no path through the ECO's cells is worse. Release 1.2's design-wide rounds
+had repaired that path along with the rest, at the cost of thousands of
+release cells. Hold at FF is 8.6 ps against run K's 7.0 ps and release 1.2's
+5.9 ps.
+
+Release 1.2's build
+-------------------
+
+Release 1.2's layout stage differed in four steps. It legalized the new cells
+with the placer, padded by three sites; it repaired setup on placement
+estimates over the whole design, threshold swaps included, and legalized
+every cell that this resized; on the routed layout it swapped thresholds
+only; and it then ran the release's two design-wide repair rounds.
+``scripts/eco_frozen.py`` wrote the frozen placement's exceptions from the
+difference of the final DEF and the release's, so that check could not fail.
 
 Synthesis of the patched RTL gave 71,671 cells and 15,400 registers (worst
 slack -172.1 ps), against 70,315 and 15,310 for run K. The cone comparison
@@ -430,6 +648,21 @@ carries ``q``. On the faulty copy it reads ``_014870_``, which carries ``~q``.
 Checks run
 ----------
 
+Release 1.3's ECO (build of ``9474625``): ``signoff run
+signoff/dsv_guard_eco1.toml --record -j 8`` gave SIGNOFF PASS with 29 groups
+passed::
+
+    PASS  frozen       6 of 6 items passed, 286 s
+    PASS  slack        54 of 54 items passed, 762 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS dsv_guard_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals report 2,247 cells added (at most 3,296), 447 removed (at most
+447), 0 moved (at most 0), 82 resized (at most 1,196) and 5,099 nets
+rerouted (at most 9,116).
+
+Release 1.2's ECO:
+
 The whole sign-off of ``c028b6f`` ended in ``SIGNOFF FAIL`` (27 passed;
 failed: equiv, rtl, record), with the two failures quoted under *Read path
 mismatch*. Its other groups passed: lock, size, structure, bench, crossings,
@@ -485,6 +718,15 @@ Open
 
 - The testbench's own runs still cannot see a response register that loads a
   cycle early. Only ``make ring-refusal`` does, and it runs in the own checks
-  and not in sign-off's ``bench`` and ``gatesim`` groups.
-- The placement repair swaps the threshold of many release cells, so the
-  frozen check allows 7,990 changes for a patch of 1,939 cells.
+  of both layouts and not in sign-off's ``bench`` and ``gatesim`` groups.
+- Run K's worst path, in bank 6's sweep logic, keeps 16.9 ps of its 28.4 ps,
+  since the patch loads its nets and the repair aims at 5 ps.
+- The detours in the bound of ``nets_rerouted`` (as many release nets as the
+  ECO's own) are an allowance, not a count that follows from the patch; the
+  router took 1,142.
+- The placement's weights (10 um for usage, 40 um for crowding, 10% of a
+  tile) come from the tries in *Placement and the track usage map*, not from
+  a model of the router.
+- The timing repair shifts held release cells while it legalizes, and the
+  stage puts them back by script; the check that none moved is sign-off's
+  frozen check and ``scripts/eco_frozen.py``.
