@@ -81,7 +81,8 @@
       "+test=registers",
       "+test=allowlist",
       "+test=backpressure",
-      "+test=frames"
+      "+test=frames",
+      "+test=refusal"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,10 +1,10 @@
 Testbench checks of the ECO 1 sweep counters
 
 diff --git a/tb/README.rst b/tb/README.rst
-index 24a1b0c..9c86a63 100644
+index f0da204..8c06e57 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -112,6 +112,36 @@ cycles counted and the cycles that the sweep waited for lookups and inserts,
+@@ -114,6 +114,36 @@ cycles counted and the cycles that the sweep waited for lookups and inserts,
  and the run fails when a bank makes fewer sweep accesses than the arbitration
  allows (*Haleakala-DSV guard*, section *Allow-list*).
  
@@ -42,7 +42,7 @@ index 24a1b0c..9c86a63 100644
  run in server processes that the runs call, so that their code is compiled
  once. Verilator inlines every task, and without this the build takes minutes.
 diff --git a/tb/dsv_guard_runs.svh b/tb/dsv_guard_runs.svh
-index 09fba27..3ead053 100644
+index 499a738..90589aa 100644
 --- a/tb/dsv_guard_runs.svh
 +++ b/tb/dsv_guard_runs.svh
 @@ -183,6 +183,11 @@
@@ -133,7 +133,7 @@ index 09fba27..3ead053 100644
      // two queries from one source in flight: the second may miss and be admitted
      // again, and its insert is then a refresh
 diff --git a/tb/dsv_guard_tb.sv b/tb/dsv_guard_tb.sv
-index 3074b1b..1565c91 100644
+index 5b5883f..60db878 100644
 --- a/tb/dsv_guard_tb.sv
 +++ b/tb/dsv_guard_tb.sv
 @@ -37,7 +37,9 @@ module dsv_guard_tb;

@@ -1948,3 +1948,109 @@
     end
     check_counters(OUTCOME_COUNTERS, "after every EPOCH_SHIFT");
   endtask
+
+  // ---------------------------------------------------------------
+  // Ring write refusal at the end of a seed change
+
+  // Phase window, after a rising clk edge, of the falling ring_clk edge that sends the CTRL write
+  // At 941 ps the node's request then changes far from every clk edge that samples it, so each trial serves its
+  // write in the same clk cycle and only the end of the seed change moves from trial to trial.
+  localparam int REFUSAL_PHASE_FROM_PS = 200;
+  localparam int REFUSAL_PHASE_TO_PS = 436;
+
+  // Wait until the next falling ring_clk edge lies inside the phase window
+  task automatic refusal_align();
+    longint period;
+    longint phase;
+    period = high_ps + low_ps;
+    do begin
+      @(negedge ring_clk);
+      phase = longint'($realtime * 1000.0) + 4000 - low_ps;
+      phase = ((phase % period) + period) % period;
+    end while (phase < REFUSAL_PHASE_FROM_PS || phase >= REFUSAL_PHASE_TO_PS);
+  endtask
+
+  // One trial: the held frame leaves the given number of clk cycles after the CTRL write is sent
+  task automatic refusal_trial(input int offset, inout int refused, inout int accepted);
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit write_error;
+    bit read_error;
+    bit timeout;
+
+    // hold a disabled frame at the east edge
+    ready_percent[STREAM_PASS] = 0;
+    no_cookie_query(tenants[1], 0);
+    q_label = $sformatf("frame held by the seed change, offset %0d", offset);
+    send_query();
+
+    // start a seed change, which waits for that frame
+    set_register(REG_SEED, 32'h5eed_0000 + offset);
+    clear_list_model();
+    ring_check(REG_STATUS, 32'h4, "seed change held by a frame");
+
+    // write CTRL and release the frame
+    refusal_align();
+    fork
+      ring_access(1, REG_CTRL, 1, unused, write_error, timeout);
+      begin
+        @(negedge ring_clk);
+        repeat (offset) @(posedge clk);
+        ready_percent[STREAM_PASS] = 100;
+      end
+    join
+    if (timeout) begin
+      fail($sformatf("refusal: CTRL write at offset %0d got no response", offset));
+      return;
+    end
+
+    // read CTRL back and compare with the answer
+    ring_access(0, REG_CTRL, 0, value, read_error, timeout);
+    if (timeout || read_error) begin
+      fail($sformatf("refusal: CTRL read at offset %0d got no response or an error", offset));
+      return;
+    end
+    note($sformatf("refusal: offset %0d: CTRL write answered error %0d, CTRL reads %0d", offset, write_error,
+                   value));
+    if (write_error && value !== 32'd0)
+      fail($sformatf("refusal: CTRL write at offset %0d was answered as refused, and CTRL reads 0x%08h", offset,
+                     value));
+    if (!write_error && value !== 32'd1)
+      fail($sformatf("refusal: CTRL write at offset %0d was answered as accepted, and CTRL reads 0x%08h", offset,
+                     value));
+    if (write_error)
+      refused++;
+    else
+      accepted++;
+
+    // disable again and see the frame out
+    if (value !== 32'd0)
+      set_register(REG_CTRL, 0);
+    wait_drain(300, q_label);
+  endtask
+
+  task automatic run_refusal();
+    int first_offset;
+    int last_offset;
+    int refused;
+    int accepted;
+    watchdog_cycles = 20000;
+    if (!$value$plusargs("first_offset=%d", first_offset))
+      first_offset = 6;
+    if (!$value$plusargs("last_offset=%d", last_offset))
+      last_offset = 19;
+    power_on();
+    ring_check(REG_ID, ID_VALUE, "ID");
+    note($sformatf("refusal: held frame released %0d to %0d clk cycles after each CTRL write is sent",
+                   first_offset, last_offset));
+    refused = 0;
+    accepted = 0;
+    for (int offset = first_offset; offset <= last_offset; offset++)
+      refusal_trial(offset, refused, accepted);
+
+    // the offsets must cross the end of the change
+    note($sformatf("refusal: %0d writes refused, %0d accepted", refused, accepted));
+    if (refused == 0 || accepted == 0)
+      fail($sformatf("refusal: %0d writes refused and %0d accepted, so the offsets missed the end of the seed change",
+                     refused, accepted));
+  endtask

@@ -1836,6 +1836,7 @@ module dsv_guard_tb;
       "allowlist": run_allowlist();
       "backpressure": run_backpressure();
       "frames": run_frames();
+      "refusal": run_refusal();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
