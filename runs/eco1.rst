@@ -598,6 +598,27 @@ Release RTL with ``+last_offset=10``       FAIL, 0 writes refused and 11 accepte
 The ECO's own checks now run ``ring-refusal`` on the ECO's RTL, synthesis and
 final netlist beside ``ring-reset``.
 
+The guard testbench now makes the same check as ``+test=refusal``, which
+``design.json`` lists among the bench runs, so sign-off's ``bench`` and
+``gatesim`` groups carry it. Its frame is shorter and its offsets run from 6
+to 19, so the change ends between offsets 12 and 13. It passed on the release
+RTL, on run K's synthesized and final netlists from three random starts and
+from all ones, and on ECO 1's RTL and final netlist with the patched bench.
+On the faulty copy of the ECO's final netlist it fails at the boundary::
+
+    [refusal cycle 2764] refusal: offset 12: CTRL write answered error 0, CTRL reads 1
+    [refusal cycle 3138] refusal: offset 13: CTRL write answered error 1, CTRL reads 0
+    [refusal cycle 5476] refusal: 7 writes refused, 7 accepted
+    BENCH PASS
+
+    [refusal cycle 2764] refusal: offset 12: CTRL write answered error 1, CTRL reads 1
+    ERROR refusal cycle 2764: refusal: CTRL write at offset 12 was answered as refused, and CTRL reads 0x00000001
+    [refusal cycle 5476] refusal: 8 writes refused, 6 accepted
+    BENCH FAIL refusal: 1 errors, first: refusal: CTRL write at offset 12 was answered as refused, and CTRL reads 0x00000001
+
+From unknown register states (X) the release's netlists hang on the ring in
+this run as in the others (*Ring hang from unknown register states*).
+
 The request synchroniser in run J and run K
 -------------------------------------------
 
@@ -716,9 +737,9 @@ release record).
 Open
 ----
 
-- The testbench's own runs still cannot see a response register that loads a
-  cycle early. Only ``make ring-refusal`` does, and it runs in the own checks
-  of both layouts and not in sign-off's ``bench`` and ``gatesim`` groups.
+- The testbench's other runs still cannot see a response register that loads
+  a cycle early. The refusal check does, but only when the seed change ends in
+  the serving cycle, which it reaches at one offset of its range.
 - Run K's worst path, in bank 6's sweep logic, keeps 16.9 ps of its 28.4 ps,
   since the patch loads its nets and the repair aims at 5 ps.
 - The detours in the bound of ``nets_rerouted`` (as many release nets as the
