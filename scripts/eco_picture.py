@@ -118,7 +118,7 @@ def main():
 
     # Draw the release's macros and cells, then the ECO's nets and cells
     added = [name for name in eco if name not in release and not eco[name][0].startswith("FILLER")]
-    removed = [name for name in release if name not in eco]
+    removed = [name for name in release if name not in eco and not release[name][0].startswith("FILLER")]
     for name, (master, x, y) in release.items():
         if master.startswith(("FILLER", "TAPCELL")) or master not in sizes:
             continue
