@@ -78,11 +78,10 @@
       "+test=bist",
       "+test=bist_stuck +stuck_fakeram_256x128=77 +stuck_fakeregfile_64x64=13",
       "+test=bist_stuck +stuck_fakeram7_64x256=200",
-      "+test=registers",
+      "+test=registers +refusal",
       "+test=allowlist",
       "+test=backpressure",
-      "+test=frames",
-      "+test=refusal"
+      "+test=frames"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2034,7 +2034,7 @@
     int last_offset;
     int refused;
     int accepted;
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     if (!$value$plusargs("first_offset=%d", first_offset))
       first_offset = 6;
     if (!$value$plusargs("last_offset=%d", last_offset))

@@ -1832,7 +1832,12 @@ module dsv_guard_tb;
       "resets": run_resets();
       "bist": run_bist();
       "bist_stuck": run_bist_stuck();
-      "registers": run_registers();
+      "registers": begin
+        run_registers();
+        // Run the refusal check in the same simulation, since the bench may list twelve runs at most
+        if ($test$plusargs("refusal"))
+          run_refusal();
+      end
       "allowlist": run_allowlist();
       "backpressure": run_backpressure();
       "frames": run_frames();
