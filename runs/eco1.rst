@@ -598,13 +598,15 @@ Release RTL with ``+last_offset=10``       FAIL, 0 writes refused and 11 accepte
 The ECO's own checks now run ``ring-refusal`` on the ECO's RTL, synthesis and
 final netlist beside ``ring-reset``.
 
-The guard testbench now makes the same check as ``+test=refusal``, which
-``design.json`` lists among the bench runs, so sign-off's ``bench`` and
-``gatesim`` groups carry it. Its frame is shorter and its offsets run from 6
-to 19, so the change ends between offsets 12 and 13. It passed on the release
-RTL, on run K's synthesized and final netlists from three random starts and
-from all ones, and on ECO 1's RTL and final netlist with the patched bench.
-On the faulty copy of the ECO's final netlist it fails at the boundary::
+The guard testbench now makes the same check. Since sign-off's bench may
+list twelve runs at most, ``design.json`` runs it inside the registers run
+(``+test=registers +refusal``; ``+test=refusal`` runs it alone), so sign-off's
+``bench`` and ``gatesim`` groups carry it. Its frame is shorter and its
+offsets run from 6 to 19, so the change ends between offsets 12 and 13. Run
+alone it passed on the release RTL, on run K's synthesized and final netlists
+from three random starts and from all ones, and on ECO 1's RTL and final
+netlist with the patched bench, and it failed on the faulty copy of release
+1.2's ECO final netlist::
 
     [refusal cycle 2764] refusal: offset 12: CTRL write answered error 0, CTRL reads 1
     [refusal cycle 3138] refusal: offset 13: CTRL write answered error 1, CTRL reads 0
@@ -615,6 +617,13 @@ On the faulty copy of the ECO's final netlist it fails at the boundary::
     ERROR refusal cycle 2764: refusal: CTRL write at offset 12 was answered as refused, and CTRL reads 0x00000001
     [refusal cycle 5476] refusal: 8 writes refused, 6 accepted
     BENCH FAIL refusal: 1 errors, first: refusal: CTRL write at offset 12 was answered as refused, and CTRL reads 0x00000001
+
+Within the registers run, from a random start (``-initreg random:1``), it
+passed on the release RTL, on run K's final netlist and, with the patched
+bench, on release 1.3's ECO final netlist, and failed on the faulty copy::
+
+    [registers cycle 12664] refusal: offset 12: CTRL write answered error 1, CTRL reads 1
+    BENCH FAIL registers: 1 errors, first: refusal: CTRL write at offset 12 was answered as refused, and CTRL reads 0x00000001
 
 From unknown register states (X) the release's netlists hang on the ring in
 this run as in the others (*Ring hang from unknown register states*).
