@@ -1,6 +1,53 @@
 Release run
 ===========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``bab9870``, judged by ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout. The target built
+the release to GDS from synthesis and ECO 1, remade with every release cell
+held, on its routed database, ran both sign-off configurations with the
+release bars, and then the own checks of each layout. The release's final
+DEF equals run K's (``sha256sum`` ``da1174ea...``), and the ECO's equals the
+build whose ``--record`` run wrote ``runs/signoff.csv`` at ``3f9d1ab``
+(``744655be...``)::
+
+    SIGNOFF PASS dsv_guard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dsv_guard_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both record checks compared their figures with ``runs/signoff.csv`` (21 and
+23 items passed). The ECO's frozen check and goals::
+
+    PASS  frozen       6 of 6 items passed, 438 s
+    PASS  goals        11 of 11 items passed, 0 s
+
+The own checks of the ECO's layout, whose views are the hand-off views of
+release 1.3::
+
+    scan flush: pass, 16 chains, 17280 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    views check lef: pass
+    views check model ss: pass, 2050 arcs within 3.0 ps
+    views check model tt: pass, 2050 arcs within 3.0 ps
+    views check model ff: pass, 2050 arcs within 3.0 ps
+    views check sdc func: pass
+    views check sdc shift: pass
+    views check sdc capture: pass
+    views check spef: pass   (SS, TT and FF)
+    ring reset rtl: PASS
+    ring reset synth: PASS
+    ring reset final: PASS
+    ring refusal rtl: PASS
+    ring refusal synth: PASS
+    ring refusal final: PASS
+
+The release's own checks in the same target gave the lines of release 1.1
+again (scan flush of 17,184 bits, four-state check, routed floorplan check and
+the views' read-back), and ``ring refusal`` passed on its RTL, synthesis and
+final netlist. The target exited 0.
+
 Release 1.2
 -----------
 
