@@ -24,6 +24,8 @@ module allow_bank (
     output reg          inc_refresh,
     output reg  [2:0]   inc_expiries,
     output wire         conflict,
+    output wire         sweep_due,
+    output wire         sweep_held,
     output wire         busy,
     output wire         ram_ce,
     output wire         ram_we,
@@ -42,13 +44,13 @@ module allow_bank (
     reg  [7:0]   cmp_row;
     reg  [20:0]  cmp_key;
     reg          wr_valid;
+    reg          wr_sweep;
     reg  [7:0]   wr_row;
     reg  [127:0] wr_data;
     reg  [7:0]   sweep_row;
     reg  [15:0]  sweep_wait;
 
     wire         port_free;
-    wire         sweep_due;
     wire         grant_sweep;
     wire         grant_any;
     wire [7:0]   grant_row;
@@ -92,6 +94,10 @@ module allow_bank (
     assign grant_row = lookup_valid ? lookup_row : (insert_valid ? insert_row : sweep_row);
     assign conflict = (lookup_valid & ~lookup_grant) | (insert_valid & ~insert_grant);
     assign busy = cmp_valid | wr_valid;
+
+    // Hold a due sweep on every port cycle of a lookup or insert
+    // The write of a hit or an insert holds the port too, while the sweep's own write does not count as a wait.
+    assign sweep_held = sweep_due & (lookup_grant | insert_grant | (wr_valid & ~wr_sweep));
 
     // Drive the memory port
     assign ram_ce = grant_any | wr_valid | clear_write;
@@ -177,9 +183,11 @@ module allow_bank (
     always @(posedge clk) begin
         if (rst) begin
             wr_valid <= 1'b0;
+            wr_sweep <= 1'b0;
             wr_row <= 8'd0;
         end else begin
             wr_valid <= write_back;
+            wr_sweep <= do_sweep;
             wr_row <= cmp_row;
         end
     end

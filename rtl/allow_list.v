@@ -24,6 +24,8 @@ module allow_list (
     output reg           inc_refreshes,
     output reg  [5:0]    inc_expiries,
     output reg  [3:0]    inc_bank_conflicts,
+    output reg  [3:0]    inc_sweep_accesses,
+    output reg  [3:0]    inc_sweep_waits,
     output wire [7:0]    bank_ce,
     output wire [7:0]    bank_we,
     output wire [63:0]   bank_addr,
@@ -87,9 +89,15 @@ module allow_list (
     wire [23:0]  bank_expiries;
     wire [7:0]   bank_conflict;
     wire [7:0]   bank_busy;
+    wire [7:0]   sweep_due;
+    wire [7:0]   sweep_access;
+    wire [7:0]   sweep_wait;
+    wire [7:0]   sweep_held;
     wire         clear_go;
     reg  [5:0]   expiry_sum;
     reg  [3:0]   conflict_sum;
+    reg  [3:0]   sweep_access_sum;
+    reg  [3:0]   sweep_wait_sum;
     integer      i;
 
     // Hold lookups and inserts back while a clear waits or runs
@@ -185,6 +193,8 @@ module allow_list (
                 .inc_refresh        (bank_refresh[b]),
                 .inc_expiries       (bank_expiries[3*b+2:3*b]),
                 .conflict           (bank_conflict[b]),
+                .sweep_due          (sweep_due[b]),
+                .sweep_held         (sweep_held[b]),
                 .busy               (bank_busy[b]),
                 .ram_ce             (bank_ce[b]),
                 .ram_we             (bank_we[b]),
@@ -192,6 +202,10 @@ module allow_list (
                 .ram_wdata          (bank_wdata[128*b+127:128*b]),
                 .ram_rdata          (bank_rdata[128*b+127:128*b])
             );
+
+            // Count a read that is neither a lookup nor an insert as the sweep's
+            assign sweep_access[b] = bank_ce[b] & ~bank_we[b] & ~lookup_grant[b] & ~insert_grant[b];
+            assign sweep_wait[b] = sweep_held[b];
         end
     endgenerate
 
@@ -235,9 +249,13 @@ module allow_list (
     always @(*) begin
         expiry_sum = 6'd0;
         conflict_sum = 4'd0;
+        sweep_access_sum = 4'd0;
+        sweep_wait_sum = 4'd0;
         for (i = 0; i < 8; i = i + 1) begin
             expiry_sum = expiry_sum + {3'd0, bank_expiries[3*i +: 3]};
             conflict_sum = conflict_sum + {3'd0, bank_conflict[i]};
+            sweep_access_sum = sweep_access_sum + {3'd0, sweep_access[i]};
+            sweep_wait_sum = sweep_wait_sum + {3'd0, sweep_wait[i]};
         end
     end
 
@@ -248,12 +266,16 @@ module allow_list (
             inc_refreshes <= 1'b0;
             inc_expiries <= 6'd0;
             inc_bank_conflicts <= 4'd0;
+            inc_sweep_accesses <= 4'd0;
+            inc_sweep_waits <= 4'd0;
         end else begin
             inc_inserts <= |bank_insert;
             inc_replacements <= |bank_replacement;
             inc_refreshes <= |bank_refresh;
             inc_expiries <= expiry_sum;
             inc_bank_conflicts <= conflict_sum;
+            inc_sweep_accesses <= sweep_access_sum;
+            inc_sweep_waits <= sweep_wait_sum;
         end
     end
 

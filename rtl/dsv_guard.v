@@ -199,6 +199,8 @@ module dsv_guard #(
     wire [5:0]   inc_expiries;
     wire [1:0]   inc_hash_jobs;
     wire [3:0]   inc_bank_conflicts;
+    wire [3:0]   inc_sweep_accesses;
+    wire [3:0]   inc_sweep_waits;
     wire         inc_discarded_beats;
 
     // Select the core clock
@@ -286,6 +288,8 @@ module dsv_guard #(
         .inc_expiries        (inc_expiries),
         .inc_hash_jobs       (inc_hash_jobs),
         .inc_bank_conflicts  (inc_bank_conflicts),
+        .inc_sweep_accesses  (inc_sweep_accesses),
+        .inc_sweep_waits     (inc_sweep_waits),
         .inc_discarded_beats (inc_discarded_beats)
     );
 
@@ -628,6 +632,8 @@ module dsv_guard #(
         .inc_refreshes      (inc_refreshes),
         .inc_expiries       (inc_expiries),
         .inc_bank_conflicts (inc_bank_conflicts),
+        .inc_sweep_accesses (inc_sweep_accesses),
+        .inc_sweep_waits    (inc_sweep_waits),
         .bank_ce            (bank_ce),
         .bank_we            (bank_we),
         .bank_addr          (bank_addr),

@@ -58,11 +58,13 @@ module reg_block (
     input  wire [5:0]   inc_expiries,
     input  wire [1:0]   inc_hash_jobs,
     input  wire [3:0]   inc_bank_conflicts,
+    input  wire [3:0]   inc_sweep_accesses,
+    input  wire [3:0]   inc_sweep_waits,
     input  wire         inc_discarded_beats
 );
 
     localparam [31:0] ID_VALUE = 32'h44535601;
-    localparam        COUNTERS = 14;
+    localparam        COUNTERS = 16;
 
     localparam [1:0] SEQ_IDLE  = 2'd0;
     localparam [1:0] SEQ_DRAIN = 2'd1;
@@ -279,13 +281,13 @@ module reg_block (
 
     // Register the event pulses
     // The pulses come from logic deep in the units, so each counter adds them a cycle late, which no ring read can see.
-    reg  [22:0] events;
+    reg  [30:0] events;
 
     always @(posedge clk) begin
         if (rst) begin
-            events <= 23'd0;
+            events <= 31'd0;
         end else begin
-            events <= {inc_discarded_beats, inc_bank_conflicts, inc_hash_jobs, inc_expiries, inc_refreshes,
+            events <= {inc_sweep_waits, inc_sweep_accesses, inc_discarded_beats, inc_bank_conflicts, inc_hash_jobs, inc_expiries, inc_refreshes,
                        inc_replacements, inc_inserts, inc_reply_badcookie, inc_pass_admitted, inc_reply_tc,
                        inc_pass_listed, inc_pass_host, inc_pass_disabled, inc_frames_in};
         end
@@ -307,6 +309,8 @@ module reg_block (
         increment[11] = {4'd0, events[17:16]};
         increment[12] = {2'd0, events[21:18]};
         increment[13] = {5'd0, events[22]};
+        increment[14] = {2'd0, events[26:23]};
+        increment[15] = {2'd0, events[30:27]};
     end
 
     // Carry from the low half into the high half a cycle later

@@ -61,6 +61,8 @@ module reg_ring (
     input  wire [5:0]   inc_expiries,
     input  wire [1:0]   inc_hash_jobs,
     input  wire [3:0]   inc_bank_conflicts,
+    input  wire [3:0]   inc_sweep_accesses,
+    input  wire [3:0]   inc_sweep_waits,
     input  wire         inc_discarded_beats
 );
 
@@ -109,11 +111,15 @@ module reg_ring (
         .resp_rdata     (resp_rdata)
     );
 
+    // Load the request's synchroniser with a request seen high during a core reset
+    // The core reads it in its first cycle out of reset and then waits for a low request from the node, as it does
+    // when a request straddles a core reset. The reset is taken in front of the synchroniser, which keeps its module
+    // as released, and both stages hold 1 once the reset has lasted two cycles.
     sync_2ff #(
         .WIDTH (1)
     ) u_req_sync (
         .clk (clk),
-        .d   (req),
+        .d   (req | rst),
         .q   (req_sync)
     );
 
@@ -227,6 +233,8 @@ module reg_ring (
         .inc_expiries        (inc_expiries),
         .inc_hash_jobs       (inc_hash_jobs),
         .inc_bank_conflicts  (inc_bank_conflicts),
+        .inc_sweep_accesses  (inc_sweep_accesses),
+        .inc_sweep_waits     (inc_sweep_waits),
         .inc_discarded_beats (inc_discarded_beats)
     );
 

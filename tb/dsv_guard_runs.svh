@@ -183,6 +183,11 @@
                    counter_delta(CNT_EXPIRIES)));
     note($sformatf("bank conflicts: %0d", counter_delta(CNT_BANK_CONFLICTS)));
     check_sweep(queries);
+
+    // sweep counters, read with the sweep stopped
+    check_sweep_counters(1, "after the workload");
+    if (sweep_counted[0] == 0 || sweep_counted[1] == 0)
+      fail("workload: the full-rate sweep under traffic made no access or no wait");
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -1096,7 +1101,7 @@
 
     // read-only and unmapped words
     note("read-only and unmapped registers");
-    count = 12;
+    count = 14;
     for (int i = 0; i < count; i++) begin
       case (i)
         0: address = REG_ID;
@@ -1104,18 +1109,24 @@
         2: address = REG_BIST_STATUS;
         3: address = REG_COUNTERS;
         4: address = REG_COUNTERS + 12'd13;
-        5: address = 12'h009;
-        6: address = 12'h100;
-        7: address = 12'h04e;
-        8: address = 12'h00f;
-        9: address = 12'h022;
-        10: address = 12'h7ff;
+        5: address = REG_COUNTERS + 12'd14;
+        6: address = REG_COUNTERS + 12'd15;
+        7: address = 12'h009;
+        8: address = 12'h100;
+        9: address = 12'h050;
+        10: address = 12'h00f;
+        11: address = 12'h022;
+        12: address = 12'h7ff;
         default: address = 12'hfff;
       endcase
       ring_expect_error(1, address, 32'h5a5a_0001, "write to a read-only or unmapped word");
-      if (i >= 5)
+      if (i >= 7)
         ring_expect_error(0, address, 0, "read of an unmapped word");
     end
+
+    // the sweep counters stay at 0 while the sweep is stopped
+    ring_check(REG_COUNTERS + 12'd14, 0, "sweep_accesses with the sweep stopped since reset");
+    ring_check(REG_COUNTERS + 12'd15, 0, "sweep_waits with the sweep stopped since reset");
     ring_check(REG_ID, ID_VALUE, "ID after a refused write");
     ring_expect_error(1, REG_MAX_AGE, 63, "MAX_AGE of 63");
     ring_check(REG_MAX_AGE, 62, "MAX_AGE after a refused write");
@@ -1318,6 +1329,7 @@
     // contention: every query of a burst in one bank, sweep at full rate
     note("bank contention");
     snapshot_counters();
+    start_sweep_window(counter_now[CNT_SWEEP_ACCESSES], counter_now[CNT_SWEEP_WAITS]);
     set_register(REG_SWEEP_INTERVAL, 1);
     bank = 3'($urandom());
     count = 48;
@@ -1348,6 +1360,9 @@
     if (counter_delta(CNT_BANK_CONFLICTS) == 0)
       fail("bank contention: bank_conflicts did not count");
     note($sformatf("bank conflicts: %0d", counter_delta(CNT_BANK_CONFLICTS)));
+    check_sweep_counters(1, "after bank contention");
+    if (sweep_counted[1] == 0)
+      fail("bank contention: no sweep access waited for the inserts and lookups");
 
     // aging: one source refreshed by lookups stays, every other entry expires
     note("aging with MAX_AGE 2");
@@ -1381,6 +1396,7 @@
     wait_idle(200, "seed change");
     set_register(REG_CTRL, 1);
     snapshot_counters();
+    start_sweep_window(counter_now[CNT_SWEEP_ACCESSES], counter_now[CNT_SWEEP_WAITS]);
     set_register(REG_MAX_AGE, 0);
     admit_source(tenants[3], stopped);
     wait_cycles(1500);
@@ -1424,6 +1440,7 @@
     probe_source(stopped, tenants[3], "source refreshed 6,500 cycles before");
     check_counters(OUTCOME_COUNTERS | (1 << CNT_REPLACEMENTS) | (1 << CNT_REFRESHES) | (1 << CNT_EXPIRIES),
                    "after the sweep interval");
+    check_sweep_counters(0, "after the sweep interval");
 
     // two queries from one source in flight: the second may miss and be admitted
     // again, and its insert is then a refresh

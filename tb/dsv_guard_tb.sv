@@ -37,7 +37,9 @@ module dsv_guard_tb;
   localparam int CNT_HASH_JOBS = 11;
   localparam int CNT_BANK_CONFLICTS = 12;
   localparam int CNT_DISCARDED_BEATS = 13;
-  localparam int NUM_COUNTERS = 14;
+  localparam int CNT_SWEEP_ACCESSES = 14;
+  localparam int CNT_SWEEP_WAITS = 15;
+  localparam int NUM_COUNTERS = 16;
 
   // counters whose change the bench predicts in every run
   localparam int OUTCOME_COUNTERS = 14'b00_1000_1111_1111;
@@ -183,6 +185,11 @@ module dsv_guard_tb;
   int watchdog_cycles = 100000;
   bit finished = 0;
 
+  // sweep counter checks made and failed, printed as figures when the run ends
+  int sweep_checks = 0;
+  int sweep_access_errors = 0;
+  int sweep_wait_errors = 0;
+
   // Errors are queued and printed by one process, which keeps each call small
   string error_messages [$];
   int error_cycles [$];
@@ -205,6 +212,10 @@ module dsv_guard_tb;
     report_ring_times();
     report_errors();
     finished = 1;
+    if (sweep_checks > 0) begin
+      $display("FIGURE sweep_accesses_errors %0d", sweep_access_errors);
+      $display("FIGURE sweep_waits_errors %0d", sweep_wait_errors);
+    end
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -567,7 +578,7 @@ module dsv_guard_tb;
 
   string counter_names [0:NUM_COUNTERS-1] = '{"frames_in", "pass_disabled", "pass_host", "pass_listed",
     "reply_tc", "pass_admitted", "reply_badcookie", "inserts", "replacements", "refreshes", "expiries",
-    "hash_jobs", "bank_conflicts", "discarded_beats"};
+    "hash_jobs", "bank_conflicts", "discarded_beats", "sweep_accesses", "sweep_waits"};
   logic [31:0] counter_base [0:NUM_COUNTERS-1];
   int counter_expect [0:NUM_COUNTERS-1];
   int extra_jobs = 0;
@@ -614,6 +625,88 @@ module dsv_guard_tb;
   function automatic int counter_delta(int index);
     return int'(counter_now[index] - counter_base[index]);
   endfunction
+
+  // Sweep counters against the count at the bank pins
+
+  // lookups, hits and inserts that the bench sent, which take the banks' ports
+  int port_lookups = 0;
+  int port_hits = 0;
+  int port_inserts = 0;
+
+  // the window's start: pins, port users and counters, taken with the sweep stopped
+  longint window_reads;
+  longint window_writes;
+  int window_lookups;
+  int window_hits;
+  int window_inserts;
+  logic [31:0] window_counted [0:1];
+  logic [31:0] sweep_counted [0:1];
+
+  function automatic longint pin_total(bit writes);
+    longint total;
+    total = 0;
+    for (int b = 0; b < 8; b++)
+      total += writes ? fakeram_256x128_pins::total_writes[b] : fakeram_256x128_pins::total_reads[b];
+    return total;
+  endfunction
+
+  function automatic void start_sweep_window(logic [31:0] accesses, logic [31:0] waits);
+    window_reads = pin_total(0);
+    window_writes = pin_total(1);
+    window_lookups = port_lookups;
+    window_hits = port_hits;
+    window_inserts = port_inserts;
+    window_counted[0] = accesses;
+    window_counted[1] = waits;
+  endfunction
+
+  // Compare the counters' growth over the window with the pins
+  // At SWEEP_INTERVAL 1 a due sweep access waits in every cycle that a lookup or insert reads or writes, and at
+  // other intervals that count is only a bound. The sweep is stopped first, so that neither counter moves in the read.
+  task automatic check_sweep_counters_body(input bit full_rate, input string when);
+    longint lookups;
+    longint hits;
+    longint inserts;
+    longint sweeps;
+    longint sweep_writes;
+    longint holds;
+    logic [31:0] grown [0:1];
+    set_register(REG_SWEEP_INTERVAL, 0);
+    wait_cycles(4);
+    for (int k = 0; k < 2; k++) begin
+      ring_read(REG_COUNTERS + 12'(CNT_SWEEP_ACCESSES + k), sweep_counted[k]);
+      grown[k] = sweep_counted[k] - window_counted[k];
+    end
+
+    // sweep accesses and waits at the pins
+    lookups = port_lookups - window_lookups;
+    hits = port_hits - window_hits;
+    inserts = port_inserts - window_inserts;
+    sweeps = pin_total(0) - window_reads - lookups - inserts;
+    sweep_writes = pin_total(1) - window_writes - hits - inserts;
+    holds = lookups + hits + 2 * inserts;
+    sweep_checks++;
+    if (sweeps < 0 || sweep_writes < 0 || sweep_writes > sweeps)
+      fail($sformatf("sweep %s: %0d sweep reads and %0d sweep writes at the bank pins after %0d lookups, %0d hits and %0d inserts",
+                     when, sweeps, sweep_writes, lookups, hits, inserts));
+
+    if (grown[0] != 32'(sweeps)) begin
+      sweep_access_errors++;
+      fail($sformatf("counter sweep_accesses %s: %0d sweep reads at the bank pins, counted +%0d", when, sweeps,
+                     grown[0]));
+    end
+    if (full_rate && grown[1] != 32'(holds)) begin
+      sweep_wait_errors++;
+      fail($sformatf("counter sweep_waits %s: %0d lookup and insert port cycles at full rate, counted +%0d", when,
+                     holds, grown[1]));
+    end else if (!full_rate && grown[1] > 32'(holds)) begin
+      sweep_wait_errors++;
+      fail($sformatf("counter sweep_waits %s: counted +%0d, more than the %0d lookup and insert port cycles", when,
+                     grown[1], holds));
+    end
+    note($sformatf("sweep counters %s: sweep_accesses +%0d, sweep_waits +%0d; at the pins %0d sweep reads (%0d writing), %0d lookup and insert port cycles",
+                   when, grown[0], grown[1], sweeps, sweep_writes, holds));
+  endtask
 
   // ---------------------------------------------------------------
   // Query description and frame builder
@@ -1486,6 +1579,13 @@ module dsv_guard_tb;
       counter_expect[CNT_INSERTS]++;
       list_source(q_src_ip);
     end
+    if (v_counter == CNT_PASS_LISTED || v_counter == CNT_REPLY_TC || v_counter == CNT_REPLY_BADCOOKIE ||
+        v_counter == CNT_PASS_ADMITTED)
+      port_lookups++;
+    if (v_counter == CNT_PASS_LISTED)
+      port_hits++;
+    if (v_insert)
+      port_inserts++;
     send_tx(q_tenant);
     send_request = 0;
   end
@@ -1540,6 +1640,7 @@ module dsv_guard_tb;
     reset_config_model();
     clear_list_model();
     zero_counter_model();
+    start_sweep_window(0, 0);
   endtask
 
   task automatic wait_ready_body(input int limit, input string what);
@@ -1740,6 +1841,7 @@ module dsv_guard_tb;
   localparam int UTIL_ADMIT = 5;
   localparam int UTIL_READY = 6;
   localparam int UTIL_FILLER = 7;
+  localparam int UTIL_SWEEP = 8;
 
   initial forever begin
     wait (util_request);
@@ -1751,6 +1853,7 @@ module dsv_guard_tb;
       UTIL_PROBE: probe_source_body(util_source, util_tenant, util_label);
       UTIL_ADMIT: admit_source_body(util_tenant);
       UTIL_READY: wait_ready_body(util_number, util_label);
+      UTIL_SWEEP: check_sweep_counters_body(util_number[0], util_label);
       default: send_reset_filler_body();
     endcase
     util_request = 0;
@@ -1802,6 +1905,10 @@ module dsv_guard_tb;
 
   task automatic send_reset_filler();
     util_call(UTIL_FILLER, 0, 0, 0, "");
+  endtask
+
+  task automatic check_sweep_counters(input bit full_rate, input string when);
+    util_call(UTIL_SWEEP, int'(full_rate), 0, 0, when);
   endtask
 
   // ---------------------------------------------------------------

@@ -6,6 +6,8 @@ package fakeram_256x128_pins;
     int cycles [0:7];
     int reads [0:7];
     int writes [0:7];
+    int total_reads [0:7];
+    int total_writes [0:7];
 endpackage
 
 module fakeram_256x128 (
@@ -52,6 +54,18 @@ module fakeram_256x128 (
             rd_out <= mem[addr_in] | stuck_mask;
             if (we_in) begin
                 mem[addr_in] <= wd_in;
+            end
+        end
+    end
+
+    // Count every read and write since time 0
+    always @(posedge clk) begin
+        if (bank >= 0) begin
+            if (ce_in === 1'b1 && we_in === 1'b0) begin
+                fakeram_256x128_pins::total_reads[bank] += 1;
+            end
+            if (ce_in === 1'b1 && we_in === 1'b1) begin
+                fakeram_256x128_pins::total_writes[bank] += 1;
             end
         end
     end
