@@ -515,6 +515,58 @@ south  137   ring (66), ``sec_time`` (32), clocks, resets and test controls (7),
              scan in and out (32)
 =====  ====  ====================================================================
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later fix of a few gates can be
+made in the metal layers alone. They come in clusters, and every cluster
+holds the same mix of the cells that the design already uses:
+
+=====================  ========================  ======  =====
+Type                   Cell                      Normal  Dense
+=====================  ========================  ======  =====
+inverter               ``INVx1_ASAP7_75t_R``     4       8
+buffer                 ``BUFx2_ASAP7_75t_R``     3       6
+two-input NAND         ``NAND2x1_ASAP7_75t_R``   4       8
+two-input NOR          ``NOR2x1_ASAP7_75t_R``    4       8
+AND-OR                 ``AO21x1_ASAP7_75t_R``    2       4
+OR-AND                 ``OA21x2_ASAP7_75t_R``    2       4
+XOR                    ``XOR2x2_ASAP7_75t_R``    1       2
+XNOR                   ``XNOR2x2_ASAP7_75t_R``   1       2
+scan flop              ``SDFHx1_ASAP7_75t_R``    3       6
+clock gate             ``ICGx2_ASAP7_75t_L``     1       2
+total                                            25      50
+=====================  ========================  ======  =====
+
+A normal cluster covers 3.16 um² and a dense one 6.33 um². Clusters start on
+a grid of about 30 um over the core, move to the middle of the logic around
+them, and are dropped where a macro leaves no logic to serve. Further clusters
+are added until every logic cell lies within 22 um of a cluster's centre, which
+keeps it within 25 um of the nearest spare once the cluster's own spread of
+about 3 um is counted. The clusters in the register block, the ring node and
+the verdict control, where the listed design-review defects and ECO 1 landed,
+are dense: a cluster nearest to a fifth or more of such a unit's named cells
+gets the dense counts. This aims at about 2% of the logic cells and under 2%
+of their area, against the plan's ceiling of 3%. Fill, taps, decap and the
+spares' tie cells are not logic cells.
+
+The spares are created after global placement and legalized with the design,
+so that timing closes with them in place. Every input of a spare is tied low
+by a ``TIELOx1_ASAP7_75t_R`` of its own cluster that drives at most 12
+inputs and stands beside them, and every output is left open. Spare flops and
+clock gates have their clock, scan-enable and scan-in pins tied too, so they
+are in no scan chain and on no clock tree. The repairs may not touch spares,
+tie cells or tie nets. Flops and clock gates are held only once the clock
+tree is built, because the tree builder stops on a held flop. Names follow the
+cluster: ``spare_c012_nand2_1`` is NAND 1 of cluster 12, and its tie cells are
+``spare_c012_tie_0`` and onwards, each driving ``spare_c012_lo_0`` and
+onwards.
+
+Release 2.0 keeps the outline of release 1.3 (271.35 x 180.90 um), the macro
+places and the power grid. Its RTL adds the sweep counters of ECO 1 and its
+layout adds the spares, so the core is filled a little past the 54% that the
+outline was sized for.
+
 Port budgets
 ------------
 
