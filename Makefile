@@ -82,7 +82,14 @@ $(LEVEL)/place/stitched.odb: $(LEVEL)/place/stitched.sha
 	$(call layout,flow/scan_stitch.tcl,$(LEVEL)/place/stitched.log)
 	@grep "^scan stitch:" $(LEVEL)/place/stitched.log
 
-$(LEVEL)/place/detail.sha: $(LEVEL)/place/stitched.odb flow/detail_place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+# Spare cells, after the first placement and ahead of legalization
+$(LEVEL)/place/spares.sha: $(LEVEL)/place/stitched.odb flow/spares.tcl flow/spare_cells.csv $(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(LEVEL)/place/spares.odb: $(LEVEL)/place/spares.sha
+	$(call layout,flow/spares.tcl,$(LEVEL)/place/spares.log)
+	@grep "^spares:" $(LEVEL)/place/spares.log
+
+$(LEVEL)/place/detail.sha: $(LEVEL)/place/spares.odb flow/detail_place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(LEVEL)/place/detail.odb: $(LEVEL)/place/detail.sha
 	$(call layout,flow/detail_place.tcl,$(LEVEL)/place/detail.log)

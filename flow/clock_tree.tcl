@@ -30,6 +30,17 @@ puts "clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 -no_gate_clones -max_sink_slew $clock_sink_slew
 
+# Hold the spare flops and clock gates
+# The tree builder refuses untouchable flops, so the spares stage leaves these to now.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "clock tree: $held spare flops and clock gates held"
+
 # Hang each macro clock pin on the nearest leaf of its register tree
 proc nearest_leaf {iterm net_name} {
     global block

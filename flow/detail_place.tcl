@@ -1,7 +1,7 @@
 # Detailed placement
 
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $build_dir/place/stitched.odb
+read_db $build_dir/place/spares.odb
 read_sdc constraints/flow.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -59,11 +59,14 @@ puts [format "floorplan: cells to place %.1f um2, macros %.1f um2" $placed_cells
 set row_height 0.27
 set site_width 0.054
 proc size_outline {tap_area} {
-    global placed_cells macro_area target_utilization core_margin row_height outline_ratio
+    global placed_cells macro_area target_utilization core_margin row_height outline_ratio outline_height
     set core_needed [expr {($placed_cells + $macro_area + $tap_area) / $target_utilization}]
     set margin $core_margin
     set die_height [expr {(5 * $margin + sqrt(25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_needed))) / 3}]
     set die_height [expr {round($die_height / (2 * $row_height)) * 2 * $row_height}]
+    if {$outline_height ne ""} {
+        set die_height $outline_height
+    }
     list [expr {$die_height * $outline_ratio}] $die_height
 }
 

@@ -12,6 +12,9 @@ set clock_layers M4-M7
 # Floorplan
 set target_utilization 0.54
 set outline_ratio 1.5
+# Release 2.0 keeps release 1.3's outline (271.35 x 180.90 um), which was sized for the RTL before ECO 1, so the sweep
+# counters and the spares fill its core a little further than the target. An empty height sizes the outline again.
+set outline_height 180.90
 set core_margin 2.16
 set macro_halo 2.0
 # The secret table's own read and write logic sits in a channel between its pin edge and the hash region.
@@ -50,6 +53,20 @@ set place_density 0.60
 set place_seed 1
 set scan_chains_core 15
 set scan_chains_ring 1
+
+# Spare cells
+# Clusters start on a grid and follow the logic; every logic cell must lie within the reach of a cluster, which is
+# sought at the centres less the cluster's own spread. The register block, the ring and the verdict control, where the
+# listed defects and ECO 1 landed, get dense clusters.
+set spare_plan flow/spare_cells.csv
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_pitch 30.0
+set spare_reach 25.0
+set spare_spread 3.0
+set spare_min_cells 200
+set spare_tie_fanout 12
+set spare_block_width 6.0
+set spare_dense_units {u_reg_ring.u_regs.* u_reg_ring.u_node.* u_verdict_ctrl.*}
 
 # Clock tree
 # The sink slew limit keeps the typical corner's clock edges under 60 ps, measured behind the gates too.
