@@ -1975,6 +1975,10 @@
   localparam int REFUSAL_PHASE_FROM_PS = 200;
   localparam int REFUSAL_PHASE_TO_PS = 436;
 
+  // The ring master sends a request from the falling ring_clk edge after the one on which it is called, so the
+  // window is checked one ring_clk period ahead.
+  localparam int RING_PERIOD_PS = 4000;
+
   // Wait until the next falling ring_clk edge lies inside the phase window
   task automatic refusal_align();
     longint period;
@@ -1982,7 +1986,7 @@
     period = high_ps + low_ps;
     do begin
       @(negedge ring_clk);
-      phase = longint'($realtime * 1000.0) + 4000 - low_ps;
+      phase = longint'($realtime * 1000.0) + RING_PERIOD_PS - low_ps;
       phase = ((phase % period) + period) % period;
     end while (phase < REFUSAL_PHASE_FROM_PS || phase >= REFUSAL_PHASE_TO_PS);
   endtask
