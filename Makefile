@@ -204,32 +204,35 @@ ring-reset-patched: $(RTL) eco/ring_reset.patch $(RING_RESET_BENCH)
 	@grep -E "^ring reset: (PASS|FAIL)" $(RING_RESET)/patched.log
 	@grep -q "^ring reset: PASS" $(RING_RESET)/patched.log
 
-# Ring write answers against their effect
-# A seed change is held on one frame whose release moves by one clk cycle a trial, while CTRL is written and read
-# back. The RTL, the synthesized netlist and the final netlist must each answer every write as it took effect, and the
-# trials must cross the end of the change. The final netlist of ECO 1's first build, whose response registers loaded
-# while the request was low, answered the write that met that end as refused although it took effect.
-# RING_REFUSAL_PLUSARGS passes options to the testbench, such as +last_offset=10, which misses the end and fails.
-RING_REFUSAL := $(BUILD)/ring_refusal
-RING_REFUSAL_PLUSARGS ?=
-RING_REFUSAL_SYNTH ?= $(NETLIST)
-RING_REFUSAL_FINAL ?= $(LEVEL)/final/dsv_guard.v
-RING_REFUSAL_BENCH := $(MACRO_MODELS) $(CELL_MODELS) tests/ring_refusal_tb.sv
-RING_REFUSAL_RUN = $(RING_REFUSAL_BENCH) $(RING_REFUSAL_PLUSARGS)
-.PHONY: ring-refusal
-ring-refusal: $(RTL) $(RING_REFUSAL_SYNTH) $(RING_REFUSAL_FINAL) $(RING_REFUSAL_BENCH)
-	@mkdir -p $(RING_REFUSAL)
-	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_REFUSAL_SYNTH) > $(RING_REFUSAL)/synth.v
-	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_REFUSAL_FINAL) > $(RING_REFUSAL)/final.v
-	timeout $(SIM_TIMEOUT) $(call simulate,ring_refusal_tb,$(RTL) $(RING_REFUSAL_RUN),$(RING_REFUSAL)/rtl.log) || true
-	timeout $(SIM_TIMEOUT) $(call simulate_netlist,ring_refusal_tb,$(RING_REFUSAL)/synth.v $(RING_REFUSAL_RUN),\
-		$(RING_REFUSAL)/synth.log) || true
-	timeout $(SIM_TIMEOUT) $(call simulate_netlist,ring_refusal_tb,$(RING_REFUSAL)/final.v $(RING_REFUSAL_RUN),\
-		$(RING_REFUSAL)/final.log) || true
+# Ring write answers against their effect, in the testbench's registers run
+# With +refusal the run holds a seed change on one frame whose release moves by one clk cycle a trial, while CTRL is
+# written and read back. The RTL, the synthesized netlist and the final netlist each run it from unknown registers,
+# and each log must end with BENCH PASS. A log without a verdict fails. The final netlist of ECO 1's first build, whose
+# response registers loaded one cycle before the serving cycle, answered the write that met the end of the change as
+# refused although it took effect (scripts/read_fault.py builds that fault into a copy of a netlist).
+# REFUSAL_PLUSARGS passes options to the testbench, such as +last_offset=10, which misses the end and fails.
+REFUSAL := $(BUILD)/refusal
+REFUSAL_PLUSARGS ?=
+REFUSAL_SYNTH ?= $(NETLIST)
+REFUSAL_FINAL ?= $(LEVEL)/final/dsv_guard.v
+REFUSAL_BENCH := tb/dsv_tb_pkg.sv tb/dsv_guard_tb.sv tb/dsv_guard_runs.svh
+REFUSAL_RUN = $(MACRO_MODELS) $(CELL_MODELS) tb/dsv_guard_tb.sv +test=registers +refusal $(REFUSAL_PLUSARGS)
+.PHONY: bench-refusal
+bench-refusal: $(RTL) $(REFUSAL_SYNTH) $(REFUSAL_FINAL) $(REFUSAL_BENCH) $(MACRO_MODELS) $(CELL_MODELS)
+	@mkdir -p $(REFUSAL)
+	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(REFUSAL_SYNTH) > $(REFUSAL)/synth.v
+	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(REFUSAL_FINAL) > $(REFUSAL)/final.v
+	timeout $(SIM_TIMEOUT) $(call simulate,dsv_guard_tb,-Itb tb/dsv_tb_pkg.sv $(RTL) $(REFUSAL_RUN),\
+		$(REFUSAL)/rtl.log) || true
+	timeout $(SIM_TIMEOUT) $(call simulate_netlist,dsv_guard_tb,-Itb tb/dsv_tb_pkg.sv $(REFUSAL)/synth.v \
+		$(REFUSAL_RUN),$(REFUSAL)/synth.log) || true
+	timeout $(SIM_TIMEOUT) $(call simulate_netlist,dsv_guard_tb,-Itb tb/dsv_tb_pkg.sv $(REFUSAL)/final.v \
+		$(REFUSAL_RUN),$(REFUSAL)/final.log) || true
 	@status=0; for design in rtl synth final; do \
-		verdict=$$(grep -E "^ring refusal: (PASS|FAIL)" $(RING_REFUSAL)/$$design.log) || verdict="no verdict"; \
-		echo "ring refusal $$design: $${verdict#ring refusal: }"; \
-		[ "$$verdict" = "ring refusal: PASS" ] || status=1; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(REFUSAL)/$$design.log | tail -1) || verdict="no verdict"; \
+		trials=$$(grep -oE "refusal: [0-9]+ writes refused, [0-9]+ accepted" $(REFUSAL)/$$design.log) || trials=""; \
+		echo "bench refusal $$design: $${verdict#BENCH }$${trials:+ (}$${trials#refusal: }$${trials:+)}"; \
+		[ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
 # Clock tree, timing repair and legalization
@@ -487,7 +490,7 @@ own-checks:
 		-o $(ECO1)/eco/shift.odb -o $(ECO1_NETLIST) $(foreach file,$(ECO1_RTL),-o $(file))
 else
 own-checks:
-	$(MAKE) scan-flush xcheck routed-check views views-check ring-refusal SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
+	$(MAKE) scan-flush xcheck routed-check views views-check bench-refusal SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 endif
 
 # Routed layout checks
