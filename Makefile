@@ -167,17 +167,16 @@ xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
 
 # Ring accesses after power-on from unknown registers
 # The RTL, the synthesized netlist and the final netlist each start from unknown states with the guard testbench's
-# reset timing, and all three must pass. The released RTL fails all three, because the core's request synchroniser
-# has no reset and the core reads it before the ring reset has reached the node (runs/ring_hang.rst). This stays a
-# listed miss while the RTL is frozen. ring-reset-patched runs the RTL with eco/ring_reset.patch applied.
+# reset timing, and all three must pass. A core reset loads the request synchroniser with a high request, so the core
+# waits for a low one before it serves the node (runs/ring_hang.rst). Release 1.3's RTL fails here, since the core
+# read that synchroniser before any reset had defined it.
 # RING_RESET_PLUSARGS passes options to the testbench, such as +core_reset_cycles=4 for a shorter core reset.
 RING_RESET := $(BUILD)/ring_reset
 RING_RESET_PLUSARGS ?=
 RING_RESET_SYNTH ?= $(NETLIST)
 RING_RESET_FINAL ?= $(LEVEL)/final/dsv_guard.v
 RING_RESET_BENCH := $(MACRO_MODELS) $(CELL_MODELS) tests/ring_reset_tb.sv
-RING_RESET_PATCHED := $(addprefix $(RING_RESET)/patched/,$(notdir $(RTL)))
-.PHONY: ring-reset ring-reset-patched
+.PHONY: ring-reset
 ring-reset: $(RTL) $(RING_RESET_SYNTH) $(RING_RESET_FINAL) $(RING_RESET_BENCH)
 	@mkdir -p $(RING_RESET)
 	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_SYNTH) > $(RING_RESET)/synth.v
@@ -193,16 +192,6 @@ ring-reset: $(RTL) $(RING_RESET_SYNTH) $(RING_RESET_FINAL) $(RING_RESET_BENCH)
 		echo "ring reset $$design: $${verdict#ring reset: }"; \
 		[ "$$verdict" = "ring reset: PASS" ] || status=1; \
 	done; exit $$status
-
-ring-reset-patched: $(RTL) eco/ring_reset.patch $(RING_RESET_BENCH)
-	rm -rf $(RING_RESET)/patched
-	mkdir -p $(RING_RESET)/patched
-	cp $(RTL) $(RING_RESET)/patched/
-	patch -s -p2 -d $(RING_RESET)/patched < eco/ring_reset.patch
-	timeout $(SIM_TIMEOUT) $(call simulate,ring_reset_tb,$(RING_RESET_PATCHED) $(RING_RESET_BENCH) \
-		$(RING_RESET_PLUSARGS),$(RING_RESET)/patched.log) || { tail -25 $(RING_RESET)/patched.log; exit 1; }
-	@grep -E "^ring reset: (PASS|FAIL)" $(RING_RESET)/patched.log
-	@grep -q "^ring reset: PASS" $(RING_RESET)/patched.log
 
 # Ring write answers against their effect, in the testbench's registers run
 # With +refusal the run holds a seed change on one frame whose release moves by one clk cycle a trial, while CTRL is

@@ -169,3 +169,29 @@ Open
   gate in front of the first stage of ``u_req_sync``.
 - The views' activity run still starts from registers at 0, because the
   released netlist hangs from unknown states.
+
+Release 2.0
+-----------
+
+The fix is in the RTL of release 2.0 (commit ``e917649``), taken unchanged
+from the patch, so ``make ring-reset`` is no longer a listed miss and
+``ring-reset-patched`` is gone with the patch. The netlists are those of the
+layout built from that commit with ``make handoff THREADS=4``. Each design read
+``ID`` as 0x44535601 and the configuration's reset values, wrote and read back
+``MAX_AGE``, and saw the request known before every one of the 422 ``clk``
+edges checked::
+
+    ring reset rtl: PASS
+    ring reset synth: PASS
+    ring reset final: PASS
+
+With the RTL of release 1.3 (commit ``bab9870``) in a scratch copy of the
+repository and the same two netlists, the RTL failed as it did before the fix,
+and so did the target::
+
+    ring reset rtl: FAIL, 1 errors, first: the core's request synchroniser is unknown before clk edge 4 after rst_n rose
+
+The power-on order of *dsv_guard chip integration* is still needed. With
+``RING_RESET_PLUSARGS=+core_reset_cycles=4`` the RTL fails before ``clk`` edge
+6 and both netlists answer no access, and with ``+core_reset_cycles=25`` all
+three pass.
