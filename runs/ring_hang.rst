@@ -175,9 +175,10 @@ Release 2.0
 
 The fix is in the RTL of release 2.0 (commit ``e917649``), taken unchanged
 from the patch, so ``make ring-reset`` is no longer a listed miss and
-``ring-reset-patched`` is gone with the patch. The netlists are those of the
-layout built from that commit with ``make handoff THREADS=4``. Each design read
-``ID`` as 0x44535601 and the configuration's reset values, wrote and read back
+``ring-reset-patched`` is gone with the patch. The netlists are those of two
+layouts built with ``make handoff THREADS=4``, from that commit and from commit
+``9614607``, which adds the spare cells. In both, each design read ``ID`` as
+0x44535601 and the configuration's reset values, wrote and read back
 ``MAX_AGE``, and saw the request known before every one of the 422 ``clk``
 edges checked::
 
@@ -186,12 +187,13 @@ edges checked::
     ring reset final: PASS
 
 With the RTL of release 1.3 (commit ``bab9870``) in a scratch copy of the
-repository and the same two netlists, the RTL failed as it did before the fix,
-and so did the target::
+repository and the netlists of ``e917649``, the RTL failed as it did before
+the fix, and so did the target::
 
     ring reset rtl: FAIL, 1 errors, first: the core's request synchroniser is unknown before clk edge 4 after rst_n rose
 
 The power-on order of *dsv_guard chip integration* is still needed. With
 ``RING_RESET_PLUSARGS=+core_reset_cycles=4`` the RTL fails before ``clk`` edge
-6 and both netlists answer no access, and with ``+core_reset_cycles=25`` all
-three pass.
+6 and both netlists answer no access, because the core leaves its reset before
+the node's request is defined. With ``+core_reset_cycles=25`` all three pass.
+Both results are the same on the two layouts.
