@@ -98,9 +98,21 @@ if {$hot_spot_measures} {
     add_pdn_connect -grid columns -layers {M7 M8}
 }
 
-# Reach the macros
+# Reach the stream buffer
+# Over these macros M6 is the only free horizontal layer, and their pin edges carry the buffer's read and write data
+# across them. Their own grid takes the place of the core's M6 straps there, at twice the pitch, and joins M5 to M7.
+define_pdn_grid -name buffers -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo [list $macro_halo $macro_halo]
+add_pdn_stripe -grid buffers -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+    -pitch [dict get $strap_m5 pitch] -offset [dict get $strap_m5 offset]
+add_pdn_stripe -grid buffers -layer M6 -width [dict get $strap_m6 width] -spacing [dict get $strap_m6 spacing] \
+    -pitch [expr {2 * [dict get $strap_m6 pitch]}] -offset [dict get $strap_m6 offset]
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
+
+# Reach the other macros
 # Their supply pins lie on M4, so M5 straps over each macro pick them up and meet the core's M6 straps.
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_64x256} -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
     -pitch [dict get $strap_m5 pitch] -offset [dict get $strap_m5 offset]
