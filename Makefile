@@ -487,6 +487,17 @@ endif
 routed-check: $(LEVEL)/final/dsv_guard.def
 	python3 scripts/check_floorplan.py --routed $<
 
+# Setup paths of the sweep counters
+# The worst functional paths into and out of the counters that ECO 1 added, and into the bank sweep registers whose
+# nets they load, at SS with the parasitics of a sign-off run (PATHS_SPEF_DIR holds its SS extraction).
+PATHS_SPEF_DIR ?= build/signoff/dsv_guard/parasitics
+.PHONY: sweep-paths
+sweep-paths: $(LEVEL)/final/dsv_guard.def flow/sweep_paths.tcl flow/views_corners.tcl
+	@mkdir -p $(LEVEL)/paths
+	PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef $(call layout,flow/sweep_paths.tcl,$(LEVEL)/paths/sweep.log) || \
+		{ tail -20 $(LEVEL)/paths/sweep.log; exit 1; }
+	@grep "^sweep paths:" $(LEVEL)/paths/sweep.log
+
 # Clock arrivals of the core and ring trees
 # Each mode and corner is read in a session of its own, with the parasitics of a sign-off run (ARRIVAL_SPEF_DIR
 # holds its SS, TT and FF extractions).
