@@ -317,16 +317,17 @@ error.
 =======  ===============  ======  ==========  ==================================================================
 Address  Name             Access  Reset       Fields and rules
 =======  ===============  ======  ==========  ==================================================================
-0x000    ID               RO      0x44535601  block identity
+0x000    ID               RO      0x44535601  [31:0] block identity
 0x001    CTRL             RW      0           [0] enable. Refused while BIST or a seed change runs.
 0x002    STATUS           RO      0x1         [0] clear busy, [1] BIST busy, [2] seed change busy, [3] enable
-0x003    SEED             RW      0           Refused while enable is 1 or while BIST or a seed change runs.
+0x003    SEED             RW      0           [31:0]. Refused while enable is 1 or while BIST or a seed change
+                                              runs.
 0x004    MAX_AGE          RW      62          [5:0], 0 to 62. A write of 63 is refused.
 0x005    SWEEP_INTERVAL   RW      0           [15:0]. A bank starts a sweep access at most once every N cycles.
                                               0 stops the sweep and 1 is full rate.
 0x006    EPOCH_SHIFT      RW      12          [4:0]. An epoch is ``2**EPOCH_SHIFT`` seconds.
-0x007    WINDOW_BACK      RW      3600        seconds. Keep below the epoch length.
-0x008    WINDOW_AHEAD     RW      300         seconds
+0x007    WINDOW_BACK      RW      3600        [31:0] seconds. Keep below the epoch length.
+0x008    WINDOW_AHEAD     RW      300         [31:0] seconds
 0x010    KEY0             WO      0           ``k0[31:0]`` of the staged key
 0x011    KEY1             WO      0           ``k0[63:32]``
 0x012    KEY2             WO      0           ``k1[31:0]``
@@ -336,7 +337,7 @@ Address  Name             Access  Reset       Fields and rules
 0x020    BIST_CTRL        WO                  [0] start. Refused while enable is 1 or while BIST or a seed
                                               change runs.
 0x021    BIST_STATUS      RO      0           [12:0] fail per macro, [16] done, [17] busy
-0x040    counters         RO      0           see `Counters`_
+0x040    counters         RO      0           [31:0], one counter at each address up to 0x04F (see `Counters`_)
 =======  ===============  ======  ==========  ==================================================================
 
 STATUS reads 0x1 when the core leaves reset, because the clear that follows
@@ -378,9 +379,9 @@ Address  Name                 Counts
 0x04B    hash_jobs            each job that enters the hash ring, verification and fresh cookie alike
 0x04C    bank_conflicts       each cycle that a lookup or insert waits for a busy bank, per waiting request
 0x04D    discarded_beats      each beat accepted and dropped after a core reset, up to the first ``tlast``
-0x04E    sweep_accesses       each sweep access that a bank makes (ECO 1 on)
+0x04E    sweep_accesses       each sweep access that a bank makes
 0x04F    sweep_waits          each cycle that a due sweep access waits because a lookup or insert holds its
-                              bank, per waiting bank (ECO 1 on)
+                              bank, per waiting bank
 =======  ===================  ===========================================================================
 
 The outcome counters are counted when a frame's verdict is made, so once the
@@ -389,9 +390,10 @@ guard is idle the six of them (0x041 to 0x046) add up to ``frames_in``, and
 Beats counted in ``discarded_beats`` belong to no frame. Ways emptied by a
 clear are not expiries.
 
-The two sweep counters are present from ECO 1 on. Release 1.1 and earlier
-leave 0x04E and 0x04F unmapped, so an access to them is refused with error 1
-and a read returns data 0.
+Release 1.1 and earlier have no sweep counters. They leave 0x04E and 0x04F
+unmapped, so an access to them is refused with error 1 and a read returns data
+0. Releases 1.2 and 1.3 carry both counters as an ECO of release 1.1's
+layout, and from release 2.0 they are part of the RTL.
 
 A sweep access is the read of one row by a bank's sweep, together with its
 write when the row holds a live entry, so ``sweep_accesses`` counts the reads

@@ -278,13 +278,14 @@ a beat in every cycle. A query with a client cookie alone fits in three beats,
 but it is answered with BADCOOKIE and inserts nothing. The workload run counts
 the accesses at each bank's pins and holds every bank to ``S``.
 
-From ECO 1 on, two counters show the sweep at work. ``sweep_accesses`` counts
-every row that a bank's sweep reads, and ``sweep_waits`` counts, per bank,
-the cycles in which a due sweep access waits because a lookup or an insert
-holds the bank's port. You get the achieved sweep rate of a span by reading
-both before and after it. Release 1.1 and earlier have neither counter, and
-their addresses read as unmapped. *dsv_guard ports and registers*, section
-*Counters*, gives the exact rules.
+Two counters show the sweep at work. ``sweep_accesses`` counts every row
+that a bank's sweep reads, and ``sweep_waits`` counts, per bank, the cycles in
+which a due sweep access waits because a lookup or an insert holds the bank's
+port. Each bank reports when its sweep access is due and when a lookup or an
+insert holds its port meanwhile, and the allow-list adds both over the eight
+banks as it does the bank conflicts. You get the achieved sweep rate of a span
+by reading both counters before and after it. *dsv_guard ports and
+registers*, section *Counters*, gives the exact rules.
 
 A clear writes every way empty, one row per cycle in all banks at once, and
 takes 256 cycles. It runs after a core reset, after memory BIST and after a
@@ -351,6 +352,18 @@ cycles. The registers live in the core domain and are reached through a
 request and acknowledge handshake with two-flop synchronisers in both
 directions.
 
+After a core reset the core serves a request only once it has seen the node's
+request low, so a request that straddles the reset is refused by the node and
+never made. The core reset loads the request's synchroniser with a request
+seen high, and both of its flops hold 1 once the reset has lasted two cycles.
+The core therefore reads a defined request in its first cycle out of reset and
+waits for the node's request to fall. Release 1.1 and earlier left that
+synchroniser without a reset, and from unknown register states the core could read it
+undefined and hang the crossing (run record *Ring hang from unknown register
+states*). The synchroniser samples the node again from the core's first clock
+edge out of reset, so at power-on the ring reset must have reached the node by
+then (*dsv_guard chip integration*, section *Clocks and resets*).
+
 The master must keep to three rules. Only one access may be outstanding on the
 whole ring, because a node's response would otherwise meet a passing flit. It
 sends nothing in the 3 ``ring_clk`` cycles after ``ring_rst_n`` rises. It
@@ -366,9 +379,9 @@ Address             Registers                                         Use
                     WINDOW_BACK, WINDOW_AHEAD
 0x010 to 0x014      KEY0 to KEY3, KEY_WRITE                           staged key and its write into a tenant's slot
 0x020 and 0x021     BIST_CTRL, BIST_STATUS                            memory BIST start and result
-0x040 to 0x04D      counters                                          outcomes, allow-list events, hash jobs,
-                                                                      conflicts, discarded beats
-0x04E and 0x04F     sweep_accesses, sweep_waits (ECO 1 on)            sweep accesses and the cycles they waited
+0x040 to 0x04F      counters                                          outcomes, allow-list events, hash jobs,
+                                                                      conflicts, discarded beats, sweep accesses
+                                                                      and the cycles they waited
 ==================  ================================================  ===============================================
 
 Resets
