@@ -209,11 +209,14 @@ inactive. To bring a block up, you take these steps in order.
    registers it in each ``clk`` cycle.
 2. Drive ``rst_n`` and ``ring_rst_n`` low for at least four cycles of their
    clocks. At power-on, keep ``rst_n`` low until at least five ``ring_clk``
-   cycles (20 ns) after ``ring_rst_n`` fell. The core's request synchroniser
-   has no reset, so it must sample the ring node's request after the node's
-   reset and before the core leaves its own. Otherwise the core can start an
-   access on the node's unreset fields (run record *Ring hang from unknown
-   register states*).
+   cycles (20 ns) after ``ring_rst_n`` fell, so that the ring reset has reached
+   the node before the core leaves its own. The core reset loads the core's
+   request synchroniser with a request seen high, and the core then waits for
+   the node's request to fall, but the synchroniser samples the node from the
+   core's first ``clk`` edge out of reset. A core that leaves reset before the
+   node has been reset can therefore still start an access on the node's
+   unreset fields (run record *Ring hang from unknown register states*,
+   sections *Fix* and *Open*).
 3. Release both. After power-on the order is free, and either reset can be
    pulsed alone, because a reset of either side alone leaves no access pending
    and repeats none.
