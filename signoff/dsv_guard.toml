@@ -87,3 +87,13 @@ scheme = "qualified"
 from = ["u_reg_ring.resp_error", "u_reg_ring.resp_rdata"]
 to = ["u_reg_ring.u_node.reply_data", "u_reg_ring.u_node.reply_error"]
 reason = "the response is held in core flops while the acknowledge is up, and the ring node samples it on the synchronised acknowledge"
+
+# Sweep counters against the testbench's own count at the bank macros' pins
+# The workload and allow-list runs each print how many of their counter checks failed; the largest must be 0.
+[[goal]]
+figure = "bench_max_sweep_accesses_errors"
+max = 0
+
+[[goal]]
+figure = "bench_max_sweep_waits_errors"
+max = 0
