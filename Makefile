@@ -444,43 +444,25 @@ views-check-spef-%:
 	@grep "^views check spef:" $(CHECK_LOGS)/spef_$*.log
 
 # Sign-off from a clean checkout
-# The committed tree is cloned outside the repository, built there to GDS with ECO 1 beside the release, and each is
-# judged whole by its own configuration; the project's own checks follow on both layouts, whatever the verdicts, and
-# the target fails if any failed.
-# SIGNOFF_FLAGS adds options to the runs, such as --release for the release bars.
+# The committed tree is cloned outside the repository, built there to GDS and judged whole; the project's own checks
+# follow on the same layout, whatever the verdict, and the target fails if either failed.
+# SIGNOFF_FLAGS adds options to the run, such as --release for the release bars.
 SIGNOFF_ROOT ?= /var/cache/dsv/signoff
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SIGNOFF_ROOT)/checkout $(SIGNOFF_ROOT)/build
 	git clone -q . $(SIGNOFF_ROOT)/checkout
-	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff eco1-handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
+	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
 	set +e; cd $(SIGNOFF_ROOT)/checkout; \
 	signoff run signoff/dsv_guard.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
-	signoff run signoff/dsv_guard_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report_eco1; eco_verdict=$$?; \
 	$(MAKE) own-checks BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
 		VIEWS_SPEF_DIR=$(SIGNOFF_ROOT)/report/parasitics; own=$$?; \
-	$(MAKE) own-checks BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) CHECKED=eco1 \
-		VIEWS_SPEF_DIR=$(SIGNOFF_ROOT)/report_eco1/parasitics; eco_own=$$?; \
-	exit $$(( verdict || eco_verdict || own || eco_own ))
+	exit $$(( verdict || own ))
 
-# Own checks of one layout
-# CHECKED names the layout: the release (the default) or eco1, whose checks read its own netlist, chains, RTL and
-# views. The ECO's layout stands in as the level, and its stages before the repair rounds and its patched RTL are
-# taken as built. The ECO carries the ring reset fix, so its checks include the ring test on its RTL, its synthesis
-# and its final netlist, which must pass there, and the write refusal test on the same three. The read-back checks are named one by one, because views-check starts
-# a make of its own, which takes none of the -o options and would build the ECO's stages again.
-CHECKED ?= release
-ifeq ($(CHECKED),eco1)
-own-checks:
-	$(MAKE) scan-flush xcheck routed-check views views-check-lef views-check-model views-check-sdc views-check-spef \
-		ring-reset ring-refusal LEVEL=$(ECO1) RTL="$(ECO1_RTL)" \
-		THREADS=$(ECO1_THREADS) SCAN_NETLIST=$(ECO1)/final/dsv_guard.v SCAN_STITCH_LOG=$(ECO1)/stage/place.log \
-		XCHECK=$(ECO1)/xcheck RING_RESET=$(ECO1)/ring_reset RING_REFUSAL=$(ECO1)/ring_refusal \
-		-o $(ECO1)/eco/shift.odb -o $(ECO1_NETLIST) $(foreach file,$(ECO1_RTL),-o $(file))
-else
+# Own checks of the final layout
+# The read-back checks need the parasitics of the sign-off run that judged the layout (VIEWS_SPEF_DIR).
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check views views-check bench-refusal SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
-endif
 
 # Routed layout checks
 # The floorplan checks again on the final layout, with its utilization reported rather than held to the sizing target.
@@ -520,145 +502,3 @@ $(LEVEL)/final/routed.png: $(LEVEL)/final/dsv_guard.def flow/picture.tcl
 	convert $(@D)/routed_full.png -resize 900x -colors 64 -strip PNG8:$@
 routed-picture: $(LEVEL)/final/routed.png
 	cp $< runs/routed.png
-
-# ECO 1: sweep counters on the routed release
-# The released RTL stays as it is. The change is a patch applied to a copy in the ECO's folder, synthesized like the
-# release, and its changed cones are brought into the release's final layout by a layout stage of their own.
-.PHONY: eco1 eco1-rtl eco1-synth eco1-gds eco1-views eco1-design eco1-handoff eco1-equiv eco1-frozen-list eco1-picture
-ECO1 := $(BUILD)/eco1
-
-# Synthesize and lay out the ECO on 8 threads, whatever THREADS says
-# Layout results can differ with the thread count, and release 1.1 was built on 8, so another count would make
-# another ECO.
-ECO1_THREADS := 8
-
-# Every patch in eco/ but the testbench's applies to the RTL, in name order.
-ECO1_PATCHES := $(filter-out %_tb.patch,$(sort $(wildcard eco/*.patch)))
-RELEASED_RTL := $(RTL)
-ECO1_RTL := $(patsubst rtl/%,$(ECO1)/rtl/%,$(RTL))
-ECO1_NETLIST := $(ECO1)/synth/dsv_guard.synth.v
-
-# Patch a copy of the RTL
-$(ECO1)/rtl/patched.sha: $(RTL) $(ECO1_PATCHES) FORCE
-	$(stamp)
-$(ECO1_RTL) &: $(ECO1)/rtl/patched.sha
-	rm -rf $(ECO1)/rtl.new && mkdir -p $(ECO1)/rtl.new/rtl
-	cp $(RELEASED_RTL) $(ECO1)/rtl.new/rtl/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1)/rtl.new < $$patch; done
-	cp $(ECO1)/rtl/patched.sha $(ECO1)/rtl.new/rtl/
-	rm -rf $(ECO1)/rtl && mv $(ECO1)/rtl.new/rtl $(ECO1)/rtl && rmdir $(ECO1)/rtl.new
-	touch $(ECO1_RTL)
-	@echo "eco1: $(words $(ECO1_PATCHES)) patches applied"
-eco1-rtl: $(ECO1_RTL)
-
-# The rules below, up to the routed step, are left out where the ECO's folder stands in as the level, since the
-# release's own rules then build the stages that follow.
-ifneq ($(abspath $(LEVEL)),$(abspath $(ECO1)))
-# Synthesize the patched RTL with the release's script and constraints
-# The netlist's rule reads the patched copy as RTL, and so do the rules that it starts.
-$(ECO1)/synth/inputs.sha: $(ECO1_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
-$(ECO1_NETLIST): RTL = $(ECO1_RTL)
-$(ECO1)/synth/inputs.sha $(ECO1_NETLIST): private override THREADS := $(ECO1_THREADS)
-$(ECO1_NETLIST): $(ECO1)/synth/inputs.sha
-	$(call synthesize,$@,constraints/flow.sdc,,$(ECO1)/synth/synth.log)
-	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO1)/synth/synth.log
-eco1-synth: $(ECO1_NETLIST)
-
-# Cones of the changed registers, as layout commands
-# The cone comparison also lists the release cells that the patch removes, which are the frozen placement's
-# exceptions. The list is committed, so that it is fixed before any layout step, and each build's list must equal it.
-ECO1_FROZEN := signoff/dsv_guard_eco1.frozen.toml
-$(ECO1)/patch/patch.tcl: $(NETLIST) $(ECO1_NETLIST) $(LEVEL)/final/dsv_guard.def scripts/eco_cones.py $(ECO1_FROZEN)
-	@mkdir -p $(@D)
-	python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO1_NETLIST) --layout $(LEVEL)/final/dsv_guard.v \
-		--tcl $@.new --frozen $(@D)/frozen.toml > $(@D)/cones.log || { tail -5 $(@D)/cones.log; exit 1; }
-	@grep -v "^eco cones: \(added\|changed\) " $(@D)/cones.log
-	@cmp -s $(@D)/frozen.toml $(ECO1_FROZEN) || { echo "eco1: FAIL the patch removes other cells than \
-		$(ECO1_FROZEN) lists (diff $(@D)/frozen.toml $(ECO1_FROZEN))"; exit 1; }
-	mv $@.new $@
-
-# Write the list of removed cells anew, after a change of the patch
-eco1-frozen-list: $(NETLIST) $(ECO1_NETLIST) $(LEVEL)/final/dsv_guard.def scripts/eco_cones.py
-	@mkdir -p $(ECO1)/patch
-	python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO1_NETLIST) --layout $(LEVEL)/final/dsv_guard.v \
-		--tcl $(ECO1)/patch/patch.tcl.new --frozen $(ECO1_FROZEN) > $(ECO1)/patch/cones.log
-	@grep "swept" $(ECO1)/patch/cones.log
-
-# Track usage of the release's routing, which the placement of the new cells reads
-$(ECO1)/stage/usage.csv: $(LEVEL)/final/dsv_guard.def scripts/route_usage.py
-	@mkdir -p $(@D)
-	python3 scripts/route_usage.py $< --csv $@ --window 108 70 134 94 > $(@D)/usage.log
-	@tail -1 $(@D)/usage.log
-
-# Layout stage, one saved database a step
-# The shift step saves the ECO's final layout as the release's shift round saves its own, from which the final copy,
-# GDS and views run as they do for the release, with the ECO's folder as the level. No design-wide repair runs.
-ECO1_LAYOUT = ECO_BUILD=$(ECO1) ECO_STEP=$(1) $(call layout,flow/eco1.tcl,$(ECO1)/stage/$(1).log) || \
-	{ tail -20 $(ECO1)/stage/$(1).log; exit 1; }
-ECO1_STAGE_INPUTS := $(LEVEL)/final/dsv_guard.def flow/eco1.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
-$(ECO1)/stage/import.odb: $(ECO1)/patch/patch.tcl $(ECO1_STAGE_INPUTS)
-	@mkdir -p $(@D)
-	$(call ECO1_LAYOUT,import)
-	@grep "^eco1:" $(ECO1)/stage/import.log
-$(ECO1)/stage/place.odb: $(ECO1)/stage/import.odb $(ECO1)/stage/usage.csv
-	$(call ECO1_LAYOUT,place)
-	@grep -E "^(eco1:|scan stitch: chain)" $(ECO1)/stage/place.log
-$(ECO1)/stage/route.odb: $(ECO1)/stage/place.odb
-	$(call ECO1_LAYOUT,route)
-	@grep "^eco1:" $(ECO1)/stage/route.log
-$(ECO1)/stage/repair.odb: $(ECO1)/stage/route.odb
-	$(call ECO1_LAYOUT,repair)
-	@grep "^eco1:" $(ECO1)/stage/repair.log
-$(ECO1)/eco/shift.odb: $(ECO1)/stage/repair.odb
-	$(call ECO1_LAYOUT,shift)
-	@grep "^eco1 shift:" $(ECO1)/stage/shift.log
-$(ECO1)/stage/import.odb $(ECO1)/stage/place.odb $(ECO1)/stage/route.odb $(ECO1)/stage/repair.odb \
-	$(ECO1)/eco/shift.odb: private override THREADS := $(ECO1_THREADS)
-endif
-eco1: $(ECO1)/eco/shift.odb
-	$(MAKE) --no-print-directory gds LEVEL=$(ECO1) THREADS=$(ECO1_THREADS) -o $(ECO1)/eco/shift.odb
-	python3 scripts/eco_frozen.py $(LEVEL)/final/dsv_guard.def $(ECO1)/final/dsv_guard.def > $(ECO1)/final/changes.log
-	@grep -E "^eco frozen: [0-9]+ (cells|nets)" $(ECO1)/final/changes.log
-eco1-gds: eco1
-eco1-views: eco1
-	$(MAKE) --no-print-directory views LEVEL=$(ECO1) THREADS=$(ECO1_THREADS) -o $(ECO1)/eco/shift.odb
-
-# Picture of the ECO's cells and nets over the release's track usage
-eco1-picture: $(ECO1)/final/dsv_guard.def $(ECO1)/stage/usage.csv scripts/eco_picture.py
-	python3 scripts/eco_picture.py $(LEVEL)/final/dsv_guard.def $< --usage $(ECO1)/stage/usage.csv --png runs/eco1.png
-
-# Equivalence of the ECO's layout with the patched RTL
-# ECO1_EQUIV_ODB names the layout, by default the final one; an earlier step's database can be checked as well.
-ECO1_EQUIV_ODB ?= $(ECO1)/final/dsv_guard.odb
-eco1-equiv: NETLIST = $(ECO1_NETLIST)
-eco1-equiv: RTL = $(ECO1_RTL)
-eco1-equiv: $(ECO1_NETLIST)
-	$(call equivalence,$(ECO1_EQUIV_ODB),$(ECO1)/equiv)
-
-# Patched testbench and design description
-# The testbench's patches, once there are any, are applied to a copy as the RTL's are.
-ECO1_TB_PATCHES := $(sort $(wildcard eco/*_tb.patch))
-ECO1_TB := $(ECO1)/tb/dsv_guard_tb.sv
-$(ECO1)/tb/patched.sha: $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(ECO1_TB_PATCHES) FORCE
-	$(stamp)
-$(ECO1_TB): $(ECO1)/tb/patched.sha
-	rm -rf $(ECO1)/tb.new && mkdir -p $(ECO1)/tb.new
-	cp -r tb $(ECO1)/tb.new/tb
-	for patch in $(ECO1_TB_PATCHES); do patch -s -p1 -d $(ECO1)/tb.new < $$patch; done
-	cp $(ECO1)/tb/patched.sha $(ECO1)/tb.new/tb/
-	rm -rf $(ECO1)/tb && mv $(ECO1)/tb.new/tb $(ECO1)/tb && rmdir $(ECO1)/tb.new
-	@echo "eco1: $(words $(ECO1_TB_PATCHES)) testbench patches applied"
-$(ECO1)/design.json: design.json $(ECO1_RTL) $(ECO1_TB) scripts/eco_design.py
-	python3 scripts/eco_design.py design.json $(ECO1) $@
-eco1-design: $(ECO1)/design.json
-
-# Hand the ECO's files to sign-off, beside the release's
-eco1-handoff: eco1 $(ECO1)/design.json
-ifneq ($(abspath $(ECO1)),$(abspath build/eco1))
-	@mkdir -p build/eco1/synth build/eco1/final
-	cp --remove-destination $(ECO1_NETLIST) build/eco1/synth/
-	cp --remove-destination $(ECO1)/final/dsv_guard.* build/eco1/final/
-	rm -rf build/eco1/rtl build/eco1/tb && cp -r $(ECO1)/rtl $(ECO1)/tb build/eco1/
-	python3 scripts/eco_design.py design.json build/eco1 build/eco1/design.json
-endif
