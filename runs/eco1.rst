@@ -1,6 +1,11 @@
 ECO 1: sweep counters and the ring reset
 ========================================
 
+This record describes the ECO of release 1.3, which is built from commit
+``bab9870``. Its patches, layout stage, configuration and make targets are
+in that commit and have left main, since release 2.0 carries the change in
+its RTL.
+
 ECO 1 adds two counters to the register block, ``sweep_accesses`` (0x04E) and
 ``sweep_waits`` (0x04F), built like the counters at 0x040 to 0x04D, and the
 fix of the ring hang from unknown register states (*Ring hang from unknown
