@@ -215,8 +215,9 @@ inactive. To bring a block up, you take these steps in order.
    the node's request to fall, but the synchroniser samples the node from the
    core's first ``clk`` edge out of reset. A core that leaves reset before the
    node has been reset can therefore still start an access on the node's
-   unreset fields (run record *Ring hang from unknown register states*,
-   sections *Fix* and *Open*).
+   unreset fields, and a netlist simulation of the chip that starts from
+   unknown registers can then hang the crossing (run record *Ring hang from
+   unknown register states*, sections *Fix* and *Open*).
 3. Release both. After power-on the order is free, and either reset can be
    pulsed alone, because a reset of either side alone leaves no access pending
    and repeats none.
