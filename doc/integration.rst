@@ -217,7 +217,7 @@ inactive. To bring a block up, you take these steps in order.
    node has been reset can therefore still start an access on the node's
    unreset fields, and a netlist simulation of the chip that starts from
    unknown registers can then hang the crossing (run record *Ring hang from
-   unknown register states*, sections *Fix* and *Open*).
+   unknown register states*, sections *Fix* and *Release 2.0*).
 3. Release both. After power-on the order is free, and either reset can be
    pulsed alone, because a reset of either side alone leaves no access pending
    and repeats none.
