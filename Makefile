@@ -307,6 +307,19 @@ ifneq ($(abspath $(LEVEL)),$(abspath build/dsv_guard))
 	cp --remove-destination $(LEVEL)/power_lib/*.lib build/dsv_guard/power_lib/
 endif
 
+# Spare cells of the final layout
+# Every spare must be tied within its own cluster and left out of the scan chains and clock trees, in the DEF and the
+# netlist alike. The spare list is written only when the check passes.
+.PHONY: spare-check
+SPARE_PLAN ?= flow/spare_cells.csv
+SPARE_LIST := $(LEVEL)/final/dsv_guard.spares.csv
+spare_check = python3 scripts/spare_check.py $(LEVEL)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.v \
+	--plan $(SPARE_PLAN) --list $(SPARE_LIST)
+spare-check: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN)
+	$(spare_check)
+$(SPARE_LIST): $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) scripts/spare_check.py
+	$(spare_check)
+
 # Hand-off views
 # The level above gets the final layout's views in views/. Each timing model is written in a layout session with its
 # corner alone loaded, and the netlist and abstract in a session of their own. The parasitics are sign-off's.
@@ -314,7 +327,8 @@ VIEWS := $(LEVEL)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift capture
 VIEW_FILES := $(addprefix $(VIEWS)/dsv_guard,.gds .v _physical.v .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) _workload.saif)
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) _workload.saif \
+	.spares.csv)
 .PHONY: views views-check views-check-lef views-check-model views-check-sdc views-check-spef
 
 $(VIEWS)/dsv_guard.gds: $(LEVEL)/final/dsv_guard.gds
@@ -379,6 +393,11 @@ $(VIEWS)/dsv_guard_workload.saif: $(VIEWS)/dsv_guard.v $(CELL_MODELS) $(MACRO_MO
 		$${start}000,$${end}000,$(WORKLOAD)/window.saif,$(WORKLOAD)/window.status,$(WORKLOAD)/window.log) || true; \
 	$(call stopped_on_time,$(WORKLOAD)/window.status) || { tail -25 $(WORKLOAD)/window.log; exit 1; }
 	mv $(WORKLOAD)/window.saif $@
+
+# Spare list, from the spare check
+$(VIEWS)/dsv_guard.spares.csv: $(SPARE_LIST)
+	@mkdir -p $(@D)
+	cp $< $@
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -462,7 +481,8 @@ signoff:
 # Own checks of the final layout
 # The read-back checks need the parasitics of the sign-off run that judged the layout (VIEWS_SPEF_DIR).
 own-checks:
-	$(MAKE) scan-flush xcheck routed-check views views-check bench-refusal SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
+	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset bench-refusal \
+		SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 
 # Routed layout checks
 # The floorplan checks again on the final layout, with its utilization reported rather than held to the sizing target.

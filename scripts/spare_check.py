@@ -1,0 +1,607 @@
+#!/usr/bin/env python3
+"""Spare cell check of the final layout"""
+
+import argparse
+import csv
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import numpy
+
+LEF_DIR = Path("/opt/orfs/flow/platforms/asap7/lef")
+LEF_FILES = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_64x256.lef",
+             "fakeregfile_64x64.lef"]
+TIE_MASTER = "TIELOx1_ASAP7_75t_R"
+SPARE_NAME = re.compile(r"spare_c(\d{3})_(\w+)_(\d+)")
+TIE_NET = re.compile(r"spare_c(\d{3})_lo_(\d+)")
+NOT_LOGIC = re.compile(r"(FILLER|TAPCELL|DECAP)")
+BUFFER = re.compile(r"(BUF|HB|INV)")
+CLOCK_PORTS = {"clk", "ring_clk", "scan_clk"}
+SCAN_IN_PORTS = re.compile(r"scan_in\[\d+\]|scan_en")
+SCAN_OUT_PORTS = re.compile(r"scan_out\[\d+\]")
+UNPARSED_LISTED = 20
+
+DEF_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "UNITS", "HISTORY", "DIEAREA",
+                  "ROW", "TRACKS", "GCELLGRID"}
+DEF_SKIPPED = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES",
+               "SPECIALNETS", "BLOCKAGES", "SLOTS", "FILLS", "SCANCHAINS", "GROUPS"}
+NET_PROPERTIES = {"USE", "SOURCE", "NONDEFAULTRULE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "SHIELDNET"}
+ROUTING = ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD", "NEW ")
+
+
+class Faults:
+    def __init__(self):
+        self.items = []
+        self.unparsed = defaultdict(int)
+
+    def add(self, text):
+        self.items.append(text)
+
+    def unparsed_line(self, path, number, line):
+        self.unparsed[path] += 1
+        if self.unparsed[path] <= UNPARSED_LISTED:
+            self.add(f"unparsed line {path}:{number}: {line.strip()[:120]}")
+
+    def close(self):
+        for path, count in self.unparsed.items():
+            if count > UNPARSED_LISTED:
+                self.add(f"{count - UNPARSED_LISTED} more unparsed lines in {path}")
+
+
+def say(text):
+    print(f"spare check: {text}", flush=True)
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "pins": {}, "clock_pins": set()}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "USE" and words[1].startswith("CLOCK"):
+                masters[name]["clock_pins"].add(pin)
+            elif name and words[0] == "END" and len(words) > 1 and words[1] in (pin, name):
+                if words[1] == pin:
+                    pin = None
+                else:
+                    name = None
+    return masters
+
+
+def read_plan(path, faults):
+    plan = {}
+    lines = [(number, line) for number, line in enumerate(path.read_text().splitlines(), 1)
+             if line.strip() and not line.startswith("#")]
+    if not lines or lines[0][1].replace(" ", "") != "type,master,normal,dense":
+        faults.add(f"{path} has no header line type,master,normal,dense")
+        return plan
+    for number, line in lines[1:]:
+        fields = [field.strip() for field in line.split(",")]
+        if len(fields) != 4 or not fields[2].isdigit() or not fields[3].isdigit():
+            faults.unparsed_line(path, number, line)
+            continue
+        plan[fields[0]] = {"master": fields[1], "normal": int(fields[2]), "dense": int(fields[3])}
+    return plan
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def parse_component(statement):
+    words = statement.rstrip(";").split()
+    if len(words) < 3 or words[0] != "-":
+        return None
+    component = {"master": words[2], "status": "UNPLACED", "x": None, "y": None, "orient": None}
+    index = 3
+    while index < len(words):
+        if words[index] != "+" or index + 1 >= len(words):
+            return None
+        key = words[index + 1]
+        if key in ("SOURCE", "WEIGHT") and index + 2 < len(words):
+            index += 3
+        elif key in ("PLACED", "FIXED", "COVER") and index + 6 < len(words) and words[index + 2] == "(" \
+                and words[index + 5] == ")":
+            try:
+                component["x"], component["y"] = int(words[index + 3]), int(words[index + 4])
+            except ValueError:
+                return None
+            component["status"], component["orient"] = key, words[index + 6]
+            index += 7
+        elif key == "UNPLACED":
+            index += 2
+        else:
+            return None
+    return unescape(words[1]), component
+
+
+def parse_net(header):
+    words = header.rstrip(";").split()
+    if not words:
+        return None
+    net = {"pins": [], "use": "SIGNAL"}
+    index = 1
+    while index < len(words):
+        if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
+            net["pins"].append((unescape(words[index + 1]), unescape(words[index + 2])))
+            index += 4
+        elif words[index] == "+" and index + 2 < len(words) and words[index + 1] in NET_PROPERTIES:
+            if words[index + 1] == "USE":
+                net["use"] = words[index + 2]
+            index += 3
+        else:
+            return None
+    return unescape(words[0]), net
+
+
+def read_def(path, faults):
+    layout = {"units": None, "die": None, "design": None, "components": {}, "nets": {}}
+    declared = {}
+    section = None
+    statement = ""
+    start = 0
+    routing = False
+    ended = False
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split()
+
+            # Top level statements and section heads
+            if section is None:
+                if statement:
+                    statement += " " + text
+                    if text.endswith(";"):
+                        statement = ""
+                    continue
+                if words[0] in DEF_STATEMENTS:
+                    if words[0] == "UNITS" and len(words) == 5:
+                        layout["units"] = int(words[3])
+                    elif words[0] == "DESIGN":
+                        layout["design"] = words[1]
+                    elif words[0] == "DIEAREA" and len(words) >= 9:
+                        layout["die"] = [int(words[index]) for index in (2, 3, 6, 7)]
+                    if not text.endswith(";"):
+                        statement = text
+                elif words[0] in DEF_SKIPPED or words[0] in ("COMPONENTS", "NETS"):
+                    section = words[0]
+                    if len(words) > 1 and words[1].isdigit():
+                        declared[section] = int(words[1])
+                elif words[:2] == ["END", "DESIGN"]:
+                    ended = True
+                else:
+                    faults.unparsed_line(path, number, line)
+                continue
+
+            if words[0] == "END" and len(words) == 2 and words[1] == section and not statement:
+                section = None
+                continue
+
+            # Components, one statement each
+            if section == "COMPONENTS":
+                if not statement:
+                    start = number
+                statement = f"{statement} {text}" if statement else text
+                if not text.endswith(";"):
+                    continue
+                parsed = parse_component(statement)
+                if parsed is None:
+                    faults.unparsed_line(path, start, statement)
+                else:
+                    layout["components"][parsed[0]] = parsed[1]
+                statement = ""
+
+            # Net connections, with their routing passed over
+            elif section == "NETS":
+                if text.startswith("- "):
+                    if statement:
+                        faults.unparsed_line(path, start, statement)
+                    statement, start, routing = text, number, False
+                elif not statement:
+                    faults.unparsed_line(path, number, line)
+                    continue
+                elif text.startswith(ROUTING):
+                    routing = True
+                elif not routing and text.startswith(("(", "+ ")):
+                    statement += " " + text
+                else:
+                    faults.unparsed_line(path, number, line)
+                    continue
+                if text.endswith(";"):
+                    parsed = parse_net(statement[2:])
+                    if parsed is None:
+                        faults.unparsed_line(path, start, statement)
+                    else:
+                        layout["nets"][parsed[0]] = parsed[1]
+                    statement = ""
+
+    if section is not None or not ended:
+        faults.add(f"{path} ends before END DESIGN")
+    for name, key in (("COMPONENTS", "components"), ("NETS", "nets")):
+        if name not in declared:
+            faults.add(f"{path} has no {name} section")
+        elif declared[name] != len(layout[key]):
+            faults.add(f"{path} declares {declared[name]} {key} and holds {len(layout[key])}")
+    if layout["units"] is None or layout["die"] is None:
+        faults.add(f"{path} has no UNITS or DIEAREA")
+    return layout
+
+
+def read_netlist(path, faults):
+    modules = {}
+    module = None
+    line = 1
+    pieces = path.read_text().split(";")
+    for index, piece in enumerate(pieces):
+        number = line + piece[:len(piece) - len(piece.lstrip())].count("\n")
+        line += piece.count("\n")
+        text = piece.strip()
+        while text.startswith("endmodule"):
+            module = None
+            text = text[len("endmodule"):].strip()
+        if index == len(pieces) - 1:
+            if text:
+                faults.unparsed_line(path, number, text)
+            continue
+        if not text:
+            faults.unparsed_line(path, number, ";")
+            continue
+        match = re.fullmatch(r"module\s+(\S+)\s*\((.*)\)", text, re.S)
+        if match:
+            module = match.group(1).lstrip("\\")
+            modules[module] = {}
+            continue
+        if module is None:
+            faults.unparsed_line(path, number, text)
+            continue
+        if re.fullmatch(r"(input|output|inout|wire)\s+(\[\d+:\d+\]\s*)?\S+", text) or \
+                re.fullmatch(r"assign\s+\S+(\s*\[\d+\])?\s*=\s*\S.*", text, re.S):
+            continue
+        match = re.fullmatch(r"(\S+)\s+(\S+)\s*\((.*)\)", text, re.S)
+        connection = r"\s*\.(\w+)\(\s*([^()]*?)\s*\)\s*"
+        if not match or not re.fullmatch(rf"({connection}(,{connection})*)?", match.group(3)):
+            faults.unparsed_line(path, number, text)
+            continue
+        pins = {pin: net for pin, net in re.findall(connection, match.group(3)) if net}
+        modules[module][match.group(2).lstrip("\\")] = {"master": match.group(1), "pins": pins}
+    return modules
+
+
+def nearest(points, targets):
+    """Distance from each point to its nearest target."""
+    best = numpy.empty(len(points))
+    for first in range(0, len(points), 2048):
+        chunk = points[first:first + 2048]
+        distance = numpy.hypot(chunk[:, None, 0] - targets[None, :, 0], chunk[:, None, 1] - targets[None, :, 1])
+        best[first:first + 2048] = distance.min(axis=1)
+    return best
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", type=Path)
+    parser.add_argument("netlist", type=Path)
+    parser.add_argument("--plan", type=Path, default=Path("flow/spare_cells.csv"))
+    parser.add_argument("--list", type=Path, help="spare list to write when the check passes")
+    args = parser.parse_args()
+    faults = Faults()
+
+    # Stop at a missing input
+    missing = [path for path in [args.def_file, args.netlist, args.plan] + [LEF_DIR / name for name in LEF_FILES]
+               if not path.is_file()]
+    for path in missing:
+        say(f"FAIL missing file {path}")
+    if missing:
+        return 1
+
+    # Read the plan, the kit and the layout
+    plan = read_plan(args.plan, faults)
+    say(f"plan {args.plan}: {len(plan)} types")
+    masters = read_lef([LEF_DIR / name for name in LEF_FILES])
+    say(f"reading {args.def_file}")
+    layout = read_def(args.def_file, faults)
+    units = layout["units"] or 1000
+    components = layout["components"]
+    nets = layout["nets"]
+    say(f"{len(components)} components, {len(nets)} nets")
+    say(f"reading {args.netlist}")
+    modules = read_netlist(args.netlist, faults)
+    top = modules.get(layout["design"], {})
+    if not top:
+        faults.add(f"{args.netlist} has no module {layout['design']} with instances")
+    say(f"{len(modules)} modules, {len(top)} instances in {layout['design']}")
+
+    # Pins of every instance
+    pins_of = defaultdict(dict)
+    for net_name, net in nets.items():
+        for instance, pin in net["pins"]:
+            if instance != "PIN" and pin in pins_of[instance]:
+                faults.add(f"{instance} pin {pin} is on two nets, {pins_of[instance][pin]} and {net_name}")
+            pins_of[instance][pin] = net_name
+
+    # Sort spares and ties out of the components
+    spares = {}
+    ties = {}
+    for name, component in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if not match:
+            faults.add(f"{name} does not follow spare_c<cluster>_<type>_<number>")
+            continue
+        cluster, kind, _ = match.groups()
+        entry = dict(component, cluster=int(cluster), type=kind, name=name)
+        if component["x"] is None:
+            faults.add(f"{name} is not placed")
+            continue
+        if kind == "tie":
+            ties[name] = entry
+        elif kind in plan:
+            spares[name] = entry
+        else:
+            faults.add(f"{name} has type {kind}, which the plan does not list")
+    clusters = sorted({entry["cluster"] for entry in list(spares.values()) + list(ties.values())})
+    say(f"{len(spares)} spares and {len(ties)} tie cells in {len(clusters)} clusters")
+
+    # Clock and scan nets of the design
+    def is_spare(instance):
+        return instance in spares or instance in ties
+
+    def direction(instance, pin):
+        master = masters.get(components.get(instance, {}).get("master"), {"pins": {}})
+        return master["pins"].get(pin)
+
+    clock_nets = set()
+    enable_nets = set()
+    forward = []
+    backward = []
+    for net_name, net in nets.items():
+        if net["use"] == "CLOCK":
+            clock_nets.add(net_name)
+        for instance, pin in net["pins"]:
+            if instance == "PIN":
+                if pin in CLOCK_PORTS:
+                    clock_nets.add(net_name)
+                if SCAN_IN_PORTS.fullmatch(pin):
+                    forward.append(net_name)
+                if SCAN_OUT_PORTS.fullmatch(pin):
+                    backward.append(net_name)
+            elif not is_spare(instance):
+                master = masters.get(components.get(instance, {}).get("master"))
+                if master and pin in master["clock_pins"]:
+                    clock_nets.add(net_name)
+                if pin == "SI":
+                    backward.append(net_name)
+                if pin == "SE":
+                    enable_nets.add(net_name)
+
+    # Follow the scan nets through buffers, downstream from the scan inputs and upstream from the outputs
+    scan_nets = set(enable_nets)
+    for queue, wanted, onward in ((forward, "INPUT", "OUTPUT"), (backward, "OUTPUT", "INPUT")):
+        seen = set()
+        while queue:
+            net_name = queue.pop()
+            if net_name in seen:
+                continue
+            seen.add(net_name)
+            scan_nets.add(net_name)
+            for instance, pin in nets.get(net_name, {"pins": []})["pins"]:
+                if instance == "PIN" or is_spare(instance) or direction(instance, pin) != wanted:
+                    continue
+                if not BUFFER.match(components.get(instance, {}).get("master", "")):
+                    continue
+                queue.extend(net for other, net in pins_of[instance].items() if direction(instance, other) == onward)
+    say(f"{len(clock_nets)} clock nets, {len(scan_nets)} scan nets")
+
+    def kind_of(net_name):
+        if net_name in clock_nets:
+            return "clock net"
+        if net_name in scan_nets:
+            return "scan net"
+        return "net"
+
+    # Tie cells and their nets
+    tie_nets = {}
+    for name, tie in sorted(ties.items()):
+        if tie["master"] != TIE_MASTER:
+            faults.add(f"{name} is {tie['master']}, not {TIE_MASTER}")
+        number = SPARE_NAME.fullmatch(name).group(3)
+        wanted = f"spare_c{tie['cluster']:03d}_lo_{number}"
+        for pin, net_name in pins_of[name].items():
+            if pin == "L" and net_name == wanted:
+                tie_nets[net_name] = tie["cluster"]
+            else:
+                faults.add(f"{name} pin {pin} is on {kind_of(net_name)} {net_name}, not on {wanted}")
+        if "L" not in pins_of[name]:
+            faults.add(f"{name} drives no net")
+    for net_name, net in nets.items():
+        match = TIE_NET.fullmatch(net_name)
+        if not match:
+            continue
+        if net_name not in tie_nets:
+            faults.add(f"tie net {net_name} has no tie cell of its own")
+            continue
+        for instance, pin in net["pins"]:
+            if instance in ties:
+                continue
+            if instance not in spares:
+                faults.add(f"tie net {net_name} reaches {instance} {pin}, which is no spare")
+            elif direction(instance, pin) == "OUTPUT":
+                faults.add(f"tie net {net_name} is driven by {instance} {pin}")
+
+    # Masters, inputs and outputs of every spare
+    for name, spare in sorted(spares.items()):
+        expected = plan[spare["type"]]["master"]
+        if spare["master"] != expected:
+            faults.add(f"{name} is {spare['master']}, where the plan gives {expected}")
+        master = masters.get(spare["master"])
+        if master is None:
+            faults.add(f"{name} has master {spare['master']}, which the kit's LEF does not hold")
+            continue
+        for pin in pins_of[name]:
+            if pin not in master["pins"]:
+                faults.add(f"{name} has no pin {pin}, which net {pins_of[name][pin]} names")
+        for pin, pin_direction in sorted(master["pins"].items()):
+            net_name = pins_of[name].get(pin)
+            if pin_direction == "INPUT":
+                if net_name is None:
+                    faults.add(f"{name} input {pin} is open")
+                elif tie_nets.get(net_name) != spare["cluster"]:
+                    faults.add(f"{name} input {pin} is on {kind_of(net_name)} {net_name}, "
+                               f"not on a tie net of spare_c{spare['cluster']:03d}")
+            elif pin_direction == "OUTPUT" and net_name is not None:
+                faults.add(f"{name} output {pin} is connected to {kind_of(net_name)} {net_name}")
+
+    # Plan types and cluster sizes
+    for kind in plan:
+        if not any(spare["type"] == kind for spare in spares.values()):
+            faults.add(f"plan type {kind} ({plan[kind]['master']}) has no spare in the layout")
+    if not spares:
+        faults.add("the layout holds no spare cells")
+    dense = set()
+    for cluster in clusters:
+        counts = {kind: 0 for kind in plan}
+        for spare in spares.values():
+            if spare["cluster"] == cluster:
+                counts[spare["type"]] += 1
+        if all(counts[kind] == plan[kind]["dense"] for kind in plan):
+            dense.add(cluster)
+        elif any(counts[kind] != plan[kind]["normal"] for kind in plan):
+            listed = ", ".join(f"{kind} {count}" for kind, count in counts.items())
+            faults.add(f"spare_c{cluster:03d} holds neither a normal nor a dense set: {listed}")
+
+    # Spares of the layout against those of the netlist
+    layout_names = set(spares) | set(ties)
+    netlist_names = {name for name in top if name.startswith("spare_")}
+    for name in sorted(layout_names - netlist_names):
+        faults.add(f"{name} is in the DEF and not in the netlist")
+    for name in sorted(netlist_names - layout_names - {name for name in components if name.startswith("spare_")}):
+        faults.add(f"{name} is in the netlist and not in the DEF")
+    for name in sorted(layout_names & netlist_names):
+        instance = top[name]
+        if instance["master"] != components[name]["master"]:
+            faults.add(f"{name} is {instance['master']} in the netlist and {components[name]['master']} in the DEF")
+        netlist_pins = {pin: unescape(net.lstrip("\\")) for pin, net in instance["pins"].items()}
+        for pin in sorted(set(netlist_pins) | set(pins_of[name])):
+            if netlist_pins.get(pin) != pins_of[name].get(pin):
+                faults.add(f"{name} pin {pin} is on {netlist_pins.get(pin, 'no net')} in the netlist "
+                           f"and on {pins_of[name].get(pin, 'no net')} in the DEF")
+
+    # Logic cells and their centres
+    def centre(component):
+        width, height = masters.get(component["master"], {"size": (0.0, 0.0)})["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return component["x"] / units + width / 2, component["y"] / units + height / 2
+
+    logic = []
+    logic_names = []
+    logic_area = 0.0
+    unknown = set()
+    for name, component in components.items():
+        master = component["master"]
+        if NOT_LOGIC.match(master) or name in ties or master.startswith("fake"):
+            continue
+        if master not in masters:
+            unknown.add(master)
+            continue
+        width, height = masters[master]["size"]
+        logic_area += width * height
+        if name not in spares and component["x"] is not None:
+            logic.append(centre(component))
+            logic_names.append(name)
+    for master in sorted(unknown):
+        faults.add(f"master {master} is not in the kit's LEF")
+    logic_count = len(logic) + len(spares)
+    say("logic cells are the placed standard cells less fill, tap and decap cells and the spares' tie cells; "
+        "the spares are counted among them")
+    say(f"{logic_count} logic cells, {logic_area:.1f} um2")
+
+    # Spares by type
+    spare_area = 0.0
+    points = numpy.array(logic) if logic else numpy.zeros((0, 2))
+    say(f"{'type':<7} {'master':<22} {'count':>5} {'um2 each':>8} {'um2':>8} "
+        f"{'worst um':>8} {'95% um':>8}  (distance from a logic cell to the nearest spare of the type)")
+    for kind, row in plan.items():
+        chosen = [spare for spare in spares.values() if spare["type"] == kind]
+        each = masters.get(row["master"], {"size": (0.0, 0.0)})["size"]
+        each = each[0] * each[1]
+        area = sum(masters[spare["master"]]["size"][0] * masters[spare["master"]]["size"][1]
+                   for spare in chosen if spare["master"] in masters)
+        spare_area += area
+        worst = percentile = "-"
+        if chosen and len(points):
+            distance = nearest(points, numpy.array([centre(spare) for spare in chosen]))
+            worst, percentile = f"{distance.max():.1f}", f"{numpy.percentile(distance, 95):.1f}"
+        say(f"{kind:<7} {row['master']:<22} {len(chosen):>5} {each:>8.3f} {area:>8.2f} {worst:>8} {percentile:>8}")
+    if spares and len(points):
+        distance = nearest(points, numpy.array([centre(spare) for spare in spares.values()]))
+        farthest = int(distance.argmax())
+        say(f"{'any':<7} {'':<22} {len(spares):>5} {'':>8} {spare_area:>8.2f} {distance.max():>8.1f} "
+            f"{numpy.percentile(distance, 95):>8.1f}  (farthest: {logic_names[farthest]} at "
+            f"{points[farthest][0]:.1f}, {points[farthest][1]:.1f})")
+    if clusters and len(points):
+        centres = []
+        spreads = []
+        for cluster in clusters:
+            members = [(centre(entry), entry["name"]) for entry in list(spares.values()) + list(ties.values())
+                       if entry["cluster"] == cluster]
+            middle = numpy.mean([point for point, _ in members], axis=0)
+            centres.append(middle)
+            spreads.append(max((float(numpy.hypot(*(numpy.array(point) - middle))), name) for point, name in members))
+        distance = nearest(points, numpy.array(centres))
+        say(f"{'cluster':<7} {len(clusters):>5} clusters ({len(dense)} dense), worst {distance.max():.1f} um, "
+            f"95% {numpy.percentile(distance, 95):.1f} um to the nearest cluster's centre")
+        widest = ", ".join(f"{name} {spread:.1f} um" for spread, name in sorted(spreads, reverse=True)[:3])
+        say(f"cluster spread: median {numpy.median([spread for spread, _ in spreads]):.1f} um from a cluster's "
+            f"centre to its farthest cell; widest {widest}")
+    if logic_count and logic_area:
+        say(f"spares: {len(spares)} of {logic_count} logic cells ({100 * len(spares) / logic_count:.2f}%), "
+            f"{spare_area:.1f} of {logic_area:.1f} um2 ({100 * spare_area / logic_area:.2f}%)")
+    say("distances are straight lines between cell centres")
+
+    # Verdict, and the spare list on a pass
+    faults.close()
+    if faults.items:
+        for fault in faults.items:
+            say(f"FAIL {fault}")
+        say(f"FAIL {len(faults.items)} faults")
+        return 1
+    if args.list:
+        args.list.parent.mkdir(parents=True, exist_ok=True)
+        rows = sorted(list(spares.values()) + list(ties.values()),
+                      key=lambda entry: (entry["cluster"], entry["type"], int(SPARE_NAME.fullmatch(entry["name"])[3])))
+        written = Path(f"{args.list}.new")
+        with open(written, "w", newline="") as out:
+            out.write(f"# Spare cells of {layout['design']}, generated by scripts/spare_check.py "
+                      f"from {args.def_file}\n")
+            writer = csv.writer(out, lineterminator="\n")
+            writer.writerow(["instance", "type", "master", "cluster", "x_um", "y_um", "orientation"])
+            for entry in rows:
+                writer.writerow([entry["name"], entry["type"], entry["master"], f"spare_c{entry['cluster']:03d}",
+                                 f"{entry['x'] / units:.3f}", f"{entry['y'] / units:.3f}", entry["orient"]])
+        written.replace(args.list)
+        say(f"list of {len(rows)} cells in {args.list}")
+    say(f"pass: {len(spares)} spares and {len(ties)} tie cells in {len(clusters)} clusters")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
