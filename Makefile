@@ -310,7 +310,7 @@ endif
 # Spare cells of the final layout
 # Every spare must be tied within its own cluster and left out of the scan chains and clock trees, in the DEF and the
 # netlist alike. The spare list is written only when the check passes.
-.PHONY: spare-check
+.PHONY: spare-check spare-picture
 SPARE_PLAN ?= flow/spare_cells.csv
 SPARE_LIST := $(LEVEL)/final/dsv_guard.spares.csv
 spare_check = python3 scripts/spare_check.py $(LEVEL)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.v \
@@ -319,6 +319,12 @@ spare-check: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN)
 	$(spare_check)
 $(SPARE_LIST): $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) scripts/spare_check.py
 	$(spare_check)
+
+# Picture of the spare clusters over the final placement
+$(LEVEL)/final/spares.png: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) scripts/spare_picture.py scripts/spare_check.py
+	python3 scripts/spare_picture.py $< --plan $(SPARE_PLAN) --png $@
+spare-picture: $(LEVEL)/final/spares.png
+	cp $< runs/spares.png
 
 # Hand-off views
 # The level above gets the final layout's views in views/. Each timing model is written in a layout session with its
