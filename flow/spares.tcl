@@ -155,6 +155,15 @@ puts "spares: [llength $dense] dense clusters"
 # legalized with the design in the next stage. Every spare and tie cell and every tie net is untouchable for the
 # repairs, except the flops and clock gates, which the tree builder refuses untouchable; they are held once the tree
 # is built.
+# A cluster whose centre lies in the hash ring's region joins its group, since the legalizer keeps other cells out.
+set hash_group [$block findGroup hash_ring]
+set hash_boxes {}
+if {$hash_group ne "NULL"} {
+    foreach box [[$hash_group getRegion] getBoundaries] {
+        lappend hash_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set hash_clusters 0
 set row_height [expr {round(0.27 * $dbu)}]
 set site [expr {round(0.054 * $dbu)}]
 set block_width [expr {round($spare_block_width * $dbu)}]
@@ -232,9 +241,24 @@ foreach centre $centres {
         $inst setPlacementStatus PLACED
         incr x $w
     }
+    set in_hash 0
+    foreach box $hash_boxes {
+        lassign $box left bottom right top
+        if {$cx * $dbu > $left && $cx * $dbu < $right && $cy * $dbu > $bottom && $cy * $dbu < $top} {
+            set in_hash 1
+        }
+    }
+    if {$in_hash} {
+        foreach inst $order {
+            $hash_group addInst $inst
+        }
+        incr hash_clusters
+    }
     incr created [llength $spares]
     incr cluster
 }
+puts "spares: $hash_clusters clusters in the hash ring's region"
+
 global_connect
 set logic [llength $cells]
 puts [format "spares: %d spare cells and %d tie cells in %d clusters, %.2f%% of %d logic cells" $created $ties \

@@ -285,7 +285,8 @@ def main():
     def flop_clocks(flop):
         return clock_sources(net_of.get((flop, "CLK")))
 
-    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops stay off the chains; the spare check holds them.
+    flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and not name.startswith("spare_c")}
     plain = {name for name, c in components.items() if c["master"].startswith("DFFHQN")}
     def through_buffers(net):
         """A net and the nets behind buffers and inverters that it drives."""
