@@ -173,7 +173,7 @@ for {set pass 1} {1} {incr pass} {
     set buffer_left [expr {max($core_right - $east_strip - 2 * $buffer_width - $buffer_channel, $hash_right + $macro_halo)}]
     set buffer_middle [expr {($core_bottom + $bank_row_bottom) / 2}]
     for {set pair 0} {$pair < 2} {incr pair} {
-        set pair_y [expr {$buffer_middle + ($pair - 1) * $buffer_height}]
+        set pair_y [expr {$buffer_middle + ($pair - 1) * $buffer_height + ($pair - 0.5) * $buffer_pair_gap}]
         set west_buffer [dict get $buffers [expr {2 * $pair}]]
         set east_buffer [dict get $buffers [expr {2 * $pair + 1}]]
         place_macro -macro_name [$west_buffer getName] -location [on_grid $buffer_left $pair_y] -orientation MY

@@ -21,6 +21,8 @@ set macro_halo 2.0
 set table_channel 8.0
 set bank_channel 20.0
 set buffer_channel 18.0
+# The stream buffer's pairs stand apart, so that nets from the hash ring to the reply builder cross between them.
+set buffer_pair_gap 4.32
 set edge_flop_offset 1.5
 set tap_distance 25
 set east_strip 40.0
