@@ -565,8 +565,11 @@ spares' tie cells are not logic cells.
 
 The spares are created after global placement and legalized with the design,
 so that timing closes with them in place. Every input of a spare is tied low
-by a ``TIELOx1_ASAP7_75t_R`` of its own cluster that drives at most 12
-inputs and stands beside them, and every output is left open. Spare flops and
+by a ``TIELOx1_ASAP7_75t_R`` of its own cluster, and every output is left
+open. Each tie cell is created for at most 12 inputs, next to them. Where the
+legalizer parts a cluster on full rows, as in a bank channel, every spare is
+joined again to the tie cell of its own cluster that lies nearest once the
+design is legalized, so that no tie wire is longer than a few microns. Spare flops and
 clock gates have their clock, scan-enable and scan-in pins tied too, so they
 are in no scan chain and on no clock tree. The repairs may not touch spares,
 tie cells or tie nets. Flops and clock gates are held only once the clock
