@@ -200,7 +200,7 @@ class AllowList:
         return sum(1 for rows in self.banks for ways in rows for word in ways if word & 0x3F != EMPTY_AGE)
 
 
-def counter_names(eco=0):
+def counter_names(eco=1):
     return COUNTER_NAMES + (ECO_COUNTER_NAMES if eco >= 1 else [])
 
 
@@ -514,7 +514,7 @@ class Outcome:
 
 
 class Guard:
-    def __init__(self, eco=0):
+    def __init__(self, eco=1):
         self.eco = eco
         self.counter_names = counter_names(eco)
         self.reset()

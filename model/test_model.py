@@ -314,7 +314,7 @@ class RegisterTest(unittest.TestCase):
 
 class SweepCounterTest(unittest.TestCase):
     def test_release_leaves_them_unmapped(self):
-        guard = model.Guard()
+        guard = model.Guard(eco=0)
         self.assertNotIn("sweep_accesses", guard.counters)
         self.assertEqual(guard.read(0x04E), (True, 0))
         self.assertEqual(guard.read(0x04F), (True, 0))
@@ -322,8 +322,8 @@ class SweepCounterTest(unittest.TestCase):
         guard.sweep()
         self.assertEqual(guard.read(0x04E), (True, 0))
 
-    def test_eco_maps_them(self):
-        guard = model.Guard(eco=1)
+    def test_rtl_maps_them(self):
+        guard = model.Guard()
         self.assertEqual(guard.read(0x04D), (False, 0))
         self.assertEqual(guard.read(0x04E), (False, 0))
         self.assertEqual(guard.read(0x04F), (False, 0))
