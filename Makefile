@@ -123,9 +123,23 @@ ci-flow: $(foreach mode,$(CHECK_MODES),$(LEVEL)/checks/$(mode).log) $(LEVEL)/pla
 equiv: $(LEVEL)/place/detail.odb
 	$(call equivalence,$<,$(LEVEL)/equiv)
 
-# Proofs of the testbench's surviving mutants against the RTL
-.PHONY: mutant-proofs
-mutant-proofs:
+# Proofs of the testbench's surviving mutants
+# Each proof shows at its unit, or at a composition of units, that the mutated term equals the original in every
+# reachable state. The solver's folder is given without the build link, and its files are read from tests/formal.
+# A proof still open after MUTANT_PROOF_BUDGET seconds is stopped and fails.
+MUTANT_PROOFS := lookup_open frame_option_stopped credits_full
+MUTANT_PROOF_BUDGET ?= 1800
+.PHONY: mutant-proofs mutant-equiv
+mutant-proofs: $(foreach proof,$(MUTANT_PROOFS),$(LEVEL)/formal/$(proof).proof)
+$(LEVEL)/formal/%.proof: tests/formal/%.sby tests/formal/%.sv tests/formal/icg_model.v $(RTL) FORCE
+	@mkdir -p $(@D)
+	@echo "mutant proof: $*"
+	@work=$$(realpath $(@D))/$*; cd tests/formal && \
+		timeout $(MUTANT_PROOF_BUDGET) sby -f -d $$work $*.sby prove > $$work.log 2>&1; status=$$?; \
+		grep -E "summary: (engine|Elapsed clock|  failed)|DONE" $$work.log; exit $$status
+
+# Equivalence runs of the surviving mutants at their units' ports, which left them undecided or not equal
+mutant-equiv:
 	$(call mutant_proofs,$(LEVEL)/mutants)
 
 # Simulation checks

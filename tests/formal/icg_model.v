@@ -1,0 +1,17 @@
+// Clock gate cell for the proofs
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enabled;
+
+  always @*
+    if (!CLK)
+      enabled = ENA | SE;
+
+  assign GCLK = CLK & enabled;
+
+endmodule
