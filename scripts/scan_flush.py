@@ -264,8 +264,10 @@ def prepare(arguments):
     if arguments.top not in modules:
         fail(f"no module {arguments.top} in {arguments.netlist}")
     design = Design(modules, arguments.top)
-    scan_flops = {name for cell, name, _ in design.cells if SCAN_FLOP.match(cell)}
-    print(f"scan flush: {len(design.cells)} cells, {len(scan_flops)} scan flops")
+    # Spare flops stay off the chains; the spare check holds them.
+    spares = {name for cell, name, _ in design.cells if SCAN_FLOP.match(cell) and name.startswith("spare_c")}
+    scan_flops = {name for cell, name, _ in design.cells if SCAN_FLOP.match(cell)} - spares
+    print(f"scan flush: {len(design.cells)} cells, {len(scan_flops)} scan flops, {len(spares)} spare flops left out")
 
     # Check the traced chains against the stitching record
     lengths = recorded_lengths(arguments.stitch_log)
