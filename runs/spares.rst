@@ -58,6 +58,38 @@ orientation, tie cells included. A failing layout gets no list.
 darker, spare and tie cells in blue, and a frame 1.5 um outside each
 cluster's cells, orange for a normal cluster and red for a dense one.
 
+Release 2.0, run P
+------------------
+
+The release layout, run P (commit ``1af7838``, built again from a clean
+checkout of ``d2c4cca``), passes the check::
+
+    make spare-check
+    spare check: 1800 spares and 360 tie cells in 68 clusters
+    spare check: any                             1800            227.80     20.5     13.4  (farthest: u_reply_builder.pass_axis_tdata[210]$_DFF_P_ at 268.0, 148.1)
+    spare check: cluster    68 clusters (4 dense), worst 22.5 um, 95% 15.7 um to the nearest cluster's centre
+    spare check: cluster spread: median 3.4 um from a cluster's centre to its farthest cell; widest spare_c054_tie_3 38.1 um, spare_c064_inv_3 29.1 um, spare_c047_flop_1 23.4 um
+    spare check: spares: 1800 of 87054 logic cells (2.07%), 227.8 of 12749.8 um2 (1.79%)
+    spare check: pass: 1800 spares and 360 tie cells in 68 clusters
+
+The nearest spare of each type lies within 21.6 to 24.4 um of every logic
+cell (``runs/release2.rst`` gives the table). The hash ring's region now holds
+seven clusters, which join the ring's placement group. The widest clusters
+are parted by the legalizer on the full rows of a bank channel or beside the
+stream buffer. Every spare is tied again to the nearest tie cell of its
+cluster after legalization, within 4.6 um.
+
+A copy of run P's final DEF with one NAND input taken off its tie net fails::
+
+    sed 's/ ( spare_c010_nand2_1 B )//' build/dsv_guard/final/dsv_guard.def > build/open_p/final/dsv_guard.def
+    cp build/dsv_guard/final/dsv_guard.v build/open_p/final/
+    make spare-check LEVEL=build/open_p -o build/open_p/final/dsv_guard.def
+    spare check: FAIL spare_c010_nand2_1 input B is open
+    spare check: FAIL spare_c010_nand2_1 pin B is on spare_c010_lo_1 in the netlist and on no net in the DEF
+    spare check: FAIL 2 faults
+
+``runs/spares.png`` is drawn from run P by ``make spare-picture``.
+
 The build of commit 9614607
 ---------------------------
 
@@ -90,8 +122,8 @@ The farthest logic cells lie inside the hash ring's region (x 122.7 to
 for the ring's own cells. The clusters seeded there stand along its edges,
 and single cells of them went far: ``spare_c004_xor2_0`` 39 um from its
 cluster's centre, ``spare_c025_icg_0`` 32 um.
-``runs/spares.png`` is drawn from this build and shows the empty region in the
-south centre, with the long frames of those two clusters.
+The picture of this build showed the empty region in the south centre, with
+the long frames of those two clusters; ``runs/spares.png`` is now run P's.
 
 An earlier build of the stage, made with the plan's earlier counts of 21 and
 41 cells a cluster (1,425 spares), failed the check on all 65 clock gates::
@@ -139,7 +171,8 @@ netlist and a line that is no DEF each failed as well, in one run.
 Open
 ----
 
-- The reach of 25 um and the cluster spread are reported, not held, and the
-  build of ``9614607`` misses both in the hash ring's region.
+- The reach of 25 um and the cluster spread are reported, not held. The
+  build of ``9614607`` missed both in the hash ring's region; run P meets the
+  reach, and four of its clusters are parted by the legalizer.
 - The scan nets are found by name and by pin, so a chain that joins through
   other cells than buffers and inverters is seen only at its ``SI`` pins.
