@@ -13,7 +13,7 @@ cookie. A query whose server cookie checks out is passed and its source is
 added to the allow-list, so that its later queries pass without a hash.
 
 The block is built in ASAP7 with its core clock at 1.0625 GHz (941 ps). It is
-placed flat as one level, with about 70,300 cells after synthesis and 13 SRAM
+placed flat as one level, with about 71,700 cells after synthesis and 13 SRAM
 macros.
 This document is written for you as the user of the block. The ports, the
 register map and every rule that a testbench checks are given in *dsv_guard

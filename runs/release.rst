@@ -1,6 +1,47 @@
 Release run
 ===========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``8719c0f``, judged by ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout (39 minutes). The
+target built the block to GDS from synthesis, with its spare cells, judged it
+with the release bars and then ran the own checks on the same build. Its
+final DEF equals that of run P, whose ``--record`` run wrote
+``runs/signoff.csv`` (``sha256sum`` ``930820cbf7fa01b1...``)::
+
+    SIGNOFF PASS dsv_guard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the figures with ``runs/signoff.csv`` and passed.
+ECO 1 has no configuration of its own any more, so there is one verdict.
+The own checks, whose views (with the spare list ``dsv_guard.spares.csv``)
+are the hand-off views of release 2.0::
+
+    scan flush: pass, 16 chains, 17280 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    spare check: pass: 1800 spares and 360 tie cells in 68 clusters
+    views check lef: pass
+    views check model ss: pass, 2050 arcs within 3.0 ps
+    views check model tt: pass, 2050 arcs within 3.0 ps
+    views check model ff: pass, 2050 arcs within 3.0 ps
+    views check sdc func: pass
+    views check sdc shift: pass
+    views check sdc capture: pass
+    views check spef: pass   (SS, TT and FF)
+    ring reset rtl: PASS
+    ring reset synth: PASS
+    ring reset final: PASS
+    bench refusal rtl: PASS (7 writes refused, 7 accepted)
+    bench refusal synth: PASS (7 writes refused, 7 accepted)
+    bench refusal final: PASS (7 writes refused, 7 accepted)
+
+The target exited 0. The equivalence group noted that 21 of 48,764 compare
+points rest on 20,000 random cycles rather than a proof, as the release bars
+allow. CI passed 6 of 6 steps on a fresh clone of ``8719c0f`` with an empty
+``HOME``.
+
 Release 1.3
 -----------
 
