@@ -33,7 +33,6 @@ foreach inst [$block getInsts] {
     }
 }
 set farthest 0.0
-set fanout {}
 foreach spare $spares {
     lassign $spare cluster inst
     set box [$inst getBBox]
