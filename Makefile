@@ -542,3 +542,63 @@ $(LEVEL)/final/routed.png: $(LEVEL)/final/dsv_guard.def flow/picture.tcl
 	convert $(@D)/routed_full.png -resize 900x -colors 64 -strip PNG8:$@
 routed-picture: $(LEVEL)/final/routed.png
 	cp $< runs/routed.png
+
+# ECO 2: the order of the resets, in metal on release 2.0's layout
+# The released RTL stays as it is. The change is a patch applied to a copy in the ECO's folder, synthesized like the
+# release, and built from release 2.0's spare cells on its final layout by a layout stage of its own.
+.PHONY: eco2-rtl eco2-synth eco2-design
+ECO2 := $(BUILD)/eco2
+
+# Synthesize and lay out the ECO on 8 threads, whatever THREADS says
+# Release 2.0 was built on 8, and its final DEF is the ECO's start.
+ECO2_THREADS := 8
+
+# Every patch in eco/ but the testbench's applies to the RTL, in name order.
+ECO2_PATCHES := $(filter-out %_tb.patch,$(sort $(wildcard eco/*.patch)))
+RELEASED_RTL := $(RTL)
+ECO2_RTL := $(patsubst rtl/%,$(ECO2)/rtl/%,$(RTL))
+ECO2_NETLIST := $(ECO2)/synth/dsv_guard.synth.v
+
+# Patch a copy of the RTL
+$(ECO2)/rtl/patched.sha: $(RTL) $(ECO2_PATCHES) FORCE
+	$(stamp)
+$(ECO2_RTL) &: $(ECO2)/rtl/patched.sha
+	rm -rf $(ECO2)/rtl.new && mkdir -p $(ECO2)/rtl.new/rtl
+	cp $(RELEASED_RTL) $(ECO2)/rtl.new/rtl/
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2)/rtl.new < $$patch; done
+	cp $(ECO2)/rtl/patched.sha $(ECO2)/rtl.new/rtl/
+	rm -rf $(ECO2)/rtl && mv $(ECO2)/rtl.new/rtl $(ECO2)/rtl && rmdir $(ECO2)/rtl.new
+	touch $(ECO2_RTL)
+	@echo "eco2: $(words $(ECO2_PATCHES)) patches applied"
+eco2-rtl: $(ECO2_RTL)
+
+# Synthesize the patched RTL with the release's script and constraints
+# The netlist's rule reads the patched copy as RTL. It is the ECO's reference for equivalence and the source of the
+# function that the spares are wired to.
+ifneq ($(abspath $(LEVEL)),$(abspath $(ECO2)))
+$(ECO2)/synth/inputs.sha: $(ECO2_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+$(ECO2_NETLIST): RTL = $(ECO2_RTL)
+$(ECO2)/synth/inputs.sha $(ECO2_NETLIST): private override THREADS := $(ECO2_THREADS)
+$(ECO2_NETLIST): $(ECO2)/synth/inputs.sha
+	$(call synthesize,$@,constraints/flow.sdc,,$(ECO2)/synth/synth.log)
+	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO2)/synth/synth.log
+endif
+eco2-synth: $(ECO2_NETLIST)
+
+# Patched testbench and design description
+# The testbench's patches, once there are any, are applied to a copy as the RTL's are.
+ECO2_TB_PATCHES := $(sort $(wildcard eco/*_tb.patch))
+ECO2_TB := $(ECO2)/tb/dsv_guard_tb.sv
+$(ECO2)/tb/patched.sha: $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(ECO2_TB_PATCHES) FORCE
+	$(stamp)
+$(ECO2_TB): $(ECO2)/tb/patched.sha
+	rm -rf $(ECO2)/tb.new && mkdir -p $(ECO2)/tb.new
+	cp -r tb $(ECO2)/tb.new/tb
+	for patch in $(ECO2_TB_PATCHES); do patch -s -p1 -d $(ECO2)/tb.new < $$patch; done
+	cp $(ECO2)/tb/patched.sha $(ECO2)/tb.new/tb/
+	rm -rf $(ECO2)/tb && mv $(ECO2)/tb.new/tb $(ECO2)/tb && rmdir $(ECO2)/tb.new
+	@echo "eco2: $(words $(ECO2_TB_PATCHES)) testbench patches applied"
+$(ECO2)/design.json: design.json $(ECO2_RTL) $(ECO2_TB) scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(ECO2) $@
+eco2-design: $(ECO2)/design.json
