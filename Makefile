@@ -483,26 +483,45 @@ views-check-spef-%:
 	@grep "^views check spef:" $(CHECK_LOGS)/spef_$*.log
 
 # Sign-off from a clean checkout
-# The committed tree is cloned outside the repository, built there to GDS and judged whole; the project's own checks
-# follow on the same layout, whatever the verdict, and the target fails if either failed.
-# SIGNOFF_FLAGS adds options to the run, such as --release for the release bars.
+# The committed tree is cloned outside the repository and built there to GDS, with ECO 2 on release 2.0's layout, and
+# each layout is judged whole by its own configuration, one run after the other. The project's own checks follow on
+# both layouts, whatever the verdicts, and the target fails if any failed.
+# SIGNOFF_FLAGS adds options to the runs, such as --release for the release bars.
 SIGNOFF_ROOT ?= /var/cache/dsv/signoff
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SIGNOFF_ROOT)/checkout $(SIGNOFF_ROOT)/build
 	git clone -q . $(SIGNOFF_ROOT)/checkout
-	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
+	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff eco2-handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
 	set +e; cd $(SIGNOFF_ROOT)/checkout; \
 	signoff run signoff/dsv_guard.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
+	signoff run signoff/dsv_guard_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report_eco2; eco_verdict=$$?; \
 	$(MAKE) own-checks BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
 		VIEWS_SPEF_DIR=$(SIGNOFF_ROOT)/report/parasitics; own=$$?; \
-	exit $$(( verdict || own ))
+	$(MAKE) own-checks BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) CHECKED=eco2 \
+		VIEWS_SPEF_DIR=$(SIGNOFF_ROOT)/report_eco2/parasitics; eco_own=$$?; \
+	exit $$(( verdict || eco_verdict || own || eco_own ))
 
-# Own checks of the final layout
+# Own checks of one layout
+# CHECKED names the layout: release 2.0 (the default) or eco2, whose checks read its own netlist, RTL, synthesis and
+# views, with the ECO's folder as the level and its stages taken as built. The scan chains are release 2.0's, so
+# the flush reads that release's stitch log. The read-back checks are named one by one, because views-check starts
+# a make of its own, which takes none of the -o options and would build the ECO's stages again.
 # The read-back checks need the parasitics of the sign-off run that judged the layout (VIEWS_SPEF_DIR).
+CHECKED ?= release
+ifeq ($(CHECKED),eco2)
+own-checks:
+	$(MAKE) scan-flush xcheck routed-check spare-check views views-check-lef views-check-model views-check-sdc \
+		views-check-spef ring-reset bench-refusal LEVEL=$(ECO2) RTL="$(ECO2_RTL)" THREADS=$(ECO2_THREADS) \
+		SCAN_NETLIST=$(ECO2)/final/dsv_guard.v SCAN_STITCH_LOG=$(LEVEL)/place/stitched.log XCHECK=$(ECO2)/xcheck \
+		RING_RESET=$(ECO2)/ring_reset RING_RESET_SYNTH=$(ECO2_NETLIST) REFUSAL=$(ECO2)/refusal \
+		REFUSAL_SYNTH=$(ECO2_NETLIST) SPARE_USED=$(ECO2)/stage/used_spares.csv \
+		-o $(ECO2)/eco/shift.odb -o $(ECO2_NETLIST) $(foreach file,$(ECO2_RTL),-o $(file))
+else
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset bench-refusal \
 		SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
+endif
 
 # Routed layout checks
 # The floorplan checks again on the final layout, with its utilization reported rather than held to the sizing target.
@@ -602,3 +621,50 @@ $(ECO2_TB): $(ECO2)/tb/patched.sha
 $(ECO2)/design.json: design.json $(ECO2_RTL) $(ECO2_TB) scripts/eco_design.py
 	python3 scripts/eco_design.py design.json $(ECO2) $@
 eco2-design: $(ECO2)/design.json
+
+# ECO 2's layout stage, one saved database a step
+# The stage starts from release 2.0's final database and fails unless its DEF is release 2.0's, byte for byte. The
+# route step saves the ECO's final layout as the release's shift round saves its own, from which the final copy, GDS
+# and views run as they do for the release, with the ECO's folder as the level.
+.PHONY: eco2 eco2-handoff eco2-report
+ECO2_START_SHA := 930820cbf7fa01b13c5abcf8572d43a1f66303d3a176f6a8885564bb9df0e905
+ECO2_LAYOUT = ECO_BUILD=$(ECO2) ECO_STEP=$(1) ECO_HOOKS=tools/eco_hooks.tcl ECO_START=$(LEVEL)/final/dsv_guard.odb ECO_SPARES=$(SPARE_LIST) \
+	$(call layout,flow/eco2.tcl,$(ECO2)/stage/$(1).log) || { tail -20 $(ECO2)/stage/$(1).log; exit 1; }
+ifneq ($(abspath $(LEVEL)),$(abspath $(ECO2)))
+$(ECO2)/stage/start.sha: $(LEVEL)/final/dsv_guard.def
+	@mkdir -p $(@D)
+	@sha=$$(sha256sum $< | cut -d' ' -f1); [ "$$sha" = "$(ECO2_START_SHA)" ] || \
+		{ echo "eco2: FAIL the start layout $< is not release 2.0's (sha256 $$sha)"; exit 1; }
+	sha256sum $< > $@
+	@echo "eco2: start layout is release 2.0's, sha256 $(ECO2_START_SHA)"
+$(ECO2)/stage/connect.odb: $(ECO2)/stage/start.sha $(SPARE_LIST) flow/eco2.tcl tools/eco_hooks.tcl flow/corners.tcl $(FLOW_SETTINGS) \
+	$(CONSTRAINTS)
+	$(call ECO2_LAYOUT,connect)
+	@grep "^eco2:" $(ECO2)/stage/connect.log
+$(ECO2)/eco/shift.odb: $(ECO2)/stage/connect.odb
+	$(call ECO2_LAYOUT,route)
+	@grep "^eco2:" $(ECO2)/stage/route.log
+$(ECO2)/stage/connect.odb $(ECO2)/eco/shift.odb: private override THREADS := $(ECO2_THREADS)
+$(ECO2)/final/dsv_guard.def: $(ECO2)/eco/shift.odb
+	@mkdir -p $(@D)
+	cp $(ECO2)/eco/shift.odb $(@D)/dsv_guard.odb
+	cp $(ECO2)/eco/shift.v $(@D)/dsv_guard.v
+	cp $(ECO2)/eco/shift.def $@
+endif
+eco2: $(ECO2)/final/dsv_guard.def $(ECO2)/stage/report.log
+	$(MAKE) --no-print-directory gds LEVEL=$(ECO2) THREADS=$(ECO2_THREADS) -o $(ECO2)/eco/shift.odb
+$(ECO2)/stage/report.log: $(ECO2)/eco/shift.odb
+	$(call ECO2_LAYOUT,report)
+	@grep "^eco2 report" $@
+eco2-report: $(ECO2)/stage/report.log
+
+# Hand the ECO's files to sign-off, beside the release's
+eco2-handoff: eco2 $(ECO2)/design.json
+ifneq ($(abspath $(ECO2)),$(abspath build/eco2))
+	@mkdir -p build/eco2/synth build/eco2/final build/eco2/stage
+	cp --remove-destination $(ECO2_NETLIST) build/eco2/synth/
+	cp --remove-destination $(ECO2)/final/dsv_guard.* build/eco2/final/
+	cp --remove-destination $(ECO2)/stage/used_spares.csv build/eco2/stage/
+	rm -rf build/eco2/rtl build/eco2/tb && cp -r $(ECO2)/rtl $(ECO2)/tb build/eco2/
+	python3 scripts/eco_design.py design.json build/eco2 build/eco2/design.json
+endif
