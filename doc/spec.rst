@@ -360,9 +360,36 @@ The core therefore reads a defined request in its first cycle out of reset and
 waits for the node's request to fall. Release 1.1 and earlier left that
 synchroniser without a reset, and from unknown register states the core could read it
 undefined and hang the crossing (run record *Ring hang from unknown register
-states*). The synchroniser samples the node again from the core's first clock
-edge out of reset, so at power-on the ring reset must have reached the node by
-then (*dsv_guard chip integration*, section *Clocks and resets*).
+states*).
+
+From release 2.1 the core also sees the ring reset. Its side of the crossing
+has a two-flop synchroniser of ``ring_rst_n`` on ``clk``
+(``u_reg_ring.u_ring_rst_view``), and while its output shows the ring reset,
+``core_ready`` is cleared from the next ``clk`` edge and the core starts no
+access. An access that has already started is served once. So is an access
+whose request meets ``core_ready`` still set in the first cycle in which the
+synchroniser shows the reset. Either access then ends as any access in
+flight ends at a ring reset. The node's reset drops the request, and the core
+finishes the access without an acknowledge. Once the synchroniser shows that the
+ring reset has ended, the core is ready only after it has seen the node's
+request low, as after a core reset.
+
+``ring_rst_n`` reaches the node through its three-stage synchroniser on
+``ring_clk``. The node takes a change at the fourth ``ring_clk`` edge,
+counting the first edge that samples the new level as edge 1, so at least
+12 ns after the change. The core sees the change two ``clk`` edges after it,
+or three when the first sample is metastable, which is at most 2.82 ns. The
+core therefore always sees a ring reset start before the node is reset and
+sees it end before the node leaves reset. A core that leaves its own reset
+while the node is still unreset finds ``core_ready`` held clear, so it starts
+no access on whatever its request synchroniser holds. It becomes ready after
+the ring reset, once it has seen the request that the node's reset drove low.
+Both resets can therefore be released in either order at power-on
+(*dsv_guard chip integration*, section *Clocks and resets*).
+
+Release 2.0 has no view of the ring reset in the core. Its request
+synchroniser samples the node again from the core's first clock edge out of
+reset, so at power-on the ring reset must have reached the node by then.
 
 The master must keep to three rules. Only one access may be outstanding on the
 whole ring, because a node's response would otherwise meet a passing flit. It
@@ -390,7 +417,10 @@ Resets
 Each clock domain has its own asynchronous, active-low reset, and each is
 synchronised by a ``rst_sync`` wrapper into synchronous resets. Scan flops have
 no asynchronous reset, so every register in the block is reset synchronously.
-In test mode both synchronised resets are held inactive.
+In test mode both synchronised resets are held inactive. From release 2.1 the
+core also samples ``ring_rst_n`` through the two-flop view of the register
+crossing (see `Register ring`_). That view does not reset the core and is not
+held in test mode (see `Test`_).
 
 A core reset alone (``rst_n``) stops the west edge first. ``s_axis_tready`` is
 cleared from its own flop one cycle before the rest of the core enters reset,
@@ -411,7 +441,9 @@ reset together. The core keeps running with its configuration, traffic is not
 touched, and the crossing leaves no access pending or repeated. An access that
 was under way may have taken effect in the core even if its response was lost,
 so you read back after a timeout. A node ignores every flit for 3 ``ring_clk``
-cycles after ``ring_rst_n`` rises.
+cycles after ``ring_rst_n`` rises. In release 2.1 the core's side of the
+crossing also starts no access from shortly after ``ring_rst_n`` falls until
+the ring reset has ended and the node's request has been seen low.
 
 Test
 ====
@@ -421,6 +453,15 @@ domain and one in the ring domain, shifted from ``scan_clk`` at 100 MHz. The
 synchroniser and OCC flops stay out of the chains. Registers with a load
 enable, where wide, are clock-gated through the ``clock_gate`` wrapper, whose
 test enable is ``scan_en``.
+
+In release 2.1 the two flops of ``u_reg_ring.u_ring_rst_view`` are spare scan
+flops joined in metal. Their scan enable and scan input stay tied low, so they
+are on no chain, but they take the core clock in every mode and sample
+``ring_rst_n`` in shift and capture too, since test mode does not hold their
+input. With ``ring_rst_n`` high both flops hold 1 and ``core_ready`` captures
+the value that the patterns predict, while a low level makes it capture 0.
+The tester therefore holds ``ring_rst_n`` high during scan tests
+(*dsv_guard chip integration*, section *Scan test*).
 
 The ``occ`` unit works as section 2.2, "The OCC's workflow", of *OCC clock
 control in chip test: analysis and application* (published in Chinese)
@@ -582,6 +623,10 @@ Release 2.0 keeps the outline of release 1.3 (271.35 x 180.90 um), the macro
 places and the power grid. Its RTL adds the sweep counters of ECO 1 and its
 layout adds the spares, so the core is filled a little past the 54% that the
 outline was sized for.
+
+Release 2.1 is release 2.0's layout with ECO 2, the ring reset view of the
+register crossing (see `Register ring`_), made in the metal layers from these
+spares. `Test`_ gives how its two spare flops stand in test mode.
 
 Port budgets
 ------------
