@@ -200,6 +200,10 @@ Port              Sampled on        Effect
 ``ring_rst_n``    ``ring_clk``      ring node reset, taken at edge 4 in the same way
 ================  ================  ====================================================================
 
+In release 2.1 the core also samples ``ring_rst_n`` on ``clk``, and its side
+of the register crossing starts no access while it sees the ring reset
+(*Haleakala-DSV guard*, section *Register ring*).
+
 The clocks must run while a reset is low, or the block never sees it, and
 ``test_mode`` must be low, because test mode holds both synchronised resets
 inactive. To bring a block up, you take these steps in order.
@@ -207,20 +211,13 @@ inactive. To bring a block up, you take these steps in order.
 1. Hold ``test_mode`` and ``scan_en`` low, and start ``clk`` and ``ring_clk``.
    Let ``sec_time`` count the seconds of the chip timer, since the block
    registers it in each ``clk`` cycle.
-2. Drive ``rst_n`` and ``ring_rst_n`` low for at least four cycles of their
-   clocks. At power-on, keep ``rst_n`` low until at least five ``ring_clk``
-   cycles (20 ns) after ``ring_rst_n`` fell, so that the ring reset has reached
-   the node before the core leaves its own. The core reset loads the core's
-   request synchroniser with a request seen high, and the core then waits for
-   the node's request to fall, but the synchroniser samples the node from the
-   core's first ``clk`` edge out of reset. A core that leaves reset before the
-   node has been reset can therefore still start an access on the node's
-   unreset fields, and a netlist simulation of the chip that starts from
-   unknown registers can then hang the crossing (run record *Ring hang from
-   unknown register states*, sections *Fix* and *Release 2.0*).
-3. Release both. After power-on the order is free, and either reset can be
-   pulsed alone, because a reset of either side alone leaves no access pending
-   and repeats none.
+2. Drive ``rst_n`` and ``ring_rst_n`` low at the same time, and hold each
+   low for at least four cycles of its clock. On release 2.0, keep ``rst_n``
+   low at power-on until at least five ``ring_clk`` cycles (20 ns) after
+   ``ring_rst_n`` fell.
+3. Release both. On release 2.1 the order is free, and on release 2.0 it is
+   free after power-on. Either reset can be pulsed alone, because a reset of
+   either side alone leaves no access pending and repeats none.
 4. Send nothing on the ring in the 3 ``ring_clk`` cycles after ``ring_rst_n``
    rises.
 5. Wait for the clear that follows the core reset. It takes 256 ``clk``
@@ -229,6 +226,23 @@ inactive. To bring a block up, you take these steps in order.
 6. Read ``ID``, load the keys of every tenant, set the other registers where
    their reset values do not suit you, and set ``CTRL.enable``
    (*Haleakala-DSV guard*, section *Normal operation*).
+
+Release 2.1 needs no order at power-on, because the core sees the ring reset
+two ``clk`` edges after ``ring_rst_n`` falls, long before the node takes it at
+its fourth ``ring_clk`` edge, and is not ready until the ring reset has ended
+and it has seen the node's request low. A core that leaves its reset first
+therefore starts no access on the node's unreset fields. The ring reset test
+of release 2.1 covers core resets of 4, 11 and 25 ``clk`` cycles with the ring
+reset released before, with and after the core reset, and ring reset pulses
+while the crossing is idle and while an access waits (run record *ECO 2: the
+ring reset order*).
+
+Release 2.0 has no such view, so it still needs the order of step 2. Its core
+samples the node's request from its first ``clk`` edge out of reset, so a core
+that leaves reset before the node has been reset can start an access on the
+node's unreset request, and a netlist simulation of the chip that starts from
+unknown registers can then hang the crossing (run record *Ring hang from
+unknown register states*, sections *Fix* and *Release 2.0*).
 
 ``ring_rst_n`` is ring-wide, so you drive the ring reset of the master and of
 all 16 slices from one signal. The east receivers must share ``rst_n`` with the
@@ -452,7 +466,10 @@ Scan test
 The block has full scan with 16 chains. Chains 0 to 14 hold the registers of
 the core and chain 15 those of the ring domain, so that no chain crosses
 between the clocks. The synchronisers and the clock control keep plain flops
-and stay out of the chains (17 flops in run J). The core flops are cut into 15
+and stay out of the chains (17 flops in run J). In release 2.1 the two flops
+of the core's view of ``ring_rst_n`` (``u_reg_ring.u_ring_rst_view``) are
+spare scan flops added in metal, with their scan enable and scan input tied
+low, so they are on no chain either. The core flops are cut into 15
 stripes from west to east, one for each chain, and each chain runs up one
 half of its stripe and down the other, so that it starts and ends near the
 south edge. Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``
@@ -480,7 +497,18 @@ clock control gives the core exactly two ``clk`` pulses, the launch and the
 capture, and the ring domain stays on ``scan_clk``. The clock control samples
 ``scan_en`` through a two-flop synchroniser on ``clk``, so ``clk`` must run
 throughout test mode. The clock muxes have no glitch guard, so ``test_mode``
-and ``scan_en`` change only while ``scan_clk`` is low. A test runs as follows.
+and ``scan_en`` change only while ``scan_clk`` is low.
+
+Test mode holds both synchronised resets inactive, so on release 2.0 the level
+of ``ring_rst_n`` does not matter during a scan test. On release 2.1 the two
+flops of the core's view take the core clock in shift and capture as well and
+sample ``ring_rst_n``, which test mode does not hold. With ``ring_rst_n`` high
+they hold 1 and ``core_ready`` captures the value that the patterns predict,
+while a low level makes it capture 0. On release 2.1 the tester must
+therefore hold ``ring_rst_n`` high from before ``test_mode`` rises until test
+mode is left.
+
+A test runs as follows.
 
 1. With ``scan_clk`` low and ``scan_en`` low, raise ``test_mode``. The ring
    clock mux then moves the ring domain from ``ring_clk`` to ``scan_clk``, and
