@@ -460,8 +460,8 @@ are on no chain, but they take the core clock in every mode and sample
 ``ring_rst_n`` in shift and capture too, since test mode does not hold their
 input. With ``ring_rst_n`` high both flops hold 1 and ``core_ready`` captures
 the value that the patterns predict, while a low level makes it capture 0.
-The tester therefore holds ``ring_rst_n`` high during scan tests
-(*dsv_guard chip integration*, section *Scan test*).
+*dsv_guard chip integration*, section *Scan test*, gives what this asks of the
+tester.
 
 The ``occ`` unit works as section 2.2, "The OCC's workflow", of *OCC clock
 control in chip test: analysis and application* (published in Chinese)
