@@ -197,3 +197,28 @@ The power-on order of *dsv_guard chip integration* is still needed. With
 6 and both netlists answer no access, because the core leaves its reset before
 the node's request is defined. With ``+core_reset_cycles=25`` all three pass.
 Both results are the same on the two layouts.
+
+Release 2.1
+-----------
+
+ECO 2 takes the power-on order out of the requirements. It gives the core's
+side of the crossing a two-flop synchroniser of ``ring_rst_n`` on ``clk``
+(``u_reg_ring.u_ring_rst_view``), made in metal from release 2.0's spare
+cells (``eco/ring_reset_order.patch``). While its output shows the ring
+reset, ``core_ready`` is cleared and the core starts no access. Once it shows
+the end, the core is ready only after it has seen ``req`` low, as after a
+core reset.
+
+The core sees ``ring_rst_n`` change two ``clk`` edges after it does, while
+the node takes the change at its fourth ``ring_clk`` edge, so the core sees a
+ring reset start before the node is reset and end before the node leaves
+reset. In the trace above ``ring_rst_n`` is low from time 0, so the view
+shows the ring reset long before the core leaves its own at 13.645 ns. At
+14.586 ns ``core_ready`` then stays 0, and ``acc_start``, which needs it, stays
+0 although ``u_req_sync`` still holds an unknown. A core that leaves its reset
+before the node's therefore waits, whatever its request synchroniser holds,
+and the resets may be released in either order.
+
+The results of ECO 2, the ring reset test with core resets of 4, 11 and 25
+``clk`` cycles among them, are in its run record (*ECO 2: the ring reset
+order*).
