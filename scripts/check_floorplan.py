@@ -8,91 +8,14 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
-PLATFORM = Path("/opt/orfs/flow/platforms/asap7/lef")
-CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
-MACRO_LEFS = ["fakeram_256x128.lef", "fakeram7_64x256.lef", "fakeregfile_64x64.lef"]
+from layout_files import KIT_LEFS, Faults, read_def, read_lef, read_settings
+
 PLANNED_PINS = {"west": 297, "east": 596, "south": 137, "north": 0}
 UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 1.0
 SLVT_LIMIT = 35.0
 CORE_CHAINS = 15
 RING_CHAINS = 1
-
-
-def read_lef(paths):
-    """Size and pin directions of each master."""
-    masters = {}
-    for path in paths:
-        name = None
-        pin = None
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "pins": {}, "class": ""}
-            elif name and words[0] == "CLASS" and pin is None:
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif name and words[0] == "PIN":
-                pin = words[1]
-            elif name and pin and words[0] == "DIRECTION":
-                masters[name]["pins"][pin] = words[1]
-            elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
-    return masters
-
-
-def read_settings(path):
-    """Plain 'set name value' lines of the flow's settings."""
-    settings = {}
-    for line in path.read_text().splitlines():
-        match = re.match(r"set (\w+) (.+)$", line.strip())
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-    return settings
-
-
-def read_def(path):
-    """Die, components, pins and nets of a DEF."""
-    text = path.read_text()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    components = {}
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
-    for entry in section.split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
-        if not match:
-            continue
-        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", match.group(3))
-        components[match.group(1)] = {
-            "master": match.group(2),
-            "status": place.group(1) if place else "UNPLACED",
-            "x": int(place.group(2)) / units if place else None,
-            "y": int(place.group(3)) / units if place else None,
-            "orient": place.group(4) if place else None,
-        }
-    pins = {}
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
-    for entry in section.split(";"):
-        match = re.search(r"-\s+(\S+)\s+\+ NET (\S+)", entry)
-        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
-        if match and place and "SPECIAL" not in entry:
-            pins[match.group(1)] = {"net": match.group(2), "x": int(place.group(1)) / units,
-                                    "y": int(place.group(2)) / units}
-    nets = {}
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
-    for entry in section.split(";"):
-        match = re.search(r"-\s+(\S+)", entry)
-        if match:
-            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ")[0])
-    special_layers = set(re.findall(r"\b(M\d)\b", re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text,
-                                                          re.S | re.M).group(0)))
-    return {"die": die, "components": components, "pins": pins, "nets": nets, "special_layers": special_layers}
 
 
 class Report:
@@ -117,12 +40,24 @@ def main():
 
     # Read the layout, the libraries and the settings
     print(f"check_floorplan: reading {args.def_file}", flush=True)
-    layout = read_def(args.def_file)
-    masters = read_lef([PLATFORM / name for name in CELL_LEFS + MACRO_LEFS])
+    faults = Faults()
+    layout = read_def(args.def_file, faults)
+    faults.close()
+    for fault in faults.items:
+        print(f"check_floorplan: FAIL: {fault}", flush=True)
+    if faults.items:
+        print(f"check_floorplan: {len(faults.items)} failed", flush=True)
+        return 1
+    masters = read_lef(KIT_LEFS)
     settings = read_settings(args.settings)
     limits = tomllib.loads(args.limits.read_text())
-    components = layout["components"]
-    die_width, die_height = layout["die"][2], layout["die"][3]
+
+    # Places in um
+    units = layout["units"]
+    components = {name: dict(component, x=component["x"] / units if component["x"] is not None else None,
+                             y=component["y"] / units if component["y"] is not None else None)
+                  for name, component in layout["components"].items()}
+    die_width, die_height = layout["die"][2] / units, layout["die"][3] / units
     margin = float(settings["core_margin"])
     halo = float(settings["macro_halo"])
     core = (margin, margin, die_width - margin, die_height - margin)
@@ -215,7 +150,8 @@ def main():
             return "east"
         return "south"
 
-    pins = layout["pins"]
+    pins = {name: {"net": pin["net"], "x": pin["x"] / units, "y": pin["y"] / units}
+            for name, pin in layout["pins"].items() if not pin["special"] and pin["x"] is not None}
     counts = defaultdict(int)
     wrong = []
     for name, pin in pins.items():
@@ -246,7 +182,7 @@ def main():
     loads = defaultdict(list)
     drivers = {}
     for net, terminals in layout["nets"].items():
-        for component, pin in terminals:
+        for component, pin in terminals["pins"]:
             if component == "PIN":
                 continue
             net_of[(component, pin)] = net

@@ -2,30 +2,21 @@
 """Picture of an ECO's cells and nets over the release's layout and its track usage"""
 
 import argparse
-import glob
 import re
 import struct
 import zlib
 
 import numpy
 
-LEF_DIR = "/opt/orfs/flow/platforms/asap7/lef"
+from layout_files import LEF_DIR, read_lef
+
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 
 def cell_sizes():
-    sizes = {}
-    for path in glob.glob(f"{LEF_DIR}/*.lef"):
-        macro = None
-        for line in open(path):
-            match = re.match(r"\s*MACRO\s+(\S+)", line)
-            if match:
-                macro = match.group(1)
-            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-            if match and macro:
-                sizes[macro] = (float(match.group(1)), float(match.group(2)))
-    return sizes
+    masters = read_lef(sorted(LEF_DIR.glob("*.lef")))
+    return {name: master["size"] for name, master in masters.items()}
 
 
 def read_layout(path):

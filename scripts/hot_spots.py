@@ -7,7 +7,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from check_floorplan import MACRO_LEFS, PLATFORM, read_def, read_lef, read_settings
+from layout_files import LEF_DIR, MACRO_LEFS, Faults, read_def, read_lef, read_settings
 
 NOMINAL = 0.7
 CORNER_SIZE = 30.0
@@ -46,18 +46,23 @@ def read_drops(path, ground):
 
 def read_layout(def_file, settings_file):
     """Die, instance masters, bank and secret table corners and sizes, and the settings that the regions need"""
-    layout = read_def(def_file)
-    sizes = {name: master["size"] for name, master in read_lef([PLATFORM / name for name in MACRO_LEFS]).items()}
+    faults = Faults()
+    layout = read_def(def_file, faults)
+    faults.close()
+    if faults.items:
+        fail("; ".join(faults.items[:5]))
+    units = layout["units"]
+    sizes = {name: master["size"] for name, master in read_lef([LEF_DIR / name for name in MACRO_LEFS]).items()}
     settings = read_settings(settings_file)
-    masters = {name.replace("\\", ""): component["master"] for name, component in layout["components"].items()}
-    banks = sorted((component["x"], component["y"]) for component in layout["components"].values()
+    masters = {name: component["master"] for name, component in layout["components"].items()}
+    banks = sorted((component["x"] / units, component["y"] / units) for component in layout["components"].values()
                    if component["master"] == "fakeram_256x128")
-    tables = [(component["x"], component["y"]) for component in layout["components"].values()
+    tables = [(component["x"] / units, component["y"] / units) for component in layout["components"].values()
               if component["master"] == "fakeram7_64x256"]
     if len(banks) != 8 or len(tables) != 1:
         fail(f"{def_file}: {len(banks)} banks and {len(tables)} secret tables found, 8 and 1 expected")
-    return {"die": layout["die"], "masters": masters, "banks": banks, "bank_size": sizes["fakeram_256x128"],
-            "table": tables[0], "table_size": sizes["fakeram7_64x256"],
+    return {"die": [value / units for value in layout["die"]], "masters": masters, "banks": banks,
+            "bank_size": sizes["fakeram_256x128"], "table": tables[0], "table_size": sizes["fakeram7_64x256"],
             "core_margin": float(settings["core_margin"]),
             "hash_region": [float(value) for value in settings["hash_region"].strip("{}").split()]}
 

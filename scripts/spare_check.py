@@ -10,10 +10,8 @@ from pathlib import Path
 
 import numpy
 
-LEF_DIR = Path("/opt/orfs/flow/platforms/asap7/lef")
-LEF_FILES = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_64x256.lef",
-             "fakeregfile_64x64.lef"]
+from layout_files import KIT_LEFS, Faults, read_def, read_lef, unescape
+
 TIE_MASTER = "TIELOx1_ASAP7_75t_R"
 SPARE_NAME = re.compile(r"spare_c(\d{3})_(\w+)_(\d+)")
 TIE_NET = re.compile(r"spare_c(\d{3})_lo_(\d+)")
@@ -22,65 +20,10 @@ BUFFER = re.compile(r"(BUF|HB|INV)")
 CLOCK_PORTS = {"clk", "ring_clk", "scan_clk"}
 SCAN_IN_PORTS = re.compile(r"scan_in\[\d+\]|scan_en")
 SCAN_OUT_PORTS = re.compile(r"scan_out\[\d+\]")
-UNPARSED_LISTED = 20
-
-DEF_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "UNITS", "HISTORY", "DIEAREA",
-                  "ROW", "TRACKS", "GCELLGRID"}
-DEF_SKIPPED = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES",
-               "SPECIALNETS", "BLOCKAGES", "SLOTS", "FILLS", "SCANCHAINS", "GROUPS"}
-NET_PROPERTIES = {"USE", "SOURCE", "NONDEFAULTRULE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "SHIELDNET"}
-ROUTING = ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD", "NEW ")
-
-
-class Faults:
-    def __init__(self):
-        self.items = []
-        self.unparsed = defaultdict(int)
-
-    def add(self, text):
-        self.items.append(text)
-
-    def unparsed_line(self, path, number, line):
-        self.unparsed[path] += 1
-        if self.unparsed[path] <= UNPARSED_LISTED:
-            self.add(f"unparsed line {path}:{number}: {line.strip()[:120]}")
-
-    def close(self):
-        for path, count in self.unparsed.items():
-            if count > UNPARSED_LISTED:
-                self.add(f"{count - UNPARSED_LISTED} more unparsed lines in {path}")
 
 
 def say(text):
     print(f"spare check: {text}", flush=True)
-
-
-def read_lef(paths):
-    masters = {}
-    for path in paths:
-        name = None
-        pin = None
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "pins": {}, "clock_pins": set()}
-            elif name and words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif name and words[0] == "PIN":
-                pin = words[1]
-            elif name and pin and words[0] == "DIRECTION":
-                masters[name]["pins"][pin] = words[1]
-            elif name and pin and words[0] == "USE" and words[1].startswith("CLOCK"):
-                masters[name]["clock_pins"].add(pin)
-            elif name and words[0] == "END" and len(words) > 1 and words[1] in (pin, name):
-                if words[1] == pin:
-                    pin = None
-                else:
-                    name = None
-    return masters
 
 
 def read_plan(path, faults):
@@ -97,151 +40,6 @@ def read_plan(path, faults):
             continue
         plan[fields[0]] = {"master": fields[1], "normal": int(fields[2]), "dense": int(fields[3])}
     return plan
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-def parse_component(statement):
-    words = statement.rstrip(";").split()
-    if len(words) < 3 or words[0] != "-":
-        return None
-    component = {"master": words[2], "status": "UNPLACED", "x": None, "y": None, "orient": None}
-    index = 3
-    while index < len(words):
-        if words[index] != "+" or index + 1 >= len(words):
-            return None
-        key = words[index + 1]
-        if key in ("SOURCE", "WEIGHT") and index + 2 < len(words):
-            index += 3
-        elif key in ("PLACED", "FIXED", "COVER") and index + 6 < len(words) and words[index + 2] == "(" \
-                and words[index + 5] == ")":
-            try:
-                component["x"], component["y"] = int(words[index + 3]), int(words[index + 4])
-            except ValueError:
-                return None
-            component["status"], component["orient"] = key, words[index + 6]
-            index += 7
-        elif key == "UNPLACED":
-            index += 2
-        else:
-            return None
-    return unescape(words[1]), component
-
-
-def parse_net(header):
-    words = header.rstrip(";").split()
-    if not words:
-        return None
-    net = {"pins": [], "use": "SIGNAL"}
-    index = 1
-    while index < len(words):
-        if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
-            net["pins"].append((unescape(words[index + 1]), unescape(words[index + 2])))
-            index += 4
-        elif words[index] == "+" and index + 2 < len(words) and words[index + 1] in NET_PROPERTIES:
-            if words[index + 1] == "USE":
-                net["use"] = words[index + 2]
-            index += 3
-        else:
-            return None
-    return unescape(words[0]), net
-
-
-def read_def(path, faults):
-    layout = {"units": None, "die": None, "design": None, "components": {}, "nets": {}}
-    declared = {}
-    section = None
-    statement = ""
-    start = 0
-    routing = False
-    ended = False
-    with open(path) as lines:
-        for number, line in enumerate(lines, 1):
-            text = line.strip()
-            if not text or text.startswith("#"):
-                continue
-            words = text.split()
-
-            # Top level statements and section heads
-            if section is None:
-                if statement:
-                    statement += " " + text
-                    if text.endswith(";"):
-                        statement = ""
-                    continue
-                if words[0] in DEF_STATEMENTS:
-                    if words[0] == "UNITS" and len(words) == 5:
-                        layout["units"] = int(words[3])
-                    elif words[0] == "DESIGN":
-                        layout["design"] = words[1]
-                    elif words[0] == "DIEAREA" and len(words) >= 9:
-                        layout["die"] = [int(words[index]) for index in (2, 3, 6, 7)]
-                    if not text.endswith(";"):
-                        statement = text
-                elif words[0] in DEF_SKIPPED or words[0] in ("COMPONENTS", "NETS"):
-                    section = words[0]
-                    if len(words) > 1 and words[1].isdigit():
-                        declared[section] = int(words[1])
-                elif words[:2] == ["END", "DESIGN"]:
-                    ended = True
-                else:
-                    faults.unparsed_line(path, number, line)
-                continue
-
-            if words[0] == "END" and len(words) == 2 and words[1] == section and not statement:
-                section = None
-                continue
-
-            # Components, one statement each
-            if section == "COMPONENTS":
-                if not statement:
-                    start = number
-                statement = f"{statement} {text}" if statement else text
-                if not text.endswith(";"):
-                    continue
-                parsed = parse_component(statement)
-                if parsed is None:
-                    faults.unparsed_line(path, start, statement)
-                else:
-                    layout["components"][parsed[0]] = parsed[1]
-                statement = ""
-
-            # Net connections, with their routing passed over
-            elif section == "NETS":
-                if text.startswith("- "):
-                    if statement:
-                        faults.unparsed_line(path, start, statement)
-                    statement, start, routing = text, number, False
-                elif not statement:
-                    faults.unparsed_line(path, number, line)
-                    continue
-                elif text.startswith(ROUTING):
-                    routing = True
-                elif not routing and text.startswith(("(", "+ ")):
-                    statement += " " + text
-                else:
-                    faults.unparsed_line(path, number, line)
-                    continue
-                if text.endswith(";"):
-                    parsed = parse_net(statement[2:])
-                    if parsed is None:
-                        faults.unparsed_line(path, start, statement)
-                    else:
-                        layout["nets"][parsed[0]] = parsed[1]
-                    statement = ""
-
-    if section is not None or not ended:
-        faults.add(f"{path} ends before END DESIGN")
-    for name, key in (("COMPONENTS", "components"), ("NETS", "nets")):
-        if name not in declared:
-            faults.add(f"{path} has no {name} section")
-        elif declared[name] != len(layout[key]):
-            faults.add(f"{path} declares {declared[name]} {key} and holds {len(layout[key])}")
-    if layout["units"] is None or layout["die"] is None:
-        faults.add(f"{path} has no UNITS or DIEAREA")
-    return layout
 
 
 def read_netlist(path, faults):
@@ -304,7 +102,7 @@ def main():
     faults = Faults()
 
     # Stop at a missing input
-    missing = [path for path in [args.def_file, args.netlist, args.plan] + [LEF_DIR / name for name in LEF_FILES]
+    missing = [path for path in [args.def_file, args.netlist, args.plan] + KIT_LEFS
                if not path.is_file()]
     for path in missing:
         say(f"FAIL missing file {path}")
@@ -314,7 +112,7 @@ def main():
     # Read the plan, the kit and the layout
     plan = read_plan(args.plan, faults)
     say(f"plan {args.plan}: {len(plan)} types")
-    masters = read_lef([LEF_DIR / name for name in LEF_FILES])
+    masters = read_lef(KIT_LEFS)
     say(f"reading {args.def_file}")
     layout = read_def(args.def_file, faults)
     units = layout["units"] or 1000

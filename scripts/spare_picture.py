@@ -8,7 +8,8 @@ from pathlib import Path
 import numpy
 
 from eco_picture import write_png
-from spare_check import LEF_DIR, LEF_FILES, NOT_LOGIC, SPARE_NAME, Faults, read_def, read_lef, read_plan
+from layout_files import KIT_LEFS, Faults, read_def, read_lef
+from spare_check import NOT_LOGIC, SPARE_NAME, read_plan
 
 NORMAL = (230, 120, 0)
 DENSE = (200, 0, 0)
@@ -24,7 +25,7 @@ def main():
     args = parser.parse_args()
 
     # Read the layout
-    masters = read_lef([LEF_DIR / name for name in LEF_FILES])
+    masters = read_lef(KIT_LEFS)
     faults = Faults()
     normal = sum(row["normal"] for row in read_plan(args.plan, faults).values())
     print(f"spare picture: reading {args.def_file}", flush=True)
