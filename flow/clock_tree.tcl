@@ -34,7 +34,7 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # The tree builder refuses untouchable flops, so the spares stage leaves these to now.
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_c* [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[string match ${spare_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         incr held
     }

@@ -25,7 +25,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ties {}
 set spares {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(spare_c\d+)_(\w+)_\d+$} [$inst getName] -> cluster type]} continue
+    if {![regexp "^(${spare_prefix}\\d+)_(\\w+)_\\d+\$" [$inst getName] -> cluster type]} continue
     if {$type eq "tie"} {
         dict lappend ties $cluster $inst
     } else {

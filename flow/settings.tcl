@@ -61,6 +61,8 @@ set scan_chains_ring 1
 # sought at the centres less the cluster's own spread. The register block, the ring and the verdict control, where the
 # listed defects and ECO 1 landed, get dense clusters.
 set spare_plan flow/spare_cells.csv
+# The spare check, the floorplan check and the scan flush read this prefix too.
+set spare_prefix spare_c
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_pitch 30.0
 set spare_reach 25.0

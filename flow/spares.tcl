@@ -171,7 +171,7 @@ set created 0
 set ties 0
 set cluster 0
 foreach centre $centres {
-    set prefix [format "spare_c%03d" $cluster]
+    set prefix [format "${spare_prefix}%03d" $cluster]
     set counts_column [expr {$cluster in $dense ? 3 : 2}]
     set spares {}
     foreach entry $plan {

@@ -222,7 +222,8 @@ def main():
         return clock_sources(net_of.get((flop, "CLK")))
 
     # Spare flops stay off the chains; the spare check holds them.
-    flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and not name.startswith("spare_c")}
+    prefix = settings["spare_prefix"]
+    flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and not name.startswith(prefix)}
     plain = {name for name, c in components.items() if c["master"].startswith("DFFHQN")}
     def through_buffers(net):
         """A net and the nets behind buffers and inverters that it drives."""

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from layout_files import read_settings
+
 CHAINS = 16
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
@@ -264,8 +266,12 @@ def prepare(arguments):
     if arguments.top not in modules:
         fail(f"no module {arguments.top} in {arguments.netlist}")
     design = Design(modules, arguments.top)
+
     # Spare flops stay off the chains; the spare check holds them.
-    spares = {name for cell, name, _ in design.cells if SCAN_FLOP.match(cell) and name.startswith("spare_c")}
+    prefix = read_settings(arguments.settings).get("spare_prefix")
+    if not prefix:
+        fail(f"{arguments.settings} sets no spare_prefix")
+    spares = {name for cell, name, _ in design.cells if SCAN_FLOP.match(cell) and name.startswith(prefix)}
     scan_flops = {name for cell, name, _ in design.cells if SCAN_FLOP.match(cell)} - spares
     print(f"scan flush: {len(design.cells)} cells, {len(scan_flops)} scan flops, {len(spares)} spare flops left out")
 
@@ -328,6 +334,7 @@ def main():
     preparing.add_argument("--netlist", required=True)
     preparing.add_argument("--stitch-log", required=True)
     preparing.add_argument("--top", default="dsv_guard")
+    preparing.add_argument("--settings", default="flow/settings.tcl")
     preparing.add_argument("--table", required=True)
     preparing.add_argument("--simulated", required=True)
     checking = commands.add_parser("check", help="read the simulation log")

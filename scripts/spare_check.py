@@ -10,16 +10,20 @@ from pathlib import Path
 
 import numpy
 
-from layout_files import KIT_LEFS, Faults, read_def, read_lef, unescape
+from layout_files import KIT_LEFS, Faults, read_def, read_lef, read_settings, unescape
 
 TIE_MASTER = "TIELOx1_ASAP7_75t_R"
-SPARE_NAME = re.compile(r"spare_c(\d{3})_(\w+)_(\d+)")
-TIE_NET = re.compile(r"spare_c(\d{3})_lo_(\d+)")
 NOT_LOGIC = re.compile(r"(FILLER|TAPCELL|DECAP)")
 BUFFER = re.compile(r"(BUF|HB|INV)")
 CLOCK_PORTS = {"clk", "ring_clk", "scan_clk"}
 SCAN_IN_PORTS = re.compile(r"scan_in\[\d+\]|scan_en")
 SCAN_OUT_PORTS = re.compile(r"scan_out\[\d+\]")
+
+
+def spare_names(prefix):
+    """Patterns of the spare and tie cell names and of the tie nets"""
+    escaped = re.escape(prefix)
+    return re.compile(rf"{escaped}(\d{{3}})_(\w+)_(\d+)"), re.compile(rf"{escaped}(\d{{3}})_lo_(\d+)")
 
 
 def say(text):
@@ -97,19 +101,26 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--plan", type=Path, default=Path("flow/spare_cells.csv"))
+    parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--list", type=Path, help="spare list to write when the check passes")
     args = parser.parse_args()
     faults = Faults()
 
     # Stop at a missing input
-    missing = [path for path in [args.def_file, args.netlist, args.plan] + KIT_LEFS
+    missing = [path for path in [args.def_file, args.netlist, args.plan, args.settings] + KIT_LEFS
                if not path.is_file()]
     for path in missing:
         say(f"FAIL missing file {path}")
     if missing:
         return 1
 
-    # Read the plan, the kit and the layout
+    # Read the naming, the plan, the kit and the layout
+    prefix = read_settings(args.settings).get("spare_prefix")
+    if not prefix:
+        say(f"FAIL {args.settings} sets no spare_prefix")
+        return 1
+    spare_name, tie_net = spare_names(prefix)
+    say(f"spare names begin with {prefix}, from {args.settings}")
     plan = read_plan(args.plan, faults)
     say(f"plan {args.plan}: {len(plan)} types")
     masters = read_lef(KIT_LEFS)
@@ -138,11 +149,11 @@ def main():
     spares = {}
     ties = {}
     for name, component in components.items():
-        if not name.startswith("spare_"):
+        if not name.startswith(prefix):
             continue
-        match = SPARE_NAME.fullmatch(name)
+        match = spare_name.fullmatch(name)
         if not match:
-            faults.add(f"{name} does not follow spare_c<cluster>_<type>_<number>")
+            faults.add(f"{name} does not follow {prefix}<cluster>_<type>_<number>")
             continue
         cluster, kind, _ = match.groups()
         entry = dict(component, cluster=int(cluster), type=kind, name=name)
@@ -220,8 +231,8 @@ def main():
     for name, tie in sorted(ties.items()):
         if tie["master"] != TIE_MASTER:
             faults.add(f"{name} is {tie['master']}, not {TIE_MASTER}")
-        number = SPARE_NAME.fullmatch(name).group(3)
-        wanted = f"spare_c{tie['cluster']:03d}_lo_{number}"
+        number = spare_name.fullmatch(name).group(3)
+        wanted = f"{prefix}{tie['cluster']:03d}_lo_{number}"
         for pin, net_name in pins_of[name].items():
             if pin == "L" and net_name == wanted:
                 tie_nets[net_name] = tie["cluster"]
@@ -230,7 +241,7 @@ def main():
         if "L" not in pins_of[name]:
             faults.add(f"{name} drives no net")
     for net_name, net in nets.items():
-        match = TIE_NET.fullmatch(net_name)
+        match = tie_net.fullmatch(net_name)
         if not match:
             continue
         if net_name not in tie_nets:
@@ -263,7 +274,7 @@ def main():
                     faults.add(f"{name} input {pin} is open")
                 elif tie_nets.get(net_name) != spare["cluster"]:
                     faults.add(f"{name} input {pin} is on {kind_of(net_name)} {net_name}, "
-                               f"not on a tie net of spare_c{spare['cluster']:03d}")
+                               f"not on a tie net of {prefix}{spare['cluster']:03d}")
             elif pin_direction == "OUTPUT" and net_name is not None:
                 faults.add(f"{name} output {pin} is connected to {kind_of(net_name)} {net_name}")
 
@@ -283,14 +294,14 @@ def main():
             dense.add(cluster)
         elif any(counts[kind] != plan[kind]["normal"] for kind in plan):
             listed = ", ".join(f"{kind} {count}" for kind, count in counts.items())
-            faults.add(f"spare_c{cluster:03d} holds neither a normal nor a dense set: {listed}")
+            faults.add(f"{prefix}{cluster:03d} holds neither a normal nor a dense set: {listed}")
 
     # Spares of the layout against those of the netlist
     layout_names = set(spares) | set(ties)
-    netlist_names = {name for name in top if name.startswith("spare_")}
+    netlist_names = {name for name in top if name.startswith(prefix)}
     for name in sorted(layout_names - netlist_names):
         faults.add(f"{name} is in the DEF and not in the netlist")
-    for name in sorted(netlist_names - layout_names - {name for name in components if name.startswith("spare_")}):
+    for name in sorted(netlist_names - layout_names - {name for name in components if name.startswith(prefix)}):
         faults.add(f"{name} is in the netlist and not in the DEF")
     for name in sorted(layout_names & netlist_names):
         instance = top[name]
@@ -385,7 +396,7 @@ def main():
     if args.list:
         args.list.parent.mkdir(parents=True, exist_ok=True)
         rows = sorted(list(spares.values()) + list(ties.values()),
-                      key=lambda entry: (entry["cluster"], entry["type"], int(SPARE_NAME.fullmatch(entry["name"])[3])))
+                      key=lambda entry: (entry["cluster"], entry["type"], int(spare_name.fullmatch(entry["name"])[3])))
         written = Path(f"{args.list}.new")
         with open(written, "w", newline="") as out:
             out.write(f"# Spare cells of {layout['design']}, generated by scripts/spare_check.py "
@@ -393,7 +404,7 @@ def main():
             writer = csv.writer(out, lineterminator="\n")
             writer.writerow(["instance", "type", "master", "cluster", "x_um", "y_um", "orientation"])
             for entry in rows:
-                writer.writerow([entry["name"], entry["type"], entry["master"], f"spare_c{entry['cluster']:03d}",
+                writer.writerow([entry["name"], entry["type"], entry["master"], f"{prefix}{entry['cluster']:03d}",
                                  f"{entry['x'] / units:.3f}", f"{entry['y'] / units:.3f}", entry["orient"]])
         written.replace(args.list)
         say(f"list of {len(rows)} cells in {args.list}")

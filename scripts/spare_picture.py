@@ -8,8 +8,8 @@ from pathlib import Path
 import numpy
 
 from eco_picture import write_png
-from layout_files import KIT_LEFS, Faults, read_def, read_lef
-from spare_check import NOT_LOGIC, SPARE_NAME, read_plan
+from layout_files import KIT_LEFS, Faults, read_def, read_lef, read_settings
+from spare_check import NOT_LOGIC, read_plan, spare_names
 
 NORMAL = (230, 120, 0)
 DENSE = (200, 0, 0)
@@ -20,12 +20,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--plan", type=Path, default=Path("flow/spare_cells.csv"))
+    parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--png", type=Path, required=True)
     parser.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
 
     # Read the layout
     masters = read_lef(KIT_LEFS)
+    spare_name, _ = spare_names(read_settings(args.settings)["spare_prefix"])
     faults = Faults()
     normal = sum(row["normal"] for row in read_plan(args.plan, faults).values())
     print(f"spare picture: reading {args.def_file}", flush=True)
@@ -63,7 +65,7 @@ def main():
         if component["orient"] in ("E", "W", "FE", "FW"):
             width, cell_height = cell_height, width
         x, y = component["x"] / units, component["y"] / units
-        match = SPARE_NAME.fullmatch(name)
+        match = spare_name.fullmatch(name)
         if match:
             extent = clusters.setdefault(int(match.group(1)), [x, y, x + width, y + cell_height, 0])
             extent[:4] = min(extent[0], x), min(extent[1], y), max(extent[2], x + width), max(extent[3], y + cell_height)
