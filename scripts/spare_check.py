@@ -18,6 +18,7 @@ BUFFER = re.compile(r"(BUF|HB|INV)")
 CLOCK_PORTS = {"clk", "ring_clk", "scan_clk"}
 SCAN_IN_PORTS = re.compile(r"scan_in\[\d+\]|scan_en")
 SCAN_OUT_PORTS = re.compile(r"scan_out\[\d+\]")
+REACH = 25.0
 
 
 def spare_names(prefix):
@@ -103,6 +104,8 @@ def main():
     parser.add_argument("--plan", type=Path, default=Path("flow/spare_cells.csv"))
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--list", type=Path, help="spare list to write when the check passes")
+    parser.add_argument("--reach", type=float, default=REACH,
+                        help="farthest distance in um from a logic cell to the nearest spare of each type")
     args = parser.parse_args()
     faults = Faults()
 
@@ -343,9 +346,19 @@ def main():
         "the spares are counted among them")
     say(f"{logic_count} logic cells, {logic_area:.1f} um2")
 
-    # Spares by type
+    # Spares by type, and their reach
     spare_area = 0.0
     points = numpy.array(logic) if logic else numpy.zeros((0, 2))
+
+    def out_of_reach(distance, kind):
+        beyond = int((distance > args.reach).sum())
+        if beyond:
+            farthest = int(distance.argmax())
+            faults.add(f"{beyond} logic cells lie beyond the reach of {args.reach:g} um from {kind}, the farthest "
+                       f"{logic_names[farthest]} at {points[farthest][0]:.1f}, {points[farthest][1]:.1f} um, "
+                       f"{distance[farthest]:.1f} um away")
+
+    say(f"reach of a spare: every logic cell within {args.reach:g} um of a spare of each type")
     say(f"{'type':<7} {'master':<22} {'count':>5} {'um2 each':>8} {'um2':>8} "
         f"{'worst um':>8} {'95% um':>8}  (distance from a logic cell to the nearest spare of the type)")
     for kind, row in plan.items():
@@ -359,10 +372,12 @@ def main():
         if chosen and len(points):
             distance = nearest(points, numpy.array([centre(spare) for spare in chosen]))
             worst, percentile = f"{distance.max():.1f}", f"{numpy.percentile(distance, 95):.1f}"
+            out_of_reach(distance, f"a spare of type {kind}")
         say(f"{kind:<7} {row['master']:<22} {len(chosen):>5} {each:>8.3f} {area:>8.2f} {worst:>8} {percentile:>8}")
     if spares and len(points):
         distance = nearest(points, numpy.array([centre(spare) for spare in spares.values()]))
         farthest = int(distance.argmax())
+        out_of_reach(distance, "any spare")
         say(f"{'any':<7} {'':<22} {len(spares):>5} {'':>8} {spare_area:>8.2f} {distance.max():>8.1f} "
             f"{numpy.percentile(distance, 95):>8.1f}  (farthest: {logic_names[farthest]} at "
             f"{points[farthest][0]:.1f}, {points[farthest][1]:.1f})")
