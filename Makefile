@@ -323,19 +323,24 @@ endif
 
 # Spare cells of the final layout
 # Every spare must be tied within its own cluster and left out of the scan chains and clock trees, in the DEF and the
-# netlist alike. The spare list is written only when the check passes.
+# netlist alike, and every logic cell must lie within the reach of a spare of each type. The spare list is written
+# only when the check passes.
+# SPARE_USED names the list of the spares that an ECO has wired, one instance a line under the header instance. Those
+# spares are left out of the spare rules and of the spare list, and without the list no spare may be wired.
 .PHONY: spare-check spare-picture
 SPARE_PLAN ?= flow/spare_cells.csv
+SPARE_USED ?=
 SPARE_LIST := $(LEVEL)/final/dsv_guard.spares.csv
 spare_check = python3 scripts/spare_check.py $(LEVEL)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.v \
-	--plan $(SPARE_PLAN) --list $(SPARE_LIST)
-spare-check: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN)
+	--plan $(SPARE_PLAN) --list $(SPARE_LIST) $(if $(SPARE_USED),--used $(SPARE_USED))
+spare-check: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) $(SPARE_USED)
 	$(spare_check)
-$(SPARE_LIST): $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) scripts/spare_check.py
+$(SPARE_LIST): $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) $(SPARE_USED) scripts/spare_check.py scripts/layout_files.py
 	$(spare_check)
 
 # Picture of the spare clusters over the final placement
-$(LEVEL)/final/spares.png: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) scripts/spare_picture.py scripts/spare_check.py
+$(LEVEL)/final/spares.png: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) scripts/spare_picture.py scripts/spare_check.py \
+		scripts/layout_files.py
 	python3 scripts/spare_picture.py $< --plan $(SPARE_PLAN) --png $@
 spare-picture: $(LEVEL)/final/spares.png
 	cp $< runs/spares.png

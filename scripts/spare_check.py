@@ -47,6 +47,23 @@ def read_plan(path, faults):
     return plan
 
 
+def read_used(path, faults):
+    used = set()
+    lines = [(number, line.strip()) for number, line in enumerate(path.read_text().splitlines(), 1)
+             if line.strip() and not line.startswith("#")]
+    if not lines or lines[0][1] != "instance":
+        faults.add(f"{path} has no header line instance")
+        return used
+    for number, line in lines[1:]:
+        if not re.fullmatch(r"[^\s,]+", line):
+            faults.unparsed_line(path, number, line)
+        elif line in used:
+            faults.add(f"{path} lists {line} twice")
+        else:
+            used.add(line)
+    return used
+
+
 def read_netlist(path, faults):
     modules = {}
     module = None
@@ -104,6 +121,8 @@ def main():
     parser.add_argument("--plan", type=Path, default=Path("flow/spare_cells.csv"))
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--list", type=Path, help="spare list to write when the check passes")
+    parser.add_argument("--used", type=Path, help="spares that an ECO uses, one instance a line under the header "
+                        "instance")
     parser.add_argument("--reach", type=float, default=REACH,
                         help="farthest distance in um from a logic cell to the nearest spare of each type")
     args = parser.parse_args()
@@ -111,7 +130,7 @@ def main():
 
     # Stop at a missing input
     missing = [path for path in [args.def_file, args.netlist, args.plan, args.settings] + KIT_LEFS
-               if not path.is_file()]
+               + ([args.used] if args.used else []) if not path.is_file()]
     for path in missing:
         say(f"FAIL missing file {path}")
     if missing:
@@ -258,7 +277,42 @@ def main():
             elif direction(instance, pin) == "OUTPUT":
                 faults.add(f"tie net {net_name} is driven by {instance} {pin}")
 
+    # Spares in use, by their wiring and by the used list
+    # A spare is wired as in use where an input is on a net other than its cluster's tie nets or an output drives a
+    # load. Both sources must name the same spares, and without a list no spare may be in use.
+    def loads(net_name, instance, pin):
+        return [other for other in nets[net_name]["pins"] if other != (instance, pin)]
+
+    wired = {}
+    for name, spare in sorted(spares.items()):
+        master = masters.get(spare["master"], {"pins": {}})
+        uses = []
+        for pin, net_name in sorted(pins_of[name].items()):
+            if master["pins"].get(pin) == "INPUT" and tie_nets.get(net_name) != spare["cluster"]:
+                uses.append(f"input {pin} on {kind_of(net_name)} {net_name}")
+            elif master["pins"].get(pin) == "OUTPUT" and loads(net_name, name, pin):
+                uses.append(f"output {pin} drives {kind_of(net_name)} {net_name}")
+        if uses:
+            wired[name] = uses
+    in_list = read_used(args.used, faults) if args.used else set()
+    for name in sorted(in_list - set(spares)):
+        faults.add(f"{name} is in the used list {args.used}, and is " + ("a tie cell" if name in ties else "no spare"))
+    for name in sorted(set(wired) - in_list):
+        missing_from = f"the used list {args.used} does not name it" if args.used else "no used list is given"
+        faults.add(f"{name} is wired as in use ({', '.join(wired[name])}), but {missing_from}")
+    for name in sorted(in_list & set(spares) - set(wired)):
+        faults.add(f"{name} is in the used list {args.used}, but its inputs are on tie nets of its cluster and its "
+                   f"outputs drive nothing")
+    used = set(wired) | (in_list & set(spares))
+    free = {name: spare for name, spare in spares.items() if name not in used}
+    say(f"{len(wired)} spares wired as in use, "
+        + (f"{len(in_list)} in the used list {args.used}" if args.used else "no used list"))
+
+    def tie_or_kind(net_name):
+        return "tie net" if net_name in tie_nets else kind_of(net_name)
+
     # Masters, inputs and outputs of every spare
+    # A spare in use keeps its master, and its own function is listed in place of the spare rules.
     for name, spare in sorted(spares.items()):
         expected = plan[spare["type"]]["master"]
         if spare["master"] != expected:
@@ -270,6 +324,20 @@ def main():
         for pin in pins_of[name]:
             if pin not in master["pins"]:
                 faults.add(f"{name} has no pin {pin}, which net {pins_of[name][pin]} names")
+        if name in used:
+            function = ", ".join(f"{pin} on {tie_or_kind(net_name)} {net_name}"
+                                 for pin, net_name in sorted(pins_of[name].items()))
+            say(f"used {name} ({spare['master']}): {function}")
+            if name not in wired:
+                continue
+            for pin, pin_direction in sorted(master["pins"].items()):
+                net_name = pins_of[name].get(pin)
+                if pin_direction == "INPUT" and net_name is None:
+                    faults.add(f"{name} is in use and its input {pin} is open")
+            outputs = [pin for pin, pin_direction in master["pins"].items() if pin_direction == "OUTPUT"]
+            if not any(pin in pins_of[name] and loads(pins_of[name][pin], name, pin) for pin in outputs):
+                faults.add(f"{name} is in use and drives no load")
+            continue
         for pin, pin_direction in sorted(master["pins"].items()):
             net_name = pins_of[name].get(pin)
             if pin_direction == "INPUT":
@@ -298,6 +366,18 @@ def main():
         elif any(counts[kind] != plan[kind]["normal"] for kind in plan):
             listed = ", ".join(f"{kind} {count}" for kind, count in counts.items())
             faults.add(f"{prefix}{cluster:03d} holds neither a normal nor a dense set: {listed}")
+
+    # Spares left in the clusters that an ECO uses
+    touched = sorted({spares[name]["cluster"] for name in used})
+    for cluster in touched:
+        members = [spare for spare in spares.values() if spare["cluster"] == cluster]
+        taken = {spare["type"] for spare in members if spare["name"] in used}
+        left = ", ".join(f"{kind} {sum(s['type'] == kind and s['name'] in free for s in members)} of "
+                         f"{sum(s['type'] == kind for s in members)}" for kind in plan if kind in taken)
+        say(f"{prefix}{cluster:03d}: {sum(s['name'] in used for s in members)} in use, left {left}, "
+            f"the other types whole")
+    if used:
+        say(f"{len(clusters) - len(touched)} clusters untouched")
 
     # Spares of the layout against those of the netlist
     layout_names = set(spares) | set(ties)
@@ -336,14 +416,14 @@ def main():
             continue
         width, height = masters[master]["size"]
         logic_area += width * height
-        if name not in spares and component["x"] is not None:
+        if name not in free and component["x"] is not None:
             logic.append(centre(component))
             logic_names.append(name)
     for master in sorted(unknown):
         faults.add(f"master {master} is not in the kit's LEF")
-    logic_count = len(logic) + len(spares)
+    logic_count = len(logic) + len(free)
     say("logic cells are the placed standard cells less fill, tap and decap cells and the spares' tie cells; "
-        "the spares are counted among them")
+        "the spares left and those in use are counted among them")
     say(f"{logic_count} logic cells, {logic_area:.1f} um2")
 
     # Spares by type, and their reach
@@ -359,10 +439,11 @@ def main():
                        f"{distance[farthest]:.1f} um away")
 
     say(f"reach of a spare: every logic cell within {args.reach:g} um of a spare of each type")
-    say(f"{'type':<7} {'master':<22} {'count':>5} {'um2 each':>8} {'um2':>8} "
-        f"{'worst um':>8} {'95% um':>8}  (distance from a logic cell to the nearest spare of the type)")
+    say(f"{'type':<7} {'master':<22} {'count':>5} {'used':>4} {'um2 each':>8} {'um2':>8} "
+        f"{'worst um':>8} {'95% um':>8}  (distance from a logic cell to the nearest spare of the type left)")
     for kind, row in plan.items():
-        chosen = [spare for spare in spares.values() if spare["type"] == kind]
+        chosen = [spare for spare in free.values() if spare["type"] == kind]
+        taken = sum(spares[name]["type"] == kind for name in used)
         each = masters.get(row["master"], {"size": (0.0, 0.0)})["size"]
         each = each[0] * each[1]
         area = sum(masters[spare["master"]]["size"][0] * masters[spare["master"]]["size"][1]
@@ -373,19 +454,20 @@ def main():
             distance = nearest(points, numpy.array([centre(spare) for spare in chosen]))
             worst, percentile = f"{distance.max():.1f}", f"{numpy.percentile(distance, 95):.1f}"
             out_of_reach(distance, f"a spare of type {kind}")
-        say(f"{kind:<7} {row['master']:<22} {len(chosen):>5} {each:>8.3f} {area:>8.2f} {worst:>8} {percentile:>8}")
-    if spares and len(points):
-        distance = nearest(points, numpy.array([centre(spare) for spare in spares.values()]))
+        say(f"{kind:<7} {row['master']:<22} {len(chosen):>5} {taken:>4} {each:>8.3f} {area:>8.2f} {worst:>8} "
+            f"{percentile:>8}")
+    if free and len(points):
+        distance = nearest(points, numpy.array([centre(spare) for spare in free.values()]))
         farthest = int(distance.argmax())
         out_of_reach(distance, "any spare")
-        say(f"{'any':<7} {'':<22} {len(spares):>5} {'':>8} {spare_area:>8.2f} {distance.max():>8.1f} "
+        say(f"{'any':<7} {'':<22} {len(free):>5} {len(used):>4} {'':>8} {spare_area:>8.2f} {distance.max():>8.1f} "
             f"{numpy.percentile(distance, 95):>8.1f}  (farthest: {logic_names[farthest]} at "
             f"{points[farthest][0]:.1f}, {points[farthest][1]:.1f})")
     if clusters and len(points):
         centres = []
         spreads = []
         for cluster in clusters:
-            members = [(centre(entry), entry["name"]) for entry in list(spares.values()) + list(ties.values())
+            members = [(centre(entry), entry["name"]) for entry in list(free.values()) + list(ties.values())
                        if entry["cluster"] == cluster]
             middle = numpy.mean([point for point, _ in members], axis=0)
             centres.append(middle)
@@ -397,7 +479,7 @@ def main():
         say(f"cluster spread: median {numpy.median([spread for spread, _ in spreads]):.1f} um from a cluster's "
             f"centre to its farthest cell; widest {widest}")
     if logic_count and logic_area:
-        say(f"spares: {len(spares)} of {logic_count} logic cells ({100 * len(spares) / logic_count:.2f}%), "
+        say(f"spares: {len(free)} of {logic_count} logic cells ({100 * len(free) / logic_count:.2f}%), "
             f"{spare_area:.1f} of {logic_area:.1f} um2 ({100 * spare_area / logic_area:.2f}%)")
     say("distances are straight lines between cell centres")
 
@@ -410,12 +492,12 @@ def main():
         return 1
     if args.list:
         args.list.parent.mkdir(parents=True, exist_ok=True)
-        rows = sorted(list(spares.values()) + list(ties.values()),
+        rows = sorted(list(free.values()) + list(ties.values()),
                       key=lambda entry: (entry["cluster"], entry["type"], int(spare_name.fullmatch(entry["name"])[3])))
         written = Path(f"{args.list}.new")
         with open(written, "w", newline="") as out:
             out.write(f"# Spare cells of {layout['design']}, generated by scripts/spare_check.py "
-                      f"from {args.def_file}\n")
+                      f"from {args.def_file}" + (f", less {len(used)} spares in use" if used else "") + "\n")
             writer = csv.writer(out, lineterminator="\n")
             writer.writerow(["instance", "type", "master", "cluster", "x_um", "y_um", "orientation"])
             for entry in rows:
@@ -423,7 +505,8 @@ def main():
                                  f"{entry['x'] / units:.3f}", f"{entry['y'] / units:.3f}", entry["orient"]])
         written.replace(args.list)
         say(f"list of {len(rows)} cells in {args.list}")
-    say(f"pass: {len(spares)} spares and {len(ties)} tie cells in {len(clusters)} clusters")
+    in_use = f", {len(used)} in use," if used else ""
+    say(f"pass: {len(free)} spares{in_use} and {len(ties)} tie cells in {len(clusters)} clusters")
     return 0
 
 
