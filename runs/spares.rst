@@ -11,7 +11,8 @@ Checking the spares
 
 ``make spare-check`` reads the final DEF, the final netlist and the plan, and
 fails on any of the faults below. It runs in ``make own-checks`` for the
-release.
+release. The spare names begin with the prefix ``spare_prefix`` of
+``flow/settings.tcl``, which the layout stages read as well.
 
 ==============================  ==============================================
 Fault                           Meaning
@@ -21,6 +22,17 @@ input not tied                  a spare input that is open or on any net but
                                 cluster, driven by that cluster's
                                 ``TIELOx1_ASAP7_75t_R``
 output connected                a spare output on any net
+in use, not listed              a spare wired as in use that the used list
+                                does not name, or any such spare where no
+                                list is given
+listed, not in use              a spare in the used list whose inputs are
+                                all on its cluster's tie nets and whose
+                                outputs drive nothing, or a listed name that
+                                is no spare
+in use, unfinished              a spare in use with an open input or without
+                                a load
+reach                           a logic cell farther than 25 um from the
+                                nearest spare left of a type, or of any type
 scan or clock                   a spare pin on a scan-in, scan-enable,
                                 scan-out or clock net (named as such in the
                                 message)
@@ -31,8 +43,9 @@ cluster set                     a cluster whose counts match neither the
                                 plan's normal nor its dense column
 DEF and netlist                 a spare or tie cell in one and not the other,
                                 or a different cell or pin connection
-unparsed                        a line of the DEF, netlist or plan that the
-                                check could not read, or a missing file
+unparsed                        a line of the DEF, netlist, plan or used list
+                                that the check could not read, or a missing
+                                file
 ==============================  ==============================================
 
 Scan nets are those of the ``scan_in``, ``scan_out`` and ``scan_en`` ports,
@@ -40,13 +53,34 @@ followed through buffers, and every net on a design flop's ``SI`` or ``SE``
 pin. Clock nets are the DEF's clock nets, those of ``clk``, ``ring_clk`` and
 ``scan_clk``, and every net on a design cell's clock pin.
 
-The check also reports, for each type, the count, cell, area, and the worst
-and 95th-percentile distance from a logic cell to the nearest spare of that
-type, then the same to the nearest spare of any type and to the nearest
-cluster centre, and the spread of the clusters. Logic cells are the placed
-standard cells less fill, tap and decap cells and the spares' tie cells, and
-the spares are counted among them. Distances are straight lines between cell
-centres.
+The check also reports, for each type, the count left, the count in use,
+cell, area, and the worst and 95th-percentile distance from a logic cell to
+the nearest spare of that type, then the same to the nearest spare of any
+type and to the nearest cluster centre, and the spread of the clusters. Logic
+cells are the placed standard cells less fill, tap and decap cells and the
+spares' tie cells, and the spares are counted among them. Distances are
+straight lines between cell centres. The reach of 25 um is the
+specification's, and ``--reach`` gives another for a trial.
+
+Spares in use
+-------------
+
+A metal-only ECO wires some spares into the design. The check takes a spare
+as wired in use when one of its inputs is on a net other than its cluster's
+tie nets, or when an output drives a load. The ECO's layout stage writes the
+list of the spares that it uses, one instance a line under the header
+``instance``, and you pass it as ``make spare-check SPARE_USED=FILE``
+(``--used`` of the script). Both must name the same spares, and without a
+list no spare may be wired, so the release layout is checked as before.
+
+A spare in use keeps the master check and the comparison of the DEF with the
+netlist, and the check lists the net on each of its pins in place of the
+spare rules. Its inputs that stay on the tie nets, such as a flop's ``SE`` and
+``SI``, are marked as tie nets there. The check then gives the spares left in
+each cluster that the ECO uses, the reach of every type over the spares left,
+with the spares in use counted as logic cells, and fails on the reach as for
+the release. The spare list leaves the spares in use out, and its first line
+gives their count.
 
 On a pass the check writes the spare list,
 ``build/dsv_guard/final/dsv_guard.spares.csv``, which ``make views`` copies
@@ -89,6 +123,75 @@ A copy of run P's final DEF with one NAND input taken off its tie net fails::
     spare check: FAIL 2 faults
 
 ``runs/spares.png`` is drawn from run P by ``make spare-picture``.
+
+The reach fails on a copy of run P's final DEF with the only XOR of cluster
+30 moved to the north-west corner, and on run P itself with a lower reach::
+
+    sed 's/- spare_c030_xor2_0 XOR2x2_ASAP7_75t_R + PLACED ( 72468 72090 )/- spare_c030_xor2_0 XOR2x2_ASAP7_75t_R + PLACED ( 5400 170100 )/' \
+        build/dsv_guard/final/dsv_guard.def > build/xor_moved.def
+    python3 scripts/spare_check.py build/xor_moved.def build/dsv_guard/final/dsv_guard.v
+    spare check: FAIL 10 logic cells lie beyond the reach of 25 um from a spare of type xor2, the farthest _065155_ at 80.8, 62.8 um, 25.8 um away
+    python3 scripts/spare_check.py build/dsv_guard/final/dsv_guard.def build/dsv_guard/final/dsv_guard.v --reach 22
+    spare check: FAIL 89 logic cells lie beyond the reach of 22 um from a spare of type oa21, the farthest hold14095 at 2.4, 59.5 um, 24.2 um away
+    spare check: FAIL 9 faults
+
+Spares in use on a copy of run P
+--------------------------------
+
+ECO 2 has no layout yet, so the check was run on copies of run P's final DEF
+and netlist in which ``scripts/spare_rewire.py`` wired five spares of cluster
+22, the dense cluster 3 um from ``u_reg_ring.core_ready$_SDFFE_PP0P_``, roughly
+as the ECO is to use them. Flops 3 and 2 take ``ring_rst_n`` in turn on
+that flop's clock leaf, inverter 0 follows them, OA21 0 stands in front of
+the flop's ``D``, and inverter 1 is put into the net behind its ``QN``. The
+wiring is no reviewed netlist of the ECO, and the last inverter lands on a
+scan link, which the check labels as a scan net::
+
+    python3 scripts/spare_rewire.py build/dsv_guard/final/dsv_guard.def build/dsv_guard/final/dsv_guard.v \
+        --spare spare_c022_flop_3 --input D=ring_rst_n --input CLK=clknet_leaf_227__014879_ \
+        --output QN=eco_ring_view_0 --def-out build/eco_five/s1.def --netlist-out build/eco_five/s1.v
+    python3 scripts/spare_rewire.py build/eco_five/s1.def build/eco_five/s1.v --spare spare_c022_flop_2 \
+        --input D=eco_ring_view_0 --input CLK=clknet_leaf_227__014879_ --output QN=eco_ring_view_1 \
+        --def-out build/eco_five/s2.def --netlist-out build/eco_five/s2.v
+    python3 scripts/spare_rewire.py build/eco_five/s2.def build/eco_five/s2.v --spare spare_c022_inv_0 \
+        --input A=eco_ring_view_1 --output Y=eco_ring_held --def-out build/eco_five/s3.def --netlist-out build/eco_five/s3.v
+    python3 scripts/spare_rewire.py build/eco_five/s3.def build/eco_five/s3.v --spare spare_c022_oa21_0 \
+        --input A1=_039655_ --input A2=eco_ring_held --output Y=eco_ready_d --load 'u_reg_ring.core_ready$_SDFFE_PP0P_:D' \
+        --def-out build/eco_five/s4.def --netlist-out build/eco_five/s4.v
+    python3 scripts/spare_rewire.py build/eco_five/s4.def build/eco_five/s4.v --spare spare_c022_inv_1 \
+        --input A=_013119_ --output Y=eco_ready_n --load hold16134:A \
+        --def-out build/eco_five/final/dsv_guard.def --netlist-out build/eco_five/final/dsv_guard.v
+    make spare-check LEVEL=build/eco_five SPARE_USED=build/eco_five/used.csv -o build/eco_five/final/dsv_guard.def
+    spare check: 5 spares wired as in use, 5 in the used list build/eco_five/used.csv
+    spare check: used spare_c022_flop_2 (SDFHx1_ASAP7_75t_R): CLK on clock net clknet_leaf_227__014879_, D on net eco_ring_view_0, QN on net eco_ring_view_1, SE on tie net spare_c022_lo_6, SI on tie net spare_c022_lo_6
+    spare check: used spare_c022_flop_3 (SDFHx1_ASAP7_75t_R): CLK on clock net clknet_leaf_227__014879_, D on net ring_rst_n, QN on net eco_ring_view_0, SE on tie net spare_c022_lo_9, SI on tie net spare_c022_lo_9
+    spare check: used spare_c022_inv_0 (INVx1_ASAP7_75t_R): A on net eco_ring_view_1, Y on net eco_ring_held
+    spare check: used spare_c022_inv_1 (INVx1_ASAP7_75t_R): A on net _013119_, Y on scan net eco_ready_n
+    spare check: used spare_c022_oa21_0 (OA21x2_ASAP7_75t_R): A1 on net _039655_, A2 on net eco_ring_held, B on tie net spare_c022_lo_5, Y on net eco_ready_d
+    spare check: spare_c022: 5 in use, left inv 6 of 8, oa21 3 of 4, flop 4 of 6, the other types whole
+    spare check: 67 clusters untouched
+    spare check: inv     INVx1_ASAP7_75t_R        286    2    0.044    12.51     23.8     15.2
+    spare check: oa21    OA21x2_ASAP7_75t_R       143    1    0.102    14.59     24.2     15.7
+    spare check: flop    SDFHx1_ASAP7_75t_R       214    2    0.365    78.00     21.6     14.7
+    spare check: any                             1795    5            226.88     20.5     13.4  (farthest: u_reply_builder.pass_axis_tdata[210]$_DFF_P_ at 268.0, 148.1)
+    spare check: pass: 1795 spares, 5 in use, and 360 tie cells in 68 clusters
+
+The reach of each type is run P's, since cluster 22 is dense and keeps spares
+of every type. The spare list holds 2,155 rows. The same copy fails where the
+list and the wiring disagree:
+
+======================================  =======================================
+Run                                     Faults
+======================================  =======================================
+no used list                            all five wired as in use, no list given
+inverter 2 listed for inverter 1        inverter 1 not listed, inverter 2
+                                        listed and still tied
+run P itself, inverter 0 listed         inverter 0 listed and still tied
+inverter 0 wired with no load, listed   inverter 0 drives no load
+list whose header is ``cell``           no header line, inverter 0 not listed
+cluster 30's only XOR in use, listed    10 logic cells beyond 25 um of an XOR,
+                                        the farthest 25.8 um away
+======================================  =======================================
 
 The build of commit 9614607
 ---------------------------
@@ -171,8 +274,16 @@ netlist and a line that is no DEF each failed as well, in one run.
 Open
 ----
 
-- The reach of 25 um and the cluster spread are reported, not held. The
-  build of ``9614607`` missed both in the hash ring's region; run P meets the
-  reach, and four of its clusters are parted by the legalizer.
+- The cluster spread is reported, not held, and four of run P's clusters
+  are parted by the legalizer. The reach has been held since release 2.0's
+  own checks, which passed without it; run P's farthest logic cell lies
+  24.4 um from the nearest clock gate.
+- The mode for spares in use has run on copies of run P wired by hand with
+  ``scripts/spare_rewire.py``, not on ECO 2's layout, which does not exist
+  yet, nor on a list written by its layout stage. It checks where the spares
+  are wired, not what they compute, which is the equivalence check's task.
+- ``scripts/spare_rewire.py`` writes a new net into the top module only and
+  escapes every name that is no plain identifier, so a bit of a bus net
+  would be written wrongly in the netlist.
 - The scan nets are found by name and by pin, so a chain that joins through
   other cells than buffers and inverters is seen only at its ``SI`` pins.
