@@ -579,12 +579,13 @@ ECO2_THREADS := 8
 
 # Every patch in eco/ but the testbench's applies to the RTL, in name order.
 ECO2_PATCHES := $(filter-out %_tb.patch,$(sort $(wildcard eco/*.patch)))
-RELEASED_RTL := $(RTL)
-ECO2_RTL := $(patsubst rtl/%,$(ECO2)/rtl/%,$(RTL))
+# The copy is always made from rtl/, even in a run whose RTL names another design, such as the copy itself.
+RELEASED_RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
+ECO2_RTL := $(patsubst rtl/%,$(ECO2)/rtl/%,$(RELEASED_RTL))
 ECO2_NETLIST := $(ECO2)/synth/dsv_guard.synth.v
 
 # Patch a copy of the RTL
-$(ECO2)/rtl/patched.sha: $(RTL) $(ECO2_PATCHES) FORCE
+$(ECO2)/rtl/patched.sha: $(RELEASED_RTL) $(ECO2_PATCHES) FORCE
 	$(stamp)
 $(ECO2_RTL) &: $(ECO2)/rtl/patched.sha
 	rm -rf $(ECO2)/rtl.new && mkdir -p $(ECO2)/rtl.new/rtl
