@@ -179,33 +179,52 @@ xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
 		$(XCHECK)/sim.log) || { tail -25 $(XCHECK)/sim.log; exit 1; }
 	python3 scripts/xcheck.py $(XCHECK)/sim.log
 
-# Ring accesses after power-on from unknown registers
-# The RTL, the synthesized netlist and the final netlist each start from unknown states with the guard testbench's
-# reset timing, and all three must pass. A core reset loads the request synchroniser with a high request, so the core
-# waits for a low one before it serves the node (runs/ring_hang.rst). Release 1.3's RTL fails here, since the core
-# read that synchroniser before any reset had defined it.
-# RING_RESET_PLUSARGS passes options to the testbench, such as +core_reset_cycles=4 for a shorter core reset.
+# Ring accesses across the two resets, from unknown registers
+# Each case of the test powers on in its own simulation, on the RTL, the synthesized netlist and the final netlist,
+# and prints its own verdict. Cases coreN_before, coreN_with and coreN_after hold rst_n low for N clk cycles and
+# ring_rst_n for four ring_clk cycles, and release the core reset 4 ns after the ring reset, with it or 8 ns before
+# it. ring_idle and ring_waiting pulse the ring reset alone, with the ring idle and while a write waits for its
+# answer. Every case must pass on every design, and a case without a verdict fails. A netlist case takes a few
+# seconds, compile included.
+# RING_RESET_CASES picks cases, and RING_RESET_PLUSARGS passes options to the testbench, such as +cut_delay=2.
 RING_RESET := $(BUILD)/ring_reset
 RING_RESET_PLUSARGS ?=
 RING_RESET_SYNTH ?= $(NETLIST)
 RING_RESET_FINAL ?= $(LEVEL)/final/dsv_guard.v
 RING_RESET_BENCH := $(MACRO_MODELS) $(CELL_MODELS) tests/ring_reset_tb.sv
-.PHONY: ring-reset
-ring-reset: $(RTL) $(RING_RESET_SYNTH) $(RING_RESET_FINAL) $(RING_RESET_BENCH)
-	@mkdir -p $(RING_RESET)
+RING_RESET_POWER_ON := $(foreach cycles,4 11 25,$(foreach order,before with after,core$(cycles)_$(order)))
+RING_RESET_CASES ?= $(RING_RESET_POWER_ON) ring_idle ring_waiting
+RING_RESET_EXPECT ?=
+.PHONY: ring-reset ring-reset-release2 ring-reset-eco2
+ring-reset: $(RTL) $(RING_RESET_SYNTH) $(RING_RESET_FINAL) $(RING_RESET_BENCH) scripts/ring_reset.py
+	@rm -rf $(RING_RESET) && mkdir -p $(RING_RESET)/rtl $(RING_RESET)/synth $(RING_RESET)/final
 	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_SYNTH) > $(RING_RESET)/synth.v
 	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_FINAL) > $(RING_RESET)/final.v
-	timeout $(SIM_TIMEOUT) $(call simulate,ring_reset_tb,$(RTL) $(RING_RESET_BENCH) $(RING_RESET_PLUSARGS),\
-		$(RING_RESET)/rtl.log) || true
-	timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,ring_reset_tb,GATE_LEVEL,$(RING_RESET)/synth.v \
-		$(RING_RESET_BENCH) $(RING_RESET_PLUSARGS),$(RING_RESET)/synth.log) || true
-	timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,ring_reset_tb,GATE_LEVEL,$(RING_RESET)/final.v \
-		$(RING_RESET_BENCH) $(RING_RESET_PLUSARGS),$(RING_RESET)/final.log) || true
-	@status=0; for design in rtl synth final; do \
-		verdict=$$(grep -E "^ring reset: (PASS|FAIL)" $(RING_RESET)/$$design.log) || verdict="no verdict"; \
-		echo "ring reset $$design: $${verdict#ring reset: }"; \
-		[ "$$verdict" = "ring reset: PASS" ] || status=1; \
-	done; exit $$status
+	@for case in $(RING_RESET_CASES); do \
+		echo "ring reset: $$case"; \
+		timeout $(SIM_TIMEOUT) $(call simulate,ring_reset_tb,$(RTL) $(RING_RESET_BENCH) +case=$$case \
+			$(RING_RESET_PLUSARGS),$(RING_RESET)/rtl/$$case.log) || true; \
+		for design in synth final; do \
+			timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,ring_reset_tb,GATE_LEVEL,$(RING_RESET)/$$design.v \
+				$(RING_RESET_BENCH) +case=$$case $(RING_RESET_PLUSARGS),$(RING_RESET)/$$design/$$case.log) || true; \
+		done; \
+	done
+	python3 scripts/ring_reset.py $(RING_RESET) --cases $(RING_RESET_CASES) $(RING_RESET_EXPECT)
+
+# The ring reset test on release 2.0, which needs the power-on order of its integration notes
+# Release 2.0 must pass every case that keeps rst_n low until 20 ns after ring_rst_n fell, and its final and
+# synthesized netlists must fail the cases that release the core reset 8 ns after the ring reset fell, before the
+# ring reset has reached the node. The RTL reads the same unknown request there but recovers, because an if on an
+# unknown takes its else branch, so its verdict on those cases is printed and not held. The cases that release both
+# together come 16 ns after the ring reset fell, which the notes do not allow but which the node has taken by then,
+# so their verdicts are printed and not held either.
+RING_RESET_RELEASE2_SHORT := $(foreach cycles,4 11 25,core$(cycles)_after)
+RING_RESET_RELEASE2_FREE := $(foreach cycles,4 11 25,core$(cycles)_with)
+ring-reset-release2:
+	$(MAKE) --no-print-directory ring-reset RING_RESET=$(BUILD)/ring_reset_release2 RING_RESET_EXPECT="\
+		--expect-fail $(foreach design,synth final,$(foreach case,$(RING_RESET_RELEASE2_SHORT),$(design)/$(case))) \
+		--unheld $(foreach case,$(RING_RESET_RELEASE2_SHORT),rtl/$(case)) \
+		$(foreach design,rtl synth final,$(foreach case,$(RING_RESET_RELEASE2_FREE),$(design)/$(case)))"
 
 # Ring write answers against their effect, in the testbench's registers run
 # With +refusal the run holds a seed change on one frame whose release moves by one clk cycle a trial, while CTRL is
@@ -524,7 +543,7 @@ own-checks:
 		-o $(ECO2)/eco/shift.odb -o $(ECO2_NETLIST) $(foreach file,$(ECO2_RTL),-o $(file))
 else
 own-checks:
-	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset bench-refusal \
+	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset-release2 bench-refusal \
 		SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 endif
 
@@ -610,6 +629,11 @@ $(ECO2_NETLIST): $(ECO2)/synth/inputs.sha
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO2)/synth/synth.log
 endif
 eco2-synth: $(ECO2_NETLIST)
+
+# The ring reset test on ECO 2's patched RTL, its synthesis and its final netlist, all of which must pass
+ring-reset-eco2: $(ECO2_RTL) $(ECO2_NETLIST)
+	$(MAKE) --no-print-directory ring-reset RTL="$(ECO2_RTL)" RING_RESET_SYNTH=$(ECO2_NETLIST) \
+		RING_RESET_FINAL=$(ECO2)/final/dsv_guard.v RING_RESET=$(ECO2)/ring_reset
 
 # Patched testbench and design description
 # The testbench's patches, once there are any, are applied to a copy as the RTL's are.

@@ -1,23 +1,32 @@
-// Ring access after power-on testbench
+// Ring access across the two resets testbench
 
 `timescale 1ns/1ps
 
 module ring_reset_tb;
   localparam int CLK_LOW_PS = 471;
   localparam int CLK_HIGH_PS = 470;
-  localparam real RING_PERIOD_NS = 4.0;
+  localparam int CLK_PERIOD_PS = CLK_LOW_PS + CLK_HIGH_PS;
+  localparam int RING_PERIOD_PS = 4000;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_QUIET_CYCLES = 3;
   localparam int RING_TIMEOUT = 300;
-  localparam int CORE_SYNC_STAGES = 3;
   localparam logic [31:0] ID_VALUE = 32'h44535601;
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_MAX_AGE = 12'h004;
+
+  // The ring reset of a power-on case falls at 20 ns and rises at 36 ns, so that the longest core reset released
+  // before it still starts after time 0. The core reset is released 4 ns after it (20 ns after the ring reset fell, the
+  // least that release 2.0's power-on order allows), with it, or 8 ns before it.
+  localparam int RING_RELEASE_PS = 36000;
+  localparam int CORE_AFTER_RING_PS = 4000;
+  localparam int CORE_BEFORE_RING_PS = 8000;
 
   logic clk = 0;
   logic ring_clk = 0;
   logic scan_clk = 0;
-  logic rst_n = 0;
-  logic ring_rst_n = 0;
+  logic rst_n = 1;
+  logic ring_rst_n = 1;
   logic ring_in_valid = 0;
   logic [31:0] ring_in_data = 0;
 
@@ -49,18 +58,23 @@ module ring_reset_tb;
     #(CLK_LOW_PS * 1ps) clk = 1;
     #(CLK_HIGH_PS * 1ps) clk = 0;
   end
-  always #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
+  always #(RING_PERIOD_PS * 1ps / 2) ring_clk = ~ring_clk;
   always #(SCAN_PERIOD_NS / 2) scan_clk = ~scan_clk;
 
-  // Reach the request level that the core samples
-  // Synthesis keeps the synchronisers as modules under their RTL instance names, so the netlists differ only in
-  // the escaped name of the flattened path.
+  // Reach the crossing's request synchroniser and the core's access state
+  // The core's access strobe is combinational and is gone in the netlists, so the test counts the accesses that the
+  // core starts from its handshake state flops, whose register names synthesis keeps: an access starts at a clk edge
+  // where core_state leaves 0. The netlists hold those flops with an inverted output only.
 `ifdef GATE_LEVEL
   wire request_sync = dut.\u_reg_ring.u_req_sync .q;
+  wire [1:0] core_state = ~{dut.\u_reg_ring.core_state[1]$_SDFFE_PP0P_ .QN,
+                            dut.\u_reg_ring.core_state[0]$_SDFFE_PP0P_ .QN};
 `else
   wire request_sync = dut.u_reg_ring.u_req_sync.q;
+  wire [1:0] core_state = dut.u_reg_ring.core_state;
 `endif
 
+  string case_name;
   int errors = 0;
   string first_error = "";
 
@@ -70,16 +84,35 @@ module ring_reset_tb;
     if (errors <= 20) $display("ring reset: error at %0.3f ns: %s", $realtime, message);
   endtask
 
-  // Check the request level before each clk edge that the core takes out of reset
-  // The core's reset synchroniser has three stages, so the fourth edge after rst_n rises is the first of these.
-  int core_edges_after_release = -1;
+  // Count the accesses that the core starts against the master's requests
+  // A request is open from its header until the core starts it, or until a ring reset ends, after which the node has
+  // dropped it. A start without an open request was made before the first request or a second time.
+  bit core_watching = 0;
+  bit request_open = 0;
+  int requests = 0;
+  int starts = 0;
+  int unknown_states = 0;
   int unknown_requests = 0;
-  always @(posedge clk) if (core_edges_after_release >= 0) core_edges_after_release++;
-  always @(negedge clk) if (core_edges_after_release >= CORE_SYNC_STAGES && $isunknown(request_sync)) begin
-    unknown_requests++;
-    if (unknown_requests == 1)
-      fail($sformatf("the core's request synchroniser is unknown before clk edge %0d after rst_n rose",
-                     core_edges_after_release + 1));
+  int core_edges = 0;
+  logic [1:0] last_state = 2'd0;
+  always @(negedge clk) if (core_watching) begin
+    core_edges++;
+    if ($isunknown(request_sync)) unknown_requests++;
+    if ($isunknown(core_state)) begin
+      unknown_states++;
+      if (unknown_states == 1)
+        fail($sformatf("the core's access state is unknown %0d clk edges after rst_n rose", core_edges));
+    end else begin
+      if (last_state == 2'd0 && core_state != 2'd0) begin
+        starts++;
+        if (!request_open)
+          fail(requests == 0 ? "the core started an access before the master's first request"
+                             : $sformatf("the core started an access with no request open, after %0d requests",
+                                         requests));
+        request_open = 0;
+      end
+      last_state = core_state;
+    end
   end
 
   // Collect the ring's flits once the quiet window has passed
@@ -95,14 +128,17 @@ module ring_reset_tb;
     end
   end
 
-  // Send one access and wait for its response
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit answered);
-    int waited;
-    logic [31:0] header;
+  // Send one request, header and data flit
+  task automatic send(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    if (flits.size() != 0) begin
+      fail($sformatf("%0d flits arrived after the last response, so an access was answered twice", flits.size()));
+      flits.delete();
+    end
     @(negedge ring_clk);
     ring_in_valid = 1;
     ring_in_data = {1'b0, write, 2'b00, 4'd0, 12'd0, address};
+    requests++;
+    request_open = 1;
     @(negedge ring_clk);
     if (write) begin
       ring_in_data = wdata;
@@ -110,6 +146,14 @@ module ring_reset_tb;
     end
     ring_in_valid = 0;
     ring_in_data = 0;
+  endtask
+
+  // Send one access and wait for its response
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output bit answered);
+    int waited;
+    logic [31:0] header;
+    send(write, address, wdata);
 
     // Poll on the rising edge, half a cycle after the collector
     answered = 0;
@@ -121,6 +165,7 @@ module ring_reset_tb;
       fail($sformatf("access to 0x%03h answered with header 0x%08h", address, header));
       return;
     end
+    if (request_open) fail($sformatf("access to 0x%03h answered without an access in the core", address));
     if (!write) begin
       @(posedge ring_clk);
       if (flits.size() == 0) begin
@@ -132,12 +177,20 @@ module ring_reset_tb;
     answered = 1;
   endtask
 
-  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string name);
-    logic [31:0] data;
+  task automatic read_register(input logic [11:0] address, input string name, output logic [31:0] data);
     bit answered;
     access(0, address, 0, data, answered);
-    if (!answered) fail($sformatf("read of %s got no response in %0d ring_clk cycles", name, RING_TIMEOUT));
-    else if (data !== expected) fail($sformatf("%s read 0x%08h, expected 0x%08h", name, data, expected));
+    if (!answered) begin
+      fail($sformatf("read of %s got no response in %0d ring_clk cycles", name, RING_TIMEOUT));
+      data = 'x;
+    end
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    read_register(address, name, data);
+    if ($isunknown(data)) return;
+    if (data !== expected) fail($sformatf("%s read 0x%08h, expected 0x%08h", name, data, expected));
     else $display("ring reset: %s reads 0x%08h", name, data);
   endtask
 
@@ -149,56 +202,150 @@ module ring_reset_tb;
     else $display("ring reset: %s written with 0x%08h", name, data);
   endtask
 
-  // Power on from unknown registers with the guard testbench's reset timing
-  // Both resets are low from the start. rst_n rises after +core_reset_cycles clk cycles (12 by default, as in the
-  // guard testbench, where the core leaves reset 0.6 ns after the ring reset has reached the node) and ring_rst_n
-  // after RING_RESET_CYCLES ring_clk cycles.
-  int core_reset_cycles;
-  initial begin
-    if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) core_reset_cycles = 12;
-    $display("ring reset: both resets low, rst_n for %0d clk cycles and ring_rst_n for %0d ring_clk cycles",
-             core_reset_cycles, RING_RESET_CYCLES);
+  // Pulse ring_rst_n for its least hold, from a falling ring_clk edge
+  // The node drops any request that it holds, so no open request may start in the core afterwards.
+  task automatic ring_reset_pulse();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    $display("ring reset: ring_rst_n low at %0.3f ns", $realtime);
+    repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+    ring_rst_n = 1;
+    request_open = 0;
+    $display("ring reset: ring_rst_n released at %0.3f ns", $realtime);
+  endtask
+
+  // Wait out the node's quiet window after the ring reset
+  task automatic ring_quiet();
+    repeat (RING_QUIET_CYCLES + 1) @(negedge ring_clk);
+    ring_watching = 1;
+  endtask
+
+  // Power on from unknown registers
+  // Each reset pin is high until its own pulse, so a domain whose reset comes later runs from unknown registers until
+  // then. The core is watched from the rise of rst_n, when its reset has been taken.
+  task automatic power_on(input int core_cycles, input int core_release_ps);
+    int core_fall_ps = core_release_ps - core_cycles * CLK_PERIOD_PS;
+    int ring_fall_ps = RING_RELEASE_PS - RING_RESET_CYCLES * RING_PERIOD_PS;
+    $display("ring reset: rst_n low for %0d clk cycles from %0.3f ns, ring_rst_n for %0d ring_clk cycles from %0.3f ns",
+             core_cycles, core_fall_ps / 1000.0, RING_RESET_CYCLES, ring_fall_ps / 1000.0);
+    $display("ring reset: rst_n rises %0.3f ns after ring_rst_n fell", (core_release_ps - ring_fall_ps) / 1000.0);
     fork
       begin
-        repeat (core_reset_cycles) @(negedge clk);
-        rst_n = 1;
-        core_edges_after_release = 0;
+        #(core_fall_ps * 1ps) rst_n = 0;
+        #(core_cycles * CLK_PERIOD_PS * 1ps) rst_n = 1;
+        core_watching = 1;
         $display("ring reset: rst_n released at %0.3f ns", $realtime);
       end
       begin
-        repeat (RING_RESET_CYCLES) @(negedge ring_clk);
-        ring_rst_n = 1;
+        #(ring_fall_ps * 1ps) ring_rst_n = 0;
+        #(RING_RESET_CYCLES * RING_PERIOD_PS * 1ps) ring_rst_n = 1;
         $display("ring reset: ring_rst_n released at %0.3f ns", $realtime);
       end
     join
+    ring_quiet();
+  endtask
 
-    // Wait out the node's quiet window
-    repeat (RING_QUIET_CYCLES + 1) @(negedge ring_clk);
-    ring_watching = 1;
-
-    // Read the identity and the reset values of the configuration
-    expect_read(12'h000, ID_VALUE, "ID");
+  // Read the identity and the configuration, then write a register and read it back
+  task automatic check_after_power_on();
+    expect_read(REG_ID, ID_VALUE, "ID");
     expect_read(12'h001, 32'd0, "CTRL");
     expect_read(12'h003, 32'd0, "SEED");
-    expect_read(12'h004, 32'd62, "MAX_AGE");
+    expect_read(REG_MAX_AGE, 32'd62, "MAX_AGE");
     expect_read(12'h005, 32'd0, "SWEEP_INTERVAL");
     expect_read(12'h006, 32'd12, "EPOCH_SHIFT");
     expect_read(12'h007, 32'd3600, "WINDOW_BACK");
     expect_read(12'h008, 32'd300, "WINDOW_AHEAD");
+    expect_write(REG_MAX_AGE, 32'd5, "MAX_AGE");
+    expect_read(REG_MAX_AGE, 32'd5, "MAX_AGE");
+  endtask
 
-    // Write a register and read it back
-    expect_write(12'h004, 32'd5, "MAX_AGE");
-    expect_read(12'h004, 32'd5, "MAX_AGE");
+  // Pulse the ring reset alone while the ring is idle
+  // The core keeps its configuration, so MAX_AGE still reads 5.
+  task automatic ring_reset_idle();
+    repeat (20) @(negedge ring_clk);
+    ring_reset_pulse();
+    ring_quiet();
+    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_read(REG_MAX_AGE, 32'd5, "MAX_AGE");
+    expect_write(REG_MAX_AGE, 32'd6, "MAX_AGE");
+    expect_read(REG_MAX_AGE, 32'd6, "MAX_AGE");
+  endtask
+
+  // Pulse the ring reset alone while a write waits for its response
+  // The ring reset falls +cut_delay ring_clk cycles (1 by default) after the write's data flit, so the node takes it
+  // about 3.5 cycles later, while the core serves the write or acknowledges it. The write may have taken effect, and
+  // it must not take effect twice: a later write of 9 must read back as 9.
+  task automatic ring_reset_waiting();
+    int cut_delay;
+    logic [31:0] data;
+    if (!$value$plusargs("cut_delay=%d", cut_delay)) cut_delay = 1;
+    repeat (20) @(negedge ring_clk);
+    send(1, REG_MAX_AGE, 32'd7);
+    repeat (cut_delay) @(negedge ring_clk);
+    if (flits.size() != 0) fail("the write was answered before the ring reset, so no access waited");
+    ring_reset_pulse();
+    if (flits.size() != 0) $display("ring reset: the cut write was answered before the node took the ring reset");
+    flits.delete();
+    ring_quiet();
+    expect_read(REG_ID, ID_VALUE, "ID");
+    read_register(REG_MAX_AGE, "MAX_AGE", data);
+    if (data === 32'd7) $display("ring reset: the cut write of MAX_AGE took effect");
+    else if (data === 32'd5) $display("ring reset: the cut write of MAX_AGE had no effect");
+    else if (!$isunknown(data)) fail($sformatf("MAX_AGE read 0x%08h after the cut write, expected 5 or 7", data));
+    expect_write(REG_MAX_AGE, 32'd9, "MAX_AGE");
+    expect_read(REG_MAX_AGE, 32'd9, "MAX_AGE");
+  endtask
+
+  // Run the case that +case names
+  // coreN_before, coreN_with and coreN_after power on with a core reset of N clk cycles released 4 ns after the ring
+  // reset, with it or 8 ns before it. ring_idle and ring_waiting power on as core25_before and then pulse the ring
+  // reset alone.
+  initial begin
+    int core_cycles = 0;
+    string order;
+    int release_ps;
+    int lost;
+    if (!$value$plusargs("case=%s", case_name)) case_name = "core25_before";
+    $display("ring reset: case %s", case_name);
+    order = "";
+    if (case_name == "ring_idle" || case_name == "ring_waiting") begin
+      core_cycles = 25;
+      order = "before";
+    end else if (case_name.len() > 4 && case_name.substr(0, 3) == "core") begin
+      for (int i = 4; i < case_name.len(); i++) if (case_name[i] == "_") begin
+        core_cycles = case_name.substr(4, i - 1).atoi();
+        order = case_name.substr(i + 1, case_name.len() - 1);
+        break;
+      end
+    end
+    case (order)
+      "before": release_ps = RING_RELEASE_PS + CORE_AFTER_RING_PS;
+      "with": release_ps = RING_RELEASE_PS;
+      "after": release_ps = RING_RELEASE_PS - CORE_BEFORE_RING_PS;
+      default: release_ps = -1;
+    endcase
+    if (release_ps < 0 || core_cycles < 1 || release_ps - core_cycles * CLK_PERIOD_PS < 0) begin
+      fail($sformatf("unknown case %s", case_name));
+    end else begin
+      power_on(core_cycles, release_ps);
+      check_after_power_on();
+      if (case_name == "ring_idle") ring_reset_idle();
+      if (case_name == "ring_waiting") ring_reset_waiting();
+    end
 
     repeat (4) @(negedge ring_clk);
     if (flits.size() != 0) fail($sformatf("%0d stray flits after the last access", flits.size()));
-    $display("ring reset: %0d clk edges checked after rst_n rose, %0d with an unknown request",
-             core_edges_after_release, unknown_requests);
+    // Every answered request was started once, and only the cut write may be missing
+    lost = case_name == "ring_waiting" ? 1 : 0;
+    if (starts > requests || starts < requests - lost)
+      fail($sformatf("the core started %0d accesses for %0d requests", starts, requests));
+    $display("ring reset: %0d requests, %0d accesses started, %0d clk edges watched, %0d with an unknown request",
+             requests, starts, core_edges, unknown_requests);
     if (errors != 0) begin
-      $display("ring reset: FAIL, %0d errors, first: %s", errors, first_error);
+      $display("ring reset case %s: FAIL, %0d errors, first: %s", case_name, errors, first_error);
       $error("ring reset: FAIL");
     end else begin
-      $display("ring reset: PASS");
+      $display("ring reset case %s: PASS", case_name);
     end
     $finish;
   end
