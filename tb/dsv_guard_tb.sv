@@ -2,6 +2,8 @@
 
 `timescale 1ns/1ps
 
+`include "clear_assertions.svh"
+
 module dsv_guard_tb;
   import dsv_tb_pkg::*;
 
@@ -210,6 +212,8 @@ module dsv_guard_tb;
     if (finished)
       return;
     report_ring_times();
+    note($sformatf("clear assertions: %0d cycles checked", clear_assertions::cycles_checked));
+    take_assertion_failures();
     report_errors();
     finished = 1;
     if (sweep_checks > 0) begin
@@ -228,6 +232,15 @@ module dsv_guard_tb;
     error_cycles.push_back(cycle);
     error_total++;
   endfunction
+
+  // Take the failures of the bound assertions as errors of the run
+  function automatic void take_assertion_failures();
+    while (clear_assertions::failures.size() > 0)
+      fail(clear_assertions::failures.pop_front());
+  endfunction
+
+  always @(negedge clk)
+    take_assertion_failures();
 
   initial forever begin
     wait (error_total > error_count);
