@@ -222,3 +222,111 @@ and the resets may be released in either order.
 The results of ECO 2, the ring reset test with core resets of 4, 11 and 25
 ``clk`` cycles among them, are in its run record (*ECO 2: the ring reset
 order*).
+
+Ring reset test of ECO 2
+------------------------
+
+The test now runs eleven cases, each in a simulation of its own from unknown
+registers, and each prints its own verdict. The ring reset is held for four
+``ring_clk`` cycles from 20 ns to 36 ns. Each reset pin is high before its
+own pulse, so a domain whose reset comes later runs from unknown registers
+until then.
+
+=================  ======================================================  ============================
+Case               Resets                                                  ``rst_n`` rises after
+                                                                           ``ring_rst_n`` fell
+=================  ======================================================  ============================
+``coreN_before``   ``rst_n`` low for N ``clk`` cycles (4, 11, 25),          20 ns
+                   released 4 ns after ``ring_rst_n``
+``coreN_with``     the same, released together with ``ring_rst_n``         16 ns
+``coreN_after``    the same, released 8 ns before ``ring_rst_n``           8 ns
+``ring_idle``      ``core25_before``, then the ring reset alone with the   20 ns
+                   ring idle
+``ring_waiting``   ``core25_before``, then the ring reset alone, falling   20 ns
+                   one ``ring_clk`` cycle after a write's data flit
+=================  ======================================================  ============================
+
+Every case reads ``ID`` and the configuration's reset values, writes
+``MAX_AGE`` and reads it back, and the two pulses alone do the same after the
+pulse. The core's access strobe is gone in the netlists, so the test counts
+the accesses that the core starts from its handshake state flops
+(``u_reg_ring.core_state``), whose names synthesis keeps, against the
+master's requests. A start before the master's first request, or without an
+open request, fails, and so do an unknown access state after ``rst_n`` rose,
+a response that comes twice and an answered access that the core never
+started. The write cut in ``ring_waiting`` may take effect once, and a later
+write must read back. ``make ring-reset`` holds every case on every design to
+PASS, and a case without a verdict fails.
+
+======================  ================  ================  ===============
+Cases                   ECO 2, RTL        ECO 2, synthesis  Release 2.0,
+                                                            final netlist
+======================  ================  ================  ===============
+``coreN_before``        PASS              PASS              PASS
+``coreN_with``          PASS              PASS              PASS
+``coreN_after``         PASS              PASS              FAIL
+``ring_idle``           PASS              PASS              PASS
+``ring_waiting``        PASS              PASS              PASS
+======================  ================  ================  ===============
+
+Release 2.0's RTL and synthesized netlist give the same verdicts as ECO 2's
+RTL and release 2.0's final netlist respectively. In the three late cases
+release 2.0's final netlist reads the node's unknown request from its eighth
+``clk`` edge out of reset, and the crossing stays unknown::
+
+    ring reset: rst_n rises 8.000 ns after ring_rst_n fell
+    ring reset: error at 34.817 ns: the core's access state is unknown 8 clk edges after rst_n rose
+    ring reset: error at 76.000 ns: ring_out_valid is unknown
+    ring reset: error at 1258.000 ns: read of ID got no response in 300 ring_clk cycles
+    ring reset: 10 requests, 0 accesses started, 12842 clk edges watched, 12804 with an unknown request
+    ring reset case core4_after: FAIL, 13 errors, first: the core's access state is unknown 8 clk edges after rst_n rose
+
+Release 2.0's RTL reads the same unknown request in those cases, at 4 of its
+``clk`` edges, but passes them, because ``if (!req_sync)`` takes its else
+branch and keeps ``core_ready`` at 0. ECO 2's RTL reads it at the same 4
+edges while its view of the ring reset holds ``core_ready`` at 0. The four
+states of the simulator therefore cannot tell the two RTLs apart here.
+
+``make ring-reset-release2`` runs the test on release 2.0 and is the one
+that the own checks run. It holds the ``coreN_before`` cases and the two
+pulses alone, which keep release 2.0's power-on order, to PASS on all three
+designs, and the ``coreN_after`` cases to FAIL on both netlists, so that the
+defect shows in every release run::
+
+    ring reset final core4_after: FAIL, 13 errors, first: the core's access state is unknown 8 clk edges after rst_n rose (expected to fail)
+    ring reset: PASS, 33 case runs as expected
+
+The ``coreN_with`` cases, which release the core 16 ns after the ring reset
+fell, are outside that order, but the node takes the ring reset at 14 ns, so
+release 2.0 passes them. Their verdicts and those of the RTL's late cases are
+printed and not held. ``make ring-reset-eco2`` runs ECO 2's patched RTL, its
+synthesis and its final netlist, and fails while that netlist is missing.
+
+The checks were seen to fail on bad inputs:
+
+* In a copy of ECO 2's ``reg_ring.v`` whose ``CORE_ACK`` leaves without
+  waiting for the request to fall, ``core4_after`` and ``ring_waiting`` fail
+  on the RTL with ``the core started an access with no request open, after 1
+  requests``.
+* In a copy whose reset sets ``core_ready`` to 1, both fail with ``the core
+  started an access before the master's first request``.
+* A cut copy of the synthesized netlist gives no verdict, and the target
+  fails.
+* ``make ring-reset-release2 RING_RESET_SYNTH=build/eco2/synth/dsv_guard.synth.v``
+  fails, since the three late cases pass on ECO 2's synthesis.
+
+With ``+cut_delay=0`` the ring reset of ``ring_waiting`` falls one cycle
+earlier. ECO 2's RTL and synthesis then drop the write, because the core
+sees the ring reset before the node's request rises, and release 2.0's final
+netlist makes it. Both pass, since the specification lets a cut write take
+effect or not. From ``+cut_delay=2`` on, the write is answered before the node
+takes the ring reset.
+
+Open:
+
+- ECO 2's final netlist is not built yet, so the ECO has not been run on it.
+- The test finds its access strobe in the names of two flops that synthesis
+  keeps. A layout step that renames them breaks the netlist runs, which then
+  fail to compile.
+- Each case compiles its design anew. A netlist case takes about 3 s, so
+  the 33 runs take about 40 s, and no compile is shared.
