@@ -186,7 +186,8 @@ xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
 # it. ring_idle and ring_waiting pulse the ring reset alone, with the ring idle and while a write waits for its
 # answer. Every case must pass on every design, and a case without a verdict fails. A netlist case takes a few
 # seconds, compile included.
-# RING_RESET_CASES picks cases, and RING_RESET_PLUSARGS passes options to the testbench, such as +cut_delay=2.
+# RING_RESET_CASES picks cases, RING_RESET_PLUSARGS passes options to the testbench, such as +cut_delay=2, and
+# RING_RESET_EXPECT names case runs that must fail or are not held, as ring-reset-release2 does.
 RING_RESET := $(BUILD)/ring_reset
 RING_RESET_PLUSARGS ?=
 RING_RESET_SYNTH ?= $(NETLIST)
