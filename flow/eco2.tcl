@@ -132,7 +132,7 @@ if {$step eq "connect"} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] ne "CLK" || [string match spare_* [[$iterm getInst] getName]]} continue
+            if {[[$iterm getMTerm] getName] ne "CLK" || [string match ${spare_prefix}* [[$iterm getInst] getName]]} continue
             set gap [distance $meta_place [centre [$iterm getInst]]]
             if {$clock_net eq "" || $gap < [lindex $clock_net 1]} {
                 set clock_net [list $net $gap $iterm]
