@@ -48,19 +48,21 @@ def read_plan(path, faults):
 
 
 def read_used(path, faults):
+    """Instance names of a used list, a CSV whose first column is the instance; later columns are notes"""
     used = set()
     lines = [(number, line.strip()) for number, line in enumerate(path.read_text().splitlines(), 1)
              if line.strip() and not line.startswith("#")]
-    if not lines or lines[0][1] != "instance":
-        faults.add(f"{path} has no header line instance")
+    if not lines or lines[0][1].split(",")[0].strip() != "instance":
+        faults.add(f"{path} has no header line whose first column is instance")
         return used
     for number, line in lines[1:]:
-        if not re.fullmatch(r"[^\s,]+", line):
+        name = line.split(",")[0].strip()
+        if not re.fullmatch(r"[^\s,]+", name):
             faults.unparsed_line(path, number, line)
-        elif line in used:
-            faults.add(f"{path} lists {line} twice")
+        elif name in used:
+            faults.add(f"{path} lists {name} twice")
         else:
-            used.add(line)
+            used.add(name)
     return used
 
 
