@@ -699,3 +699,11 @@ ifneq ($(abspath $(ECO2)),$(abspath build/eco2))
 	rm -rf build/eco2/rtl build/eco2/tb && cp -r $(ECO2)/rtl $(ECO2)/tb build/eco2/
 	python3 scripts/eco_design.py design.json build/eco2 build/eco2/design.json
 endif
+
+# Picture of ECO 2: the used spares in red, the gated flop in orange and the new wires in blue, with the spare
+# cluster enlarged beside the whole die
+.PHONY: eco2-picture
+eco2-picture: $(ECO2)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(LEVEL)/final/dsv_guard.def $(ECO2)/final/dsv_guard.def \
+		--used $(ECO2)/stage/used_spares.csv --mark 'u_reg_ring.core_ready$$_SDFFE_PP0P_' \
+		--window 101 52 114 61 --width 1000 --png runs/eco2.png

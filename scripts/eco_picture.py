@@ -84,6 +84,7 @@ def main():
     parser.add_argument("eco", help="the ECO's final DEF")
     parser.add_argument("--usage", help="the release's track usage per tile (route_usage.py), shaded under the cells")
     parser.add_argument("--used", help="list of the spare cells that the ECO uses (CSV with an instance column)")
+    parser.add_argument("--mark", nargs="*", default=[], help="release cells framed in orange, such as those rewired")
     parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
                         help="region in um drawn enlarged beside the whole die, framed in the whole view")
     parser.add_argument("--png", required=True)
@@ -98,6 +99,9 @@ def main():
     eco_nets = [net for net, segments in eco_wires.items() if release_wires.get(net) != segments]
     new_segments = {net: [segment for segment in eco_wires[net] if segment not in set(release_wires.get(net, []))]
                     for net in eco_nets}
+    for name in args.mark:
+        if name not in eco:
+            raise SystemExit(f"eco picture: marked cell {name} is not in {args.eco}")
     used = []
     if args.used:
         for line in list(open(args.used))[1:]:
@@ -142,7 +146,8 @@ def main():
         for net, segments in new_segments.items():
             for (ax, ay), (bx, by) in segments:
                 box(min(ax, bx), min(ay, by), max(ax, bx) + line, max(ay, by) + line, (30, 80, 220), 0.9)
-        for names, colour in ((removed, (0, 0, 0)), (added, (220, 0, 0)), (used, (220, 0, 0))):
+        for names, colour in ((removed, (0, 0, 0)), (added, (220, 0, 0)), (used, (220, 0, 0)),
+                              (args.mark, (240, 140, 0))):
             for name in names:
                 master, x, y = (release.get(name) or eco[name])
                 cell_width, cell_height = sizes.get(master, (0.2, 0.27))
@@ -169,7 +174,7 @@ def main():
     write_png(args.png, whole)
     wire_count = sum(len(segments) for segments in new_segments.values())
     print(f"eco picture: {len(added)} cells added, {len(removed)} removed, {len(used)} spares used (red), "
-          f"{wire_count} new wire segments on {len(eco_nets)} nets (blue)"
+          f"{wire_count} new wire segments on {len(eco_nets)} nets (blue), {len(args.mark)} cells marked (orange)"
           + (f", window {args.window} enlarged on the right" if args.window else ""))
 
 
