@@ -11,15 +11,18 @@ file mkdir $eco_dir/stage $eco_dir/eco
 
 # Cells and nets of the change
 # The ring reset view is two flops with an inverter behind each, so that both hold the synthesized synchroniser's
-# states, and an OA21 with one input left on its tie gates the ready flop's next state.
+# states, and an OA21 with one input left on its tie gates the ready flop's next state. A buffer beside the ring
+# reset's own input buffer takes the port to the view, so that the port meets no logic. Each role takes the free
+# spare of its type nearest to its place: the gated flop, or the reset's load nearest to it.
 set gated_flop {u_reg_ring.core_ready$_SDFFE_PP0P_}
 set reset_net ring_rst_n
 set spare_roles {
-    meta   flop  SDFHx1
-    meta_q inv   INVx1
-    stable flop  SDFHx1
-    seen   inv   INVx1
-    ready  oa21  OA21x2
+    port   buf   BUFx2  reset
+    meta   flop  SDFHx1 gated
+    meta_q inv   INVx1  gated
+    stable flop  SDFHx1 gated
+    seen   inv   INVx1  gated
+    ready  oa21  OA21x2 gated
 }
 set eco_layers M2-M4
 
@@ -59,8 +62,19 @@ proc read_lines {name} {
 }
 
 if {$step eq "connect"} {
-    # Pick the nearest free spare of each role's type to the gated flop
-    set target [centre [find_inst $gated_flop]]
+    # Find the places of the roles
+    set places [dict create gated [centre [find_inst $gated_flop]]]
+    set reset_anchor ""
+    foreach iterm [[$block findNet $reset_net] getITerms] {
+        set gap [distance [dict get $places gated] [centre [$iterm getInst]]]
+        if {$reset_anchor eq "" || $gap < [lindex $reset_anchor 1]} {
+            set reset_anchor [list $iterm $gap]
+        }
+    }
+    set reset_anchor [lindex $reset_anchor 0]
+    dict set places reset [centre [$reset_anchor getInst]]
+
+    # Pick the nearest free spare of each role's type to its place
     set file [open $::env(ECO_SPARES)]
     set spares {}
     foreach line [split [read $file] \n] {
@@ -71,7 +85,8 @@ if {$step eq "connect"} {
     close $file
     set taken {}
     set used {}
-    foreach {role type cell} $spare_roles {
+    foreach {role type cell place} $spare_roles {
+        set target [dict get $places $place]
         set best ""
         foreach spare $spares {
             lassign $spare instance spare_type master
@@ -89,7 +104,8 @@ if {$step eq "connect"} {
         }
         dict set taken [lindex $best 0] 1
         dict set used $role [lindex $best 0]
-        puts [format "eco2: %-6s %s, %.1f um from the gated flop" $role [lindex $best 0] [expr {[lindex $best 1] / 1000.0}]]
+        puts [format "eco2: %-6s %s, %.1f um from the %s" $role [lindex $best 0] [expr {[lindex $best 1] / 1000.0}] \
+            [dict get {gated "gated flop" reset "reset's load"} $place]]
     }
 
     # Free the chosen spares and their tie nets
@@ -143,16 +159,6 @@ if {$step eq "connect"} {
     puts [format "eco2: clock leaf %s, its register %s %.1f um from the first flop" [$clock_leaf getName] \
         [[$clock_anchor getInst] getName] [expr {$clock_gap / 1000.0}]]
 
-    # Take the ring reset from its load nearest the first flop
-    set reset_anchor ""
-    foreach iterm [[$block findNet $reset_net] getITerms] {
-        set gap [distance $meta_place [centre [$iterm getInst]]]
-        if {$reset_anchor eq "" || $gap < [lindex $reset_anchor 1]} {
-            set reset_anchor [list $iterm $gap]
-        }
-    }
-    set reset_anchor [lindex $reset_anchor 0]
-
     # Rewire
     # Tie nets that lose a pin and the gated flop's old next-state net are routed anew; the reset and clock nets
     # keep their wires and gain a branch from their anchor pin.
@@ -171,7 +177,9 @@ if {$step eq "connect"} {
     }
     join_net [pin_of $meta CLK] [$clock_leaf getName]
     join_net [pin_of $stable CLK] [$clock_leaf getName]
-    join_net [pin_of $meta D] $reset_net
+    join_net [pin_of [dict get $used port] A] $reset_net
+    join_net [pin_of [dict get $used port] Y] eco2_ring_rst_n_buffered
+    join_net [pin_of $meta D] eco2_ring_rst_n_buffered
     join_net [pin_of $meta QN] eco2_ring_rst_meta_n
     join_net [pin_of [dict get $used meta_q] A] eco2_ring_rst_meta_n
     join_net [pin_of [dict get $used meta_q] Y] eco2_ring_rst_meta
@@ -183,13 +191,13 @@ if {$step eq "connect"} {
     join_net [pin_of $ready A1] [$old_next getName]
     join_net [pin_of $gated_flop D] eco2_core_ready_next
     join_net [pin_of $ready Y] eco2_core_ready_next
-    lappend reroute eco2_ring_rst_meta_n eco2_ring_rst_meta eco2_ring_rst_seen_n eco2_ring_rst_seen \
+    lappend reroute eco2_ring_rst_n_buffered eco2_ring_rst_meta_n eco2_ring_rst_meta eco2_ring_rst_seen_n eco2_ring_rst_seen \
         eco2_core_ready_next
 
     # Record the used spares, the nets to route anew and the branches
     set file [open $eco_dir/stage/used_spares.csv w]
     puts $file "instance,type,role"
-    foreach {role type cell} $spare_roles {
+    foreach {role type cell place} $spare_roles {
         puts $file "[dict get $used $role],$type,$role"
     }
     close $file
@@ -197,7 +205,8 @@ if {$step eq "connect"} {
     puts $file [join [lsort -unique $reroute] \n]
     close $file
     set file [open $eco_dir/stage/branches.txt w]
-    puts $file [list $reset_net [[$reset_anchor getInst] getName] [[$reset_anchor getMTerm] getName] $meta D]
+    puts $file [list $reset_net [[$reset_anchor getInst] getName] [[$reset_anchor getMTerm] getName] \
+        [dict get $used port] A]
     puts $file [list [$clock_leaf getName] [[$clock_anchor getInst] getName] CLK $meta CLK $stable CLK]
     close $file
     write_db $eco_dir/stage/connect.odb

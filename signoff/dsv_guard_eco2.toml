@@ -59,7 +59,7 @@ to_ns = "virus_end_ns"
 [frozen]
 start = "build/dsv_guard/final/dsv_guard.def"
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "ECO 2 is a metal-only change on release 2.0: it rewires five of that release's spare cells into the ring reset view and the ready flop's next state, and routes the nets whose pins change on M2 to M4, joining new branches to the ring reset and a clock leaf whose wires stay as they were"
+reason = "ECO 2 is a metal-only change on release 2.0: it rewires six of that release's spare cells into a buffer of ring_rst_n, the ring reset view and the gate on the ready flop's next state, and routes the nets whose pins change on M2 to M4, joining new branches to the ring reset and a clock leaf whose wires stay as they were"
 
 # Scan chains are stitched after placement
 [[inserted]]
