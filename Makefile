@@ -707,3 +707,17 @@ eco2-picture: $(ECO2)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.def scripts/e
 	python3 scripts/eco_picture.py $(LEVEL)/final/dsv_guard.def $(ECO2)/final/dsv_guard.def \
 		--used $(ECO2)/stage/used_spares.csv --mark 'u_reg_ring.core_ready$$_SDFFE_PP0P_' \
 		--window 101 52 114 61 --width 1000 --png runs/eco2.png
+
+# Setup and hold through ECO 2's cells, in each mode at SS and FF, with the parasitics of a sign-off run of the ECO
+# (PATHS_SPEF_DIR holds its extractions), each mode and corner in a session of its own
+.PHONY: eco2-paths
+ECO2_PATH_RUNS := $(foreach mode,func shift capture,$(mode)_ss $(mode)_ff)
+eco2-paths: $(foreach run,$(ECO2_PATH_RUNS),$(ECO2)/paths/$(run).log)
+	@cat $^ | grep "^eco2 paths:"
+$(ECO2)/paths/%.log: LEVEL = $(ECO2)
+$(ECO2)/paths/%.log: $(ECO2)/final/dsv_guard.def flow/eco2_paths.tcl flow/views_corners.tcl
+	@mkdir -p $(@D)
+	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_USED=$(ECO2)/stage/used_spares.csv \
+		PATHS_SPEF=$(PATHS_SPEF_DIR)/$(subst ss,SS,$(subst ff,FF,$(word 2,$(subst _, ,$*)))).spef \
+		$(call layout,flow/eco2_paths.tcl,$@.run) || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
