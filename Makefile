@@ -258,6 +258,32 @@ bench-refusal: $(RTL) $(REFUSAL_SYNTH) $(REFUSAL_FINAL) $(REFUSAL_BENCH) $(MACRO
 		[ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
+# Clear assertions in the guard testbench's runs, on the RTL
+# The two rules of a clear that the proof of lookup_open assumes are bound into the allow-list, which the sign-off's
+# bench may not reach, so this check compiles them in and runs every bench run of the design description on the RTL.
+# Each run must end with BENCH PASS and check the rules in some cycles. CLEAR_BENCH names the testbench's folder (the
+# ECO's patched copy for its RTL) and CLEAR_EXTRA adds files, such as a scratch bench that forces a broken rule.
+CLEAR := $(BUILD)/clear_assertions
+CLEAR_BENCH ?= tb
+CLEAR_EXTRA ?=
+.PHONY: clear-assertions
+clear-assertions: $(RTL) tests/clear_assertions.svh design.json $(MACRO_MODELS)
+	@mkdir -p $(CLEAR)
+	@status=0; runs=0; \
+	while read -r plusargs; do \
+		runs=$$((runs + 1)); log=$(CLEAR)/run$$runs.log; \
+		timeout $(SIM_TIMEOUT) $(call simulate,dsv_guard_tb,-DCLEAR_ASSERTIONS -I$(CLEAR_BENCH) -Itests \
+			$(CLEAR_BENCH)/dsv_tb_pkg.sv $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(CLEAR_BENCH)/dsv_guard_tb.sv $(CLEAR_EXTRA) \
+			$$plusargs,$$log) || true; \
+		checked=$$(sed -n 's/.*clear assertions: \([0-9]*\) cycles checked.*/\1/p' $$log | tail -1); \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1) || verdict="no verdict"; \
+		echo "clear assertions $$plusargs: $${verdict#BENCH }, $${checked:-no} cycles checked"; \
+		[ "$$verdict" = "BENCH PASS" ] && [ "$${checked:-0}" -gt 0 ] || status=1; \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	[ $$runs -gt 0 ] || status=1; \
+	if [ $$status -eq 0 ]; then echo "clear assertions: PASS, $$runs runs"; else echo "clear assertions: FAIL"; fi; \
+	exit $$status
+
 # Clock tree, timing repair and legalization
 .PHONY: cts route fill eco gds handoff power-libs bumps signoff own-checks routed-picture routed-check
 $(LEVEL)/cts/inputs.sha: $(LEVEL)/place/detail.odb flow/clock_tree.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
@@ -537,7 +563,8 @@ CHECKED ?= release
 ifeq ($(CHECKED),eco2)
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check spare-check views views-check-lef views-check-model views-check-sdc \
-		views-check-spef ring-reset bench-refusal LEVEL=$(ECO2) RTL="$(ECO2_RTL)" THREADS=$(ECO2_THREADS) \
+		views-check-spef ring-reset bench-refusal clear-assertions LEVEL=$(ECO2) RTL="$(ECO2_RTL)" \
+		THREADS=$(ECO2_THREADS) CLEAR=$(ECO2)/clear_assertions CLEAR_BENCH=$(ECO2)/tb \
 		SCAN_NETLIST=$(ECO2)/final/dsv_guard.v SCAN_STITCH_LOG=$(LEVEL)/place/stitched.log XCHECK=$(ECO2)/xcheck \
 		RING_RESET=$(ECO2)/ring_reset RING_RESET_SYNTH=$(ECO2_NETLIST) REFUSAL=$(ECO2)/refusal \
 		REFUSAL_SYNTH=$(ECO2_NETLIST) SPARE_USED=$(ECO2)/stage/used_spares.csv \
@@ -545,6 +572,7 @@ own-checks:
 else
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset-release2 bench-refusal \
+		clear-assertions \
 		SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 endif
 

@@ -2,7 +2,11 @@
 
 `timescale 1ns/1ps
 
+// The clear assertions reach inside the design, which the sign-off's bench may not, so only the own check
+// (make clear-assertions) compiles them in.
+`ifdef CLEAR_ASSERTIONS
 `include "clear_assertions.svh"
+`endif
 
 module dsv_guard_tb;
   import dsv_tb_pkg::*;
@@ -212,8 +216,10 @@ module dsv_guard_tb;
     if (finished)
       return;
     report_ring_times();
+`ifdef CLEAR_ASSERTIONS
     note($sformatf("clear assertions: %0d cycles checked", clear_assertions::cycles_checked));
     take_assertion_failures();
+`endif
     report_errors();
     finished = 1;
     if (sweep_checks > 0) begin
@@ -233,11 +239,13 @@ module dsv_guard_tb;
     error_total++;
   endfunction
 
+`ifdef CLEAR_ASSERTIONS
   // Take the failures of the bound assertions as errors of the run
   function automatic void take_assertion_failures();
     while (clear_assertions::failures.size() > 0)
       fail(clear_assertions::failures.pop_front());
   endfunction
+`endif
 
   always @(negedge clk)
     take_assertion_failures();

@@ -39,7 +39,7 @@ module lookup_open_proof (
   // Start a clear only with the decision path drained
   // The seed change and the memory test start their clear after the drain, with the west edge held. This and the
   // next assumption are not proved at the guard's level, but the guard testbench asserts both in every run on the RTL
-  // (allow_list_clear_assertions, bound into allow_list).
+  // of the clear assertions check (allow_list_clear_assertions, bound into allow_list).
 `ifndef FREE_CLEAR_START
   always @*
     if (clear_start)
