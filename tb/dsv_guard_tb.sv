@@ -245,10 +245,10 @@ module dsv_guard_tb;
     while (clear_assertions::failures.size() > 0)
       fail(clear_assertions::failures.pop_front());
   endfunction
-`endif
 
   always @(negedge clk)
     take_assertion_failures();
+`endif
 
   initial forever begin
     wait (error_total > error_count);
