@@ -718,7 +718,7 @@ $(ECO2)/stage/report.log: $(ECO2)/eco/shift.odb
 eco2-report: $(ECO2)/stage/report.log
 
 # Hand the ECO's files to sign-off, beside the release's
-eco2-handoff: eco2 $(ECO2)/design.json
+eco2-handoff: eco2 $(ECO2_NETLIST) $(ECO2)/design.json
 ifneq ($(abspath $(ECO2)),$(abspath build/eco2))
 	@mkdir -p build/eco2/synth build/eco2/final build/eco2/stage
 	cp --remove-destination $(ECO2_NETLIST) build/eco2/synth/
