@@ -350,7 +350,11 @@ no ready. A node takes a request whose hop count has run out and forwards every
 other flit two ``ring_clk`` cycles later, so a full loop of 16 slices takes 32
 cycles. The registers live in the core domain and are reached through a
 request and acknowledge handshake with two-flop synchronisers in both
-directions.
+directions. The node sets the request's write bit, address and data before it
+raises the request and holds them until it takes the next request header or
+is reset. The core reads them only while its synchroniser shows the request
+high, so they have been steady for at least one ``clk`` cycle when an access
+starts.
 
 After a core reset the core serves a request only once it has seen the node's
 request low, so a request that straddles the reset is refused by the node and
@@ -380,11 +384,15 @@ counting the first edge that samples the new level as edge 1, so at least
 12 ns after the change. The core sees the change two ``clk`` edges after it,
 or three when the first sample is metastable, which is at most 2.82 ns. The
 core therefore always sees a ring reset start before the node is reset and
-sees it end before the node leaves reset. A core that leaves its own reset
-while the node is still unreset finds ``core_ready`` held clear, so it starts
-no access on whatever its request synchroniser holds. It becomes ready after
-the ring reset, once it has seen the request that the node's reset drove low.
-Both resets can therefore be released in either order at power-on
+sees it end before the node leaves reset. The last access that the core can
+start ends by 3.76 ns after ``ring_rst_n`` falls, or by 11.29 ns for a
+``KEY_WRITE``, which takes up to 8 more cycles for its row (*dsv_guard ports
+and registers*, section *Response time*). The node's reset therefore never
+changes the request's fields while the core still uses them. A core that
+leaves its own reset while the node is still unreset finds ``core_ready`` held
+clear, so it starts no access on whatever its request synchroniser holds. It
+becomes ready after the ring reset, once it has seen the request that the
+node's reset drove low. Both resets can therefore be released in either order at power-on
 (*dsv_guard chip integration*, section *Clocks and resets*).
 
 Release 2.0 has no view of the ring reset in the core. Its request
