@@ -125,9 +125,10 @@ equiv: $(LEVEL)/place/detail.odb
 
 # Proofs of the testbench's surviving mutants
 # Each proof shows at its unit, or at a composition of units, that the mutated term equals the original in every
-# reachable state. The solver's folder is given without the build link, and its files are read from tests/formal.
-# A proof still open after MUTANT_PROOF_BUDGET seconds is stopped and fails.
-MUTANT_PROOFS := lookup_open frame_option_stopped credits_full
+# reachable state, or runs the unit beside its mutated copy, which the job patches from rtl/. The solver's folder is
+# given without the build link, and its files are read from tests/formal. A proof still open after
+# MUTANT_PROOF_BUDGET seconds is stopped and fails.
+MUTANT_PROOFS := lookup_open frame_option_stopped kw_tenant credits_full
 MUTANT_PROOF_BUDGET ?= 1800
 .PHONY: mutant-proofs mutant-equiv
 mutant-proofs: $(foreach proof,$(MUTANT_PROOFS),$(LEVEL)/formal/$(proof).proof)
@@ -137,6 +138,8 @@ $(LEVEL)/formal/%.proof: tests/formal/%.sby tests/formal/%.sv tests/formal/icg_m
 	@work=$$(realpath $(@D))/$*; cd tests/formal && \
 		timeout $(MUTANT_PROOF_BUDGET) sby -f -d $$work $*.sby prove > $$work.log 2>&1; status=$$?; \
 		grep -E "summary: (engine|Elapsed clock|  failed)|DONE" $$work.log; exit $$status
+
+$(LEVEL)/formal/kw_tenant.proof: tests/formal/kw_tenant.patch
 
 # Equivalence runs of the surviving mutants at their units' ports, which left them undecided or not equal
 mutant-equiv:
