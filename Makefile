@@ -566,7 +566,7 @@ CHECKED ?= release
 ifeq ($(CHECKED),eco2)
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check spare-check views views-check-lef views-check-model views-check-sdc \
-		views-check-spef ring-reset bench-refusal clear-assertions LEVEL=$(ECO2) RTL="$(ECO2_RTL)" \
+		views-check-spef ring-reset bench-refusal clear-assertions bench-requests LEVEL=$(ECO2) RTL="$(ECO2_RTL)" \
 		THREADS=$(ECO2_THREADS) CLEAR=$(ECO2)/clear_assertions CLEAR_BENCH=$(ECO2)/tb \
 		SCAN_NETLIST=$(ECO2)/final/dsv_guard.v SCAN_STITCH_LOG=$(LEVEL)/place/stitched.log XCHECK=$(ECO2)/xcheck \
 		RING_RESET=$(ECO2)/ring_reset RING_RESET_SYNTH=$(ECO2_NETLIST) REFUSAL=$(ECO2)/refusal \
@@ -683,6 +683,35 @@ $(ECO2_TB): $(ECO2)/tb/patched.sha
 $(ECO2)/design.json: design.json $(ECO2_RTL) $(ECO2_TB) scripts/eco_design.py
 	python3 scripts/eco_design.py design.json $(ECO2) $@
 eco2-design: $(ECO2)/design.json
+
+# Request data against the proof of the kw_tenant mutant
+# The guard testbench's twelve runs on ECO 2's patched RTL and testbench, with the assertions of
+# tests/request_assertions.sv bound into reg_block, which check the proof's three assumptions in every clk cycle.
+# Every run must end with BENCH PASS and report its checks with no failure, and a run without both lines fails. The
+# assertions stay out of the bench that sign-off runs, because its rules keep that bench outside the design.
+# REQUEST_RTL and REQUEST_TB name another design and bench, such as release 2.0's RTL and tb, whose resets run
+# fails the key write rule.
+REQUESTS := $(BUILD)/requests
+REQUEST_RTL ?= $(ECO2_RTL)
+REQUEST_TB ?= $(ECO2)/tb
+REQUEST_RUNS := $(shell python3 -c "import json; print(len(json.load(open('design.json'))['bench']['plusargs']))")
+.PHONY: bench-requests
+bench-requests: $(REQUEST_RTL) $(ECO2_TB) tests/request_assertions.sv $(MACRO_MODELS) $(CELL_MODELS)
+	@rm -rf $(REQUESTS) && mkdir -p $(REQUESTS)
+	@status=0; for run in $$(seq 0 $$(( $(REQUEST_RUNS) - 1 ))); do \
+		plusargs=$$(python3 -c "import json; print(json.load(open('design.json'))['bench']['plusargs'][$$run])"); \
+		timeout $(SIM_TIMEOUT) $(call simulate,dsv_guard_tb,-I$(REQUEST_TB) $(REQUEST_TB)/dsv_tb_pkg.sv \
+			$(REQUEST_RTL) $(MACRO_MODELS) $(CELL_MODELS) tests/request_assertions.sv $(REQUEST_TB)/dsv_guard_tb.sv \
+			$$plusargs,$(REQUESTS)/run$$run.log) || true; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(REQUESTS)/run$$run.log | tail -1) || verdict="no verdict"; \
+		checks=$$(grep -E "^request assertions: [0-9]+ accesses" $(REQUESTS)/run$$run.log | tail -1) || \
+			checks="request assertions: no report"; \
+		echo "bench requests $$plusargs: $${verdict#BENCH }, $${checks#request assertions: }"; \
+		grep -m 1 "^request assertions: error" $(REQUESTS)/run$$run.log || true; \
+		[ "$$verdict" = "BENCH PASS" ] && [ "$${checks%, 0 failures}" != "$$checks" ] || status=1; \
+	done; \
+	[ $$status -eq 0 ] && echo "bench requests: PASS, $(REQUEST_RUNS) runs" || echo "bench requests: FAIL"; \
+	exit $$status
 
 # ECO 2's layout stage, one saved database a step
 # The stage starts from release 2.0's final database and fails unless its DEF is release 2.0's, byte for byte. The
