@@ -241,7 +241,7 @@ REFUSAL := $(BUILD)/refusal
 REFUSAL_PLUSARGS ?=
 REFUSAL_SYNTH ?= $(NETLIST)
 REFUSAL_FINAL ?= $(LEVEL)/final/dsv_guard.v
-REFUSAL_BENCH := tb/dsv_tb_pkg.sv tb/dsv_guard_tb.sv tb/dsv_guard_runs.svh tb/clear_assertions.svh
+REFUSAL_BENCH := tb/dsv_tb_pkg.sv tb/dsv_guard_tb.sv tb/dsv_guard_runs.svh
 REFUSAL_RUN = $(MACRO_MODELS) $(CELL_MODELS) tb/dsv_guard_tb.sv +test=registers +refusal $(REFUSAL_PLUSARGS)
 .PHONY: bench-refusal
 bench-refusal: $(RTL) $(REFUSAL_SYNTH) $(REFUSAL_FINAL) $(REFUSAL_BENCH) $(MACRO_MODELS) $(CELL_MODELS)
