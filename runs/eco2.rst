@@ -166,9 +166,17 @@ The worst paths of release 2.1 are release 2.0's: ``s_axis_tdata[10]`` to
 shift, ``u_dns_parser.index2[1]`` to ``option_table3[207]`` for hold in func
 at FF, and ``ring_in_data[8]`` to ``u_reg_ring.u_node.in_data[8]`` for hold
 in shift and capture at FF. None of them meets an ECO net. The functional
-setup path at TT and FF reads 0.4 ps more and 1.6 ps less than in run P's
-record, a difference of the two runs and not of the paths, which cross no
-changed net.
+setup path from ``s_axis_tdata[10]`` reads 1.6 ps less at FF and 0.3 ps more
+at TT than on release 2.0, which the release run of this commit judged again
+with the same figures as run P's record. Sign-off times the ports against the
+mean arrival of the clock tree, so the input budget of that path is taken
+from a register at the mean arrival. The ECO's two flops on the clock leaf
+move that register from ``u_dns_parser.name_table2[131]`` (248.5 ps at FF) to
+``u_verdict_ctrl.gen_entry[4].fields[79]`` (250.2 ps), and the input delay
+with it (860.2 ps to 861.8 ps at FF), while the path itself is unchanged::
+
+    release 2.0:  0.6117    0.8602 ^ input external delay   ...   0.1742   slack (MET)
+    release 2.1:  0.6117    0.8618 ^ input external delay   ...   0.1726   slack (MET)
 
 Through the ECO's cells, ``make eco2-paths`` times each mode at SS and FF
 with the record run's parasitics:
