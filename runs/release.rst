@@ -1,6 +1,56 @@
 Release run
 ===========
 
+Release 2.1
+-----------
+
+Release 2.1 is commit ``ec4293c``, judged by ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout (80 minutes). The
+target built release 2.0's layout from synthesis, ECO 2 on its final
+database, ran both sign-off configurations with the release bars one after
+the other, and then the own checks of each layout. The base's final DEF is
+release 2.0's (``sha256sum`` ``930820cbf7fa01b1...``), and ECO 2's equals the
+build whose ``--record`` run wrote its rows of ``runs/signoff.csv`` at
+``3461d7b`` (``1f77bc4c587e3da2...``)::
+
+    eco2: start layout is release 2.0's, sha256 930820cbf7fa01b13c5abcf8572d43a1f66303d3a176f6a8885564bb9df0e905
+    SIGNOFF PASS dsv_guard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dsv_guard_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both record checks compared their figures with ``runs/signoff.csv`` (23
+items each) and passed. The equivalence groups noted 21 of 48,764 and 23 of
+48,770 compare points resting on 20,000 random cycles, as the bars allow.
+The own checks of release 2.0's layout::
+
+    scan flush: pass, 16 chains, 17280 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    spare check: pass: 1800 spares and 360 tie cells in 68 clusters
+    views check lef: pass
+    views check model ss: pass, 2050 arcs within 3.0 ps   (and tt, ff)
+    views check sdc func: pass   (and shift, capture)
+    views check spef: pass   (SS, TT and FF)
+    ring reset: PASS, 33 case runs as expected   (ring-reset-release2: the three late cases fail on both netlists, as held)
+    bench refusal rtl: PASS (7 writes refused, 7 accepted)   (and synth, final)
+    clear assertions: PASS, 12 runs
+
+and of ECO 2's layout, whose views are the hand-off views of release 2.1::
+
+    scan flush: pass, 16 chains, 17280 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    spare check: pass: 1794 spares, 6 in use, and 360 tie cells in 68 clusters
+    views check lef: pass
+    views check model ss: pass, 2050 arcs within 3.0 ps   (and tt, ff)
+    views check sdc func: pass   (and shift, capture)
+    views check spef: pass   (SS, TT and FF)
+    ring reset: PASS, 33 case runs as expected   (all eleven cases on the patched RTL, its synthesis and the final netlist)
+    bench refusal rtl: PASS (7 writes refused, 7 accepted)   (and synth, final)
+    clear assertions: PASS, 12 runs
+    bench requests: PASS, 12 runs
+
+The target exited 0.
+
 Release 2.0
 -----------
 
