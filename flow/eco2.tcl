@@ -52,6 +52,17 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Count the violations of a router's report, none where it wrote no report
+proc count_markers {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set report [open $path]
+    set markers [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    return $markers
+}
+
 # Read the lines of a list that the connect step wrote
 proc read_lines {name} {
     global eco_dir
@@ -290,13 +301,7 @@ if {$step eq "route"} {
     }
 
     # Count what is left
-    set markers 0
-    if {[file exists $eco_dir/stage/route.drc.rpt]} {
-        set report [open $eco_dir/stage/route.drc.rpt]
-        set markers [regexp -all -line {^\s*violation type} [read $report]]
-        close $report
-    }
-    puts "eco2: $markers routing violations"
+    puts "eco2: [count_markers $eco_dir/stage/route.drc.rpt] routing violations"
     puts "eco2: [check_antennas -report_file $eco_dir/stage/route.antenna.rpt] antenna violations"
     write_db $eco_dir/eco/shift.odb
     write_def $eco_dir/eco/shift.def
@@ -308,12 +313,7 @@ if {$step eq "report"} {
     # Check the joined wires
     # The route step sees each branch's anchor pin under its held wires as a short of two nets; joined, they are one.
     drt::check_drc -output_file $eco_dir/stage/check.drc.rpt
-    set markers 0
-    if {[file exists $eco_dir/stage/check.drc.rpt]} {
-        set report [open $eco_dir/stage/check.drc.rpt]
-        set markers [regexp -all -line {^\s*violation type} [read $report]]
-        close $report
-    }
+    set markers [count_markers $eco_dir/stage/check.drc.rpt]
     puts "eco2 report: $markers routing violations on the joined layout"
     if {$markers > 0} {
         error "eco2 report: the joined layout has $markers routing violations ($eco_dir/stage/check.drc.rpt)"
