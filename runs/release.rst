@@ -49,7 +49,8 @@ and of ECO 2's layout, whose views are the hand-off views of release 2.1::
     clear assertions: PASS, 12 runs
     bench requests: PASS, 12 runs
 
-The target exited 0.
+The target exited 0. CI passed 7 of 7 steps on a fresh clone of
+``ec4293c`` with an empty ``HOME``, ECO 2's design and bench step among them.
 
 Release 2.0
 -----------
