@@ -1,16 +1,10 @@
 # Clock arrivals by tree
 
 # Read one corner and one mode
-# Each corner is read in a session of its own, so that no clock latency mixes corners.
-source [file join [file dirname [info script]] views_corners.tcl]
+source [file join [file dirname [info script]] timing_session.tcl]
 set corner $::env(ARRIVAL_CORNER)
 set mode $::env(ARRIVAL_MODE)
-read_corner_libraries $corner
-read_db $build_dir/final/dsv_guard.odb
-read_spef $::env(ARRIVAL_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+read_timing_session $corner $mode $::env(ARRIVAL_SPEF)
 
 # Collect the registers behind the ring clock's mux
 # The database escapes brackets in names and the timer does not, so the escapes are dropped.

@@ -1,15 +1,10 @@
 # Paths through ECO 2's cells
 
 # Read one corner and one mode
-source [file join [file dirname [info script]] views_corners.tcl]
+source [file join [file dirname [info script]] timing_session.tcl]
 set corner $::env(PATHS_CORNER)
 set mode $::env(PATHS_MODE)
-read_corner_libraries $corner
-read_db $build_dir/final/dsv_guard.odb
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+read_timing_session $corner $mode $::env(PATHS_SPEF)
 
 # Read the used spares
 set file [open $::env(PATHS_USED)]

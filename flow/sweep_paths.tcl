@@ -1,13 +1,8 @@
 # Setup paths of the sweep counters
 
 # Read the slow corner and the functional mode
-source [file join [file dirname [info script]] views_corners.tcl]
-read_corner_libraries ss
-read_db $build_dir/final/dsv_guard.odb
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] timing_session.tcl]
+read_timing_session ss func $::env(PATHS_SPEF)
 
 # Collect the registers
 # The counters are those that ECO 1 added: the allow-list's sweep increments, their events in the register block and
