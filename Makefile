@@ -266,6 +266,8 @@ bench-refusal: $(RTL) $(REFUSAL_SYNTH) $(REFUSAL_FINAL) $(REFUSAL_BENCH) $(MACRO
 # bench may not reach, so this check compiles them in and runs every bench run of the design description on the RTL.
 # Each run must end with BENCH PASS and check the rules in some cycles. CLEAR_BENCH names the testbench's folder (the
 # ECO's patched copy for its RTL) and CLEAR_EXTRA adds files, such as a scratch bench that forces a broken rule.
+# The bench runs of the design description, one a line, for the checks that run them outside sign-off
+bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 CLEAR := $(BUILD)/clear_assertions
 CLEAR_BENCH ?= tb
 CLEAR_EXTRA ?=
@@ -282,7 +284,7 @@ clear-assertions: $(RTL) tests/clear_assertions.svh design.json $(MACRO_MODELS)
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1) || verdict="no verdict"; \
 		echo "clear assertions $$plusargs: $${verdict#BENCH }, $${checked:-no} cycles checked"; \
 		[ "$$verdict" = "BENCH PASS" ] && [ "$${checked:-0}" -gt 0 ] || status=1; \
-	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	done < <($(bench_runs)); \
 	[ $$runs -gt 0 ] || status=1; \
 	if [ $$status -eq 0 ]; then echo "clear assertions: PASS, $$runs runs"; else echo "clear assertions: FAIL"; fi; \
 	exit $$status
@@ -337,11 +339,11 @@ eco: $(LEVEL)/eco/shift.odb
 # Final views and GDS
 # The shift round's outputs are the final layout. The GDS holds the kit's cells, the macros as empty black boxes, and the
 # pins drawn as metal.
+# $(call copy_final,LEVEL) copies a level's shift round to its final folder, ECO 2's too.
+copy_final = mkdir -p $(1)/final && cp $(1)/eco/shift.odb $(1)/final/dsv_guard.odb && \
+	cp $(1)/eco/shift.v $(1)/final/dsv_guard.v && cp $(1)/eco/shift.def $(1)/final/dsv_guard.def
 $(LEVEL)/final/dsv_guard.def: $(LEVEL)/eco/shift.odb
-	@mkdir -p $(@D)
-	cp $(LEVEL)/eco/shift.odb $(@D)/dsv_guard.odb
-	cp $(LEVEL)/eco/shift.v $(@D)/dsv_guard.v
-	cp $(LEVEL)/eco/shift.def $@
+	$(call copy_final,$(LEVEL))
 $(LEVEL)/final/dsv_guard.gds: $(LEVEL)/final/dsv_guard.def flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ > $(LEVEL)/final/stream_gds.log 2>&1 || { tail $(LEVEL)/final/stream_gds.log; exit 1; }
 	@grep "^stream gds" $(LEVEL)/final/stream_gds.log
@@ -589,7 +591,7 @@ routed-check: $(LEVEL)/final/dsv_guard.def
 # nets they load, at SS with the parasitics of a sign-off run (PATHS_SPEF_DIR holds its SS extraction).
 PATHS_SPEF_DIR ?= build/signoff/dsv_guard/parasitics
 .PHONY: sweep-paths
-sweep-paths: $(LEVEL)/final/dsv_guard.def flow/sweep_paths.tcl flow/views_corners.tcl
+sweep-paths: $(LEVEL)/final/dsv_guard.def flow/sweep_paths.tcl flow/timing_session.tcl flow/views_corners.tcl
 	@mkdir -p $(LEVEL)/paths
 	PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef $(call layout,flow/sweep_paths.tcl,$(LEVEL)/paths/sweep.log) || \
 		{ tail -20 $(LEVEL)/paths/sweep.log; exit 1; }
@@ -603,7 +605,8 @@ ARRIVAL_RUNS := $(foreach mode,func shift capture,$(foreach corner,SS TT FF,$(mo
 .PHONY: clock-arrivals
 clock-arrivals: $(foreach run,$(ARRIVAL_RUNS),$(LEVEL)/arrivals/$(run).log)
 	@cat $^ | grep "^clock arrivals:"
-$(LEVEL)/arrivals/%.log: $(LEVEL)/final/dsv_guard.def flow/clock_arrivals.tcl flow/views_corners.tcl
+$(LEVEL)/arrivals/%.log: $(LEVEL)/final/dsv_guard.def flow/clock_arrivals.tcl flow/timing_session.tcl \
+		flow/views_corners.tcl
 	@mkdir -p $(@D)
 	ARRIVAL_MODE=$(word 1,$(subst _, ,$*)) ARRIVAL_CORNER=$(word 2,$(subst _, ,$*)) \
 		ARRIVAL_SPEF=$(ARRIVAL_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef $(call layout,flow/clock_arrivals.tcl,$@.run)
@@ -694,12 +697,11 @@ eco2-design: $(ECO2)/design.json
 REQUESTS := $(BUILD)/requests
 REQUEST_RTL ?= $(ECO2_RTL)
 REQUEST_TB ?= $(ECO2)/tb
-REQUEST_RUNS := $(shell python3 -c "import json; print(len(json.load(open('design.json'))['bench']['plusargs']))")
 .PHONY: bench-requests
 bench-requests: $(REQUEST_RTL) $(ECO2_TB) tests/request_assertions.sv $(MACRO_MODELS) $(CELL_MODELS)
 	@rm -rf $(REQUESTS) && mkdir -p $(REQUESTS)
-	@status=0; for run in $$(seq 0 $$(( $(REQUEST_RUNS) - 1 ))); do \
-		plusargs=$$(python3 -c "import json; print(json.load(open('design.json'))['bench']['plusargs'][$$run])"); \
+	@status=0; run=0; \
+	while read -r plusargs; do \
 		timeout $(SIM_TIMEOUT) $(call simulate,dsv_guard_tb,-I$(REQUEST_TB) $(REQUEST_TB)/dsv_tb_pkg.sv \
 			$(REQUEST_RTL) $(MACRO_MODELS) $(CELL_MODELS) tests/request_assertions.sv $(REQUEST_TB)/dsv_guard_tb.sv \
 			$$plusargs,$(REQUESTS)/run$$run.log) || true; \
@@ -709,8 +711,10 @@ bench-requests: $(REQUEST_RTL) $(ECO2_TB) tests/request_assertions.sv $(MACRO_MO
 		echo "bench requests $$plusargs: $${verdict#BENCH }, $${checks#request assertions: }"; \
 		grep -m 1 "^request assertions: error" $(REQUESTS)/run$$run.log || true; \
 		[ "$$verdict" = "BENCH PASS" ] && [ "$${checks%, 0 failures}" != "$$checks" ] || status=1; \
-	done; \
-	[ $$status -eq 0 ] && echo "bench requests: PASS, $(REQUEST_RUNS) runs" || echo "bench requests: FAIL"; \
+		run=$$((run + 1)); \
+	done < <($(bench_runs)); \
+	[ $$run -gt 0 ] || status=1; \
+	[ $$status -eq 0 ] && echo "bench requests: PASS, $$run runs" || echo "bench requests: FAIL"; \
 	exit $$status
 
 # ECO 2's layout stage, one saved database a step
@@ -719,7 +723,8 @@ bench-requests: $(REQUEST_RTL) $(ECO2_TB) tests/request_assertions.sv $(MACRO_MO
 # and views run as they do for the release, with the ECO's folder as the level.
 .PHONY: eco2 eco2-handoff eco2-report
 ECO2_START_SHA := 930820cbf7fa01b13c5abcf8572d43a1f66303d3a176f6a8885564bb9df0e905
-ECO2_LAYOUT = ECO_BUILD=$(ECO2) ECO_STEP=$(1) ECO_HOOKS=tools/eco_hooks.tcl ECO_START=$(LEVEL)/final/dsv_guard.odb ECO_SPARES=$(SPARE_LIST) \
+ECO2_LAYOUT = ECO_BUILD=$(ECO2) ECO_STEP=$(1) ECO_HOOKS=tools/eco_hooks.tcl ECO_START=$(LEVEL)/final/dsv_guard.odb \
+	ECO_SPARES=$(SPARE_LIST) \
 	$(call layout,flow/eco2.tcl,$(ECO2)/stage/$(1).log) || { tail -20 $(ECO2)/stage/$(1).log; exit 1; }
 ifneq ($(abspath $(LEVEL)),$(abspath $(ECO2)))
 $(ECO2)/stage/start.sha: $(LEVEL)/final/dsv_guard.def
@@ -737,10 +742,7 @@ $(ECO2)/eco/shift.odb: $(ECO2)/stage/connect.odb
 	@grep "^eco2:" $(ECO2)/stage/route.log
 $(ECO2)/stage/connect.odb $(ECO2)/eco/shift.odb: private override THREADS := $(ECO2_THREADS)
 $(ECO2)/final/dsv_guard.def: $(ECO2)/eco/shift.odb
-	@mkdir -p $(@D)
-	cp $(ECO2)/eco/shift.odb $(@D)/dsv_guard.odb
-	cp $(ECO2)/eco/shift.v $(@D)/dsv_guard.v
-	cp $(ECO2)/eco/shift.def $@
+	$(call copy_final,$(ECO2))
 endif
 eco2: $(ECO2)/final/dsv_guard.def $(ECO2)/stage/report.log
 	$(MAKE) --no-print-directory gds LEVEL=$(ECO2) THREADS=$(ECO2_THREADS) -o $(ECO2)/eco/shift.odb
@@ -775,7 +777,7 @@ ECO2_PATH_RUNS := $(foreach mode,func shift capture,$(mode)_ss $(mode)_ff)
 eco2-paths: $(foreach run,$(ECO2_PATH_RUNS),$(ECO2)/paths/$(run).log)
 	@cat $^ | grep "^eco2 paths:"
 $(ECO2)/paths/%.log: LEVEL = $(ECO2)
-$(ECO2)/paths/%.log: $(ECO2)/final/dsv_guard.def flow/eco2_paths.tcl flow/views_corners.tcl
+$(ECO2)/paths/%.log: $(ECO2)/final/dsv_guard.def flow/eco2_paths.tcl flow/timing_session.tcl flow/views_corners.tcl
 	@mkdir -p $(@D)
 	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_USED=$(ECO2)/stage/used_spares.csv \
 		PATHS_SPEF=$(PATHS_SPEF_DIR)/$(subst ss,SS,$(subst ff,FF,$(word 2,$(subst _, ,$*)))).spef \

@@ -52,6 +52,14 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Keep the nearer of the best so far, a list of the item and its distance, and a new item; the first wins a tie
+proc keep_nearest {best item gap} {
+    if {$best eq "" || $gap < [lindex $best 1]} {
+        return [list $item $gap]
+    }
+    return $best
+}
+
 # Count the violations of a router's report, none where it wrote no report
 proc count_markers {path} {
     if {![file exists $path]} {
@@ -78,9 +86,7 @@ if {$step eq "connect"} {
     set reset_anchor ""
     foreach iterm [[$block findNet $reset_net] getITerms] {
         set gap [distance [dict get $places gated] [centre [$iterm getInst]]]
-        if {$reset_anchor eq "" || $gap < [lindex $reset_anchor 1]} {
-            set reset_anchor [list $iterm $gap]
-        }
+        set reset_anchor [keep_nearest $reset_anchor $iterm $gap]
     }
     set reset_anchor [lindex $reset_anchor 0]
     dict set places reset [centre [$reset_anchor getInst]]
@@ -105,10 +111,7 @@ if {$step eq "connect"} {
             if {![string match "${cell}_*" $master]} {
                 error "eco2: spare $instance is $master, not $cell"
             }
-            set gap [distance $target [centre [find_inst $instance]]]
-            if {$best eq "" || $gap < [lindex $best 1]} {
-                set best [list $instance $gap]
-            }
+            set best [keep_nearest $best $instance [distance $target [centre [find_inst $instance]]]]
         }
         if {$best eq ""} {
             error "eco2: no free spare of type $type"
@@ -154,19 +157,18 @@ if {$step eq "connect"} {
     }
 
     # Clock the flops from the leaf whose nearest register is closest
-    set clock_net ""
+    set clock_anchor ""
     set meta_place [centre [find_inst [dict get $used meta]]]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] ne "CLK" || [string match ${spare_prefix}* [[$iterm getInst] getName]]} continue
-            set gap [distance $meta_place [centre [$iterm getInst]]]
-            if {$clock_net eq "" || $gap < [lindex $clock_net 1]} {
-                set clock_net [list $net $gap $iterm]
-            }
+            set inst_name [[$iterm getInst] getName]
+            if {[[$iterm getMTerm] getName] ne "CLK" || [string match ${spare_prefix}* $inst_name]} continue
+            set clock_anchor [keep_nearest $clock_anchor $iterm [distance $meta_place [centre [$iterm getInst]]]]
         }
     }
-    lassign $clock_net clock_leaf clock_gap clock_anchor
+    lassign $clock_anchor clock_anchor clock_gap
+    set clock_leaf [$clock_anchor getNet]
     puts [format "eco2: clock leaf %s, its register %s %.1f um from the first flop" [$clock_leaf getName] \
         [[$clock_anchor getInst] getName] [expr {$clock_gap / 1000.0}]]
 
@@ -202,8 +204,8 @@ if {$step eq "connect"} {
     join_net [pin_of $ready A1] [$old_next getName]
     join_net [pin_of $gated_flop D] eco2_core_ready_next
     join_net [pin_of $ready Y] eco2_core_ready_next
-    lappend reroute eco2_ring_rst_n_buffered eco2_ring_rst_meta_n eco2_ring_rst_meta eco2_ring_rst_seen_n eco2_ring_rst_seen \
-        eco2_core_ready_next
+    lappend reroute eco2_ring_rst_n_buffered eco2_ring_rst_meta_n eco2_ring_rst_meta eco2_ring_rst_seen_n \
+        eco2_ring_rst_seen eco2_core_ready_next
 
     # Record the used spares, the nets to route anew and the branches
     set file [open $eco_dir/stage/used_spares.csv w]
@@ -227,10 +229,10 @@ if {$step eq "connect"} {
 
 if {$step eq "route"} {
     # Route the changed nets alone, on M2 to M4
-    # The incremental global route lays guides only for the nets that it sees change, and the router keeps every
-    # other net's wires; the changed nets are held to M2 to M4 by the ECO's hook. Each branch net's wires are held as fixed shapes while a net of its own, from the anchor pin to the new pins,
-    # is routed; its wires are then joined to the held ones, which stay as they were. The other nets' wires stay in
-    # the router's view, and any that it moves are counted after the route.
+    # The incremental global route lays guides only for the nets that it sees change, and the changed nets are held
+    # to M2 to M4 by the ECO's hook. Each branch net's wires are held as fixed shapes while a net of its own, from the
+    # anchor pin to the new pins, is routed; its wires are then joined to the held ones, which stay as they were. The
+    # other nets' wires stay in the router's view; sign-off's frozen check counts every net whose wires changed.
     global_route -start_incremental
     set routed {}
     foreach name [read_lines reroute.txt] {
@@ -312,32 +314,11 @@ if {$step eq "route"} {
 if {$step eq "report"} {
     # Check the joined wires
     # The route step sees each branch's anchor pin under its held wires as a short of two nets; joined, they are one.
+    # The paths through the ECO's cells are timed apart, with sign-off's parasitics (make eco2-paths).
     drt::check_drc -output_file $eco_dir/stage/check.drc.rpt
     set markers [count_markers $eco_dir/stage/check.drc.rpt]
     puts "eco2 report: $markers routing violations on the joined layout"
     if {$markers > 0} {
         error "eco2 report: the joined layout has $markers routing violations ($eco_dir/stage/check.drc.rpt)"
     }
-
-    # Time the layout with its extraction
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $eco_dir/eco/shift.spef
-    puts "eco2 report: the design-wide slack is sign-off's; these are the paths through the ECO's cells"
-    set cells {}
-    foreach line [read_lines used_spares.csv] {
-        if {[string match "instance,*" $line]} continue
-        lappend cells [lindex [split $line ,] 0]
-    }
-    foreach cell $cells {
-        foreach {delay label} {max setup min hold} {
-            set outputs [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
-            set paths [find_timing_paths -path_delay $delay -through $outputs -group_path_count 1]
-            foreach path $paths {
-                puts [format "eco2 report: %s through %s: slack %.1f ps, %s to %s" $label $cell \
-                    [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
-            }
-        }
-    }
-    report_checks -path_delay max -through [get_pins [lindex $cells end]/Y] -format full_clock_expanded
-    report_checks -path_delay min -through [get_pins [lindex $cells end]/Y] -format full_clock_expanded
 }

@@ -65,7 +65,8 @@ Layout
 2.0's final database, which the make rule accepts only if its DEF has the
 sha256 ``930820cb...``, picks the spares, cuts their pins from their tie
 nets and joins them to their new nets. The route step routes, and the report
-step checks the result and times the paths through the new cells.
+step checks the joined result. The paths through the new cells are timed by
+``make eco2-paths`` with sign-off's parasitics, a mode and corner a session.
 
 Twelve nets are routed anew: the six new nets, the gated flop's old
 next-state net (``_039655_``), which lost the flop's ``D``, and the five tie
