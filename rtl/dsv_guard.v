@@ -244,6 +244,7 @@ module dsv_guard #(
     reg_ring u_reg_ring (
         .ring_clk            (ring_clk_muxed),
         .ring_rst            (ring_rst),
+        .ring_rst_n          (ring_rst_n),
         .clk                 (core_clk),
         .rst                 (rst),
         .ring_in_valid       (ring_in_valid),
