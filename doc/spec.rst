@@ -459,8 +459,17 @@ Test
 The block has full scan on the kit's scan flops, with 15 chains in the core
 domain and one in the ring domain, shifted from ``scan_clk`` at 100 MHz. The
 synchroniser and OCC flops stay out of the chains. Registers with a load
-enable, where wide, are clock-gated through the ``clock_gate`` wrapper, whose
-test enable is ``scan_en``.
+enable are clock-gated through the ``clock_gate`` wrapper as `Power`_ gives,
+and every gate's test enable is ``scan_en``. In shift mode every gate is
+therefore open, so each chain shifts one bit on every ``scan_clk`` edge,
+whatever the functional enables hold. In capture mode ``scan_en`` is low and
+each gate follows its functional enable, which is computed from the flops that
+the shift has loaded. The gate's latch samples the enable while the clock is
+low, so the launch pulse loads the registers whose enable the shifted state
+asserts, and the capture pulse loads those whose enable the launched state
+asserts, exactly as two functional cycles would. The enable logic is itself
+scan-tested, because its inputs are chain flops and its stuck faults change
+what the capture pulse loads.
 
 In release 2.1 the two flops of ``u_reg_ring.u_ring_rst_view`` are spare scan
 flops joined in metal. Their scan enable and scan input stay tied low, so they
@@ -654,6 +663,103 @@ uncertainty. The east outputs come from flops, and ``pass_axis_tready`` and
 40% of each clock outside, which is 376 ps for ``sec_time`` (registered at the
 edge, 537 ps inside after uncertainty) and 1.6 ns for the ring ports, whose
 outputs come from flops.
+
+Power
+=====
+
+The virus power of releases 2.0 and 2.1 is 73.1 mW at TT, of which the
+macros' fixed figures are 26.3 mW. Release 3.0 brings it to 65.8 mW or less
+at the same clock, outline, macro places and power grid, with the same
+testbench and virus workload. Of the 46.8 mW of logic and clock, the flops
+take 18.9 mW, the combinational cells 20.2 mW and the clock buffers and gates
+7.6 mW. A flop whose clock runs takes about 1.28 uW at 1.0625 GHz even when
+its data never moves, against 0.15 uW when its clock is stopped. The figures
+and the breakdown by unit are in ``runs/power_recovery.rst``.
+
+Clock gating of held registers
+------------------------------
+
+In release 2.1 about 7,000 flops are behind clock gates, but about 3,400
+more run their clock on every cycle and hold their value through a feedback
+mux or a synchronous reset, or take the same value again. These are the
+register block's configuration and counters, the parser's frame fields and
+sums, the allow-list's request heads, compare keys and sweep state, the
+verdict controller's queues and slots, and the stream buffer's descriptor
+fields. Each such set is gated through ``clock_gate`` by these rules:
+
+- One gate serves the registers of one unit that load under the same
+  condition, and is instantiated beside them. A set of fewer than four bits
+  keeps its mux, since a gate whose clock runs every cycle costs about as much
+  as four held flops.
+- The enable is the register's own load condition in that cycle, as the RTL
+  already writes it (a write strobe and its address, a valid handshake, a
+  counter's increment or carry), ORed with the synchronous reset or clear of
+  those registers, so that a reset always loads them. Bits that the old RTL
+  loads with the same value are left out of the enable.
+- The enable comes from flops of the registers' own clock domain and meets the
+  gate's setup to the rising clock edge in every mode and corner. It is timed
+  like any other path, with the gate's clock arrival, which lies before that of
+  the registers behind it.
+- A counter's low half is enabled by its increment, its clear or the reset, and
+  its high half only by the carry out of the low half, its clear or the reset.
+
+A gated register loads exactly in the cycles in which the old RTL changed or
+reloaded it, so the ports see no change in any cycle. In the first cycle after
+a reset ends, each gate's enable is computed from flops that the reset has
+just set, so the registers load only where their load condition holds in that
+cycle, as before. An enable that rises in the cycle in which a reset ends is
+sampled by the gate's latch during the low phase before the next edge, so the
+register loads on that edge, as the feedback mux did.
+
+Data gating
+-----------
+
+Two wide sets of registers load on every valid cycle although nothing reads
+their new value:
+
+- In the cookie hash, each stage carries the job's three message words,
+  although the first is read last at step 4, the second at step 8 and the
+  third at step 12 of the 20. Each word gets a gate of its own in each stage,
+  enabled while the slot holds a job whose next step still reads that word.
+  A word behind its last step keeps an older value that no later step reads.
+- The parser's option table and name table are loaded only on beats from which
+  the walk can read them (see `Units and pipeline`_): the name table while the
+  question name may lie in the beat, and the option table while the
+  additional section may. On other beats they keep the last value, which
+  nothing reads.
+
+These registers no longer match the old RTL's registers cycle for cycle,
+although every port and every register that is read still does.
+
+Layout
+------
+
+The tree builder keeps each gate as one instance and builds its registers'
+subtree below it, so that a stopped gate stops its leaf buffers and their
+wires too. Cells with setup slack above the margin at SS go to higher
+threshold voltages and smaller sizes after the clock tree and after global
+routing, down to 30 ps of slack plus the flow's margin, and the SLVT share may
+not rise above release 2.0's 16.0%. The power estimate at placement and after
+the clock tree uses the same virus activity and the same tool as the final
+figure.
+
+======================================  ===========  ==============================
+Lever                                   Estimate     Judged at
+======================================  ===========  ==============================
+clock gating of held registers          2.7 mW       synthesis and clock tree
+gated subtrees in the clock tree        0.5 mW       clock tree
+hash message words                      1.0 mW       synthesis
+parser option and name tables           0.8 mW       synthesis
+threshold voltage and size recovery     2.0 mW       clock tree and global route
+total                                   7.0 mW       final, sign-off's power
+======================================  ===========  ==============================
+
+The estimates come from release 2.0's final layout: the flops that each lever
+stops, at the difference between a running and a stopped clock, and the
+internal power of SLVT and LVT cells against RVT in the kit's TT views (SLVT
+about 1.7 times, LVT about 1.2 times). They add up to the 7.3 mW that the
+target needs only with little to spare, so every lever is judged on the
+estimate before the next is added.
 
 Power grid and IR budget
 ========================
