@@ -7,7 +7,7 @@ had no part in it, working concrete cases through it and recomputing its
 budgets. Every fault below was shown with its failing case, and the
 architecture was fixed before the RTL was written. Rows R1 to R15 come from
 the first review, rows S1 to S5 from a second review of the fixed
-architecture. *Haleakala-DSV guard* and *dsv_guard ports and registers* carry
+architecture, and rows P1 to P11 from the review of release 3.0's power plan. *Haleakala-DSV guard* and *dsv_guard ports and registers* carry
 each fix. A bench run is named by its ``+test=`` argument, and the case within
 it by the name that the testbench gives it: a task, a note that the run prints,
 or the message of a check. A row that no bench run can show names the flow or
@@ -219,6 +219,61 @@ sign-off check that covers it, and says so where nothing does.
      - ``+test=cases`` (case ``basic``, "forged hash, T = now, reserved 00 00
        01"), ``+test=latency`` ("forged server cookie, T = now, reserved set",
        two hash jobs)
+   * - P1
+     - The levers of the power plan add up to 7.0 mW, while 73.1 to 65.8 mW needs 7.3 mW, and the plan said they reached it.
+     - serious
+     - The plan now gives the sum as short of the target, adds the repair of failing paths only (release 2.0's repair after global routing swapped 9,088 cells' threshold on paths that met), and names the clock tree and the hold buffers as where the rest is sought.
+     - Sign-off's ``power_mw`` on the release's final layout against its goal of 65.8 mW, and the estimate of each lever in ``runs/power_recovery.rst``
+   * - P2
+     - The hash message lever counted 800 flops stopped, but at full rate the words must still load in 3, 7 and 11 of 20 slot passes, which stops 552 of them.
+     - minor
+     - The plan counts 552 stopped flops at their measured 1.95 uW with data moving, less the 15 new gates.
+     - The estimate of the hash lever in ``runs/power_recovery.rst``
+   * - P3
+     - The estimates left out the new gates' own power, and a four-bit set or a counter's low half that counts in most cycles (``sweep_accesses``) gains nothing from a gate.
+     - minor
+     - A set gets a gate only where its stopped bits outweigh a running gate (about 2.1 uW), and the busy counters' low halves keep their mux.
+     - The estimate of the gating lever in ``runs/power_recovery.rst``, from the gate count of the synthesized netlist
+   * - P4
+     - *dsv_guard ports and registers* gave every bank access two cycles of the port, while the specification holds a missing lookup for one, so the two give different sweep rates in the virus.
+     - minor
+     - *dsv_guard ports and registers* now gives the specification's port rule: the read and the write hold the port, a missing lookup one cycle, a hit or an insert two.
+     - ``+test=workload`` (the accesses at each bank's pins against ``S``)
+   * - P5
+     - The plan did not say that release 3.0 keeps the ring reset view of release 2.1, which existed only as metal, so a new synthesis would bring back release 2.0's power-on fault.
+     - serious
+     - The view is folded into the RTL as a synchroniser out of the chains, and the test section gives how it stands in test mode.
+     - ``make ring-reset`` (11 cases on the RTL, the synthesized and the final netlist), ``+test=resets``
+   * - P6
+     - A mutant that widens a data-gating enable changes no port and no register that is read, so no test can kill it.
+     - minor
+     - The testbench is locked for this release, so such a survivor is proved equivalent where the equivalence tool can, else listed as open with its reason.
+     - Sign-off's mutants; ``make mutant-proofs``; the open items list
+   * - P7
+     - The register block's write enables decode the ring node's ``ring_clk`` fields, so a gate enable would carry an untimed crossing.
+     - minor
+     - Each such enable is the decode ANDed with the synchronised request, as the mux select was; the fields are steady two ``clk`` edges before that request rises.
+     - Sign-off's crossings check, ``+test=registers``
+   * - P8
+     - The parser tables' lever gave no widths, so it could not be checked, and one beat of four gives less than the estimate.
+     - minor
+     - The plan gives 672 and 288 bits and about one beat of four, 0.6 mW.
+     - The estimate in ``runs/power_recovery.rst``
+   * - P9
+     - The window, epoch and reuse checks might read the message at the ring's exit after the plan stops loading it.
+     - serious
+     - Nothing reads the message at the ring's exit: the plan says so, and the hash stage loads each word while any later step reads it.
+     - ``+test=cases``, ``+test=latency`` (reuse of the verification hash, T one second old, reserved bytes set)
+   * - P10
+     - The mode table allowed ``scan_en`` high in functional mode, which with the feedback muxes removed reloads every gated register on each edge.
+     - minor
+     - ``scan_en`` must be 0 whenever ``test_mode`` is 0, as it already had to be for the scan flops; the mode table and the port notes say so.
+     - Sign-off's func mode holds ``scan_en`` at 0 by case analysis; the testbench drives it 0
+   * - P11
+     - Nothing bounds how late the fall of ``scan_en`` reaches the gates' test enables against the OCC's launch pulse, two to three ``clk`` cycles later.
+     - minor
+     - The routed layout's latest ``scan_en`` arrival at any scan or test enable pin is reported against the OCC's two-cycle arming delay.
+     - ``runs/power_recovery.rst`` (the ``scan_en`` arrival on the final layout)
 
 Any later change to the architecture is reviewed in the same way, and its rows
 are added here.

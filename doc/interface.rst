@@ -429,14 +429,16 @@ or resource, or states that their order is free.
 Lookup, insert and sweep on one row
 -----------------------------------
 
-Every bank access is a two-cycle read-modify-write that owns its bank, read
-and compare in the first cycle and write in the second. Lookups go first, then
+Every bank access reads its row, compares it in the next cycle and writes it
+back in the cycle after that if anything changed. The bank's port is held by
+the read and by the write only, so a lookup that misses holds it for one
+cycle, and a lookup that hits or an insert for two. Lookups go first, then
 inserts, then the sweep. No access sees a row that another has read and not
 yet written. A lookup sees every insert whose write was made before its read.
 When two queries from one source are in flight, the second may be looked up
 before the first's insert is written. It then misses and is judged by its own
 cookie, and if both are admitted, the second insert is a refresh. A lookup hit
-sets the age to 0 in its second cycle, where the sweep and inserts see it.
+writes the age 0 back in the cycle after its compare, where the sweep and inserts see it.
 
 Key write against query reads
 -----------------------------
@@ -525,7 +527,7 @@ out and reads back. A ring reset does not stop a BIST run or a seed change.
 Test ports
 ==========
 
-In functional mode (``test_mode`` 0) the scan ports are idle. In shift mode
+In functional mode (``test_mode`` 0) ``scan_en`` must be held at 0, because it is the scan enable of every scan flop and the test enable of every clock gate, and the other scan ports are idle. In shift mode
 (``test_mode`` 1, ``scan_en`` 1) the core and ring flops shift from
 ``scan_clk`` through 16 chains, 15 in the core domain and one in the ring
 domain. In capture mode (``test_mode`` 1, ``scan_en`` 0) the core gets exactly

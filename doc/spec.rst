@@ -471,12 +471,13 @@ asserts, exactly as two functional cycles would. The enable logic is itself
 scan-tested, because its inputs are chain flops and its stuck faults change
 what the capture pulse loads.
 
-In release 2.1 the two flops of ``u_reg_ring.u_ring_rst_view`` are spare scan
-flops joined in metal. Their scan enable and scan input stay tied low, so they
-are on no chain, but they take the core clock in every mode and sample
-``ring_rst_n`` in shift and capture too, since test mode does not hold their
-input. With ``ring_rst_n`` high both flops hold 1 and ``core_ready`` captures
-the value that the patterns predict, while a low level makes it capture 0.
+From release 3.0 the two flops of ``u_reg_ring.u_ring_rst_view`` are a
+synchroniser like the others, so they are plain flops out of the chains (in
+release 2.1 they were spare scan flops joined in metal, with their scan pins
+tied). They take the core clock in every mode and sample ``ring_rst_n`` in
+shift and capture too, since test mode does not hold their input. With
+``ring_rst_n`` high both flops hold 1 and ``core_ready`` captures the value
+that the patterns predict, while a low level makes it capture 0.
 *dsv_guard chip integration*, section *Scan test*, gives what this asks of the
 tester.
 
@@ -500,7 +501,7 @@ are padded on the routed layout.
 =========  =========  =======  ============================================
 Mode       test_mode  scan_en  Core clock
 =========  =========  =======  ============================================
-func       0          x        ``clk``
+func       0          0        ``clk``
 shift      1          1        ``scan_clk``
 capture    1          0        two ``clk`` pulses after ``scan_en`` falls
 =========  =========  =======  ============================================
@@ -688,9 +689,12 @@ verdict controller's queues and slots, and the stream buffer's descriptor
 fields. Each such set is gated through ``clock_gate`` by these rules:
 
 - One gate serves the registers of one unit that load under the same
-  condition, and is instantiated beside them. A set of fewer than four bits
-  keeps its mux, since a gate whose clock runs every cycle costs about as much
-  as four held flops.
+  condition, and is instantiated beside them. A gate whose clock runs every
+  cycle costs about 2.1 uW (release 2.0's 186 gates take 0.39 mW), so a set
+  gets one only where its bits times 1.13 uW times the share of cycles in
+  which it does not load exceeds that. Sets of fewer than four bits, and a
+  counter's low half that counts in most cycles of the virus (the sweep's
+  access and wait counters), keep their mux.
 - The enable is the register's own load condition in that cycle, as the RTL
   already writes it (a write strobe and its address, a valid handshake, a
   counter's increment or carry), ORed with the synchronous reset or clear of
@@ -699,7 +703,12 @@ fields. Each such set is gated through ``clock_gate`` by these rules:
 - The enable comes from flops of the registers' own clock domain and meets the
   gate's setup to the rising clock edge in every mode and corner. It is timed
   like any other path, with the gate's clock arrival, which lies before that of
-  the registers behind it.
+  the registers behind it. The one exception is the register block's write
+  enables, which decode the ring node's address and write fields. Those
+  fields are held in ``ring_clk`` flops for the whole request and are steady
+  two ``clk`` edges before the synchronised request rises, so every such
+  enable is the decode ANDed with the synchronised request, exactly as the
+  select of the feedback mux was.
 - A counter's low half is enabled by its increment, its clear or the reset, and
   its high half only by the carry out of the low half, its clear or the reset.
 
@@ -717,16 +726,24 @@ Data gating
 Two wide sets of registers load on every valid cycle although nothing reads
 their new value:
 
-- In the cookie hash, each stage carries the job's three message words,
+- In the cookie hash, each stage carries the job's three message words
+  (800 flops over five stages),
   although the first is read last at step 4, the second at step 8 and the
   third at step 12 of the 20. Each word gets a gate of its own in each stage,
   enabled while the slot holds a job whose next step still reads that word.
-  A word behind its last step keeps an older value that no later step reads.
-- The parser's option table and name table are loaded only on beats from which
-  the walk can read them (see `Units and pipeline`_): the name table while the
+  A word behind its last step keeps an older value that no later step reads,
+  and nothing reads the message at the ring's exit. At full rate the words
+  then load in 3, 7 and 11 of every 20 slot passes, which stops 552 of the
+  800 flops. These flops take about 1.95 uW each with their data moving, so
+  the estimate is about 1.0 mW less the 15 new gates.
+- The parser's option table (672 bits, ``option_table3``) and name table
+  (288 bits, ``name_table2``) are loaded only on beats from which the walk
+  can read them (see `Units and pipeline`_): the name table while the
   question name may lie in the beat, and the option table while the
   additional section may. On other beats they keep the last value, which
-  nothing reads.
+  nothing reads. In the virus the name lies in beat 1 and often beat 2 and
+  the options in beats 2 and 3, so each table stops in about one beat of
+  four or a little more.
 
 These registers no longer match the old RTL's registers cycle for cycle,
 although every port and every register that is read still does.
@@ -736,30 +753,34 @@ Layout
 
 The tree builder keeps each gate as one instance and builds its registers'
 subtree below it, so that a stopped gate stops its leaf buffers and their
-wires too. Cells with setup slack above the margin at SS go to higher
-threshold voltages and smaller sizes after the clock tree and after global
-routing, down to 30 ps of slack plus the flow's margin, and the SLVT share may
-not rise above release 2.0's 16.0%. The power estimate at placement and after
+wires too. The timing repair after global routing of release 2.0 resized
+13,621 cells on paths that already met (9,088 threshold swaps, most to SLVT),
+and the SLVT count rose from 5,603 to 13,841. Release 3.0 repairs only the
+cells of failing paths at both repairs, so cells with slack keep their
+threshold voltage, and the SLVT share may not rise above release 2.0's
+16.0%. The worst setup slack at SS in func and capture must stay at 30 ps or
+more at sign-off. The power estimate at placement and after
 the clock tree uses the same virus activity and the same tool as the final
 figure.
 
 ======================================  ===========  ==============================
 Lever                                   Estimate     Judged at
 ======================================  ===========  ==============================
-clock gating of held registers          2.7 mW       synthesis and clock tree
+clock gating of held registers          2.5 mW       synthesis and clock tree
 gated subtrees in the clock tree        0.5 mW       clock tree
-hash message words                      1.0 mW       synthesis
-parser option and name tables           0.8 mW       synthesis
-threshold voltage and size recovery     2.0 mW       clock tree and global route
-total                                   7.0 mW       final, sign-off's power
+hash message words                      0.9 mW       synthesis
+parser option and name tables           0.6 mW       synthesis
+repair of failing paths only            2.0 mW       clock tree and global route
+total                                   6.5 mW       final, sign-off's power
 ======================================  ===========  ==============================
 
 The estimates come from release 2.0's final layout: the flops that each lever
-stops, at the difference between a running and a stopped clock, and the
-internal power of SLVT and LVT cells against RVT in the kit's TT views (SLVT
-about 1.7 times, LVT about 1.2 times). They add up to the 7.3 mW that the
-target needs only with little to spare, so every lever is judged on the
-estimate before the next is added.
+stops, at the difference between a running and a stopped clock, less the new
+gates, and the internal power of SLVT and LVT cells against RVT in the kit's
+TT views (SLVT about 1.7 times, LVT about 1.2 times). Their sum falls 0.8 mW
+short of the 7.3 mW that the target needs, so each lever is measured on the
+estimate as it lands, and the remaining gap is sought in the clock tree (its
+buffers take 6.9 mW, in LVT) and in the hold buffers (7,368 cells, 1.1 mW).
 
 Power grid and IR budget
 ========================
