@@ -241,10 +241,10 @@ REFUSAL := $(BUILD)/refusal
 REFUSAL_PLUSARGS ?=
 REFUSAL_SYNTH ?= $(NETLIST)
 REFUSAL_FINAL ?= $(LEVEL)/final/dsv_guard.v
-REFUSAL_BENCH := tb/dsv_tb_pkg.sv tb/dsv_guard_tb.sv tb/dsv_guard_runs.svh
+BENCH_FILES := tb/dsv_tb_pkg.sv tb/dsv_guard_tb.sv tb/dsv_guard_runs.svh
 REFUSAL_RUN = $(MACRO_MODELS) $(CELL_MODELS) tb/dsv_guard_tb.sv +test=registers +refusal $(REFUSAL_PLUSARGS)
 .PHONY: bench-refusal
-bench-refusal: $(RTL) $(REFUSAL_SYNTH) $(REFUSAL_FINAL) $(REFUSAL_BENCH) $(MACRO_MODELS) $(CELL_MODELS)
+bench-refusal: $(RTL) $(REFUSAL_SYNTH) $(REFUSAL_FINAL) $(BENCH_FILES) $(MACRO_MODELS) $(CELL_MODELS)
 	@mkdir -p $(REFUSAL)
 	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(REFUSAL_SYNTH) > $(REFUSAL)/synth.v
 	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(REFUSAL_FINAL) > $(REFUSAL)/final.v
@@ -264,22 +264,20 @@ bench-refusal: $(RTL) $(REFUSAL_SYNTH) $(REFUSAL_FINAL) $(REFUSAL_BENCH) $(MACRO
 # Clear assertions in the guard testbench's runs, on the RTL
 # The two rules of a clear that the proof of lookup_open assumes are bound into the allow-list, which the sign-off's
 # bench may not reach, so this check compiles them in and runs every bench run of the design description on the RTL.
-# Each run must end with BENCH PASS and check the rules in some cycles. CLEAR_BENCH names the testbench's folder (the
-# ECO's patched copy for its RTL) and CLEAR_EXTRA adds files, such as a scratch bench that forces a broken rule.
+# Each run must end with BENCH PASS and check the rules in some cycles. CLEAR_EXTRA adds files, such as a scratch
+# bench that forces a broken rule.
 # The bench runs of the design description, one a line, for the checks that run them outside sign-off
 bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 CLEAR := $(BUILD)/clear_assertions
-CLEAR_BENCH ?= tb
 CLEAR_EXTRA ?=
 .PHONY: clear-assertions
-clear-assertions: $(RTL) tests/clear_assertions.svh design.json $(MACRO_MODELS)
+clear-assertions: $(RTL) $(BENCH_FILES) tests/clear_assertions.svh design.json $(MACRO_MODELS)
 	@mkdir -p $(CLEAR)
 	@status=0; runs=0; \
 	while read -r plusargs; do \
 		runs=$$((runs + 1)); log=$(CLEAR)/run$$runs.log; \
-		timeout $(SIM_TIMEOUT) $(call simulate,dsv_guard_tb,-DCLEAR_ASSERTIONS -I$(CLEAR_BENCH) -Itests \
-			$(CLEAR_BENCH)/dsv_tb_pkg.sv $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(CLEAR_BENCH)/dsv_guard_tb.sv $(CLEAR_EXTRA) \
-			$$plusargs,$$log) || true; \
+		timeout $(SIM_TIMEOUT) $(call simulate,dsv_guard_tb,-DCLEAR_ASSERTIONS -Itb -Itests tb/dsv_tb_pkg.sv $(RTL) \
+			$(MACRO_MODELS) $(CELL_MODELS) tb/dsv_guard_tb.sv $(CLEAR_EXTRA) $$plusargs,$$log) || true; \
 		checked=$$(sed -n 's/.*clear assertions: \([0-9]*\) cycles checked.*/\1/p' $$log | tail -1); \
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1) || verdict="no verdict"; \
 		echo "clear assertions $$plusargs: $${verdict#BENCH }, $${checked:-no} cycles checked"; \
@@ -287,6 +285,32 @@ clear-assertions: $(RTL) tests/clear_assertions.svh design.json $(MACRO_MODELS)
 	done < <($(bench_runs)); \
 	[ $$runs -gt 0 ] || status=1; \
 	if [ $$status -eq 0 ]; then echo "clear assertions: PASS, $$runs runs"; else echo "clear assertions: FAIL"; fi; \
+	exit $$status
+
+# Request data against the proof of the kw_tenant mutant
+# The guard testbench's twelve runs on the RTL, with the assertions of tests/request_assertions.sv bound into
+# reg_block, which check the proof's three assumptions in every clk cycle. Every run must end with BENCH PASS and
+# report its checks with no failure, and a run without both lines fails. The assertions stay out of the bench that
+# sign-off runs, because its rules keep that bench outside the design.
+# RTL names another design, such as release 2.0's RTL, whose resets run fails the key write rule.
+REQUESTS := $(BUILD)/requests
+.PHONY: bench-requests
+bench-requests: $(RTL) $(BENCH_FILES) tests/request_assertions.sv design.json $(MACRO_MODELS) $(CELL_MODELS)
+	@rm -rf $(REQUESTS) && mkdir -p $(REQUESTS)
+	@status=0; run=0; \
+	while read -r plusargs; do \
+		timeout $(SIM_TIMEOUT) $(call simulate,dsv_guard_tb,-Itb tb/dsv_tb_pkg.sv $(RTL) $(MACRO_MODELS) \
+			$(CELL_MODELS) tests/request_assertions.sv tb/dsv_guard_tb.sv $$plusargs,$(REQUESTS)/run$$run.log) || true; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(REQUESTS)/run$$run.log | tail -1) || verdict="no verdict"; \
+		checks=$$(grep -E "^request assertions: [0-9]+ accesses" $(REQUESTS)/run$$run.log | tail -1) || \
+			checks="request assertions: no report"; \
+		echo "bench requests $$plusargs: $${verdict#BENCH }, $${checks#request assertions: }"; \
+		grep -m 1 "^request assertions: error" $(REQUESTS)/run$$run.log || true; \
+		[ "$$verdict" = "BENCH PASS" ] && [ "$${checks%, 0 failures}" != "$$checks" ] || status=1; \
+		run=$$((run + 1)); \
+	done < <($(bench_runs)); \
+	[ $$run -gt 0 ] || status=1; \
+	[ $$status -eq 0 ] && echo "bench requests: PASS, $$run runs" || echo "bench requests: FAIL"; \
 	exit $$status
 
 # Clock tree, timing repair and legalization
@@ -569,7 +593,7 @@ ifeq ($(CHECKED),eco2)
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check spare-check views views-check-lef views-check-model views-check-sdc \
 		views-check-spef ring-reset bench-refusal clear-assertions bench-requests LEVEL=$(ECO2) RTL="$(ECO2_RTL)" \
-		THREADS=$(ECO2_THREADS) CLEAR=$(ECO2)/clear_assertions CLEAR_BENCH=$(ECO2)/tb \
+		THREADS=$(ECO2_THREADS) CLEAR=$(ECO2)/clear_assertions \
 		SCAN_NETLIST=$(ECO2)/final/dsv_guard.v SCAN_STITCH_LOG=$(LEVEL)/place/stitched.log XCHECK=$(ECO2)/xcheck \
 		RING_RESET=$(ECO2)/ring_reset RING_RESET_SYNTH=$(ECO2_NETLIST) REFUSAL=$(ECO2)/refusal \
 		REFUSAL_SYNTH=$(ECO2_NETLIST) SPARE_USED=$(ECO2)/stage/used_spares.csv \
@@ -577,7 +601,7 @@ own-checks:
 else
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset-release2 bench-refusal \
-		clear-assertions \
+		clear-assertions bench-requests \
 		SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 endif
 
@@ -686,36 +710,6 @@ $(ECO2_TB): $(ECO2)/tb/patched.sha
 $(ECO2)/design.json: design.json $(ECO2_RTL) $(ECO2_TB) scripts/eco_design.py
 	python3 scripts/eco_design.py design.json $(ECO2) $@
 eco2-design: $(ECO2)/design.json
-
-# Request data against the proof of the kw_tenant mutant
-# The guard testbench's twelve runs on ECO 2's patched RTL and testbench, with the assertions of
-# tests/request_assertions.sv bound into reg_block, which check the proof's three assumptions in every clk cycle.
-# Every run must end with BENCH PASS and report its checks with no failure, and a run without both lines fails. The
-# assertions stay out of the bench that sign-off runs, because its rules keep that bench outside the design.
-# REQUEST_RTL and REQUEST_TB name another design and bench, such as release 2.0's RTL and tb, whose resets run
-# fails the key write rule.
-REQUESTS := $(BUILD)/requests
-REQUEST_RTL ?= $(ECO2_RTL)
-REQUEST_TB ?= $(ECO2)/tb
-.PHONY: bench-requests
-bench-requests: $(REQUEST_RTL) $(ECO2_TB) tests/request_assertions.sv $(MACRO_MODELS) $(CELL_MODELS)
-	@rm -rf $(REQUESTS) && mkdir -p $(REQUESTS)
-	@status=0; run=0; \
-	while read -r plusargs; do \
-		timeout $(SIM_TIMEOUT) $(call simulate,dsv_guard_tb,-I$(REQUEST_TB) $(REQUEST_TB)/dsv_tb_pkg.sv \
-			$(REQUEST_RTL) $(MACRO_MODELS) $(CELL_MODELS) tests/request_assertions.sv $(REQUEST_TB)/dsv_guard_tb.sv \
-			$$plusargs,$(REQUESTS)/run$$run.log) || true; \
-		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(REQUESTS)/run$$run.log | tail -1) || verdict="no verdict"; \
-		checks=$$(grep -E "^request assertions: [0-9]+ accesses" $(REQUESTS)/run$$run.log | tail -1) || \
-			checks="request assertions: no report"; \
-		echo "bench requests $$plusargs: $${verdict#BENCH }, $${checks#request assertions: }"; \
-		grep -m 1 "^request assertions: error" $(REQUESTS)/run$$run.log || true; \
-		[ "$$verdict" = "BENCH PASS" ] && [ "$${checks%, 0 failures}" != "$$checks" ] || status=1; \
-		run=$$((run + 1)); \
-	done < <($(bench_runs)); \
-	[ $$run -gt 0 ] || status=1; \
-	[ $$status -eq 0 ] && echo "bench requests: PASS, $$run runs" || echo "bench requests: FAIL"; \
-	exit $$status
 
 # ECO 2's layout stage, one saved database a step
 # The stage starts from release 2.0's final database and fails unless its DEF is release 2.0's, byte for byte. The

@@ -86,7 +86,7 @@ module kw_tenant_proof (
   // Start an access only on data that was already steady a cycle before
   // The node sets the request's fields before it raises the request, which reaches the core through two flops
   // (*Haleakala-DSV guard*, section *Register ring*). This and the next two assumptions are not proved at the guard's
-  // level, but make bench-requests asserts all three in the testbench's runs on ECO 2's RTL.
+  // level, but make bench-requests asserts all three in the testbench's runs on the RTL.
 `ifndef FREE_START
   always @*
     if (reset_seen & acc_start)
