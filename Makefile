@@ -189,8 +189,9 @@ xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
 # it. ring_idle and ring_waiting pulse the ring reset alone, with the ring idle and while a write waits for its
 # answer. Every case must pass on every design, and a case without a verdict fails. A netlist case takes a few
 # seconds, compile included.
-# RING_RESET_CASES picks cases, RING_RESET_PLUSARGS passes options to the testbench, such as +cut_delay=2, and
-# RING_RESET_EXPECT names case runs that must fail or are not held, as ring-reset-release2 does.
+# RING_RESET_CASES picks cases, RING_RESET_DESIGNS picks designs (rtl, synth, final), and RING_RESET_PLUSARGS passes
+# options to the testbench, such as +cut_delay=2. Release 2.0's synthesized netlist, which lacks the core's view of
+# the ring reset, fails the three coreN_after cases.
 RING_RESET := $(BUILD)/ring_reset
 RING_RESET_PLUSARGS ?=
 RING_RESET_SYNTH ?= $(NETLIST)
@@ -198,37 +199,29 @@ RING_RESET_FINAL ?= $(LEVEL)/final/dsv_guard.v
 RING_RESET_BENCH := $(MACRO_MODELS) $(CELL_MODELS) tests/ring_reset_tb.sv
 RING_RESET_POWER_ON := $(foreach cycles,4 11 25,$(foreach order,before with after,core$(cycles)_$(order)))
 RING_RESET_CASES ?= $(RING_RESET_POWER_ON) ring_idle ring_waiting
-RING_RESET_EXPECT ?=
-.PHONY: ring-reset ring-reset-release2 ring-reset-eco2
-ring-reset: $(RTL) $(RING_RESET_SYNTH) $(RING_RESET_FINAL) $(RING_RESET_BENCH) scripts/ring_reset.py
-	@rm -rf $(RING_RESET) && mkdir -p $(RING_RESET)/rtl $(RING_RESET)/synth $(RING_RESET)/final
-	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_SYNTH) > $(RING_RESET)/synth.v
-	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_FINAL) > $(RING_RESET)/final.v
+RING_RESET_DESIGNS ?= rtl synth final
+.PHONY: ring-reset
+ring-reset: $(RTL) $(RING_RESET_BENCH) scripts/ring_reset.py \
+		$(if $(filter synth,$(RING_RESET_DESIGNS)),$(RING_RESET_SYNTH)) \
+		$(if $(filter final,$(RING_RESET_DESIGNS)),$(RING_RESET_FINAL))
+	@rm -rf $(RING_RESET) && mkdir -p $(addprefix $(RING_RESET)/,$(RING_RESET_DESIGNS))
+	$(if $(filter synth,$(RING_RESET_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_SYNTH) \
+		> $(RING_RESET)/synth.v)
+	$(if $(filter final,$(RING_RESET_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_FINAL) \
+		> $(RING_RESET)/final.v)
 	@for case in $(RING_RESET_CASES); do \
 		echo "ring reset: $$case"; \
-		timeout $(SIM_TIMEOUT) $(call simulate,ring_reset_tb,$(RTL) $(RING_RESET_BENCH) +case=$$case \
-			$(RING_RESET_PLUSARGS),$(RING_RESET)/rtl/$$case.log) || true; \
-		for design in synth final; do \
-			timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,ring_reset_tb,GATE_LEVEL,$(RING_RESET)/$$design.v \
-				$(RING_RESET_BENCH) +case=$$case $(RING_RESET_PLUSARGS),$(RING_RESET)/$$design/$$case.log) || true; \
+		for design in $(RING_RESET_DESIGNS); do \
+			if [ $$design = rtl ]; then \
+				timeout $(SIM_TIMEOUT) $(call simulate,ring_reset_tb,$(RTL) $(RING_RESET_BENCH) +case=$$case \
+					$(RING_RESET_PLUSARGS),$(RING_RESET)/rtl/$$case.log) || true; \
+			else \
+				timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,ring_reset_tb,GATE_LEVEL,$(RING_RESET)/$$design.v \
+					$(RING_RESET_BENCH) +case=$$case $(RING_RESET_PLUSARGS),$(RING_RESET)/$$design/$$case.log) || true; \
+			fi; \
 		done; \
 	done
-	python3 scripts/ring_reset.py $(RING_RESET) --cases $(RING_RESET_CASES) $(RING_RESET_EXPECT)
-
-# The ring reset test on release 2.0, which needs the power-on order of its integration notes
-# Release 2.0 must pass every case that keeps rst_n low until 20 ns after ring_rst_n fell, and its final and
-# synthesized netlists must fail the cases that release the core reset 8 ns after the ring reset fell, before the
-# ring reset has reached the node. The RTL reads the same unknown request there but recovers, because an if on an
-# unknown takes its else branch, so its verdict on those cases is printed and not held. The cases that release both
-# together come 16 ns after the ring reset fell, which the notes do not allow but which the node has taken by then,
-# so their verdicts are printed and not held either.
-RING_RESET_RELEASE2_SHORT := $(foreach cycles,4 11 25,core$(cycles)_after)
-RING_RESET_RELEASE2_FREE := $(foreach cycles,4 11 25,core$(cycles)_with)
-ring-reset-release2:
-	$(MAKE) --no-print-directory ring-reset RING_RESET=$(BUILD)/ring_reset_release2 RING_RESET_EXPECT="\
-		--expect-fail $(foreach design,synth final,$(foreach case,$(RING_RESET_RELEASE2_SHORT),$(design)/$(case))) \
-		--unheld $(foreach case,$(RING_RESET_RELEASE2_SHORT),rtl/$(case)) \
-		$(foreach design,rtl synth final,$(foreach case,$(RING_RESET_RELEASE2_FREE),$(design)/$(case)))"
+	python3 scripts/ring_reset.py $(RING_RESET) --cases $(RING_RESET_CASES) --designs $(RING_RESET_DESIGNS)
 
 # Ring write answers against their effect, in the testbench's registers run
 # With +refusal the run holds a seed change on one frame whose release moves by one clk cycle a trial, while CTRL is
@@ -600,7 +593,7 @@ own-checks:
 		-o $(ECO2)/eco/shift.odb -o $(ECO2_NETLIST) $(foreach file,$(ECO2_RTL),-o $(file))
 else
 own-checks:
-	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset-release2 bench-refusal \
+	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset bench-refusal \
 		clear-assertions bench-requests \
 		SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 endif

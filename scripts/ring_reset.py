@@ -22,64 +22,36 @@ def verdict(log, case):
     return found
 
 
-def pairs(values):
-    """Split DESIGN/CASE arguments into a set of pairs."""
-    result = set()
-    for value in values:
-        design, _, case = value.partition("/")
-        if design not in DESIGNS or not case:
-            sys.exit(f"ring reset: bad design and case {value!r}")
-        result.add((design, case))
-    return result
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="the test's folder, with a log a case under each design")
     parser.add_argument("--cases", nargs="+", required=True)
-    parser.add_argument("--expect-fail", nargs="*", default=[], metavar="DESIGN/CASE",
-                        help="cases that must end with FAIL")
-    parser.add_argument("--unheld", nargs="*", default=[], metavar="DESIGN/CASE",
-                        help="cases whose verdict is printed and not held, though it must exist")
+    parser.add_argument("--designs", nargs="+", choices=DESIGNS, default=list(DESIGNS))
     args = parser.parse_args()
-    expect_fail = pairs(args.expect_fail)
-    unheld = pairs(args.unheld)
 
-    # Hold each case to its expected verdict
+    # Hold every case to a pass
     missed = 0
-    for design in DESIGNS:
+    for design in args.designs:
         passed = failed = absent = 0
         for case in args.cases:
             line = verdict(args.folder / design / f"{case}.log", case)
+            ok = line is not None and line.startswith("PASS")
             if line is None:
                 absent += 1
-                outcome, ok = "no verdict", False
+            elif ok:
+                passed += 1
             else:
-                outcome = line
-                if line.startswith("PASS"):
-                    passed += 1
-                else:
-                    failed += 1
-                if (design, case) in unheld:
-                    ok = True
-                elif (design, case) in expect_fail:
-                    ok = line.startswith("FAIL")
-                else:
-                    ok = line.startswith("PASS")
-            note = ""
-            if (design, case) in unheld:
-                note = " (not held)"
-            elif (design, case) in expect_fail:
-                note = " (expected to fail)"
-            print(f"ring reset {design} {case}: {outcome}{note}{'' if ok else '  <- unexpected'}")
+                failed += 1
+            print(f"ring reset {design} {case}: {line or 'no verdict'}{'' if ok else '  <- not passed'}")
             missed += not ok
         print(f"ring reset {design}: {passed} passed, {failed} failed, {absent} without a verdict")
 
-    total = len(DESIGNS) * len(args.cases)
+    total = len(args.designs) * len(args.cases)
+    designs = ", ".join(args.designs)
     if missed:
-        print(f"ring reset: FAIL, {missed} of {total} case runs not as expected")
+        print(f"ring reset: FAIL, {missed} of {total} case runs not passed ({designs})")
         return 1
-    print(f"ring reset: PASS, {total} case runs as expected")
+    print(f"ring reset: PASS, {total} case runs passed ({designs})")
     return 0
 
 
