@@ -356,11 +356,11 @@ eco: $(LEVEL)/eco/shift.odb
 # Final views and GDS
 # The shift round's outputs are the final layout. The GDS holds the kit's cells, the macros as empty black boxes, and the
 # pins drawn as metal.
-# $(call copy_final,LEVEL) copies a level's shift round to its final folder, ECO 2's too.
-copy_final = mkdir -p $(1)/final && cp $(1)/eco/shift.odb $(1)/final/dsv_guard.odb && \
-	cp $(1)/eco/shift.v $(1)/final/dsv_guard.v && cp $(1)/eco/shift.def $(1)/final/dsv_guard.def
-$(LEVEL)/final/dsv_guard.def: $(LEVEL)/eco/shift.odb
-	$(call copy_final,$(LEVEL))
+$(LEVEL)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.v $(LEVEL)/final/dsv_guard.odb &: $(LEVEL)/eco/shift.odb
+	@mkdir -p $(@D)
+	cp $(LEVEL)/eco/shift.odb $(@D)/dsv_guard.odb
+	cp $(LEVEL)/eco/shift.v $(@D)/dsv_guard.v
+	cp $(LEVEL)/eco/shift.def $(@D)/dsv_guard.def
 $(LEVEL)/final/dsv_guard.gds: $(LEVEL)/final/dsv_guard.def flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ > $(LEVEL)/final/stream_gds.log 2>&1 || { tail $(LEVEL)/final/stream_gds.log; exit 1; }
 	@grep "^stream gds" $(LEVEL)/final/stream_gds.log
@@ -556,47 +556,26 @@ views-check-spef-%:
 	@grep "^views check spef:" $(CHECK_LOGS)/spef_$*.log
 
 # Sign-off from a clean checkout
-# The committed tree is cloned outside the repository and built there to GDS, with ECO 2 on release 2.0's layout, and
-# each layout is judged whole by its own configuration, one run after the other. The project's own checks follow on
-# both layouts, whatever the verdicts, and the target fails if any failed.
-# SIGNOFF_FLAGS adds options to the runs, such as --release for the release bars.
+# The committed tree is cloned outside the repository, built there to GDS and judged whole; the project's own checks
+# follow on the same layout, whatever the verdict, and the target fails if either failed.
+# SIGNOFF_FLAGS adds options to the run, such as --release for the release bars.
 SIGNOFF_ROOT ?= /var/cache/dsv/signoff
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SIGNOFF_ROOT)/checkout $(SIGNOFF_ROOT)/build
 	git clone -q . $(SIGNOFF_ROOT)/checkout
-	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff eco2-handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
+	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
 	set +e; cd $(SIGNOFF_ROOT)/checkout; \
 	signoff run signoff/dsv_guard.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
-	signoff run signoff/dsv_guard_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report_eco2; eco_verdict=$$?; \
 	$(MAKE) own-checks BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
 		VIEWS_SPEF_DIR=$(SIGNOFF_ROOT)/report/parasitics; own=$$?; \
-	$(MAKE) own-checks BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) CHECKED=eco2 \
-		VIEWS_SPEF_DIR=$(SIGNOFF_ROOT)/report_eco2/parasitics; eco_own=$$?; \
-	exit $$(( verdict || eco_verdict || own || eco_own ))
+	exit $$(( verdict || own ))
 
-# Own checks of one layout
-# CHECKED names the layout: release 2.0 (the default) or eco2, whose checks read its own netlist, RTL, synthesis and
-# views, with the ECO's folder as the level and its stages taken as built. The scan chains are release 2.0's, so
-# the flush reads that release's stitch log. The read-back checks are named one by one, because views-check starts
-# a make of its own, which takes none of the -o options and would build the ECO's stages again.
+# Own checks of the final layout
 # The read-back checks need the parasitics of the sign-off run that judged the layout (VIEWS_SPEF_DIR).
-CHECKED ?= release
-ifeq ($(CHECKED),eco2)
-own-checks:
-	$(MAKE) scan-flush xcheck routed-check spare-check views views-check-lef views-check-model views-check-sdc \
-		views-check-spef ring-reset bench-refusal clear-assertions bench-requests LEVEL=$(ECO2) RTL="$(ECO2_RTL)" \
-		THREADS=$(ECO2_THREADS) CLEAR=$(ECO2)/clear_assertions \
-		SCAN_NETLIST=$(ECO2)/final/dsv_guard.v SCAN_STITCH_LOG=$(LEVEL)/place/stitched.log XCHECK=$(ECO2)/xcheck \
-		RING_RESET=$(ECO2)/ring_reset RING_RESET_SYNTH=$(ECO2_NETLIST) REFUSAL=$(ECO2)/refusal \
-		REFUSAL_SYNTH=$(ECO2_NETLIST) SPARE_USED=$(ECO2)/stage/used_spares.csv \
-		-o $(ECO2)/eco/shift.odb -o $(ECO2_NETLIST) $(foreach file,$(ECO2_RTL),-o $(file))
-else
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset bench-refusal \
-		clear-assertions bench-requests \
-		SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
-endif
+		clear-assertions bench-requests SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 
 # Routed layout checks
 # The floorplan checks again on the final layout, with its utilization reported rather than held to the sizing target.
@@ -637,136 +616,3 @@ $(LEVEL)/final/routed.png: $(LEVEL)/final/dsv_guard.def flow/picture.tcl
 	convert $(@D)/routed_full.png -resize 900x -colors 64 -strip PNG8:$@
 routed-picture: $(LEVEL)/final/routed.png
 	cp $< runs/routed.png
-
-# ECO 2: the order of the resets, in metal on release 2.0's layout
-# The released RTL stays as it is. The change is a patch applied to a copy in the ECO's folder, synthesized like the
-# release, and built from release 2.0's spare cells on its final layout by a layout stage of its own.
-.PHONY: eco2-rtl eco2-synth eco2-design
-ECO2 := $(BUILD)/eco2
-
-# Synthesize and lay out the ECO on 8 threads, whatever THREADS says
-# Release 2.0 was built on 8, and its final DEF is the ECO's start.
-ECO2_THREADS := 8
-
-# Every patch in eco/ but the testbench's applies to the RTL, in name order.
-ECO2_PATCHES := $(filter-out %_tb.patch,$(sort $(wildcard eco/*.patch)))
-# The copy is always made from rtl/, even in a run whose RTL names another design, such as the copy itself.
-RELEASED_RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
-ECO2_RTL := $(patsubst rtl/%,$(ECO2)/rtl/%,$(RELEASED_RTL))
-ECO2_NETLIST := $(ECO2)/synth/dsv_guard.synth.v
-
-# Patch a copy of the RTL
-$(ECO2)/rtl/patched.sha: $(RELEASED_RTL) $(ECO2_PATCHES) FORCE
-	$(stamp)
-$(ECO2_RTL) &: $(ECO2)/rtl/patched.sha
-	rm -rf $(ECO2)/rtl.new && mkdir -p $(ECO2)/rtl.new/rtl
-	cp $(RELEASED_RTL) $(ECO2)/rtl.new/rtl/
-	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2)/rtl.new < $$patch; done
-	cp $(ECO2)/rtl/patched.sha $(ECO2)/rtl.new/rtl/
-	rm -rf $(ECO2)/rtl && mv $(ECO2)/rtl.new/rtl $(ECO2)/rtl && rmdir $(ECO2)/rtl.new
-	touch $(ECO2_RTL)
-	@echo "eco2: $(words $(ECO2_PATCHES)) patches applied"
-eco2-rtl: $(ECO2_RTL)
-
-# Synthesize the patched RTL with the release's script and constraints
-# The netlist's rule reads the patched copy as RTL. It is the ECO's reference for equivalence and the source of the
-# function that the spares are wired to.
-ifneq ($(abspath $(LEVEL)),$(abspath $(ECO2)))
-$(ECO2)/synth/inputs.sha: $(ECO2_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
-$(ECO2_NETLIST): RTL = $(ECO2_RTL)
-$(ECO2)/synth/inputs.sha $(ECO2_NETLIST): private override THREADS := $(ECO2_THREADS)
-$(ECO2_NETLIST): $(ECO2)/synth/inputs.sha
-	$(call synthesize,$@,constraints/flow.sdc,,$(ECO2)/synth/synth.log)
-	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO2)/synth/synth.log
-endif
-eco2-synth: $(ECO2_NETLIST)
-
-# The ring reset test on ECO 2's patched RTL, its synthesis and its final netlist, all of which must pass
-ring-reset-eco2: $(ECO2_RTL) $(ECO2_NETLIST)
-	$(MAKE) --no-print-directory ring-reset RTL="$(ECO2_RTL)" RING_RESET_SYNTH=$(ECO2_NETLIST) \
-		RING_RESET_FINAL=$(ECO2)/final/dsv_guard.v RING_RESET=$(ECO2)/ring_reset
-
-# Patched testbench and design description
-# The testbench's patches, once there are any, are applied to a copy as the RTL's are.
-ECO2_TB_PATCHES := $(sort $(wildcard eco/*_tb.patch))
-ECO2_TB := $(ECO2)/tb/dsv_guard_tb.sv
-$(ECO2)/tb/patched.sha: $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(ECO2_TB_PATCHES) FORCE
-	$(stamp)
-$(ECO2_TB): $(ECO2)/tb/patched.sha
-	rm -rf $(ECO2)/tb.new && mkdir -p $(ECO2)/tb.new
-	cp -r tb $(ECO2)/tb.new/tb
-	for patch in $(ECO2_TB_PATCHES); do patch -s -p1 -d $(ECO2)/tb.new < $$patch; done
-	cp $(ECO2)/tb/patched.sha $(ECO2)/tb.new/tb/
-	rm -rf $(ECO2)/tb && mv $(ECO2)/tb.new/tb $(ECO2)/tb && rmdir $(ECO2)/tb.new
-	@echo "eco2: $(words $(ECO2_TB_PATCHES)) testbench patches applied"
-$(ECO2)/design.json: design.json $(ECO2_RTL) $(ECO2_TB) scripts/eco_design.py
-	python3 scripts/eco_design.py design.json $(ECO2) $@
-eco2-design: $(ECO2)/design.json
-
-# ECO 2's layout stage, one saved database a step
-# The stage starts from release 2.0's final database and fails unless its DEF is release 2.0's, byte for byte. The
-# route step saves the ECO's final layout as the release's shift round saves its own, from which the final copy, GDS
-# and views run as they do for the release, with the ECO's folder as the level.
-.PHONY: eco2 eco2-handoff eco2-report
-ECO2_START_SHA := 930820cbf7fa01b13c5abcf8572d43a1f66303d3a176f6a8885564bb9df0e905
-ECO2_LAYOUT = ECO_BUILD=$(ECO2) ECO_STEP=$(1) ECO_HOOKS=tools/eco_hooks.tcl ECO_START=$(LEVEL)/final/dsv_guard.odb \
-	ECO_SPARES=$(SPARE_LIST) \
-	$(call layout,flow/eco2.tcl,$(ECO2)/stage/$(1).log) || { tail -20 $(ECO2)/stage/$(1).log; exit 1; }
-ifneq ($(abspath $(LEVEL)),$(abspath $(ECO2)))
-$(ECO2)/stage/start.sha: $(LEVEL)/final/dsv_guard.def
-	@mkdir -p $(@D)
-	@sha=$$(sha256sum $< | cut -d' ' -f1); [ "$$sha" = "$(ECO2_START_SHA)" ] || \
-		{ echo "eco2: FAIL the start layout $< is not release 2.0's (sha256 $$sha)"; exit 1; }
-	sha256sum $< > $@
-	@echo "eco2: start layout is release 2.0's, sha256 $(ECO2_START_SHA)"
-$(ECO2)/stage/connect.odb: $(ECO2)/stage/start.sha $(SPARE_LIST) flow/eco2.tcl tools/eco_hooks.tcl flow/corners.tcl $(FLOW_SETTINGS) \
-	$(CONSTRAINTS)
-	$(call ECO2_LAYOUT,connect)
-	@grep "^eco2:" $(ECO2)/stage/connect.log
-$(ECO2)/eco/shift.odb: $(ECO2)/stage/connect.odb
-	$(call ECO2_LAYOUT,route)
-	@grep "^eco2:" $(ECO2)/stage/route.log
-$(ECO2)/stage/connect.odb $(ECO2)/eco/shift.odb: private override THREADS := $(ECO2_THREADS)
-$(ECO2)/final/dsv_guard.def: $(ECO2)/eco/shift.odb
-	$(call copy_final,$(ECO2))
-endif
-eco2: $(ECO2)/final/dsv_guard.def $(ECO2)/stage/report.log
-	$(MAKE) --no-print-directory gds LEVEL=$(ECO2) THREADS=$(ECO2_THREADS) -o $(ECO2)/eco/shift.odb
-$(ECO2)/stage/report.log: $(ECO2)/eco/shift.odb
-	$(call ECO2_LAYOUT,report)
-	@grep "^eco2 report" $@
-eco2-report: $(ECO2)/stage/report.log
-
-# Hand the ECO's files to sign-off, beside the release's
-eco2-handoff: eco2 $(ECO2_NETLIST) $(ECO2)/design.json
-ifneq ($(abspath $(ECO2)),$(abspath build/eco2))
-	@mkdir -p build/eco2/synth build/eco2/final build/eco2/stage
-	cp --remove-destination $(ECO2_NETLIST) build/eco2/synth/
-	cp --remove-destination $(ECO2)/final/dsv_guard.* build/eco2/final/
-	cp --remove-destination $(ECO2)/stage/used_spares.csv build/eco2/stage/
-	rm -rf build/eco2/rtl build/eco2/tb && cp -r $(ECO2)/rtl $(ECO2)/tb build/eco2/
-	python3 scripts/eco_design.py design.json build/eco2 build/eco2/design.json
-endif
-
-# Picture of ECO 2: the used spares in red, the gated flop in orange and the new wires in blue, with the spare
-# cluster enlarged beside the whole die
-.PHONY: eco2-picture
-eco2-picture: $(ECO2)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.def scripts/eco_picture.py
-	python3 scripts/eco_picture.py $(LEVEL)/final/dsv_guard.def $(ECO2)/final/dsv_guard.def \
-		--used $(ECO2)/stage/used_spares.csv --mark 'u_reg_ring.core_ready$$_SDFFE_PP0P_' \
-		--window 101 52 114 61 --width 1000 --png runs/eco2.png
-
-# Setup and hold through ECO 2's cells, in each mode at SS and FF, with the parasitics of a sign-off run of the ECO
-# (PATHS_SPEF_DIR holds its extractions), each mode and corner in a session of its own
-.PHONY: eco2-paths
-ECO2_PATH_RUNS := $(foreach mode,func shift capture,$(mode)_ss $(mode)_ff)
-eco2-paths: $(foreach run,$(ECO2_PATH_RUNS),$(ECO2)/paths/$(run).log)
-	@cat $^ | grep "^eco2 paths:"
-$(ECO2)/paths/%.log: LEVEL = $(ECO2)
-$(ECO2)/paths/%.log: $(ECO2)/final/dsv_guard.def flow/eco2_paths.tcl flow/timing_session.tcl flow/views_corners.tcl
-	@mkdir -p $(@D)
-	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_USED=$(ECO2)/stage/used_spares.csv \
-		PATHS_SPEF=$(PATHS_SPEF_DIR)/$(subst ss,SS,$(subst ff,FF,$(word 2,$(subst _, ,$*)))).spef \
-		$(call layout,flow/eco2_paths.tcl,$@.run) || { tail -20 $@.run; exit 1; }
-	mv $@.run $@
