@@ -558,18 +558,20 @@ views-check-spef-%:
 # Sign-off from a clean checkout
 # The committed tree is cloned outside the repository, built there to GDS and judged whole; the project's own checks
 # follow on the same layout, whatever the verdict, and the target fails if either failed.
+# The sign-off run stands on a line of its own, without a sub-make, because make -n runs every line that starts one.
 # SIGNOFF_FLAGS adds options to the run, such as --release for the release bars.
 SIGNOFF_ROOT ?= /var/cache/dsv/signoff
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SIGNOFF_ROOT)/checkout $(SIGNOFF_ROOT)/build
+	rm -rf $(SIGNOFF_ROOT)/checkout $(SIGNOFF_ROOT)/build $(SIGNOFF_ROOT)/verdict
 	git clone -q . $(SIGNOFF_ROOT)/checkout
 	$(MAKE) -C $(SIGNOFF_ROOT)/checkout handoff BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS)
-	set +e; cd $(SIGNOFF_ROOT)/checkout; \
-	signoff run signoff/dsv_guard.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report; verdict=$$?; \
-	$(MAKE) own-checks BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
-		VIEWS_SPEF_DIR=$(SIGNOFF_ROOT)/report/parasitics; own=$$?; \
-	exit $$(( verdict || own ))
+	cd $(SIGNOFF_ROOT)/checkout; status=0; \
+		signoff run signoff/dsv_guard.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/report || status=$$?; \
+		echo $$status > $(SIGNOFF_ROOT)/verdict
+	$(MAKE) -C $(SIGNOFF_ROOT)/checkout own-checks BUILD=$(SIGNOFF_ROOT)/build THREADS=$(THREADS) \
+		VIEWS_SPEF_DIR=$(SIGNOFF_ROOT)/report/parasitics
+	@[ "$$(cat $(SIGNOFF_ROOT)/verdict)" = 0 ] || { echo "signoff: the sign-off run failed"; exit 1; }
 
 # Own checks of the final layout
 # The read-back checks need the parasitics of the sign-off run that judged the layout (VIEWS_SPEF_DIR).
