@@ -52,6 +52,13 @@ and of ECO 2's layout, whose views are the hand-off views of release 2.1::
 The target exited 0. CI passed 7 of 7 steps on a fresh clone of
 ``ec4293c`` with an empty ``HOME``, ECO 2's design and bench step among them.
 
+Main now builds ``dsv_guard`` alone, so ``runs/signoff.csv`` keeps only its
+rows. The ECO configurations' rows stay in that file at the releases'
+commits: release 1.3's ``dsv_guard_eco1`` rows at ``bab9870`` and release
+2.1's ``dsv_guard_eco2`` rows at ``ec4293c``. The run records *ECO 1: sweep
+counters and the ring reset* and *ECO 2: the ring reset order* give the main
+figures of each.
+
 Release 2.0
 -----------
 
