@@ -12,6 +12,11 @@ as after a core reset (*Haleakala-DSV guard*, section *Register ring*). In
 the layout the change is six spare cells of release 2.0, rewired, and only
 the nets whose pins change are routed.
 
+This record describes the ECO of release 2.1, which is built from commit
+``ec4293c``. Its patches, layout stage, configuration and make targets are in
+that commit and have left main, since main carries the change in its RTL
+(commit ``f294728``) and release 2.1's testbench in ``tb/``.
+
 Every figure here comes from the build of commit ``3461d7b`` from a clean
 checkout (``make handoff eco2-handoff`` on 8 threads) and from its whole
 sign-off run with ``--record`` (``runs/signoff.csv``, rows
@@ -65,7 +70,7 @@ Layout
 2.0's final database, which the make rule accepts only if its DEF has the
 sha256 ``930820cb...``, picks the spares, cuts their pins from their tie
 nets and joins them to their new nets. The route step routes, and the report
-step checks the joined result. The paths through the new cells are timed by
+step checks the joined result. The paths through the new cells were timed by
 ``make eco2-paths`` with sign-off's parasitics, a mode and corner a session.
 
 Twelve nets are routed anew: the six new nets, the gated flop's old
@@ -179,7 +184,7 @@ with it (860.2 ps to 861.8 ps at FF), while the path itself is unchanged::
     release 2.0:  0.6117    0.8602 ^ input external delay   ...   0.1742   slack (MET)
     release 2.1:  0.6117    0.8618 ^ input external delay   ...   0.1726   slack (MET)
 
-Through the ECO's cells, ``make eco2-paths`` times each mode at SS and FF
+Through the ECO's cells, ``make eco2-paths`` timed each mode at SS and FF
 with the record run's parasitics:
 
 =======  ======================================================  ====================================================
@@ -237,14 +242,14 @@ Cases               2.1 RTL      2.1 synth    2.1 final    2.0 synth    2.0 fina
 synthesis and its final netlist (``ring reset: PASS, 33 case runs as
 expected``). On release 2.0's netlists the three late cases fail, each with
 the core's access state unknown 8 ``clk`` edges after ``rst_n`` rose, and
-``make ring-reset-release2``, in release 2.0's own checks, holds them to
+``make ring-reset-release2``, in release 2.0's own checks, held them to
 failing. Release 2.0's RTL passes them, because an ``if`` on the unknown
 request keeps its core not ready, so the RTL is no witness of the defect.
 
 Spares after the ECO
 --------------------
 
-The spare check runs on ECO 2's layout with the ECO's list of used spares
+The spare check ran on ECO 2's layout with the ECO's list of used spares
 (``make spare-check SPARE_USED=build/eco2/stage/used_spares.csv``). It finds
 the six spares wired as in use from the wiring itself, matches them with the
 list, lists each with the nets on its pins, and holds the rest to the spare

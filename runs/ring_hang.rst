@@ -287,11 +287,12 @@ branch and keeps ``core_ready`` at 0. ECO 2's RTL reads it at the same 4
 edges while its view of the ring reset holds ``core_ready`` at 0. The four
 states of the simulator therefore cannot tell the two RTLs apart here.
 
-``make ring-reset-release2`` runs the test on release 2.0 and is the one
-that the own checks run. It holds the ``coreN_before`` cases and the two
-pulses alone, which keep release 2.0's power-on order, to PASS on all three
-designs, and the ``coreN_after`` cases to FAIL on both netlists, so that the
-defect shows in every release run::
+``make ring-reset-release2`` ran the test on release 2.0 and was the one
+that release 2.0's own checks ran up to release 2.1 (commit ``ec4293c``). It
+held the ``coreN_before`` cases and the two pulses alone, which keep release
+2.0's power-on order, to PASS on all three designs, and the ``coreN_after``
+cases to FAIL on both netlists, so that the defect showed in every release
+run::
 
     ring reset final core4_after: FAIL, 13 errors, first: the core's access state is unknown 8 clk edges after rst_n rose (expected to fail)
     ring reset: PASS, 33 case runs as expected
@@ -299,8 +300,9 @@ defect shows in every release run::
 The ``coreN_with`` cases, which release the core 16 ns after the ring reset
 fell, are outside that order, but the node takes the ring reset at 14 ns, so
 release 2.0 passes them. Their verdicts and those of the RTL's late cases are
-printed and not held. ``make ring-reset-eco2`` runs ECO 2's patched RTL, its
-synthesis and its final netlist, and fails while that netlist is missing.
+printed and not held. ``make ring-reset-eco2`` ran ECO 2's patched RTL, its
+synthesis and its final netlist. Main has neither target, since its RTL
+carries ECO 2's view and ``make ring-reset`` holds every case to a pass.
 
 The checks were seen to fail on bad inputs:
 
@@ -313,7 +315,7 @@ The checks were seen to fail on bad inputs:
 * A cut copy of the synthesized netlist gives no verdict, and the target
   fails.
 * ``make ring-reset-release2 RING_RESET_SYNTH=build/eco2/synth/dsv_guard.synth.v``
-  fails, since the three late cases pass on ECO 2's synthesis.
+  failed, since the three late cases pass on ECO 2's synthesis.
 
 With ``+cut_delay=0`` the ring reset of ``ring_waiting`` falls one cycle
 earlier. ECO 2's RTL and synthesis then drop the write, because the core
