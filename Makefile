@@ -10,7 +10,7 @@ SHELL := /bin/bash
 
 RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/views_corners.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/views_corners.tcl tools/layout_hooks.tcl
 
 LEVEL := $(BUILD)/dsv_guard
 NETLIST := $(LEVEL)/synth/dsv_guard.synth.v

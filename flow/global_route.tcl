@@ -39,7 +39,10 @@ estimate_parasitics -global_routing
 report_stage "global route: routed"
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes 2
+# Only the cells of paths under 20 ps are changed. On release 2.0 a repair of every cell for slack and area swapped
+# the threshold of 9,088 cells on paths that met, most of them to SLVT, and took SLVT from 5,603 cells to 13,841.
+source $::env(FLOW_HOOKS)
+repair_failing_paths 20 2
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
