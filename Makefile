@@ -182,6 +182,26 @@ xcheck: $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck_tb.sv
 		$(XCHECK)/sim.log) || { tail -25 $(XCHECK)/sim.log; exit 1; }
 	python3 scripts/xcheck.py $(XCHECK)/sim.log
 
+# Message words of the hash ring at every hash size
+# Each HALF_ROUNDS from 4 to 8 runs the ring alone with jobs at changing load and checks every hash against SipHash-2-4
+# of its own key and message. Each log must end with HASH RING PASS, and a log without a verdict fails. Loading m1
+# only below step 7 instead of 8 fails at every size.
+HASH_RING := $(BUILD)/hash_ring
+HASH_RING_SIZES := 4 5 6 7 8
+HASH_RING_RTL := rtl/clock_gate.v rtl/siphash_stage.v rtl/cookie_hash.v
+.PHONY: hash-ring
+hash-ring: $(HASH_RING_RTL) $(CELL_MODELS) tests/hash_ring_tb.sv
+	@mkdir -p $(HASH_RING)
+	@status=0; for size in $(HASH_RING_SIZES); do \
+		log=$(HASH_RING)/half_rounds_$$size.log; \
+		timeout $(SIM_TIMEOUT) $(call simulate,hash_ring_tb,-DHALF_ROUNDS=$$size $(HASH_RING_RTL) $(CELL_MODELS) \
+			tests/hash_ring_tb.sv,$$log) || true; \
+		verdict=$$(grep -E "^HASH RING (PASS|FAIL)" $$log | tail -1) || verdict="no verdict"; \
+		summary=$$(grep -oE "[0-9]+ jobs, [0-9]+ hashes checked, [0-9]+ errors" $$log | tail -1) || summary=""; \
+		echo "hash ring $$size: $${verdict#HASH RING }$${summary:+ ($$summary)}"; \
+		[ "$$verdict" = "HASH RING PASS" ] || status=1; \
+	done; exit $$status
+
 # Ring accesses across the two resets, from unknown registers
 # Each case of the test powers on in its own simulation, on the RTL, the synthesized netlist and the final netlist,
 # and prints its own verdict. Cases coreN_before, coreN_with and coreN_after hold rst_n low for N clk cycles and

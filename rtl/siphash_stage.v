@@ -55,6 +55,12 @@ module siphash_stage #(
     wire [63:0] next_v2;
     wire [63:0] next_v3;
     wire        gclk;
+    wire        load_m0;
+    wire        load_m1;
+    wire        load_m2;
+    wire        m0_gclk;
+    wire        m1_gclk;
+    wire        m2_gclk;
 
     assign v0_in = in_state[63:0];
     assign v1_in = in_state[127:64];
@@ -110,8 +116,47 @@ module siphash_stage #(
     always @(posedge gclk) begin
         out_step <= in_step + 5'd1;
         out_state <= {next_v3, next_v2, next_v1, next_v0};
-        out_msg <= in_msg;
         out_tag <= in_tag;
+    end
+
+    // Carry each message word up to its last read
+    // Load a word only while a later step of the job reads it, which for m0, m1 and m2 ends at steps 4, 8 and 12.
+    // Behind that step the register keeps an older job's word, and no stage reads it there.
+    assign load_m0 = in_valid & (in_step < 5'd4);
+    assign load_m1 = in_valid & (in_step < 5'd8);
+    assign load_m2 = in_valid & (in_step < 5'd12);
+
+    clock_gate u_m0_gate (
+        .clk     (clk),
+        .en      (load_m0),
+        .test_en (scan_en),
+        .gclk    (m0_gclk)
+    );
+
+    clock_gate u_m1_gate (
+        .clk     (clk),
+        .en      (load_m1),
+        .test_en (scan_en),
+        .gclk    (m1_gclk)
+    );
+
+    clock_gate u_m2_gate (
+        .clk     (clk),
+        .en      (load_m2),
+        .test_en (scan_en),
+        .gclk    (m2_gclk)
+    );
+
+    always @(posedge m0_gclk) begin
+        out_msg[63:0] <= in_msg[63:0];
+    end
+
+    always @(posedge m1_gclk) begin
+        out_msg[127:64] <= in_msg[127:64];
+    end
+
+    always @(posedge m2_gclk) begin
+        out_msg[159:128] <= in_msg[159:128];
     end
 
 endmodule
