@@ -82,6 +82,8 @@ module allow_bank (
     wire [127:0] write_word;
     wire [2:0]   expiry_count;
     wire         wr_gclk;
+    wire         sweep_wait_load;
+    wire         sweep_wait_gclk;
 
     // Grant the port: lookups, then inserts, then the sweep
     // A read may start while the previous access compares, because its write is forwarded below.
@@ -122,15 +124,32 @@ module allow_bank (
         end
     end
 
-    // Pace the sweep and walk its rows
+    // Walk the sweep's rows
     always @(posedge clk) begin
         if (rst) begin
             sweep_row <= 8'd0;
-            sweep_wait <= 16'd0;
         end else if (grant_sweep) begin
             sweep_row <= sweep_row + 8'd1;
+        end
+    end
+
+    // Pace the sweep
+    // At an interval of 1 every sweep access reloads a wait of 0 over 0, so those loads stay off the enable.
+    assign sweep_wait_load = rst | (sweep_wait != 16'd0) | (grant_sweep & (cfg_sweep_interval != 16'd1));
+
+    clock_gate u_sweep_wait_gate (
+        .clk     (clk),
+        .en      (sweep_wait_load),
+        .test_en (scan_en),
+        .gclk    (sweep_wait_gclk)
+    );
+
+    always @(posedge sweep_wait_gclk) begin
+        if (rst) begin
+            sweep_wait <= 16'd0;
+        end else if (grant_sweep) begin
             sweep_wait <= cfg_sweep_interval - 16'd1;
-        end else if (sweep_wait != 16'd0) begin
+        end else begin
             sweep_wait <= sweep_wait - 16'd1;
         end
     end

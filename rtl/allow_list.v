@@ -98,6 +98,14 @@ module allow_list (
     reg  [3:0]   conflict_sum;
     reg  [3:0]   sweep_access_sum;
     reg  [3:0]   sweep_wait_sum;
+    wire         lookup_front_gclk;
+    wire         lookup_head_gclk;
+    wire         insert_front_gclk;
+    wire         insert_head_gclk;
+    wire         clear_row_load;
+    wire         clear_row_gclk;
+    wire         rare_count_load;
+    wire         rare_count_gclk;
     integer      i;
 
     // Hold lookups and inserts back while a clear waits or runs
@@ -125,13 +133,27 @@ module allow_list (
         end
     end
 
-    always @(posedge clk) begin
-        if (lk_ready & lk_valid) begin
-            lookup_front <= mix_front(lk_addr, cfg_seed);
-        end
-        if (lookup_front_move) begin
-            lookup_head <= mix_back(lookup_front);
-        end
+    // Load each lookup stage as it takes a request
+    clock_gate u_lookup_front_gate (
+        .clk     (clk),
+        .en      (lk_ready & lk_valid),
+        .test_en (scan_en),
+        .gclk    (lookup_front_gclk)
+    );
+
+    clock_gate u_lookup_head_gate (
+        .clk     (clk),
+        .en      (lookup_front_move),
+        .test_en (scan_en),
+        .gclk    (lookup_head_gclk)
+    );
+
+    always @(posedge lookup_front_gclk) begin
+        lookup_front <= mix_front(lk_addr, cfg_seed);
+    end
+
+    always @(posedge lookup_head_gclk) begin
+        lookup_head <= mix_back(lookup_front);
     end
 
     // Insert pipeline, mixed the same way
@@ -153,13 +175,27 @@ module allow_list (
         end
     end
 
-    always @(posedge clk) begin
-        if (ins_ready & ins_valid) begin
-            insert_front <= mix_front(ins_addr, cfg_seed);
-        end
-        if (insert_front_move) begin
-            insert_head <= mix_back(insert_front);
-        end
+    // Load each insert stage as it takes a request
+    clock_gate u_insert_front_gate (
+        .clk     (clk),
+        .en      (ins_ready & ins_valid),
+        .test_en (scan_en),
+        .gclk    (insert_front_gclk)
+    );
+
+    clock_gate u_insert_head_gate (
+        .clk     (clk),
+        .en      (insert_front_move),
+        .test_en (scan_en),
+        .gclk    (insert_head_gclk)
+    );
+
+    always @(posedge insert_front_gclk) begin
+        insert_front <= mix_front(ins_addr, cfg_seed);
+    end
+
+    always @(posedge insert_head_gclk) begin
+        insert_head <= mix_back(insert_front);
     end
 
     // Send each head to its bank
@@ -223,7 +259,6 @@ module allow_list (
         if (rst) begin
             clear_pending <= 1'b1;
             clear_active <= 1'b0;
-            clear_row <= 8'd0;
         end else begin
             if (clear_go) begin
                 clear_pending <= 1'b0;
@@ -235,9 +270,24 @@ module allow_list (
             end else if (clear_active & (clear_row == 8'd255)) begin
                 clear_active <= 1'b0;
             end
-            if (clear_active) begin
-                clear_row <= clear_row + 8'd1;
-            end
+        end
+    end
+
+    // Step the clear row only while a clear runs
+    assign clear_row_load = rst | clear_active;
+
+    clock_gate u_clear_row_gate (
+        .clk     (clk),
+        .en      (clear_row_load),
+        .test_en (scan_en),
+        .gclk    (clear_row_gclk)
+    );
+
+    always @(posedge clear_row_gclk) begin
+        if (rst) begin
+            clear_row <= 8'd0;
+        end else begin
+            clear_row <= clear_row + 8'd1;
         end
     end
 
@@ -264,18 +314,35 @@ module allow_list (
             inc_inserts <= 1'b0;
             inc_replacements <= 1'b0;
             inc_refreshes <= 1'b0;
-            inc_expiries <= 6'd0;
-            inc_bank_conflicts <= 4'd0;
             inc_sweep_accesses <= 4'd0;
             inc_sweep_waits <= 4'd0;
         end else begin
             inc_inserts <= |bank_insert;
             inc_replacements <= |bank_replacement;
             inc_refreshes <= |bank_refresh;
-            inc_expiries <= expiry_sum;
-            inc_bank_conflicts <= conflict_sum;
             inc_sweep_accesses <= sweep_access_sum;
             inc_sweep_waits <= sweep_wait_sum;
+        end
+    end
+
+    // Load the expiry and conflict counts only around an event
+    // Both sums are zero in most cycles, so the enable leaves out the cycles that load zero over zero.
+    assign rare_count_load = rst | (|bank_expiries) | (|bank_conflict) | (|inc_expiries) | (|inc_bank_conflicts);
+
+    clock_gate u_rare_count_gate (
+        .clk     (clk),
+        .en      (rare_count_load),
+        .test_en (scan_en),
+        .gclk    (rare_count_gclk)
+    );
+
+    always @(posedge rare_count_gclk) begin
+        if (rst) begin
+            inc_expiries <= 6'd0;
+            inc_bank_conflicts <= 4'd0;
+        end else begin
+            inc_expiries <= expiry_sum;
+            inc_bank_conflicts <= conflict_sum;
         end
     end
 
