@@ -82,6 +82,8 @@ module allow_bank (
     wire [127:0] write_word;
     wire [2:0]   expiry_count;
     wire         wr_gclk;
+    wire         key_load;
+    wire         key_gclk;
     wire         sweep_wait_load;
     wire         sweep_wait_gclk;
 
@@ -113,14 +115,31 @@ module allow_bank (
             cmp_valid <= 1'b0;
             cmp_op <= OP_LOOKUP;
             cmp_row <= 8'd0;
-            cmp_key <= 21'd0;
         end else begin
             cmp_valid <= grant_any;
             if (grant_any) begin
                 cmp_op <= lookup_grant ? OP_LOOKUP : (insert_grant ? OP_INSERT : OP_SWEEP);
                 cmp_row <= grant_row;
-                cmp_key <= lookup_grant ? lookup_key : insert_key;
             end
+        end
+    end
+
+    // Take the key for lookups and inserts only
+    // A sweep's compare never reads the key, so a sweep access leaves the last lookup's or insert's key in place.
+    assign key_load = rst | lookup_grant | insert_grant;
+
+    clock_gate u_key_gate (
+        .clk     (clk),
+        .en      (key_load),
+        .test_en (scan_en),
+        .gclk    (key_gclk)
+    );
+
+    always @(posedge key_gclk) begin
+        if (rst) begin
+            cmp_key <= 21'd0;
+        end else begin
+            cmp_key <= lookup_grant ? lookup_key : insert_key;
         end
     end
 
