@@ -128,6 +128,9 @@ module verdict_ctrl #(
     reg                        stage_valid;
     reg  [1:0]                 kw_state;
     integer                    slot;
+    wire                       fifo_tail_gclk;
+    wire                       fifo_head_gclk;
+    wire                       fifo_slot_gclk;
 
     // Checks of the incoming descriptor
     wire [31:0]          epoch_mask;
@@ -233,6 +236,20 @@ module verdict_ctrl #(
     wire                 kw_read;
     wire                 kw_write;
 
+    // Pointer and insert gates
+    wire                 head_load;
+    wire                 tail_load;
+    wire                 lookup_ptr_load;
+    wire                 first_ptr_load;
+    wire                 second_ptr_load;
+    wire                 ins_addr_load;
+    wire                 head_gclk;
+    wire                 tail_gclk;
+    wire                 lookup_ptr_gclk;
+    wire                 first_ptr_gclk;
+    wire                 second_ptr_gclk;
+    wire                 ins_addr_gclk;
+
     // Check the window and the epoch as the descriptor arrives
     // Compare the epochs through a mask of the bits above the shift, so no shifter stands behind the descriptor.
     // A step past the top of the shifted epoch wraps only at a shift of zero, as the shifted sum does.
@@ -282,26 +299,50 @@ module verdict_ctrl #(
     assign lookup_advance = (lookup_ptr != tail) & (~lookup_wanted | lookup_issue);
     assign response_index = lookup_fifo[IDX_W*lookup_fifo_head[2:0] +: IDX_W];
 
-    always @(posedge clk) begin
+    // Gate the lookup queue by its issues and its answers
+    clock_gate u_fifo_tail_gate (
+        .clk     (clk),
+        .en      (rst | lookup_issue),
+        .test_en (scan_en),
+        .gclk    (fifo_tail_gclk)
+    );
+
+    clock_gate u_fifo_slot_gate (
+        .clk     (clk),
+        .en      (lookup_issue),
+        .test_en (scan_en),
+        .gclk    (fifo_slot_gclk)
+    );
+
+    clock_gate u_fifo_head_gate (
+        .clk     (clk),
+        .en      (rst | lk_resp_valid),
+        .test_en (scan_en),
+        .gclk    (fifo_head_gclk)
+    );
+
+    always @(posedge fifo_head_gclk) begin
         if (rst) begin
             lookup_fifo_head <= 4'd0;
+        end else begin
+            lookup_fifo_head <= lookup_fifo_head + 4'd1;
+        end
+    end
+
+    always @(posedge fifo_tail_gclk) begin
+        if (rst) begin
             lookup_fifo_tail <= 4'd0;
         end else begin
-            if (lookup_issue) begin
-                lookup_fifo_tail <= lookup_fifo_tail + 4'd1;
-            end
-            if (lk_resp_valid) begin
-                lookup_fifo_head <= lookup_fifo_head + 4'd1;
-            end
+            lookup_fifo_tail <= lookup_fifo_tail + 4'd1;
         end
     end
 
     // Write each slot through its own enable
     // A variable part-select on the left is read by Yosys as a shift by a negative offset, which Verilator
     // evaluates as out of range, so the slot never took its index in the mutant runs.
-    always @(posedge clk) begin
+    always @(posedge fifo_slot_gclk) begin
         for (slot = 0; slot < 8; slot = slot + 1) begin
-            if (lookup_issue & (lookup_fifo_tail[2:0] == slot)) begin
+            if (lookup_fifo_tail[2:0] == slot) begin
                 lookup_fifo[IDX_W*slot +: IDX_W] <= lookup_index;
             end
         end
@@ -426,6 +467,11 @@ module verdict_ctrl #(
             wire       take;
             wire       retire;
             wire       result_here;
+            wire       answer_here;
+            wire       read_here;
+            wire       pair_here;
+            wire       res_here;
+            wire       drop_here;
             wire       hash_load;
             wire [2:0] owed_add;
             wire [2:0] owed_sub;
@@ -433,20 +479,38 @@ module verdict_ctrl #(
             wire [2:0] stale;
             wire       payload_gclk;
             wire       hash_gclk;
+            wire       state_load;
+            wire       state_gclk;
             reg  [PAYLOAD_W-1:0] fields;
             reg  [63:0]          hash;
 
             assign take = allocate & (tail_index == e);
             assign retire = head_advance & (head_index == e);
-            assign result_here = result_live & (result_index == e);
+            assign res_here = res_valid & (result_index == e);
+            assign drop_here = staged_drop & (staged_index == e);
+            assign read_here = job_read & (job_read_index == e);
+            assign answer_here = lk_resp_valid & (response_index == e);
+            assign result_here = res_here & entry_valid[e] & (stale == 3'd0);
+            assign pair_here = pair_start & read_here;
             assign hash_load = take | result_here;
-            assign owed_add = {2'd0, job_read & (job_read_index == e)};
-            assign owed_sub = {2'd0, res_valid & (result_index == e)} + {2'd0, staged_drop & (staged_index == e)};
+            assign owed_add = {2'd0, read_here};
+            assign owed_sub = {2'd0, res_here} + {2'd0, drop_here};
             assign owed_left = jobs_owed[3*e +: 3] - owed_sub;
             assign stale = jobs_stale[3*e +: 3];
 
-            // Track the state of the query
-            always @(posedge clk) begin
+            // Track the state of the query on its own events
+            // Each event of the body is one of these or lies within one, so that a change to an event's own term
+            // reaches the gate as well. Cycles without an event reload the same state.
+            assign state_load = rst | take | retire | answer_here | read_here | res_here | drop_here;
+
+            clock_gate u_state_gate (
+                .clk     (clk),
+                .en      (state_load),
+                .test_en (scan_en),
+                .gclk    (state_gclk)
+            );
+
+            always @(posedge state_gclk) begin
                 if (rst) begin
                     entry_valid[e] <= 1'b0;
                     lookup_done[e] <= 1'b0;
@@ -481,7 +545,7 @@ module verdict_ctrl #(
                         if (retire) begin
                             entry_valid[e] <= 1'b0;
                         end
-                        if (lk_resp_valid & (response_index == e)) begin
+                        if (answer_here) begin
                             lookup_done[e] <= 1'b1;
                             listed[e] <= lk_resp_hit;
                         end
@@ -492,7 +556,7 @@ module verdict_ctrl #(
                         if (result_here & ~result_verify) begin
                             fresh_done[e] <= 1'b1;
                         end
-                        if (pair_start & (first_index == e)) begin
+                        if (pair_here) begin
                             second_issued[e] <= 1'b1;
                         end
                     end
@@ -584,31 +648,86 @@ module verdict_ctrl #(
     // An admitted source needs the insert register as well.
     assign head_advance = head_present & head_ready & (~vd_valid | vd_ready) & (~head_admitted | ~ins_valid | ins_ready);
 
-    always @(posedge clk) begin
+    // Step each pointer through its own gate
+    // Every walker also steps with the head when it stands there, so none falls behind it.
+    assign head_load = rst | head_advance;
+    assign tail_load = rst | allocate;
+    assign lookup_ptr_load = rst | lookup_advance | (head_advance & (lookup_ptr == head));
+    assign first_ptr_load = rst | first_skip | read_first | (head_advance & (first_ptr == head));
+    assign second_ptr_load = rst | second_skip | read_second_job | (head_advance & (second_ptr == head));
+
+    clock_gate u_head_gate (
+        .clk     (clk),
+        .en      (head_load),
+        .test_en (scan_en),
+        .gclk    (head_gclk)
+    );
+
+    clock_gate u_tail_gate (
+        .clk     (clk),
+        .en      (tail_load),
+        .test_en (scan_en),
+        .gclk    (tail_gclk)
+    );
+
+    clock_gate u_lookup_ptr_gate (
+        .clk     (clk),
+        .en      (lookup_ptr_load),
+        .test_en (scan_en),
+        .gclk    (lookup_ptr_gclk)
+    );
+
+    clock_gate u_first_ptr_gate (
+        .clk     (clk),
+        .en      (first_ptr_load),
+        .test_en (scan_en),
+        .gclk    (first_ptr_gclk)
+    );
+
+    clock_gate u_second_ptr_gate (
+        .clk     (clk),
+        .en      (second_ptr_load),
+        .test_en (scan_en),
+        .gclk    (second_ptr_gclk)
+    );
+
+    always @(posedge head_gclk) begin
         if (rst) begin
             head <= {PTR_W{1'b0}};
+        end else begin
+            head <= head + 1'b1;
+        end
+    end
+
+    always @(posedge tail_gclk) begin
+        if (rst) begin
             tail <= {PTR_W{1'b0}};
+        end else begin
+            tail <= tail + 1'b1;
+        end
+    end
+
+    always @(posedge lookup_ptr_gclk) begin
+        if (rst) begin
             lookup_ptr <= {PTR_W{1'b0}};
+        end else begin
+            lookup_ptr <= lookup_ptr + 1'b1;
+        end
+    end
+
+    always @(posedge first_ptr_gclk) begin
+        if (rst) begin
             first_ptr <= {PTR_W{1'b0}};
+        end else begin
+            first_ptr <= first_ptr + 1'b1;
+        end
+    end
+
+    always @(posedge second_ptr_gclk) begin
+        if (rst) begin
             second_ptr <= {PTR_W{1'b0}};
         end else begin
-            if (allocate) begin
-                tail <= tail + 1'b1;
-            end
-            if (head_advance) begin
-                head <= head + 1'b1;
-            end
-
-            // Keep every walker at or behind the head
-            if (lookup_advance | (head_advance & (lookup_ptr == head))) begin
-                lookup_ptr <= lookup_ptr + 1'b1;
-            end
-            if (first_skip | read_first | (head_advance & (first_ptr == head))) begin
-                first_ptr <= first_ptr + 1'b1;
-            end
-            if (second_skip | read_second_job | (head_advance & (second_ptr == head))) begin
-                second_ptr <= second_ptr + 1'b1;
-            end
+            second_ptr <= second_ptr + 1'b1;
         end
     end
 
@@ -643,12 +762,28 @@ module verdict_ctrl #(
     always @(posedge clk) begin
         if (rst) begin
             ins_valid <= 1'b0;
-            ins_addr <= 32'd0;
         end else if (head_advance & head_admitted) begin
             ins_valid <= 1'b1;
-            ins_addr <= head_payload[P_COOKIE-1:P_SRC];
         end else if (ins_ready) begin
             ins_valid <= 1'b0;
+        end
+    end
+
+    // Load the insert address with an admitted verdict
+    assign ins_addr_load = rst | (head_advance & head_admitted);
+
+    clock_gate u_ins_addr_gate (
+        .clk     (clk),
+        .en      (ins_addr_load),
+        .test_en (scan_en),
+        .gclk    (ins_addr_gclk)
+    );
+
+    always @(posedge ins_addr_gclk) begin
+        if (rst) begin
+            ins_addr <= 32'd0;
+        end else begin
+            ins_addr <= head_payload[P_COOKIE-1:P_SRC];
         end
     end
 
