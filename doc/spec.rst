@@ -745,6 +745,12 @@ their new value:
   the options in beats 2 and 3, so each table stops in about one beat of
   four or a little more.
 
+- Each bank's compare key (21 bits, ``cmp_key``) is loaded only when a
+  lookup or an insert is granted the bank, and not for a sweep access, whose
+  compare does not read the key. After a sweep access it keeps the key of the
+  last lookup or insert, so it stops in about 94% of the virus cycles instead
+  of 18%.
+
 These registers no longer match the old RTL's registers cycle for cycle,
 although every port and every register that is read still does.
 
