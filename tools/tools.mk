@@ -52,3 +52,16 @@ MUTANT_THREADS ?= 4
 # Netlist simulation from unknown register states, with one macro defined for the testbench
 # $(call simulate_netlist_defining,TOP,MACRO,FILES,LOG)
 simulate_netlist_defining = $(call simulate_netlist,$(1),-D$(2) $(3),$(4))
+
+# Netlist bench built as a program that writes the activity of every net as SAIF, with registers at 0
+# The register-level simulator's own activity writer keeps the design's nets alone, which the timer cannot tie to
+# cell pins, so the window's activity is built through the simulator's Verilator interface, which keeps each cell's
+# pins.
+# $(call build_activity_bench,TOP,FILES,WORK,LOG)
+build_activity_bench = poppy verilate --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(3) -o bench --top-module $(1) $(2) > $(4) 2>&1
+
+# One run of that bench, with its plusargs
+# $(call run_activity_bench,WORK,PLUSARGS,LOG)
+run_activity_bench = $(1)/bench +verilator+rand+reset+0 $(2) > $(3) 2>&1
