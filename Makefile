@@ -599,6 +599,70 @@ own-checks:
 	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset bench-refusal \
 		clear-assertions bench-requests SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 
+# Power estimate of a layout stage
+# The workload runs on the stage's netlist, written from its database, and the activity of every cell pin is kept
+# over the virus alone, between the FIGURE lines virus_start_ns and virus_end_ns of a whole run. POWER_ODB names
+# another layout, such as a released one, and POWER_RUN names the run's folder under build/power.
+.PHONY: power-activity
+POWER_STAGE ?= final
+POWER_ODB_place := $(LEVEL)/place/detail.odb
+POWER_ODB_cts := $(LEVEL)/cts/cts.odb
+POWER_ODB_final := $(LEVEL)/final/dsv_guard.odb
+POWER_ODB ?= $(POWER_ODB_$(POWER_STAGE))
+POWER_RUN ?= $(POWER_STAGE)
+POWER := $(BUILD)/power/$(POWER_RUN)
+POWER_SIM_TIMEOUT ?= 900
+POWER_SCOPE := power_window_tb/bench/dut
+POWER_BENCH := $(MACRO_MODELS) $(CELL_MODELS) tb/dsv_tb_pkg.sv tb/dsv_guard_tb.sv tb/dsv_guard_runs.svh \
+	tests/power_window_tb.sv
+ifeq ($(filter $(POWER_STAGE),place cts final),)
+$(error POWER_STAGE must be place, cts or final, not $(POWER_STAGE))
+endif
+
+# Activity of the virus window
+# Both ends of the window are recorded from the start of the run, in two runs side by side, and the window is
+# their difference.
+$(POWER)/activity.sha: $(POWER_ODB) flow/write_netlist.tcl $(POWER_BENCH) scripts/saif_window.py tools/tools.mk FORCE
+	$(stamp)
+$(POWER)/window.saif: $(POWER)/activity.sha
+	@rm -rf $(POWER)/bench && mkdir -p $(POWER)/bench
+	NETLIST_ODB=$(POWER_ODB) NETLIST_VERILOG=$(POWER)/netlist.v \
+		$(call layout,flow/write_netlist.tcl,$(POWER)/write_netlist.log) || { tail -20 $(POWER)/write_netlist.log; exit 1; }
+	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(POWER)/netlist.v > $(POWER)/simulated.v
+	$(call build_activity_bench,power_window_tb,-Itb tb/dsv_tb_pkg.sv $(POWER)/simulated.v $(MACRO_MODELS) \
+		$(CELL_MODELS) tb/dsv_guard_tb.sv tests/power_window_tb.sv,$(POWER)/bench,$(POWER)/build.log) || \
+		{ tail -20 $(POWER)/build.log; exit 1; }
+	timeout $(POWER_SIM_TIMEOUT) $(call run_activity_bench,$(POWER)/bench,+test=workload,$(POWER)/whole.log) || \
+		{ tail -20 $(POWER)/whole.log; exit 1; }
+	@start=$$(sed -n 's/^FIGURE virus_start_ns //p' $(POWER)/whole.log); \
+	end=$$(sed -n 's/^FIGURE virus_end_ns //p' $(POWER)/whole.log); \
+	[ -n "$$start" ] && [ -n "$$end" ] || { echo "power activity: FAIL no virus window in the whole run"; exit 1; }; \
+	echo "power activity: window from $$start to $$end ns"; \
+	for edge in start:$$start end:$$end; do \
+		timeout $(POWER_SIM_TIMEOUT) $(call run_activity_bench,$(POWER)/bench,+test=workload \
+			+activity_until_ns=$${edge#*:} +activity=$(POWER)/$${edge%%:*}.saif,$(POWER)/$${edge%%:*}.log) & \
+	done; wait; \
+	for edge in start:$$start end:$$end; do \
+		grep -q "^activity: recorded up to $${edge#*:} ns" $(POWER)/$${edge%%:*}.log || \
+			{ tail -20 $(POWER)/$${edge%%:*}.log; echo "power activity: FAIL the run to $${edge#*:} ns"; exit 1; }; \
+	done
+	python3 scripts/saif_window.py $(POWER)/start.saif $(POWER)/end.saif --scope $(POWER_SCOPE) --out $@
+	rm -f $(POWER)/start.saif $(POWER)/end.saif
+
+# Verdict of the whole run, judged at every call
+# The run must end with BENCH PASS. POWER_BENCH_ERROR names the one error that it may end with instead, for a layout
+# that the locked testbench fails outside the virus, such as release 2.0's, which lacks the ring reset order fix.
+POWER_BENCH_ERROR ?=
+power_verdict = verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(POWER)/whole.log | tail -1) || verdict="no verdict"; \
+	echo "power activity: whole run $$verdict"; \
+	if [ "$$verdict" != "BENCH PASS" ]; then \
+		[ -n "$(POWER_BENCH_ERROR)" ] && [ "$${verdict\#BENCH FAIL workload: 1 errors, first: }" != "$$verdict" ] && \
+			[ "$${verdict\#*$(POWER_BENCH_ERROR)}" != "$$verdict" ] || { echo "power activity: FAIL"; exit 1; }; \
+		echo "power activity: the one error is the one that POWER_BENCH_ERROR names"; \
+	fi
+power-activity: $(POWER)/window.saif
+	@$(power_verdict)
+
 # Routed layout checks
 # The floorplan checks again on the final layout, with its utilization reported rather than held to the sizing target.
 routed-check: $(LEVEL)/final/dsv_guard.def
