@@ -601,18 +601,22 @@ own-checks:
 
 # Power estimate of a layout stage
 # The workload runs on the stage's netlist, written from its database, and the activity of every cell pin is kept
-# over the virus alone, between the FIGURE lines virus_start_ns and virus_end_ns of a whole run. POWER_ODB names
-# another layout, such as a released one, and POWER_RUN names the run's folder under build/power.
-.PHONY: power-activity
+# over the virus alone, between the FIGURE lines virus_start_ns and virus_end_ns of a whole run. The timer then reads
+# the stage at TT with that activity: estimated parasitics at placement and after the clock tree, a sign-off
+# extraction on the final layout. POWER_ODB and POWER_SPEF name another layout, such as a released one, and POWER_RUN
+# names the run's folder under build/power and its tables.
+.PHONY: power-activity power-estimate
 POWER_STAGE ?= final
 POWER_ODB_place := $(LEVEL)/place/detail.odb
 POWER_ODB_cts := $(LEVEL)/cts/cts.odb
 POWER_ODB_final := $(LEVEL)/final/dsv_guard.odb
 POWER_ODB ?= $(POWER_ODB_$(POWER_STAGE))
+POWER_SPEF ?= $(VIEWS_SPEF_DIR)/TT.spef
 POWER_RUN ?= $(POWER_STAGE)
 POWER := $(BUILD)/power/$(POWER_RUN)
 POWER_SIM_TIMEOUT ?= 900
 POWER_SCOPE := power_window_tb/bench/dut
+POWER_LIBS := $(foreach macro,$(MACROS),$(LEVEL)/power_lib/$(macro).lib)
 POWER_BENCH := $(MACRO_MODELS) $(CELL_MODELS) tb/dsv_tb_pkg.sv tb/dsv_guard_tb.sv tb/dsv_guard_runs.svh \
 	tests/power_window_tb.sv
 ifeq ($(filter $(POWER_STAGE),place cts final),)
@@ -662,6 +666,30 @@ power_verdict = verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(POWER)/whole.log | tai
 	fi
 power-activity: $(POWER)/window.saif
 	@$(power_verdict)
+
+# Power of each instance
+$(POWER)/estimate.sha: $(POWER)/window.saif $(POWER_ODB) $(POWER_LIBS) $(if $(filter final,$(POWER_STAGE)),$(POWER_SPEF)) \
+		flow/power_estimate.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(POWER)/instances.tsv $(POWER)/pins.tsv &: $(POWER)/estimate.sha
+	POWER_STAGE=$(POWER_STAGE) POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(POWER)/window.saif \
+		POWER_SCOPE=$(POWER_SCOPE) POWER_LIBS=$(LEVEL)/power_lib POWER_TABLE=$(POWER)/instances.tsv \
+		POWER_PINS=$(POWER)/pins.tsv $(call layout,flow/power_estimate.tcl,$(POWER)/estimate.log) || \
+		{ tail -20 $(POWER)/estimate.log; exit 1; }
+	@grep "^power estimate:" $(POWER)/estimate.log
+
+# Breakdown by category, unit, threshold and register group
+$(POWER)/breakdown.sha: $(POWER)/instances.tsv $(POWER)/pins.tsv scripts/power_breakdown.py \
+		signoff/dsv_guard.limits.toml design.json FORCE
+	$(stamp)
+$(POWER)/breakdown.txt: $(POWER)/breakdown.sha
+	python3 scripts/power_breakdown.py --instances $(POWER)/instances.tsv --pins $(POWER)/pins.tsv \
+		--limits signoff/dsv_guard.limits.toml --design design.json --run $(POWER_RUN) --out $@.new \
+		> $(POWER)/breakdown.log || { cat $(POWER)/breakdown.log; exit 1; }
+	mv $@.new $@
+power-estimate: $(POWER)/breakdown.txt
+	@$(power_verdict)
+	@grep "^power breakdown" $(POWER)/breakdown.log
 
 # Routed layout checks
 # The floorplan checks again on the final layout, with its utilization reported rather than held to the sizing target.
