@@ -1,0 +1,301 @@
+Power recovery
+==============
+
+Release 3.0 is a full-layer respin of the guard at the same clock, outline,
+macro places and power grid, and it must bring the power of the power virus
+at TT down by at least 10%, from release 2.0's 73.1 mW to 65.8 mW or less.
+Each measure is judged by the project's own estimate, which reads the same
+activity with the same timer at placement, after the clock tree and on the
+final layout, so that a change can be weighed long before sign-off sees it.
+
+Release 2.0's power by category and unit
+----------------------------------------
+
+The estimate
+~~~~~~~~~~~~
+
+``make power-estimate`` takes one layout stage (``POWER_STAGE`` is
+``place``, ``cts`` or ``final``) through three steps.
+
+==============  ==============================================================
+Step            What it does
+==============  ==============================================================
+Activity        writes the stage's netlist from its database and runs the
+                locked testbench's workload (``+test=workload``) on it with
+                the kit's cell models and every register at 0. A whole run
+                gives the verdict and the window between the FIGURE lines
+                ``virus_start_ns`` and ``virus_end_ns``. Two more runs stop
+                at the window's two ends and record the activity of every
+                cell pin from time 0, and ``scripts/saif_window.py`` keeps
+                their difference (``window.saif``).
+Estimate        ``flow/power_estimate.tcl`` reads the stage at TT with the
+                macros' power views, the functional constraints and the
+                window's activity. Before routing the wires are estimated
+                from placement, and the final layout takes a sign-off
+                extraction. It writes each instance's power, with the share
+                of each register's clock pin, and every pin's net and
+                activity.
+Breakdown       ``scripts/power_breakdown.py`` adds each macro's fixed power
+                from the sign-off limits and splits the total by category,
+                unit, threshold class and register group.
+==============  ==============================================================
+
+The categories are those of a clock-gating study. The clock network holds
+the clock cells (the tree's buffers, the clock gates and the clock muxes)
+and the internal power that every register's clock pin draws. The registers
+hold the rest of their internal power and the switching of their outputs.
+Leakage stands apart. The registers' clock pin share is found by reading the
+registers again with their clock pins nearly still, because the timer gives
+no power by pin.
+
+Synthesis names the registers and the cells of the units that it keeps as
+modules by their unit, but most gates carry a bare number. Such a cell takes
+the unit that most of its loads have, or failing that most of its drivers,
+in rounds until nothing changes, so a clock tree takes the unit of the
+registers at its leaves. The script prints how many cells it assigned that
+way and how many it could not, and fails if more than 1% of them are left.
+
+A register bit is *gated* when its clock pin is reached from a clock gate
+through the tree, the clock control's gate aside, since that one passes every
+core pulse in functional mode. It is *held by a feedback mux* when its D
+input is reached from its own output within three cells, one of them an
+AND-OR or OR-AND cell, which is how synthesis builds an enable. The rest are
+*loaded every cycle*. Loads and toggles are counted per cycle of the bit's
+own clock over the window.
+
+The runs below read release 2.0's databases, copied from its build, and the
+parasitics of its last sign-off run. Each run's tables are in
+``build/power/RUN/breakdown.txt``.
+
+==================  =====  =========================  ========================
+Run                 Stage  Database                   Parasitics
+==================  =====  =========================  ========================
+``release2_final``  final  ``final/dsv_guard.odb``    sign-off's TT extraction
+``release2_cts``    cts    ``cts/cts.odb``            estimated from placement
+``release2_place``  place  ``place/detail.odb``       estimated from placement
+==================  =====  =========================  ========================
+
+.. code-block:: sh
+
+   make power-libs THREADS=4
+   make power-estimate THREADS=4 POWER_STAGE=final POWER_RUN=release2_final \
+       POWER_ODB=build/release2/final/dsv_guard.odb \
+       POWER_SPEF=/var/cache/dsv/signoff/report/parasitics/TT.spef \
+       POWER_BENCH_ERROR="WINDOW_AHEAD after a write that the core saw cut by a ring reset"
+
+The runs at ``cts`` and ``place`` differ only in ``POWER_STAGE``,
+``POWER_RUN`` and ``POWER_ODB``. Release 2.0 lacks the fix of the ring reset
+order, so the locked testbench fails one check of its power-on, the write
+that a ring reset cuts, long before the virus:
+
+.. code-block:: text
+
+   power activity: whole run BENCH FAIL workload: 1 errors, first: ring: read 0x008,
+     WINDOW_AHEAD after a write that the core saw cut by a ring reset: read 0x0000012d, expected 0x0000012c
+   power activity: the one error is the one that POWER_BENCH_ERROR names
+   power activity: window from 3900 to 8417 ns
+
+Without ``POWER_BENCH_ERROR`` the same call ends with ``power activity:
+FAIL``. A release 3.0 layout must pass the workload outright. The estimate
+took about 20 seconds a stage and each activity about 6 minutes, most of it
+in the run to the window's end.
+
+Calibration against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``release2_final`` was grouped as sign-off groups its figures (clock
+cells, registers with their clock pins, the rest, and the macros with their
+fixed power, leakage within each) and set against sign-off's report on the
+same final layout.
+
+=============  ========  ======================  ==========
+Figure, mW     Sign-off  Run ``release2_final``  Difference
+=============  ========  ======================  ==========
+Total          73.08     73.11                   +0.03
+Clock          7.25      7.25                    0.00
+Sequential     18.87     18.87                   0.00
+Combinational  20.21     20.24                   +0.03
+Macro          26.75     26.75                   0.00
+Leakage        0.168     0.168                   0.000
+=============  ========  ======================  ==========
+
+The two agree to 0.04%. The difference lies in the activity, because the
+timer, the libraries, the extraction and the constraints are the same. Both
+windows last 4,517 ns, but sign-off's run used the testbench of release 2.1,
+whose power-on is shorter (window from 3,824 ns), and another seed of the
+random stimulus (708 bank conflicts against 625). Pin by pin the two
+activities differ by more than 2% on 83,633 of the 201,127 gate inputs, yet
+their sums differ by little:
+
+================  ===========  =======================
+Pins              Count        Summed density, against
+                               sign-off
+================  ===========  =======================
+Clock cells, in   1,502        +0.01%
+Registers, out    15,400       +0.10%
+Gates, in         201,127      +0.12%
+Gates, out        70,102       +0.17%
+Macros, in        1,953        +0.50%
+================  ===========  =======================
+
+The slightly busier gates of run ``release2_final`` give its 0.03 mW more of
+combinational power. The estimate annotated 355,285 of 355,318 pins from the
+window.
+
+Release 2.0 by category
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``release2_final``:
+
+=============  =====  =====
+Category       mW     Share
+=============  =====  =====
+Clock network  19.18  26.2%
+Registers      6.92   9.5%
+Combinational  20.09  27.5%
+Macros         26.75  36.6%
+Leakage        0.17   0.2%
+Total          73.11
+=============  =====  =====
+
+The clock network is 7.24 mW in its cells and 11.94 mW in the registers'
+clock pins. Of the macros, 26.30 mW is the fixed power of the limits and
+0.45 mW the switching at their pins.
+
+Release 2.0 by unit
+~~~~~~~~~~~~~~~~~~~
+
+Run ``release2_final``, in mW. It assigned 58,181 cells by connectivity and
+left none, beside the 29,246 named by their unit. The allow-list holds its
+eight bank macros and the stream buffer its four, and *other* holds the
+secret table, the clock control, the reset synchronisers and the memory
+test.
+
+===============  =====  =========  =============  ======  =======  =====
+Unit             Clock  Registers  Combinational  Macros  Leakage  Total
+===============  =====  =========  =============  ======  =======  =====
+Parser           4.32   1.90       5.47           0.00    0.06     11.75
+Reply builder    1.93   0.91       2.02           0.00    0.01     4.87
+Cookie hash      4.23   2.42       6.89           0.00    0.04     13.58
+Allow-list       3.15   0.36       1.54           20.20   0.03     25.28
+Stream buffer    1.18   0.31       1.37           5.00    0.00     7.85
+Verdict control  1.04   0.34       1.47           0.00    0.02     2.88
+Register ring    1.84   0.03       0.04           0.00    0.01     1.91
+Ingress          0.66   0.29       0.76           0.00    0.00     1.70
+Beat pipe        0.60   0.36       0.43           0.00    0.00     1.38
+Other            0.24   0.01       0.11           1.56    0.00     1.91
+Spare cells      0.00   0.00       0.00           0.00    0.00     0.00
+===============  =====  =========  =============  ======  =======  =====
+
+Release 2.0 by threshold class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``release2_final``, by the cell name's suffix:
+
+======  ======  ==========  ==========  ========
+Class   Cells   Leakage mW  Dynamic mW  Total mW
+======  ======  ==========  ==========  ========
+RVT     62,287  0.008       26.55       26.56
+LVT     11,286  0.014       11.74       11.75
+SLVT    13,841  0.145       7.91        8.05
+Macros  13      0.000       26.75       26.75
+======  ======  ==========  ==========  ========
+
+Leakage is a fifth of a percent of the total, and 86% of it is in the SLVT
+cells.
+
+Register bits
+~~~~~~~~~~~~~
+
+Run ``release2_final``, 15,400 register bits without the 216 spare flops.
+Loads and toggles are per cycle of the bit's own clock, and the last column
+counts the bits whose output toggles in fewer than 1% of its cycles.
+
+=======================  ========  ======  ===========  =============  ============  ========  ==========
+Group                    Clock     Bits    Loads/cycle  Toggles/cycle  Clock pin mW  Total mW  Under 1%
+=======================  ========  ======  ===========  =============  ============  ========  ==========
+Gated                    clk       12,313  0.524        0.181          8.23          14.27     4,551
+Held by a feedback mux   clk       2,087   1.000        0.097          2.61          3.14      1,071
+Held by a feedback mux   ring_clk  81      1.000        0.000          0.03          0.03      81
+Loaded every cycle       clk       843     1.000        0.198          1.05          1.41      366
+Loaded every cycle       ring_clk  76      1.000        0.000          0.02          0.02      76
+=======================  ========  ======  ===========  =============  ============  ========  ==========
+
+The ungated bits by unit, on both clocks:
+
+===============  ======================  ====  =============  ============
+Unit             Group                   Bits  Toggles/cycle  Clock pin mW
+===============  ======================  ====  =============  ============
+Parser           held by a feedback mux  466   0.239          0.57
+Parser           loaded every cycle      16    0.293          0.02
+Reply builder    held by a feedback mux  9     0.276          0.01
+Reply builder    loaded every cycle      6     0.083          0.01
+Cookie hash      loaded every cycle      5     0.001          0.01
+Allow-list       held by a feedback mux  566   0.119          0.69
+Allow-list       loaded every cycle      189   0.159          0.24
+Stream buffer    held by a feedback mux  137   0.055          0.17
+Stream buffer    loaded every cycle      4     0.125          0.01
+Verdict control  held by a feedback mux  187   0.054          0.25
+Verdict control  loaded every cycle      25    0.197          0.03
+Register ring    held by a feedback mux  769   0.004          0.91
+Register ring    loaded every cycle      313   0.025          0.33
+Ingress          held by a feedback mux  5     0.200          0.01
+Ingress          loaded every cycle      313   0.375          0.38
+Beat pipe        loaded every cycle      1     0.000          0.00
+Other            held by a feedback mux  29    0.000          0.04
+Other            loaded every cycle      47    0.016          0.05
+===============  ======================  ====  =============  ============
+
+The ring domain's 157 bits are among them, all idle in the virus. The 2,087 bits held by a feedback mux on ``clk`` draw 2.61 mW
+in their clock pins while their outputs move in one cycle of ten, and
+gating them saves that and a share of the leaf buffers that drive them.
+
+The estimate at placement and after the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ==================  ================  ==================
+Category, mW   ``release2_place``  ``release2_cts``  ``release2_final``
+=============  ==================  ================  ==================
+Clock network  15.12               19.32             19.18
+Registers      6.85                6.80              6.92
+Combinational  17.65               18.37             20.09
+Macros         26.73               26.73             26.75
+Leakage        0.08                0.09              0.17
+Total          66.42               71.31             73.11
+Clock cells    117                 1,269             1,269
+SLVT cells     4,827               5,603             13,841
+=============  ==================  ================  ==================
+
+At placement the clocks are ideal and no tree is built, so the clock
+network holds only the clock gates, the muxes and the registers' clock pins,
+and reads 4.1 mW below the final layout. After the clock tree the clock
+network is within 1% of the final one. The combinational power grows by
+1.7 mW from the tree to the final layout, with the hold buffers and the
+timing repair of the routed rounds and the extracted wires in place of the
+estimate, and leakage doubles as the repair moves cells to SLVT. The
+register groups hardly move between the stages (2,085 bits held at
+placement, 2,087 on the final layout), so a measure on the registers can be
+judged at placement and its clock tree after the clock tree stage, while the
+total is 6.7 mW short of sign-off at placement and 1.8 mW short after the
+clock tree.
+
+Open points
+~~~~~~~~~~~
+
+- Release 2.0 fails the locked testbench's check of a write cut by a ring
+  reset, so its activity comes from a run that ended with that one error,
+  accepted by name. The check is in the power-on and the virus runs as in a
+  passing run, but the register ``WINDOW_AHEAD`` holds 301 rather than 300
+  through it.
+- The registers' clock pin share rests on reading them again with the clock
+  pins at a density of 1e-9 per ns. A register whose output arcs relate to
+  other inputs beside the clock (the asynchronous set and reset flops) would
+  have part of its output power moved with it.
+- The register groups are found by structure. A bit held through a cell
+  other than AND-OR or OR-AND, or through more than three cells, counts as
+  loaded every cycle, and a gated bit whose gate stays open in the virus
+  counts as gated.
+- Unit assignment by connectivity follows the table's order within a round,
+  so a cell between two units can go either way. No cell was left.
+- The activity comes from a run without cell delays, so glitches are not
+  counted, as in sign-off's figure.
