@@ -23,6 +23,7 @@ def main():
     scope = args.scope.split("/")
     path = []
     nets = 0
+    window = None
     with open(args.start) as start, open(args.end) as end, open(args.out, "w") as out:
         for number, (early, late) in enumerate(zip(start, end), 1):
             early_times = TIMES.findall(early)
@@ -67,6 +68,8 @@ def main():
         if start.readline() or end.readline():
             sys.exit("saif window: FAIL the two files have different lengths")
 
+    if window is None:
+        sys.exit("saif window: FAIL no DURATION in the files")
     if nets == 0:
         sys.exit(f"saif window: FAIL no net under {args.scope} in the files")
     print(f"saif window: {nets} nets, duration {window} time units")
