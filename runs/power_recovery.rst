@@ -14,8 +14,9 @@ Release 2.0's power by category and unit
 The estimate
 ~~~~~~~~~~~~
 
-``make power-estimate`` takes one layout stage (``POWER_STAGE`` is
-``place``, ``cts`` or ``final``) through three steps.
+You estimate a layout stage with ``make power-estimate``, where
+``POWER_STAGE`` is ``place``, ``cts`` or ``final``, and ``make
+power-activity`` stops after the first of its three steps.
 
 ==============  ==============================================================
 Step            What it does
@@ -83,10 +84,14 @@ Run                 Stage  Database                   Parasitics
        POWER_SPEF=/var/cache/dsv/signoff/report/parasitics/TT.spef \
        POWER_BENCH_ERROR="WINDOW_AHEAD after a write that the core saw cut by a ring reset"
 
-The runs at ``cts`` and ``place`` differ only in ``POWER_STAGE``,
-``POWER_RUN`` and ``POWER_ODB``. Release 2.0 lacks the fix of the ring reset
-order, so the locked testbench fails one check of its power-on, the write
-that a ring reset cuts, long before the virus:
+For the runs at ``cts`` and ``place`` you change only ``POWER_STAGE``,
+``POWER_RUN`` and ``POWER_ODB``. On a build of your own you leave out
+``POWER_ODB``, and the final stage then needs only ``POWER_SPEF`` or
+``VIEWS_SPEF_DIR`` to name a sign-off run's extraction.
+
+Release 2.0 lacks the fix of the ring reset order, so the locked testbench
+fails one check of its power-on, the write that a ring reset cuts, long
+before the virus:
 
 .. code-block:: text
 
