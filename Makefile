@@ -97,7 +97,9 @@ $(LEVEL)/place/detail.odb: $(LEVEL)/place/detail.sha
 place: $(LEVEL)/place/detail.odb
 
 # Layout picture
-$(LEVEL)/place/placement.png: $(LEVEL)/place/detail.odb flow/picture.tcl
+$(LEVEL)/place/placement.sha: $(LEVEL)/place/detail.odb flow/picture.tcl FORCE
+	$(stamp)
+$(LEVEL)/place/placement.png: $(LEVEL)/place/placement.sha
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LEVEL)/place/detail.def PICTURE_PNG=$@ \
 		openroad -no_splash -exit flow/picture.tcl > $(LEVEL)/place/picture.log 2>&1
 picture: $(LEVEL)/place/placement.png
@@ -108,7 +110,9 @@ picture: $(LEVEL)/place/placement.png
 # endpoint unconstrained, no constraint may match nothing, and macros and supplies must be legal. The floorplan and
 # scan targets are then held against the legalized placement.
 CHECK_MODES := flow func shift capture
-$(LEVEL)/checks/%.log: $(LEVEL)/place/detail.odb flow/checks.tcl $(CONSTRAINTS)
+$(LEVEL)/checks/%.sha: $(LEVEL)/place/detail.odb flow/checks.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(LEVEL)/checks/%.log: $(LEVEL)/checks/%.sha
 	@mkdir -p $(@D)
 	CHECK_MODE=$* $(call layout,flow/checks.tcl,$@.run) || { tail -20 $@.run; exit 1; }
 	$(call unmatched_constraints,$@.run)
@@ -163,8 +167,10 @@ SCAN_NETLIST ?= $(LEVEL)/place/detail.v
 SCAN_STITCH_LOG ?= $(LEVEL)/place/stitched.log
 SCAN_FLUSH := $(LEVEL)/scan_flush
 $(LEVEL)/place/stitched.log: $(LEVEL)/place/stitched.odb ;
-$(LEVEL)/place/detail.v: $(LEVEL)/place/detail.odb flow/write_netlist.tcl
-	NETLIST_ODB=$< NETLIST_VERILOG=$@ $(call layout,flow/write_netlist.tcl,$(LEVEL)/place/write_netlist.log)
+$(LEVEL)/place/detail_v.sha: $(LEVEL)/place/detail.odb flow/write_netlist.tcl FORCE
+	$(stamp)
+$(LEVEL)/place/detail.v: $(LEVEL)/place/detail_v.sha
+	NETLIST_ODB=$(LEVEL)/place/detail.odb NETLIST_VERILOG=$@ $(call layout,flow/write_netlist.tcl,$(LEVEL)/place/write_netlist.log)
 scan-flush: $(SCAN_NETLIST) $(SCAN_STITCH_LOG) $(CELL_MODELS) $(MACRO_MODELS) tests/scan_flush_tb.sv
 	@mkdir -p $(SCAN_FLUSH)
 	python3 scripts/scan_flush.py prepare --netlist $(SCAN_NETLIST) --stitch-log $(SCAN_STITCH_LOG) \
@@ -371,18 +377,23 @@ $(LEVEL)/eco/shift.sha: $(LEVEL)/eco/eco.odb flow/eco.tcl flow/corners.tcl $(FLO
 $(LEVEL)/eco/shift.odb: $(LEVEL)/eco/shift.sha
 	ECO_ROUND=shift $(call layout,flow/eco.tcl,$(LEVEL)/eco/shift.log)
 	@grep "^eco" $(LEVEL)/eco/shift.log
+$(LEVEL)/eco/shift.v $(LEVEL)/eco/shift.def: $(LEVEL)/eco/shift.odb ;
 eco: $(LEVEL)/eco/shift.odb
 
 # Final views and GDS
 # The shift round's outputs are the final layout. The GDS holds the kit's cells, the macros as empty black boxes, and the
 # pins drawn as metal.
-$(LEVEL)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.v $(LEVEL)/final/dsv_guard.odb &: $(LEVEL)/eco/shift.odb
+$(LEVEL)/final/copy.sha: $(LEVEL)/eco/shift.odb $(LEVEL)/eco/shift.v $(LEVEL)/eco/shift.def FORCE
+	$(stamp)
+$(LEVEL)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.v $(LEVEL)/final/dsv_guard.odb &: $(LEVEL)/final/copy.sha
 	@mkdir -p $(@D)
 	cp $(LEVEL)/eco/shift.odb $(@D)/dsv_guard.odb
 	cp $(LEVEL)/eco/shift.v $(@D)/dsv_guard.v
 	cp $(LEVEL)/eco/shift.def $(@D)/dsv_guard.def
-$(LEVEL)/final/dsv_guard.gds: $(LEVEL)/final/dsv_guard.def flow/stream_gds.py
-	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ > $(LEVEL)/final/stream_gds.log 2>&1 || { tail $(LEVEL)/final/stream_gds.log; exit 1; }
+$(LEVEL)/final/gds.sha: $(LEVEL)/final/dsv_guard.def flow/stream_gds.py FORCE
+	$(stamp)
+$(LEVEL)/final/dsv_guard.gds: $(LEVEL)/final/gds.sha
+	klayout -zz -r flow/stream_gds.py -rd def=$(LEVEL)/final/dsv_guard.def -rd gds=$@ > $(LEVEL)/final/stream_gds.log 2>&1 || { tail $(LEVEL)/final/stream_gds.log; exit 1; }
 	@grep "^stream gds" $(LEVEL)/final/stream_gds.log
 gds: $(LEVEL)/final/dsv_guard.gds
 
@@ -390,7 +401,9 @@ gds: $(LEVEL)/final/dsv_guard.gds
 # Sign-off adds each macro's power from the specification, so its copy for power carries no internal power or
 # leakage of its own.
 MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
-$(LEVEL)/power_lib/%.lib: scripts/macro_power_lib.py
+$(LEVEL)/power_lib/%.sha: scripts/macro_power_lib.py /opt/orfs/flow/platforms/asap7/lib/NLDM/%.lib FORCE
+	$(stamp)
+$(LEVEL)/power_lib/%.lib: $(LEVEL)/power_lib/%.sha
 	@mkdir -p $(@D)
 	python3 scripts/macro_power_lib.py /opt/orfs/flow/platforms/asap7/lib/NLDM/$*.lib $@
 power-libs: $(foreach macro,$(MACROS),$(LEVEL)/power_lib/$(macro).lib)
@@ -423,13 +436,18 @@ spare_check = python3 scripts/spare_check.py $(LEVEL)/final/dsv_guard.def $(LEVE
 	--plan $(SPARE_PLAN) --list $(SPARE_LIST) $(if $(SPARE_USED),--used $(SPARE_USED))
 spare-check: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) $(SPARE_USED)
 	$(spare_check)
-$(SPARE_LIST): $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) $(SPARE_USED) scripts/spare_check.py scripts/layout_files.py
+$(LEVEL)/final/spares.sha: $(LEVEL)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.v $(SPARE_PLAN) $(SPARE_USED) \
+		scripts/spare_check.py scripts/layout_files.py FORCE
+	$(stamp)
+$(SPARE_LIST): $(LEVEL)/final/spares.sha
 	$(spare_check)
 
 # Picture of the spare clusters over the final placement
-$(LEVEL)/final/spares.png: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) scripts/spare_picture.py scripts/spare_check.py \
-		scripts/layout_files.py
-	python3 scripts/spare_picture.py $< --plan $(SPARE_PLAN) --png $@
+$(LEVEL)/final/spares_picture.sha: $(LEVEL)/final/dsv_guard.def $(SPARE_PLAN) scripts/spare_picture.py \
+		scripts/spare_check.py scripts/layout_files.py FORCE
+	$(stamp)
+$(LEVEL)/final/spares.png: $(LEVEL)/final/spares_picture.sha
+	python3 scripts/spare_picture.py $(LEVEL)/final/dsv_guard.def --plan $(SPARE_PLAN) --png $@
 spare-picture: $(LEVEL)/final/spares.png
 	cp $< runs/spares.png
 
@@ -444,12 +462,15 @@ VIEW_FILES := $(addprefix $(VIEWS)/dsv_guard,.gds .v _physical.v .lef $(foreach 
 	.spares.csv)
 .PHONY: views views-check views-check-lef views-check-model views-check-sdc views-check-spef
 
-$(VIEWS)/dsv_guard.gds: $(LEVEL)/final/dsv_guard.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/gds.sha: $(LEVEL)/final/dsv_guard.gds FORCE
+	$(stamp)
+$(VIEWS)/dsv_guard.gds: $(VIEWS)/gds.sha
+	cp $(LEVEL)/final/dsv_guard.gds $@
 
-$(VIEWS)/dsv_guard.v $(VIEWS)/dsv_guard_physical.v $(VIEWS)/dsv_guard.lef &: \
-		$(LEVEL)/final/dsv_guard.def flow/views.tcl flow/views_corners.tcl $(FLOW_SETTINGS)
+$(VIEWS)/netlist.sha: $(LEVEL)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.odb flow/views.tcl flow/views_corners.tcl \
+		$(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(VIEWS)/dsv_guard.v $(VIEWS)/dsv_guard_physical.v $(VIEWS)/dsv_guard.lef &: $(VIEWS)/netlist.sha
 	@mkdir -p $(VIEWS)/work
 	$(call layout,flow/views.tcl,$(VIEWS)/work/views.log) || { tail -20 $(VIEWS)/work/views.log; exit 1; }
 	@grep "^views:" $(VIEWS)/work/views.log
@@ -459,9 +480,10 @@ $(VIEWS)/dsv_guard.v $(VIEWS)/dsv_guard_physical.v $(VIEWS)/dsv_guard.lef &: \
 # views never extract their own, because that extraction read 14 ps less setup slack at SS than sign-off's.
 VIEWS_SPEF_DIR ?= build/signoff/dsv_guard/parasitics
 define view_spef
-$(VIEWS)/dsv_guard_$(1).spef: $(VIEWS_SPEF_DIR)/$(2).spef $(LEVEL)/final/dsv_guard.def
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$(VIEWS)/spef_$(1).sha: $(VIEWS_SPEF_DIR)/$(2).spef $(LEVEL)/final/dsv_guard.def FORCE
+	$$(stamp)
+$(VIEWS)/dsv_guard_$(1).spef: $(VIEWS)/spef_$(1).sha
+	cp $(VIEWS_SPEF_DIR)/$(2).spef $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_spef,$(corner),$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(corner)))))))
 $(VIEWS_SPEF_DIR)/%.spef:
@@ -469,7 +491,10 @@ $(VIEWS_SPEF_DIR)/%.spef:
 	@exit 1
 
 # Constraints of each mode, as the timer holds them
-$(VIEWS)/dsv_guard_%.sdc: $(VIEWS)/dsv_guard_ss.spef flow/views_sdc.tcl flow/views_corners.tcl $(CONSTRAINTS)
+$(VIEWS)/sdc_%.sha: $(VIEWS)/dsv_guard_ss.spef $(LEVEL)/final/dsv_guard.odb flow/views_sdc.tcl flow/views_corners.tcl \
+		$(CONSTRAINTS) FORCE
+	$(stamp)
+$(VIEWS)/dsv_guard_%.sdc: $(VIEWS)/sdc_%.sha
 	VIEWS_MODE=$* $(call layout,flow/views_sdc.tcl,$(VIEWS)/work/sdc_$*.log) || \
 		{ tail -20 $(VIEWS)/work/sdc_$*.log; exit 1; }
 	$(call unmatched_constraints,$(VIEWS)/work/sdc_$*.log)
@@ -477,8 +502,10 @@ $(VIEWS)/dsv_guard_%.sdc: $(VIEWS)/dsv_guard_ss.spef flow/views_sdc.tcl flow/vie
 
 # Timing model of each corner
 # The timer's model is derated afterwards on its delay arcs, by the factors that its session found.
-$(VIEWS)/dsv_guard_%.lib: $(VIEWS)/dsv_guard_func.sdc $(VIEWS)/dsv_guard_%.spef flow/views_model.tcl \
-		flow/views_corners.tcl scripts/derate_model.py
+$(VIEWS)/lib_%.sha: $(VIEWS)/dsv_guard_func.sdc $(VIEWS)/dsv_guard_%.spef $(LEVEL)/final/dsv_guard.odb \
+		flow/views_model.tcl flow/views_corners.tcl scripts/derate_model.py FORCE
+	$(stamp)
+$(VIEWS)/dsv_guard_%.lib: $(VIEWS)/lib_%.sha
 	VIEWS_CORNER=$* $(call layout,flow/views_model.tcl,$(VIEWS)/work/model_$*.log) || \
 		{ tail -20 $(VIEWS)/work/model_$*.log; exit 1; }
 	@grep "^views $*:" $(VIEWS)/work/model_$*.log
@@ -491,10 +518,12 @@ $(VIEWS)/dsv_guard_%.lib: $(VIEWS)/dsv_guard_func.sdc $(VIEWS)/dsv_guard_%.spef 
 # no access in that run, while the RTL passes either way.
 WORKLOAD := $(VIEWS)/work/workload
 WORKLOAD_FILES := tb/dsv_tb_pkg.sv $(WORKLOAD)/netlist.v $(MACRO_MODELS) $(CELL_MODELS) tb/dsv_guard_tb.sv
-$(VIEWS)/dsv_guard_workload.saif: $(VIEWS)/dsv_guard.v $(CELL_MODELS) $(MACRO_MODELS) tb/dsv_tb_pkg.sv \
-		tb/dsv_guard_tb.sv tb/dsv_guard_runs.svh
+$(VIEWS)/workload.sha: $(VIEWS)/dsv_guard.v $(CELL_MODELS) $(MACRO_MODELS) tb/dsv_tb_pkg.sv tb/dsv_guard_tb.sv \
+		tb/dsv_guard_runs.svh FORCE
+	$(stamp)
+$(VIEWS)/dsv_guard_workload.saif: $(VIEWS)/workload.sha
 	@mkdir -p $(WORKLOAD)
-	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $< > $(WORKLOAD)/netlist.v
+	sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(VIEWS)/dsv_guard.v > $(WORKLOAD)/netlist.v
 	timeout $(SIM_TIMEOUT) $(call simulate_from_zero,dsv_guard_tb,-Itb $(WORKLOAD_FILES) +test=workload,\
 		$(WORKLOAD)/whole.log) || { tail -25 $(WORKLOAD)/whole.log; exit 1; }
 	grep -q "^BENCH PASS" $(WORKLOAD)/whole.log || { grep -E "^(ERROR|BENCH)" $(WORKLOAD)/whole.log | tail; exit 1; }
@@ -508,9 +537,10 @@ $(VIEWS)/dsv_guard_workload.saif: $(VIEWS)/dsv_guard.v $(CELL_MODELS) $(MACRO_MO
 	mv $(WORKLOAD)/window.saif $@
 
 # Spare list, from the spare check
-$(VIEWS)/dsv_guard.spares.csv: $(SPARE_LIST)
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/spares.sha: $(SPARE_LIST) FORCE
+	$(stamp)
+$(VIEWS)/dsv_guard.spares.csv: $(VIEWS)/spares.sha
+	cp $(SPARE_LIST) $@
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -540,9 +570,10 @@ VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
 VIEW_MODEL_TOLERANCE := 3
 views-check-model: $(foreach corner,$(VIEW_CHECK_CORNERS),views-check-model-$(corner))
 	python3 scripts/check_views.py summary $(foreach corner,$(VIEW_CHECK_CORNERS),$(CHECK_LOGS)/arcs_$(corner).txt)
-$(CHECK_LOGS)/wrapper.v: $(VIEWS)/dsv_guard.v scripts/check_views.py
-	@mkdir -p $(@D)
-	python3 scripts/check_views.py wrapper $< $@
+$(CHECK_LOGS)/wrapper.sha: $(VIEWS)/dsv_guard.v scripts/check_views.py FORCE
+	$(stamp)
+$(CHECK_LOGS)/wrapper.v: $(CHECK_LOGS)/wrapper.sha
+	python3 scripts/check_views.py wrapper $(VIEWS)/dsv_guard.v $@
 views-check-model-%: $(CHECK_LOGS)/wrapper.v
 	VIEW_SIDE=block VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/dsv_guard_$*.spef \
 		VIEW_SDC=$(VIEWS)/dsv_guard_func.sdc VIEW_REPORT=$(CHECK_LOGS)/arcs_block_$*.txt \
@@ -715,18 +746,24 @@ ARRIVAL_RUNS := $(foreach mode,func shift capture,$(foreach corner,SS TT FF,$(mo
 .PHONY: clock-arrivals
 clock-arrivals: $(foreach run,$(ARRIVAL_RUNS),$(LEVEL)/arrivals/$(run).log)
 	@cat $^ | grep "^clock arrivals:"
-$(LEVEL)/arrivals/%.log: $(LEVEL)/final/dsv_guard.def flow/clock_arrivals.tcl flow/timing_session.tcl \
-		flow/views_corners.tcl
-	@mkdir -p $(@D)
+$(LEVEL)/arrivals/%.sha: $(LEVEL)/final/dsv_guard.def $(LEVEL)/final/dsv_guard.odb flow/clock_arrivals.tcl \
+		flow/timing_session.tcl flow/views_corners.tcl FORCE
+	$(stamp)
+$(LEVEL)/arrivals/%.log: $(LEVEL)/arrivals/%.sha
 	ARRIVAL_MODE=$(word 1,$(subst _, ,$*)) ARRIVAL_CORNER=$(word 2,$(subst _, ,$*)) \
 		ARRIVAL_SPEF=$(ARRIVAL_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef $(call layout,flow/clock_arrivals.tcl,$@.run)
 	mv $@.run $@
 
 # Routed layout picture
 # The routed drawing is reduced to a small palette, which keeps the committed file to a few hundred kilobytes.
-$(LEVEL)/final/routed.png: $(LEVEL)/final/dsv_guard.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(@D)/routed_full.png \
+$(LEVEL)/final/routed.sha: $(LEVEL)/final/dsv_guard.def flow/picture.tcl FORCE
+	$(stamp)
+$(LEVEL)/final/routed.png: $(LEVEL)/final/routed.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LEVEL)/final/dsv_guard.def PICTURE_PNG=$(@D)/routed_full.png \
 		openroad -no_splash -exit flow/picture.tcl > $(LEVEL)/final/picture.log 2>&1
 	convert $(@D)/routed_full.png -resize 900x -colors 64 -strip PNG8:$@
 routed-picture: $(LEVEL)/final/routed.png
 	cp $< runs/routed.png
+
+# Keep the stamps of pattern rules, which make would otherwise delete as intermediate files
+.PRECIOUS: $(LEVEL)/checks/%.sha $(LEVEL)/power_lib/%.sha $(VIEWS)/sdc_%.sha $(VIEWS)/lib_%.sha $(LEVEL)/arrivals/%.sha
