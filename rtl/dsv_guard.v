@@ -247,6 +247,7 @@ module dsv_guard #(
         .ring_rst_n          (ring_rst_n),
         .clk                 (core_clk),
         .rst                 (rst),
+        .scan_en             (scan_en),
         .ring_in_valid       (ring_in_valid),
         .ring_in_data        (ring_in_data),
         .ring_out_valid      (ring_out_valid),

@@ -3,6 +3,7 @@
 module reg_block (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // Register access
     input  wire         acc_start,
@@ -172,41 +173,104 @@ module reg_block (
     // A key write answers only once the secret row is written
     assign acc_done = (acc_start & ~start_key_write) | (kw_valid & kw_done);
 
-    // Update the configuration
+    // Update the enable
     always @(posedge clk) begin
         if (rst) begin
             cfg_enable <= 1'b0;
-            seed_staged <= 32'd0;
-            cfg_max_age <= 6'd62;
-            cfg_sweep_interval <= 16'd0;
-            cfg_epoch_shift <= 5'd12;
-            cfg_window_back <= 32'd3600;
-            cfg_window_ahead <= 32'd300;
         end else if (write_ok) begin
             case (acc_addr)
                 12'h001: cfg_enable <= acc_wdata[0];
-                12'h003: seed_staged <= acc_wdata;
-                12'h004: cfg_max_age <= acc_wdata[5:0];
-                12'h005: cfg_sweep_interval <= acc_wdata[15:0];
-                12'h006: cfg_epoch_shift <= acc_wdata[4:0];
-                12'h007: cfg_window_back <= acc_wdata;
-                12'h008: cfg_window_ahead <= acc_wdata;
                 12'h020: cfg_enable <= cfg_enable & ~acc_wdata[0];
                 default: cfg_enable <= cfg_enable;
             endcase
         end
     end
 
-    // Stage the key words
-    always @(posedge clk) begin
+    // Gate each configuration word on its own write
+    // Word 0 is the staged seed at 0x003, word 5 the window ahead at 0x008.
+    wire [5:0] config_clk;
+    wire [3:0] key_clk;
+    genvar     word;
+
+    generate
+        for (word = 0; word < 6; word = word + 1) begin : gen_config_gate
+            clock_gate u_gate (
+                .clk     (clk),
+                .en      (rst | (write_ok & (acc_addr == 12'h003 + word))),
+                .test_en (scan_en),
+                .gclk    (config_clk[word])
+            );
+        end
+    endgenerate
+
+    // Load the configuration
+    always @(posedge config_clk[0]) begin
         if (rst) begin
-            for (index = 0; index < 4; index = index + 1) begin
-                key_word[index] <= 32'd0;
-            end
-        end else if (write_ok & is_key_word) begin
-            key_word[acc_addr[1:0]] <= acc_wdata;
+            seed_staged <= 32'd0;
+        end else begin
+            seed_staged <= acc_wdata;
         end
     end
+
+    always @(posedge config_clk[1]) begin
+        if (rst) begin
+            cfg_max_age <= 6'd62;
+        end else begin
+            cfg_max_age <= acc_wdata[5:0];
+        end
+    end
+
+    always @(posedge config_clk[2]) begin
+        if (rst) begin
+            cfg_sweep_interval <= 16'd0;
+        end else begin
+            cfg_sweep_interval <= acc_wdata[15:0];
+        end
+    end
+
+    always @(posedge config_clk[3]) begin
+        if (rst) begin
+            cfg_epoch_shift <= 5'd12;
+        end else begin
+            cfg_epoch_shift <= acc_wdata[4:0];
+        end
+    end
+
+    always @(posedge config_clk[4]) begin
+        if (rst) begin
+            cfg_window_back <= 32'd3600;
+        end else begin
+            cfg_window_back <= acc_wdata;
+        end
+    end
+
+    always @(posedge config_clk[5]) begin
+        if (rst) begin
+            cfg_window_ahead <= 32'd300;
+        end else begin
+            cfg_window_ahead <= acc_wdata;
+        end
+    end
+
+    // Stage the key words, each behind its own gate
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : gen_key_word
+            clock_gate u_gate (
+                .clk     (clk),
+                .en      (rst | (write_ok & is_key_word & (acc_addr[1:0] == word))),
+                .test_en (scan_en),
+                .gclk    (key_clk[word])
+            );
+
+            always @(posedge key_clk[word]) begin
+                if (rst) begin
+                    key_word[word] <= 32'd0;
+                end else begin
+                    key_word[word] <= acc_wdata;
+                end
+            end
+        end
+    endgenerate
 
     assign kw_key = {key_word[3], key_word[2], key_word[1], key_word[0]};
 
@@ -233,7 +297,6 @@ module reg_block (
         if (rst) begin
             seq_state <= SEQ_IDLE;
             seq_is_bist <= 1'b0;
-            cfg_seed <= 32'd0;
             clear_start <= 1'b0;
             bist_active <= 1'b0;
         end else begin
@@ -254,7 +317,6 @@ module reg_block (
                             bist_active <= 1'b1;
                             seq_state <= SEQ_BIST;
                         end else begin
-                            cfg_seed <= seed_staged;
                             clear_start <= 1'b1;
                             seq_state <= SEQ_CLEAR;
                         end
@@ -276,6 +338,25 @@ module reg_block (
                     seq_state <= SEQ_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Take the staged seed at the end of the drain
+    wire seed_load = (seq_state == SEQ_DRAIN) & drained & ~seq_is_bist;
+    wire seed_clk;
+
+    clock_gate u_seed_gate (
+        .clk     (clk),
+        .en      (rst | seed_load),
+        .test_en (scan_en),
+        .gclk    (seed_clk)
+    );
+
+    always @(posedge seed_clk) begin
+        if (rst) begin
+            cfg_seed <= 32'd0;
+        end else begin
+            cfg_seed <= seed_staged;
         end
     end
 

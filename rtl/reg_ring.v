@@ -6,6 +6,7 @@ module reg_ring (
     input  wire         ring_rst_n,
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // Ring
     input  wire         ring_in_valid,
@@ -207,6 +208,7 @@ module reg_ring (
     reg_block u_regs (
         .clk                 (clk),
         .rst                 (rst),
+        .scan_en             (scan_en),
         .acc_start           (acc_start),
         .acc_write           (req_write),
         .acc_addr            (req_addr),

@@ -25,7 +25,7 @@ module kw_tenant_proof (
   wire         kw_valid = design_outputs[129];
 
   reg_block u_design (
-    .clk(clk), .rst(rst), .acc_start(acc_start), .acc_write(acc_write), .acc_addr(acc_addr),
+    .clk(clk), .rst(rst), .scan_en(1'b0), .acc_start(acc_start), .acc_write(acc_write), .acc_addr(acc_addr),
     .acc_wdata(acc_wdata), .acc_done(design_outputs[290]), .acc_error(design_outputs[289]),
     .acc_rdata(design_outputs[288:257]), .cfg_enable(design_outputs[256]), .cfg_seed(design_outputs[255:224]),
     .cfg_max_age(design_outputs[223:218]), .cfg_sweep_interval(design_outputs[217:202]),
@@ -44,7 +44,7 @@ module kw_tenant_proof (
   );
 
   reg_block_mutant u_mutant (
-    .clk(clk), .rst(rst), .acc_start(acc_start), .acc_write(acc_write), .acc_addr(acc_addr),
+    .clk(clk), .rst(rst), .scan_en(1'b0), .acc_start(acc_start), .acc_write(acc_write), .acc_addr(acc_addr),
     .acc_wdata(acc_wdata), .acc_done(mutant_outputs[290]), .acc_error(mutant_outputs[289]),
     .acc_rdata(mutant_outputs[288:257]), .cfg_enable(mutant_outputs[256]), .cfg_seed(mutant_outputs[255:224]),
     .cfg_max_age(mutant_outputs[223:218]), .cfg_sweep_interval(mutant_outputs[217:202]),
