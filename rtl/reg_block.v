@@ -191,6 +191,7 @@ module reg_block (
     wire [5:0] config_clk;
     wire [3:0] key_clk;
     genvar     word;
+    genvar     item;
 
     generate
         for (word = 0; word < 6; word = word + 1) begin : gen_config_gate
@@ -396,16 +397,45 @@ module reg_block (
 
     // Carry from the low half into the high half a cycle later
     // A read adds a carry still pending, so every read sees the exact count.
-    always @(posedge clk) begin
-        for (index = 0; index < COUNTERS; index = index + 1) begin
-            if (rst) begin
-                counter[index] <= 32'd0;
-                counter_carry[index] <= 1'b0;
-            end else begin
-                {counter_carry[index], counter[index][15:0]} <= {1'b0, counter[index][15:0]} + {11'd0, increment[index]};
-                counter[index][31:16] <= counter[index][31:16] + {15'd0, counter_carry[index]};
+    generate
+        for (item = 0; item < COUNTERS; item = item + 1) begin : gen_counter
+            wire low_clk;
+            wire high_clk;
+
+            // Gate the low half on its increment
+            // A pending carry opens the gate as well, so that the carry is cleared in the cycle after it was set.
+            clock_gate u_low_gate (
+                .clk     (clk),
+                .en      (rst | (increment[item] != 6'd0) | counter_carry[item]),
+                .test_en (scan_en),
+                .gclk    (low_clk)
+            );
+
+            always @(posedge low_clk) begin
+                if (rst) begin
+                    counter[item][15:0] <= 16'd0;
+                    counter_carry[item] <= 1'b0;
+                end else begin
+                    {counter_carry[item], counter[item][15:0]} <= {1'b0, counter[item][15:0]} + {11'd0, increment[item]};
+                end
+            end
+
+            // Gate the high half on the carry
+            clock_gate u_high_gate (
+                .clk     (clk),
+                .en      (rst | counter_carry[item]),
+                .test_en (scan_en),
+                .gclk    (high_clk)
+            );
+
+            always @(posedge high_clk) begin
+                if (rst) begin
+                    counter[item][31:16] <= 16'd0;
+                end else begin
+                    counter[item][31:16] <= counter[item][31:16] + 16'd1;
+                end
             end
         end
-    end
+    endgenerate
 
 endmodule
