@@ -197,11 +197,18 @@ module reg_ring (
     end
 
     // Hold the response for the node; these flops keep their value through a core reset
-    always @(posedge clk) begin
-        if (acc_done) begin
-            resp_error <= acc_error;
-            resp_rdata <= acc_rdata;
-        end
+    wire response_clk;
+
+    clock_gate u_response_gate (
+        .clk     (clk),
+        .en      (acc_done),
+        .test_en (scan_en),
+        .gclk    (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        resp_error <= acc_error;
+        resp_rdata <= acc_rdata;
     end
 
     // Core side
