@@ -303,6 +303,7 @@ module dsv_guard #(
     mbist u_mbist (
         .clk          (core_clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .bist_active  (bist_active),
         .bist_sel     (bist_sel),
         .bist_busy    (bist_busy),

@@ -3,6 +3,7 @@
 module mbist (
     input  wire          clk,
     input  wire          rst,
+    input  wire          scan_en,
     input  wire          bist_active,
     output wire          bist_sel,
     output wire          bist_busy,
@@ -51,6 +52,10 @@ module mbist (
     reg         check_valid;
     reg         check_value;
     reg         check_low;
+    reg         reduce_valid;
+    reg         reduce_value;
+    reg         reduce_low;
+    reg         finish_last;
 
     wire        descending;
     wire        has_read;
@@ -62,6 +67,8 @@ module mbist (
     wire        addr_last;
     wire        low_rows;
     wire [12:0] mismatch;
+    wire        engine_load;
+    wire        engine_clk;
     integer     index;
 
     assign descending = (element == ELEM_DN_R0) | (element == ELEM_DN_R1);
@@ -76,8 +83,22 @@ module mbist (
     assign addr_last = descending ? (addr == 8'd0) : (addr == 8'd255);
     assign low_rows = (addr[7:6] == 2'b00);
 
+    // Stop the engine's clock between tests
+    // The enable holds while a test is requested or runs and until the compare pipeline has settled. In any other
+    // cycle every register below would load its own value.
+    assign engine_load = rst | bist_active | active_last | running | (settle != 3'd0) | check_valid | reduce_valid
+                       | (check_value ^ read_value) | (check_low ^ low_rows) | (reduce_value ^ check_value)
+                       | (reduce_low ^ check_low) | finish_last | clear_start;
+
+    clock_gate u_engine_gate (
+        .clk     (clk),
+        .en      (engine_load),
+        .test_en (scan_en),
+        .gclk    (engine_clk)
+    );
+
     // Start on the rise of the test request
-    always @(posedge clk) begin
+    always @(posedge engine_clk) begin
         if (rst) begin
             active_last <= 1'b0;
         end else begin
@@ -86,7 +107,7 @@ module mbist (
     end
 
     // Let a sweep access already under way finish its write before the ports change hands
-    always @(posedge clk) begin
+    always @(posedge engine_clk) begin
         if (rst) begin
             settle <= 3'd0;
         end else if (bist_active & ~active_last) begin
@@ -97,7 +118,7 @@ module mbist (
     end
 
     // Walk the elements
-    always @(posedge clk) begin
+    always @(posedge engine_clk) begin
         if (rst) begin
             running <= 1'b0;
             element <= ELEM_W0;
@@ -151,7 +172,7 @@ module mbist (
     assign buf_raddr = addr[5:0];
 
     // Compare the read data one cycle later
-    always @(posedge clk) begin
+    always @(posedge engine_clk) begin
         if (rst) begin
             check_valid <= 1'b0;
             check_value <= 1'b0;
@@ -168,10 +189,6 @@ module mbist (
     // pins and end in flops beside them.
     reg  [12:0] word_ones;
     reg  [12:0] word_any;
-    reg         reduce_valid;
-    reg         reduce_value;
-    reg         reduce_low;
-    reg         finish_last;
     integer     macro;
 
     always @(posedge clk) begin
@@ -187,7 +204,7 @@ module mbist (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge engine_clk) begin
         if (rst) begin
             reduce_valid <= 1'b0;
             reduce_value <= 1'b0;
@@ -213,7 +230,7 @@ module mbist (
     assign mismatch[8] = reduce_low & (reduce_value ? ~word_ones[8] : word_any[8]);
 
     // Record failures and the end of the run
-    always @(posedge clk) begin
+    always @(posedge engine_clk) begin
         if (rst) begin
             bist_fail <= 13'd0;
             bist_done <= 1'b0;
