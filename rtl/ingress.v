@@ -100,15 +100,9 @@ module ingress #(
 
   wire [1:0] count_next = count + {1'b0, incoming} - {1'b0, pop};
 
-  always @(posedge clk) begin
-    if (rst)
-      count <= 2'd0;
-    else
-      count <= count_next;
-  end
-
   wire gated_clk0;
   wire gated_clk1;
+  wire credit_clk;
 
   clock_gate u_gate0 (
     .clk(clk),
@@ -152,16 +146,35 @@ module ingress #(
       ready_port <= ready_next;
   end
 
-  // Update credits
-  always @(posedge clk) begin
+  // Gate the beat and frame credits and the skid count
+  // Each moves only when its taken and returned counts differ in a cycle, which is rare while beats stream.
+  wire credit_load = rst | (pop ^ beat_free) | (start ^ frame_free) | (incoming ^ pop);
+
+  clock_gate u_credit_gate (
+    .clk(clk),
+    .en(credit_load),
+    .test_en(scan_en),
+    .gclk(credit_clk)
+  );
+
+  always @(posedge credit_clk) begin
     if (rst) begin
+      count <= 2'd0;
       beat_credit <= BEATS[6:0];
       frame_credit <= FRAMES[5:0];
+    end else begin
+      count <= count_next;
+      beat_credit <= beat_credit - {6'd0, pop} + {6'd0, beat_free};
+      frame_credit <= frame_credit - {5'd0, start} + {5'd0, frame_free};
+    end
+  end
+
+  // Update the descriptor credits
+  always @(posedge clk) begin
+    if (rst) begin
       descriptor_credit <= DESCRIPTORS[1:0];
       first <= 1'b1;
     end else begin
-      beat_credit <= beat_credit - {6'd0, pop} + {6'd0, beat_free};
-      frame_credit <= frame_credit - {5'd0, start} + {5'd0, frame_free};
       descriptor_credit <= descriptor_credit - {1'b0, start} + {1'b0, descriptor_free};
       if (pop)
         first <= beat_last;
