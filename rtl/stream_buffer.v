@@ -48,10 +48,26 @@ module stream_buffer (
     end
   end
 
-  always @(posedge clk) begin
-    if (beat_valid)
-      last_flags[write_pointer[5:0]] <= beat_last;
-  end
+  // Gate the last flags in four groups of 16 by the write pointer
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : gen_last_group
+      wire flag_clk;
+      integer flag;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .en(beat_valid & (write_pointer[5:4] == g)),
+        .test_en(scan_en),
+        .gclk(flag_clk)
+      );
+
+      always @(posedge flag_clk) begin
+        for (flag = 16 * g; flag < 16 * g + 16; flag = flag + 1)
+          if (write_pointer[5:0] == flag)
+            last_flags[flag] <= beat_last;
+      end
+    end
+  endgenerate
 
   assign ram_wen = {4{beat_valid}};
   assign ram_waddr = {4{write_pointer[5:0]}};
@@ -74,7 +90,20 @@ module stream_buffer (
   wire [26:0] info_entry [0:31];
   wire [4:0]  length_entry [0:31];
 
-  always @(posedge clk) begin
+  // Gate the descriptor counts and ready flags on the frame events
+  // Information arriving and a last beat leaving are the only cycles in which info_frame, out_frame and info_ready
+  // move.
+  wire out_pop_last;
+  wire frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .en(rst | info_valid | out_pop_last),
+    .test_en(scan_en),
+    .gclk(frame_clk)
+  );
+
+  always @(posedge frame_clk) begin
     if (rst)
       info_frame <= 5'd0;
     else if (info_valid)
@@ -127,7 +156,7 @@ module stream_buffer (
   reg [1:0] out_count;
 
   wire out_pop = sb_valid & sb_ready;
-  wire out_pop_last = out_pop & sb_last;
+  assign out_pop_last = out_pop & sb_last;
   wire [2:0] out_used = {1'b0, out_count} + {2'b00, inflight} - {2'b00, out_pop};
   wire beats_waiting = (write_pointer != read_pointer);
   wire read = beats_waiting & info_ready[read_frame] & (out_used < 3'd2);
@@ -159,7 +188,7 @@ module stream_buffer (
   assign ram_raddr = {4{read_pointer[5:0]}};
 
   // Mark frames whose information has arrived
-  always @(posedge clk) begin
+  always @(posedge frame_clk) begin
     if (rst) begin
       info_ready <= 32'd0;
     end else begin
@@ -214,7 +243,7 @@ module stream_buffer (
     out1 <= read_word;
   end
 
-  always @(posedge clk) begin
+  always @(posedge frame_clk) begin
     if (rst)
       out_frame <= 5'd0;
     else if (out_pop_last)
