@@ -219,10 +219,8 @@ module dns_parser (
   end
 
   always @(posedge clk) begin
-    if (valid2) begin
-      message_end2 <= message_end2_now;
+    if (valid2)
       stop_mask2 <= stop_next;
-    end
   end
 
   // Stage 2: ARCOUNT and the start of the options after the name
@@ -231,11 +229,6 @@ module dns_parser (
   wire additional2_now = (index2 == 5'd1) ? (arcount2 == 16'd1) : additional2;
   wire option_begin2 = name_here & name_zero2 & additional2_now;
   wire [5:0] option_start2 = {1'b0, name_end2} + 6'd20;
-
-  always @(posedge clk) begin
-    if (valid2)
-      additional2 <= additional2_now;
-  end
 
   // Stage 2: header checks of beats 0 and 1, a cycle ahead of the verdict
   reg  [15:0] total_length2;
@@ -247,8 +240,20 @@ module dns_parser (
   wire header1_bad2 = (udp_port2 != 16'd53) | length1_bad2 | flags2[4] | (flags2[3:0] != 4'd0) | ({data2[119:112], data2[127:120]} != 16'd1) | ({data2[135:128], data2[143:136]} != 16'd0) | ({data2[151:144], data2[159:152]} != 16'd0) | (arcount2 > 16'd1);
   wire header_bad2 = first2 ? header0_bad2 : ((index2 == 5'd1) & header1_bad2);
 
-  always @(posedge clk) begin
-    if (valid2 & first2)
+  // Gate the fields of beats 0 and 1
+  wire header_clk;
+
+  clock_gate u_header_gate (
+    .clk(clk),
+    .en(valid2 & (index2[4:1] == 4'd0)),
+    .test_en(scan_en),
+    .gclk(header_clk)
+  );
+
+  always @(posedge header_clk) begin
+    message_end2 <= message_end2_now;
+    additional2 <= additional2_now;
+    if (first2)
       total_length2 <= {data2[135:128], data2[143:136]};
   end
 
@@ -625,21 +630,55 @@ module dns_parser (
     end
   end
 
+  // Gate the fields of the first beat
+  wire first_clk;
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .en(valid3 & first3),
+    .test_en(scan_en),
+    .gclk(first_clk)
+  );
+
+  always @(posedge first_clk) begin
+    frame_disabled <= disabled_now;
+    frame_tenant <= tenant_now;
+    frame_source <= source_now;
+  end
+
   always @(posedge clk) begin
-    if (valid3) begin
-      frame_disabled <= disabled_now;
-      frame_tenant <= tenant_now;
-      frame_source <= source_now;
-      frame_name_end <= name_end_now;
-      frame_option_position <= option_position_now;
+    if (valid3)
       frame_question_left <= question_left_now[5] ? {1'b0, question_left_now[4:0]} : 6'd0;
-      frame_cookie_length_ok <= cookie_length_ok_now;
-      frame_cookie_length24 <= cookie_length24_now;
-      if (cookie_found)
-        frame_rotate <= option_result[6:2];
-      if (anchor_start)
-        frame_anchor <= anchor_offset[4:0];
-    end
+  end
+
+  // Gate the name end fields
+  wire name_end_clk;
+
+  clock_gate u_name_end_gate (
+    .clk(clk),
+    .en(valid3 & name_zero3),
+    .test_en(scan_en),
+    .gclk(name_end_clk)
+  );
+
+  always @(posedge name_end_clk) begin
+    frame_name_end <= name_end_now;
+    if (anchor_start)
+      frame_anchor <= anchor_offset[4:0];
+  end
+
+  // Gate the option position
+  wire option_position_clk;
+
+  clock_gate u_option_position_gate (
+    .clk(clk),
+    .en(valid3 & (option_enter | option_begin)),
+    .test_en(scan_en),
+    .gclk(option_position_clk)
+  );
+
+  always @(posedge option_position_clk) begin
+    frame_option_position <= option_position_now;
   end
 
   // Stage 4: add each beat's question bytes to the frame's sums
@@ -658,36 +697,77 @@ module dns_parser (
   end
 
   always @(posedge clk) begin
-    if (valid3) begin
+    if (valid3)
       sum_first4 <= first3;
-      sum_high4 <= {group_high[3], group_high[2], group_high[1], group_high[0]};
-      sum_low4 <= {group_low[3], group_low[2], group_low[1], group_low[0]};
-    end
   end
+
+  // Mark beats that may hold question bytes
+  // A beat without them sums to zero, so such a sum is neither loaded over a zero sum nor added. The mark starts set
+  // out of reset, because the sums are not reset.
+  wire question_beat3 = ~first3 & (name_zero3 | ~frame_name_done | (frame_question_left != 6'd0));
+  reg  question_beat4;
 
   always @(posedge clk) begin
-    if (sum_valid4) begin
-      if (sum_first4) begin
-        frame_sum_high <= 17'd0;
-        frame_sum_low <= 17'd0;
-      end else begin
-        frame_sum_high <= frame_sum_high + {7'd0, sum_high4[9:0]} + {7'd0, sum_high4[19:10]} + {7'd0, sum_high4[29:20]} + {7'd0, sum_high4[39:30]};
-        frame_sum_low <= frame_sum_low + {7'd0, sum_low4[9:0]} + {7'd0, sum_low4[19:10]} + {7'd0, sum_low4[29:20]} + {7'd0, sum_low4[39:30]};
-      end
+    if (rst)
+      question_beat4 <= 1'b1;
+    else if (valid3)
+      question_beat4 <= question_beat3;
+  end
+
+  // Gate the beat's sums
+  wire sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .en(valid3 & (question_beat3 | question_beat4)),
+    .test_en(scan_en),
+    .gclk(sum_clk)
+  );
+
+  always @(posedge sum_clk) begin
+    sum_high4 <= {group_high[3], group_high[2], group_high[1], group_high[0]};
+    sum_low4 <= {group_low[3], group_low[2], group_low[1], group_low[0]};
+  end
+
+  // Gate the frame's sums
+  wire frame_sum_clk;
+
+  clock_gate u_frame_sum_gate (
+    .clk(clk),
+    .en(sum_valid4 & (sum_first4 | question_beat4)),
+    .test_en(scan_en),
+    .gclk(frame_sum_clk)
+  );
+
+  always @(posedge frame_sum_clk) begin
+    if (sum_first4) begin
+      frame_sum_high <= 17'd0;
+      frame_sum_low <= 17'd0;
+    end else begin
+      frame_sum_high <= frame_sum_high + {7'd0, sum_high4[9:0]} + {7'd0, sum_high4[19:10]} + {7'd0, sum_high4[29:20]} + {7'd0, sum_high4[39:30]};
+      frame_sum_low <= frame_sum_low + {7'd0, sum_low4[9:0]} + {7'd0, sum_low4[19:10]} + {7'd0, sum_low4[29:20]} + {7'd0, sum_low4[39:30]};
     end
   end
 
+  // Gate the cookie fields
+  // The gate opens wherever the walk may find the first cookie or its spill beat follows, and the bytes still load
+  // only where the capture takes them.
+  wire cookie_load = valid3 & ((option_enter & (cookies_before == 2'd0)) | spill_now);
   wire cookie_clk;
 
   clock_gate u_cookie_gate (
     .clk(clk),
-    .en(valid3),
+    .en(cookie_load),
     .test_en(scan_en),
     .gclk(cookie_clk)
   );
 
   always @(posedge cookie_clk) begin
     frame_cookie <= cookie_now;
+    frame_cookie_length_ok <= cookie_length_ok_now;
+    frame_cookie_length24 <= cookie_length24_now;
+    if (cookie_found)
+      frame_rotate <= option_result[6:2];
   end
 
   // Descriptor queue of two entries, written in place and read through a select
@@ -780,29 +860,57 @@ module dns_parser (
     end
   end
 
-  always @(posedge clk) begin
-    if (emit) begin
-      info_question_end <= query_emit ? question_end_now : 10'd0;
-      info_opt <= query_emit & additional_now;
-    end
+  // Gate the information of each stage
+  wire emit_clk;
+  wire pending_clk;
+  wire fold_clk;
+  wire wrap_clk;
+
+  clock_gate u_emit_gate (
+    .clk(clk),
+    .en(emit),
+    .test_en(scan_en),
+    .gclk(emit_clk)
+  );
+
+  clock_gate u_pending_gate (
+    .clk(clk),
+    .en(info_pending),
+    .test_en(scan_en),
+    .gclk(pending_clk)
+  );
+
+  clock_gate u_fold_gate (
+    .clk(clk),
+    .en(info_fold),
+    .test_en(scan_en),
+    .gclk(fold_clk)
+  );
+
+  clock_gate u_wrap_gate (
+    .clk(clk),
+    .en(info_wrap),
+    .test_en(scan_en),
+    .gclk(wrap_clk)
+  );
+
+  always @(posedge emit_clk) begin
+    info_question_end <= query_emit ? question_end_now : 10'd0;
+    info_opt <= query_emit & additional_now;
   end
 
-  always @(posedge clk) begin
-    if (info_pending) begin
-      info_question_end5 <= info_question_end;
-      info_opt5 <= info_opt;
-    end
+  always @(posedge pending_clk) begin
+    info_question_end5 <= info_question_end;
+    info_opt5 <= info_opt;
   end
 
   // Wrap the bits above 16 of both sums back in, since 2^16 counts as 1, before the word is folded
   wire [17:0] sum_total = {2'd0, frame_sum_high[7:0], 8'd0} + {1'b0, frame_sum_low[15:0]} + {9'd0, frame_sum_high[16:8]} + {17'd0, frame_sum_low[16]};
 
-  always @(posedge clk) begin
-    if (info_fold) begin
-      info_total <= sum_total;
-      info_question_end6 <= info_question_end5;
-      info_opt6 <= info_opt5;
-    end
+  always @(posedge fold_clk) begin
+    info_total <= sum_total;
+    info_question_end6 <= info_question_end5;
+    info_opt6 <= info_opt5;
   end
 
   // Fold the wrapped sum into a ones-complement word
@@ -816,12 +924,10 @@ module dns_parser (
       info_valid <= info_wrap;
   end
 
-  always @(posedge clk) begin
-    if (info_wrap) begin
-      info_qend <= info_question_end6;
-      info_has_opt <= info_opt6;
-      info_qsum <= (info_question_end6 != 10'd0) ? sum_word : 16'd0;
-    end
+  always @(posedge wrap_clk) begin
+    info_qend <= info_question_end6;
+    info_has_opt <= info_opt6;
+    info_qsum <= (info_question_end6 != 10'd0) ? sum_word : 16'd0;
   end
 
 endmodule
