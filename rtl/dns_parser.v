@@ -143,7 +143,6 @@ module dns_parser (
     disabled2 <= ~cfg_enable;
     sparse2 <= sparse1;
     last_length2 <= last_length1;
-    name_table2 <= name_table1;
   end
 
   // Stage 2: walk tables for the whole beat
@@ -201,6 +200,23 @@ module dns_parser (
       else if (first2)
         name_position <= 10'd54;
     end
+  end
+
+  // Gate the name table
+  // The walk reads the table from beat 1 until name_over is set, so beat 0 and the beats after the name's end skip
+  // it. While a beat 0 is in stage 2, name_over still shows the last frame, so the table loads then.
+  wire name_table_load = beat_valid & (index1 != 5'd0) & ~(name_over & ~(valid2 & first2));
+  wire name_table_clk;
+
+  clock_gate u_name_table_gate (
+    .clk(clk),
+    .en(name_table_load),
+    .test_en(scan_en),
+    .gclk(name_table_clk)
+  );
+
+  always @(posedge name_table_clk) begin
+    name_table2 <= name_table1;
   end
 
   // Stage 2: option stops for the next beat, at and after the message end
@@ -400,7 +416,6 @@ module dns_parser (
     option_start3 <= option_start2;
     option_enter3 <= option_enter_next;
     option_entry3 <= option_entry_next;
-    option_table3 <= option_table2;
   end
 
   // Stage 3: option walk entry for the beat in stage 2, prepared a cycle early
@@ -506,6 +521,26 @@ module dns_parser (
   wire option_stopped_now = option_enter ? option_result[20] : (~first3 & frame_option_stopped);
   wire cookie_length_ok_now = cookie_found ? option_result[1] : frame_cookie_length_ok;
   wire cookie_length24_now = cookie_found ? option_result[0] : frame_cookie_length24;
+
+  // Gate the option table
+  // The walk enters no beat before beat 2, because the options start at least 20 bytes after a name end in beat 1.
+  // A later beat loads unless the name has ended or the frame has no additional record, and the walk does not go on
+  // from the beat before, which is in stage 3 or, with stage 3 empty, in frame_option_resume.
+  wire option_walk_over = ~option_live_now | (~option_enter & ~first3 & frame_option_stopped);
+  wire option_resume_none = valid3 ? option_walk_over : ~frame_option_resume;
+  wire option_table_load = valid2 & (index2[4:1] != 4'd0) & ~((name_over | ~additional2) & option_resume_none);
+  wire option_table_clk;
+
+  clock_gate u_option_table_gate (
+    .clk(clk),
+    .en(option_table_load),
+    .test_en(scan_en),
+    .gclk(option_table_clk)
+  );
+
+  always @(posedge option_table_clk) begin
+    option_table3 <= option_table2;
+  end
 
   // Stage 3: cookie bytes through a rotator, spilling into the next beat
   // Take the rotation from the walk except in a spill beat, where a second cookie
