@@ -151,6 +151,20 @@ module reply_builder (
         head_data    <= next_valid ? next_data : sb_data;
         head_keep    <= next_valid ? next_keep : sb_keep;
         head_last    <= next_valid ? next_last : sb_last;
+    end
+
+    // Gate the frame information of the head entry
+    // Every beat of a frame carries the same information, so it loads only into an empty head or after a last beat.
+    wire        head_info_clk;
+
+    clock_gate u_gate_head_info (
+        .clk     (clk),
+        .en      (head_load & (~head_valid | head_last)),
+        .test_en (scan_en),
+        .gclk    (head_info_clk)
+    );
+
+    always @(posedge head_info_clk) begin
         head_qend    <= next_valid ? next_qend : sb_qend;
         head_has_opt <= next_valid ? next_has_opt : sb_has_opt;
         head_qsum    <= next_valid ? next_qsum : sb_qsum;
@@ -418,6 +432,8 @@ module reply_builder (
         frame_ip_sum     <= ip_base_sum;
         frame_udp_sum    <= udp_base_sum;
         frame_source_low <= head_data[8*28 +: 16];
+        // The user field stays the same in every slot of the frame
+        stage_user       <= slot_user;
     end
 
     // Slot stage
@@ -444,7 +460,6 @@ module reply_builder (
         stage_data   <= slot_data;
         stage_keep   <= slot_keep;
         stage_last   <= slot_last;
-        stage_user   <= slot_user;
         stage_reply  <= frame_busy ? frame_reply : verdict_reply;
         stage_first  <= slot_first;
         stage_second <= slot_second;
@@ -599,6 +614,20 @@ module reply_builder (
         pass_axis_tdata <= stage_data;
         pass_axis_tkeep <= rst ? 32'd0 : stage_keep;
         pass_axis_tlast <= ~rst & stage_last;
+    end
+
+    // Gate the pass user field
+    // It is equal in every beat of a frame, so it loads only after a last beat or into an empty register.
+    wire        pass_user_clk;
+
+    clock_gate u_gate_pass_user (
+        .clk     (clk),
+        .en      (rst | (pass_load & (pass_axis_tlast | ~pass_axis_tvalid))),
+        .test_en (scan_en),
+        .gclk    (pass_user_clk)
+    );
+
+    always @(posedge pass_user_clk) begin
         pass_axis_tuser <= rst ? 8'd0 : stage_user;
     end
 
