@@ -407,8 +407,6 @@ module dns_parser (
     sparse3 <= sparse2;
     last_length3 <= last_length2;
     header_bad3 <= header_bad2;
-    message_end3 <= message_end2_now;
-    additional3 <= additional2_now;
     name_zero3 <= name_zero2;
     name_bad3 <= name_bad2;
     name_end3 <= name_end2;
@@ -416,6 +414,12 @@ module dns_parser (
     option_start3 <= option_start2;
     option_enter3 <= option_enter_next;
     option_entry3 <= option_entry_next;
+  end
+
+  // Stage 3 copies of the fields of beats 0 and 1, which hold in later beats
+  always @(posedge header_clk) begin
+    message_end3 <= message_end2_now;
+    additional3 <= additional2_now;
   end
 
   // Stage 3: option walk entry for the beat in stage 2, prepared a cycle early
