@@ -145,6 +145,12 @@ $(LEVEL)/formal/%.proof: tests/formal/%.sby tests/formal/%.sv tests/formal/icg_m
 
 $(LEVEL)/formal/kw_tenant.proof: tests/formal/kw_tenant.patch
 
+# Proof that every lookup of the parser's name and option tables reads a table loaded from its own beat
+# The tables load only on beats that the walks can read. Task broken of the job fails on a copy of the parser in
+# build/dsv_guard/formal/broken whose option table is shut on beat 2.
+.PHONY: table-proof
+table-proof: $(LEVEL)/formal/parser_tables.proof
+
 # Equivalence runs of the surviving mutants at their units' ports, which left them undecided or not equal
 mutant-equiv:
 	$(call mutant_proofs,$(LEVEL)/mutants)
