@@ -760,6 +760,23 @@ $(LEVEL)/arrivals/%.log: $(LEVEL)/arrivals/%.sha
 		ARRIVAL_SPEF=$(ARRIVAL_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef $(call layout,flow/clock_arrivals.tcl,$@.run)
 	mv $@.run $@
 
+# Clock tree report of a stage
+# CLOCK_STAGE is cts, with wires estimated from placement, or final, with the sign-off run's typical extraction.
+CLOCK_STAGE ?= final
+CLOCK_DB_cts := $(LEVEL)/cts/cts.odb
+CLOCK_DB_final := $(LEVEL)/final/dsv_guard.odb
+CLOCK_SPEF_final = $(VIEWS_SPEF_DIR)/TT.spef
+.PHONY: clock-report
+$(LEVEL)/clock_report/$(CLOCK_STAGE).sha: $(CLOCK_DB_$(CLOCK_STAGE)) $(CLOCK_SPEF_$(CLOCK_STAGE)) flow/clock_report.tcl \
+		flow/views_corners.tcl FORCE
+	$(stamp)
+$(LEVEL)/clock_report/$(CLOCK_STAGE).log: $(LEVEL)/clock_report/$(CLOCK_STAGE).sha
+	CLOCK_REPORT_DB=$(CLOCK_DB_$(CLOCK_STAGE)) $(if $(CLOCK_SPEF_$(CLOCK_STAGE)),CLOCK_REPORT_SPEF=$(CLOCK_SPEF_$(CLOCK_STAGE))) \
+		$(call layout,flow/clock_report.tcl,$@.run) || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+clock-report: $(LEVEL)/clock_report/$(CLOCK_STAGE).log
+	@grep "^clock report: \(clk\|[0-9]\)" $<
+
 # Routed layout picture
 # The routed drawing is reduced to a small palette, which keeps the committed file to a few hundred kilobytes.
 $(LEVEL)/final/routed.sha: $(LEVEL)/final/dsv_guard.def flow/picture.tcl FORCE
