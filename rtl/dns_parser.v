@@ -186,11 +186,21 @@ module dns_parser (
   wire [4:0] index2_two = index2 + 5'd2;
   wire [4:0] next_index2 = walk[6] ? index2_two : (walk[5] ? index2_one : index2);
 
-  always @(posedge clk) begin
+  // Gate the walk state on the stage's beats
+  wire walk_clk;
+
+  clock_gate u_walk_gate (
+    .clk(clk),
+    .en(rst | valid2),
+    .test_en(scan_en),
+    .gclk(walk_clk)
+  );
+
+  always @(posedge walk_clk) begin
     if (rst) begin
       name_position <= 10'd54;
       name_over <= 1'b0;
-    end else if (valid2) begin
+    end else begin
       if (name_here & (name_zero2 | name_bad2))
         name_over <= 1'b1;
       else if (first2)
