@@ -17,6 +17,7 @@ foreach corner {slow fast} {
 report_stage "eco $round: before"
 
 # Record each net's pins and where their cells stand
+# A cell's threshold kind is left out, because the twins of the three kinds have the same pins.
 proc net_signatures {} {
     global block
     set signatures {}
@@ -25,7 +26,8 @@ proc net_signatures {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+            set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $master [$inst getLocation] [$inst getOrient]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -34,7 +36,7 @@ proc net_signatures {} {
 set before [net_signatures]
 set masters {}
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
 }
 
 # Repair slew, setup and hold on the routed design
@@ -43,7 +45,7 @@ remove_fillers
 global_route -start_incremental
 if {$round eq "flow"} {
     repair_design
-    repair_timing -setup -setup_margin 0 -max_passes 2
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 2
     repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 } else {
     # Pad only the ends that miss, since the resizer's hold repair in this mode also pads hundreds of scan paths that
@@ -66,11 +68,80 @@ if {$round eq "flow"} {
     }
     puts "eco shift: $padded ends padded"
 }
+# Raise the threshold of cells with setup slack to spare
+# A cell of the LVT or SLVT kind goes to its RVT twin, which has the same footprint and pins, so no net is routed
+# again. Each swap is kept only if the worst setup slack at its outputs and at a register's data pin stays at or above
+# the margin; cells are taken from the most slack down. Every cell on the way from a clock port to the registers, the
+# clock gates among them, and the spares keep their kind, so that no clock arrival moves.
+proc pin_setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "D"} continue
+        set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+proc clock_cells {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(SDFH|DFF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+        lappend found [$inst getName]
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                lappend found {*}[clock_cells [$pin getNet]]
+            }
+        }
+    }
+    return $found
+}
+if {$round eq "flow"} {
+    set on_clock {}
+    foreach port {clk ring_clk scan_clk} {
+        foreach name [clock_cells [[$block findBTerm $port] getNet]] {
+            dict set on_clock $name 1
+        }
+    }
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base kind]} continue
+        if {[$inst isDoNotTouch] || [dict exists $on_clock [$inst getName]]} continue
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+        if {$twin eq "NULL"} continue
+        set slack [pin_setup_slack $inst]
+        if {$slack >= $vt_recovery_margin} {
+            lappend candidates [list $inst $twin $slack]
+        }
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+        lassign $candidate inst twin
+        set master [$inst getMaster]
+        $inst swapMaster $twin
+        if {[pin_setup_slack $inst] < $vt_recovery_margin} {
+            $inst swapMaster $master
+        } else {
+            incr swapped
+        }
+    }
+    puts [format "eco flow: %d of %d cells with %.0f ps of setup slack to spare moved to RVT" $swapped \
+        [llength $candidates] $vt_recovery_margin]
+    report_stage "eco flow: threshold recovery"
+}
+
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        && [dict get $masters $name] eq [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
