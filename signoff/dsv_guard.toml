@@ -97,3 +97,24 @@ max = 0
 [[goal]]
 figure = "bench_max_sweep_waits_errors"
 max = 0
+
+# Release 3.0's power recovery
+# The virus power at TT falls by at least 10% from release 2.0's 73.1 mW, with the same workload, window and macro
+# figures as release 2.0.
+[[goal]]
+figure = "power_mw"
+max = 65.8
+
+# The recovery spends setup slack above 30 ps at SS in the modes that run the core at speed, never the margin itself.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min = 0.030
+
+# The static drop at the virus power stays at or below release 2.0's worst rail (VSS, 1.1823% of the supply).
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.1823
