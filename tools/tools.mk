@@ -65,3 +65,11 @@ build_activity_bench = poppy verilate --binary --timing --trace-saif --trace-und
 # One run of that bench, with its plusargs
 # $(call run_activity_bench,WORK,PLUSARGS,LOG)
 run_activity_bench = $(1)/bench +verilator+rand+reset+0 $(2) > $(3) 2>&1
+
+# Equivalence of each unit with release 2.1's RTL, the clock gates read as load enables
+# $(call release_equivalence,WORK); RELEASE_EQUIV_FLAGS adds options, such as --change to see an enable with a term
+# removed fail, or --own-rtl to prove each netlist against release 3.0's RTL as well
+release_equivalence = python3 tools/release_equiv.py --work $(1) --threads $(RELEASE_EQUIV_THREADS) \
+	--budget $(RELEASE_EQUIV_BUDGET) $(RELEASE_EQUIV_FLAGS)
+RELEASE_EQUIV_BUDGET ?= 1200
+RELEASE_EQUIV_THREADS ?= 4
