@@ -155,6 +155,14 @@ table-proof: $(LEVEL)/formal/parser_tables.proof
 mutant-equiv:
 	$(call mutant_proofs,$(LEVEL)/mutants)
 
+# Equivalence of release 3.0's units with release 2.1's RTL
+# Each unit's synthesis is compared with release 2.1's RTL of that unit, each clock gate read as the load enable of
+# its registers, registers paired where every one keeps its value and free from reset where data gating lets some
+# differ. A unit that gives no answer within RELEASE_EQUIV_BUDGET seconds is undecided and fails the target.
+.PHONY: equiv-release
+equiv-release:
+	$(call release_equivalence,$(LEVEL)/release_equiv)
+
 # Simulation checks
 # The kit models only its RVT cells, so the scan flush maps the other thresholds onto them in its copy of the
 # netlist. A run that overruns SIM_TIMEOUT seconds fails.
