@@ -142,7 +142,7 @@ says. The mutants check drew 30 mutants from the patched RTL and caught 26
 first and cuts a write with a ring reset. Its four survivors are
 ``credits_full``, ``lookup_open`` and ``frame_option_stopped``, known from
 release 2.0, and ``kw_tenant`` in ``reg_block``, which the patched files
-brought into the draw (*Guard testbench*, section *ECO 2's draw*). The
+brought into the draw (*Guard testbench*, section *kw_tenant and the ring reset*). The
 crossings check accepts the new synchroniser under the listed scheme of
 ``ring_rst_n``, and the electrical check failed a first build, in which the
 first flop took ``ring_rst_n`` straight from the port, with ``port_buffers:
@@ -272,7 +272,7 @@ Open
 - ``kw_tenant``, the fourth survivor of the ECO's draw, is proved
   equivalent at ``reg_block`` under three assumptions of the register ring
   that are asserted in the bench runs of ``make bench-requests`` and not
-  proved at the guard's level (*Guard testbench*, section *ECO 2's draw*).
+  proved at the guard's level (*Guard testbench*, section *kw_tenant and the ring reset*).
 - The clear assertions and the request assertions bind into the design,
   which the sign-off's bench may not do, so they run in the own checks and
   not in the sign-off's bench runs.
