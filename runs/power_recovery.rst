@@ -304,3 +304,90 @@ Open points
   so a cell between two units can go either way. No cell was left.
 - The activity comes from a run without cell delays, so glitches are not
   counted, as in sign-off's figure.
+
+Equivalence with release 2.1
+----------------------------
+
+Release 3.0 must behave at every port as release 2.1 does, with each new clock
+gate standing for the load enable of the registers behind it. ``make
+equiv-release`` checks this unit by unit. It synthesizes each unit of
+release 3.0 alone and proves the netlist against release 2.1's RTL of that
+unit (commit ``f294728``), with ``scan_en`` and ``test_mode`` held at 0 and
+``verdict_ctrl`` and ``cookie_hash`` at the guard's ``HALF_ROUNDS`` of 5. A
+unit whose registers all keep release 2.1's values is proved register by
+register with no reset, which also shows that each gate's enable covers
+every cycle in which the old feedback mux loaded a new value. A unit that
+holds data-gated registers can only match at its ports, so it is proved from
+two cycles of ``rst`` with its registers free. The hash ring is compared as
+``cookie_hash``, because the message words of a stage are ports of
+``siphash_stage``, and ``allow_list`` holds the eight ``allow_bank``. Each
+proof has 1200 s. A unit without an answer in that time is undecided and
+fails the target, and so does a unit found not equal. ``--own-rtl`` adds a proof of each netlist
+against release 3.0's own RTL.
+
+The runs below are on ``rtl/`` at commit ``646345c``. The first seven units
+ran at 4 threads one after the other, and the rest at 2 threads, two runs at
+a time. The time is that of the proof against release 2.1, synthesis
+excluded.
+
+==============  ===================  ==========  ========
+Unit            Mode                 Result      Time
+==============  ===================  ==========  ========
+reg_block       paired               proved      4 s
+reg_ring        paired               proved      25 s
+mbist           paired               proved      1 s
+ingress         paired               proved      1 s
+stream_buffer   paired               proved      28 s
+verdict_ctrl    paired               proved      46 s
+beat_pipe       paired               proved      1 s
+reply_builder   paired               undecided   95 s
+reply_builder   free, from reset     undecided   549 s (600 s budget)
+allow_bank      free, from reset     undecided   493 s
+allow_list      free, from reset     undecided   1118 s
+dns_parser      free, from reset     undecided   1145 s
+cookie_hash     free, from reset     undecided   1089 s
+==============  ===================  ==========  ========
+
+The seven proved units hold release 3.0's gates of the register block and
+the ring's response registers (``reg_ring`` holds ``reg_block``), the memory
+test engine, the ingress credits, the stream buffer's flags and descriptors,
+the verdict controller's queues and slots, and the beat pipe. Their netlists
+were also proved equal to release 3.0's own RTL (``--own-rtl``), so for these
+units the chain runs from release 3.0's RTL to release 2.1's.
+
+Nothing was proved for the other five units, and none of them was found not
+equal either:
+
+- ``reply_builder`` did not pair. Its gates ``u_gate_head_info`` and
+  ``u_gate_pass_user`` load the head entry's frame information and
+  ``pass_axis_tuser`` only into an empty register or after a last beat, where
+  release 2.1 loaded them on every beat. That matches only while every beat
+  of a frame brings the same information, which rests on the stream buffer
+  and which the unit's own inputs do not promise. The checker found registers that
+  part in some runs without a port showing it, and the run from reset found
+  neither a proof nor a difference in 600 s. ``pass_axis_tuser`` is a port of
+  the guard, so its equality rests on the stream buffer, and the unit's
+  gated registers lie outside the data gating of the specification.
+- ``allow_bank`` ended without a relation between the registers, which the
+  21 bits of ``cmp_key`` part, and with no run that makes the ports differ.
+- ``allow_list``, ``dns_parser`` and ``cookie_hash`` used up their budget
+  looking for such a relation.
+
+You see the check fail with ``make equiv-release RELEASE_EQUIV_FLAGS="--only
+mbist --change rtl/mbist.v 'engine_load = rst | ' 'engine_load = '"``, which
+takes the reset out of the memory test engine's enable. The unit was found
+not equal in 2 s, at ``bank_addr[7]``, and the target failed.
+
+Open points:
+
+- The proofs cover each unit at its own ports and in functional mode. Shift
+  mode and the gates' test enables are not compared, and neither is the
+  guard's top level, whose change only connects ``scan_en`` to the register ring and the memory
+  test engine.
+- Registers are paired up to inversion, because synthesis maps them on flops
+  with an inverted output.
+- Release 2.1 has no ``scan_en`` on ``reg_block``, ``reg_ring`` and
+  ``mbist``, so the check gives their copies an input that nothing reads.
+- The data-gated units need a proof that their gated registers are never read
+  while they differ. For the parser's tables ``make table-proof`` gives it for
+  the lookups, but no proof yet carries it to the unit's ports.
