@@ -134,6 +134,35 @@ if {$round eq "flow"} {
     }
     puts [format "eco flow: %d of %d cells with %.0f ps of setup slack to spare moved to RVT" $swapped \
         [llength $candidates] $vt_recovery_margin]
+
+    # Lower the threshold of registers that end paths under the margin
+    # Its SLVT twin's shorter setup time and clock-to-output delay help the path into the register and, where the
+    # register's own output starts the next path of a loop (the parser's name walk), that one too. A swap stays only
+    # if the worst setup slack at the register's pins improves.
+    set by_name {}
+    foreach inst [$block getInsts] {
+        dict set by_name [string map {\\ {}} [$inst getName]] $inst
+    }
+    set lowered 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $eco_setup_margin] {
+        set name [get_full_name [[$path pin] instance]]
+        if {![dict exists $by_name $name]} continue
+        set inst [dict get $by_name $name]
+        if {[$inst isDoNotTouch]} continue
+        set master [$inst getMaster]
+        if {![regexp {^(SDFH\w+)_ASAP7_75t_(R|L)$} [$master getName] -> base kind]} continue
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} continue
+        set slack_before [pin_setup_slack $inst]
+        $inst swapMaster $twin
+        if {[pin_setup_slack $inst] <= $slack_before} {
+            $inst swapMaster $master
+        } else {
+            incr lowered
+        }
+    }
+    puts "eco flow: $lowered registers under the margin moved to SLVT"
     report_stage "eco flow: threshold recovery"
 }
 

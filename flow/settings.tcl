@@ -83,11 +83,11 @@ set clock_spread_margin 10.0
 set route_overflow_limit 200
 
 # Routed ECO
-# The setup repair on the routed layout aims at 20 ps and the threshold recovery keeps 35 ps, both at the slow corner
-# on the flow's own extraction, which has read 10 to 15 ps less slack than sign-off's. Sign-off then keeps the 30 ps
+# The setup repair on the routed layout aims at 30 ps and the threshold recovery keeps 40 ps, both at the slow corner
+# on the flow's own extraction, which read 6.6 ps less slack than sign-off's on run m4. Sign-off then keeps the 30 ps
 # that release 3.0 asks in func and capture.
-set eco_setup_margin 20.0
-set vt_recovery_margin 35.0
+set eco_setup_margin 30.0
+set vt_recovery_margin 40.0
 set shift_hold_margin 5.0
 set shift_hold_cell BUFx2_ASAP7_75t_R
 set shift_hold_step 10.0
