@@ -51,7 +51,7 @@ if {$round eq "flow"} {
     # Pad only the ends that miss, since the resizer's hold repair in this mode also pads hundreds of scan paths that
     # already hold. Each end gets a buffer for every step of its shortfall, in one pass on the extracted parasitics.
     set misses {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max $shift_hold_margin] {
         lappend misses [list [$path pin] [expr {$shift_hold_margin - [sta::time_sta_ui [$path slack]]}]]
     }
@@ -144,7 +144,7 @@ if {$round eq "flow"} {
         dict set by_name [string map {\\ {}} [$inst getName]] $inst
     }
     set lowered 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
             -slack_max $eco_setup_margin] {
         set name [get_full_name [[$path pin] instance]]
         if {![dict exists $by_name $name]} continue

@@ -83,11 +83,12 @@ set clock_spread_margin 10.0
 set route_overflow_limit 200
 
 # Routed ECO
-# The setup repair on the routed layout aims at 30 ps and the threshold recovery keeps 40 ps, both at the slow corner
-# on the flow's own extraction, which read 6.6 ps less slack than sign-off's on run m4. Sign-off then keeps the 30 ps
-# that release 3.0 asks in func and capture.
-set eco_setup_margin 30.0
-set vt_recovery_margin 40.0
+# The setup repair on the routed layout aims at 40 ps and the threshold recovery keeps 45 ps, both at the slow corner
+# on the flow's own extraction. That extraction read from 6.6 ps less to 1.5 ps more slack than sign-off's (runs m4
+# and m10), and the worst paths start on late gated branches, so the margins stand well above the 30 ps that release
+# 3.0 asks in func and capture.
+set eco_setup_margin 40.0
+set vt_recovery_margin 45.0
 set shift_hold_margin 5.0
 set shift_hold_cell BUFx2_ASAP7_75t_R
 set shift_hold_step 10.0
