@@ -35,3 +35,15 @@ J,b1c2175,detail placement,-20.24,-53.26,-8.80,70328,,,25470,hot-spot fixes (run
 J,b1c2175,routed (functional ECO round),23.3,0,5.3,70328,50,0,26141,flow figures; whole sign-off in runs/closure_outline.rst
 K,3f7a550,detail placement,-13.13,-24.96,-8.80,70328,,,25457,secret table channel (runs/table_channel.rst); placed utilization 53.99%
 K,3f7a550,routed (functional ECO round),21.8,0,8.6,70328,6,0,,flow figures; whole sign-off with --record: SIGNOFF PASS
+m1,4c66e3d,clock tree (repaired),23.5,0,9.7,68479,,,,"gated register ring, memory test, ingress, stream buffer, allow-list, verdict control and hash ring; estimate 67.06 mW at the clock tree (runs/power_recovery.rst)"
+m2,646345c,global route (repaired),-22.6,-154.3,9.0,67946,34,,,"all RTL levers; repair of failing paths only after global routing; parser name walk from index2 into name_position, launch 48 ps late"
+m2,646345c,routed (functional ECO round),-24.4,-114.1,8.1,67946,34,0,26324,"estimate 65.94 mW on the flow's extraction"
+m3,646345c + name walk gate,global route (repaired),21.6,0,5.0,68490,20,,,"name_position and name_over behind their own gate (commit 635f9b9)"
+m4,635f9b9 + edits,routed (functional ECO round),8.9,0,6.5,68490,16,0,26318,"counters declared per block (not adopted), first threshold recovery; sign-off 15.5 ps at SS and 65.26 mW; the recovery also swapped the scan clock's buffers, 55 shift ends padded"
+m5,60b7a2a,routed (functional ECO round),20.9,0,1.4,68490,20,0,26354,"routed repair to 20 ps, threshold recovery at 35 ps (10,321 cells to RVT); estimate 65.99 mW on the flow's extraction"
+m6,60b7a2a + edits,global route (repaired),-13.8,-65.7,8.9,68490,15,,,"tree builder's skew limit 30 ps; not adopted"
+m7,60b7a2a + edits,global route (repaired),21.6,0,5.0,68490,20,,,"tree builder's useful skew 30 ps; the same tree as m5; not adopted"
+m8,60b7a2a + edits,routed (functional ECO round),21.7,0,1.4,68490,20,0,26354,"routed repair to 30 ps, recovery at 40 ps; the repair left the name walk as it was"
+m9,60b7a2a + edits,global route (repaired),-6.1,-22.3,5.0,68490,8,,,"a buffer after every gate whose registers arrive early; not adopted"
+m10,0c44fe2,routed (functional ECO round),27.8,0,1.0,68490,20,0,26354,"four name_position registers to SLVT; sign-off 26.3 ps at SS (allow-list request head into its sweep wait count) and 65.27 mW"
+m11,6064c67,routed (functional ECO round),27.9,0,1.0,68490,20,0,26355,"margins 40 and 45 ps, 30 registers to SLVT, 9,316 cells to RVT; sign-off 34.2 ps at SS, hold 0.2 ps, 65.30 mW"
