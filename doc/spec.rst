@@ -762,12 +762,20 @@ subtree below it, so that a stopped gate stops its leaf buffers and their
 wires too. The timing repair after global routing of release 2.0 resized
 13,621 cells on paths that already met (9,088 threshold swaps, most to SLVT),
 and the SLVT count rose from 5,603 to 13,841. Release 3.0 repairs only the
-cells of failing paths at both repairs, so cells with slack keep their
-threshold voltage, and the SLVT share may not rise above release 2.0's
-16.0%. The worst setup slack at SS in func and capture must stay at 30 ps or
-more at sign-off. The power estimate at placement and after
-the clock tree uses the same virus activity and the same tool as the final
-figure.
+cells of paths under 20 ps there, so cells with slack keep their threshold
+voltage. On the routed layout the repair aims at 40 ps, and then every LVT or
+SLVT cell whose setup slack stays at 45 ps or more goes to its RVT twin,
+which has the same footprint and pins, so no net is routed again for it. The
+clock network from each clock port down, the clock gates and the spares keep
+their kind, so no clock arrival moves. A register that still ends a path
+under 40 ps goes to its SLVT twin where that raises the worst slack at its
+pins. The margins stand above the 30 ps that the worst setup slack at SS in
+func and capture must keep at sign-off, because the flow's own extraction
+reads a few picoseconds either side of sign-off's and the worst paths start
+on gated branches whose clock arrives up to 60 ps after that of the ungated
+registers that capture them. The SLVT share may not rise above release
+2.0's 16.0%. The power estimate at placement and after the clock tree uses
+the same virus activity and the same tool as the final figure.
 
 ======================================  ===========  ==============================
 Lever                                   Estimate     Judged at
@@ -777,16 +785,17 @@ gated subtrees in the clock tree        0.5 mW       clock tree
 hash message words                      0.9 mW       synthesis
 parser option and name tables           0.6 mW       synthesis
 repair of failing paths only            2.0 mW       clock tree and global route
+threshold recovery on the routed layout  not planned  final
 total                                   6.5 mW       final, sign-off's power
 ======================================  ===========  ==============================
 
 The estimates come from release 2.0's final layout: the flops that each lever
 stops, at the difference between a running and a stopped clock, less the new
 gates, and the internal power of SLVT and LVT cells against RVT in the kit's
-TT views (SLVT about 1.7 times, LVT about 1.2 times). Their sum falls 0.8 mW
-short of the 7.3 mW that the target needs, so each lever is measured on the
-estimate as it lands, and the remaining gap is sought in the clock tree (its
-buffers take 6.9 mW, in LVT) and in the hold buffers (7,368 cells, 1.1 mW).
+TT views (SLVT about 1.7 times, LVT about 1.2 times). Their sum fell 0.8 mW
+short of the 7.3 mW that the target needs, so each lever was measured on the
+estimate as it landed, and the threshold recovery on the routed layout was
+added. ``runs/power_recovery.rst`` gives what each lever gained.
 
 Power grid and IR budget
 ========================
