@@ -785,7 +785,7 @@ gated subtrees in the clock tree        0.5 mW       clock tree
 hash message words                      0.9 mW       synthesis
 parser option and name tables           0.6 mW       synthesis
 repair of failing paths only            2.0 mW       clock tree and global route
-threshold recovery on the routed layout  not planned  final
+threshold recovery after routing        not planned  final
 total                                   6.5 mW       final, sign-off's power
 ======================================  ===========  ==============================
 
