@@ -466,10 +466,11 @@ Scan test
 The block has full scan with 16 chains. Chains 0 to 14 hold the registers of
 the core and chain 15 those of the ring domain, so that no chain crosses
 between the clocks. The synchronisers and the clock control keep plain flops
-and stay out of the chains (17 flops in run J). In release 2.1 the two flops
-of the core's view of ``ring_rst_n`` (``u_reg_ring.u_ring_rst_view``) are
-spare scan flops added in metal, with their scan enable and scan input tied
-low, so they are on no chain either. The core flops are cut into 15
+and stay out of the chains (17 flops in run J). From release 3.0 the core's
+view of ``ring_rst_n`` (``u_reg_ring.u_ring_rst_view``) is one of these
+synchronisers. In release 2.1 its two flops were spare scan flops added in
+metal, with their scan enable and scan input tied low, so they were on no
+chain either. The core flops are cut into 15
 stripes from west to east, one for each chain, and each chain runs up one
 half of its stripe and down the other, so that it starts and ends near the
 south edge. Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``
@@ -500,13 +501,18 @@ throughout test mode. The clock muxes have no glitch guard, so ``test_mode``
 and ``scan_en`` change only while ``scan_clk`` is low.
 
 Test mode holds both synchronised resets inactive, so on release 2.0 the level
-of ``ring_rst_n`` does not matter during a scan test. On release 2.1 the two
+of ``ring_rst_n`` does not matter during a scan test. From release 2.1 the two
 flops of the core's view take the core clock in shift and capture as well and
 sample ``ring_rst_n``, which test mode does not hold. With ``ring_rst_n`` high
 they hold 1 and ``core_ready`` captures the value that the patterns predict,
-while a low level makes it capture 0. On release 2.1 the tester must
+while a low level makes it capture 0. From release 2.1 the tester must
 therefore hold ``ring_rst_n`` high from before ``test_mode`` rises until test
 mode is left.
+
+Every clock gate of the core takes ``scan_en`` as its test enable, so all of
+them are open in shift mode and follow their functional enables in capture
+mode. ``scan_en`` must therefore be held at 0 whenever ``test_mode`` is 0,
+as the scan flops already require.
 
 A test runs as follows.
 
