@@ -305,6 +305,117 @@ Open points
 - The activity comes from a run without cell delays, so glitches are not
   counted, as in sign-off's figure.
 
+Release 3.0's levers
+--------------------
+
+The RTL levers at the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs ``release2_cts`` and ``release3_cts`` read the two releases' databases
+after the clock tree, with the same estimate and the same virus activity, so
+the difference is the RTL's gating, the gates' part of the tree and the
+variation of one placement against another. Run ``release3_cts`` is the
+clock tree stage of the release build of commit ``6064c67`` (the same stage
+as runs m3 to m11, which share it). The units' clock columns include the
+clock buffers above their registers.
+
+===============  ============  ============  ======  =======================================
+Unit, mW         ``release2``  ``release3``  Change  Commits
+===============  ============  ============  ======  =======================================
+Parser           11.27         9.03          -2.24   ``6f75727`` ``315f32c`` ``7e7af34``
+                                                     ``635f9b9``
+Reply builder    4.81          4.81          0.00    ``b8625bc``
+Cookie hash      12.60         11.18         -1.42   ``a4bcea2``
+Allow-list       25.24         24.47         -0.77   ``79c009b`` ``309cd70``
+Stream buffer    7.78          7.62          -0.16   ``4c66e3d``
+Verdict control  2.76          2.63          -0.13   ``0ed85e1``
+Register ring    1.92          0.65          -1.27   ``fbc03b9`` ``0d64757`` ``0080af5``
+Ingress          1.66          1.59          -0.07   ``6a2bd1d``
+Beat pipe        1.38          1.29          -0.09   none
+Other            1.90          1.83          -0.07   ``c2f06d4`` (memory test)
+Total            71.31         65.10         -6.21
+===============  ============  ============  ======  =======================================
+
+The plan estimated 4.0 mW for the RTL levers (gating 2.5, hash 0.9, tables
+0.6) and the clock tree measured 6.2 mW, because each stopped register also
+stops the leaf buffers and wires behind its gate and the data that it no
+longer reloads. The hash ring's gain is its message words alone, since the
+rest of the ring loads in every cycle of the virus. The reply builder's
+gates hold fields that change once a frame and gain nothing measurable. The
+beat pipe changed in no commit, so its 0.09 mW and the same order of change
+elsewhere is the variation between the two placements.
+
+=======================  =============  =============  ============  ============
+Register bits, clk       Release 2.0    Release 3.0    Clock pin mW  Clock pin mW
+                         bits           bits           (2.0)         (3.0)
+=======================  =============  =============  ============  ============
+Gated                    12,313         14,250         8.23          7.41
+Held by a feedback mux   2,087          363            2.61          0.44
+Loaded every cycle       843            633            1.05          0.78
+=======================  =============  =============  ============  ============
+
+The 2.0 column is run ``release2_final`` and the 3.0 column run
+``release3_cts``. 363 bits still hold through a mux, among them the
+parser's question count, whose gate would read its own register, the bank's
+compare rows and the sweep rows, which load in most virus cycles, and sets of
+fewer than four bits.
+
+The layout levers, from the clock tree to the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 the estimate grew by 1.80 mW from the clock tree to the final
+layout, with 8,238 more SLVT cells, the hold buffers and the extracted wires.
+In release 3.0 it grew by 0.23 mW (``release3_cts`` 65.10 mW,
+``release3_final`` 65.33 mW on the sign-off run's typical extraction). The
+difference, about 1.6 mW, is what the repair of failing paths only after
+global routing and the threshold recovery on the routed layout kept off.
+
+==========  =============  ===============  =============  ===============
+Class       Release 2.0    Release 2.0      Release 3.0    Release 3.0
+            cells, final   mW, final        cells, final   mW, final
+==========  =============  ===============  =============  ===============
+RVT         62,287         26.56            73,620         26.56
+LVT         11,286         11.75            6,808          9.05
+SLVT        13,841         8.05             4,687          3.00
+==========  =============  ===============  =============  ===============
+
+The repair after global routing changed 142 cells where release 2.0's
+changed 13,621 (runs at 4 threads, ``runs/timing.csv``). The routed round
+moved 9,316 of 17,450 candidate cells from LVT or SLVT to RVT and 30
+registers that end paths under 40 ps to SLVT. The SLVT share of the routed
+cells is 5.5% of 84,466 (``make routed-check``), against 16.0% of 86,751.
+
+The clock tree
+~~~~~~~~~~~~~~
+
+``make clock-report`` on the core tree, at TT, after the clock tree with
+wires estimated from placement and on the final layout with the sign-off
+run's extraction. The clock control's gate and mux count as other cells.
+
+=====================================  ================  ================  ================  ================
+Figure                                 2.0, clock tree   2.0, final        3.0, clock tree   3.0, final
+=====================================  ================  ================  ================  ================
+Buffers (BUFx4 / x8 / x12, LVT)        1,129             1,129             1,116             1,116
+                                       (457/595/77)                        (237/780/99)
+Clock gates                            113               113               233               233
+Levels, most                           12                12                12                12
+Registers behind a functional gate     12,313 of 15,260  12,313 of 15,260  14,250 of 15,263  14,250 of 15,263
+Insertion delay, mean                  299.7 ps          286.3 ps          294.3 ps          284.3 ps
+Spread of register arrivals            69.7 ps           69.0 ps           57.7 ps           54.3 ps
+Clock power, sign-off grouping         7.25 mW (final)                     6.66 mW           6.54 mW
+=====================================  ================  ================  ================  ================
+
+The tree has about the same buffers and levels, and twice the gates. The
+clock cells take 0.7 mW less, and the registers' clock pins 2.5 mW less
+(11.94 to 9.5 mW, run ``release3_final``). The tree builder balances a small
+gate's registers against the larger branches only coarsely: in run m4 the
+parser's name walk launched from a gated branch 48 to 60 ps after the walk's
+own registers captured, and in run m10 the allow-list's request head
+launched 54 ps after its ungated sweep wait count captured. Neither the tree
+builder's skew limit (run m6), nor its useful skew (run m7), nor a buffer
+after every early gate (run m9) mended that, and the routed round's register
+lowering closed both paths (``runs/timing.csv``).
+
 Equivalence with release 2.1
 ----------------------------
 
