@@ -416,6 +416,104 @@ builder's skew limit (run m6), nor its useful skew (run m7), nor a buffer
 after every early gate (run m9) mended that, and the routed round's register
 lowering closed both paths (``runs/timing.csv``).
 
+Release 3.0 against release 2.1
+-------------------------------
+
+Release 3.0's figures come from the whole sign-off with ``--record`` of a
+clean-checkout build of commit ``6064c67`` on 8 threads (SIGNOFF OPEN, 27
+groups passed, the mutant check open as ``tb/pending`` lists it), whose
+final DEF has sha256 ``c5b49921...``, the same as run m11's. Release 2.1's
+come from ECO 2's record run (``runs/eco2.rst``), release 2.0's layout with
+ECO 2's wires, whose power, drop and slack differ from release 2.0's run P
+by less than the last digit shown here except where the table says so. The
+units come from the estimate on each final layout with its sign-off
+extraction (runs ``release2_final`` and ``release3_final``).
+
+===========================================  ======================  ======================
+Figure                                       Release 2.1             Release 3.0
+===========================================  ======================  ======================
+Power, virus at TT                           73.1 mW                 65.3 mW (-10.7%)
+Clock cells (sign-off's grouping)            7.25 mW                 6.54 mW
+Sequential                                   18.87 mW                14.81 mW
+Combinational                                20.21 mW                17.24 mW
+Macros (26.30 mW fixed)                      26.75 mW                26.71 mW
+Leakage                                      0.168 mW                0.083 mW
+Setup slack, func SS/TT/FF                   37.8/130.7/172.6 ps     34.2/138.5/178.9 ps
+Setup slack, capture SS/TT/FF                37.8/130.7/172.6 ps     34.2/138.5/178.9 ps
+Setup slack, shift SS/TT/FF                  361/494/572 ps          222/427/546 ps
+Hold slack, func FF                          9.3 ps                  0.2 ps
+Hold slack, shift FF                         4.9 ps                  2.6 ps
+Hold slack, capture FF                       6.8 ps                  0.2 ps
+Static drop VDD / VSS, 1x virus              0.98% / 1.18%           0.99% / 1.05%
+Static drop VDD / VSS, 1.25x virus           1.22% / 1.48%           1.23% / 1.31%
+Cells after synthesis                        71,278 (2.1's RTL)      68,477
+Placed cells                                 87,414                  85,115
+SLVT share of the routed cells               16.0% of 86,751         5.5% of 84,466
+Utilization, routed without fill             56.60%                  55.89%
+Clock slew, port skew                        32.0 ps, 21.5 ps        41.2 ps, 20.6 ps
+Congested edges at global route              26, two tracks over     20, one track over
+===========================================  ======================  ======================
+
+The 1.25x drops are the 1x drops times 1.25. The drop maps of release 3.0 at
+1x, on the scale of 0 to 10 mV of release 2.1's, are
+``runs/drop_release3_vdd.png`` and ``runs/drop_release3_vss.png``, drawn
+from the record run's voltage tables. VDD's worst point lies in the east
+strip at (261.6, 74.8) um, where release 2.0's lay at (260.6, 57.0) um, and
+reads 6.91 mV against 6.83 mV. VSS's worst point moved from (261.4, 41.6) um
+to (261.5, 91.3) um and fell from 8.28 to 7.33 mV. The total current fell by
+an eighth, but the east strip beyond the last column of bumps still holds
+the worst of each rail, and its cells were placed anew.
+
+.. image:: drop_release3_vdd.png
+   :width: 640
+
+.. image:: drop_release3_vss.png
+   :width: 640
+
+By unit, on each final layout, in mW:
+
+===============  =======  ======  ======
+Unit             2.0/2.1  3.0     Change
+===============  =======  ======  ======
+Parser           11.75    8.98    -2.77
+Reply builder    4.87     4.84    -0.03
+Cookie hash      13.58    11.33   -2.25
+Allow-list       25.28    24.40   -0.88
+Stream buffer    7.85     7.71    -0.14
+Verdict control  2.88     2.67    -0.21
+Register ring    1.91     0.64    -1.27
+Ingress          1.70     1.64    -0.06
+Beat pipe        1.38     1.28    -0.10
+Other            1.91     1.84    -0.07
+Total            73.11    65.33   -7.78
+===============  =======  ======  ======
+
+What failed or went unchecked:
+
+- The mutant bar: 25 of 30 caught against 26. The fifth survivor is a lost
+  carry of counter 1 into its high half (``counter_carry[1]`` stuck at 0),
+  drawn since the counters were gated, which no run of the locked testbench
+  reaches. It stays open in ``tb/pending``, so sign-off ends OPEN and the
+  release bars cannot pass. The check's prover could not model the design,
+  because the key words' array under four gated clocks reads as a memory
+  with four write clocks, so no survivor was tried for equivalence.
+- VDD's drop at 1x is 0.987% against release 2.0's 0.975%, 0.08 mV more,
+  although the power fell by 10.7%. The issue's bar of "not above 2.0's
+  0.98% VDD" is missed by 0.01 point; the goal in the configuration (the worst
+  rail at most 1.1823%) holds.
+- Hold at FF is 0.2 ps in func and capture. It holds, but with no margin;
+  the routed round's hold repair aims at 0 ps.
+- 1,725 spares in 66 clusters (2.35% of the logic cells), where release 2.0
+  had 1,800 in 68: the clusters follow the logic, and the new placement left
+  two grid sites without logic to serve. The spare check's reach is read in
+  the own checks of the release run (``runs/release.rst``).
+- Congested edges at global route fell from 26 to 20, each one track over,
+  with the gated RTL's placement; no measure aimed at them, and detailed
+  routing clears them.
+- Sign-off's rtl check proved 48,727 of 48,773 compare points and left 46 to
+  20,000 random cycles (among them ``u_allow_list.inc_expiries[3]`` and
+  ``u_dns_parser.frame_sum_high[10]``); it passed with that note.
+
 Equivalence with release 2.1
 ----------------------------
 
