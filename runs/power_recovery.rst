@@ -498,9 +498,10 @@ What failed or went unchecked:
   because the key words' array under four gated clocks reads as a memory
   with four write clocks, so no survivor was tried for equivalence.
 - VDD's drop at 1x is 0.987% against release 2.0's 0.975%, 0.08 mV more,
-  although the power fell by 10.7%. The issue's bar of "not above 2.0's
-  0.98% VDD" is missed by 0.01 point; the goal in the configuration (the worst
-  rail at most 1.1823%) holds.
+  although the power fell by 10.7%. The release's aim of a drop on each
+  rail not above release 2.0's (0.98% VDD, 1.18% VSS) is missed on VDD by
+  0.01 point, while the goal in the configuration, the worst rail at most
+  1.1823%, holds.
 - Hold at FF is 0.2 ps in func and capture. It holds, but with no margin;
   the routed round's hold repair aims at 0 ps.
 - 1,725 spares in 66 clusters (2.35% of the logic cells), where release 2.0
