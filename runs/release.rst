@@ -1,6 +1,42 @@
 Release run
 ===========
 
+Release 3.0
+-----------
+
+Release 3.0's release run is ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean checkout of commit ``b850a51`` (its layout is that
+of ``6064c67``; the later commits change documents and records only). It
+rebuilt the record build's final DEF (``sha256sum`` ``c5b499213d464ce0...``)
+and ended::
+
+    FAIL  mutants      1 of 2 items passed, 193 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL dsv_guard (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow no open item, so the mutant row of ``tb/pending``
+counts as a failure there; every other group, the record check and the
+goals (65.3 mW, 34.2 ps at SS) passed. The own checks that followed stopped
+at the spare check::
+
+    scan flush: pass, 16 chains, 17280 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    spare check: spares: 1725 of 84770 logic cells (2.03%), 218.3 of 12418.4 um2 (1.76%)
+    spare check: FAIL 3 logic cells lie beyond the reach of 25 um from a spare of type ao21, the farthest hold12138 at 40.8, 2.3 um, 26.4 um away
+    spare check: FAIL 3 logic cells lie beyond the reach of 25 um from a spare of type oa21, the farthest hold12138 at 40.8, 2.3 um, 27.1 um away
+
+Three hold buffers at the south edge near (40.8, 2.3) um lie 26.4 to
+27.1 um from the nearest AND-OR and OR-AND spares, beyond the 25 um reach;
+the clusters follow the placement and this one has no cluster close enough.
+The views, their read-back checks, the ring reset test on the final netlist,
+the refusal check and the clear and request assertions did not run in the
+release run, because the own checks stop at the first failure. They were
+started again with ``make -k`` on the same build, and their result is not in
+this record. Release 3.0 is therefore not signed off, and release 2.1
+(``ec4293c``) stays the last release signed off.
+
 Release 2.1
 -----------
 
