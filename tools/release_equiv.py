@@ -6,14 +6,13 @@ import json
 import os
 import re
 import shutil
-import signal
 import subprocess
 import sys
 import time
 
+from mutant_equiv import libraries, run
+
 ROOT = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
-LIB_DIR = "/opt/orfs/flow/platforms/asap7/lib/NLDM"
-MACROS = ["fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64"]
 
 # Compared units: top, registers, clocks, resets of a free comparison
 # Registers are paired where every register of the unit keeps release 2.1's value in every cycle. The units that
@@ -53,26 +52,6 @@ def log(message):
 def fail(message):
     log(f"FAIL {message}")
     sys.exit(1)
-
-
-def libraries():
-    names = sorted(os.listdir(LIB_DIR))
-    files = [os.path.join(LIB_DIR, name) for name in names
-             if name.startswith("asap7sc7p5t_") and "_RVT_SS_nldm_" in name and ".lib" in name]
-    return files + [os.path.join(LIB_DIR, f"{macro}.lib") for macro in MACROS]
-
-
-# Run a tool in a process group of its own
-# The checker starts helper processes, so a time-out ends the whole group and not the first process alone.
-def run(command, log_path, cwd=None, timeout=None):
-    with open(log_path, "w") as out:
-        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, start_new_session=True)
-        try:
-            return process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            return None
 
 
 def git_show(commit, path):
