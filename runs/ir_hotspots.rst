@@ -76,7 +76,9 @@ All are in commit ``b1c2175`` and switched by ``HOT_SPOTS``:
 - The first row above the secret table stays empty over the table's width,
   with the blockage cut around the row's taps.
 - Every clock buffer of the hash ring's own tree, and every clock buffer
-  within 10 um of the ring's cells, gets 6 um of padding on each side.
+  within 10 um of the ring's cells, gets six sites (0.32 um) of padding on
+  each side. (This line read 6 um until release 3.0; the placer's padding
+  counts sites.)
 - M5 straps are doubled over the ring's columns and 8 um beyond, as before
   but wider. The doubled M6 straps over the ring's rows were removed, since
   they crossed the secret table, where the nets between the parser and the
