@@ -47,3 +47,7 @@ m8,60b7a2a + edits,routed (functional ECO round),21.7,0,1.4,68490,20,0,26354,"ro
 m9,60b7a2a + edits,global route (repaired),-6.1,-22.3,5.0,68490,8,,,"a buffer after every gate whose registers arrive early; not adopted"
 m10,0c44fe2,routed (functional ECO round),27.8,0,1.0,68490,20,0,26354,"four name_position registers to SLVT; sign-off 26.3 ps at SS (allow-list request head into its sweep wait count) and 65.27 mW"
 m11,6064c67,routed (functional ECO round),27.9,0,1.0,68490,20,0,26355,"margins 40 and 45 ps, 30 registers to SLVT, 9,316 cells to RVT; sign-off 34.2 ps at SS, hold 0.2 ps, 65.30 mW"
+m12,cbe191b + edits,routed (functional ECO round),6.3,0,1.8,68490,19,0,26376,"signal ports counted with the logic for the spares' reach before the tree (71 clusters, 1,875 spares) and 20 sites of padding beside the east strip's clock buffers; the name walk fell to 6.3 ps; not adopted"
+m13,cbe191b + edits,routed (functional ECO round),14.9,0,1.9,68490,14,0,,"ports' clusters added after the logic's, before the tree (70 clusters, 1,825 spares), with the east strip's padding; name walk 14.9 ps; not adopted"
+m14,cbe191b + edits,routed (functional ECO round),3.9,0,1.6,68490,14,0,,"ports' clusters added after the logic's, before the tree, without the east strip's padding; name walk 3.9 ps; not adopted"
+m15,cbe191b + edits,routed (functional ECO round),28.5,0,3.0,68490,36,0,,"ports' clusters added after the tree is built and repaired, with every other cell held in place (4 clusters, 1,825 spares in 70); detailed placement and tree equal to m11's; spare check passed"
