@@ -83,13 +83,13 @@ $(LEVEL)/place/stitched.odb: $(LEVEL)/place/stitched.sha
 	@grep "^scan stitch:" $(LEVEL)/place/stitched.log
 
 # Spare cells, after the first placement and ahead of legalization
-$(LEVEL)/place/spares.sha: $(LEVEL)/place/stitched.odb flow/spares.tcl flow/spare_clusters.tcl flow/spare_cells.csv $(FLOW_SETTINGS) FORCE
+$(LEVEL)/place/spares.sha: $(LEVEL)/place/stitched.odb flow/spares.tcl flow/spare_cells.csv $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(LEVEL)/place/spares.odb: $(LEVEL)/place/spares.sha
 	$(call layout,flow/spares.tcl,$(LEVEL)/place/spares.log)
 	@grep "^spares:" $(LEVEL)/place/spares.log
 
-$(LEVEL)/place/detail.sha: $(LEVEL)/place/spares.odb flow/detail_place.tcl flow/spare_clusters.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+$(LEVEL)/place/detail.sha: $(LEVEL)/place/spares.odb flow/detail_place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(LEVEL)/place/detail.odb: $(LEVEL)/place/detail.sha
 	$(call layout,flow/detail_place.tcl,$(LEVEL)/place/detail.log)
@@ -348,7 +348,7 @@ bench-requests: $(RTL) $(BENCH_FILES) tests/request_assertions.sv design.json $(
 
 # Clock tree, timing repair and legalization
 .PHONY: cts route fill eco gds handoff power-libs bumps signoff own-checks routed-picture routed-check
-$(LEVEL)/cts/inputs.sha: $(LEVEL)/place/detail.odb flow/clock_tree.tcl flow/spare_clusters.tcl flow/spare_cells.csv flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+$(LEVEL)/cts/inputs.sha: $(LEVEL)/place/detail.odb flow/clock_tree.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(LEVEL)/cts/cts.odb: $(LEVEL)/cts/inputs.sha
 	$(call layout,flow/clock_tree.tcl,$(LEVEL)/cts/cts.log)

@@ -615,21 +615,15 @@ a grid of about 30 um over the core, move to the middle of the logic around
 them, and are dropped where a macro leaves no logic to serve. Further clusters
 are added until every logic cell lies within 22 um of a cluster's centre, which
 keeps it within 25 um of the nearest spare once the cluster's own spread of
-about 3 um is counted. The repairs later put buffers and hold buffers beside
-the ports, away from the logic, so once the clock tree is built and repaired,
-every signal port that lies farther than 22 um from every cluster's centre
-gets a normal cluster of its own just inside the core, numbered after the
-others, and only these clusters are legalized while every other cell is held
-in place. Added before the tree, such clusters moved the tree and its repairs
-and cost the critical name walk 13 to 24 ps of setup slack. The clusters in the register block, the ring node and
+about 3 um is counted. The clusters in the register block, the ring node and
 the verdict control, where the listed design-review defects and ECO 1 landed,
 are dense: a cluster nearest to a fifth or more of such a unit's named cells
 gets the dense counts. This aims at about 2% of the logic cells and under 2%
 of their area, against the plan's ceiling of 3%. Fill, taps, decap and the
 spares' tie cells are not logic cells.
 
-The logic's spares are created after global placement and legalized with the
-design, so that timing closes with them in place. Every input of a spare is tied low
+The spares are created after global placement and legalized with the design,
+so that timing closes with them in place. Every input of a spare is tied low
 by a ``TIELOx1_ASAP7_75t_R`` of its own cluster, and every output is left
 open. Each tie cell is created for at most 12 inputs, next to them. Where the
 legalizer parts a cluster on full rows, as in a bank channel, every spare is

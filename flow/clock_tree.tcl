@@ -1,7 +1,6 @@
 # Clock tree
 
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] spare_clusters.tcl]
 read_stage $build_dir/place/detail.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -189,88 +188,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage "clock tree: repaired"
 report_clock_skew
-
-# Add spare clusters for the ports
-# The repairs put the ports' buffers and hold buffers beside the ports, which can lie beyond the reach of the logic's
-# clusters: in release 3.0's first layout three hold buffers on a scan output at the south edge lay 26.4 to 27.1 um
-# from the nearest AND-OR and OR-AND spares. Each signal port farther than the reach, less a cluster's spread, from
-# every cluster's centre gets a cluster of its own, just inside the core, until every port is within it. The clusters
-# are added once the tree is built and repaired, and only they are legalized, the other cells being held in place:
-# added with the logic's clusters before the tree, four such clusters moved the tree and its repairs so much that the
-# name walk's setup slack fell by 13 to 24 ps (runs m13 and m14 in runs/timing.csv).
-set members {}
-foreach inst [$block getInsts] {
-    if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> number]} {
-        set box [$inst getBBox]
-        dict lappend members [scan $number %d] [list [$box xCenter] [$box yCenter]]
-    }
-}
-set centres {}
-dict for {number points} $members {
-    set sx 0.0
-    set sy 0.0
-    foreach point $points {
-        set sx [expr {$sx + [lindex $point 0]}]
-        set sy [expr {$sy + [lindex $point 1]}]
-    }
-    lappend centres [list [expr {$sx / [llength $points] / $dbu}] [expr {$sy / [llength $points] / $dbu}]]
-}
-set next_cluster [expr {[tcl::mathfunc::max {*}[dict keys $members]] + 1}]
-set core [$block getCoreArea]
-set inset [expr {2.0 * 0.27}]
-set ports {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set box [$bterm getBBox]
-    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-    lappend ports [list [expr {min(max($x, double([$core xMin]) / $dbu + $inset), double([$core xMax]) / $dbu - $inset)}] \
-        [expr {min(max($y, double([$core yMin]) / $dbu + $inset), double([$core yMax]) / $dbu - $inset)}]]
-}
-set plan [spare_read_plan $spare_plan]
-set added {}
-while {1} {
-    set farthest {}
-    set worst 0.0
-    foreach port $ports {
-        lassign $port x y
-        set distance [lindex [nearest $x $y $centres] 1]
-        if {$distance > $worst} {
-            set worst $distance
-            set farthest $port
-        }
-    }
-    if {$worst <= $spare_reach - $spare_spread} break
-    set prefix [format "${spare_prefix}%03d" [expr {$next_cluster + [llength $centres] - [dict size $members]}]]
-    lassign [spare_create_cluster $farthest $prefix 0 $plan 1] order
-    spare_join_hash_ring $farthest $order
-    foreach inst $order {
-        dict set added [$inst getName] 1
-    }
-    lappend centres $farthest
-}
-puts [format "clock tree: %d spare clusters added for %d signal ports, each port within %.1f um of a cluster centre" \
-    [expr {[llength $centres] - [dict size $members]}] [llength $ports] $worst]
-if {[dict size $added]} {
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    global_connect
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    lassign [spare_tie_nearest] farthest widest
-    puts [format "clock tree: spares tied to the nearest tie cell of their cluster, farthest %.1f um, largest fanout %d" \
-        $farthest $widest]
-    check_placement -verbose
-    estimate_parasitics -placement
-    report_stage "clock tree: with the ports' spares"
-}
 
 # Count the scan enable's buffers and inverters
 proc buffer_tree {net} {

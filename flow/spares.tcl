@@ -1,14 +1,29 @@
 # Spare cells
 
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] spare_clusters.tcl]
 read_db $build_dir/place/stitched.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the plan
-set plan [spare_read_plan $spare_plan]
+set plan {}
+set handle [open $spare_plan]
+foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#" || [string match type,* $line]} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 4} {
+        error "spares: unreadable plan line: $line"
+    }
+    lassign $fields type master normal dense
+    if {[$db findMaster $master] eq "NULL"} {
+        error "spares: no master $master for $type"
+    }
+    lappend plan [list $type $master $normal $dense]
+}
+close $handle
+set tie_master [$db findMaster $spare_tie_cell]
 
 # Collect the logic cells
 # Taps, fill, decap and macros are left out.
@@ -19,6 +34,23 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend cells [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
         [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] [$inst getName]]
+}
+
+# Nearest cluster of a point
+proc nearest {x y centres} {
+    set best 1e30
+    set index -1
+    set i 0
+    foreach centre $centres {
+        lassign $centre cx cy
+        set d [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+        if {$d < $best} {
+            set best $d
+            set index $i
+        }
+        incr i
+    }
+    list $index [expr {sqrt($best)}]
 }
 
 # Seed the clusters on a grid over the core
@@ -119,19 +151,110 @@ foreach pattern $spare_dense_units {
 puts "spares: [llength $dense] dense clusters"
 
 # Create and place each cluster
-# Each cluster is legalized with the design in the next stage. Its flops and clock gates are held only once the clock
-# tree is built, because the tree builder refuses untouchable flops. A cluster whose centre lies in the hash ring's
-# region joins its group, since the legalizer keeps other cells out.
+# The cells are laid out in rows around the centre, each tie cell ahead of the spares whose inputs it drives, and
+# legalized with the design in the next stage. Every spare and tie cell and every tie net is untouchable for the
+# repairs, except the flops and clock gates, which the tree builder refuses untouchable; they are held once the tree
+# is built.
+# A cluster whose centre lies in the hash ring's region joins its group, since the legalizer keeps other cells out.
+set hash_group [$block findGroup hash_ring]
+set hash_boxes {}
+if {$hash_group ne "NULL"} {
+    foreach box [[$hash_group getRegion] getBoundaries] {
+        lappend hash_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 set hash_clusters 0
+set row_height [expr {round(0.27 * $dbu)}]
+set site [expr {round(0.054 * $dbu)}]
+set block_width [expr {round($spare_block_width * $dbu)}]
 set created 0
 set ties 0
 set cluster 0
 foreach centre $centres {
     set prefix [format "${spare_prefix}%03d" $cluster]
-    lassign [spare_create_cluster $centre $prefix [expr {$cluster in $dense}] $plan 0] order spare_count tie_count
-    incr created $spare_count
+    set counts_column [expr {$cluster in $dense ? 3 : 2}]
+    set spares {}
+    foreach entry $plan {
+        lassign $entry type master
+        for {set n 0} {$n < [lindex $entry $counts_column]} {incr n} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${type}_$n]
+            lappend spares $inst
+        }
+    }
+
+    # Tie the inputs
+    set order {}
+    set tie_nets {}
+    set tie ""
+    set load 0
+    set tie_count 0
+    foreach inst $spares {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "INPUT"} {
+                lappend inputs $iterm
+            }
+        }
+        if {$tie eq "" || $load + [llength $inputs] > $spare_tie_fanout} {
+            set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie_count]
+            set net [odb::dbNet_create $block ${prefix}_lo_$tie_count]
+            [$tie findITerm L] connect $net
+            $tie setDoNotTouch 1
+            lappend tie_nets $net
+            lappend order $tie
+            incr tie_count
+            set load 0
+        }
+        foreach iterm $inputs {
+            $iterm connect $net
+        }
+        incr load [llength $inputs]
+        lappend order $inst
+        if {![[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
+    }
     incr ties $tie_count
-    incr hash_clusters [spare_join_hash_ring $centre $order]
+
+    # Lay the cells out in rows
+    lassign $centre cx cy
+    set width 0
+    foreach inst $order {
+        incr width [[$inst getMaster] getWidth]
+    }
+    set rows [expr {max(1, int(ceil(double($width) / $block_width)))}]
+    set x0 [expr {round($cx * $dbu) - $block_width / 2}]
+    set y [expr {round(($cy * $dbu - $rows * $row_height / 2) / $row_height) * $row_height}]
+    set x $x0
+    foreach inst $order {
+        set w [[$inst getMaster] getWidth]
+        if {$x + $w > $x0 + $block_width} {
+            set x $x0
+            incr y $row_height
+        }
+        $inst setLocation [expr {$x / $site * $site}] $y
+        $inst setPlacementStatus PLACED
+        incr x $w
+    }
+    set in_hash 0
+    foreach box $hash_boxes {
+        lassign $box left bottom right top
+        if {$cx * $dbu > $left && $cx * $dbu < $right && $cy * $dbu > $bottom && $cy * $dbu < $top} {
+            set in_hash 1
+        }
+    }
+    if {$in_hash} {
+        foreach inst $order {
+            $hash_group addInst $inst
+        }
+        incr hash_clusters
+    }
+    incr created [llength $spares]
     incr cluster
 }
 puts "spares: $hash_clusters clusters in the hash ring's region"
