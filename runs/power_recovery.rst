@@ -501,13 +501,43 @@ What failed or went unchecked:
   although the power fell by 10.7%. The release's aim of a drop on each
   rail not above release 2.0's (0.98% VDD, 1.18% VSS) is missed on VDD by
   0.01 point, while the goal in the configuration, the worst rail at most
-  1.1823%, holds.
+  1.1823%, holds. The worst point is the leaf buffer
+  ``clkbuf_leaf_8__014895_`` (BUFx8) with six more leaf buffers of the reply
+  builder's registers within 6 um. One attempt gave the east strip's clock
+  buffers 20 sites of padding on each side after the tree (run m13; the
+  padding counts sites, 1.08 um): ``signoff run --only
+  parasitics,power,ir`` read VDD 7.00 mV (1.00%) at the same buffer and VSS
+  1.06%, worse, so it was not adopted. The grid is release 2.0's by the
+  release's rule.
 - Hold at FF is 0.2 ps in func and capture. It holds, but with no margin;
   the routed round's hold repair aims at 0 ps.
 - 1,725 spares in 66 clusters (2.35% of the logic cells), where release 2.0
   had 1,800 in 68: the clusters follow the logic, and the new placement left
   two grid sites without logic to serve. The spare check's reach is read in
-  the own checks of the release run (``runs/release.rst``).
+  the own checks of the release run (``runs/release.rst``), and it fails
+  there: three hold buffers on ``scan_out[2]`` at the south edge lie 26.4 to
+  27.1 um from the nearest AND-OR and OR-AND spares.
+- Four attempts to bring the ports within the spares' reach, all from the
+  flow of ``cbe191b`` on 8 threads (rows m12 to m15 of ``runs/timing.csv``).
+  Counting the ports with the logic cells when the clusters are made after
+  global placement (m12, 71 clusters with 1,875 spares), or adding clusters
+  for the ports after the logic's in the same stage (m13 and m14, 70
+  clusters with 1,825 spares; m12 and m13 also had the east strip's padding
+  below), changed the legalized placement, the tree and its repairs, and the name walk's
+  setup slack in the flow's routed timing fell from 27.9 ps to 6.3, 14.9
+  and 3.9 ps. Run m15 added the four port clusters once the tree was built
+  and repaired, legalizing only them with every other cell held in place:
+  its detailed placement and tree equal run m11's, the flow's routed slack
+  was 28.5 ps, and the own spare check, scan flush, four-state check,
+  routed check, ring reset test (33 cases), refusal check and both
+  assertion sets passed on it. Its whole sign-off with ``--record``
+  (commit ``7bd806e``) failed hold at TT and FF in func and capture, worst
+  -7.9 ps at FF on six input paths from ``sec_time`` to ``u_reg_ring.now``,
+  beside the new cluster ``spare_c068`` at the south edge, although the
+  flow's own hold read +3.0 ps; its VDD drop was the same 6.91 mV. Main
+  went back to run m11's flow (``fdc19ad``). What the next attempt needs is
+  the ports' clusters with more hold margin on the input paths beside them
+  in the routed round, which has not been tried.
 - Congested edges at global route fell from 26 to 20, each one track over,
   with the gated RTL's placement; no measure aimed at them, and detailed
   routing clears them.
