@@ -531,7 +531,10 @@ What failed or went unchecked:
   was 28.5 ps, and the own spare check, scan flush, four-state check,
   routed check, ring reset test (33 cases), refusal check and both
   assertion sets passed on it. Its whole sign-off with ``--record``
-  (commit ``7bd806e``) failed hold at TT and FF in func and capture, worst
+  (commit ``7bd806e``) was stopped after 22 groups had ended, among them
+  slack, power and ir, so its remaining groups (the timing audits, goals and
+  record among them) gave no result. Slack failed hold at TT and FF in func
+  and capture, worst
   -7.9 ps at FF on six input paths from ``sec_time`` to ``u_reg_ring.now``,
   beside the new cluster ``spare_c068`` at the south edge, although the
   flow's own hold read +3.0 ps; its VDD drop was the same 6.91 mV. Main

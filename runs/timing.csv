@@ -50,4 +50,4 @@ m11,6064c67,routed (functional ECO round),27.9,0,1.0,68490,20,0,26355,"margins 4
 m12,cbe191b + edits,routed (functional ECO round),6.3,0,1.8,68490,19,0,26376,"signal ports counted with the logic for the spares' reach before the tree (71 clusters, 1,875 spares) and 20 sites of padding beside the east strip's clock buffers; the name walk fell to 6.3 ps; not adopted"
 m13,cbe191b + edits,routed (functional ECO round),14.9,0,1.9,68490,14,0,,"ports' clusters added after the logic's, before the tree (70 clusters, 1,825 spares), with the east strip's padding; name walk 14.9 ps; not adopted"
 m14,cbe191b + edits,routed (functional ECO round),3.9,0,1.6,68490,14,0,,"ports' clusters added after the logic's, before the tree, without the east strip's padding; name walk 3.9 ps; not adopted"
-m15,7bd806e,routed (functional ECO round),28.5,0,3.0,68490,36,0,,"ports' clusters added after the tree is built and repaired, with every other cell held in place (4 clusters, 1,825 spares in 70); placement and tree equal to m11's; own spare check passed; whole sign-off with --record of the same build: hold failed at TT and FF, worst -7.9 ps at FF from sec_time[16] to u_reg_ring.now[16] (6 endpoints at FF), beside the port cluster spare_c068 at the south edge; reverted"
+m15,7bd806e,routed (functional ECO round),28.5,0,3.0,68490,36,0,,"ports' clusters added after the tree is built and repaired, with every other cell held in place (4 clusters, 1,825 spares in 70); placement and tree equal to m11's; own spare check passed; whole sign-off with --record of the same build, stopped after 22 groups: hold failed at TT and FF, worst -7.9 ps at FF from sec_time[16] to u_reg_ring.now[16] (6 endpoints at FF), beside the port cluster spare_c068 at the south edge; reverted"
