@@ -388,8 +388,9 @@ $(LEVEL)/eco/eco.odb: $(LEVEL)/eco/inputs.sha
 # Shift-mode hold ECO
 $(LEVEL)/eco/shift.sha: $(LEVEL)/eco/eco.odb flow/eco.tcl flow/corners.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
+$(LEVEL)/eco/shift.odb: private export ECO_ROUND = shift
 $(LEVEL)/eco/shift.odb: $(LEVEL)/eco/shift.sha
-	ECO_ROUND=shift $(call layout,flow/eco.tcl,$(LEVEL)/eco/shift.log)
+	$(call layout,flow/eco.tcl,$(LEVEL)/eco/shift.log)
 	@grep "^eco" $(LEVEL)/eco/shift.log
 $(LEVEL)/eco/shift.v $(LEVEL)/eco/shift.def: $(LEVEL)/eco/shift.odb ;
 eco: $(LEVEL)/eco/shift.odb
