@@ -166,10 +166,111 @@ if {$round eq "flow"} {
     report_stage "eco flow: threshold recovery"
 }
 
+# Bring the logic cells within the spare reach
+# Every logic cell must lie within the specification's reach of a spare of each type. The clusters follow the placement,
+# but the hold repairs after them put buffers beside the pins that they pad, which at a port can lie beyond every
+# cluster: release 3.0 had three hold buffers on a scan output 26 to 27 um from the nearest AO21 and OA21 spares. A
+# cell that lies beyond the reach, or a cell of this round beyond the reach less a margin for the legalizer, steps
+# straight toward the centre of the nearest cluster until it is within the reach less that margin, and is legalized
+# below with the new cells. A buffer that pads a hold miss only gains delay by the move.
+set reach_margin 2.0
+set dbu [$block getDbUnitsPerMicron]
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set spares_by_type {}
+set cluster_points {}
+foreach inst [$block getInsts] {
+    if {![regexp "^(${spare_prefix}\\d+)_(\\w+)_\\d+\$" [$inst getName] -> cluster type]} continue
+    if {$type eq "tie"} continue
+    dict lappend spares_by_type $type [cell_centre $inst]
+    dict lappend cluster_points $cluster [cell_centre $inst]
+}
+if {[dict size $spares_by_type] == 0} {
+    error "eco $round: no spare cells found"
+}
+# Each cluster's centre and the distance from it to its farthest spare, which bound the reach of a point from above
+set clusters {}
+dict for {cluster points} $cluster_points {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set centre_x [expr {$sum_x / [llength $points]}]
+    set centre_y [expr {$sum_y / [llength $points]}]
+    set radius 0.0
+    foreach point $points {
+        set radius [expr {max($radius, hypot([lindex $point 0] - $centre_x, [lindex $point 1] - $centre_y))}]
+    }
+    lappend clusters [list $centre_x $centre_y $radius]
+}
+# Farthest distance in um from a point, in database units, to the nearest spare of each type
+proc spare_reach_of {x y} {
+    global spares_by_type dbu
+    set farthest 0.0
+    dict for {type points} $spares_by_type {
+        set nearest 1e30
+        foreach point $points {
+            set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+    return [expr {$farthest / $dbu}]
+}
+set limit [expr {$spare_reach - $reach_margin}]
+set pulled {}
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [string match ${spare_prefix}* [$inst getName]]} continue
+    set new [expr {![dict exists $masters [$inst getName]]}]
+    if {$new} {
+        lappend new_cells $inst
+    } elseif {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set threshold [expr {$new ? $limit : $spare_reach}]
+    lassign [cell_centre $inst] x y
+    set bound 1e30
+    set goal {}
+    set nearest 1e30
+    foreach cluster $clusters {
+        lassign $cluster centre_x centre_y radius
+        set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+        set bound [expr {min($bound, ($distance + $radius) / $dbu)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set goal [list $centre_x $centre_y]
+        }
+    }
+    if {$bound <= $threshold} continue
+    set reach [spare_reach_of $x $y]
+    if {$reach <= $threshold} continue
+    set step [expr {0.25 * $dbu / $nearest}]
+    set moved_x $x
+    set moved_y $y
+    for {set fraction $step} {$fraction <= 1.0 && [spare_reach_of $moved_x $moved_y] > $limit} \
+            {set fraction [expr {$fraction + $step}]} {
+        set moved_x [expr {$x + $fraction * ([lindex $goal 0] - $x)}]
+        set moved_y [expr {$y + $fraction * ([lindex $goal 1] - $y)}]
+    }
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {round($left + $moved_x - $x)}] [expr {round($bottom + $moved_y - $y)}]
+    puts [format "eco %s: %s moved %.1f um toward the nearest spare cluster, reach %.1f um to %.1f um" $round \
+        [$inst getName] [expr {hypot($moved_x - $x, $moved_y - $y) / $dbu}] $reach [spare_reach_of $moved_x $moved_y]]
+    dict set pulled [$inst getName] $inst
+}
+puts "eco $round: [llength $new_cells] new cells, [dict size $pulled] cells moved within the spare reach"
+
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && ![dict exists $pulled $name]
         && [dict get $masters $name] eq [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
@@ -181,6 +282,11 @@ foreach inst $held {
         $inst setPlacementStatus PLACED
     }
 }
+set farthest 0.0
+foreach inst [concat $new_cells [dict values $pulled]] {
+    set farthest [expr {max($farthest, [spare_reach_of {*}[cell_centre $inst]])}]
+}
+puts [format "eco %s: new and moved cells within %.1f um of a spare of each type once legalized" $round $farthest]
 
 # Reroute each net whose pins changed or moved
 set touched 0
