@@ -509,6 +509,25 @@ What failed or went unchecked:
   parasitics,power,ir`` read VDD 7.00 mV (1.00%) at the same buffer and VSS
   1.06%, worse, so it was not adopted. The grid is release 2.0's by the
   release's rule.
+- A second attempt at VDD's drop lowered the current that the east strip
+  draws between its two VDD bumps (about 40 to 50 um from either): run m17
+  (flow of ``52f261e`` with two settings added, 8 threads) held global
+  placement below 35% cell density in the box from (235, 40) to the core's
+  east edge at y = 110 um, where the placed density had been 48%, and took
+  the box off again before legalization, since the legalizer counts the taps
+  and end caps under it as faults. ``signoff run --only
+  parasitics,power,ir`` on its layout read VDD 0.754% (5.28 mV at
+  ``clkbuf_leaf_8__014899_``, (231.7, 68.3)), VSS 1.041%, and 65.56 mW, and
+  global routing left 8 congested edges. But the new placement drew a new
+  clock tree, and the name walk's routed setup in the flow fell from 27.9 ps
+  to 14.2 ps (``u_dns_parser.index2[0]`` to ``name_position[7]``, 33 cells,
+  with the launch clock behind the parser's gate ``u_gate2`` 51 ps later
+  than the capture clock behind ``u_walk_gate``), against sign-off's goal of
+  30 ps at SS. Sign-off's slack was not run on it. So it was not adopted,
+  and the drop stays in ``tb/pending``. The name walk's slack has ranged
+  from 3.9 to 28.5 ps over the placements drawn in this release (runs m11
+  to m17), so a VDD measure that changes the global placement needs that
+  path closed first.
 - Hold at FF is 0.2 ps in func and capture. It holds, but with no margin;
   the routed round's hold repair aims at 0 ps.
 - 1,725 spares in 66 clusters (2.35% of the logic cells), where release 2.0

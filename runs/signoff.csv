@@ -12,11 +12,11 @@ dsv_guard,core_area_um2,47152.2
 dsv_guard,die_area_um2,49087.2
 dsv_guard,excepted_endpoints,1406
 dsv_guard,exceptions,9
-dsv_guard,hold_slack_ns,0.000196
+dsv_guard,hold_slack_ns,0.000843
 dsv_guard,max_delays_ns,14.941
 dsv_guard,period_ns,0.941
-dsv_guard,power_mw,65.3021
-dsv_guard,setup_slack_ns,0.034217
+dsv_guard,power_mw,65.3001
+dsv_guard,setup_slack_ns,0.034281
 dsv_guard,synth_cells,68477
 dsv_guard,timed_endpoints,99888
-dsv_guard,wire_length_um,714102
+dsv_guard,wire_length_um,714085

@@ -51,3 +51,5 @@ m12,cbe191b + edits,routed (functional ECO round),6.3,0,1.8,68490,19,0,26376,"si
 m13,cbe191b + edits,routed (functional ECO round),14.9,0,1.9,68490,14,0,,"ports' clusters added after the logic's, before the tree (70 clusters, 1,825 spares), with the east strip's padding; name walk 14.9 ps; not adopted"
 m14,cbe191b + edits,routed (functional ECO round),3.9,0,1.6,68490,14,0,,"ports' clusters added after the logic's, before the tree, without the east strip's padding; name walk 3.9 ps; not adopted"
 m15,7bd806e,routed (functional ECO round),28.5,0,3.0,68490,36,0,,"ports' clusters added after the tree is built and repaired, with every other cell held in place (4 clusters, 1,825 spares in 70); placement and tree equal to m11's; own spare check passed; whole sign-off with --record of the same build, stopped after 22 groups: hold failed at TT and FF, worst -7.9 ps at FF from sec_time[16] to u_reg_ring.now[16] (6 endpoints at FF), beside the port cluster spare_c068 at the south edge; reverted"
+m17,52f261e + edits,routed (functional ECO round),14.2,0,1.0,,8,0,26362,"east strip between its VDD bumps held below 35% density in global placement (box from 235 to the core edge by 40 to 110 um; 48% before); signoff --only parasitics,power,ir: VDD 0.754%, VSS 1.041%, 65.56 mW; name walk 14.2 ps (launch behind u_gate2 51 ps after capture behind u_walk_gate), 260 registers to SLVT; not adopted"
+m18,52f261e,routed (functional ECO round),27.9,0,1.0,68490,20,0,26355,"m11's flow with the routed round bringing every logic cell within the spare reach (five cells moved by 0.5 to 4.3 um, the three hold buffers on scan_out[2] among them); own spare check passes, every logic cell within 23.3 um of a spare of each type; whole sign-off with --record of a clean-checkout build: 34.3 ps at SS, hold 0.8 ps at FF, 65.30 mW, VDD 0.987%, VSS 1.047%"
