@@ -6,8 +6,10 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(RTL) > $(4) 2>&
 
 # Layout: one stage script, run from the repository's root, with the tool's own commands in a hook file
 # The rule's target goes first, so that a stage that ends without writing it leaves none behind for the next stage.
+# A shell runs both commands, so that the variables that a rule puts in front of the call reach the tool.
 # $(call layout,SCRIPT,LOG)
-layout = rm -f $@ && FLOW_BUILD=$(LEVEL) FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/layout_hooks.tcl laypnr -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+layout = FLOW_BUILD=$(LEVEL) FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/layout_hooks.tcl $(SHELL) -c \
+	'rm -f "$$1" && exec laypnr -no_splash -threads $(THREADS) -exit $(1)' layout $@ > $(2) 2>&1
 
 # Versions, for the run records
 tool_versions = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
