@@ -427,7 +427,11 @@ come from ECO 2's record run (``runs/eco2.rst``), release 2.0's layout with
 ECO 2's wires, whose power, drop and slack differ from release 2.0's run P
 by less than the last digit shown here except where the table says so. The
 units come from the estimate on each final layout with its sign-off
-extraction (runs ``release2_final`` and ``release3_final``).
+extraction (runs ``release2_final`` and ``release3_final``). The layout of
+``52f261e``, whose routed round moved five buffers into the spare reach,
+gave in its own record run 65.30 mW, 34.3 ps of setup at SS in func and
+capture, 0.8 ps of hold at FF in func and capture, and the same drop (VDD
+0.987%, VSS 1.047%); the table below is not remade for it.
 
 ===========================================  ======================  ======================
 Figure                                       Release 2.1             Release 3.0
@@ -528,14 +532,16 @@ What failed or went unchecked:
   from 3.9 to 28.5 ps over the placements drawn in this release (runs m11
   to m17), so a VDD measure that changes the global placement needs that
   path closed first.
-- Hold at FF is 0.2 ps in func and capture. It holds, but with no margin;
+- Hold at FF is 0.2 ps in func and capture (0.8 ps on the layout of
+  ``52f261e``). It holds, but with almost no margin;
   the routed round's hold repair aims at 0 ps.
 - 1,725 spares in 66 clusters (2.35% of the logic cells), where release 2.0
   had 1,800 in 68: the clusters follow the logic, and the new placement left
-  two grid sites without logic to serve. The spare check's reach is read in
-  the own checks of the release run (``runs/release.rst``), and it fails
-  there: three hold buffers on ``scan_out[2]`` at the south edge lie 26.4 to
-  27.1 um from the nearest AND-OR and OR-AND spares.
+  two grid sites without logic to serve. On the layout of ``6064c67`` the
+  spare check failed in the own checks of the release run of ``b850a51``:
+  three hold buffers on ``scan_out[2]`` at the south edge lay 26.4 to
+  27.1 um from the nearest AND-OR and OR-AND spares. The layout of
+  ``52f261e`` passes it (below).
 - Four attempts to bring the ports within the spares' reach, all from the
   flow of ``cbe191b`` on 8 threads (rows m12 to m15 of ``runs/timing.csv``).
   Counting the ports with the logic cells when the clusters are made after
@@ -560,6 +566,19 @@ What failed or went unchecked:
   went back to run m11's flow (``fdc19ad``). What the next attempt needs is
   the ports' clusters with more hold margin on the input paths beside them
   in the routed round, which has not been tried.
+- The attempt that closed the reach left the clusters alone and moved the
+  cells instead (commit ``52f261e``, row m18 of ``runs/timing.csv``). The
+  three buffers at the south edge were put in by the hold repairs after the
+  clock tree and after global routing, beside ``scan_out[2]``, after the
+  clusters had been placed. The routed round now moves every logic cell
+  that lies beyond the reach straight toward the nearest cluster's centre,
+  until it is 2 um inside the reach, and legalizes it with the round's new
+  cells. On the flow's layout this moved five buffers by 0.5 to 4.3 um, the
+  flow's routed setup (27.9 ps) and hold (1.0 ps) did not change, and the own
+  spare check passed with every logic cell within 23.3 um of a spare of each
+  type. The whole sign-off with ``--record`` of a clean-checkout build of
+  ``52f261e`` read 34.3 ps of setup at SS, 0.8 ps of hold at FF, 65.30 mW
+  and a drop of 0.987% on VDD and 1.047% on VSS.
 - Congested edges at global route fell from 26 to 20, each one track over,
   with the gated RTL's placement; no measure aimed at them, and detailed
   routing clears them.
