@@ -1,10 +1,54 @@
 Release run
 ===========
 
-Release 3.0
------------
+Release 3.0, layout of 52f261e
+------------------------------
 
-Release 3.0's release run is ``make signoff SIGNOFF_FLAGS=--release
+The release run of the layout whose routed round brings every logic cell
+within the spare reach is ``make signoff SIGNOFF_FLAGS=--release THREADS=8``
+from a clean checkout of commit ``dcd7254`` (its layout is that of
+``52f261e``; the later commits mend the layout macro and change documents and
+records). It rebuilt the record build's final DEF (md5
+``74753ceb9fcae9f5...``) and ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 208 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL dsv_guard (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow no open item, so the mutant row of ``tb/pending``
+counts as a failure there; every other group, the lock, the record check and
+the goals (65.3 mW, 34.3 ps at SS) passed. All own checks that followed
+passed on the same build::
+
+    scan flush: pass, 16 chains, 17280 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    spare check: pass: 1725 spares and 345 tie cells in 66 clusters
+    views check lef: pass
+    views check model ss: pass, 2050 arcs within 3.0 ps   (and tt, ff)
+    views check sdc func: pass   (and shift, capture)
+    views check spef: pass   (at SS, TT and FF)
+    ring reset: PASS, 33 case runs passed (rtl, synth, final)
+    bench refusal final: PASS (7 writes refused, 7 accepted)
+    clear assertions: PASS, 12 runs
+    bench requests: PASS, 12 runs
+    signoff: the sign-off run failed
+
+Release 3.0 is therefore not signed off, on the mutant bar alone, and
+release 2.1 (``ec4293c``) stays the last release signed off. The release
+run of ``10d4a70`` before it, on the same layout, gave the same sign-off
+result, and its own checks stopped at the first views constraint file
+because the layout macro of ``4765957`` passed a rule's variables (here
+``VIEWS_MODE``) to the removal of the stage's target and not to the tool;
+``dcd7254`` mends that.
+
+Release 3.0, layout of 6064c67
+------------------------------
+
+Release 3.0's first release run is ``make signoff SIGNOFF_FLAGS=--release
 THREADS=8`` from a clean checkout of commit ``b850a51`` (its layout is that
 of ``6064c67``; the later commits change documents and records only). It
 rebuilt the record build's final DEF (``sha256sum`` ``c5b499213d464ce0...``)
