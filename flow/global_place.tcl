@@ -185,8 +185,20 @@ if {$hot_spot_measures} {
     }
 }
 
+# Thin out the east strip between its VDD bumps
+if {$hot_spot_measures} {
+    lassign $east_bowl west south east north
+    set east [expr {min($east, double([[$block getCoreArea] xMax]) / $dbu)}]
+    set east_bowl_blockage [create_blockage -region [list $west $south $east $north] -max_density $east_bowl_density]
+    puts "global placement: cells below $east_bowl_density% density in the east strip from ($west, $south) to ($east, $north) um"
+}
+
 # Spread the cells
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+# The box's density bounds global placement alone; the legalizer would count the taps and end caps under it as faults.
+if {$hot_spot_measures} {
+    odb::dbBlockage_destroy $east_bowl_blockage
+}
 
 # Save the first placement
 file mkdir $build_dir/place

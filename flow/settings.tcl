@@ -53,6 +53,11 @@ set column_m7_pitch 5.4
 # Placement
 set place_density 0.60
 set place_seed 1
+# The east strip between the two east VDD bumps lies 40 to 50 um from a bump of that rail, and the reply builder's
+# registers and clock buffers there, at 48% cell density, drew release 3.0's worst VDD drop. Placement keeps that box,
+# in um, below this density in percent, so that part of the current moves nearer a bump.
+set east_bowl {235.0 40.0 270.0 110.0}
+set east_bowl_density 35
 set scan_chains_core 15
 set scan_chains_ring 1
 
