@@ -180,6 +180,103 @@ report_clock_skew
 # Every macro input needs about 50 ps of hold at the fast corner, so hold repair may add buffers for a good share of
 # the design.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
+
+# Delay the clock of gates whose registers capture late launches
+# The tree builder balances a small gate that drives its registers directly only coarsely against branches with a
+# buffer level of their own: the parser's name walk launches behind u_gate2 up to 50 ps after its registers capture
+# behind u_walk_gate, and the name walk's slack ranged from 3.9 to 28.5 ps over the placements of runs m11 to m17.
+# A gate whose registers end paths from other branches under the margin gets delay buffers in front of its clock pin
+# as the settings say; paths among the gate's own registers keep their slack. Hold is repaired after this.
+proc gate_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH|DFF)} $master]} {
+            lappend found $inst
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            lappend found {*}[gate_registers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+# Worst setup slack of the paths into a gate's registers from registers and ports behind other clocks or branches,
+# and of the paths out of them to such ends; the paths among its own registers keep their slack under a delay
+proc gate_slacks {gate} {
+    set names {}
+    foreach register [gate_registers [[$gate findITerm GCLK] getNet]] {
+        dict set names [string map {\\ {}} [$register getName]] 1
+    }
+    if {![dict size $names]} {
+        return {1e9 1e9}
+    }
+    # Only the 20 worst paths into each register are read: where all of them start behind the gate, the paths from
+    # elsewhere have more slack than the last of them, and count as met.
+    set in 1e9
+    set out 1e9
+    foreach path [find_timing_paths -path_delay max -to [get_pins [lmap name [dict keys $names] {string cat $name /D}]] \
+            -group_path_count 400 -endpoint_path_count 20] {
+        set start [get_full_name [get_property $path startpoint]]
+        if {![dict exists $names [file dirname $start]] && ![dict exists $names $start]} {
+            set in [expr {min($in, [get_property $path slack])}]
+        }
+    }
+    foreach path [find_timing_paths -path_delay max \
+            -from [get_pins [lmap name [dict keys $names] {string cat $name /CLK}]] \
+            -group_path_count 400 -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {![dict exists $names [file dirname $end]]} {
+            set out [expr {min($out, [get_property $path slack])}]
+        }
+    }
+    list $in $out
+}
+proc slack_text {slack} {
+    expr {$slack >= 1e9 ? "met beyond the paths read" : [format "%.1f ps" $slack]}
+}
+estimate_parasitics -placement
+set skew_buffers 0
+foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} continue
+    set registers [gate_registers [[$gate findITerm GCLK] getNet]]
+    set worst 1e9
+    foreach register $registers {
+        set pin [get_pins -quiet "[string map {\\ {}} [$register getName]]/D"]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF"} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    if {$worst >= $gate_delay_margin} continue
+    for {set step 0} {$step < $gate_delay_steps} {incr step} {
+        lassign [gate_slacks $gate] in out
+        puts [format "clock tree: %s, setup slack in %s, out %s" [$gate getName] [slack_text $in] [slack_text $out]]
+        if {$in >= $gate_delay_margin || $out - $gate_delay_step < $in + $gate_delay_step} break
+        lassign [[$gate findITerm CLK] getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell $gate_delay_cell -load_pins [list "[string map {\\ {}} [$gate getName]]/CLK"] \
+            -buffer_name clkbuf_gate_delay -net_name clknet_gate_delay \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]]
+        estimate_parasitics -placement
+        lassign [gate_slacks $gate] in_after out_after
+        # The step's delay is known once the buffer stands: a step that leaves the worse side no better is taken back.
+        if {min($in_after, $out_after) < min($in, $out) + 1.0} {
+            remove_buffers [list $buffer]
+            estimate_parasitics -placement
+            puts [format "clock tree: %s not delayed: setup slack in %s, out %s with the step" [$gate getName] \
+                [slack_text $in_after] [slack_text $out_after]]
+            break
+        }
+        incr skew_buffers
+        puts [format "clock tree: %s delayed, its registers' setup slack in %s to %s, out %s to %s" [$gate getName] \
+            [slack_text $in] [slack_text $in_after] [slack_text $out] [slack_text $out_after]]
+    }
+}
+puts "clock tree: $skew_buffers delay buffers ahead of clock gates"
+detailed_placement
+estimate_parasitics -placement
+report_stage "clock tree: gates delayed"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -83,6 +83,14 @@ set clock_sink_slew 45
 set ring_delay_cell BUFx4_ASAP7_75t_L
 set ring_delay_step 20.0
 set clock_spread_margin 10.0
+# A clock gate whose registers end paths from other branches under the margin (slow corner, placement estimate) gets
+# up to gate_delay_steps delay buffers in front of its clock pin, one at a time, while the paths that its registers
+# start have at least twice the expected step beyond the worst of those paths; a buffer that leaves the worse side no
+# better is taken back. One BUFx4 there moved those slacks by 23 to 37 ps in run m20.
+set gate_delay_cell BUFx4_ASAP7_75t_L
+set gate_delay_step 15.0
+set gate_delay_margin 40.0
+set gate_delay_steps 3
 
 # Routing
 set route_overflow_limit 200
