@@ -769,11 +769,16 @@ which has the same footprint and pins, so no net is routed again for it. The
 clock network from each clock port down, the clock gates and the spares keep
 their kind, so no clock arrival moves. A register that still ends a path
 under 40 ps goes to its SLVT twin where that raises the worst slack at its
-pins. The margins stand above the 30 ps that the worst setup slack at SS in
+pins, and hold is repaired again after these swaps where any path then
+misses it. The margins stand above the 30 ps that the worst setup slack at SS in
 func and capture must keep at sign-off, because the flow's own extraction
 reads a few picoseconds either side of sign-off's and the worst paths start
 on gated branches whose clock arrives up to 60 ps after that of the ungated
-registers that capture them. The SLVT share may not rise above release
+registers that capture them. So, once the tree stands, a clock gate whose
+registers end paths from other branches under 40 ps gets a delay buffer in
+front of its clock pin, one at a time and up to three, while the paths that
+its registers start toward other branches can spare the delay; a buffer that
+leaves the worse side no better is taken back. The SLVT share may not rise above release
 2.0's 16.0%. The power estimate at placement and after the clock tree uses
 the same virus activity and the same tool as the final figure.
 
@@ -835,5 +840,8 @@ them about 1.65 times the drop of the rest of that rail with the same straps,
 so without their own treatment the rest of VSS would have to stay under
 10.2 mV. The corner strips therefore get wider straps and only low-activity
 logic. The hash ring and its clock buffers are the expected worst spot, the
-bank compares the next. The drop maps of the virus run, before and after the
+bank compares the next. Release 3.0's worst VDD point lay in the east strip
+between the two VDD bumps of the last column, 40 to 50 um from either, so
+global placement holds the box from x = 235 um to the core's east edge, y =
+40 to 110 um, below 35% cell density (it was placed at 48%). The drop maps of the virus run, before and after the
 hot-spot work, are kept in ``runs/``.

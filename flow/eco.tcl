@@ -138,23 +138,7 @@ if {$round eq "flow"} {
     # Lower the threshold of registers that end paths under the margin
     # Its SLVT twin's shorter setup time and clock-to-output delay help the path into the register and, where the
     # register's own output starts the next path of a loop (the parser's name walk), that one too. A swap stays only
-    # if the worst setup slack at the register's pins improves and the worst hold slack there stays at or above 0 ps
-    # (or where it was, if lower): the shorter clock-to-output delay takes hold slack from the paths that the register
-    # starts, which the hold repair above no longer sees, and one such swap left a scan-in path 0.5 ps short of hold.
-    proc pin_hold_slack {inst} {
-        set worst 1e9
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] eq "NULL"} continue
-            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ni {D SI}} continue
-            set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
-            if {$pin eq ""} continue
-            set slack [get_property $pin slack_min]
-            if {$slack ne "INF" && $slack < $worst} {
-                set worst $slack
-            }
-        }
-        return $worst
-    }
+    # if the worst setup slack at the register's pins improves.
     set by_name {}
     foreach inst [$block getInsts] {
         dict set by_name [string map {\\ {}} [$inst getName]] $inst
@@ -171,9 +155,8 @@ if {$round eq "flow"} {
         set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
         if {$twin eq "NULL"} continue
         set slack_before [pin_setup_slack $inst]
-        set hold_before [pin_hold_slack $inst]
         $inst swapMaster $twin
-        if {[pin_setup_slack $inst] <= $slack_before || [pin_hold_slack $inst] < min($hold_before, 0.0)} {
+        if {[pin_setup_slack $inst] <= $slack_before} {
             $inst swapMaster $master
         } else {
             incr lowered
@@ -181,6 +164,17 @@ if {$round eq "flow"} {
     }
     puts "eco flow: $lowered registers under the margin moved to SLVT"
     report_stage "eco flow: threshold recovery"
+
+    # Repair hold again
+    # An SLVT register's shorter clock-to-output delay takes hold slack from the paths that it starts: in run m19 the
+    # swap of u_ingress.capture_data[177] left the scan-in path to entry0[172] 0.46 ps short at the fast corner.
+    # Refusing such swaps instead (run m21) kept the register at the end of the worst setup path, an input port's,
+    # at RVT and cost sign-off 2.5 ps of setup at SS, below the goal of 30 ps. The buffers go in before the cells are
+    # legalized and the changed nets routed below.
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+        repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+        report_stage "eco flow: hold repaired after the threshold swaps"
+    }
 }
 
 # Bring the logic cells within the spare reach
