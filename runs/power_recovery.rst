@@ -416,57 +416,85 @@ builder's skew limit (run m6), nor its useful skew (run m7), nor a buffer
 after every early gate (run m9) mended that, and the routed round's register
 lowering closed both paths (``runs/timing.csv``).
 
+The table above is the layout of ``6064c67``. Release 3.0's layout of
+``fc22031`` (run m20's tree, the same in the record build) delays three
+clock gates whose registers capture late launches (the third attempt at
+VDD's drop, below), and its tree reads:
+
+=====================================  ================  ================
+Figure                                 fc22031, tree     fc22031, final
+=====================================  ================  ================
+Buffers (BUFx4 / x8 / x12, LVT)        1,165             1,165
+                                       (383/664/118)     (383/664/118)
+Clock gates                            233               233
+Levels, most                           12                12
+Registers behind a functional gate     14,250 of 15,263  14,250 of 15,263
+Insertion delay, mean                  302.3 ps          294.1 ps
+Spread of register arrivals            96.7 ps           94.6 ps
+Clock power, sign-off grouping         6.70 mW           6.55 mW
+=====================================  ================  ================
+
+The clock power comes from runs ``fc22031_cts`` and ``fc22031_final`` of
+``make power-estimate``. The core tree's buffers include the three gate
+delays. How much of the wider
+spread the delayed gates make and how much the new placement's tree was not
+measured.
+
 Release 3.0 against release 2.1
 -------------------------------
 
 Release 3.0's figures come from the whole sign-off with ``--record`` of a
-clean-checkout build of commit ``6064c67`` on 8 threads (SIGNOFF OPEN, 27
-groups passed, the mutant check open as ``tb/pending`` lists it), whose
-final DEF has sha256 ``c5b49921...``, the same as run m11's. Release 2.1's
-come from ECO 2's record run (``runs/eco2.rst``), release 2.0's layout with
-ECO 2's wires, whose power, drop and slack differ from release 2.0's run P
-by less than the last digit shown here except where the table says so. The
-units come from the estimate on each final layout with its sign-off
-extraction (runs ``release2_final`` and ``release3_final``). The layout of
-``52f261e``, whose routed round moved five buffers into the spare reach,
-gave in its own record run 65.30 mW, 34.3 ps of setup at SS in func and
-capture, 0.8 ps of hold at FF in func and capture, and the same drop (VDD
-0.987%, VSS 1.047%); the table below is not remade for it.
+clean-checkout build of commit ``fc22031`` on 8 threads (SIGNOFF OPEN, 27
+groups passed with the lock among them, the mutant check open as
+``tb/pending`` lists it), whose final DEF (md5 ``164ee37e...``) is the same
+file as run m20's. The middle column is the record run of ``6064c67``
+(SIGNOFF OPEN, 27 groups passed), the first layout of release 3.0, whose
+figures the layout of ``52f261e`` repeated to within 0.6 ps of slack and
+0.03 mW. Release 2.1's come from ECO 2's record run (``runs/eco2.rst``),
+release 2.0's layout with ECO 2's wires, whose power, drop and slack differ
+from release 2.0's run P by less than the last digit shown here except
+where the table says so. The units come from the estimate on each final
+layout with its sign-off extraction (runs ``release2_final``,
+``release3_final`` on the layout of ``6064c67``, and ``fc22031_final``).
 
-===========================================  ======================  ======================
-Figure                                       Release 2.1             Release 3.0
-===========================================  ======================  ======================
-Power, virus at TT                           73.1 mW                 65.3 mW (-10.7%)
-Clock cells (sign-off's grouping)            7.25 mW                 6.54 mW
-Sequential                                   18.87 mW                14.81 mW
-Combinational                                20.21 mW                17.24 mW
-Macros (26.30 mW fixed)                      26.75 mW                26.71 mW
-Leakage                                      0.168 mW                0.083 mW
-Setup slack, func SS/TT/FF                   37.8/130.7/172.6 ps     34.2/138.5/178.9 ps
-Setup slack, capture SS/TT/FF                37.8/130.7/172.6 ps     34.2/138.5/178.9 ps
-Setup slack, shift SS/TT/FF                  361/494/572 ps          222/427/546 ps
-Hold slack, func FF                          9.3 ps                  0.2 ps
-Hold slack, shift FF                         4.9 ps                  2.6 ps
-Hold slack, capture FF                       6.8 ps                  0.2 ps
-Static drop VDD / VSS, 1x virus              0.98% / 1.18%           0.99% / 1.05%
-Static drop VDD / VSS, 1.25x virus           1.22% / 1.48%           1.23% / 1.31%
-Cells after synthesis                        71,278 (2.1's RTL)      68,477
-Placed cells                                 87,414                  85,115
-SLVT share of the routed cells               16.0% of 86,751         5.5% of 84,466
-Utilization, routed without fill             56.60%                  55.89%
-Clock slew, port skew                        32.0 ps, 21.5 ps        41.2 ps, 20.6 ps
-Congested edges at global route              26, two tracks over     20, one track over
-===========================================  ======================  ======================
+===========================================  ===================  ===================  ===================
+Figure                                       Release 2.1          3.0 at 6064c67       Release 3.0
+                                                                                       (fc22031)
+===========================================  ===================  ===================  ===================
+Power, virus at TT                           73.1 mW              65.3 mW (-10.7%)     65.5 mW (-10.4%)
+Clock cells (sign-off's grouping)            7.25 mW              6.54 mW              6.55 mW
+Sequential                                   18.87 mW             14.81 mW             14.91 mW
+Combinational                                20.21 mW             17.24 mW             17.34 mW
+Macros (26.30 mW fixed)                      26.75 mW             26.71 mW             26.69 mW
+Leakage                                      0.168 mW             0.083 mW             0.087 mW
+Setup slack, func SS/TT/FF                   37.8/130.7/172.6 ps  34.2/138.5/178.9 ps  32.3/118.9/171.5 ps
+Setup slack, capture SS/TT/FF                37.8/130.7/172.6 ps  34.2/138.5/178.9 ps  32.3/118.9/171.5 ps
+Setup slack, shift SS/TT/FF                  361/494/572 ps       222/427/546 ps       249/443/555 ps
+Hold slack, func FF                          9.3 ps               0.2 ps               5.0 ps
+Hold slack, shift FF                         4.9 ps               2.6 ps               2.3 ps
+Hold slack, capture FF                       6.8 ps               0.2 ps               5.0 ps
+Static drop VDD / VSS, 1x virus              0.98% / 1.18%        0.99% / 1.05%        0.75% / 1.04%
+Static drop VDD / VSS, 1.25x virus           1.22% / 1.48%        1.23% / 1.31%        0.94% / 1.30%
+Cells after synthesis                        71,278 (2.1's RTL)   68,477               68,477
+Placed cells                                 87,414               85,115               85,120
+SLVT share of the routed cells               16.0% of 86,751      5.5% of 84,466       5.6% of 84,466
+Utilization, routed without fill             56.60%               55.89%               55.94%
+Clock slew, port skew                        32.0 ps, 21.5 ps     41.2 ps, 20.6 ps     43.2 ps, 26.5 ps
+Congested edges at global route              26, two tracks over  20, one track over   13, one track over
+===========================================  ===================  ===================  ===================
 
 The 1.25x drops are the 1x drops times 1.25. The drop maps of release 3.0 at
 1x, on the scale of 0 to 10 mV of release 2.1's, are
 ``runs/drop_release3_vdd.png`` and ``runs/drop_release3_vss.png``, drawn
-from the record run's voltage tables. VDD's worst point lies in the east
-strip at (261.6, 74.8) um, where release 2.0's lay at (260.6, 57.0) um, and
-reads 6.91 mV against 6.83 mV. VSS's worst point moved from (261.4, 41.6) um
-to (261.5, 91.3) um and fell from 8.28 to 7.33 mV. The total current fell by
-an eighth, but the east strip beyond the last column of bumps still holds
-the worst of each rail, and its cells were placed anew.
+with ``scripts/drop_map.py --full-scale-mv 10`` from the voltage tables of
+the record run of ``fc22031``. VDD's worst point is the leaf buffer
+``clkbuf_leaf_8__014899_`` at (231.7, 68.3) um, 5.28 mV, where release
+2.0's lay in the east strip at (260.6, 57.0) um with 6.83 mV and that of the
+layout of ``6064c67`` at (261.6, 74.8) um with 6.91 mV. VSS's worst point
+stays in the east strip, at (264.6, 111.8) um with 7.27 mV (release 2.0:
+(261.4, 41.6) um, 8.28 mV). Global placement holds the east strip between
+its two VDD bumps below 35% density, which moved part of its current nearer
+a bump.
 
 .. image:: drop_release3_vdd.png
    :width: 640
@@ -474,23 +502,28 @@ the worst of each rail, and its cells were placed anew.
 .. image:: drop_release3_vss.png
    :width: 640
 
-By unit, on each final layout, in mW:
+By unit, on each final layout, in mW (runs ``release2_final``,
+``release3_final`` on the layout of ``6064c67`` and ``fc22031_final``):
 
-===============  =======  ======  ======
-Unit             2.0/2.1  3.0     Change
-===============  =======  ======  ======
-Parser           11.75    8.98    -2.77
-Reply builder    4.87     4.84    -0.03
-Cookie hash      13.58    11.33   -2.25
-Allow-list       25.28    24.40   -0.88
-Stream buffer    7.85     7.71    -0.14
-Verdict control  2.88     2.67    -0.21
-Register ring    1.91     0.64    -1.27
-Ingress          1.70     1.64    -0.06
-Beat pipe        1.38     1.28    -0.10
-Other            1.91     1.84    -0.07
-Total            73.11    65.33   -7.78
-===============  =======  ======  ======
+===============  =======  ==========  =========  ======
+Unit             2.0/2.1  3.0 at      3.0        Change
+                          6064c67     fc22031    to 3.0
+===============  =======  ==========  =========  ======
+Parser           11.75    8.98        8.75       -3.00
+Reply builder    4.87     4.84        4.96       +0.09
+Cookie hash      13.58    11.33       11.32      -2.26
+Allow-list       25.28    24.40       24.45      -0.83
+Stream buffer    7.85     7.71        7.82       -0.03
+Verdict control  2.88     2.67        2.67       -0.21
+Register ring    1.91     0.64        0.66       -1.25
+Ingress          1.70     1.64        1.73       +0.03
+Beat pipe        1.38     1.28        1.29       -0.09
+Other            1.91     1.84        1.87       -0.04
+Total            73.11    65.33       65.52      -7.59
+===============  =======  ==========  =========  ======
+
+The estimate reads 65.52 mW where sign-off reads 65.49 mW on the same
+layout and extraction.
 
 What failed or went unchecked:
 
@@ -501,11 +534,12 @@ What failed or went unchecked:
   release bars cannot pass. The check's prover could not model the design,
   because the key words' array under four gated clocks reads as a memory
   with four write clocks, so no survivor was tried for equivalence.
-- VDD's drop at 1x is 0.987% against release 2.0's 0.975%, 0.08 mV more,
-  although the power fell by 10.7%. The release's aim of a drop on each
-  rail not above release 2.0's (0.98% VDD, 1.18% VSS) is missed on VDD by
-  0.01 point, while the goal in the configuration, the worst rail at most
-  1.1823%, holds. The worst point is the leaf buffer
+- On the layouts of ``6064c67`` and ``52f261e`` VDD's drop at 1x was 0.987%
+  against release 2.0's 0.975%, 0.08 mV more, although the power fell by
+  10.7%. The release's aim of a drop on each rail not above release 2.0's
+  (0.98% VDD, 1.18% VSS) was missed on VDD by 0.01 point, while the goal in
+  the configuration, the worst rail at most 1.1823%, held. The third
+  attempt below closed it. The worst point is the leaf buffer
   ``clkbuf_leaf_8__014895_`` (BUFx8) with six more leaf buffers of the reply
   builder's registers within 6 um. One attempt gave the east strip's clock
   buffers 20 sites of padding on each side after the tree (run m13; the
@@ -532,12 +566,42 @@ What failed or went unchecked:
   from 3.9 to 28.5 ps over the placements drawn in this release (runs m11
   to m17), so a VDD measure that changes the global placement needs that
   path closed first.
-- Hold at FF is 0.2 ps in func and capture (0.8 ps on the layout of
-  ``52f261e``). It holds, but with almost no margin;
-  the routed round's hold repair aims at 0 ps.
-- 1,725 spares in 66 clusters (2.35% of the logic cells), where release 2.0
-  had 1,800 in 68: the clusters follow the logic, and the new placement left
-  two grid sites without logic to serve. On the layout of ``6064c67`` the
+- The third attempt at VDD's drop kept run m17's density cap and closed the
+  name walk at its cause, the late launch branch, at the clock tree rather
+  than after routing (rows m19 to m22 of ``runs/timing.csv``, 8 threads).
+  The tree builder's own evening-out round before the tree's setup repair
+  (run m19) changed 656 clock cells and connections in two rounds, judged
+  by the worst slack of the whole design, which was then -138 ps elsewhere;
+  the walk ended at 29.9 ps in the flow, and the routed
+  round's SLVT swap of ``u_ingress.capture_data[177]`` left a scan-in path
+  0.46 ps short of hold. Run m20 instead gives a clock gate whose registers
+  end paths from other branches under 40 ps a BUFx4 in front of its clock
+  pin, one at a time, while the paths that its registers start toward other
+  branches have twice the expected step to spare, and takes back a buffer
+  that leaves the worse side no better. The parser's walk gate (its
+  registers' slack from other branches 20.5 to 43.8 ps at the tree, the
+  paths that they start 96.9 to 70.6 ps), the allow-list's lookup front
+  gate and the parser's frame sum gate got one each, and the parser's sum
+  gate's buffer was taken back (20.2 to 51.4 ps in, 57.0 to 15.1 ps out).
+  The flow's routed setup rose to 31.8 ps with hold 0.2 ps, and the name
+  walk no longer ends the worst path. ``signoff run --only
+  parasitics,power,ir,slack`` on its layout read 32.3 ps at SS in func and
+  capture, hold 5.0 ps at FF in func and 2.3 ps in shift, 65.49 mW, VDD
+  0.754% and VSS 1.039%. Run m21 (commit ``dddb42c``) refused an SLVT swap
+  that took a register's hold slack below 0 ps; its record run gave
+  SIGNOFF FAIL on the setup goal, 29.84 ps at SS, because the refused swap
+  was that of ``u_ingress.capture_keep[26]``, at the end of the worst path
+  from the input ``s_axis_tkeep[26]``. Commit ``fc22031`` repairs hold
+  again after the swaps, where any path misses it, instead; no path missed
+  on this layout, so its routed round's DEF equals run m20's, and its record
+  run is release 3.0's (table above).
+- Hold at FF is 2.3 ps in shift and 5.0 ps in func and capture (0.2 ps on
+  the layout of ``6064c67``, 0.8 ps on that of ``52f261e``). The routed
+  round's hold repairs aim at 0 ps, so the margin is what the layout leaves.
+- 1,750 spares in 67 clusters (2.06% of the logic cells) on the layout of
+  ``fc22031``, and 1,725 in 66 on those of ``6064c67`` and ``52f261e``,
+  where release 2.0 had 1,800 in 68: the clusters follow the logic, and the
+  new placements left grid sites without logic to serve. On the layout of ``6064c67`` the
   spare check failed in the own checks of the release run of ``b850a51``:
   three hold buffers on ``scan_out[2]`` at the south edge lay 26.4 to
   27.1 um from the nearest AND-OR and OR-AND spares. The layout of
@@ -580,8 +644,8 @@ What failed or went unchecked:
   ``52f261e`` read 34.3 ps of setup at SS, 0.8 ps of hold at FF, 65.30 mW
   and a drop of 0.987% on VDD and 1.047% on VSS.
 - Congested edges at global route fell from 26 to 20, each one track over,
-  with the gated RTL's placement; no measure aimed at them, and detailed
-  routing clears them.
+  with the gated RTL's placement, and to 13 on the layout of ``fc22031``;
+  no measure aimed at them, and detailed routing clears them.
 - Sign-off's rtl check proved 48,727 of 48,773 compare points and left 46 to
   20,000 random cycles (among them ``u_allow_list.inc_expiries[3]`` and
   ``u_dns_parser.frame_sum_high[10]``); it passed with that note.
