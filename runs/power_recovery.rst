@@ -594,7 +594,9 @@ What failed or went unchecked:
   from the input ``s_axis_tkeep[26]``. Commit ``fc22031`` repairs hold
   again after the swaps, where any path misses it, instead; no path missed
   on this layout, so its routed round's DEF equals run m20's, and its record
-  run is release 3.0's (table above).
+  run is release 3.0's (table above). On run m19's layout the same routed
+  round took the flow's hold from -0.5 to 6.3 ps with 96 new cells (row
+  m19b).
 - Hold at FF is 2.3 ps in shift and 5.0 ps in func and capture (0.2 ps on
   the layout of ``6064c67``, 0.8 ps on that of ``52f261e``). The routed
   round's hold repairs aim at 0 ps, so the margin is what the layout leaves.

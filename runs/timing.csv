@@ -57,3 +57,4 @@ m19,52f261e + edits,routed (functional ECO round),29.9,0,-0.5,68490,6,0,26371,"m
 m20,52f261e + edits,routed (functional ECO round),31.8,0,0.2,68490,13,0,26367,"m17's placement with a delay buffer in front of the walk gate, the lookup front gate and the frame sum gate at the clock tree (name walk in 20.5 to 43.8 ps there); worst path s_axis_tkeep[26] into capture_keep[26]; signoff --only parasitics,power,ir,slack: 32.3 ps at SS in func and capture, hold 5.0 ps at FF in func and 2.3 ps in shift, VDD 0.754%, VSS 1.039%, 65.49 mW"
 m21,dddb42c,routed (functional ECO round),31.8,0,1.4,68490,13,0,26367,"m20 with the hold-safe SLVT swaps of the routed round (181 of 182 kept); own spare check passes, 1,750 spares in 67 clusters, every logic cell within 23.1 um of a spare of each type (19.5 um of any); whole sign-off with --record of a clean-checkout build (same final DEF): SIGNOFF FAIL on goals, setup 29.84 ps at SS in func and capture (s_axis_tkeep[26] into u_ingress.capture_keep[26], whose SLVT swap the hold guard had refused), 26 groups passed, VDD and VSS as m20; not adopted"
 m22,fc22031,routed (functional ECO round),31.8,0,0.2,68490,13,0,26367,"m20 with a second hold repair after the routed round's threshold swaps in place of the hold guard, run only where hold misses; none missed here, and the routed round's DEF equals m20's"
+m19b,fc22031 + edits,routed (functional ECO round),29.9,0,6.3,68490,6,0,,"m19 (the tree builder's evening-out round) with the routed round of fc22031: the second hold repair after the threshold swaps took the flow's hold from -0.5 to 6.3 ps, 96 new cells; run to see that repair act on the miss that it was written for"
