@@ -1,6 +1,42 @@
 Release run
 ===========
 
+Release 3.0, layout of fc22031
+------------------------------
+
+The release run of the layout that closes VDD's drop is ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout of commit
+``bcdab63`` (its layout is that of ``fc22031``; ``bcdab63`` adds the record
+run's ``runs/signoff.csv``, pictures and rows). It rebuilt the record
+build's final DEF (md5 ``164ee37e598356f3...``) and ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 204 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL dsv_guard (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals held (65.49 mW, 32.3 ps at SS in func and capture, the worst
+rail's drop 1.04%). All own checks that followed passed on the same build::
+
+    scan flush: pass, 16 chains, 17280 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    spare check: pass: 1750 spares and 350 tie cells in 67 clusters
+    views check lef: pass
+    views check model ss: pass, 2050 arcs within 3.0 ps   (and tt, ff)
+    views check sdc func: pass   (and shift, capture)
+    views check spef: pass   (at SS, TT and FF)
+    ring reset: PASS, 33 case runs passed (rtl, synth, final)
+    bench refusal final: PASS (7 writes refused, 7 accepted)
+    clear assertions: PASS, 12 runs
+    bench requests: PASS, 12 runs
+    signoff: the sign-off run failed
+
+Release 3.0 is therefore still not signed off, on the mutant bar alone, and
+release 2.1 (``ec4293c``) stays the last release signed off.
+
 Release 3.0, layout of 52f261e
 ------------------------------
 
