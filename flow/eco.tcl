@@ -168,9 +168,9 @@ if {$round eq "flow"} {
     # Repair hold again
     # An SLVT register's shorter clock-to-output delay takes hold slack from the paths that it starts: in run m19 the
     # swap of u_ingress.capture_data[177] left the scan-in path to entry0[172] 0.46 ps short at the fast corner.
-    # Refusing such swaps instead (run m21) kept the register at the end of the worst setup path, an input port's,
-    # at RVT and cost sign-off 2.5 ps of setup at SS, below the goal of 30 ps. The buffers go in before the cells are
-    # legalized and the changed nets routed below.
+    # Refusing such swaps instead (run m21) refused one, and keeps a register slower than the setup repair chose; this
+    # repair keeps every swap and pads the paths that miss. The buffers go in before the cells are legalized and the
+    # changed nets routed below.
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
         repair_timing -hold -hold_margin 0 -max_buffer_percent 5
         report_stage "eco flow: hold repaired after the threshold swaps"

@@ -588,11 +588,18 @@ What failed or went unchecked:
   parasitics,power,ir,slack`` on its layout read 32.3 ps at SS in func and
   capture, hold 5.0 ps at FF in func and 2.3 ps in shift, 65.49 mW, VDD
   0.754% and VSS 1.039%. Run m21 (commit ``dddb42c``) refused an SLVT swap
-  that took a register's hold slack below 0 ps; its record run gave
-  SIGNOFF FAIL on the setup goal, 29.84 ps at SS, because the refused swap
-  was that of ``u_ingress.capture_keep[26]``, at the end of the worst path
-  from the input ``s_axis_tkeep[26]``. Commit ``fc22031`` repairs hold
-  again after the swaps, where any path misses it, instead; no path missed
+  that took a register's hold slack below 0 ps, that of
+  ``u_ingress.capture_keep[14]``; its record run gave SIGNOFF FAIL on the
+  setup goal, 29.84 ps at SS, on the path from the input
+  ``s_axis_tkeep[26]`` into ``u_ingress.capture_keep[26]``. The path's data cells
+  and their delays are the same as on run m20's layout; what moved is the port's
+  reference clock arrival, the register pin that sign-off's helper
+  ``at_mean_arrival`` picks: ``u_stream_buffer.gen_frame[19].info_q[4]`` at 424.5 ps
+  against ``u_reg_ring.u_regs.counter[13][1]`` at 422.0 ps on the layout of
+  ``fc22031``. Commit ``fc22031`` was written on the belief that the refused
+  swap was ``capture_keep[26]``'s, which a comparison of the two final DEFs
+  later disproved. It repairs hold again after the swaps, where any path
+  misses it, instead of refusing them; no path missed
   on this layout, so its routed round's DEF equals run m20's, and its record
   run is release 3.0's (table above). On run m19's layout the same routed
   round took the flow's hold from -0.5 to 6.3 ps with 96 new cells (row
