@@ -593,8 +593,8 @@ What failed or went unchecked:
   setup goal, 29.84 ps at SS, on the path from the input
   ``s_axis_tkeep[26]`` into ``u_ingress.capture_keep[26]``. The path's data cells
   and their delays are the same as on run m20's layout; what moved is the port's
-  reference clock arrival, the register pin that sign-off's helper
-  ``at_mean_arrival`` picks: ``u_stream_buffer.gen_frame[19].info_q[4]`` at 424.5 ps
+  reference clock arrival, the register pin that sign-off's SDC
+  procedure ``at_mean_arrival`` picks: ``u_stream_buffer.gen_frame[19].info_q[4]`` at 424.5 ps
   against ``u_reg_ring.u_regs.counter[13][1]`` at 422.0 ps on the layout of
   ``fc22031``. Commit ``fc22031`` was written on the belief that the refused
   swap was ``capture_keep[26]``'s, which a comparison of the two final DEFs

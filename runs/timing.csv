@@ -55,6 +55,6 @@ m17,52f261e + edits,routed (functional ECO round),14.2,0,1.0,,8,0,26362,"east st
 m18,52f261e,routed (functional ECO round),27.9,0,1.0,68490,20,0,26355,"m11's flow with the routed round bringing every logic cell within the spare reach (five cells moved by 0.5 to 4.3 um, the three hold buffers on scan_out[2] among them); own spare check passes, every logic cell within 23.3 um of a spare of each type; whole sign-off with --record of a clean-checkout build: 34.3 ps at SS, hold 0.8 ps at FF, 65.30 mW, VDD 0.987%, VSS 1.047%"
 m19,52f261e + edits,routed (functional ECO round),29.9,0,-0.5,68490,6,0,26371,"m17's placement with the tree builder's evening-out round (judged by worst slack) before the tree's setup repair; name walk 29.9 ps; the routed round's SLVT swap of u_ingress.capture_data[177] left the scan-in path to entry0[172] 0.46 ps short of hold; signoff --only parasitics,power,ir: VDD 0.755%, VSS 1.035%, 65.49 mW; not adopted"
 m20,52f261e + edits,routed (functional ECO round),31.8,0,0.2,68490,13,0,26367,"m17's placement with a delay buffer in front of the walk gate, the lookup front gate and the frame sum gate at the clock tree (name walk in 20.5 to 43.8 ps there); worst path s_axis_tkeep[26] into capture_keep[26]; signoff --only parasitics,power,ir,slack: 32.3 ps at SS in func and capture, hold 5.0 ps at FF in func and 2.3 ps in shift, VDD 0.754%, VSS 1.039%, 65.49 mW"
-m21,dddb42c,routed (functional ECO round),31.8,0,1.4,68490,13,0,26367,"m20 with the hold-safe SLVT swaps of the routed round (181 of 182 kept); own spare check passes, 1,750 spares in 67 clusters, every logic cell within 23.1 um of a spare of each type (19.5 um of any); whole sign-off with --record of a clean-checkout build (same final DEF): SIGNOFF FAIL on goals, setup 29.84 ps at SS in func and capture (s_axis_tkeep[26] into u_ingress.capture_keep[26], with the same cells and delays as m20; the port's reference clock arrival, the register pin that sign-off's helper at_mean_arrival picks, moved 2.4 ps later; the refused swap was that of u_ingress.capture_keep[14]), 26 groups passed, VDD and VSS as m20; not adopted"
+m21,dddb42c,routed (functional ECO round),31.8,0,1.4,68490,13,0,26367,"m20 with the hold-safe SLVT swaps of the routed round (181 of 182 kept); own spare check passes, 1,750 spares in 67 clusters, every logic cell within 23.1 um of a spare of each type (19.5 um of any); whole sign-off with --record of a clean-checkout build (same final DEF): SIGNOFF FAIL on goals, setup 29.84 ps at SS in func and capture (s_axis_tkeep[26] into u_ingress.capture_keep[26], with the same data cells and delays as m20; the port's reference clock arrival, the register pin that sign-off's SDC procedure at_mean_arrival picks, moved 2.4 ps later; the refused swap was that of u_ingress.capture_keep[14]), 26 groups passed, VDD and VSS as m20; not adopted"
 m22,fc22031,routed (functional ECO round),31.8,0,0.2,68490,13,0,26367,"m20 with a second hold repair after the routed round's threshold swaps in place of the hold guard, run only where hold misses; none missed here, and the routed round's DEF equals m20's"
 m19b,fc22031 + edits,routed (functional ECO round),29.9,0,6.3,68490,6,0,,"m19 (the tree builder's evening-out round) with the routed round of fc22031: the second hold repair after the threshold swaps took the flow's hold from -0.5 to 6.3 ps, 96 new cells; run to see that repair act on the miss that it was written for"
