@@ -80,6 +80,7 @@ module dsv_guard #(
     wire         kw_done;
 
     // Memory test
+    wire         bist_clear;
     wire         bist_active;
     wire         bist_sel;
     wire         bist_finish;
@@ -267,6 +268,7 @@ module dsv_guard #(
         .decision_idle       (decision_idle),
         .clear_busy          (clear_busy),
         .clear_start         (clear_start_seed),
+        .bist_clear          (bist_clear),
         .bist_active         (bist_active),
         .bist_finish         (bist_finish),
         .bist_busy           (bist_busy),
@@ -304,6 +306,7 @@ module dsv_guard #(
         .clk          (core_clk),
         .rst          (rst),
         .scan_en      (scan_en),
+        .bist_clear   (bist_clear),
         .bist_active  (bist_active),
         .bist_sel     (bist_sel),
         .bist_busy    (bist_busy),

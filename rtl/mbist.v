@@ -4,6 +4,7 @@ module mbist (
     input  wire          clk,
     input  wire          rst,
     input  wire          scan_en,
+    input  wire          bist_clear,
     input  wire          bist_active,
     output wire          bist_sel,
     output wire          bist_busy,
@@ -86,8 +87,8 @@ module mbist (
     // Stop the engine's clock between tests
     // The enable holds while a test is requested or runs and until the compare pipeline has settled. In any other
     // cycle every register below would load its own value.
-    assign engine_load = rst | bist_active | active_last | running | (settle != 3'd0) | check_valid | reduce_valid
-                       | (check_value ^ read_value) | (check_low ^ low_rows) | (reduce_value ^ check_value)
+    assign engine_load = rst | bist_clear | bist_active | active_last | running | (settle != 3'd0) | check_valid
+                       | reduce_valid | (check_value ^ read_value) | (check_low ^ low_rows) | (reduce_value ^ check_value)
                        | (reduce_low ^ check_low) | finish_last | clear_start;
 
     clock_gate u_engine_gate (
@@ -230,6 +231,7 @@ module mbist (
     assign mismatch[8] = reduce_low & (reduce_value ? ~word_ones[8] : word_any[8]);
 
     // Record failures and the end of the run
+    // An accepted start clears them, also while the start waits for the drain.
     always @(posedge engine_clk) begin
         if (rst) begin
             bist_fail <= 13'd0;
@@ -237,7 +239,7 @@ module mbist (
             clear_start <= 1'b0;
         end else begin
             clear_start <= bist_finish;
-            if (bist_active & ~active_last) begin
+            if (bist_clear) begin
                 bist_fail <= 13'd0;
                 bist_done <= 1'b0;
             end else begin

@@ -32,6 +32,7 @@ module reg_block (
     output reg          clear_start,
 
     // Memory test
+    output wire         bist_clear,
     output reg          bist_active,
     input  wire         bist_finish,
     input  wire         bist_busy,
@@ -294,6 +295,9 @@ module reg_block (
     assign drained = frame_idle & reply_idle & decision_idle & ~clear_busy;
     assign hold_req = seq_busy;
 
+    // Clear the last test's done and fail bits when a test start is accepted
+    assign bist_clear = write_ok & (acc_addr == 12'h020) & acc_wdata[0];
+
     always @(posedge clk) begin
         if (rst) begin
             seq_state <= SEQ_IDLE;
@@ -307,7 +311,7 @@ module reg_block (
                     if (write_ok & (acc_addr == 12'h003)) begin
                         seq_is_bist <= 1'b0;
                         seq_state <= SEQ_DRAIN;
-                    end else if (write_ok & (acc_addr == 12'h020) & acc_wdata[0]) begin
+                    end else if (bist_clear) begin
                         seq_is_bist <= 1'b1;
                         seq_state <= SEQ_DRAIN;
                     end

@@ -36,6 +36,7 @@ module reg_ring (
     output wire         clear_start,
 
     // Memory test
+    output wire         bist_clear,
     output wire         bist_active,
     input  wire         bist_finish,
     input  wire         bist_busy,
@@ -70,7 +71,7 @@ module reg_ring (
 
     localparam [1:0] CORE_IDLE = 2'd0;
     localparam [1:0] CORE_WAIT = 2'd1;
-    localparam [1:0] CORE_ACK  = 2'd2;
+    localparam [1:0] CORE_DONE = 2'd2;
 
     wire        req;
     wire        req_write;
@@ -81,8 +82,8 @@ module reg_ring (
 
     reg  [1:0]  core_state;
     reg         ack;
-    reg         core_ready;
-    reg         abandon;
+    reg         refuse;
+    reg         armed;
     reg         resp_error;
     reg  [31:0] resp_rdata;
 
@@ -109,27 +110,20 @@ module reg_ring (
         .req_addr       (req_addr),
         .req_wdata      (req_wdata),
         .ack            (ack),
-        .core_ready     (core_ready),
+        .refuse         (refuse),
         .resp_error     (resp_error),
         .resp_rdata     (resp_rdata)
     );
 
-    // Load the request's synchroniser with a request seen high during a core reset
-    // The core reads it in its first cycle out of reset and then waits for a low request from the node, as it does
-    // when a request straddles a core reset. The reset is taken in front of the synchroniser, which keeps its module
-    // as released, and both stages hold 1 once the reset has lasted two cycles.
     sync_2ff #(
         .WIDTH (1)
     ) u_req_sync (
         .clk (clk),
-        .d   (req | rst),
+        .d   (req),
         .q   (req_sync)
     );
 
     // Bring the ring reset into the core domain
-    // While the core sees the ring reset, its side of the crossing is not ready and starts no access. Once the reset
-    // has ended, the core is ready only after it has seen the node's request low, as after a core reset, so that the
-    // resets may be released in either order.
     sync_2ff #(
         .WIDTH (1)
     ) u_ring_rst_view (
@@ -138,51 +132,52 @@ module reg_ring (
         .q   (ring_rst_n_seen)
     );
 
-    // Serve one request per rise of req. After a core reset the core is
-    // ready only once req has been seen low, so a request that straddles
-    // the reset is answered by the node with an error and never repeated.
-    // A request dropped by a ring reset is finished here without an
-    // acknowledge.
-    assign acc_start = (core_state == CORE_IDLE) & core_ready & req_sync;
+    // Decide each request once and hold the answer until the node drops the request
+    // These flops take the ring reset alone, so a core reset never clears an answer that the node has yet to see. A
+    // request met during a core reset is refused without effect, and a request is served only after the crossing has
+    // seen it low (armed). An access is acknowledged from the edge at which it takes effect, which for a key write is
+    // the write of the secret row.
+    assign acc_start = (core_state == CORE_IDLE) & armed & req_sync & ~rst & ~kw_valid & ring_rst_n_seen;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (!ring_rst_n_seen) begin
             core_state <= CORE_IDLE;
             ack <= 1'b0;
-            core_ready <= 1'b0;
-            abandon <= 1'b0;
+            refuse <= 1'b0;
+            armed <= 1'b0;
         end else begin
             case (core_state)
                 CORE_IDLE: begin
-                    abandon <= 1'b0;
                     if (!req_sync) begin
-                        core_ready <= 1'b1;
-                    end
-                    if (acc_start) begin
+                        armed <= 1'b1;
+                    end else if (armed & rst) begin
+                        armed <= 1'b0;
+                        refuse <= 1'b1;
+                        core_state <= CORE_DONE;
+                    end else if (acc_start) begin
+                        armed <= 1'b0;
                         if (acc_done) begin
                             ack <= 1'b1;
-                            core_state <= CORE_ACK;
+                            core_state <= CORE_DONE;
                         end else begin
                             core_state <= CORE_WAIT;
                         end
                     end
                 end
                 CORE_WAIT: begin
-                    if (!req_sync) begin
-                        abandon <= 1'b1;
-                    end
                     if (acc_done) begin
-                        if (abandon | ~req_sync) begin
-                            core_state <= CORE_IDLE;
-                        end else begin
-                            ack <= 1'b1;
-                            core_state <= CORE_ACK;
-                        end
+                        ack <= 1'b1;
+                        core_state <= CORE_DONE;
+                    end else if (rst) begin
+                        refuse <= 1'b1;
+                        core_state <= CORE_DONE;
                     end
                 end
-                CORE_ACK: begin
+                CORE_DONE: begin
                     if (!req_sync) begin
                         ack <= 1'b0;
+                        refuse <= 1'b0;
+                        armed <= 1'b1;
                         core_state <= CORE_IDLE;
                     end
                 end
@@ -190,18 +185,15 @@ module reg_ring (
                     core_state <= CORE_IDLE;
                 end
             endcase
-            if (!ring_rst_n_seen) begin
-                core_ready <= 1'b0;
-            end
         end
     end
 
-    // Hold the response for the node; these flops keep their value through a core reset
+    // Hold the response for the node from the start of the access; these flops keep their value through a core reset
     wire response_clk;
 
     clock_gate u_response_gate (
         .clk     (clk),
-        .en      (acc_done),
+        .en      (acc_start),
         .test_en (scan_en),
         .gclk    (response_clk)
     );
@@ -236,6 +228,7 @@ module reg_ring (
         .decision_idle       (decision_idle),
         .clear_busy          (clear_busy),
         .clear_start         (clear_start),
+        .bist_clear          (bist_clear),
         .bist_active         (bist_active),
         .bist_finish         (bist_finish),
         .bist_busy           (bist_busy),

@@ -12,7 +12,7 @@ module ring_node (
     output reg  [11:0] req_addr,
     output reg  [31:0] req_wdata,
     input  wire        ack,
-    input  wire        core_ready,
+    input  wire        refuse,
     input  wire        resp_error,
     input  wire [31:0] resp_rdata
 );
@@ -33,7 +33,7 @@ module ring_node (
     reg  [31:0] reply_data;
 
     wire        ack_sync;
-    wire        ready_sync;
+    wire        refuse_sync;
 
     wire        is_response;
     wire        is_write;
@@ -54,8 +54,8 @@ module ring_node (
         .WIDTH (2)
     ) u_core_sync (
         .clk (clk),
-        .d   ({ack, core_ready}),
-        .q   ({ack_sync, ready_sync})
+        .d   ({ack, refuse}),
+        .q   ({ack_sync, refuse_sync})
     );
 
     // Register the incoming flit
@@ -120,15 +120,16 @@ module ring_node (
                         state <= NODE_LOAD;
                     end
                 end
-                // Wait for the previous acknowledge to fall
+                // Wait for the previous answer to fall
                 NODE_LOAD: begin
-                    if (!ack_sync) begin
+                    if (!ack_sync & !refuse_sync) begin
                         req <= 1'b1;
                         state <= NODE_REQ;
                     end
                 end
+                // The core answers each request with ack, or with refuse when it had no effect
                 NODE_REQ: begin
-                    if (!ready_sync) begin
+                    if (refuse_sync) begin
                         req <= 1'b0;
                         reply_error <= 1'b1;
                         reply_data <= 32'd0;

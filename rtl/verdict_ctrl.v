@@ -135,7 +135,7 @@ module verdict_ctrl #(
     // Checks of the incoming descriptor
     wire [31:0]          epoch_mask;
     wire [31:0]          epoch_unit;
-    wire [32:0]          epoch_step;
+    wire [31:0]          epoch_step;
     wire                 epoch_time_slot;
     wire                 epoch_now_slot;
     wire                 epoch_ok;
@@ -252,12 +252,12 @@ module verdict_ctrl #(
 
     // Check the window and the epoch as the descriptor arrives
     // Compare the epochs through a mask of the bits above the shift, so no shifter stands behind the descriptor.
-    // A step past the top of the shifted epoch wraps only at a shift of zero, as the shifted sum does.
+    // The step from the cookie's epoch to the next one wraps in the 32 - EPOCH_SHIFT epoch bits, so that after the
+    // seconds count wraps the epoch before epoch 0 is the last one before the wrap.
     assign epoch_mask = 32'hFFFF_FFFF << cfg_epoch_shift;
     assign epoch_unit = 32'd1 << cfg_epoch_shift;
-    assign epoch_step = {1'b0, qd_srv_time & epoch_mask} + {1'b0, epoch_unit};
-    assign epoch_ok = (((qd_srv_time ^ now) & epoch_mask) == 32'd0)
-                    | ((epoch_step[31:0] == (now & epoch_mask)) & ~(epoch_step[32] & (cfg_epoch_shift != 5'd0)));
+    assign epoch_step = (qd_srv_time & epoch_mask) + epoch_unit;
+    assign epoch_ok = (((qd_srv_time ^ now) & epoch_mask) == 32'd0) | (epoch_step == (now & epoch_mask));
     assign epoch_time_slot = |(qd_srv_time & epoch_unit);
     assign epoch_now_slot = |(now & epoch_unit);
     assign delta = qd_srv_time - now;
@@ -809,7 +809,8 @@ module verdict_ctrl #(
     end
 
     // Write a key into its slot in free cycles of the secret port
-    // The row is read in a cycle without a job read and written in the next, when no job read may start.
+    // The row is read in a cycle without a job read and written in the next, when no job read may start. A cycle of core
+    // reset writes no row, so a key write either writes its row and answers or is cancelled by the reset.
     assign kw_read = (kw_state == KW_IDLE) & kw_valid & ~job_read;
     assign kw_write = (kw_state == KW_WRITE);
     assign kw_done = (kw_state == KW_DONE);
@@ -827,7 +828,7 @@ module verdict_ctrl #(
     end
 
     assign sec_ce = job_read | kw_read | kw_write;
-    assign sec_we = kw_write;
+    assign sec_we = kw_write & ~rst;
     assign sec_addr = (kw_read | kw_write) ? kw_tenant : job_read_tenant;
     assign sec_wdata = kw_slot ? {kw_key, sec_rdata[127:0]} : {sec_rdata[255:128], kw_key};
 
