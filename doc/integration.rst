@@ -200,9 +200,9 @@ Port              Sampled on        Effect
 ``ring_rst_n``    ``ring_clk``      ring node reset, taken at edge 4 in the same way
 ================  ================  ====================================================================
 
-In release 2.1 the core also samples ``ring_rst_n`` on ``clk``, and its side
-of the register crossing starts no access while it sees the ring reset
-(*Haleakala-DSV guard*, section *Register ring*).
+The core also samples ``ring_rst_n`` on ``clk``, and its side of the register
+crossing starts no access while it sees the ring reset (*Haleakala-DSV guard*,
+section *Register ring*).
 
 The clocks must run while a reset is low, or the block never sees it, and
 ``test_mode`` must be low, because test mode holds both synchronised resets
@@ -212,12 +212,11 @@ inactive. To bring a block up, you take these steps in order.
    Let ``sec_time`` count the seconds of the chip timer, since the block
    registers it in each ``clk`` cycle.
 2. Drive ``rst_n`` and ``ring_rst_n`` low at the same time, and hold each
-   low for at least four cycles of its clock. On release 2.0, keep ``rst_n``
-   low at power-on until at least five ``ring_clk`` cycles (20 ns) after
-   ``ring_rst_n`` fell.
-3. Release both. On release 2.1 the order is free, and on release 2.0 it is
-   free after power-on. Either reset can be pulsed alone, because a reset of
-   either side alone leaves no access pending and repeats none.
+   low for at least four cycles of its clock.
+3. Release both, in either order. Either reset can be pulsed alone, because a
+   reset of either side alone leaves no access pending and repeats none. An
+   access that the core meets during its reset is answered with an error and
+   has no effect.
 4. Send nothing on the ring in the 3 ``ring_clk`` cycles after ``ring_rst_n``
    rises.
 5. Wait for the clear that follows the core reset. It takes 256 ``clk``
@@ -227,22 +226,14 @@ inactive. To bring a block up, you take these steps in order.
    their reset values do not suit you, and set ``CTRL.enable``
    (*Haleakala-DSV guard*, section *Normal operation*).
 
-Release 2.1 needs no order at power-on, because the core sees the ring reset
-two ``clk`` edges after ``ring_rst_n`` falls, long before the node takes it at
-its fourth ``ring_clk`` edge, and is not ready until the ring reset has ended
+No order is needed at power-on, because the core sees the ring reset two
+``clk`` edges after ``ring_rst_n`` falls, long before the node takes it at its
+fourth ``ring_clk`` edge, and starts no access until the ring reset has ended
 and it has seen the node's request low. A core that leaves its reset first
 therefore starts no access on the node's unreset fields. The ring reset test
-of release 2.1 covers core resets of 4, 11 and 25 ``clk`` cycles with the ring
-reset released before, with and after the core reset, and ring reset pulses
-while the crossing is idle and while an access waits (run record *ECO 2: the
-ring reset order*).
-
-Release 2.0 has no such view, so it still needs the order of step 2. Its core
-samples the node's request from its first ``clk`` edge out of reset, so a core
-that leaves reset before the node has been reset can start an access on the
-node's unreset request, and a netlist simulation of the chip that starts from
-unknown registers can then hang the crossing (run record *Ring hang from
-unknown register states*, sections *Fix* and *Release 2.0*).
+covers core resets of 4, 11 and 25 ``clk`` cycles with the ring reset released
+before, with and after the core reset, and ring reset pulses while the
+crossing is idle and while an access waits.
 
 ``ring_rst_n`` is ring-wide, so you drive the ring reset of the master and of
 all 16 slices from one signal. The east receivers must share ``rst_n`` with the
@@ -466,11 +457,9 @@ Scan test
 The block has full scan with 16 chains. Chains 0 to 14 hold the registers of
 the core and chain 15 those of the ring domain, so that no chain crosses
 between the clocks. The synchronisers and the clock control keep plain flops
-and stay out of the chains (17 flops in run J). From release 3.0 the core's
-view of ``ring_rst_n`` (``u_reg_ring.u_ring_rst_view``) is one of these
-synchronisers. In release 2.1 its two flops were spare scan flops added in
-metal, with their scan enable and scan input tied low, so they were on no
-chain either. The core flops are cut into 15
+and stay out of the chains (17 flops in run J). The core's view of
+``ring_rst_n`` (``u_reg_ring.u_ring_rst_view``) is one of these
+synchronisers. The core flops are cut into 15
 stripes from west to east, one for each chain, and each chain runs up one
 half of its stripe and down the other, so that it starts and ends near the
 south edge. Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``
@@ -500,14 +489,13 @@ capture, and the ring domain stays on ``scan_clk``. The clock control samples
 throughout test mode. The clock muxes have no glitch guard, so ``test_mode``
 and ``scan_en`` change only while ``scan_clk`` is low.
 
-Test mode holds both synchronised resets inactive, so on release 2.0 the level
-of ``ring_rst_n`` does not matter during a scan test. From release 2.1 the two
-flops of the core's view take the core clock in shift and capture as well and
-sample ``ring_rst_n``, which test mode does not hold. With ``ring_rst_n`` high
-they hold 1 and ``core_ready`` captures the value that the patterns predict,
-while a low level makes it capture 0. From release 2.1 the tester must
-therefore hold ``ring_rst_n`` high from before ``test_mode`` rises until test
-mode is left.
+Test mode holds both synchronised resets inactive. The two flops of the
+core's view of ``ring_rst_n`` take the core clock in shift and capture as well
+and sample ``ring_rst_n``, which test mode does not hold. With ``ring_rst_n``
+high they hold 1 and the crossing's decision flops capture the values that the
+patterns predict, while a low level makes them capture their reset values. The
+tester must therefore hold ``ring_rst_n`` high from before ``test_mode`` rises
+until test mode is left.
 
 Every clock gate of the core takes ``scan_en`` as its test enable, so all of
 them are open in shift mode and follow their functional enables in capture
@@ -545,7 +533,7 @@ Address  Register         Use in BIST
 0x001    ``CTRL``         [0] enable, which must be 0 for a start
 0x002    ``STATUS``       [1] BIST busy
 0x020    ``BIST_CTRL``    [0] start, write-only
-0x021    ``BIST_STATUS``  [12:0] fail per macro, [16] done, [17] busy
+0x021    ``BIST_STATUS``  [12:0] fail per macro, [16] done, [17] busy while March C- runs
 =======  ===============  ===========================================================================
 
 =========  ======================================  ==============================
@@ -561,8 +549,9 @@ Fail bit   Macro                                   Instance
 2. Write 1 to ``BIST_CTRL``. The block finishes the frame that is open at the
    west edge, holds the edge, waits until every frame, verdict and pending
    insert has drained, and then takes every macro port.
-3. Read ``BIST_STATUS`` until ``done`` is 1. The fail bits then name each macro
-   that failed, and a new start clears them.
+3. Read ``BIST_STATUS`` until ``done`` is 1. The accepted start has cleared
+   ``done`` and the fail bits, so the poll waits for this run, and the fail
+   bits then name each macro that failed.
 4. Wait for the clear that follows BIST, after which ``s_axis_tready`` rises.
    March C- leaves every key at zero, so load the keys again before you set
    ``CTRL.enable``.

@@ -57,7 +57,9 @@ Port                       Dir  Width  Clock       Budget and notes
 =========================  ===  =====  ==========  ==========================================
 
 The module parameter ``HALF_ROUNDS`` (default 5) sets the number of hash
-stages. It changes throughput only and nothing else seen at the ports.
+stages. It changes the throughput and the number of queries that the guard
+holds while both east streams stall (see `Backpressure on one east stream`_),
+and nothing else seen at the ports.
 
 Streams
 =======
@@ -76,24 +78,27 @@ never depends on ``s_axis_tvalid`` in the same cycle.
 ``pass_axis_tuser`` is ``{admitted, host, tenant[5:0]}`` (bit 7, bit 6, bits
 5 to 0). ``host`` marks a frame for the host path and ``admitted`` a query
 whose server cookie admitted its source just now. ``reply_axis_tuser`` is the
-tenant. Every east output comes from a flop.
+tenant. Both are held on every beat of the frame. Every east output comes from
+a flop.
 
 Every frame accepted at the west edge leaves on exactly one east stream, and
-frames leave in the order they arrived, across both streams. A pass frame
-leaves with exactly the bytes it arrived with. The guard holds the whole frame
-before its verdict except for host and disabled frames, which are cut through
-and may be of any length. A sparse frame keeps its ``tdata`` and its number of
-beats, but its output ``tkeep`` is packed by the guard, so a testbench checks
-such a frame's data and beat count only.
+frames leave in the order they arrived, across both streams. A frame's first
+beat is valid only after the last beat of the frame before it has left. A pass
+frame leaves with exactly the bytes it arrived with. The guard holds the whole
+frame before its verdict except for host and disabled frames, which are cut
+through and may be of any length. A sparse frame keeps its ``tdata`` and its
+number of beats, but its output ``tkeep`` is packed by the guard, so a
+testbench checks such a frame's data and beat count only.
 
 Verdict rules
 =============
 
 The first rule that applies decides. Field offsets are frame byte offsets.
 
-1. The guard was disabled (``CTRL.enable`` 0) when the frame's first beat was
-   accepted. The frame passes with ``admitted`` and ``host`` 0, tenant kept.
-   No lookup is made.
+1. The guard was disabled (``CTRL.enable`` 0) when the frame's first beat
+   entered the stream buffer (see `Register writes against traffic`_). The
+   frame passes with ``admitted`` and ``host`` 0, tenant kept. No lookup is
+   made.
 
 2. The frame is for the host path and passes with ``host`` 1 when any of these
    holds:
@@ -106,7 +111,8 @@ The first rule that applies decides. Field offsets are frame byte offsets.
    * the DNS header has QR 1, an opcode other than 0, QDCOUNT other than 1,
      ANCOUNT or NSCOUNT other than 0, or ARCOUNT above 1,
    * the name has a label over 63 bytes or a compression pointer, is over 255
-     bytes, or the name or question runs past the message,
+     bytes on the wire, its length bytes and the root byte counted, or the name
+     or question runs past the message,
    * ARCOUNT is 1 and the record is not an OPT (name 0, type 41), the OPT
      RDATA or one of its options overruns the message, there are two COOKIE
      options, a COOKIE option has length below 8, 9 to 15, or above 40, or
@@ -128,7 +134,9 @@ The first rule that applies decides. Field offsets are frame byte offsets.
    checked. With ``T`` the cookie's timestamp, ``d = T - now`` taken as a
    signed 32-bit number, ``eT = T >> EPOCH_SHIFT`` and ``eN = now >>
    EPOCH_SHIFT``, the window holds when ``-WINDOW_BACK <= d <= WINDOW_AHEAD``
-   and the epoch holds when ``eT`` equals ``eN`` or ``eN - 1``. When both hold,
+   and the epoch holds when ``eT`` equals ``eN`` or ``eN - 1`` modulo
+   ``2^(32 - EPOCH_SHIFT)``, so that after the seconds count wraps the epoch
+   before epoch 0 is the last one before the wrap. When both hold,
    the guard hashes the cookie with the tenant's key in slot ``eT[0]``. If the
    hash equals the cookie's hash, the frame passes with ``admitted`` 1 and the
    source is inserted in the allow-list. In every other case the guard sends a
@@ -261,8 +269,10 @@ The master, which is outside the block, must obey these rules.
   master reads back before it repeats a write, because the write may have
   taken effect.
 
-An access reaches its register through a request and acknowledge handshake
-into ``clk``, with two-flop synchronisers both ways. A reset of either side
+An access reaches its register through a request and answer handshake into
+``clk``, with two-flop synchronisers both ways. The core answers each request
+once, either with an acknowledge after the access has taken effect or with a
+refusal, and the node's response follows that answer. A reset of either side
 alone leaves no access pending and repeats none.
 
 Response time
@@ -309,8 +319,9 @@ Register map
 
 Registers are 32 bits. An access is refused when the address is unmapped, when
 it writes a read-only register, or when the table below refuses it. A refused
-access has no effect and is answered with error 1 (and data 0 for a read).
-While the core is in reset every access is answered with error 1. Bits not
+access has no effect and is answered with error 1 (and data 0 for a read), and
+an access answered without error has been made. An access that the core meets
+during its reset is refused (see `Core reset alone`_). Bits not
 named below read 0 and ignore writes. A write-only register reads 0 without an
 error.
 
@@ -336,7 +347,7 @@ Address  Name             Access  Reset       Fields and rules
                                               Answered after the write. Refused while BIST runs.
 0x020    BIST_CTRL        WO                  [0] start. Refused while enable is 1 or while BIST or a seed
                                               change runs.
-0x021    BIST_STATUS      RO      0           [12:0] fail per macro, [16] done, [17] busy
+0x021    BIST_STATUS      RO      0           [12:0] fail per macro, [16] done, [17] busy while March C- runs
 0x040    counters         RO      0           [31:0], one counter at each address up to 0x04F (see `Counters`_)
 =======  ===============  ======  ==========  ==================================================================
 
@@ -347,8 +358,10 @@ change starts is running, and bit 1 (BIST) from the accepted start until the
 clear after the test is running. Bit 0 then stays 1 until that clear ends.
 CTRL, SEED and BIST_CTRL are accepted again as soon as bits 1 and 2 are 0,
 and ``s_axis_tready`` still rises only after the clear. BIST_STATUS fail bits 0 to 7 are the allow-list banks in bank order, bit
-8 the secret table and bits 9 to 12 the buffer macros. A new start clears
-``done`` and the fail bits.
+8 the secret table and bits 9 to 12 the buffer macros. An accepted start
+clears ``done`` and the fail bits at once, so BIST_STATUS reads 0 from the
+accepted start until the new run ends. The wait for the drain before March C-
+shows in STATUS bit 1 alone.
 
 The secret row of a tenant holds slot 0 in bits ``[127:0]`` and slot 1 in
 ``[255:128]``, each as ``{k1, k0}``. Epoch ``e`` uses slot ``e[0]``. To load a
@@ -365,7 +378,8 @@ read returns the count as it was in one core cycle during the access.
 =======  ===================  ===========================================================================
 Address  Name                 Counts
 =======  ===================  ===========================================================================
-0x040    frames_in            each frame accepted at the west edge, once, when its last beat is accepted
+0x040    frames_in            each frame accepted at the west edge, once, when its first beat enters the
+                              stream buffer (the cycle in which CTRL.enable is sampled)
 0x041    pass_disabled        each frame of verdict rule 1
 0x042    pass_host            each frame of verdict rule 2
 0x043    pass_listed          each frame of verdict rule 3
@@ -410,11 +424,15 @@ intervals by at most that number. A running sweep adds to both counters
 while you read them, so to compare them exactly with a count of your own you
 write ``SWEEP_INTERVAL`` to 0 first.
 
-The number of hash jobs per frame depends on the load. Rule 4 takes none,
-rule 5 takes one job, and rule 6 takes one job when the window or the epoch fails. When both
-hold and the verification hash cannot serve as the fresh one, a query that
-meets an idle ring with no job waiting gets its verification and its
-fresh-cookie job side by side, which is two jobs whatever the outcome.
+The number of hash jobs per frame depends on the load. A query's first job,
+and on an idle ring the fresh-cookie job beside it, are issued while its
+lookup runs, so a frame of rule 3 takes the jobs issued before its lookup
+answers, 0 to 2. A listed query with a server cookie takes 2 on an idle ring
+and 1 under load, and one with a client cookie takes 1. Rule 4 takes none,
+rule 5 takes one job, and rule 6 takes one job when the window or the epoch
+fails. When both hold and the verification hash cannot serve as the fresh one,
+a query that meets an idle ring with no job waiting gets its verification and
+its fresh-cookie job side by side, which is two jobs whatever the outcome.
 Otherwise the verification is one job, and a failed hash adds the fresh-cookie
 job unless ``T`` equals ``now``, ``eT`` equals ``eN`` and the reserved bytes
 are zero, in which case the verification hash is sent as the fresh one. Such a
@@ -430,36 +448,44 @@ Lookup, insert and sweep on one row
 -----------------------------------
 
 Every bank access reads its row, compares it in the next cycle and writes it
-back in the cycle after that if anything changed. The bank's port is held by
-the read and by the write only, so a lookup that misses holds it for one
-cycle, and a lookup that hits or an insert for two. Lookups go first, then
-inserts, then the sweep. No access sees a row that another has read and not
-yet written. A lookup sees every insert whose write was made before its read.
-When two queries from one source are in flight, the second may be looked up
-before the first's insert is written. It then misses and is judged by its own
-cookie, and if both are admitted, the second insert is a refresh. A lookup hit
-writes the age 0 back in the cycle after its compare, where the sweep and inserts see it.
+back in the cycle after that if anything changed, and after every lookup hit,
+also at age 0. The bank's port is held by the read and by the write only, so a
+lookup that misses holds it for one cycle, and a lookup that hits or an insert
+for two. Lookups go first, then inserts, then the sweep. No access sees a row
+that another has read and not yet written. A lookup sees every insert whose
+write was made before its read. When two queries from one source are in
+flight, the second may be looked up before the first's insert is written. It
+then misses and is judged by its own cookie, and if both are admitted, the
+second insert is a refresh. A query whose last beat is accepted after the
+admitted frame's first beat is valid at the east edge sees the insert. A
+lookup hit writes the age 0 back in the cycle after its compare, where the
+sweep and inserts see it.
 
 Key write against query reads
 -----------------------------
 
 A KEY_WRITE is a read of the tenant's row, a merge and a write of the whole
 row, made in two cycles in which no query reads the table. A query that reads
-the other slot of that row gets the same key before and after. A query that
-reads the slot being written gets either the whole old key or the whole new
-key, never a mix, and which one is free. You avoid the second case by loading
-a slot only while its epoch cannot be in use.
+the other slot of that row gets the same key before and after. Each hash job
+that reads the slot being written gets the whole old key or the whole new key,
+never a mix, and no later job gets an older key. Which one is free, so a query
+can verify under the old key and make its fresh cookie under the new one. You
+avoid this by loading a slot only while its epoch cannot be in use.
 
 Register writes against traffic
 -------------------------------
 
-``CTRL.enable`` is sampled once per frame, when its first beat is accepted.
-A frame already accepted keeps its rules and finishes, including its insert,
-after the guard is disabled. MAX_AGE, SWEEP_INTERVAL, EPOCH_SHIFT,
-WINDOW_BACK and WINDOW_AHEAD take effect in the core cycle after the write is
-made. A query whose checks run in that cycle may see the old or the new value,
-and the order is free. The same holds for a step of ``sec_time``, so a
-testbench changes it only while no query is in flight.
+``CTRL.enable`` is sampled once per frame, when its first beat enters the
+stream buffer. That is the cycle after the beat is accepted, or later while
+the buffer is full, and always before the west edge accepts the second beat
+after it. A frame already sampled keeps its rules and finishes, including its
+insert, after the guard is disabled. MAX_AGE, EPOCH_SHIFT, WINDOW_BACK and
+WINDOW_AHEAD take effect in the core cycle after the write is made. A query
+whose checks run in that cycle may see the old or the new value, and the order
+is free. The same holds for a step of ``sec_time``, so a testbench changes it
+only while no query is in flight. A new SWEEP_INTERVAL paces each bank from
+its next sweep access, after the wait already running, and 0 stops the sweep
+in the next cycle.
 
 BIST against traffic
 --------------------
@@ -487,8 +513,12 @@ Backpressure on one east stream
 
 Frames leave in arrival order across both streams. When one stream's
 ``tready`` is low, the frame at its head waits, and so does every later frame
-on the other stream. The west edge is held when the buffer or the descriptors
-are full, and no frame is lost.
+on the other stream. The west edge is held when the buffer, the descriptors or
+the verdict controller's queue is full, and no frame is lost. The queue holds 8
+queries at up to six hash stages and 16 at seven or eight. With both east
+streams stalled, the west edge therefore holds after 14 two-beat queries (28
+beats), 13 four-beat queries or 16 one-beat frames at ``HALF_ROUNDS`` 5, and
+after 22 two-beat queries at ``HALF_ROUNDS`` 8.
 
 Core reset alone
 ----------------
@@ -501,17 +531,27 @@ sample is metastable). A beat accepted in the last cycle that
 no beat is accepted while it is in reset. Every frame in flight is
 dropped. A frame on an east stream is cut short, ``tvalid`` falling without
 ``tlast``. The east receivers share ``rst_n`` with the guard and drop it too.
-Registers and counters take their reset values.
+Registers and counters take their reset values. A core reset keeps the secret
+table. KEY0 to KEY3 return to 0, so stage a key again after a reset before you
+write it.
 
 When the core leaves reset, the clear runs for 256 cycles with
-``s_axis_tready`` low, and then ``s_axis_tready`` rises. A beat offered in the
+``s_axis_tready`` low. Counting the first rising edge that samples ``rst_n``
+high as edge 1, ``s_axis_tready`` is high again after edge 261, or after edge
+262 when that sample is metastable. A beat offered in the
 first cycle that ``s_axis_tready`` is high is accepted. The ingress drops
 accepted beats up to and including the first ``tlast``, because the
 classifier may resume in the middle of a frame, and counts them in
-``discarded_beats``. The frame after that ``tlast`` is handled normally. A
-register access that reaches the core during its reset is answered with error
-1. The first access after the core leaves reset is answered normally, also
-while the clear runs.
+``discarded_beats``. The frame after that ``tlast`` is handled normally.
+
+A register access whose request reaches the core while it is in reset (from
+edge 4 of the entry above up to edge 3 counting from the first edge that
+samples ``rst_n`` high) is refused. It is answered with error 1 and has no
+effect. An access that has started when the reset comes is answered as it
+ends. A KEY_WRITE whose secret row is not yet written when the core enters
+reset is cancelled and answered with error 1, and every other access has
+already taken effect and is answered without error. The first access after
+the core leaves reset is answered normally, also while the clear runs.
 
 Ring reset alone
 ----------------

@@ -10,7 +10,8 @@ and otherwise answers it on behalf of the server. A query without a cookie gets
 a truncated reply that sends the client to TCP. A query with a client cookie
 but no valid server cookie gets a BADCOOKIE reply that carries a fresh server
 cookie. A query whose server cookie checks out is passed and its source is
-added to the allow-list, so that its later queries pass without a hash.
+added to the allow-list, so that its later queries pass without a cookie
+check.
 
 The block is built in ASAP7 with its core clock at 1.0625 GHz (941 ps). It is
 placed flat as one level, with about 71,700 cells after synthesis and 13 SRAM
@@ -29,7 +30,9 @@ After a core reset the guard clears its allow-list, which takes 256 cycles, and
 disabled, and every frame passes unchanged with its tags clear. To put it into
 service you load the two SipHash keys of each tenant you serve, set the time
 window, the epoch length, the sweep rate and the maximum age if their reset
-values do not suit you, and then set ``CTRL.enable``. The seed of the
+values do not suit you, and then set ``CTRL.enable``. The secret table keeps
+its keys through a core reset, but the staged key in KEY0 to KEY3 returns to 0,
+so you stage a key again after a reset before you write it. The seed of the
 allow-list can be written only while the guard is disabled, so it is written
 before you enable it.
 
@@ -141,7 +144,11 @@ server cookie, and for a server cookie that fails its window or epoch check. A
 server cookie that passes those checks and then fails its hash needs a second
 job for the fresh cookie, unless the verification hash can be reused (see
 `Cookie hash ring`_). The ring takes one job every ``ceil(20/HALF_ROUNDS)``
-cycles, and the west edge takes one beat per cycle.
+cycles, and the west edge takes one beat per cycle. Frames that need no hash
+are paced by the frame path. A frame held for its verdict (a TC reply or a
+listed pass) takes 3 cycles at two beats, 4 at three and one cycle per beat
+from four beats. Host and disabled frames take one cycle per beat from three
+beats.
 
 ===========  =================  ==============  ===================  ==============
 HALF_ROUNDS  One job (cycles)   One job (Mpps)  Two jobs (cycles)    Two jobs (Mpps)
@@ -181,9 +188,13 @@ which the west edge can accept up to 34 more beats. A hashed frame is at most
 18 beats, because a longer frame is tagged for the host and cut through. The
 worst case is therefore 18 + 34 = 52 beats, and the 64-beat buffer leaves 12
 beats for the skid buffer and the mid-die stage. A frame that carries a query
-is at least two beats, so 64 beats never hold more than 32 frames, and the 32
-descriptors never limit a stream of real queries. Shorter frames can fill the
-descriptors first, and then the west edge simply waits.
+is at least two beats, so 64 beats never hold more than 32 frames. The verdict
+controller queues 8 queries at up to six hash stages and 16 at seven or eight,
+which also limits what the guard holds. While both east streams stall, the
+west edge holds after 14 two-beat queries, 13 four-beat queries or 16 one-beat
+frames at five stages, and after 22 two-beat queries at eight. With the east
+streams ready, floods that mix hashed and short queries run at the rates given
+in `Throughput`_.
 
 Verdicts
 ========
@@ -195,11 +206,11 @@ The exact field checks are listed in *dsv_guard ports and registers*, section
 ===================================================================  ==========================================  ======
 Case                                                                 Outcome                                     Hashes
 ===================================================================  ==========================================  ======
-guard disabled when the first beat is accepted                       pass, tags clear                            0
+guard disabled when the first beat enters the buffer                 pass, tags clear                            0
 not a plain IPv4/UDP/53 standard query, bad name or OPT               pass, host tag                              0
 sparse ``tkeep``                                                     pass, host tag                              0
 DNS message over 512 bytes, or frame over 18 beats                   pass, host tag (cut through)                0
-source in the allow-list                                             pass, age refreshed                         0
+source in the allow-list                                             pass, age refreshed                         0 to 2, the jobs issued before the lookup answers
 no COOKIE option                                                     TC reply                                    0
 client cookie only, or server cookie malformed                       BADCOOKIE reply with a fresh cookie         1
 server cookie valid                                                  pass, admitted, source inserted             1
@@ -228,7 +239,8 @@ four ways per row, and each way is a 26-bit fingerprint with a 6-bit age. Age
 63 marks an empty way. The list holds 8,192 sources.
 
 Every access to a bank reads its row in one cycle, compares it in the next,
-and writes it back in the cycle after that if anything changed. The port is
+and writes it back in the cycle after that if anything changed, and after
+every lookup hit, also at age 0. The port is
 taken only by the read and the write, so the next access may read while the
 previous one compares, and a row that is written is forwarded to the compare
 of the access behind it. A lookup that hits writes the way's age back to 0,
@@ -330,6 +342,9 @@ The secret table is one 64x256 macro with a row per tenant. Slot 0 is bits
 ``{k1, k0}``. The epoch of a time ``t`` is ``t >> EPOCH_SHIFT`` and uses slot
 ``e mod 2``. A verification uses the slot of the cookie's epoch, and a fresh
 cookie is stamped with ``now`` and hashed with the slot of the current epoch.
+The cookie's epoch ``eT`` holds when it equals the current epoch ``eN`` or
+``eN - 1`` modulo ``2^(32 - EPOCH_SHIFT)``, so that after the seconds count
+wraps the epoch before epoch 0 is the last one before the wrap.
 
 ``now`` is ``sec_time``, the chip's 32-bit seconds count, registered at the
 south edge. The window check takes ``d = T - now`` as a signed 32-bit number
@@ -349,34 +364,35 @@ Every slice has one node on a daisy-chained ring that runs on its own 250 MHz
 no ready. A node takes a request whose hop count has run out and forwards every
 other flit two ``ring_clk`` cycles later, so a full loop of 16 slices takes 32
 cycles. The registers live in the core domain and are reached through a
-request and acknowledge handshake with two-flop synchronisers in both
-directions. The node sets the request's write bit, address and data before it
-raises the request and holds them until it takes the next request header or
-is reset. The core reads them only while its synchroniser shows the request
-high, so they have been steady for at least one ``clk`` cycle when an access
-starts.
+request and answer handshake with two-flop synchronisers in both directions.
+The node sets the request's write bit, address and data before it raises the
+request and holds them until it takes the next request header or is reset.
+The core reads them only in the cycle in which an access starts, while its
+synchroniser shows the request high, so they have been steady for at least one
+``clk`` cycle by then.
 
-After a core reset the core serves a request only once it has seen the node's
-request low, so a request that straddles the reset is refused by the node and
-never made. The core reset loads the request's synchroniser with a request
-seen high, and both of its flops hold 1 once the reset has lasted two cycles.
-The core therefore reads a defined request in its first cycle out of reset and
-waits for the node's request to fall. Release 1.1 and earlier left that
-synchroniser without a reset, and from unknown register states the core could read it
-undefined and hang the crossing (run record *Ring hang from unknown register
-states*).
+The core's side of the crossing decides each request once. It answers with one
+of two levels, an acknowledge when the access has taken effect or a refusal
+when it has not, and holds that level until the node's request falls. The node
+builds its response from that level alone, so the response and the effect
+follow from one decision in every order of a core reset against the request,
+the access and the acknowledge. A request that the core sees during its own
+reset is refused. Otherwise the core starts the access in a cycle out of reset
+and acknowledges it from the edge at which it takes effect, which for every
+register but ``KEY_WRITE`` is the edge that starts it. A ``KEY_WRITE`` takes
+effect when its secret row is written, and no cycle of core reset writes the
+row, so a core reset that comes first cancels the key write and the core
+refuses it. The flops that hold the decision take the ring reset and not the
+core reset, so a core reset never clears an answer that the node has still to
+see. The response registers are loaded when the access starts and keep their
+value through a core reset. After either reset the core serves a request only
+once it has seen the node's request low, so no request is served twice.
 
-From release 2.1 the core also sees the ring reset. Its side of the crossing
-has a two-flop synchroniser of ``ring_rst_n`` on ``clk``
-(``u_reg_ring.u_ring_rst_view``), and while its output shows the ring reset,
-``core_ready`` is cleared from the next ``clk`` edge and the core starts no
-access. An access that has already started is served once. So is an access
-whose request meets ``core_ready`` still set in the first cycle in which the
-synchroniser shows the reset. Either access then ends as any access in
-flight ends at a ring reset. The node's reset drops the request, and the core
-finishes the access without an acknowledge. Once the synchroniser shows that the
-ring reset has ended, the core is ready only after it has seen the node's
-request low, as after a core reset.
+The core sees the ring reset through a two-flop synchroniser of
+``ring_rst_n`` on ``clk`` (``u_reg_ring.u_ring_rst_view``). While its output
+shows the ring reset, the decision flops are held in their reset state and the
+core starts no access. A ``KEY_WRITE`` that has already started writes its row
+without an answer, and no other access starts until it has.
 
 ``ring_rst_n`` reaches the node through its three-stage synchroniser on
 ``ring_clk``. The node takes a change at the fourth ``ring_clk`` edge,
@@ -384,20 +400,11 @@ counting the first edge that samples the new level as edge 1, so at least
 12 ns after the change. The core sees the change two ``clk`` edges after it,
 or three when the first sample is metastable, which is at most 2.82 ns. The
 core therefore always sees a ring reset start before the node is reset and
-sees it end before the node leaves reset. The last access that the core can
-start ends by 3.76 ns after ``ring_rst_n`` falls, or by 11.29 ns for a
-``KEY_WRITE``, which takes up to 8 more cycles for its row (*dsv_guard ports
-and registers*, section *Response time*). The node's reset therefore never
-changes the request's fields while the core still uses them. A core that
-leaves its own reset while the node is still unreset finds ``core_ready`` held
-clear, so it starts no access on whatever its request synchroniser holds. It
-becomes ready after the ring reset, once it has seen the request that the
-node's reset drove low. Both resets can therefore be released in either order at power-on
+sees it end before the node leaves reset, so it starts no access on request
+fields that the node's reset is changing. At power-on the crossing stays in
+its reset state until the ring reset has ended and then waits for the node's
+request to be low, so both resets can be released in either order
 (*dsv_guard chip integration*, section *Clocks and resets*).
-
-Release 2.0 has no view of the ring reset in the core. Its request
-synchroniser samples the node again from the core's first clock edge out of
-reset, so at power-on the ring reset must have reached the node by then.
 
 The master must keep to three rules. Only one access may be outstanding on the
 whole ring, because a node's response would otherwise meet a passing flit. It
@@ -425,10 +432,10 @@ Resets
 Each clock domain has its own asynchronous, active-low reset, and each is
 synchronised by a ``rst_sync`` wrapper into synchronous resets. Scan flops have
 no asynchronous reset, so every register in the block is reset synchronously.
-In test mode both synchronised resets are held inactive. From release 2.1 the
-core also samples ``ring_rst_n`` through the two-flop view of the register
-crossing (see `Register ring`_). That view does not reset the core and is not
-held in test mode (see `Test`_).
+In test mode both synchronised resets are held inactive. The core also samples
+``ring_rst_n`` through the two-flop view of the register crossing (see
+`Register ring`_). That view resets only the crossing's decision flops and is
+not held in test mode (see `Test`_).
 
 A core reset alone (``rst_n``) stops the west edge first. ``s_axis_tready`` is
 cleared from its own flop one cycle before the rest of the core enters reset,
@@ -441,17 +448,18 @@ clear has ended, ``s_axis_tready`` rises and the ingress discards beats up to
 and including the first ``tlast``, because the classifier may resume in the
 middle of a frame. It counts them in ``discarded_beats``. Note that a frame
 that happens to start in the first cycle ``s_axis_tready`` is high is discarded
-as well. The register ring keeps running, and a core register access during a
-core reset is answered with an error.
+as well. The register ring keeps running. A register access that the core
+meets during its reset is refused with an error and has no effect, and one
+that the reset cancels is refused too (see `Register ring`_).
 
 A ring reset alone (``ring_rst_n``) is ring-wide, so the master and every node
 reset together. The core keeps running with its configuration, traffic is not
 touched, and the crossing leaves no access pending or repeated. An access that
 was under way may have taken effect in the core even if its response was lost,
 so you read back after a timeout. A node ignores every flit for 3 ``ring_clk``
-cycles after ``ring_rst_n`` rises. In release 2.1 the core's side of the
-crossing also starts no access from shortly after ``ring_rst_n`` falls until
-the ring reset has ended and the node's request has been seen low.
+cycles after ``ring_rst_n`` rises. The core's side of the crossing starts no
+access from two or three ``clk`` edges after ``ring_rst_n`` falls until the
+ring reset has ended and the node's request has been seen low.
 
 Test
 ====
@@ -471,13 +479,12 @@ asserts, exactly as two functional cycles would. The enable logic is itself
 scan-tested, because its inputs are chain flops and its stuck faults change
 what the capture pulse loads.
 
-From release 3.0 the two flops of ``u_reg_ring.u_ring_rst_view`` are a
-synchroniser like the others, so they are plain flops out of the chains (in
-release 2.1 they were spare scan flops joined in metal, with their scan pins
-tied). They take the core clock in every mode and sample ``ring_rst_n`` in
-shift and capture too, since test mode does not hold their input. With
-``ring_rst_n`` high both flops hold 1 and ``core_ready`` captures the value
-that the patterns predict, while a low level makes it capture 0.
+The two flops of ``u_reg_ring.u_ring_rst_view`` are a synchroniser like the
+others, so they are plain flops out of the chains. They take the core clock in
+every mode and sample ``ring_rst_n`` in shift and capture too, since test mode
+does not hold their input. With ``ring_rst_n`` high both flops hold 1 and the
+crossing's decision flops capture the values that the patterns predict, while
+a low level makes them capture their reset values.
 *dsv_guard chip integration*, section *Scan test*, gives what this asks of the
 tester.
 
