@@ -74,8 +74,8 @@ reason = "both resets reach only the first stage of their synchronisers, as in t
 # Register ring handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_ring.ack", "u_reg_ring.core_ready", "u_reg_ring.u_node.req"]
-reason = "request, acknowledge and the core's reset status each pass a two-flop synchroniser"
+from = ["u_reg_ring.ack", "u_reg_ring.refuse", "u_reg_ring.u_node.req"]
+reason = "request, acknowledge and refusal each pass a two-flop synchroniser, and the core holds ack or refuse until the request falls"
 
 [[crossing]]
 scheme = "qualified"
