@@ -132,7 +132,7 @@ equiv: $(LEVEL)/place/detail.odb
 # reachable state, or runs the unit beside its mutated copy, which the job patches from rtl/. The solver's folder is
 # given without the build link, and its files are read from tests/formal. A proof still open after
 # MUTANT_PROOF_BUDGET seconds is stopped and fails.
-MUTANT_PROOFS := lookup_open frame_option_stopped kw_tenant credits_full
+MUTANT_PROOFS := lookup_open frame_option_stopped credits_full
 MUTANT_PROOF_BUDGET ?= 1800
 .PHONY: mutant-proofs mutant-equiv
 mutant-proofs: $(foreach proof,$(MUTANT_PROOFS),$(LEVEL)/formal/$(proof).proof)
@@ -142,8 +142,6 @@ $(LEVEL)/formal/%.proof: tests/formal/%.sby tests/formal/%.sv tests/formal/icg_m
 	@work=$$(realpath $(@D))/$*; cd tests/formal && \
 		timeout $(MUTANT_PROOF_BUDGET) sby -f -d $$work $*.sby prove > $$work.log 2>&1; status=$$?; \
 		grep -E "summary: (engine|Elapsed clock|  failed)|DONE" $$work.log; exit $$status
-
-$(LEVEL)/formal/kw_tenant.proof: tests/formal/kw_tenant.patch
 
 # Proof that every lookup of the parser's name and option tables reads a table loaded from its own beat
 # The tables load only on beats that the walks can read. Task broken of the job fails on a copy of the parser in
@@ -159,6 +157,7 @@ mutant-equiv:
 # Each unit's synthesis is compared with release 2.1's RTL of that unit, each clock gate read as the load enable of
 # its registers, registers paired where every one keeps its value and free from reset where data gating lets some
 # differ. A unit that gives no answer within RELEASE_EQUIV_BUDGET seconds is undecided and fails the target.
+# Release 2.1's copy first takes the functional mends of 27c332f from tests/equiv/release_mends.patch.
 .PHONY: equiv-release
 equiv-release:
 	$(call release_equivalence,$(LEVEL)/release_equiv)
@@ -230,8 +229,9 @@ hash-ring: $(HASH_RING_RTL) $(CELL_MODELS) tests/hash_ring_tb.sv
 # answer. Every case must pass on every design, and a case without a verdict fails. A netlist case takes a few
 # seconds, compile included.
 # RING_RESET_CASES picks cases, RING_RESET_DESIGNS picks designs (rtl, synth, final), and RING_RESET_PLUSARGS passes
-# options to the testbench, such as +cut_delay=2. Release 2.0's synthesized netlist, which lacks the core's view of
-# the ring reset, fails the three coreN_after cases.
+# options to the testbench, such as +cut_delay=2. The probes name the flops of the crossing of 27c332f, so an older
+# design fails to elaborate. With the probes of that time, release 2.0's synthesized netlist, which lacks the core's
+# view of the ring reset, failed the three coreN_after cases.
 RING_RESET := $(BUILD)/ring_reset
 RING_RESET_PLUSARGS ?=
 RING_RESET_SYNTH ?= $(NETLIST)
@@ -320,9 +320,10 @@ clear-assertions: $(RTL) $(BENCH_FILES) tests/clear_assertions.svh design.json $
 	if [ $$status -eq 0 ]; then echo "clear assertions: PASS, $$runs runs"; else echo "clear assertions: FAIL"; fi; \
 	exit $$status
 
-# Request data against the proof of the kw_tenant mutant
+# Request data against the register ring's rules
 # The guard testbench's twelve runs on the RTL, with the assertions of tests/request_assertions.sv bound into
-# reg_block, which check the proof's three assumptions in every clk cycle. Every run must end with BENCH PASS and
+# reg_block, which check in every clk cycle that the request's data are steady when an access starts and while a key
+# write waits. Every run must end with BENCH PASS and
 # report its checks with no failure, and a run without both lines fails. The assertions stay out of the bench that
 # sign-off runs, because its rules keep that bench outside the design.
 # RTL names another design, such as release 2.0's RTL, whose resets run fails the key write rule.
@@ -643,7 +644,8 @@ signoff:
 # The read-back checks need the parasitics of the sign-off run that judged the layout (VIEWS_SPEF_DIR).
 own-checks:
 	$(MAKE) scan-flush xcheck routed-check spare-check views views-check ring-reset bench-refusal \
-		clear-assertions bench-requests SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
+		clear-assertions bench-requests ring-answer bist-status epoch-wrap key-write-reset key-write-reset-mutant \
+		SCAN_NETLIST=$(LEVEL)/final/dsv_guard.v
 
 # Power estimate of a layout stage
 # The workload runs on the stage's netlist, written from its database, and the activity of every cell pin is kept
@@ -799,3 +801,153 @@ routed-picture: $(LEVEL)/final/routed.png
 
 # Keep the stamps of pattern rules, which make would otherwise delete as intermediate files
 .PRECIOUS: $(LEVEL)/checks/%.sha $(LEVEL)/power_lib/%.sha $(VIEWS)/sdc_%.sha $(VIEWS)/lib_%.sha $(LEVEL)/arrivals/%.sha
+
+# Port tests of the ring answer, the BIST status and the cookie epoch
+# Each case of a test powers on in its own simulation, on the RTL, the synthesized netlist and the final netlist, and
+# prints its own verdict and a line a trial. Every case must pass on every design, and a case without a verdict fails.
+# A netlist case takes a few seconds, compile included. For each test, X_CASES picks cases, X_DESIGNS picks designs
+# (rtl, synth, final), X_RTL, X_SYNTH and X_FINAL name the files of each design, so that another design can be run,
+# and X_PLUSARGS passes options to the testbench.
+PORT_TEST_FILES := tb/dsv_tb_pkg.sv $(MACRO_MODELS) $(CELL_MODELS)
+PORT_TEST_BENCH := $(PORT_TEST_FILES) tests/guard_ports.svh scripts/port_cases.py
+
+# Run the cases of tests/NAME_tb.sv into $(BUILD)/NAME, with the variables that start with PREFIX
+# $(call port_test,NAME,PREFIX)
+define port_test
+	@rm -rf $(BUILD)/$(1) && mkdir -p $(addprefix $(BUILD)/$(1)/,$($(2)_DESIGNS))
+	$(if $(filter synth,$($(2)_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $($(2)_SYNTH) \
+		> $(BUILD)/$(1)/synth.v)
+	$(if $(filter final,$($(2)_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $($(2)_FINAL) \
+		> $(BUILD)/$(1)/final.v)
+	@for case in $($(2)_CASES); do \
+		echo "$(subst _, ,$(1)): $$case"; \
+		for design in $($(2)_DESIGNS); do \
+			if [ $$design = rtl ]; then \
+				timeout $(SIM_TIMEOUT) $(call simulate,$(1)_tb,-Itests $(PORT_TEST_FILES) $($(2)_RTL) \
+					tests/$(1)_tb.sv +case=$$case $($(2)_PLUSARGS),$(BUILD)/$(1)/rtl/$$case.log) || true; \
+			else \
+				timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,$(1)_tb,GATE_LEVEL,-Itests $(PORT_TEST_FILES) \
+					$(BUILD)/$(1)/$$design.v tests/$(1)_tb.sv +case=$$case $($(2)_PLUSARGS),$(BUILD)/$(1)/$$design/$$case.log) \
+					|| true; \
+			fi; \
+		done; \
+	done
+	python3 scripts/port_cases.py $(BUILD)/$(1) --label "$(subst _, ,$(1))" --cases $($(2)_CASES) \
+		--designs $($(2)_DESIGNS)
+endef
+
+# Ring answers across a core reset
+# A request that the core meets in its reset must be answered with error 1 and have no effect, and any other must be
+# made and answered without error. write_release and read_release move the header of an access to MAX_AGE from 40
+# clk cycles before the rise of rst_n to 8 after, by half a cycle a trial (+step_ps=N sets the step), and read MAX_AGE
+# after the clear. key_write_early and key_write_late cut a KEY_WRITE of a tenant's current slot by a core reset that
+# falls 1 to 5 clk cycles after the header, before the request reaches the core, or 12 to 22 cycles, across the turn
+# from a refused write to one made before the reset, and stays low 5 to 12 cycles. Times count from the ring_clk edge
+# that takes the header, 2 ns after the master drives it. The key in each slot is then read from the fresh cookie of a
+# BADCOOKIE reply. The RTL of 882acf6 fails every case: it answers writes that meet the end of the reset with
+# error 1 and makes them, refuses reads that reach the core after it, and answers cut key writes with error 1 while
+# writing the zero or the new key.
+RING_ANSWER_RTL ?= $(RTL)
+RING_ANSWER_SYNTH ?= $(NETLIST)
+RING_ANSWER_FINAL ?= $(LEVEL)/final/dsv_guard.v
+RING_ANSWER_CASES ?= write_release read_release key_write_early key_write_late
+RING_ANSWER_DESIGNS ?= rtl synth final
+RING_ANSWER_PLUSARGS ?=
+.PHONY: ring-answer
+ring-answer: $(RING_ANSWER_RTL) $(PORT_TEST_BENCH) tests/ring_answer_tb.sv \
+		$(if $(filter synth,$(RING_ANSWER_DESIGNS)),$(RING_ANSWER_SYNTH)) \
+		$(if $(filter final,$(RING_ANSWER_DESIGNS)),$(RING_ANSWER_FINAL))
+	$(call port_test,ring_answer,RING_ANSWER)
+
+# BIST status after a new start
+# With the guard disabled, a first run must end with BIST_STATUS at 0x10000. A second start is then held for 2,000
+# clk cycles, by four frames waiting behind two stalled east streams (stalled_east) or by a frame left open at the
+# west edge (open_frame), and every read of BIST_STATUS in that time must be 0. The second run must then end at
+# 0x10000 again. The RTL of 882acf6 keeps done set until the run begins, and fails both cases.
+BIST_STATUS_RTL ?= $(RTL)
+BIST_STATUS_SYNTH ?= $(NETLIST)
+BIST_STATUS_FINAL ?= $(LEVEL)/final/dsv_guard.v
+BIST_STATUS_CASES ?= stalled_east open_frame
+BIST_STATUS_DESIGNS ?= rtl synth final
+BIST_STATUS_PLUSARGS ?=
+.PHONY: bist-status
+bist-status: $(BIST_STATUS_RTL) $(PORT_TEST_BENCH) tests/bist_status_tb.sv \
+		$(if $(filter synth,$(BIST_STATUS_DESIGNS)),$(BIST_STATUS_SYNTH)) \
+		$(if $(filter final,$(BIST_STATUS_DESIGNS)),$(BIST_STATUS_FINAL))
+	$(call port_test,bist_status,BIST_STATUS)
+
+# Cookie epochs across the wrap of sec_time
+# A valid cookie of the last epoch before the seconds count wraps must be admitted while the count reads a time of
+# epoch 0, and its source then passes as listed: wrap4, wrap12, wrap20 and wrap31 run this at those values of
+# EPOCH_SHIFT. no_wrap admits a cookie of the current and of the previous epoch away from the wrap, and two_back
+# refuses one two epochs back across the wrap, with WINDOW_BACK opened to three epochs so that the epoch check alone
+# refuses it. The RTL of 882acf6 fails the four wrap cases and passes the other two.
+EPOCH_WRAP_RTL ?= $(RTL)
+EPOCH_WRAP_SYNTH ?= $(NETLIST)
+EPOCH_WRAP_FINAL ?= $(LEVEL)/final/dsv_guard.v
+EPOCH_WRAP_CASES ?= no_wrap wrap4 wrap12 wrap20 wrap31 two_back
+EPOCH_WRAP_DESIGNS ?= rtl synth final
+EPOCH_WRAP_PLUSARGS ?=
+.PHONY: epoch-wrap
+epoch-wrap: $(EPOCH_WRAP_RTL) $(PORT_TEST_BENCH) tests/epoch_wrap_tb.sv \
+		$(if $(filter synth,$(EPOCH_WRAP_DESIGNS)),$(EPOCH_WRAP_SYNTH)) \
+		$(if $(filter final,$(EPOCH_WRAP_DESIGNS)),$(EPOCH_WRAP_FINAL))
+	$(call port_test,epoch_wrap,EPOCH_WRAP)
+
+# Key write at the end of a core reset
+# Each case loads distinct keys into both slots of tenant 0 and of tenant 45 and makes 31 trials. Each trial holds
+# rst_n low for 40 clk cycles and releases it so that the request of a KEY_WRITE of one of tenant 45's slots reaches the
+# core's synchroniser from 15 clk edges before the reset ends to 15 after it, one trial at each edge. Queries at the
+# ports then check that the other slot holds its key and that the written slot holds the zero key after an answer
+# without error, or its old key after error 1. Case slot0 writes slot 0 and case slot1 writes slot 1. Every case must
+# pass on the RTL, the synthesized netlist and the final netlist, and a case without a verdict fails. A case takes
+# under 15 seconds on the final netlist, compile included.
+# KEY_WRITE_RESET_CASES picks cases, KEY_WRITE_RESET_DESIGNS picks designs (rtl, synth, final), and
+# KEY_WRITE_RESET_PLUSARGS passes options to the testbench, such as +tenant=18 or +first=-2 +last=2.
+KEY_WRITE_RESET := $(BUILD)/key_write_reset
+KEY_WRITE_RESET_PLUSARGS ?=
+KEY_WRITE_RESET_SYNTH ?= $(NETLIST)
+KEY_WRITE_RESET_FINAL ?= $(LEVEL)/final/dsv_guard.v
+KEY_WRITE_RESET_BENCH := tb/dsv_tb_pkg.sv $(MACRO_MODELS) $(CELL_MODELS) tests/key_write_reset_tb.sv
+KEY_WRITE_RESET_CASES ?= slot0 slot1
+KEY_WRITE_RESET_DESIGNS ?= rtl synth final
+.PHONY: key-write-reset key-write-reset-mutant
+key-write-reset: $(RTL) $(KEY_WRITE_RESET_BENCH) scripts/key_write_reset.py \
+		$(if $(filter synth,$(KEY_WRITE_RESET_DESIGNS)),$(KEY_WRITE_RESET_SYNTH)) \
+		$(if $(filter final,$(KEY_WRITE_RESET_DESIGNS)),$(KEY_WRITE_RESET_FINAL))
+	@rm -rf $(KEY_WRITE_RESET) && mkdir -p $(addprefix $(KEY_WRITE_RESET)/,$(KEY_WRITE_RESET_DESIGNS))
+	$(if $(filter synth,$(KEY_WRITE_RESET_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' \
+		$(KEY_WRITE_RESET_SYNTH) > $(KEY_WRITE_RESET)/synth.v)
+	$(if $(filter final,$(KEY_WRITE_RESET_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' \
+		$(KEY_WRITE_RESET_FINAL) > $(KEY_WRITE_RESET)/final.v)
+	@for case in $(KEY_WRITE_RESET_CASES); do \
+		echo "key write reset: $$case"; \
+		for design in $(KEY_WRITE_RESET_DESIGNS); do \
+			if [ $$design = rtl ]; then \
+				timeout $(SIM_TIMEOUT) $(call simulate,key_write_reset_tb,$(RTL) $(KEY_WRITE_RESET_BENCH) +case=$$case \
+					$(KEY_WRITE_RESET_PLUSARGS),$(KEY_WRITE_RESET)/rtl/$$case.log) || true; \
+			else \
+				timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,key_write_reset_tb,GATE_LEVEL, \
+					$(KEY_WRITE_RESET)/$$design.v $(KEY_WRITE_RESET_BENCH) +case=$$case $(KEY_WRITE_RESET_PLUSARGS), \
+					$(KEY_WRITE_RESET)/$$design/$$case.log) || true; \
+			fi; \
+		done; \
+	done
+	python3 scripts/key_write_reset.py $(KEY_WRITE_RESET) --cases $(KEY_WRITE_RESET_CASES) \
+		--designs $(KEY_WRITE_RESET_DESIGNS)
+
+# The same cases on the RTL with the kw_tenant mutant, which must fail them
+# The copy of reg_block is patched as the mutant proof patches it and keeps its module name. The mutant reads tenant
+# 0's row for a key write started in the first core cycle out of reset, so it fails the trial at offset 0 of each case.
+KEY_WRITE_RESET_MUTANT := $(BUILD)/key_write_reset_mutant
+key-write-reset-mutant: $(RTL) $(KEY_WRITE_RESET_BENCH) tests/formal/kw_tenant.patch scripts/key_write_reset.py
+	@rm -rf $(KEY_WRITE_RESET_MUTANT) && mkdir -p $(KEY_WRITE_RESET_MUTANT)/mutant
+	patch -s -o $(KEY_WRITE_RESET_MUTANT)/reg_block.v rtl/reg_block.v tests/formal/kw_tenant.patch
+	sed -i 's/^module reg_block_mutant\b/module reg_block/' $(KEY_WRITE_RESET_MUTANT)/reg_block.v
+	@for case in $(KEY_WRITE_RESET_CASES); do \
+		echo "key write reset mutant: $$case"; \
+		timeout $(SIM_TIMEOUT) $(call simulate,key_write_reset_tb,$(filter-out rtl/reg_block.v,$(RTL)) \
+			$(KEY_WRITE_RESET_MUTANT)/reg_block.v $(KEY_WRITE_RESET_BENCH) +case=$$case $(KEY_WRITE_RESET_PLUSARGS), \
+			$(KEY_WRITE_RESET_MUTANT)/mutant/$$case.log) || true; \
+	done
+	python3 scripts/key_write_reset.py $(KEY_WRITE_RESET_MUTANT) --cases $(KEY_WRITE_RESET_CASES) --designs mutant

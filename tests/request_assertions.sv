@@ -1,10 +1,9 @@
 // Register request assertions
 
 // Hold the register block's request data to the rules of the register ring
-// The data have been steady for a cycle when an access starts and stay steady while a key write waits for its row, and
-// no access starts in the cycle after a core reset cycle (*Haleakala-DSV guard*, section *Register ring*). The proof
-// of the kw_tenant mutant assumes all three. The checks start at the first core reset, and an unknown start or key
-// write after it fails as well.
+// The data have been steady for a cycle when an access starts and stay steady while a key write waits for its row
+// (*Haleakala-DSV guard*, section *Register ring*). The checks start at the first core reset, and an unknown start or
+// key write after it fails as well.
 module reg_block_request_assertions (
   input wire        clk,
   input wire        rst,
@@ -18,7 +17,6 @@ module reg_block_request_assertions (
   int key_writes = 0;
   int failures = 0;
   logic [31:0] wdata_last;
-  logic rst_last;
 
   // Count every failure and print the first ten
   function automatic void fail(string message);
@@ -35,13 +33,10 @@ module reg_block_request_assertions (
         key_writes++;
       start_steady: assert (acc_start === 1'b0 || (acc_start === 1'b1 && acc_wdata === wdata_last))
         else fail($sformatf("acc_start %b with acc_wdata 0x%08h after 0x%08h", acc_start, acc_wdata, wdata_last));
-      start_after_reset: assert (acc_start === 1'b0 || rst_last === 1'b0)
-        else fail($sformatf("acc_start %b in the cycle after a core reset cycle", acc_start));
       key_write_steady: assert (kw_valid === 1'b0 || (kw_valid === 1'b1 && acc_wdata === wdata_last))
         else fail($sformatf("acc_wdata 0x%08h after 0x%08h while kw_valid is %b", acc_wdata, wdata_last, kw_valid));
     end
     wdata_last <= acc_wdata;
-    rst_last <= rst;
 
     // Arm at a core reset
     if (rst === 1'b1)

@@ -61,17 +61,22 @@ module ring_reset_tb;
   always #(RING_PERIOD_PS * 1ps / 2) ring_clk = ~ring_clk;
   always #(SCAN_PERIOD_NS / 2) scan_clk = ~scan_clk;
 
-  // Reach the crossing's request synchroniser and the core's access state
-  // The core's access strobe is combinational and is gone in the netlists, so the test counts the accesses that the
-  // core starts from its handshake state flops, whose register names synthesis keeps: an access starts at a clk edge
-  // where core_state leaves 0. The netlists hold those flops with an inverted output only.
+  // Reach the crossing's request synchroniser and the core's answer state
+  // The core's access strobe is combinational and is gone in the netlists, so the test reads the crossing's state
+  // flops, whose register names synthesis keeps. An access starts at a clk edge where core_state leaves 0 with refuse
+  // still 0, and a refusal at one where it leaves 0 as refuse rises. The netlists hold those flops with an inverted
+  // output only.
 `ifdef GATE_LEVEL
   wire request_sync = dut.\u_reg_ring.u_req_sync .q;
-  wire [1:0] core_state = ~{dut.\u_reg_ring.core_state[1]$_SDFFE_PP0P_ .QN,
-                            dut.\u_reg_ring.core_state[0]$_SDFFE_PP0P_ .QN};
+  wire [1:0] core_state = ~{dut.\u_reg_ring.core_state[1]$_DFFE_PP_ .QN,
+                            dut.\u_reg_ring.core_state[0]$_DFFE_PP_ .QN};
+  wire core_ack = ~dut.\u_reg_ring.ack$_DFFE_PP_ .QN;
+  wire core_refuse = ~dut.\u_reg_ring.refuse$_DFFE_PP_ .QN;
 `else
   wire request_sync = dut.u_reg_ring.u_req_sync.q;
   wire [1:0] core_state = dut.u_reg_ring.core_state;
+  wire core_ack = dut.u_reg_ring.ack;
+  wire core_refuse = dut.u_reg_ring.refuse;
 `endif
 
   string case_name;
@@ -84,34 +89,49 @@ module ring_reset_tb;
     if (errors <= 20) $display("ring reset: error at %0.3f ns: %s", $realtime, message);
   endtask
 
-  // Count the accesses that the core starts against the master's requests
-  // A request is open from its header until the core starts it, or until a ring reset ends, after which the node has
-  // dropped it. A start without an open request was made before the first request or a second time.
+  // Count the accesses that the core starts and the requests that it refuses against the master's requests
+  // A request is open from its header until the core starts or refuses it, or until a ring reset ends, after which the
+  // node has dropped it. A start without an open request was made before the first request or a second time.
   bit core_watching = 0;
   bit request_open = 0;
+  bit request_refused = 0;
   int requests = 0;
   int starts = 0;
+  int refusals = 0;
   int unknown_states = 0;
   int unknown_requests = 0;
   int core_edges = 0;
   logic [1:0] last_state = 2'd0;
+  logic last_ack = 0;
+  logic last_refuse = 0;
   always @(negedge clk) if (core_watching) begin
     core_edges++;
     if ($isunknown(request_sync)) unknown_requests++;
-    if ($isunknown(core_state)) begin
+    if ($isunknown({core_state, core_ack, core_refuse})) begin
       unknown_states++;
       if (unknown_states == 1)
-        fail($sformatf("the core's access state is unknown %0d clk edges after rst_n rose", core_edges));
+        fail($sformatf("the core's answer state is unknown %0d clk edges after rst_n rose", core_edges));
     end else begin
       if (last_state == 2'd0 && core_state != 2'd0) begin
-        starts++;
-        if (!request_open)
-          fail(requests == 0 ? "the core started an access before the master's first request"
-                             : $sformatf("the core started an access with no request open, after %0d requests",
-                                         requests));
+        if (core_refuse && !last_refuse) begin
+          refusals++;
+          if (!request_open) fail("the core refused a request with no request open");
+          request_refused = request_open;
+        end else if (core_refuse || (core_state == 2'd2 && (!core_ack || last_ack))) begin
+          fail($sformatf("core_state left 0 for %0d with ack %0d to %0d and refuse %0d to %0d", core_state, last_ack,
+                         core_ack, last_refuse, core_refuse));
+        end else begin
+          starts++;
+          if (!request_open)
+            fail(requests == 0 ? "the core started an access before the master's first request"
+                               : $sformatf("the core started an access with no request open, after %0d requests",
+                                           requests));
+        end
         request_open = 0;
       end
       last_state = core_state;
+      last_ack = core_ack;
+      last_refuse = core_refuse;
     end
   end
 
@@ -139,6 +159,7 @@ module ring_reset_tb;
     ring_in_data = {1'b0, write, 2'b00, 4'd0, 12'd0, address};
     requests++;
     request_open = 1;
+    request_refused = 0;
     @(negedge ring_clk);
     if (write) begin
       ring_in_data = wdata;
@@ -150,22 +171,38 @@ module ring_reset_tb;
 
   // Send one access and wait for its response
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit answered);
+                        output logic [31:0] rdata, output bit answered, output bit error);
     int waited;
     logic [31:0] header;
     send(write, address, wdata);
 
     // Poll on the rising edge, half a cycle after the collector
     answered = 0;
+    error = 0;
     rdata = 0;
     for (waited = 0; waited < RING_TIMEOUT && flits.size() == 0; waited++) @(posedge ring_clk);
     if (flits.size() == 0) return;
     header = flits.pop_front();
+
+    // Take error 1 as the answer to a refusal, which no case here may meet, since none sends to a core in reset
+    if (header === {1'b1, write, 1'b1, 1'b0, 4'd0, 12'd0, address}) begin
+      answered = 1;
+      error = 1;
+      if (!request_refused) fail($sformatf("access to 0x%03h answered with error 1 and not refused", address));
+      else fail($sformatf("access to 0x%03h refused with error 1, and no case here sends to a core in reset", address));
+      if (!write) begin
+        @(posedge ring_clk);
+        rdata = flits.size() == 0 ? 'x : flits.pop_front();
+        if (rdata !== 0) fail($sformatf("read of 0x%03h answered with error 1 and data 0x%08h", address, rdata));
+      end
+      return;
+    end
     if (header !== {1'b1, write, 1'b0, 1'b0, 4'd0, 12'd0, address}) begin
       fail($sformatf("access to 0x%03h answered with header 0x%08h", address, header));
       return;
     end
-    if (request_open) fail($sformatf("access to 0x%03h answered without an access in the core", address));
+    if (request_open || request_refused)
+      fail($sformatf("access to 0x%03h answered without an access in the core", address));
     if (!write) begin
       @(posedge ring_clk);
       if (flits.size() == 0) begin
@@ -179,11 +216,10 @@ module ring_reset_tb;
 
   task automatic read_register(input logic [11:0] address, input string name, output logic [31:0] data);
     bit answered;
-    access(0, address, 0, data, answered);
-    if (!answered) begin
-      fail($sformatf("read of %s got no response in %0d ring_clk cycles", name, RING_TIMEOUT));
-      data = 'x;
-    end
+    bit error;
+    access(0, address, 0, data, answered, error);
+    if (!answered) fail($sformatf("read of %s got no response in %0d ring_clk cycles", name, RING_TIMEOUT));
+    if (!answered || error) data = 'x;
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string name);
@@ -197,9 +233,10 @@ module ring_reset_tb;
   task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input string name);
     logic [31:0] unused;
     bit answered;
-    access(1, address, data, unused, answered);
+    bit error;
+    access(1, address, data, unused, answered, error);
     if (!answered) fail($sformatf("write of %s got no response in %0d ring_clk cycles", name, RING_TIMEOUT));
-    else $display("ring reset: %s written with 0x%08h", name, data);
+    else if (!error) $display("ring reset: %s written with 0x%08h", name, data);
   endtask
 
   // Pulse ring_rst_n for its least hold, from a falling ring_clk edge
@@ -335,12 +372,12 @@ module ring_reset_tb;
 
     repeat (4) @(negedge ring_clk);
     if (flits.size() != 0) fail($sformatf("%0d stray flits after the last access", flits.size()));
-    // Every answered request was started once, and only the cut write may be missing
+    // Every answered request was started or refused once, and only the cut write may be missing
     lost = case_name == "ring_waiting" ? 1 : 0;
-    if (starts > requests || starts < requests - lost)
-      fail($sformatf("the core started %0d accesses for %0d requests", starts, requests));
-    $display("ring reset: %0d requests, %0d accesses started, %0d clk edges watched, %0d with an unknown request",
-             requests, starts, core_edges, unknown_requests);
+    if (starts + refusals > requests || starts + refusals < requests - lost)
+      fail($sformatf("the core started %0d accesses and refused %0d for %0d requests", starts, refusals, requests));
+    $display("ring reset: %0d requests, %0d accesses started, %0d refused, %0d clk edges watched, %0d with %s",
+             requests, starts, refusals, core_edges, unknown_requests, "an unknown request");
     if (errors != 0) begin
       $display("ring reset case %s: FAIL, %0d errors, first: %s", case_name, errors, first_error);
       $error("ring reset: FAIL");
