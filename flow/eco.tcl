@@ -39,11 +39,58 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
 }
 
+# Take out hold buffers that the routed paths no longer need
+# The hold repairs at the clock tree and after global routing pad on estimated wires. On the layout of 27c332f two of
+# their buffers stood in front of registers of the parser's name walk, 25 ps each at the slow corner, while the paths
+# that they padded held by 26 ps at the fast corner once routed, and the walk kept 16 ps of setup against the 30 ps
+# goal. A hold buffer that drives the data pin of a path under the setup margin is taken out, and it goes back in
+# unless the pin then keeps the hold margin and gains setup slack.
+proc hold_buffer_of {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        if {[regexp {^hold[0-9]+$} [get_full_name $inst]] && [regexp {^BUF} [get_property $inst ref_name]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+proc unpad_setup_paths {} {
+    global eco_setup_margin unpad_hold_margin
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $eco_setup_margin] {
+        lappend ends [get_full_name [$path pin]]
+    }
+    set removed 0
+    foreach name $ends {
+        set pin [get_pins $name]
+        while {[set buffer [hold_buffer_of $pin]] ne ""} {
+            set buffer_name [get_full_name $buffer]
+            set cell [get_property $buffer ref_name]
+            set setup_before [get_property $pin slack_max]
+            remove_buffers $buffer_name
+            set setup_after [get_property $pin slack_max]
+            set hold_after [get_property $pin slack_min]
+            if {$hold_after < $unpad_hold_margin || $setup_after <= $setup_before} {
+                insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_back -net_name hold_back
+                puts [format "eco flow: %s kept before %s (hold %.1f ps, setup %.1f ps without it)" $buffer_name \
+                    $name $hold_after $setup_after]
+                break
+            }
+            puts [format "eco flow: %s taken out before %s, setup %.1f to %.1f ps, hold %.1f ps" $buffer_name $name \
+                $setup_before $setup_after $hold_after]
+            incr removed
+        }
+    }
+    puts "eco flow: $removed hold buffers taken out"
+}
+
 # Repair slew, setup and hold on the routed design
 # Fillers make way for the new and resized cells, which are then legalized with the rest held in place.
 remove_fillers
 global_route -start_incremental
 if {$round eq "flow"} {
+    unpad_setup_paths
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 2
     repair_timing -hold -hold_margin 0 -max_buffer_percent 5

@@ -102,6 +102,9 @@ set route_overflow_limit 200
 # 3.0 asks in func and capture.
 set eco_setup_margin 40.0
 set vt_recovery_margin 45.0
+# A hold buffer on a path under the setup margin is taken out where its data pin keeps 10 ps of hold slack at the fast
+# corner on the flow's own extraction, which leaves room for sign-off's extraction to read a little less.
+set unpad_hold_margin 10.0
 set shift_hold_margin 5.0
 set shift_hold_cell BUFx2_ASAP7_75t_R
 set shift_hold_step 10.0
