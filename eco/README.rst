@@ -21,7 +21,10 @@ Folder     ECO                                         Runs at        Record
 
 In each folder the patches stood in ``eco/``, ``flow/`` and ``scripts/`` kept
 their names, and the sign-off configurations stood in ``signoff/``. ECO 2's
-layout hooks are ``tools/eco_hooks.tcl``. To run an ECO, you clone the
+layout hooks are ``tools/eco_hooks.tcl``. The scripts that both ECOs share with
+main, unchanged, stand only in main's ``scripts/`` (``eco_cones.py``,
+``eco_read_fault.py``, and ECO 2's ``eco_picture.py``), and ECO 2 used ECO 1's
+``scripts/eco_design.py``. To run an ECO, you clone the
 repository, check out its commit and run ``make signoff
 SIGNOFF_FLAGS=--release`` there, which builds the base layout, the ECO on its
 database and both sign-offs.
