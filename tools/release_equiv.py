@@ -8,6 +8,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
 import time
 
 from mutant_equiv import libraries, run
@@ -100,6 +101,29 @@ def add_held_inputs(golden, candidate, top):
             golden[name] = text[:start] + lines + text[start:]
         return added
     fail(f"no module {top} in release 2.1's RTL")
+
+
+# Apply the functional mends to release 2.1's copy
+# The units mended since release 3.0 can no longer equal release 2.1's RTL, so its copy takes the same mends and the
+# proof still covers the clock gating alone.
+def apply_mends(texts, patch):
+    with tempfile.TemporaryDirectory() as folder:
+        for name, text in texts.items():
+            os.makedirs(os.path.join(folder, os.path.dirname(name)), exist_ok=True)
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(text)
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                                 "-d", folder, "-i", patch], capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"{patch} does not apply to release 2.1's RTL: {(result.stdout + result.stderr).strip()}")
+        changed = re.findall(r"^patching file (\S+)", result.stdout, re.M)
+        strange = [name for name in changed if name not in texts]
+        if strange:
+            fail(f"{patch} patches {' '.join(strange)}, which is no design file")
+        for name in changed:
+            with open(os.path.join(folder, name)) as handle:
+                texts[name] = handle.read()
+    return changed
 
 
 def write_sources(texts, folder):
@@ -257,6 +281,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1200, help="seconds for each proof")
     parser.add_argument("--only", action="append", help="unit of the table")
+    parser.add_argument("--mends", default=os.path.join(ROOT, "tests/equiv/release_mends.patch"),
+                        help="patch of the functional mends for release 2.1's copy, '' for none")
     parser.add_argument("--change", nargs=3, metavar=("FILE", "ORIGINAL", "CHANGED"),
                         help="change release 3.0's copy, such as an enable with a term removed")
     parser.add_argument("--free", action="append", default=[], help="unit to compare with free registers from reset")
@@ -285,6 +311,11 @@ def main():
 
     # Read both releases
     golden = {path: git_show(args.golden, path) for path in files}
+    if args.mends:
+        if not os.path.isfile(args.mends):
+            fail(f"missing patch {args.mends}")
+        mended = apply_mends(golden, os.path.realpath(args.mends))
+        log(f"mended release 2.1's {' '.join(mended)} with {os.path.relpath(args.mends, ROOT)}")
     candidate = {}
     for path in files:
         with open(os.path.join(ROOT, path)) as handle:
