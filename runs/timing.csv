@@ -58,3 +58,5 @@ m20,52f261e + edits,routed (functional ECO round),31.8,0,0.2,68490,13,0,26367,"m
 m21,dddb42c,routed (functional ECO round),31.8,0,1.4,68490,13,0,26367,"m20 with the hold-safe SLVT swaps of the routed round (181 of 182 kept); own spare check passes, 1,750 spares in 67 clusters, every logic cell within 23.1 um of a spare of each type (19.5 um of any); whole sign-off with --record of a clean-checkout build (same final DEF): SIGNOFF FAIL on goals, setup 29.84 ps at SS in func and capture (s_axis_tkeep[26] into u_ingress.capture_keep[26], with the same data cells and delays as m20; the port's reference clock arrival, the register pin that sign-off's SDC procedure at_mean_arrival picks, moved 2.4 ps later; the refused swap was that of u_ingress.capture_keep[14]), 26 groups passed, VDD and VSS as m20; not adopted"
 m22,fc22031,routed (functional ECO round),31.8,0,0.2,68490,13,0,26367,"m20 with a second hold repair after the routed round's threshold swaps in place of the hold guard, run only where hold misses; none missed here, and the routed round's DEF equals m20's"
 m19b,fc22031 + edits,routed (functional ECO round),29.9,0,6.3,68490,6,0,,"m19 (the tree builder's evening-out round) with the routed round of fc22031: the second hold repair after the threshold swaps took the flow's hold from -0.5 to 6.3 ps, 96 new cells; run to see that repair act on the miss that it was written for"
+m23,27c332f,routed (functional ECO round),9.7,0,6.9,68360,14,0,26478,"the mends of 27c332f laid out by the flow of fc22031 (record build, 8 threads); the routed round left the parser's name walk at 9.7 ps on the flow's extraction behind hold buffers on name_position[5], [6], [8] and [9]; whole sign-off with --record: SIGNOFF FAIL on crossings (the handshake's entry still named core_ready) and goals, 15.7 ps at SS in func and capture (name_position[0] into name_position[8]), hold 3.6 ps at FF in shift, 65.53 mW"
+m24,4796648,routed (functional ECO round),28.3,0,7.1,68360,14,0,26476,"m23 with the routed round taking out five hold buffers on paths under the setup margin (the walk's name_position[5], [6], [8], [9] and info_opt), hold 10.4 to 20.9 ps at those pins; whole sign-off with --record of a clean-checkout build: SIGNOFF OPEN, 27 groups passed, 35.9 ps at SS in func and capture, hold 3.5 ps at FF in shift, 65.50 mW, drop VDD 0.86% and VSS 1.17% at 1x"
