@@ -22,9 +22,9 @@ the zero or the new key        the node had seen it. The key row's write did   r
 run's done and fail bits       ``bist_active``, which comes only when the      them at once.
 while a new start waited for   drain has ended.
 the drain
-A valid cookie of the last     The epoch check dropped the match of ``eT +     The step wraps in the epoch bits, so
-epoch before a wrap of         1`` against ``eN`` when the shifted sum         ``eN - 1`` is taken modulo
-``sec_time`` was refused       carried out of bit 31.                          ``2^(32 - EPOCH_SHIFT)``.
+A valid cookie of the last     The epoch check dropped the match of the        The step wraps in the epoch bits, so
+epoch before a wrap of         cookie's next epoch against ``eN`` when the     ``eN - 1`` is taken modulo
+``sec_time`` was refused       shifted sum carried out of bit 31.              ``2^(32 - EPOCH_SHIFT)``.
 =============================  ==============================================  ============================================
 
 The tests
