@@ -143,5 +143,18 @@ limit of 2.4% at 1x. The hold margin at FF in shift stays 3.5 ps. The flow's
 own extraction read the walk 6 ps worse than sign-off in m23 (9.7 against
 15.7 ps) and 7.6 ps worse in m24 (28.3 against 35.9 ps).
 
+The drop maps of this layout at 1x, on the scale of 0 to 10 mV of the
+earlier maps, were drawn with ``scripts/drop_map.py --full-scale-mv 10`` from
+the voltage tables of the record run of ``4796648``. VDD's worst point is at
+(231.7, 60.2) um with 6.04 mV and VSS's at (231.7, 29.2) um with 8.18 mV, both
+in the column west of the east strip that global placement holds below 35%
+density, the second beside the east edge of a stream buffer macro.
+
+.. image:: drop_mends_vdd.png
+   :width: 640
+
+.. image:: drop_mends_vss.png
+   :width: 640
+
 Not checked here: the removal of hold buffers was tried on this layout alone,
 and the 10 ps that it keeps at the fast corner rests on the flow's extraction.
