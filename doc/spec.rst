@@ -14,7 +14,7 @@ added to the allow-list, so that its later queries pass without a cookie
 check.
 
 The block is built in ASAP7 with its core clock at 1.0625 GHz (941 ps). It is
-placed flat as one level, with about 71,700 cells after synthesis and 13 SRAM
+placed flat as one level, with about 68,300 cells after synthesis and 13 SRAM
 macros.
 This document is written for you as the user of the block. The ports, the
 register map and every rule that a testbench checks are given in *dsv_guard
