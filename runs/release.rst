@@ -1,6 +1,48 @@
 Release run
 ===========
 
+Release 3.0, layout of 4796648
+------------------------------
+
+The release run of the layout with the port mends is ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout of commit
+``4a69109``, whose layout is that of ``4796648`` (the later commits add the
+record run's ``runs/signoff.csv``, its record and documents). It rebuilt the
+record build's final DEF (md5 ``f374c1770d763afe...``) and ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 202 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL dsv_guard (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals held (65.50 mW, 35.9 ps at SS in func and capture, the worst
+rail's drop 1.17%). All own checks that followed passed on the same build,
+the four port tests of the mends among them::
+
+    scan flush: pass, 16 chains, 17280 bits compared
+    xcheck: pass, 686 clk and 166 ring_clk cycles without an unknown output
+    check_floorplan: 0 failed
+    spare check: pass: 1875 spares and 375 tie cells in 71 clusters
+    views check lef: pass
+    views check model ss: pass, 2050 arcs within 3.0 ps   (and tt, ff)
+    views check sdc func: pass   (and shift, capture)
+    views check spef: pass   (at SS, TT and FF)
+    ring reset: PASS, 33 case runs passed (rtl, synth, final)
+    bench refusal final: PASS (7 writes refused, 7 accepted)   (and rtl, synth)
+    clear assertions: PASS, 12 runs
+    bench requests: PASS, 12 runs
+    ring answer: PASS, 12 case runs passed (rtl, synth, final)
+    bist status: PASS, 6 case runs passed (rtl, synth, final)
+    epoch wrap: PASS, 18 case runs passed (rtl, synth, final)
+    key write reset: PASS, 6 case runs with the verdict wanted (rtl, synth, final)
+    key write reset: PASS, 2 case runs with the verdict wanted (mutant)
+    signoff: the sign-off run failed
+
+Release 3.0 is therefore not signed off, on the mutant bar alone, and
+release 2.1 (``ec4293c``) stays the last release signed off.
+
 Release 3.0, layout of fc22031
 ------------------------------
 
