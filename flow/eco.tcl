@@ -43,10 +43,15 @@ foreach inst [$block getInsts] {
 # The hold repairs at the clock tree and after global routing pad on estimated wires. On the layout of 27c332f two of
 # their buffers stood in front of registers of the parser's name walk, 25 ps each at the slow corner, while the paths
 # that they padded held by 26 ps at the fast corner once routed, and the walk kept 16 ps of setup against the 30 ps
-# goal. A hold buffer that drives the data pin of a path under the setup margin is taken out, and it goes back in
-# unless the pin then keeps the hold margin and gains setup slack.
+# goal. A hold buffer that drives the data pin of a path under the setup margin, and no other pin, is taken out, and
+# it goes back in unless the pin then keeps the hold margin and gains setup slack. A buffer with other loads is left,
+# because the check reads the one pin.
 proc hold_buffer_of {pin} {
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+        return ""
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set inst [get_cells -of_objects $driver]
         if {[regexp {^hold[0-9]+$} [get_full_name $inst]] && [regexp {^BUF} [get_property $inst ref_name]]} {
             return $inst
