@@ -221,6 +221,46 @@ hash-ring: $(HASH_RING_RTL) $(CELL_MODELS) tests/hash_ring_tb.sv
 		[ "$$verdict" = "HASH RING PASS" ] || status=1; \
 	done; exit $$status
 
+# Port tests
+# Each case of a test powers on in its own simulation, on the RTL, the synthesized netlist and the final netlist, and
+# prints its own verdict. Every case must pass on every design, and a case without a verdict fails. A netlist case
+# takes a few seconds, compile included. For each test, X_CASES picks cases, X_DESIGNS picks designs (rtl, synth,
+# final), X_RTL, X_SYNTH and X_FINAL name the files of each design, so that another design can be run, and
+# X_PLUSARGS passes options to the testbench.
+PORT_TEST_FILES := tb/dsv_tb_pkg.sv $(MACRO_MODELS) $(CELL_MODELS)
+PORT_TEST_BENCH := $(PORT_TEST_FILES) tests/guard_ports.svh scripts/port_cases.py
+
+# Run the cases of tests/NAME_tb.sv into $(BUILD)/NAME, with the variables that start with PREFIX
+# $(call port_test_runs,NAME,PREFIX)
+define port_test_runs
+	@rm -rf $(BUILD)/$(1) && mkdir -p $(addprefix $(BUILD)/$(1)/,$($(2)_DESIGNS))
+	$(if $(filter synth,$($(2)_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $($(2)_SYNTH) \
+		> $(BUILD)/$(1)/synth.v)
+	$(if $(filter final,$($(2)_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $($(2)_FINAL) \
+		> $(BUILD)/$(1)/final.v)
+	@for case in $($(2)_CASES); do \
+		echo "$(subst _, ,$(1)): $$case"; \
+		for design in $($(2)_DESIGNS); do \
+			if [ $$design = rtl ]; then \
+				timeout $(SIM_TIMEOUT) $(call simulate,$(1)_tb,-Itests $(PORT_TEST_FILES) $($(2)_RTL) \
+					tests/$(1)_tb.sv +case=$$case $($(2)_PLUSARGS),$(BUILD)/$(1)/rtl/$$case.log) || true; \
+			else \
+				timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,$(1)_tb,GATE_LEVEL,-Itests $(PORT_TEST_FILES) \
+					$(BUILD)/$(1)/$$design.v tests/$(1)_tb.sv +case=$$case $($(2)_PLUSARGS),$(BUILD)/$(1)/$$design/$$case.log) \
+					|| true; \
+			fi; \
+		done; \
+	done
+endef
+
+# Run them and judge each case by its line "NAME case CASE: PASS ..."
+# $(call port_test,NAME,PREFIX)
+define port_test
+	$(call port_test_runs,$(1),$(2))
+	python3 scripts/port_cases.py $(BUILD)/$(1) --label "$(subst _, ,$(1))" --cases $($(2)_CASES) \
+		--designs $($(2)_DESIGNS)
+endef
+
 # Ring accesses across the two resets, from unknown registers
 # Each case of the test powers on in its own simulation, on the RTL, the synthesized netlist and the final netlist,
 # and prints its own verdict. Cases coreN_before, coreN_with and coreN_after hold rst_n low for N clk cycles and
@@ -232,36 +272,18 @@ hash-ring: $(HASH_RING_RTL) $(CELL_MODELS) tests/hash_ring_tb.sv
 # options to the testbench, such as +cut_delay=2. The probes name the flops of the crossing of 27c332f, so an older
 # design fails to elaborate. With the probes of that time, release 2.0's synthesized netlist, which lacks the core's
 # view of the ring reset, failed the three coreN_after cases.
-RING_RESET := $(BUILD)/ring_reset
 RING_RESET_PLUSARGS ?=
 RING_RESET_SYNTH ?= $(NETLIST)
 RING_RESET_FINAL ?= $(LEVEL)/final/dsv_guard.v
-RING_RESET_BENCH := $(MACRO_MODELS) $(CELL_MODELS) tests/ring_reset_tb.sv
+RING_RESET_RTL ?= $(RTL)
 RING_RESET_POWER_ON := $(foreach cycles,4 11 25,$(foreach order,before with after,core$(cycles)_$(order)))
 RING_RESET_CASES ?= $(RING_RESET_POWER_ON) ring_idle ring_waiting
 RING_RESET_DESIGNS ?= rtl synth final
 .PHONY: ring-reset
-ring-reset: $(RTL) $(RING_RESET_BENCH) scripts/ring_reset.py \
+ring-reset: $(RING_RESET_RTL) $(PORT_TEST_BENCH) tests/ring_reset_tb.sv \
 		$(if $(filter synth,$(RING_RESET_DESIGNS)),$(RING_RESET_SYNTH)) \
 		$(if $(filter final,$(RING_RESET_DESIGNS)),$(RING_RESET_FINAL))
-	@rm -rf $(RING_RESET) && mkdir -p $(addprefix $(RING_RESET)/,$(RING_RESET_DESIGNS))
-	$(if $(filter synth,$(RING_RESET_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_SYNTH) \
-		> $(RING_RESET)/synth.v)
-	$(if $(filter final,$(RING_RESET_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RING_RESET_FINAL) \
-		> $(RING_RESET)/final.v)
-	@for case in $(RING_RESET_CASES); do \
-		echo "ring reset: $$case"; \
-		for design in $(RING_RESET_DESIGNS); do \
-			if [ $$design = rtl ]; then \
-				timeout $(SIM_TIMEOUT) $(call simulate,ring_reset_tb,$(RTL) $(RING_RESET_BENCH) +case=$$case \
-					$(RING_RESET_PLUSARGS),$(RING_RESET)/rtl/$$case.log) || true; \
-			else \
-				timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,ring_reset_tb,GATE_LEVEL,$(RING_RESET)/$$design.v \
-					$(RING_RESET_BENCH) +case=$$case $(RING_RESET_PLUSARGS),$(RING_RESET)/$$design/$$case.log) || true; \
-			fi; \
-		done; \
-	done
-	python3 scripts/ring_reset.py $(RING_RESET) --cases $(RING_RESET_CASES) --designs $(RING_RESET_DESIGNS)
+	$(call port_test,ring_reset,RING_RESET)
 
 # Ring write answers against their effect, in the testbench's registers run
 # With +refusal the run holds a seed change on one frame whose release moves by one clk cycle a trial, while CTRL is
@@ -802,40 +824,6 @@ routed-picture: $(LEVEL)/final/routed.png
 # Keep the stamps of pattern rules, which make would otherwise delete as intermediate files
 .PRECIOUS: $(LEVEL)/checks/%.sha $(LEVEL)/power_lib/%.sha $(VIEWS)/sdc_%.sha $(VIEWS)/lib_%.sha $(LEVEL)/arrivals/%.sha
 
-# Port tests of the ring answer, the BIST status and the cookie epoch
-# Each case of a test powers on in its own simulation, on the RTL, the synthesized netlist and the final netlist, and
-# prints its own verdict and a line a trial. Every case must pass on every design, and a case without a verdict fails.
-# A netlist case takes a few seconds, compile included. For each test, X_CASES picks cases, X_DESIGNS picks designs
-# (rtl, synth, final), X_RTL, X_SYNTH and X_FINAL name the files of each design, so that another design can be run,
-# and X_PLUSARGS passes options to the testbench.
-PORT_TEST_FILES := tb/dsv_tb_pkg.sv $(MACRO_MODELS) $(CELL_MODELS)
-PORT_TEST_BENCH := $(PORT_TEST_FILES) tests/guard_ports.svh scripts/port_cases.py
-
-# Run the cases of tests/NAME_tb.sv into $(BUILD)/NAME, with the variables that start with PREFIX
-# $(call port_test,NAME,PREFIX)
-define port_test
-	@rm -rf $(BUILD)/$(1) && mkdir -p $(addprefix $(BUILD)/$(1)/,$($(2)_DESIGNS))
-	$(if $(filter synth,$($(2)_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $($(2)_SYNTH) \
-		> $(BUILD)/$(1)/synth.v)
-	$(if $(filter final,$($(2)_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $($(2)_FINAL) \
-		> $(BUILD)/$(1)/final.v)
-	@for case in $($(2)_CASES); do \
-		echo "$(subst _, ,$(1)): $$case"; \
-		for design in $($(2)_DESIGNS); do \
-			if [ $$design = rtl ]; then \
-				timeout $(SIM_TIMEOUT) $(call simulate,$(1)_tb,-Itests $(PORT_TEST_FILES) $($(2)_RTL) \
-					tests/$(1)_tb.sv +case=$$case $($(2)_PLUSARGS),$(BUILD)/$(1)/rtl/$$case.log) || true; \
-			else \
-				timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,$(1)_tb,GATE_LEVEL,-Itests $(PORT_TEST_FILES) \
-					$(BUILD)/$(1)/$$design.v tests/$(1)_tb.sv +case=$$case $($(2)_PLUSARGS),$(BUILD)/$(1)/$$design/$$case.log) \
-					|| true; \
-			fi; \
-		done; \
-	done
-	python3 scripts/port_cases.py $(BUILD)/$(1) --label "$(subst _, ,$(1))" --cases $($(2)_CASES) \
-		--designs $($(2)_DESIGNS)
-endef
-
 # Ring answers across a core reset
 # A request that the core meets in its reset must be answered with error 1 and have no effect, and any other must be
 # made and answered without error. write_release and read_release move the header of an access to MAX_AGE from 40
@@ -906,33 +894,17 @@ epoch-wrap: $(EPOCH_WRAP_RTL) $(PORT_TEST_BENCH) tests/epoch_wrap_tb.sv \
 # KEY_WRITE_RESET_PLUSARGS passes options to the testbench, such as +tenant=18 or +first=-2 +last=2.
 KEY_WRITE_RESET := $(BUILD)/key_write_reset
 KEY_WRITE_RESET_PLUSARGS ?=
+KEY_WRITE_RESET_RTL ?= $(RTL)
 KEY_WRITE_RESET_SYNTH ?= $(NETLIST)
 KEY_WRITE_RESET_FINAL ?= $(LEVEL)/final/dsv_guard.v
 KEY_WRITE_RESET_BENCH := tb/dsv_tb_pkg.sv $(MACRO_MODELS) $(CELL_MODELS) tests/key_write_reset_tb.sv
 KEY_WRITE_RESET_CASES ?= slot0 slot1
 KEY_WRITE_RESET_DESIGNS ?= rtl synth final
 .PHONY: key-write-reset key-write-reset-mutant
-key-write-reset: $(RTL) $(KEY_WRITE_RESET_BENCH) scripts/key_write_reset.py \
+key-write-reset: $(KEY_WRITE_RESET_RTL) $(KEY_WRITE_RESET_BENCH) scripts/key_write_reset.py \
 		$(if $(filter synth,$(KEY_WRITE_RESET_DESIGNS)),$(KEY_WRITE_RESET_SYNTH)) \
 		$(if $(filter final,$(KEY_WRITE_RESET_DESIGNS)),$(KEY_WRITE_RESET_FINAL))
-	@rm -rf $(KEY_WRITE_RESET) && mkdir -p $(addprefix $(KEY_WRITE_RESET)/,$(KEY_WRITE_RESET_DESIGNS))
-	$(if $(filter synth,$(KEY_WRITE_RESET_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' \
-		$(KEY_WRITE_RESET_SYNTH) > $(KEY_WRITE_RESET)/synth.v)
-	$(if $(filter final,$(KEY_WRITE_RESET_DESIGNS)),sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' \
-		$(KEY_WRITE_RESET_FINAL) > $(KEY_WRITE_RESET)/final.v)
-	@for case in $(KEY_WRITE_RESET_CASES); do \
-		echo "key write reset: $$case"; \
-		for design in $(KEY_WRITE_RESET_DESIGNS); do \
-			if [ $$design = rtl ]; then \
-				timeout $(SIM_TIMEOUT) $(call simulate,key_write_reset_tb,$(RTL) $(KEY_WRITE_RESET_BENCH) +case=$$case \
-					$(KEY_WRITE_RESET_PLUSARGS),$(KEY_WRITE_RESET)/rtl/$$case.log) || true; \
-			else \
-				timeout $(SIM_TIMEOUT) $(call simulate_netlist_defining,key_write_reset_tb,GATE_LEVEL, \
-					$(KEY_WRITE_RESET)/$$design.v $(KEY_WRITE_RESET_BENCH) +case=$$case $(KEY_WRITE_RESET_PLUSARGS), \
-					$(KEY_WRITE_RESET)/$$design/$$case.log) || true; \
-			fi; \
-		done; \
-	done
+	$(call port_test_runs,key_write_reset,KEY_WRITE_RESET)
 	python3 scripts/key_write_reset.py $(KEY_WRITE_RESET) --cases $(KEY_WRITE_RESET_CASES) \
 		--designs $(KEY_WRITE_RESET_DESIGNS)
 
