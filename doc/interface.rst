@@ -359,9 +359,9 @@ clear after the test is running. Bit 0 then stays 1 until that clear ends.
 CTRL, SEED and BIST_CTRL are accepted again as soon as bits 1 and 2 are 0,
 and ``s_axis_tready`` still rises only after the clear. BIST_STATUS fail bits 0 to 7 are the allow-list banks in bank order, bit
 8 the secret table and bits 9 to 12 the buffer macros. An accepted start
-clears ``done`` and the fail bits at once, so BIST_STATUS reads 0 from the
-accepted start until the new run ends. The wait for the drain before March C-
-shows in STATUS bit 1 alone.
+clears ``done`` and the fail bits at once, so ``done`` and the fail bits
+read 0 from the accepted start until the new run ends. The wait for the drain
+before March C- shows in STATUS bit 1 alone.
 
 The secret row of a tenant holds slot 0 in bits ``[127:0]`` and slot 1 in
 ``[255:128]``, each as ``{k1, k0}``. Epoch ``e`` uses slot ``e[0]``. To load a
@@ -427,8 +427,8 @@ write ``SWEEP_INTERVAL`` to 0 first.
 The number of hash jobs per frame depends on the load. A query's first job,
 and on an idle ring the fresh-cookie job beside it, are issued while its
 lookup runs, so a frame of rule 3 takes the jobs issued before its lookup
-answers, 0 to 2. A listed query with a server cookie takes 2 on an idle ring
-and 1 under load, and one with a client cookie takes 1. Rule 4 takes none,
+answers, 0 to 2. On an idle ring these are all the jobs that rules 4 to 6
+would give the query, and under load fewer, down to none. Rule 4 takes none,
 rule 5 takes one job, and rule 6 takes one job when the window or the epoch
 fails. When both hold and the verification hash cannot serve as the fresh one,
 a query that meets an idle ring with no job waiting gets its verification and
