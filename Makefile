@@ -891,35 +891,33 @@ epoch-wrap: $(EPOCH_WRAP_RTL) $(PORT_TEST_BENCH) tests/epoch_wrap_tb.sv \
 # pass on the RTL, the synthesized netlist and the final netlist, and a case without a verdict fails. A case takes
 # under 15 seconds on the final netlist, compile included.
 # KEY_WRITE_RESET_CASES picks cases, KEY_WRITE_RESET_DESIGNS picks designs (rtl, synth, final), and
-# KEY_WRITE_RESET_PLUSARGS passes options to the testbench, such as +tenant=18 or +first=-2 +last=2.
-KEY_WRITE_RESET := $(BUILD)/key_write_reset
+# KEY_WRITE_RESET_PLUSARGS passes options to the testbench, such as +tenant=18 or +first=-2 +last=2. A failed case
+# lists its failed trials on its verdict line.
 KEY_WRITE_RESET_PLUSARGS ?=
 KEY_WRITE_RESET_RTL ?= $(RTL)
 KEY_WRITE_RESET_SYNTH ?= $(NETLIST)
 KEY_WRITE_RESET_FINAL ?= $(LEVEL)/final/dsv_guard.v
-KEY_WRITE_RESET_BENCH := tb/dsv_tb_pkg.sv $(MACRO_MODELS) $(CELL_MODELS) tests/key_write_reset_tb.sv
 KEY_WRITE_RESET_CASES ?= slot0 slot1
 KEY_WRITE_RESET_DESIGNS ?= rtl synth final
 .PHONY: key-write-reset key-write-reset-mutant
-key-write-reset: $(KEY_WRITE_RESET_RTL) $(KEY_WRITE_RESET_BENCH) scripts/key_write_reset.py \
+key-write-reset: $(KEY_WRITE_RESET_RTL) $(PORT_TEST_BENCH) tests/key_write_reset_tb.sv \
 		$(if $(filter synth,$(KEY_WRITE_RESET_DESIGNS)),$(KEY_WRITE_RESET_SYNTH)) \
 		$(if $(filter final,$(KEY_WRITE_RESET_DESIGNS)),$(KEY_WRITE_RESET_FINAL))
-	$(call port_test_runs,key_write_reset,KEY_WRITE_RESET)
-	python3 scripts/key_write_reset.py $(KEY_WRITE_RESET) --cases $(KEY_WRITE_RESET_CASES) \
-		--designs $(KEY_WRITE_RESET_DESIGNS)
+	$(call port_test,key_write_reset,KEY_WRITE_RESET)
 
 # The same cases on the RTL with the kw_tenant mutant, which must fail them
 # The copy of reg_block is patched as the mutant proof patches it and keeps its module name. The mutant reads tenant
 # 0's row for a key write started in the first core cycle out of reset, so it fails the trial at offset 0 of each case.
 KEY_WRITE_RESET_MUTANT := $(BUILD)/key_write_reset_mutant
-key-write-reset-mutant: $(RTL) $(KEY_WRITE_RESET_BENCH) tests/formal/kw_tenant.patch scripts/key_write_reset.py
+key-write-reset-mutant: $(RTL) $(PORT_TEST_BENCH) tests/key_write_reset_tb.sv tests/formal/kw_tenant.patch
 	@rm -rf $(KEY_WRITE_RESET_MUTANT) && mkdir -p $(KEY_WRITE_RESET_MUTANT)/mutant
 	patch -s -o $(KEY_WRITE_RESET_MUTANT)/reg_block.v rtl/reg_block.v tests/formal/kw_tenant.patch
 	sed -i 's/^module reg_block_mutant\b/module reg_block/' $(KEY_WRITE_RESET_MUTANT)/reg_block.v
 	@for case in $(KEY_WRITE_RESET_CASES); do \
 		echo "key write reset mutant: $$case"; \
-		timeout $(SIM_TIMEOUT) $(call simulate,key_write_reset_tb,$(filter-out rtl/reg_block.v,$(RTL)) \
-			$(KEY_WRITE_RESET_MUTANT)/reg_block.v $(KEY_WRITE_RESET_BENCH) +case=$$case $(KEY_WRITE_RESET_PLUSARGS), \
-			$(KEY_WRITE_RESET_MUTANT)/mutant/$$case.log) || true; \
+		timeout $(SIM_TIMEOUT) $(call simulate,key_write_reset_tb,-Itests $(PORT_TEST_FILES) \
+			$(filter-out rtl/reg_block.v,$(RTL)) $(KEY_WRITE_RESET_MUTANT)/reg_block.v tests/key_write_reset_tb.sv \
+			+case=$$case $(KEY_WRITE_RESET_PLUSARGS),$(KEY_WRITE_RESET_MUTANT)/mutant/$$case.log) || true; \
 	done
-	python3 scripts/key_write_reset.py $(KEY_WRITE_RESET_MUTANT) --cases $(KEY_WRITE_RESET_CASES) --designs mutant
+	python3 scripts/port_cases.py $(KEY_WRITE_RESET_MUTANT) --label "key write reset" --cases $(KEY_WRITE_RESET_CASES) \
+		--designs mutant

@@ -1,6 +1,15 @@
 // Guard port helpers
+// A bench may define GUARD_CLEAR_WAIT, the clk cycles that wait_clear allows, and GUARD_LIMIT_NS, the run's default
+// time limit, before it includes this file.
 
   import dsv_tb_pkg::*;
+
+`ifndef GUARD_CLEAR_WAIT
+  `define GUARD_CLEAR_WAIT 20000
+`endif
+`ifndef GUARD_LIMIT_NS
+  `define GUARD_LIMIT_NS 5_000_000
+`endif
 
   localparam int CLK_LOW_PS = 471;
   localparam int CLK_HIGH_PS = 470;
@@ -269,8 +278,9 @@
   // Wait for the clear after a reset or a test, which ends when s_axis_tready rises
   task automatic wait_clear(input string what);
     int start = cycle;
-    while (s_axis_tready !== 1'b1 && cycle - start < 20000) @(negedge clk);
-    if (s_axis_tready !== 1'b1) fail($sformatf("s_axis_tready still low 20000 cycles after %s", what));
+    while (s_axis_tready !== 1'b1 && cycle - start < `GUARD_CLEAR_WAIT) @(negedge clk);
+    if (s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready still low %0d cycles after %s", `GUARD_CLEAR_WAIT, what));
   endtask
 
   // East receivers
@@ -522,7 +532,7 @@
   // Stop a run that hangs
   initial begin
     longint limit_ns;
-    if (!$value$plusargs("limit_ns=%d", limit_ns)) limit_ns = 5_000_000;
+    if (!$value$plusargs("limit_ns=%d", limit_ns)) limit_ns = `GUARD_LIMIT_NS;
     #(limit_ns * 1ns);
     fail($sformatf("the run passed its limit of %0d ns", limit_ns));
     finish_case("stopped");
