@@ -72,6 +72,13 @@ cycle::
 
     key write reset mutant slot0: FAIL (case slot0, 1 errors, first: trial 0: tenant 45's slot 1 lost its key (reply), holds tenant 0's key), failed trials 0
 
+The test of ``dc5018c`` takes its ports, clocks, ring master and query
+builder from the other port tests' bench. On the RTL of ``dc5018c`` and the
+netlists of the record build of ``4796648`` it passes 6 of 6 case runs, and
+its mutant run fails both cases at the same trial::
+
+    key write reset mutant slot0: FAIL, 31 trials, 1 with the request in the first core cycle out of reset, failed trials 0, 1 errors, first: trial 0: tenant 45's slot 1 lost its key (reply), holds tenant 0's key
+
 Its proof in ``tests/formal`` assumed that no access starts in that cycle and
 left with this change. Sign-off's locked bench makes no such trial and still
 counts the mutant as a survivor.
