@@ -4,6 +4,28 @@ Release run
 Release 3.0, layout of 4796648
 ------------------------------
 
+The release run of ``62d9771``, ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean checkout, has the same layout and RTL. It adds the
+key write test on the port tests' bench and two corrected sentences of
+*dsv_guard ports and registers*. It rebuilt the same final DEF (md5
+``f374c1770d763afe...``) and ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 250 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL dsv_guard (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check that followed passed on the same build, as listed below for
+``4a69109``, with the key write test's lines now::
+
+    key write reset: PASS, 6 case runs with the verdict wanted (rtl, synth, final)
+    key write reset mutant slot0: FAIL, 31 trials, 1 with the request in the first core cycle out of reset, failed trials 0, 1 errors, first: trial 0: tenant 45's slot 1 lost its key (reply), holds tenant 0's key
+    key write reset: PASS, 2 case runs with the verdict wanted (mutant)
+
+The earlier release run of this layout:
+
 The release run of the layout with the port mends is ``make signoff
 SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout of commit
 ``4a69109``, whose layout is that of ``4796648`` (the later commits add the
