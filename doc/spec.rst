@@ -116,8 +116,11 @@ Verdict latency
 
 The verdict latency is counted from the cycle in which a query's last beat is
 accepted at the west edge to the cycle in which the first beat of its outcome
-is valid at the east edge, with no other frame in flight and both east streams
-ready. The limit is 34 cycles. The budget below runs every step in series.
+is valid at the east edge, with no other frame in flight, both east streams
+ready, and the last beat accepted at least 11 cycles after the first beat of
+any listed query with a cookie was valid at the east edge, because that query's
+hash jobs stay in the ring until then. The limit is 34 cycles. The budget below
+runs every step in series.
 
 ==============================================================  ======  ===========================
 Step                                                            Cycles  Unit
