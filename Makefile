@@ -262,14 +262,10 @@ define port_test
 endef
 
 # Ring accesses across the two resets, from unknown registers
-# Each case of the test powers on in its own simulation, on the RTL, the synthesized netlist and the final netlist,
-# and prints its own verdict. Cases coreN_before, coreN_with and coreN_after hold rst_n low for N clk cycles and
-# ring_rst_n for four ring_clk cycles, and release the core reset 4 ns after the ring reset, with it or 8 ns before
-# it. ring_idle and ring_waiting pulse the ring reset alone, with the ring idle and while a write waits for its
-# answer. Every case must pass on every design, and a case without a verdict fails. A netlist case takes a few
-# seconds, compile included.
-# RING_RESET_CASES picks cases, RING_RESET_DESIGNS picks designs (rtl, synth, final), and RING_RESET_PLUSARGS passes
-# options to the testbench, such as +cut_delay=2. The probes name the flops of the crossing of 27c332f, so an older
+# Cases coreN_before, coreN_with and coreN_after hold rst_n low for N clk cycles and ring_rst_n for four ring_clk
+# cycles, and release the core reset 4 ns after the ring reset, with it or 8 ns before it. ring_idle and ring_waiting
+# pulse the ring reset alone, with the ring idle and while a write waits for its answer. RING_RESET_PLUSARGS can
+# pass options such as +cut_delay=2. The probes name the flops of the crossing of 27c332f, so an older
 # design fails to elaborate. With the probes of that time, release 2.0's synthesized netlist, which lacks the core's
 # view of the ring reset, failed the three coreN_after cases.
 RING_RESET_PLUSARGS ?=
@@ -887,12 +883,9 @@ epoch-wrap: $(EPOCH_WRAP_RTL) $(PORT_TEST_BENCH) tests/epoch_wrap_tb.sv \
 # rst_n low for 40 clk cycles and releases it so that the request of a KEY_WRITE of one of tenant 45's slots reaches the
 # core's synchroniser from 15 clk edges before the reset ends to 15 after it, one trial at each edge. Queries at the
 # ports then check that the other slot holds its key and that the written slot holds the zero key after an answer
-# without error, or its old key after error 1. Case slot0 writes slot 0 and case slot1 writes slot 1. Every case must
-# pass on the RTL, the synthesized netlist and the final netlist, and a case without a verdict fails. A case takes
-# under 15 seconds on the final netlist, compile included.
-# KEY_WRITE_RESET_CASES picks cases, KEY_WRITE_RESET_DESIGNS picks designs (rtl, synth, final), and
-# KEY_WRITE_RESET_PLUSARGS passes options to the testbench, such as +tenant=18 or +first=-2 +last=2. A failed case
-# lists its failed trials on its verdict line.
+# without error, or its old key after error 1. Case slot0 writes slot 0 and case slot1 writes slot 1. A case takes
+# under 15 seconds on the final netlist, compile included. KEY_WRITE_RESET_PLUSARGS can pass options such as
+# +tenant=18 or +first=-2 +last=2. A failed case lists its failed trials on its verdict line.
 KEY_WRITE_RESET_PLUSARGS ?=
 KEY_WRITE_RESET_RTL ?= $(RTL)
 KEY_WRITE_RESET_SYNTH ?= $(NETLIST)
